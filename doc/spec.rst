@@ -1,0 +1,346 @@
+==============================
+Alpamayo-OGP specification
+==============================
+
+Alpamayo-OGP predicts the child occupancy of every current-frame octree node
+from a motion-compensated reference frame. Reference points arrive on the
+point stream, are rotated and translated, staged, and inserted into a hashed
+octree held in one set of the store. Current-frame node descriptors arrive
+eight per beat, are hashed, win their banks, are looked up in the other set,
+and leave as eight context words per beat, in the order they came.
+
+The block is one flat level named ``ogp`` (top module ``ogp``) in ASAP7.
+Every other module is named ``ogp_<unit>``. This page is the functional
+specification. Ports and registers are tabled in the interface description
+(``doc/interface.rst``), and reset and restart rules for the integrator are in
+the integration notes (``doc/integration.rst``).
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 6 (accepted 3 to 7)
+     - lookup lanes, the sizing parameter
+   * - store
+     - 2 sets x 8 banks x 256 words x 64 bits
+     - 16 macros ``fakeram_256x64``
+   * - staging FIFO
+     - 256 words x 64 bits
+     - 2 macros ``fakeram7_128x64`` (even and odd entries)
+   * - configuration queue
+     - 2 entries
+     - one entry per point tile
+   * - tile queue
+     - 4 entries
+     - builder part of the configuration of tiles in staging
+
+Number formats
+==============
+
+All signed values are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - point coordinate (input)
+     - 18-bit signed integer
+   * - rotation coefficient ``R[i][j]``
+     - 18-bit signed, 16 fraction bits
+   * - translation ``T[i]``
+     - 24-bit signed, 4 fraction bits
+   * - transformed coordinate
+     - 20-bit signed integer, saturated
+   * - tile origin ``O[i]``
+     - 20-bit signed integer
+   * - quantization shift ``S``
+     - 5-bit unsigned, 0 to 31
+   * - level count ``N``
+     - 4-bit field; 0 acts as 1 and 11 to 15 act as 10
+   * - hash seed
+     - 32 bits
+
+Motion compensation
+===================
+
+For each point beat with ``pt_data[54]`` set, with ``p = (x, y, z)``:
+
+.. code-block:: text
+
+   acc[i] = R[i][0]*x + R[i][1]*y + R[i][2]*z + (T[i] << 12)     (exact)
+   c[i]   = (acc[i] + 2**15) >> 16                               (arithmetic shift)
+   c[i]   saturated to [-2**19, 2**19 - 1]; sat = 1 if any axis saturated
+
+``R[i][j]`` is register ``ROT{3*i+j}``, so ``ROT0`` to ``ROT2`` give the new x.
+The unit has three 18x18 multipliers and forms one coordinate per cycle, so
+it takes one beat every three cycles.
+
+A staging word is ``{first, last, valid, sat, z[19:0], y[19:0], x[19:0]}``
+(bit 63 down to bit 0). ``first`` marks the first beat of a tile, ``last`` and
+``valid`` copy ``pt_data[55]`` and ``pt_data[54]``. A beat with ``valid`` low
+carries no point but still marks tile boundaries, so an empty tile is a single
+beat with ``valid`` low and ``last`` high.
+
+Tiles and configuration
+=======================
+
+The first beat after a core reset, and the beat after every beat with
+``pt_data[55]`` set, is the first beat of a point tile. Motion compensation
+pops one configuration entry at each first beat and holds ``pt_ready`` low at
+a first beat while the configuration queue is empty or the tile queue is full.
+The motion parameters of the entry apply to every beat of that tile. Its
+builder part (origin, shift, level count, seed) enters the tile queue and
+travels with the tile.
+
+Quantization and Morton code
+============================
+
+For an inserted point of a tile with origin ``O``, shift ``S`` and level count
+``N``:
+
+.. code-block:: text
+
+   q[i] = (c[i] - O[i]) >> S          (21-bit signed difference, arithmetic shift)
+   inside = 0 <= q[i] < 2**N for each axis
+   M = interleave(q): M[3b+2] = q[2][b], M[3b+1] = q[1][b], M[3b] = q[0][b], b = 0 .. N-1
+
+A point with ``sat`` set, or not inside, is dropped and counted in the
+dropped-points counter. ``M`` has ``3N`` bits.
+
+The node at level ``l`` (0 = root, up to ``N-1``) on the point's path has the
+key ``{l[3:0], M >> 3*(N-l)}`` (34 bits, morton field right-aligned in 30 bits),
+and the point sets child bit ``c = (M >> 3*(N-1-l)) & 7`` in it. A child index
+is ``{z, y, x}``, with x in bit 0.
+
+Hash
+====
+
+The hash is a four-round Feistel network over the 34-bit key, so it is a
+bijection for every seed. All arithmetic is on 17-bit values, modulo ``2**17``.
+
+.. code-block:: text
+
+   rotl(v, n)  = ((v << n) | (v >> (17 - n))) mod 2**17
+   F(v, k)     = rotl(((v ^ k) + rotl(v, 6)) mod 2**17, 3)
+   k0 = seed[16:0]              k1 = seed[31:15]
+   k2 = seed[16:0] ^ 0x0B5A3    k3 = seed[31:15] ^ 0x1C6E5
+   L = key[33:17], R = key[16:0]
+   for i in 0 .. 3:  L, R = R, L ^ F(R, k_i)
+   hash = {L, R}
+
+``hash[2:0]`` selects the bank, ``hash[10:3]`` the word and ``hash[33:11]`` is
+the 23-bit tag. Because the hash is a bijection, a tag match is exact. The node
+side and the builder instantiate the same hash module (``ogp_hash``), which
+registers after round 1 and after round 3.
+
+Store word
+==========
+
+Each store word is a two-way bucket. Way 0 is bits 31:0 and way 1 bits 63:32,
+each ``{valid, tag[22:0], occupancy[7:0]}`` with ``valid`` in the top bit. A
+cleared word is all zero.
+
+Builder
+=======
+
+The builder keeps the previous inserted point's code ``P`` and a flag that it
+is valid. The flag is cleared at a tile's first beat and by a core reset, and
+is not changed by a dropped point or a beat with ``valid`` low.
+
+For an inserted point with code ``M``:
+
+* With no valid previous path, ``d = 1``.
+* Otherwise ``d`` is the smallest ``l`` in 1 .. ``N`` for which
+  ``M >> 3*(N-l)`` differs from ``P >> 3*(N-l)``. If ``M`` equals ``P``, the
+  point issues nothing.
+* The point issues one read-modify-write for each level from ``d-1`` down to
+  ``N-1`` (coarse to fine), and ``P`` becomes ``M``.
+
+A read-modify-write of node key ``k`` with child bit ``c`` reads word
+``hash[10:3]`` of bank ``hash[2:0]`` and, with ``t = hash[33:11]``:
+
+#. if way 0 is valid with tag ``t``, sets bit ``c`` of its occupancy;
+#. else if way 1 is valid with tag ``t``, sets bit ``c`` of its occupancy;
+#. else if way 0 is not valid, writes way 0 as ``{1, t, 1 << c}``;
+#. else if way 1 is not valid, writes way 1 as ``{1, t, 1 << c}``;
+#. else the bucket is full: nothing is written, and the build-overflow counter
+   counts one.
+
+The result in the store is exactly that of applying the read-modify-writes one
+at a time in point order, and within a point from coarse to fine. Pipe ``p``
+owns a fixed group of banks, so two pipes never meet on a word. Within a pipe,
+a read that meets an older write to the same word still in flight takes the
+forwarded word, and a read that meets a write to the same bank in the same
+cycle waits a cycle. A tile's first read waits until every write of the
+previous tile has landed.
+
+The builder starts point tile ``t`` when set ``t mod 2`` is EMPTY, and records
+the tile's seed and level count in the set. It marks the set BUILT once the
+tile's last beat has been processed and every write has landed.
+
+Lookup
+======
+
+A node slot with ``node_mask[s]`` set is looked up with the key
+``{level, morton}`` (descriptor bits 33:0, morton used as given) and the seed
+recorded in the set of its tile. If ``level`` is not below the set's level
+count, the lookup is a miss. Otherwise the node hits when a valid way has its
+tag (way 0 checked first), and the hit gives that way's occupancy ``r``. A
+miss gives ``r = 0`` and ``h = 0``. Every miss of a valid slot is counted in
+the lookup-miss counter.
+
+Context former
+==============
+
+For child ``c`` of a looked-up node, with ``n[k] = node_data[40*s+34+k]``
+(``-x, +x, -y, +y, -z, +z`` for ``k = 0 .. 5``):
+
+.. code-block:: text
+
+   siblings  = r[c^1] + r[c^2] + r[c^4]                         (0 to 3)
+   neighbors = (c[0] ? n[1] : n[0]) + (c[1] ? n[3] : n[2]) + (c[2] ? n[5] : n[4])
+   context   = {h, r[c], siblings[1:0], neighbors[1:0]}
+   predicted = h ? r[c] : (neighbors >= 2)
+   ctx_data[56*s + 7*c + 6 : 56*s + 7*c] = {predicted, context}
+
+A slot with its mask bit clear gives 56 zero bits. Each context beat carries
+the mask and last flag of its node beat. A beat with an empty mask passes
+through like any other.
+
+Sets
+====
+
+Node tile ``t`` and point tile ``t`` both use set ``t mod 2``. Tile counts on
+both sides start at 0 after a core reset. Each set is in one of six states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - Left when
+   * - CLEARING
+     - core reset (both sets), or DIRTY
+     - all 256 words of its eight macros are written with zero (256 cycles)
+   * - EMPTY
+     - the clear sweep ends
+     - the builder starts the next point tile of its parity
+   * - BUILDING
+     - the builder starts a tile; seed and level count are recorded
+     - the tile's last beat is processed and every write has landed
+   * - BUILT
+     - building ends; the tiles counter counts one
+     - the first beat of the node tile of its parity enters the window
+   * - ACTIVE
+     - see above
+     - the last read of the tile's last beat has returned
+   * - DIRTY
+     - leaving ACTIVE
+     - at once, to CLEARING
+
+Only a set leaving ACTIVE is ever cleared, and after a core reset no set is
+ACTIVE. The first beat of a node tile is held ahead of the hashers until its
+set is BUILDING or BUILT, so that it is hashed with that tile's seed. It then
+enters the window only when its set is BUILT and every read of the previous
+node tile has returned. A point tile can lead its node tile by up to two built
+tiles plus the staging FIFO.
+
+Counters
+========
+
+Six 32-bit counters in the core, cleared by a core reset, wrap at ``2**32``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counts
+   * - lookup misses
+     - valid node slots that miss
+   * - build overflows
+     - read-modify-writes that find their bucket full without a match
+   * - dropped points
+     - point beats with ``pt_data[54]`` set that are saturated or outside the tile
+   * - nodes
+     - valid node slots whose context has been formed
+   * - points
+     - point beats with ``pt_data[54]`` set accepted at ``pt_ready``
+   * - tiles
+     - point tiles whose set became BUILT
+
+Latency and rate
+================
+
+The lookup pipeline is counted from the edge at which a node beat is accepted
+(edge 0) to the edge at which its context beat is accepted with ``ctx_ready``
+high. A beat offered into an empty window of an ACTIVE set, with no two valid
+slots on one bank, is accepted at the output no later than edge 10. With
+``ctx_ready`` high and random keys, the block sustains at least ``2*LANES/3``
+nodes per cycle. Motion compensation and the builder sustain one point per
+three cycles on Morton-ordered tiles.
+
+Unit interfaces
+===============
+
+These internal boundaries are fixed so that the units can be written apart.
+Signals are in the ``clk`` domain unless marked. ``core_reset`` and
+``bus_reset`` are the synchronized, active-high resets of ``clk`` and
+``hclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+   * - ``ogp_regs``
+     - ``ogp_mc``
+     - ``cfg_push`` (one-cycle pulse), ``cfg_data[334:0]`` (stable from the pulse until the next one)
+   * - ``ogp_mc``
+     - ``ogp_regs``
+     - ``cfg_used[1:0]`` (entries in the configuration queue, 0 to 2)
+   * - ``ogp_tile_ctrl``
+     - ``ogp_regs``
+     - ``counters[191:0]`` (misses, overflows, dropped, nodes, points, tiles from bit 0 up)
+   * - ``ogp_mc``
+     - ``ogp_stage``
+     - ``stage_valid``, ``stage_ready``, ``stage_word[63:0]``
+   * - ``ogp_mc``
+     - ``ogp_builder``
+     - ``tile_valid``, ``tile_ready``, ``tile_word[100:0]`` = ``{seed, levels[3:0], shift[4:0], oz, oy, ox}``
+   * - ``ogp_stage``
+     - ``ogp_builder``
+     - ``build_valid``, ``build_ready``, ``build_word[63:0]``
+   * - ``ogp_builder``
+     - ``ogp_tile_ctrl``
+     - ``build_start`` (pulse), ``build_seed[31:0]``, ``build_levels[3:0]``, ``build_done`` (pulse)
+   * - ``ogp_builder``
+     - ``ogp_bank`` b
+     - ``build_ce``, ``build_we``, ``build_addr[7:0]``, ``build_wdata[63:0]``; back ``build_rdata[63:0]``
+   * - ``ogp_tile_ctrl``
+     - all
+     - ``set_state[5:0]`` (3 bits a set), ``set_seed[63:0]``, ``set_levels[7:0]``
+   * - ``ogp_tile_ctrl``
+     - ``ogp_bank`` b
+     - ``clear_ce[1:0]`` (per set), ``clear_addr[7:0]``
+   * - node side
+     - ``ogp_tile_ctrl``
+     - ``window_activate`` (pulse), ``window_release`` (pulse); the set is the node side's tile parity
+   * - ``ogp_mc``, ``ogp_builder``, node side
+     - ``ogp_tile_ctrl``
+     - counter increments: ``count_points``, ``count_dropped``, ``count_overflows[2:0]``, ``count_nodes[3:0]``, ``count_misses[3:0]``
+
+State codes are CLEARING 0, EMPTY 1, BUILDING 2, BUILT 3, ACTIVE 4, DIRTY 5.
+Bank ``b`` drives the macro of the ACTIVE set from the lookup side, the
+macro of a BUILDING set from the builder and the macro of a CLEARING set from
+the clear sweep, and returns the read data of each set to its user. The
+macros' read data is valid after the edge that follows ``ce`` and holds until
+the next access. A read of a word being written in the same cycle returns the
+old word.
