@@ -33,6 +33,11 @@ slave inserts no wait state. An address not listed reads 0 and ignores writes.
      - WO
      - 0
      - [0] push; [1] snapshot; reads 0
+   * - 0x00C
+     - ``PARAMS``
+     - RO
+     - build constants
+     - [3:0] ``LANES``; [11:8] builder pipes
    * - 0x010 to 0x030
      - ``ROT0`` to ``ROT8``
      - RW
