@@ -1,0 +1,102 @@
+# ogp scan shift mode
+# Times in ps, capacitances in fF.
+
+# Both clocks at 100 MHz from the tester
+set clk_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+set hclk_period 10000
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk hclk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {
+    rst_n hresetn
+    node_valid node_data[*] node_mask[*] node_last ctx_ready
+    pt_valid pt_data[*]
+    hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready
+    scan_en scan_in[*]
+}]
+set_load 4 [get_ports {node_ready ctx_valid ctx_data[*] ctx_mask[*] ctx_last}]
+set_load 10 [get_ports {pt_ready hrdata[*] hreadyout hresp scan_out[*]}]
+
+# Every flop takes its scan input in this mode, and the clock gates are open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The macros have a typical view only, so they take twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set hclk_outside [at_mean_arrival hclk]
+
+# Every port has 30% of the shift period outside the block
+set outside_share [expr {0.3 * $clk_period}]
+
+# Ports of the core, on clk
+set core_inputs [get_ports {
+    node_valid node_data[*] node_mask[*] node_last ctx_ready
+    pt_valid pt_data[*] scan_en
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
+}]
+set core_outputs [get_ports {
+    node_ready ctx_valid ctx_data[*] ctx_mask[*] ctx_last pt_ready
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
+}]
+set_input_delay {*}$clk_outside -max $outside_share $core_inputs
+set_input_delay {*}$clk_outside -min 0 $core_inputs
+set_output_delay {*}$clk_outside -max $outside_share $core_outputs
+set_output_delay {*}$clk_outside -min 0 $core_outputs
+
+# Ports of the register interface, on hclk
+set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready scan_in[15]}]
+set bus_outputs [get_ports {hrdata[*] hreadyout hresp scan_out[15]}]
+set_input_delay {*}$hclk_outside -max $outside_share $bus_inputs
+set_input_delay {*}$hclk_outside -min 0 $bus_inputs
+set_output_delay {*}$hclk_outside -max $outside_share $bus_outputs
+set_output_delay {*}$hclk_outside -min 0 $bus_outputs
+
+# Asynchronous resets
+set_input_delay {*}$clk_outside -max $outside_share [get_ports rst_n]
+set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
+set_input_delay {*}$hclk_outside -max $outside_share [get_ports hresetn]
+set_input_delay {*}$hclk_outside -min 0 [get_ports hresetn]
+
+# rst_n enters only the core's two-stage reset synchronizer, which resolves
+# any arrival, so its path is bounded by one clk period and has no hold check.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# No hold check on rst_n, as above
+set_false_path -hold -from [get_ports rst_n]
+# hresetn enters only the bus side's reset synchronizer, bounded by one hclk
+# period for the same reason.
+set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
+# No hold check on hresetn, as above
+set_false_path -hold -from [get_ports hresetn]
+
+# Crossings between clk and hclk
+# No chain crosses a domain, so these are the functional crossings, which
+# carry nothing while the chains shift. Each is bounded by one destination
+# period, as in the functional mode.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# No hold check from hclk to clk, because held words are stable while read
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Counter snapshots and acknowledges from clk to hclk, bounded as above
+set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# No hold check from clk to hclk, because held words are stable while read
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
