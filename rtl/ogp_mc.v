@@ -1,0 +1,331 @@
+// Motion compensation
+module ogp_mc (
+    input  wire         clk,
+    input  wire         core_reset,
+
+    input  wire         cfg_push,
+    input  wire [334:0] cfg_data,
+    output wire [1:0]   cfg_used,
+
+    input  wire         pt_valid,
+    output wire         pt_ready,
+    input  wire [55:0]  pt_data,
+
+    output wire         stage_valid,
+    input  wire         stage_ready,
+    output wire [63:0]  stage_word,
+
+    output wire         tile_valid,
+    input  wire         tile_ready,
+    output wire [100:0] tile_word,
+
+    output wire         count_points
+);
+
+    // Configuration queue
+    reg  [334:0] entry0;
+    reg  [334:0] entry1;
+    reg          write_slot;
+    reg          read_slot;
+    reg  [1:0]   entry_count;
+    reg  [334:0] active;
+
+    // Point input
+    reg          tile_first;
+    reg          point_busy;
+    reg  [1:0]   phase;
+    reg  [53:0]  point;
+    reg  [2:0]   point_flags;
+    reg  [1:0]   pending;
+    reg          tile_pending;
+    reg          count_points_q;
+
+    wire issue_last = point_busy & (phase == 2'd2);
+    wire point_free = ~point_busy | issue_last;
+    wire config_ready = (entry_count != 2'd0) & tile_ready & ~tile_pending;
+
+    // Admit a beat only while the output queue can take its word, so the pipeline never stalls
+    assign pt_ready = ~core_reset & point_free & (pending != 2'd3) & (~tile_first | config_ready);
+
+    wire accept = pt_valid & pt_ready;
+    wire push_entry = cfg_push & (entry_count != 2'd2);
+    wire pop_entry = accept & tile_first;
+    wire stage_pop = stage_valid & stage_ready;
+
+    // Store pushed entries
+    always @(posedge clk) begin
+        if (push_entry & ~write_slot) begin
+            entry0 <= cfg_data;
+        end
+        if (push_entry & write_slot) begin
+            entry1 <= cfg_data;
+        end
+    end
+
+    // Track queue occupancy
+    always @(posedge clk) begin
+        if (core_reset) begin
+            write_slot <= 1'b0;
+            read_slot <= 1'b0;
+            entry_count <= 2'd0;
+        end else begin
+            if (push_entry) begin
+                write_slot <= ~write_slot;
+            end
+            if (pop_entry) begin
+                read_slot <= ~read_slot;
+            end
+            entry_count <= entry_count + {1'b0, push_entry} - {1'b0, pop_entry};
+        end
+    end
+
+    // Pop the tile's entry at its first beat
+    always @(posedge clk) begin
+        if (pop_entry) begin
+            active <= read_slot ? entry1 : entry0;
+        end
+    end
+
+    // Send the builder part once per tile
+    always @(posedge clk) begin
+        if (core_reset) begin
+            tile_pending <= 1'b0;
+        end else if (pop_entry) begin
+            tile_pending <= 1'b1;
+        end else if (tile_ready) begin
+            tile_pending <= 1'b0;
+        end
+    end
+
+    assign tile_valid = tile_pending;
+    assign tile_word = active[334:234];
+    assign cfg_used = entry_count;
+
+    // Follow tile boundaries
+    always @(posedge clk) begin
+        if (core_reset) begin
+            tile_first <= 1'b1;
+        end else if (accept) begin
+            tile_first <= pt_data[55];
+        end
+    end
+
+    // Capture the accepted beat
+    always @(posedge clk) begin
+        if (accept) begin
+            point <= pt_data[53:0];
+            point_flags <= {tile_first, pt_data[55], pt_data[54]};
+        end
+    end
+
+    // Step through the three output rows
+    always @(posedge clk) begin
+        if (core_reset) begin
+            point_busy <= 1'b0;
+            phase <= 2'd0;
+        end else if (accept) begin
+            point_busy <= 1'b1;
+            phase <= 2'd0;
+        end else if (issue_last) begin
+            point_busy <= 1'b0;
+            phase <= 2'd0;
+        end else if (point_busy) begin
+            phase <= phase + 2'd1;
+        end
+    end
+
+    // Count beats between input and output queue
+    always @(posedge clk) begin
+        if (core_reset) begin
+            pending <= 2'd0;
+        end else begin
+            pending <= pending + {1'b0, accept} - {1'b0, stage_pop};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            count_points_q <= 1'b0;
+        end else begin
+            count_points_q <= accept & pt_data[54];
+        end
+    end
+
+    assign count_points = count_points_q;
+
+    // Select the row of the current phase
+    reg  [53:0] row_coefs;
+    reg  [23:0] row_translation;
+
+    always @(*) begin
+        case (phase)
+            2'd0: begin
+                row_coefs = active[53:0];
+                row_translation = active[185:162];
+            end
+            2'd1: begin
+                row_coefs = active[107:54];
+                row_translation = active[209:186];
+            end
+            default: begin
+                row_coefs = active[161:108];
+                row_translation = active[233:210];
+            end
+        endcase
+    end
+
+    // Stage 1: operands
+    reg  [53:0] s1_coefs;
+    reg  [53:0] s1_point;
+    reg  [23:0] s1_translation;
+    reg  [1:0]  s1_row;
+    reg  [2:0]  s1_flags;
+    reg         s1_valid;
+
+    always @(posedge clk) begin
+        s1_coefs <= row_coefs;
+        s1_point <= point;
+        s1_translation <= row_translation;
+        s1_row <= phase;
+        s1_flags <= point_flags;
+    end
+
+    // Stage 2: partial products
+    reg  [80:0] s2_low;
+    reg  [80:0] s2_high;
+    reg  [23:0] s2_translation;
+    reg  [1:0]  s2_row;
+    reg  [2:0]  s2_flags;
+    reg         s2_valid;
+
+    // Stage 3: products
+    reg  [113:0] s3_products;
+    reg  [23:0]  s3_translation;
+    reg  [1:0]   s3_row;
+    reg  [2:0]   s3_flags;
+    reg          s3_valid;
+
+    // Split each 18x18 product on the point operand so a multiply fits in one stage
+    genvar lane;
+    generate
+        for (lane = 0; lane < 3; lane = lane + 1) begin : multiplier
+            wire signed [17:0] coef = s1_coefs[18*lane+17:18*lane];
+            wire signed [9:0]  operand_low = {1'b0, s1_point[18*lane+8:18*lane]};
+            wire signed [8:0]  operand_high = s1_point[18*lane+17:18*lane+9];
+            wire signed [26:0] part_low = coef * operand_low;
+            wire signed [26:0] part_high = coef * operand_high;
+
+            always @(posedge clk) begin
+                s2_low[27*lane+26:27*lane] <= part_low;
+                s2_high[27*lane+26:27*lane] <= part_high;
+            end
+
+            wire signed [26:0] low = s2_low[27*lane+26:27*lane];
+            wire signed [26:0] high = s2_high[27*lane+26:27*lane];
+            wire signed [37:0] product = {{11{low[26]}}, low} + {{2{high[26]}}, high, 9'd0};
+
+            always @(posedge clk) begin
+                s3_products[38*lane+37:38*lane] <= product;
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        s2_translation <= s1_translation;
+        s2_row <= s1_row;
+        s2_flags <= s1_flags;
+        s3_translation <= s2_translation;
+        s3_row <= s2_row;
+        s3_flags <= s2_flags;
+    end
+
+    // Stage 4: sum, round and saturate
+    wire [37:0] translation_term = {{2{s3_translation[23]}}, s3_translation, 12'd0};
+    wire [37:0] accumulator = s3_products[37:0] + s3_products[75:38] + s3_products[113:76] + translation_term + 38'd32768;
+    wire [15:0] unused_fraction = accumulator[15:0];
+    wire        overflow = (accumulator[37:35] != 3'b000) & (accumulator[37:35] != 3'b111);
+    wire [19:0] saturated = accumulator[37] ? 20'h80000 : 20'h7FFFF;
+    wire [19:0] coordinate = overflow ? saturated : accumulator[35:16];
+
+    reg  [19:0] s4_coordinate;
+    reg         s4_saturated;
+    reg  [1:0]  s4_row;
+    reg  [2:0]  s4_flags;
+    reg         s4_valid;
+
+    always @(posedge clk) begin
+        s4_coordinate <= coordinate;
+        s4_saturated <= overflow;
+        s4_row <= s3_row;
+        s4_flags <= s3_flags;
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            s1_valid <= 1'b0;
+            s2_valid <= 1'b0;
+            s3_valid <= 1'b0;
+            s4_valid <= 1'b0;
+        end else begin
+            s1_valid <= point_busy;
+            s2_valid <= s1_valid;
+            s3_valid <= s2_valid;
+            s4_valid <= s3_valid;
+        end
+    end
+
+    // Assemble the staging word
+    reg  [19:0] assembly_x;
+    reg  [19:0] assembly_y;
+    reg         assembly_saturated;
+
+    always @(posedge clk) begin
+        if (s4_valid & (s4_row == 2'd0)) begin
+            assembly_x <= s4_coordinate;
+            assembly_saturated <= s4_saturated;
+        end
+        if (s4_valid & (s4_row == 2'd1)) begin
+            assembly_y <= s4_coordinate;
+            assembly_saturated <= assembly_saturated | s4_saturated;
+        end
+    end
+
+    wire        word_done = s4_valid & (s4_row == 2'd2);
+    wire [63:0] word = {s4_flags, assembly_saturated | s4_saturated, s4_coordinate, assembly_y, assembly_x};
+
+    // Output queue
+    reg  [63:0] queue0;
+    reg  [63:0] queue1;
+    reg  [63:0] queue2;
+    reg  [1:0]  queue_count;
+
+    wire [1:0] queue_slot = queue_count - {1'b0, stage_pop};
+
+    always @(posedge clk) begin
+        if (word_done & (queue_slot == 2'd0)) begin
+            queue0 <= word;
+        end else if (stage_pop) begin
+            queue0 <= queue1;
+        end
+        if (word_done & (queue_slot == 2'd1)) begin
+            queue1 <= word;
+        end else if (stage_pop) begin
+            queue1 <= queue2;
+        end
+        if (word_done & (queue_slot == 2'd2)) begin
+            queue2 <= word;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            queue_count <= 2'd0;
+        end else begin
+            queue_count <= queue_slot + {1'b0, word_done};
+        end
+    end
+
+    assign stage_valid = queue_count != 2'd0;
+    assign stage_word = queue0;
+
+endmodule
