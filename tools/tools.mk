@@ -1,0 +1,47 @@
+# Tools and their rules: technology set-up, synthesis, equivalence
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+TCLSH := tclsh
+
+# Lookup lanes, empty for the RTL's own value
+LANES ?=
+
+TECH := build/tech/kit.tcl
+RTL_FILES := $(wildcard rtl/*.v)
+
+.PHONY: tech synth equiv equiv-final
+
+# Technology set-up from the installed kit
+tech: $(TECH)
+
+$(TECH): flow/setup.tcl
+	$(TCLSH) flow/setup.tcl build/tech
+
+# Synthesis at the slow corner, then a second run with the units kept apart
+# for the counts by unit
+synth: build/synth/ogp.v build/synth/cell_counts.txt
+
+build/synth/ogp.v: $(TECH) $(RTL_FILES) design.json constraints/ogp_func.sdc flow/layer_rc.tcl tools/synth.tcl
+	@echo "synth: synthesizing ogp, log in build/synth/synth.log"
+	mkdir -p build/synth
+	$(SYNTH) tools/synth.tcl build/synth "$(LANES)" > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" build/synth/synth.log
+
+build/synth/cell_counts.txt: build/synth/ogp.v tools/cell_counts.tcl
+	@echo "synth: counting cells by unit, log in build/synth/units.log"
+	$(SYNTH) tools/synth.tcl build/synth/units "$(LANES)" units > build/synth/units.log 2>&1 || { tail -20 build/synth/units.log; exit 1; }
+	$(TCLSH) tools/cell_counts.tcl build/synth/cells.txt build/synth/units/cells.txt > $@
+	cat $@
+
+# Equivalence of the synthesized netlist with the RTL
+equiv: build/synth/ogp.v
+	$(TCLSH) tools/equiv.tcl synth build/synth/ogp.v build/synth/stages
+
+# Equivalence of the final netlist with the RTL, scan held off
+FINAL_NETLIST ?= build/layout/final.v
+
+equiv-final: $(FINAL_NETLIST)
+	$(TCLSH) tools/equiv.tcl final $(FINAL_NETLIST) "" scan
