@@ -344,3 +344,46 @@ the clear sweep, and returns the read data of each set to its user. The
 macros' read data is valid after the edge that follows ``ce`` and holds until
 the next access. A read of a word being written in the same cycle returns the
 old word.
+
+Timing margins
+==============
+
+Every stage before routing times the design with something missing, so each
+stage's setup slack is read against a margin. The margins are in
+``flow/margins.tcl``, and repair at each stage aims at its own margin. The
+correlation requirement is that a stage's worst slack, less its margin, is at
+most 15 ps better than the extracted worst slack of the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin (ps)
+     - Not yet seen by the stage
+   * - floorplan (synthesized netlist)
+     - 120
+     - wires, scan, clock tree, legalization
+   * - placement
+     - 45
+     - clock tree, routing detours
+   * - clock tree
+     - 20
+     - routing detours, layer choice, coupling
+   * - global route
+     - 5
+     - extracted coupling and vias
+
+The worst paths are the bank-cycle paths, from the arbitration to a macro
+address and from a macro's read data to a lane, which cross 265 to 305 um.
+Such a run on M6 and M7 with repeaters takes about 60 ps, which the
+floorplan's netlist, timed without wires, does not see. The clock tree adds
+about 25 ps at those paths, from the skew allowed at the macros (15 ps) and the
+5% derate on the unshared part of a tree of about 300 ps insertion. The scan
+multiplexer adds about 18 ps to every register path, and legalization and
+detours take some 15 ps more, so the floorplan margin is 120 ps. Placement has
+scan and estimated wires, which leaves the clock tree and detours, 45 ps. Once
+the tree is built, the routes still differ from the placement estimate in
+length and layer (20 ps), and after global routing only the extracted coupling
+and via resistance remain (5 ps). These are first values. They are to be
+refitted from the stage slacks and the extracted slack of the first routed
+runs, together with the per-layer wire table in ``flow/layer_rc.tcl``.
