@@ -1,0 +1,56 @@
+# Session after placement
+
+set flow_dir [file dirname [file normalize [info script]]]
+set tech_dir [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]
+if {![file readable $tech_dir/kit.tcl]} {
+    error "no technology set-up in $tech_dir: run the set-up first"
+}
+source $tech_dir/kit.tcl
+source $flow_dir/settings.tcl
+source $flow_dir/margins.tcl
+
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/ogp_func.sdc"}]
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+if {![file readable $layout_dir/$stage_input.odb]} {
+    error "no $stage_input database in $layout_dir: run the earlier stage first"
+}
+
+# Pin the thread count so that runs repeat exactly
+set_thread_count 8
+
+# Load the slow and fast corners
+# Setup is judged at SS and hold at FF. The macros have a typical view
+# only, which serves both corners.
+define_corners ss ff
+foreach lib $slow_libs { read_liberty -corner ss $lib }
+foreach lib $fast_libs { read_liberty -corner ff $lib }
+read_db $layout_dir/$stage_input.odb
+set_dont_use $dont_use_cells
+source $flow_dir/layer_rc.tcl
+
+# Write the stage's slack figures and worst paths
+# The figures file holds one name and value a line, in ps, for the
+# correlation report.
+proc report_stage {stage} {
+    global report_dir
+    set figures [open $report_dir/$stage.figures w]
+    foreach {name corner side} {setup_ss ss max hold_ss ss min setup_ff ff max hold_ff ff min} {
+        set scene [sta::find_scene $corner]
+        set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        puts $figures [format "%s_wns %.2f" $name $wns]
+        puts $figures [format "%s_tns %.2f" $name $tns]
+        puts [format "%s: %s worst slack %.1f ps, total negative %.1f ps" $stage $name $wns $tns]
+    }
+    close $figures
+    report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} \
+        -digits 1 > $report_dir/${stage}_setup_ss.rpt
+    report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew capacitance fanout} \
+        -digits 1 > $report_dir/${stage}_hold_ff.rpt
+    report_clock_skew -digits 1 > $report_dir/${stage}_skew.rpt
+    report_clock_skew -hold -digits 1 >> $report_dir/${stage}_skew.rpt
+    report_clock_latency -digits 1 > $report_dir/${stage}_latency.rpt
+    report_design_area
+}
