@@ -3,7 +3,12 @@
 set stage_input place
 source [file join [file dirname [file normalize [info script]]] stage.tcl]
 source $flow_dir/clock_arrivals.tcl
+source $flow_dir/hold_repair.tcl
 read_sdc $sdc_file
+
+# Record the placed timing
+estimate_parasitics -placement
+report_stage placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -142,101 +147,8 @@ report_stage clock_tree_built
 # Repair setup
 repair_timing -setup -setup_margin $stage_margin(clock_tree)
 
-# Find the arbitration-to-address path
-# The arbitration drives the macro address and enable in the cycle that it
-# grants, with a few tens of ps to spare at SS, so hold buffers must not land
-# on those nets. Hold into the macros is mended on the builder and clear
-# inputs of the set select instead.
-set arbitration_pattern {u_arbiter.*}
-set macro_control_pattern {^(addr_in|ce_in)}
-set control_pins {}
-foreach pin $macro_pins {
-    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
-        if {[regexp $macro_control_pattern [get_property $other name]]} { lappend control_pins $other }
-    }
-}
-set arbitration_registers [get_cells -filter "is_sequential" $arbitration_pattern]
-if {![llength $arbitration_registers]} { error "cts: no arbitration register matches $arbitration_pattern" }
-
-# Return the pins on paths from the arbitration registers to the macro pins
-proc arbitration_paths {registers control_pins} {
-    set reached {}
-    foreach pin [get_fanout -from [get_pins -of_objects $registers -filter "direction == output"]] {
-        dict set reached [get_full_name $pin] 1
-    }
-    set pins {}
-    foreach pin [get_fanin -to $control_pins] {
-        if {[dict exists $reached [get_full_name $pin]]} { dict set pins [get_full_name $pin] $pin }
-    }
-    return $pins
-}
-
-set protected {}
-set path_cells {}
-dict for {name pin} [arbitration_paths $arbitration_registers $control_pins] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net]} { dict set protected [get_full_name $net] $net }
-    dict set path_cells [get_full_name [get_cells -of_objects $pin]] 1
-}
-puts "cts: [dict size $protected] nets from the arbitration to [llength $control_pins] macro pins kept free of hold buffers"
-
 # Repair hold
-# The margin covers the step from estimated to extracted wires at FF.
-set hold_margin 5
-set_dont_touch [dict values $protected]
-repair_timing -hold -hold_margin $hold_margin
-
-# Mend hold on the builder and clear side of the set select
-# The repair buffers only the net at a failing pin, which is protected here,
-# so each macro pin that still misses hold gets a delay cell where its worst
-# path leaves the protected nets. A path that runs from the arbitration alone
-# is left and listed.
-set hold_cell [lindex [lsort [lsearch -all -inline $hold_cells HB*]] end]
-set setup_reserve [expr {$stage_margin(clock_tree) + 40}]
-for {set round 1} {$round <= 8} {incr round} {
-    set inserted 0
-    set left 0
-    foreach end [find_timing_paths -path_delay min -scenes ff -to $control_pins \
-                     -endpoint_path_count 1 -group_path_count 100000 -slack_max $hold_margin] {
-        set entry ""
-        foreach point [lreverse [get_property $end points]] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "input"} continue
-            set net [get_nets -quiet -of_objects $pin]
-            if {![llength $net] || [dict exists $protected [get_full_name $net]]} continue
-            set entry $pin
-            break
-        }
-        if {$entry eq "" || [get_property $entry slack_max] < $setup_reserve} {
-            incr left
-            continue
-        }
-        insert_buffer -buffer_cell $hold_cell -load_pins $entry -buffer_name hold_macro -net_name hold_macro
-        incr inserted
-    }
-    puts "cts: hold round $round, $inserted delay cells before the set select, $left macro pins it cannot mend"
-    if {!$inserted} break
-    estimate_parasitics -placement
-}
-unset_dont_touch [dict values $protected]
-
-# List the macro pins that still miss hold
-set channel [open $report_dir/clock_tree_macro_hold.rpt w]
-foreach end [find_timing_paths -path_delay min -scenes ff -to $control_pins \
-                 -endpoint_path_count 1 -group_path_count 100000 -slack_max 0] {
-    puts $channel [format "%-40s %7.1f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
-}
-close $channel
-
-# Check that no cell joined the arbitration-to-address path
-set added {}
-dict for {name pin} [arbitration_paths $arbitration_registers $control_pins] {
-    set cell [get_full_name [get_cells -of_objects $pin]]
-    if {![dict exists $path_cells $cell]} { dict set added $cell 1 }
-}
-if {[dict size $added]} {
-    error "cts: hold repair put [dict size $added] cells on the arbitration-to-address path, such as [lindex [dict keys $added] 0]"
-}
+repair_hold_off_arbitration clock_tree $hold_margin placement
 
 # Legalize
 detailed_placement

@@ -54,3 +54,41 @@ proc report_stage {stage} {
     report_clock_latency -digits 1 > $report_dir/${stage}_latency.rpt
     report_design_area
 }
+
+# Return the fill cells in every threshold flavour that the library holds
+# The placer fills a gap only with cells of its neighbours' implant, so the
+# set-up's LVT list is taken in each flavour.
+proc fill_masters {} {
+    global fill_cells
+    set masters {}
+    foreach cell $fill_cells {
+        foreach flavour {L SL R} {
+            set name [regsub {_[A-Z]+$} $cell _$flavour]
+            if {[[ord::get_db] findMaster $name] ne "NULL"} { lappend masters $name }
+        }
+    }
+    return $masters
+}
+
+# Route in detail and return the count of the router's violations
+proc route_in_detail {report} {
+    global signal_layers
+    file delete $report
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1]
+    if {![file exists $report]} { error "the router wrote no report $report" }
+    set channel [open $report r]
+    set violations [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $violations
+}
+
+# Extract the routed wires and time with them
+# Extraction reaches the timer through a SPEF file.
+proc time_extracted {spef} {
+    global kit_dir
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}

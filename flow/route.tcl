@@ -1,0 +1,112 @@
+# Routing
+
+set stage_input cts
+source [file join [file dirname [file normalize [info script]]] stage.tcl]
+source $flow_dir/hold_repair.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Derate the layers
+# M2 carries the cells' pin access and the followpin rails, so it keeps the
+# most back. M4 is blocked over the macros by their own obstructions.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.15
+
+# Budget M6 over the macro row
+# M6 is the only horizontal signal layer across the macros, where the lane
+# returns, requests and builder buses run east and west, so nearly all of
+# its tracks are given to the router there.
+set macro_row {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {![llength $macro_row]} {
+        set macro_row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $macro_row lx ly ux uy
+    set macro_row [list [expr {min($lx, [$box xMin])}] [expr {min($ly, [$box yMin])}] \
+        [expr {max($ux, [$box xMax])}] [expr {max($uy, [$box yMax])}]]
+}
+set macro_row [lmap value $macro_row { expr {$value / double($dbu)} }]
+set_global_routing_region_adjustment $macro_row -layer M6 -adjustment 0.05
+puts [format "route: M6 over the macro row %.1f %.1f %.1f %.1f um keeps 95%% of its tracks" {*}$macro_row]
+
+# Route globally
+# The router writes the congestion report only where an edge overflows, so
+# an old report is removed first and a new one means overflow.
+set congestion_report $report_dir/route_congestion.rpt
+file delete $congestion_report
+global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+
+# Stop on overflow
+proc check_overflow {report} {
+    if {![file exists $report]} {
+        puts "route: no global route overflow"
+        return
+    }
+    set channel [open $report r]
+    set edges [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    puts "route: global route overflows on $edges gcell edges, see $report"
+    exit 1
+}
+check_overflow $congestion_report
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+report_stage global_route_first
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $stage_margin(global_route)
+repair_hold_off_arbitration global_route $hold_margin global_routing
+detailed_placement
+check_placement -verbose
+
+# Fill the rows
+# Fill and decap cells go in before detailed routing, because decaps added
+# after it can break spacing to the wires beside them.
+filler_placement [fill_masters]
+global_connect
+global_route -end_incremental -congestion_report_file $congestion_report
+check_overflow $congestion_report
+
+# Record the global route estimate
+# The SPEF of each corner holds the estimated parasitics of every net for
+# the correlation report.
+estimate_parasitics -global_routing -spef_file $report_dir/global_route.spef
+report_stage global_route
+
+# Route in detail
+set violations [route_in_detail $report_dir/route_drc.rpt]
+
+# Check and repair antennas
+set antennas [check_antennas -report_file $report_dir/route_antenna.rpt]
+if {$antennas > 0} {
+    repair_antennas -jumper_only
+    set violations [route_in_detail $report_dir/route_drc.rpt]
+    set antennas [check_antennas -report_file $report_dir/route_antenna.rpt]
+}
+puts "route: $violations router violations, $antennas nets over the antenna rules"
+
+# Save before extraction
+# Extraction drops the router's patches from the database in memory, so the
+# database and the DEF are written first.
+check_placement -verbose
+write_db $layout_dir/route.odb
+write_def $layout_dir/route.def
+
+# Time the routed wires
+time_extracted $report_dir/route.spef
+report_stage route
+set channel [open $report_dir/route.figures a]
+puts $channel "router_violations $violations"
+puts $channel "antenna_nets $antennas"
+close $channel
