@@ -36,3 +36,7 @@ write_sdc $view_dir/$top.sdc
 # Write the parasitics
 time_extracted $view_dir/$top.spef
 report_stage final
+
+# Record the clock arrivals for the figures
+source $flow_dir/clock_arrivals.tcl
+write_clock_arrivals $report_dir/final_arrivals.tsv {ss ff}

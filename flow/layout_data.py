@@ -1,0 +1,179 @@
+"""Layout data from DEF and SPEF files"""
+
+import gzip
+import os
+import re
+
+
+class InputError(Exception):
+    pass
+
+
+def _open(path):
+    if not os.path.isfile(path):
+        raise InputError(f"missing input {path}")
+    return gzip.open(path, "rt") if path.endswith(".gz") else open(path)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def _sections(path, wanted):
+    """Yield (section, statement tokens) for each statement of the wanted DEF sections."""
+    section, tokens, closed = None, [], set()
+    with _open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] in wanted and len(words) > 1:
+                    section = words[0]
+                elif words[0] == "UNITS":
+                    yield "UNITS", words
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                closed.add(section)
+                section = None
+                continue
+            for word in words:
+                tokens.append(word)
+                if word == ";":
+                    yield section, tokens
+                    tokens = []
+    if section is not None:
+        raise InputError(f"{path} ends inside its {section} section")
+    if closed != set(wanted):
+        raise InputError(f"{path} has no {' or '.join(sorted(set(wanted) - closed))} section")
+
+
+def components(path):
+    """Return {instance: master} of a DEF."""
+    found = {}
+    seen_units = False
+    for section, tokens in _sections(path, {"COMPONENTS"}):
+        if section == "UNITS":
+            seen_units = True
+        elif tokens[0] == "-" and len(tokens) > 2:
+            found[plain(tokens[1])] = tokens[2]
+    if not seen_units or not found:
+        raise InputError(f"{path} has no UNITS or no COMPONENTS")
+    return found
+
+
+def net_wires(path):
+    """Return {net: {layer: length in um}} and {net: via count} of the routed signal nets of a DEF."""
+    lengths, vias, scale = {}, {}, None
+    for section, tokens in _sections(path, {"NETS"}):
+        if section == "UNITS":
+            scale = float(tokens[3])
+            continue
+        if tokens[0] != "-":
+            continue
+        name = plain(tokens[1])
+        try:
+            layers, count = {}, 0
+            layer, point, skip, virtual, index = None, None, False, False, 2
+            while index < len(tokens):
+                word = tokens[index]
+                if word in ("ROUTED", "FIXED", "COVER", "NEW"):
+                    layer, point = tokens[index + 1], None
+                    index += 2
+                    continue
+                if word == "+":
+                    layer = None
+                elif layer is None:
+                    pass
+                elif word == "(":
+                    end = tokens.index(")", index)
+                    values = tokens[index + 1:end]
+                    index = end + 1
+                    if skip:
+                        skip = False
+                        continue
+                    x = point[0] if values[0] == "*" else float(values[0])
+                    y = point[1] if values[1] == "*" else float(values[1])
+                    if point is not None and not virtual:
+                        layers[layer] = layers.get(layer, 0.0) + abs(x - point[0]) + abs(y - point[1])
+                    point, virtual = (x, y), False
+                    continue
+                elif word == "RECT":
+                    skip = True
+                elif word == "VIRTUAL":
+                    virtual = True
+                elif word == "MASK":
+                    index += 1
+                elif word != ";":
+                    count += 1
+                index += 1
+        except (IndexError, ValueError, TypeError):
+            raise InputError(f"{path}: cannot read the routing of net {name}") from None
+        if layers:
+            lengths[name] = layers
+            vias[name] = count
+    if scale is None:
+        raise InputError(f"{path} has no UNITS DISTANCE MICRONS")
+    if not lengths:
+        raise InputError(f"{path} has no routed net")
+    lengths = {net: {layer: value / scale for layer, value in layers.items()} for net, layers in lengths.items()}
+    return lengths, vias
+
+
+def spef_nets(path):
+    """Return {net: (total capacitance in fF, total resistance in kohm)} of a SPEF file."""
+    units = {"FF": 1.0, "PF": 1e3, "NF": 1e6}
+    ohms = {"OHM": 1e-3, "KOHM": 1.0}
+    c_scale = r_scale = None
+    names, nets = {}, {}
+    net, section, ended = None, None, 0
+    with _open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words:
+                continue
+            try:
+                head = words[0]
+                if head == "*C_UNIT":
+                    c_scale = float(words[1]) * units[words[2].upper()]
+                elif head == "*R_UNIT":
+                    r_scale = float(words[1]) * ohms[words[2].upper()]
+                elif head == "*D_NET":
+                    net = plain(names.get(words[1], words[1]))
+                    nets[net] = [float(words[2]) * c_scale, 0.0]
+                    section = None
+                elif head in ("*CONN", "*CAP", "*RES"):
+                    section = head
+                elif head == "*END":
+                    net, section = None, None
+                    ended += 1
+                elif net is not None and section == "*RES" and len(words) == 4:
+                    nets[net][1] += float(words[3]) * r_scale
+                elif net is None and re.fullmatch(r"\*\d+", head) and len(words) == 2:
+                    names[head] = words[1]
+            except (IndexError, KeyError, ValueError, TypeError):
+                raise InputError(f"{path}:{number}: cannot read '{line.strip()}'") from None
+    if c_scale is None or r_scale is None:
+        raise InputError(f"{path} has no *C_UNIT or *R_UNIT")
+    if not nets:
+        raise InputError(f"{path} has no *D_NET")
+    if ended != len(nets):
+        raise InputError(f"{path} ends inside a *D_NET")
+    return {name: tuple(values) for name, values in nets.items()}
+
+
+def figures(path):
+    """Return {name: value} of a stage's figures file."""
+    found = {}
+    with _open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 2:
+                raise InputError(f"{path}:{number}: cannot read '{line.strip()}'")
+            try:
+                found[words[0]] = float(words[1])
+            except ValueError:
+                raise InputError(f"{path}:{number}: {words[1]} is no number") from None
+    return found
