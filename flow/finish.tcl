@@ -8,6 +8,7 @@ read_sdc $sdc_file
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/views"}]
 file mkdir $view_dir
 set top [[ord::get_db_block] getName]
+set_thread_count 4
 
 # Save the final database
 # Both are written before extraction, which drops the router's patches.
@@ -29,7 +30,8 @@ foreach macro $macro_cells { lappend merge --black-box $macro }
 exec {*}$merge >@ stdout 2>@ stderr
 
 # Write the netlist and the abstract
-write_verilog -remove_cells [fill_masters] $view_dir/$top.v
+write_verilog -remove_cells [fill_masters] $layout_dir/final.v
+file copy -force $layout_dir/final.v $view_dir/$top.v
 write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
 write_sdc $view_dir/$top.sdc
 

@@ -9,7 +9,7 @@ set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "bu
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/views"}]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/ogp_func.sdc"}]
 set corner $::env(VIEW_CORNER)
-set_thread_count 8
+set_thread_count 4
 
 # Load the corner's libraries
 set libraries [dict get [dict create SS $slow_libs TT $typical_libs FF $fast_libs] $corner]
