@@ -1,0 +1,112 @@
+# Layout after placement: clock tree, routing, ECO, final layout, views and figures
+
+PNR ?= laypnr
+PYTHON ?= python3
+
+LAYOUT_DIR ?= build/layout
+VIEW_DIR ?= build/views
+FIGURE_DIR ?= build/figures
+TOP ?= ogp
+VIEW_CORNERS := ss tt ff
+export LAYOUT_DIR VIEW_DIR
+
+STAGE_INPUTS := flow/stage.tcl flow/settings.tcl flow/margins.tcl flow/layer_rc.tcl \
+	build/tech/kit.tcl constraints/ogp_func.sdc /opt/signoff/sdc.tcl
+
+.PHONY: cts route eco finish views figures FORCE
+
+# Stamp each stage's inputs by their content
+# The stamp is rewritten only when a hash differs, so a stage runs again
+# only when what it reads has changed, not when a file was merely touched.
+define stamp_inputs
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Run a layout stage, keeping its log
+# $(1) stage name, $(2) script
+define run_stage
+	@echo "$(1): running $(2), log in $(LAYOUT_DIR)/$(1).log"
+	$(PNR) -exit $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -40 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	@grep -E "^[a-z_]+: " $(LAYOUT_DIR)/$(1).log | grep -v "^read " || true
+endef
+
+# Clock tree
+cts: $(LAYOUT_DIR)/cts.odb
+
+$(LAYOUT_DIR)/cts.inputs: $(LAYOUT_DIR)/place.odb flow/cts.tcl flow/clock_arrivals.tcl flow/hold_repair.tcl \
+		$(STAGE_INPUTS) FORCE
+	$(stamp_inputs)
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.inputs
+	$(call run_stage,cts,flow/cts.tcl)
+
+# Routing
+route: $(LAYOUT_DIR)/route.odb
+
+$(LAYOUT_DIR)/route.inputs: $(LAYOUT_DIR)/cts.odb flow/route.tcl flow/hold_repair.tcl $(STAGE_INPUTS) FORCE
+	$(stamp_inputs)
+
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.inputs
+	$(call run_stage,route,flow/route.tcl)
+
+# Timing ECO on the routed database
+eco: $(LAYOUT_DIR)/eco.odb
+
+$(LAYOUT_DIR)/eco.inputs: $(LAYOUT_DIR)/route.odb flow/eco.tcl flow/hold_repair.tcl $(STAGE_INPUTS) FORCE
+	$(stamp_inputs)
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.inputs
+	$(call run_stage,eco,flow/eco.tcl)
+
+# Final database, GDS, netlist, abstract, SPEF and SDC
+finish: $(LAYOUT_DIR)/final.odb
+
+$(LAYOUT_DIR)/finish.inputs: $(LAYOUT_DIR)/eco.odb flow/finish.tcl flow/merge_gds.py flow/clock_arrivals.tcl \
+		$(STAGE_INPUTS) FORCE
+	$(stamp_inputs)
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/finish.inputs
+	@test -n "$${PYTHON_EXE:-}" || { echo "finish: PYTHON_EXE must name a Python with the klayout module"; exit 1; }
+	$(call run_stage,finish,flow/finish.tcl)
+
+# Liberty views, one session a corner
+views: $(LAYOUT_DIR)/final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+
+$(LAYOUT_DIR)/views.inputs: $(LAYOUT_DIR)/final.odb flow/timing_model.tcl build/tech/kit.tcl \
+		constraints/ogp_func.sdc /opt/signoff/sdc.tcl FORCE
+	$(stamp_inputs)
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/views.inputs
+	@echo "views: $* corner, log in $(LAYOUT_DIR)/view_$*.log"
+	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) -exit flow/timing_model.tcl > $(LAYOUT_DIR)/view_$*.log 2>&1 \
+		|| { tail -40 $(LAYOUT_DIR)/view_$*.log; exit 1; }
+	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+
+# Figures that sign-off does not measure
+# Every check runs, and the rule fails at the end if any missed.
+figures: $(FIGURE_DIR)/figures.txt
+
+$(FIGURE_DIR)/figures.inputs: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/route.odb flow/layout_data.py \
+		flow/check_slvt.py flow/check_clock.py flow/check_correlation.py flow/fit_rc.py flow/margins.tcl FORCE
+	$(stamp_inputs)
+
+$(FIGURE_DIR)/figures.txt: $(FIGURE_DIR)/figures.inputs
+	@mkdir -p $(FIGURE_DIR)
+	@rm -f $@; missed=0; \
+	run() { name=$$1; shift; echo "figures: $$name"; \
+		if "$$@" 2>&1 | tee $(FIGURE_DIR)/$$name.txt; then echo "$$name met" >> $@.new; \
+		else echo "$$name missed" >> $@.new; missed=1; fi; }; \
+	rm -f $@.new; \
+	run slvt $(PYTHON) flow/check_slvt.py --def $(LAYOUT_DIR)/final.def; \
+	run clock $(PYTHON) flow/check_clock.py --arrivals $(LAYOUT_DIR)/reports/final_arrivals.tsv; \
+	run correlation $(PYTHON) flow/check_correlation.py --def $(LAYOUT_DIR)/route.def \
+		--estimate $(LAYOUT_DIR)/reports/global_route_ss.spef --extracted $(LAYOUT_DIR)/reports/route.spef \
+		--margins flow/margins.tcl --figures $(LAYOUT_DIR)/reports --report $(FIGURE_DIR)/correlation_report.txt; \
+	run layer_rc $(PYTHON) flow/fit_rc.py --def $(LAYOUT_DIR)/route.def --spef $(LAYOUT_DIR)/reports/route.spef \
+		--out $(FIGURE_DIR)/layer_rc_fitted.tcl; \
+	cat $@.new; \
+	if [ $$missed -eq 0 ]; then mv $@.new $@; else rm $@.new; exit 1; fi
+
+FORCE:
