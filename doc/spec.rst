@@ -387,3 +387,123 @@ length and layer (20 ps), and after global routing only the extracted coupling
 and via resistance remain (5 ps). These are first values. They are to be
 refitted from the stage slacks and the extracted slack of the first routed
 runs, together with the per-layer wire table in ``flow/layer_rc.tcl``.
+
+Protocol models
+===============
+
+The set ownership messages and the builder's read-modify-write pipe are
+checked with two Murphi models in ``model/``. You run them with
+``make model``, which is not part of CI. It generates, compiles and runs
+both, prints each state count and fails on an error, a deadlock or a run
+longer than five minutes. ``make model-literal`` runs each model once more
+with one of the rules below turned off and passes only when the model finds
+its counterexample again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time (4 threads)
+     - Result
+   * - ``set_ownership``
+     - 8,482,560
+     - 21 s
+     - no error, no deadlock
+   * - ``builder_pipe``
+     - 2,775,848
+     - 25 s
+     - no error, no deadlock
+
+Set ownership
+-------------
+
+The model starts from the state after a core reset (both sets CLEARING, no
+set ACTIVE) and runs forever, with tile numbers kept modulo 4 so that tile
+``t`` is told apart from tile ``t-2``. It contains the push crossing with the
+free count that software reads, the configuration queue of two entries, motion
+compensation popping an entry at each first beat, two entries of the tile
+queue, two beats of staging, the builder's start and done, the clear sweep,
+the hold point ahead of the hashers, two hashed beats, and a window of two
+beats of two nodes each. Window nodes issue and return their reads in any
+order, which stands for bank conflicts. Tiles have one or more beats.
+
+Build start, build done, window activate and window release reach the set
+states through channels with any delay. A message that the addressed set's
+state does not expect is an error. The model also fails when a push finds the
+queue full, a tile takes another tile's configuration or seed, the builder
+writes a set that is not BUILDING, a lookup reads a set that is not ACTIVE, a
+node tile is hashed with or reads a set recorded for another tile, beats leave
+tile order, two sets are ACTIVE, or no step changes the state.
+
+It leaves out a reset in mid-traffic, cycle timing (any delay between units
+is allowed instead), the store contents, the reorder buffer and ``ctx_ready``,
+the counters, the builder's pipes (checked in the second model), the last two
+entries of the tile queue and the third window beat used at seven lanes.
+
+The model found two faults in the rules of the Sets section as first worded,
+and settled three points that the section leaves open.
+
+#. A first beat that waits only for its set to be BUILDING or BUILT can be
+   hashed with the seed of the tile two before it. Node tiles 0, 1 and 2 of
+   one beat each arrive after a reset. Tile 0 is hashed while set 0 is
+   BUILDING and tile 1 while set 1 is BUILDING. Tile 0 is not yet ACTIVE,
+   because it waits in the hashed queue or its activation has not yet reached
+   the set states. Set 0 reads BUILT for point tile 0, so tile 2 is hashed
+   with tile 0's seed. The first beat of node tile ``t`` is therefore held until
+   its set is BUILDING or BUILT and node tile ``t-2``, the set's previous
+   user, has been activated.
+#. Releasing a set when the reads of the tile's last beat have returned is
+   too early. A two-beat tile whose first beat has two nodes on one bank
+   returns every read of its last beat while the first beat's second node is
+   still waiting, so that node then reads a DIRTY set. ``window_release`` is
+   therefore sent when the tile's last beat has entered the window and no
+   read of the tile is waiting or in flight, which is the last read of the
+   tile in time.
+#. The activation of tile ``t-2`` must be counted at the same edge at which
+   the set state becomes ACTIVE, never earlier. Counted when the arbitration
+   decides, it lets tile ``t`` through while the set still reads BUILT for
+   tile ``t-2``, with the same wrong seed.
+#. The builder's first macro access of a tile follows the change of its set
+   to BUILDING, and the window's first grant of a tile follows the change to
+   ACTIVE, because the bank routes accesses by set state.
+#. The free count that software reads can be stale only low, because it is
+   refreshed at the end of each push crossing and pops only raise it. A push
+   made while it reads above zero therefore always finds room.
+
+Builder pipe
+------------
+
+The model is one pipe clocked cycle by cycle, with the tables the
+specification states and nothing more. A request's registered address drives
+its macro in cycle 0 (read stage), the read data is used in cycle 1 (modify
+stage) and the write drives the macro in cycle 2 (write stage). The modify
+stage takes the write stage's word when both are on the same bank and word,
+comparing bank and word only. A read waits while the write stage holds the
+same bank, and a tile's first read waits while the modify or write stage
+holds a request. Each set has two banks of two bucket words, with three tags
+and two child bits, so buckets can overflow. Tiles alternate between the two
+sets, have one to three read-modify-writes, and start only on a free set. A
+set is freed and cleared when its tile's last write lands.
+
+The model fails when a built set differs from the read-modify-writes applied
+one at a time in issue order, a write lands out of issue order, a read and a
+write meet on one macro in one cycle, a read waits more than two cycles, way 1
+is valid while way 0 is not, or no step changes the state.
+
+It leaves out the other pipes, because pipes own disjoint bank groups and
+share only the wait at a tile's first read. It also leaves out the front end
+(quantization, path compare and hash), the full macro size, tiles longer than
+three read-modify-writes or without any, the 256-cycle clear sweep and
+backpressure other than idle cycles.
+
+Without the wait at a tile's first read, a tile's first read-modify-write
+takes the forwarded word of the previous tile's last write to the same bank
+and word in the other set, and the new set gets the old tile's tag. Removing
+forwarding or the wait on a bank write also fails, so all three rules are
+needed. Comparing the set in the forward would also remove the first fault,
+but the wait is kept because the set cannot become BUILT before every write
+has landed anyway.
+
+Each counterexample is a directed case of the testbench, described in the
+verification notes (``doc/verification.rst``).

@@ -1,0 +1,70 @@
+# Protocol models
+
+MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 4
+MODEL_TIME_LIMIT ?= 300
+MODEL_NAMES := set_ownership builder_pipe
+
+# Rule choices that make model-literal turns off, one run each
+MODEL_LITERAL := set_ownership:HOLD_FOR_PREVIOUS_TILE \
+                 set_ownership:RELEASE_WHEN_DRAINED \
+                 builder_pipe:FIRST_READ_WAITS
+
+RUMUR ?= rumur
+MODEL_CC ?= gcc
+MODEL_CFLAGS := -O2 -mcx16
+
+.PHONY: model model-literal
+
+# Generate, compile and run every model. Each run must end with no error and
+# no deadlock within the time limit.
+model:
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (apt-get install rumur)"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+	@status=0; \
+	for name in $(MODEL_NAMES); do \
+	  echo "model: generating $$name"; \
+	  $(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection stuttering \
+	    --output $(MODEL_BUILD)/$$name.c $(MODEL_DIR)/$$name.m || exit 1; \
+	  $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread || exit 1; \
+	  echo "model: checking $$name"; \
+	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; \
+	  code=$$?; \
+	  states=$$(grep -E '^[[:space:]]*[0-9]+ states' $(MODEL_BUILD)/$$name.log | tail -1 | sed 's/^[[:space:]]*//'); \
+	  if [ $$code -eq 124 ]; then \
+	    echo "model: $$name FAIL, past $(MODEL_TIME_LIMIT) s"; status=1; \
+	  elif [ $$code -eq 0 ] && grep -q 'No error found' $(MODEL_BUILD)/$$name.log; then \
+	    echo "model: $$name PASS, $$states"; \
+	  else \
+	    echo "model: $$name FAIL (exit $$code), $$states"; \
+	    grep -A2 'error trace for' $(MODEL_BUILD)/$$name.log | sed 's/^/  /'; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Run each model with one rule choice turned off. Each run must find its
+# counterexample, whose trace stays in the run's log.
+model-literal:
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (apt-get install rumur)"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+	@status=0; \
+	for item in $(MODEL_LITERAL); do \
+	  name=$${item%%:*}; rule=$${item##*:}; run=$${name}_without_$$rule; \
+	  echo "model: checking $$name without $$rule"; \
+	  sed "s/^  $$rule: true;/  $$rule: false;/" $(MODEL_DIR)/$$name.m > $(MODEL_BUILD)/$$run.m; \
+	  grep -q "^  $$rule: false;" $(MODEL_BUILD)/$$run.m || { echo "model: $$rule not found in $$name.m"; exit 1; }; \
+	  $(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection stuttering \
+	    --output $(MODEL_BUILD)/$$run.c $(MODEL_BUILD)/$$run.m || exit 1; \
+	  $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$run $(MODEL_BUILD)/$$run.c -lpthread || exit 1; \
+	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$run > $(MODEL_BUILD)/$$run.log 2>&1; \
+	  code=$$?; \
+	  message=$$(grep -A2 'error trace for' $(MODEL_BUILD)/$$run.log | sed -n 3p | sed 's/^[[:space:]]*//'); \
+	  if [ $$code -ne 0 ] && [ $$code -ne 124 ] && [ -n "$$message" ]; then \
+	    echo "model: $$run counterexample as expected: $$message"; \
+	  else \
+	    echo "model: $$run FAIL, no counterexample (exit $$code)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
