@@ -10,8 +10,8 @@ const
   NODES: 2;
   CHANNEL_DEPTH: 2;
 
-  -- Rule choices. Setting either to false gives the wording of the Sets
-  -- section as first written, and make model-literal shows its counterexample.
+  -- Rule choices. make model-literal turns each off in turn and expects the
+  -- counterexample that follows.
   HOLD_FOR_PREVIOUS_TILE: true;
   RELEASE_WHEN_DRAINED: true;
 
