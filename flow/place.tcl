@@ -1,0 +1,88 @@
+# Placement
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/views.tcl
+source $flow_dir/settings.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/margins.tcl
+
+read_db $layout_dir/floorplan.odb
+read_sdc $sdc_file
+source $flow_dir/layer_rc.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set margin $stage_margin(placement)
+
+# Place once to order the scan chains
+global_placement -density $place_density
+stitch_scan_chains
+
+# Place for timing and routes
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+
+# Buffer the ports and repair slew, load and fanout
+# The scan_en net reaches every scan flop, so this is also where it gets
+# its buffer tree.
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+repair_design
+
+# Repair setup towards the stage margin
+repair_timing -setup -setup_margin $margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing at SS
+report_worst_slack -max -digits 1
+report_tns -digits 1
+set worst [sta::worst_slack -max]
+puts [format "place: setup WNS %.1f ps, less the stage margin of %d ps %.1f ps" \
+    $worst $margin [expr {$worst - $margin}]]
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $layout_dir/place_paths.rpt
+report_design_area
+
+# Report the scan_en tree
+set block [ord::get_db_block]
+set level_nets [list [$block findNet scan_en]]
+set levels 0
+set widest 0
+set flops 0
+while {[llength $level_nets]} {
+    incr levels
+    set next_nets {}
+    foreach net $level_nets {
+        set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set name [[$iterm getMTerm] getName]
+            if {$name eq "SE"} {
+                incr flops
+            } elseif {$name eq "A"} {
+                set output [[$iterm getInst] findITerm Y]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend next_nets [$output getNet] }
+            }
+        }
+    }
+    set level_nets $next_nets
+}
+puts "place: scan_en reaches $flops scan enables through $levels levels, at most $widest loads a net"
+
+# Report the share of SLVT cells
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+}
+puts [format "place: %d of %d logic cells are SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+write_db $layout_dir/place.odb
+write_def $layout_dir/place.def
+
+# Route globally for the congestion report only
+global_route -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1

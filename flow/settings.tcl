@@ -1,0 +1,64 @@
+# Layout settings by stage
+
+# Floorplan
+# Cells, taps and macros fill this share of the core, which is twice as wide
+# as it is high. The margin is a multiple of both the row height and the M4
+# track pitch, so that macros flush with the core also land their pins on
+# tracks.
+set core_utilization 0.62
+set core_aspect 2.0
+set core_margin 2.16
+set channel_width 10.0
+set macro_halo 1.0
+
+# Store macros by bank and set, staging macros by entry parity
+set bank_macro fakeram_256x64
+set bank_pattern {bank\D*(\d+)}
+set set_pattern {set\D*(\d+)}
+set staging_macro fakeram7_128x64
+
+# Orientation of the two store rows
+# Both rows keep R0, with the address pins at the top of each macro: the
+# address path carries the arbitration and its 16:1 select in the same cycle,
+# so its wire is kept the shorter of the two. The read path starts from a
+# register inside the macro and takes the longer run.
+set set0_orient R0
+set set1_orient R0
+set staging_orient R0
+
+# Taps within 30 um along both wells, with margin
+set tap_distance 25
+
+# Pins
+set north_layers {M5 M7}
+set west_layers {M4 M6}
+set pin_corner_space 2.0
+
+# Power grid
+set rail_width 0.018
+set m9_width 0.8
+set m9_macro_width 0.4
+set m9_spacing 0.56
+set m8_width 0.24
+set m8_spacing 0.56
+set m8_pitch 10.8
+set m8_offset 2.0
+set macro_strap_width 0.216
+set macro_strap_spacing 0.216
+set macro_strap_pitch 4.8
+set macro_strap_offset 1.5
+set upper_cut_pitch 0.114
+
+# Scan
+set scan_chains_core 15
+set scan_chain_bus 15
+set sync_first_stage {(sync_stage1|reset_n_stage1)}
+set scan_buffer BUFx2_ASAP7_75t_L
+set buffer_cell BUFx2_ASAP7_75t_L
+
+# Placement
+set place_density 0.70
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
