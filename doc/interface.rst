@@ -1,6 +1,325 @@
-=====================
+======================
 Alpamayo-OGP interface
-=====================
+======================
+
+Alpamayo-OGP takes current-frame node descriptors and reference points on two
+valid/ready streams on ``clk`` and returns one context beat for every node
+beat on a third. Software configures it through an AHB-Lite slave on
+``hclk``. The three streams sit on the north edge, next to the geometry
+coder, and the register interface, clocks, resets and scan sit on the west
+edge. The functions behind the ports are given in the specification, and the
+integration notes cover the clocks, resets and physical interface at chip
+level.
+
+Ports
+=====
+
+External delay is the part of the clock period used outside the block, for
+input and output alike, in the functional mode. In the scan shift mode both
+clocks run at 100 MHz and every port has 3 ns outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Side
+     - External delay
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock
+     - west
+     - none
+     - core clock, 1.375 GHz (727 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - none
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     - clock
+     - west
+     - none
+     - register interface clock, 500 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - none
+     - register interface reset, active low
+   * - ``node_valid``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - 290 ps
+     - a node beat is offered
+   * - ``node_ready``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - 290 ps
+     - the block takes a node beat
+   * - ``node_data``
+     - in
+     - 320
+     - ``clk``
+     - north
+     - 290 ps
+     - eight node descriptors of 40 bits
+   * - ``node_mask``
+     - in
+     - 8
+     - ``clk``
+     - north
+     - 290 ps
+     - bit ``s`` marks descriptor ``s`` valid
+   * - ``node_last``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - 290 ps
+     - last beat of a node tile
+   * - ``ctx_valid``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - 290 ps
+     - a context beat is offered
+   * - ``ctx_ready``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - 290 ps
+     - the geometry coder takes a context beat
+   * - ``ctx_data``
+     - out
+     - 448
+     - ``clk``
+     - north
+     - 290 ps
+     - eight context words of 56 bits
+   * - ``ctx_mask``
+     - out
+     - 8
+     - ``clk``
+     - north
+     - 290 ps
+     - ``node_mask`` of the node beat
+   * - ``ctx_last``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - 290 ps
+     - ``node_last`` of the node beat
+   * - ``pt_valid``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - 360 ps
+     - a point beat is offered
+   * - ``pt_ready``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - 360 ps
+     - the block takes a point beat
+   * - ``pt_data``
+     - in
+     - 56
+     - ``clk``
+     - north
+     - 360 ps
+     - one reference point with its flags
+   * - ``hsel``
+     - in
+     - 1
+     - ``hclk``
+     - west
+     - 1.0 ns
+     - slave select
+   * - ``haddr``
+     - in
+     - 12
+     - ``hclk``
+     - west
+     - 1.0 ns
+     - byte address
+   * - ``htrans``
+     - in
+     - 2
+     - ``hclk``
+     - west
+     - 1.0 ns
+     - transfer type, NONSEQ or SEQ starts a transfer
+   * - ``hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - west
+     - 1.0 ns
+     - write when high
+   * - ``hsize``
+     - in
+     - 3
+     - ``hclk``
+     - west
+     - 1.0 ns
+     - transfer size
+   * - ``hburst``
+     - in
+     - 3
+     - ``hclk``
+     - west
+     - 1.0 ns
+     - burst type
+   * - ``hprot``
+     - in
+     - 4
+     - ``hclk``
+     - west
+     - 1.0 ns
+     - protection control
+   * - ``hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - west
+     - 1.0 ns
+     - write data
+   * - ``hready``
+     - in
+     - 1
+     - ``hclk``
+     - west
+     - 1.0 ns
+     - the previous transfer on the bus has ended
+   * - ``hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - west
+     - 1.0 ns
+     - read data
+   * - ``hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - west
+     - 1.0 ns
+     - low for a wait state
+   * - ``hresp``
+     - out
+     - 1
+     - ``hclk``
+     - west
+     - 1.0 ns
+     - transfer response
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk`` and ``hclk``
+     - west
+     - 290 ps
+     - shift the scan chains when high, held at 0 in functional use
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk`` for chains 0 to 14, ``hclk`` for chain 15
+     - west
+     - 290 ps
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk`` for chains 0 to 14, ``hclk`` for chain 15
+     - west
+     - 290 ps
+     - scan chain outputs
+
+Bus layouts
+===========
+
+Slot ``s`` of a node beat is ``node_data[40*s+39:40*s]`` and of a context
+beat ``ctx_data[56*s+55:56*s]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - node descriptor ``morton``
+     - 29:0
+     - node key, right-aligned, three bits a level, ``{z, y, x}`` from the top of each group
+   * - node descriptor ``level``
+     - 33:30
+     - level of the node, 0 (root) to 9
+   * - node descriptor ``neighbors``
+     - 39:34
+     - occupancy of the face neighbors in the current frame, ``-x``, ``+x``, ``-y``, ``+y``, ``-z``, ``+z`` from bit 34
+   * - context word, child ``c``
+     - ``7*c+6:7*c``
+     - ``{predicted, context[5:0]}``
+   * - context field
+     - 5, 4, 3:2, 1:0
+     - reference hit ``h``, reference bit ``r[c]``, occupied siblings, occupied neighbors
+   * - point ``x``, ``y``, ``z``
+     - 17:0, 35:18, 53:36
+     - coordinates, 18-bit signed integers
+   * - point valid
+     - 54
+     - the beat carries a point
+   * - point last
+     - 55
+     - last beat of a point tile
+
+A slot whose mask bit is clear gives a context word of zero. A point beat
+with bit 54 low carries no point but still counts for tile boundaries, so an
+empty point tile is a single beat with bit 54 low and bit 55 high.
+
+Handshakes
+==========
+
+The three streams follow the same rules.
+
+* A beat is transferred at a rising edge of ``clk`` at which valid and ready
+  are both high.
+* A source that raises valid holds valid, data, mask and last unchanged until
+  the beat is transferred. The block does the same on the context stream,
+  except that a core reset can withdraw a context beat.
+* A source must not wait for ready before it raises valid. The block's ready
+  outputs never depend on the valid input in the same cycle, and
+  ``ctx_valid`` never depends on ``ctx_ready``.
+* ``pt_ready`` is low at the first beat of a point tile while the
+  configuration queue is empty or the builder's tile queue is full. Motion
+  compensation takes at most one point beat every three cycles.
+* Node tiles and point tiles are numbered separately from 0 after a core
+  reset, and node tile ``t`` is looked up in the store built from point tile
+  ``t``. No context beat of node tile ``t`` is offered before point tile
+  ``t`` has been built.
+* A node beat with an empty mask passes through like any other beat, and
+  every node beat gives exactly one context beat, in order.
+
+The AHB-Lite slave takes each transfer in the usual address and data phases,
+as described under Registers. Masters must drive IDLE transfers while
+``hresetn`` is low, as AHB-Lite requires.
 
 Registers
 =========
@@ -118,3 +437,97 @@ states until it ends and is then completed normally. After its reset a
 requester waits for the acknowledge to be low before raising a new request.
 Holding registers are not cleared by their own domain's reset, so a transfer
 cut by either reset is never torn.
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, or states that their order is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Resource
+     - Outcome
+   * - two window nodes of one bank in one cycle
+     - a store bank
+     - The node of the older beat wins, and within one beat the lower slot
+       wins. The loser stays in the window and asks again in the next cycle,
+       and no lane waits for it.
+   * - more than ``LANES`` banks won in one cycle
+     - the lanes
+     - The ``LANES`` oldest winners get a lane. The others stay in the window.
+   * - a builder read and an older builder write to the same word, still in
+       flight
+     - a store word
+     - The read takes the forwarded word, so it sees the write.
+   * - a builder read and a builder write to the same bank in one cycle
+     - a store macro
+     - The read waits one cycle.
+   * - the first builder read of a point tile and the writes of the tile
+       before it
+     - the builder pipes
+     - The read waits until every write of the tile before has landed.
+   * - two builder pipes
+     - a store bank
+     - They never meet, because each pipe owns a fixed group of banks.
+   * - lookups, the builder and the clear sweep
+     - one set of the store
+     - They never meet. A set is read by lookups only while ACTIVE, written by
+       the builder only while BUILDING and written by the clear sweep only
+       while CLEARING.
+   * - a node tile and a point tile of the same number
+     - one set of the store
+     - The node tile waits until the point tile's set is BUILT and every
+       read of the node tile before it has returned. The point tile waits
+       until the set is EMPTY. Otherwise the order of the two streams is free.
+   * - a push and the first beat of a point tile
+     - the configuration queue
+     - The tile takes the oldest queued entry. A push whose crossing has not
+       ended when the tile's first beat arrives is not seen by that tile.
+       ``pt_ready`` stays low at the first beat until an entry exists.
+   * - a push while free entries reads 0
+     - the configuration queue
+     - The push is ignored and sets push rejected. Free entries reads 0 from
+       a push until its crossing has ended, so a second push written before
+       then is rejected too.
+   * - a push and a core reset
+     - the configuration queue
+     - A push still in its crossing is cancelled, and the queue is empty
+       after the reset. Core reset seen is set.
+   * - a push and a register-interface reset
+     - the configuration queue
+     - The entry reaches the queue whole or not at all. Free entries reads 0
+       for a few cycles after the reset, then shows which happened.
+   * - a snapshot and a core reset
+     - the counters
+     - The copy is taken wholly before or wholly after the reset. Counters
+       copied after the reset start from 0.
+   * - a snapshot and a register-interface reset
+     - the snapshot registers
+     - The snapshot is cancelled. The six counter registers read 0 and
+       snapshot busy reads 0 after the reset, and the core's counters are
+       unchanged. Write ``COMMAND`` bit 1 again for a new copy.
+   * - a snapshot while snapshot busy reads 1
+     - the snapshot registers
+     - The second snapshot is ignored.
+   * - a counted event and the copy in one core cycle
+     - the counters
+     - The event is in the next snapshot, not this one.
+   * - a read of a counter register and the end of a snapshot
+     - the snapshot registers
+     - The order is free for that read. Read the counters after snapshot
+       busy reads 0 to get one consistent copy.
+   * - two writes to one register
+     - a register
+     - The later transfer wins. A push copies every value written by a
+       transfer before the push's ``COMMAND`` write and none after it.
+   * - a write to ``COMMAND`` with bits 0 and 1 set
+     - ``COMMAND``
+     - A push and a snapshot both start, each as if written alone, so either
+       can be ignored by its own rule.
+   * - a write clearing a sticky ``STATUS`` bit and a new event for it in one
+       cycle
+     - ``STATUS``
+     - The event wins and the bit stays set.
