@@ -48,34 +48,35 @@ modes = ["shift"]
 reason = "while the chains shift, the synchronizer stages take their scan inputs and the reset ports reach no flop"
 
 # Handshakes between hclk and clk
+# Register names end in a star because synthesis adds the kind of flop to them.
 [[crossing]]
 scheme = "synchroniser"
 from = [
-    "u_regs.u_bus.push_request_q",
-    "u_regs.u_bus.snapshot_request_q",
-    "u_regs.u_bus.notice_ack_q",
+    "u_regs.u_bus.push_request_q*",
+    "u_regs.u_bus.snapshot_request_q*",
+    "u_regs.u_bus.notice_ack_q*",
 ]
 reason = "four-phase requests and the reset-notice acknowledge from the bus side, each through a two-stage synchronizer into clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = [
-    "u_regs.u_core.push_ack_q",
-    "u_regs.u_core.snapshot_ack_q",
-    "u_regs.u_core.notice_request_q",
-    "u_regs.u_core.used_gray_q",
+    "u_regs.u_core.push_ack_q*",
+    "u_regs.u_core.snapshot_ack_q*",
+    "u_regs.u_core.notice_request_q*",
+    "u_regs.u_core.used_gray_q*",
 ]
 reason = "acknowledges, the reset notice and the Gray-coded queue count from the core, each bit through a two-stage synchronizer into hclk"
 
 # Held words
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_bus.push_hold_q"]
+from = ["u_regs.u_bus.push_hold_q*"]
 reason = "the configuration word is loaded before the push request rises and held until the acknowledge falls, and the core takes it only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_core.counter_hold_q"]
+from = ["u_regs.u_core.counter_hold_q*"]
 reason = "the counter copy is loaded as the acknowledge rises and held until the next request, and the bus side takes it only on the synchronized acknowledge"
 
 # Unread and constant ports
