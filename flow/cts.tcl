@@ -112,20 +112,27 @@ global_connect
 
 # Size the macro buffers to the lane flops
 # Every size is tried on all macro buffers at once. Each macro keeps the size
-# that brings its clock nearest the lane flops' mean arrival at SS.
+# whose larger offset from the lane flops' mean arrival, at SS or FF, is the
+# smaller.
 set lanes [lane_clock_pins]
+set offset {}
 foreach cell $cts_buffers {
     foreach buffer $macro_buffers { replace_cell $buffer $cell }
     estimate_parasitics -placement
-    set lane_mean [lane_mean_arrival $lanes ss]
-    foreach pin $macro_pins {
-        dict set offset [get_full_name $pin] $cell [expr {[clock_arrival $pin ss] - $lane_mean}]
+    foreach corner {ss ff} {
+        set lane_mean [lane_mean_arrival $lanes $corner]
+        foreach pin $macro_pins {
+            set gap [expr {abs([clock_arrival $pin $corner] - $lane_mean)}]
+            dict set offset [get_full_name $pin] $cell [expr {
+                [dict exists $offset [get_full_name $pin] $cell] ?
+                max($gap, [dict get $offset [get_full_name $pin] $cell]) : $gap}]
+        }
     }
 }
 foreach pin $macro_pins buffer $macro_buffers {
     set best ""
     dict for {cell value} [dict get $offset [get_full_name $pin]] {
-        if {$best eq "" || abs($value) < abs([dict get $offset [get_full_name $pin] $best])} { set best $cell }
+        if {$best eq "" || $value < [dict get $offset [get_full_name $pin] $best]} { set best $cell }
     }
     replace_cell $buffer $best
 }

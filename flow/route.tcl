@@ -11,19 +11,21 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Derate the layers
-# M2 carries the cells' pin access and the followpin rails, so it keeps the
-# most back. M4 is blocked over the macros by their own obstructions.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.15
+# The router counts an edge over its derated capacity as overflow even where
+# tracks are free, so the derates are kept low and read from the congestion
+# map: M2 keeps the most back for pin access, and M6 over the macro row keeps
+# all its tracks.
+set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.05
 
 # Budget M6 over the macro row
 # M6 is the only horizontal signal layer across the macros, where the lane
-# returns, requests and builder buses run east and west, so nearly all of
-# its tracks are given to the router there.
+# returns, requests and builder buses run east and west, so every track
+# that the grid leaves is given to the router there.
 set macro_row {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -36,15 +38,15 @@ foreach inst [$block getInsts] {
         [expr {max($ux, [$box xMax])}] [expr {max($uy, [$box yMax])}]]
 }
 set macro_row [lmap value $macro_row { expr {$value / double($dbu)} }]
-set_global_routing_region_adjustment $macro_row -layer M6 -adjustment 0.05
-puts [format "route: M6 over the macro row %.1f %.1f %.1f %.1f um keeps 95%% of its tracks" {*}$macro_row]
+set_global_routing_region_adjustment $macro_row -layer M6 -adjustment 0.0
+puts [format "route: M6 over the macro row %.1f %.1f %.1f %.1f um keeps all its tracks" {*}$macro_row]
 
 # Route globally
 # The router writes the congestion report only where an edge overflows, so
 # an old report is removed first and a new one means overflow.
 set congestion_report $report_dir/route_congestion.rpt
 file delete $congestion_report
-global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
 
 # Stop on overflow
 proc check_overflow {report} {
