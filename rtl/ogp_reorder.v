@@ -1,0 +1,145 @@
+// Reorder buffer of eight beats
+module ogp_reorder #(
+    parameter LANES = 6
+) (
+    input  wire               clk,
+    input  wire               core_reset,
+
+    output wire               alloc_ready,
+    output wire [2:0]         alloc_index,
+    input  wire               alloc_valid,
+    input  wire [7:0]         alloc_mask,
+    input  wire [7:0]         alloc_lookup,
+    input  wire               alloc_last,
+    input  wire [47:0]        alloc_neighbors,
+
+    input  wire [LANES-1:0]   write_valid,
+    input  wire [LANES*6-1:0] write_address,
+    input  wire [LANES-1:0]   write_hit,
+    input  wire [LANES*8-1:0] write_occupancy,
+
+    output wire               head_valid,
+    input  wire               head_ready,
+    output wire [7:0]         head_mask,
+    output wire               head_last,
+    output wire [47:0]        head_neighbors,
+    output wire [7:0]         head_hit,
+    output wire [63:0]        head_occupancy
+);
+
+    integer entry;
+    integer slot;
+    integer lane;
+
+    // Entries
+    reg [7:0]   used;
+    reg [63:0]  mask;
+    reg [63:0]  lookup;
+    reg [7:0]   last;
+    reg [383:0] neighbors;
+    reg [63:0]  done;
+    reg [63:0]  hit;
+    reg [511:0] occupancy;
+
+    reg [2:0] tail;
+    reg [2:0] head;
+
+    assign alloc_index = tail;
+    assign alloc_ready = ~used[tail];
+
+    wire release_head = head_valid & head_ready;
+
+    // Decode the lane writes by entry and slot
+    reg [63:0]  write_select;
+    reg [63:0]  write_hit_select;
+    reg [511:0] write_occupancy_select;
+
+    always @* begin
+        write_select = 64'd0;
+        write_hit_select = 64'd0;
+        write_occupancy_select = 512'd0;
+        for (slot = 0; slot < 64; slot = slot + 1) begin
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                if (write_valid[lane] && write_address[6*lane +: 6] == slot[5:0]) begin
+                    write_select[slot] = 1'b1;
+                    write_hit_select[slot] = write_hit_select[slot] | write_hit[lane];
+                    write_occupancy_select[8*slot +: 8] = write_occupancy_select[8*slot +: 8] | write_occupancy[8*lane +: 8];
+                end
+            end
+        end
+    end
+
+    // Write the lookup results
+    always @(posedge clk) begin
+        for (slot = 0; slot < 64; slot = slot + 1) begin
+            if (write_select[slot]) begin
+                hit[slot] <= write_hit_select[slot];
+                occupancy[8*slot +: 8] <= write_occupancy_select[8*slot +: 8];
+            end
+        end
+    end
+
+    // Open an entry for each hashed beat
+    always @(posedge clk) begin
+        for (entry = 0; entry < 8; entry = entry + 1) begin
+            if (alloc_valid && tail == entry[2:0]) begin
+                mask[8*entry +: 8] <= alloc_mask;
+                lookup[8*entry +: 8] <= alloc_lookup;
+                last[entry] <= alloc_last;
+                neighbors[48*entry +: 48] <= alloc_neighbors;
+            end
+        end
+    end
+
+    // Mark slots done: those with no lookup at once, the rest as lanes write
+    always @(posedge clk) begin
+        for (entry = 0; entry < 8; entry = entry + 1) begin
+            if (alloc_valid && tail == entry[2:0]) begin
+                done[8*entry +: 8] <= ~alloc_lookup;
+            end else begin
+                done[8*entry +: 8] <= done[8*entry +: 8] | write_select[8*entry +: 8];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            used <= 8'd0;
+            tail <= 3'd0;
+            head <= 3'd0;
+        end else begin
+            for (entry = 0; entry < 8; entry = entry + 1) begin
+                if (alloc_valid && tail == entry[2:0]) begin
+                    used[entry] <= 1'b1;
+                end else if (release_head && head == entry[2:0]) begin
+                    used[entry] <= 1'b0;
+                end
+            end
+            if (alloc_valid) begin
+                tail <= tail + 3'd1;
+            end
+            if (release_head) begin
+                head <= head + 3'd1;
+            end
+        end
+    end
+
+    // Release the head entry once all its slots are done
+    wire [7:0] head_lookup = lookup[8*head +: 8];
+    wire [7:0] head_done = done[8*head +: 8];
+    wire [63:0] head_result = occupancy[64*head +: 64];
+
+    assign head_valid = used[head] & (&head_done);
+    assign head_mask = mask[8*head +: 8];
+    assign head_last = last[head];
+    assign head_neighbors = neighbors[48*head +: 48];
+    assign head_hit = hit[8*head +: 8] & head_lookup;
+
+    genvar s;
+    generate
+        for (s = 0; s < 8; s = s + 1) begin : g_slot
+            assign head_occupancy[8*s +: 8] = head_result[8*s +: 8] & {8{head_lookup[s]}};
+        end
+    endgenerate
+
+endmodule
