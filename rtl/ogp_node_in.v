@@ -1,0 +1,179 @@
+// Node port and hashers
+module ogp_node_in (
+    input  wire         clk,
+    input  wire         core_reset,
+
+    input  wire         node_valid,
+    output wire         node_ready,
+    input  wire [319:0] node_data,
+    input  wire [7:0]   node_mask,
+    input  wire         node_last,
+
+    input  wire [5:0]   set_state,
+    input  wire [63:0]  set_seed,
+    input  wire [7:0]   set_levels,
+    input  wire         window_activate,
+
+    input  wire         alloc_ready,
+    input  wire [2:0]   alloc_index,
+    output wire         alloc_valid,
+    output wire [7:0]   alloc_mask,
+    output wire [7:0]   alloc_lookup,
+    output wire         alloc_last,
+    output wire [47:0]  alloc_neighbors,
+
+    input  wire         advance,
+    output wire [271:0] window_hash,
+    output reg          incoming_valid,
+    output reg  [7:0]   incoming_lookup,
+    output reg          incoming_first,
+    output reg          incoming_last,
+    output reg  [2:0]   incoming_tile,
+    output reg  [2:0]   incoming_index
+);
+
+    localparam [2:0] BUILDING = 3'd2;
+    localparam [2:0] BUILT = 3'd3;
+
+    // Input register and skid buffer
+    reg         ready;
+    reg         main_valid;
+    reg [319:0] main_data;
+    reg [7:0]   main_mask;
+    reg         main_last;
+    reg         skid_valid;
+    reg [319:0] skid_data;
+    reg [7:0]   skid_mask;
+    reg         skid_last;
+
+    wire accept = node_valid & node_ready;
+    wire take;
+
+    assign node_ready = ready & ~core_reset;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            main_valid <= 1'b0;
+            skid_valid <= 1'b0;
+            ready <= 1'b0;
+        end else begin
+            if (skid_valid) begin
+                if (take) begin
+                    skid_valid <= 1'b0;
+                end
+            end else if (accept & main_valid & ~take) begin
+                skid_valid <= 1'b1;
+            end
+            if (take | ~main_valid) begin
+                main_valid <= skid_valid | accept;
+            end
+            ready <= ~(skid_valid & ~take) & ~(accept & main_valid & ~take);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take | ~main_valid) begin
+            if (skid_valid) begin
+                main_data <= skid_data;
+                main_mask <= skid_mask;
+                main_last <= skid_last;
+            end else begin
+                main_data <= node_data;
+                main_mask <= node_mask;
+                main_last <= node_last;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (~skid_valid & accept & main_valid & ~take) begin
+            skid_data <= node_data;
+            skid_mask <= node_mask;
+            skid_last <= node_last;
+        end
+    end
+
+    // Tile of the beat in the input register
+    reg       tile_first;
+    reg [2:0] tile;
+    reg [2:0] activated;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            tile_first <= 1'b1;
+            tile <= 3'd0;
+            activated <= 3'd0;
+        end else begin
+            if (take) begin
+                tile_first <= main_last;
+                tile <= tile + {2'd0, main_last};
+            end
+            if (window_activate) begin
+                activated <= activated + 3'd1;
+            end
+        end
+    end
+
+    wire [2:0]  state = tile[0] ? set_state[5:3] : set_state[2:0];
+    wire [31:0] seed = tile[0] ? set_seed[63:32] : set_seed[31:0];
+    wire [3:0]  levels = tile[0] ? set_levels[7:4] : set_levels[3:0];
+
+    // Hold a tile's first beat until its set holds this tile's seed. The set
+    // must be building or built, and the node tile two earlier, which used
+    // the same set, must already be activated. Otherwise a set still built
+    // for that older tile would let the beat through with the wrong seed.
+    wire [2:0] waiting = tile - activated;
+    wire set_ready = (state == BUILDING || state == BUILT) && waiting <= 3'd1;
+    wire hold = tile_first & ~set_ready;
+
+    assign take = main_valid & advance & ~hold & alloc_ready;
+
+    // A level at or above the level count never hits, so it skips the lookup
+    wire [3:0] level_count = (levels == 4'd0) ? 4'd1 : ((levels > 4'd10) ? 4'd10 : levels);
+
+    wire [7:0]  lookup;
+    wire [47:0] neighbors;
+
+    genvar s;
+    generate
+        for (s = 0; s < 8; s = s + 1) begin : g_slot
+            assign lookup[s] = main_mask[s] & (main_data[40*s+30 +: 4] < level_count);
+            assign neighbors[6*s +: 6] = main_data[40*s+34 +: 6];
+
+            ogp_hash u_hash (
+                .clk(clk),
+                .enable(advance),
+                .key(main_data[40*s +: 34]),
+                .seed(seed),
+                .hash(window_hash[34*s +: 34])
+            );
+        end
+    endgenerate
+
+    // Open the beat's reorder entry as it enters the hashers
+    assign alloc_valid = take;
+    assign alloc_mask = main_mask;
+    assign alloc_lookup = lookup;
+    assign alloc_last = main_last;
+    assign alloc_neighbors = neighbors;
+
+    // Beat in the first hash stage
+    always @(posedge clk) begin
+        if (core_reset) begin
+            incoming_valid <= 1'b0;
+        end else if (advance) begin
+            incoming_valid <= take;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (advance) begin
+            incoming_lookup <= lookup;
+            incoming_first <= tile_first;
+            incoming_last <= main_last;
+            incoming_tile <= tile;
+            incoming_index <= alloc_index;
+        end
+    end
+
+endmodule
