@@ -191,8 +191,9 @@ module ogp_mc (
     end
 
     // Stage 2: partial products
-    reg  [80:0] s2_low;
-    reg  [80:0] s2_high;
+    reg  [74:0] s2_low;
+    reg  [74:0] s2_middle;
+    reg  [74:0] s2_high;
     reg  [23:0] s2_translation;
     reg  [1:0]  s2_row;
     reg  [2:0]  s2_flags;
@@ -205,24 +206,29 @@ module ogp_mc (
     reg  [2:0]   s3_flags;
     reg          s3_valid;
 
-    // Split each 18x18 product on the point operand so a multiply fits in one stage
+    // Split each 18x18 product into three 18x6 parts, because a full multiply
+    // does not fit in one cycle at the slow corner
     genvar lane;
     generate
         for (lane = 0; lane < 3; lane = lane + 1) begin : multiplier
             wire signed [17:0] coef = s1_coefs[18*lane+17:18*lane];
-            wire signed [9:0]  operand_low = {1'b0, s1_point[18*lane+8:18*lane]};
-            wire signed [8:0]  operand_high = s1_point[18*lane+17:18*lane+9];
-            wire signed [26:0] part_low = coef * operand_low;
-            wire signed [26:0] part_high = coef * operand_high;
+            wire signed [6:0]  operand_low = {1'b0, s1_point[18*lane+5:18*lane]};
+            wire signed [6:0]  operand_middle = {1'b0, s1_point[18*lane+11:18*lane+6]};
+            wire signed [5:0]  operand_high = s1_point[18*lane+17:18*lane+12];
+            wire signed [24:0] part_low = coef * operand_low;
+            wire signed [24:0] part_middle = coef * operand_middle;
+            wire signed [24:0] part_high = coef * operand_high;
 
             always @(posedge clk) begin
-                s2_low[27*lane+26:27*lane] <= part_low;
-                s2_high[27*lane+26:27*lane] <= part_high;
+                s2_low[25*lane+24:25*lane] <= part_low;
+                s2_middle[25*lane+24:25*lane] <= part_middle;
+                s2_high[25*lane+24:25*lane] <= part_high;
             end
 
-            wire signed [26:0] low = s2_low[27*lane+26:27*lane];
-            wire signed [26:0] high = s2_high[27*lane+26:27*lane];
-            wire signed [37:0] product = {{11{low[26]}}, low} + {{2{high[26]}}, high, 9'd0};
+            wire [24:0] low = s2_low[25*lane+24:25*lane];
+            wire [24:0] middle = s2_middle[25*lane+24:25*lane];
+            wire [24:0] high = s2_high[25*lane+24:25*lane];
+            wire [37:0] product = {{13{low[24]}}, low} + {{7{middle[24]}}, middle, 6'd0} + {{1{high[24]}}, high, 12'd0};
 
             always @(posedge clk) begin
                 s3_products[38*lane+37:38*lane] <= product;
@@ -293,39 +299,43 @@ module ogp_mc (
     wire        word_done = s4_valid & (s4_row == 2'd2);
     wire [63:0] word = {s4_flags, assembly_saturated | s4_saturated, s4_coordinate, assembly_y, assembly_x};
 
-    // Output queue
+    // Output queue, read by pointer so that stage_ready only moves the pointer
     reg  [63:0] queue0;
     reg  [63:0] queue1;
     reg  [63:0] queue2;
+    reg  [1:0]  queue_write;
+    reg  [1:0]  queue_read;
     reg  [1:0]  queue_count;
 
-    wire [1:0] queue_slot = queue_count - {1'b0, stage_pop};
-
     always @(posedge clk) begin
-        if (word_done & (queue_slot == 2'd0)) begin
+        if (word_done & (queue_write == 2'd0)) begin
             queue0 <= word;
-        end else if (stage_pop) begin
-            queue0 <= queue1;
         end
-        if (word_done & (queue_slot == 2'd1)) begin
+        if (word_done & (queue_write == 2'd1)) begin
             queue1 <= word;
-        end else if (stage_pop) begin
-            queue1 <= queue2;
         end
-        if (word_done & (queue_slot == 2'd2)) begin
+        if (word_done & (queue_write == 2'd2)) begin
             queue2 <= word;
         end
     end
 
     always @(posedge clk) begin
         if (core_reset) begin
+            queue_write <= 2'd0;
+            queue_read <= 2'd0;
             queue_count <= 2'd0;
         end else begin
-            queue_count <= queue_slot + {1'b0, word_done};
+            if (word_done) begin
+                queue_write <= (queue_write == 2'd2) ? 2'd0 : queue_write + 2'd1;
+            end
+            if (stage_pop) begin
+                queue_read <= (queue_read == 2'd2) ? 2'd0 : queue_read + 2'd1;
+            end
+            queue_count <= queue_count + {1'b0, word_done} - {1'b0, stage_pop};
         end
     end
 
     assign stage_valid = queue_count != 2'd0;
-    assign stage_word = queue0;
+    assign stage_word = (queue_read == 2'd0) ? queue0 : ((queue_read == 2'd1) ? queue1 : queue2);
 
 endmodule
