@@ -123,20 +123,22 @@ proc place_store_macro {inst x y orient} {
 }
 
 # Place the banks
-# Bank b takes column b+1, set 1 on the core edge and set 0 above it.
+# Bank b takes column b+1, set 1 on the core edge and set 0 above it. The
+# macro placer moves a macro up by a fraction of a track where that puts its
+# pins on M4 tracks, so set 0 goes on top of where set 1 landed.
 foreach bank {0 1 2 3 4 5 6 7} {
     set x [expr {$column0_x + ($bank + 1) * $column_pitch}]
     place_store_macro $store($bank,1) $x $core_ly $set1_orient
-    place_store_macro $store($bank,0) $x [expr {$core_ly + $bank_height}] $set0_orient
+    place_store_macro $store($bank,0) $x [um [[$store($bank,1) getBBox] yMax]] $set0_orient
 }
 
 # Place the staging macros
-# Both stand in the upper half of column 0, level with the top of the banks.
-set staging_top [expr {$core_ly + 2 * $bank_height}]
-set y [expr {$staging_top - $staging_height}]
-foreach inst $staging_insts {
+# Both stand in the upper half of column 0, the lower one level with the
+# bottom of set 0.
+set y [um [[$store(0,0) getBBox] yMin]]
+foreach inst [lreverse $staging_insts] {
     place_store_macro $inst $column0_x $y $staging_orient
-    set y [expr {$y - $staging_height}]
+    set y [um [[$inst getBBox] yMax]]
 }
 
 # Report where the macros landed
