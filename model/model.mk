@@ -29,16 +29,16 @@ model:
 	    --output $(MODEL_BUILD)/$$name.c $(MODEL_DIR)/$$name.m || exit 1; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread || exit 1; \
 	  echo "model: checking $$name"; \
-	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; \
-	  code=$$?; \
-	  states=$$(grep -E '^[[:space:]]*[0-9]+ states' $(MODEL_BUILD)/$$name.log | tail -1 | sed 's/^[[:space:]]*//'); \
+	  code=0; \
+	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || code=$$?; \
+	  states=$$(grep -E '^[[:space:]]*[0-9]+ states' $(MODEL_BUILD)/$$name.log | tail -1 | sed 's/^[[:space:]]*//' || true); \
 	  if [ $$code -eq 124 ]; then \
 	    echo "model: $$name FAIL, past $(MODEL_TIME_LIMIT) s"; status=1; \
 	  elif [ $$code -eq 0 ] && grep -q 'No error found' $(MODEL_BUILD)/$$name.log; then \
 	    echo "model: $$name PASS, $$states"; \
 	  else \
 	    echo "model: $$name FAIL (exit $$code), $$states"; \
-	    grep -A2 'error trace for' $(MODEL_BUILD)/$$name.log | sed 's/^/  /'; \
+	    grep -A2 'error trace for' $(MODEL_BUILD)/$$name.log | sed 's/^/  /' || true; \
 	    status=1; \
 	  fi; \
 	done; \
@@ -58,9 +58,9 @@ model-literal:
 	  $(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection stuttering \
 	    --output $(MODEL_BUILD)/$$run.c $(MODEL_BUILD)/$$run.m || exit 1; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$run $(MODEL_BUILD)/$$run.c -lpthread || exit 1; \
-	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$run > $(MODEL_BUILD)/$$run.log 2>&1; \
-	  code=$$?; \
-	  message=$$(grep -A2 'error trace for' $(MODEL_BUILD)/$$run.log | sed -n 3p | sed 's/^[[:space:]]*//'); \
+	  code=0; \
+	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$run > $(MODEL_BUILD)/$$run.log 2>&1 || code=$$?; \
+	  message=$$(grep -A2 'error trace for' $(MODEL_BUILD)/$$run.log | sed -n 3p | sed 's/^[[:space:]]*//' || true); \
 	  if [ $$code -ne 0 ] && [ $$code -ne 124 ] && [ -n "$$message" ]; then \
 	    echo "model: $$run counterexample as expected: $$message"; \
 	  else \
