@@ -2,6 +2,7 @@
 module ogp_mc (
     input  wire         clk,
     input  wire         core_reset,
+    input  wire         scan_en,
 
     input  wire         cfg_push,
     input  wire [334:0] cfg_data,
@@ -52,14 +53,39 @@ module ogp_mc (
     wire pop_entry = accept & tile_first;
     wire stage_pop = stage_valid & stage_ready;
 
+    // Gate the clocks of the entry registers, which load once per tile
+    wire entry0_clk;
+    wire entry1_clk;
+    wire active_clk;
+
+    ogp_clock_gate u_entry0_gate (
+        .clk(clk),
+        .enable(push_entry & ~write_slot),
+        .test_enable(scan_en),
+        .gated_clk(entry0_clk)
+    );
+
+    ogp_clock_gate u_entry1_gate (
+        .clk(clk),
+        .enable(push_entry & write_slot),
+        .test_enable(scan_en),
+        .gated_clk(entry1_clk)
+    );
+
+    ogp_clock_gate u_active_gate (
+        .clk(clk),
+        .enable(pop_entry),
+        .test_enable(scan_en),
+        .gated_clk(active_clk)
+    );
+
     // Store pushed entries
-    always @(posedge clk) begin
-        if (push_entry & ~write_slot) begin
-            entry0 <= cfg_data;
-        end
-        if (push_entry & write_slot) begin
-            entry1 <= cfg_data;
-        end
+    always @(posedge entry0_clk) begin
+        entry0 <= cfg_data;
+    end
+
+    always @(posedge entry1_clk) begin
+        entry1 <= cfg_data;
     end
 
     // Track queue occupancy
@@ -80,10 +106,8 @@ module ogp_mc (
     end
 
     // Pop the tile's entry at its first beat
-    always @(posedge clk) begin
-        if (pop_entry) begin
-            active <= read_slot ? entry1 : entry0;
-        end
+    always @(posedge active_clk) begin
+        active <= read_slot ? entry1 : entry0;
     end
 
     // Send the builder part once per tile
