@@ -240,16 +240,20 @@ both sides start at 0 after a core reset. Each set is in one of six states.
      - the first beat of the node tile of its parity enters the window
    * - ACTIVE
      - see above
-     - the last read of the tile's last beat has returned
+     - the tile's last beat has entered the window and no read of the tile is waiting or in flight
    * - DIRTY
      - leaving ACTIVE
      - at once, to CLEARING
 
 Only a set leaving ACTIVE is ever cleared, and after a core reset no set is
-ACTIVE. The first beat of a node tile is held ahead of the hashers until its
-set is BUILDING or BUILT, so that it is hashed with that tile's seed. It then
-enters the window only when its set is BUILT and every read of the previous
-node tile has returned. A point tile can lead its node tile by up to two built
+ACTIVE. The first beat of node tile ``t`` is held ahead of the hashers until
+its set is BUILDING or BUILT and node tile ``t-2``, the set's previous user,
+has been activated, so that it is hashed with its own tile's seed. The
+activation counts at the edge at which the set state becomes ACTIVE. The beat
+then enters the window only when its set is BUILT and every read of the
+previous node tile has returned. The release of a set is its last read in
+time, not the last read of the last beat, because a node of an earlier beat
+can still wait behind a bank conflict. A point tile can lead its node tile by up to two built
 tiles plus the staging FIFO.
 
 Counters
