@@ -48,9 +48,14 @@ module ogp_tile_ctrl (
 
     assign clear_addr = sweep_addr;
 
-    // Set state machines
+    // Set state machines. A start or an activate in the same cycle as the
+    // done or release of the tile before it belongs to the next tile, so
+    // it takes the parity that the done or release leaves.
     wire [1:0] build_accepted;
     wire [1:0] release_accepted;
+
+    wire builder_next = builder_parity ^ (|build_accepted);
+    wire node_next = node_parity ^ (|release_accepted);
 
     genvar set;
     generate
@@ -60,15 +65,12 @@ module ogp_tile_ctrl (
             reg [3:0]  levels;
             reg [7:0]  sweep_last;
 
-            wire builder_here = builder_parity == set;
-            wire node_here = node_parity == set;
-
             // Qualify each pulse with the state that expects it
             wire clear_done = state == CLEARING && sweep_addr == sweep_last;
-            wire start_ok = build_start && builder_here && state == EMPTY;
-            wire done_ok = build_done && builder_here && state == BUILDING;
-            wire activate_ok = window_activate && node_here && state == BUILT;
-            wire release_ok = window_release && node_here && state == ACTIVE;
+            wire start_ok = build_start && builder_next == set && state == EMPTY;
+            wire done_ok = build_done && builder_parity == set && state == BUILDING;
+            wire activate_ok = window_activate && node_next == set && state == BUILT;
+            wire release_ok = window_release && node_parity == set && state == ACTIVE;
 
             always @(posedge clk) begin
                 if (core_reset) begin
@@ -124,12 +126,8 @@ module ogp_tile_ctrl (
             builder_parity <= 1'b0;
             node_parity <= 1'b0;
         end else begin
-            if (|build_accepted) begin
-                builder_parity <= ~builder_parity;
-            end
-            if (|release_accepted) begin
-                node_parity <= ~node_parity;
-            end
+            builder_parity <= builder_next;
+            node_parity <= node_next;
         end
     end
 
