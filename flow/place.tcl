@@ -38,7 +38,7 @@ report_tns -digits 1
 set worst [sta::worst_slack -max]
 puts [format "place: setup WNS %.1f ps, less the stage margin of %d ps %.1f ps" \
     $worst $margin [expr {$worst - $margin}]]
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
     > $layout_dir/place_paths.rpt
 report_design_area
 

@@ -18,10 +18,12 @@ set set_pattern {set\D*(\d+)}
 set staging_macro fakeram7_128x64
 
 # Orientation of the two store rows
-# Both rows keep R0, with the address pins at the top of each macro: the
-# address path carries the arbitration and its 16:1 select in the same cycle,
-# so its wire is kept the shorter of the two. The read path starts from a
-# register inside the macro and takes the longer run.
+# Both rows keep R0, which puts each macro's address pins at its top, nearest
+# the arbitration at the channel's north mouth. The address path carries the
+# arbitration and its select in the same cycle and is the tighter of the two
+# bank paths at placement (69 ps of slack against 164 ps for read data), so
+# its wire is the one kept short. Set 1 in MX measured 72 and 174 ps, which
+# is within the spread between placements, and gives no reason to flip it.
 set set0_orient R0
 set set1_orient R0
 set staging_orient R0
