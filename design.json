@@ -15,6 +15,8 @@
     "rtl/ogp_context.v",
     "rtl/ogp_mc.v",
     "rtl/ogp_stage.v",
+    "rtl/ogp_builder_queue.v",
+    "rtl/ogp_builder_pipe.v",
     "rtl/ogp_builder.v",
     "rtl/ogp_tile_ctrl.v",
     "rtl/ogp_regs_bus.v",
