@@ -79,6 +79,19 @@ foreach inst [$block getInsts] {
 }
 puts [format "place: %d of %d logic cells are SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
+# Connect the supplies of the new cells and check the grid
+global_connect
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr unconnected }
+    }
+}
+if {$unconnected} { error "place: $unconnected supply pins are unconnected" }
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $layout_dir/place_grid_$net.rpt
+}
+
 write_db $layout_dir/place.odb
 write_def $layout_dir/place.def
 
