@@ -125,11 +125,14 @@ proc place_store_macro {inst x y orient} {
 # Place the banks
 # Bank b takes column b+1, set 1 on the core edge and set 0 above it. The
 # macro placer moves a macro up by a fraction of a track where that puts its
-# pins on M4 tracks, so set 0 goes on top of where set 1 landed.
+# pins on M4 tracks, so set 0 goes above where set 1 landed. Stacked macros
+# keep a small gap because their edge supply pins on M4 would otherwise stand
+# closer than the spacing rule allows.
 foreach bank {0 1 2 3 4 5 6 7} {
     set x [expr {$column0_x + ($bank + 1) * $column_pitch}]
     place_store_macro $store($bank,1) $x $core_ly $set1_orient
-    place_store_macro $store($bank,0) $x [um [[$store($bank,1) getBBox] yMax]] $set0_orient
+    set y [expr {[um [[$store($bank,1) getBBox] yMax]] + $macro_gap}]
+    place_store_macro $store($bank,0) $x $y $set0_orient
 }
 
 # Place the staging macros
@@ -138,7 +141,7 @@ foreach bank {0 1 2 3 4 5 6 7} {
 set y [um [[$store(0,0) getBBox] yMin]]
 foreach inst [lreverse $staging_insts] {
     place_store_macro $inst $column0_x $y $staging_orient
-    set y [um [[$inst getBBox] yMax]]
+    set y [expr {[um [[$inst getBBox] yMax]] + $macro_gap}]
 }
 
 # Report where the macros landed

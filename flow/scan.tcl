@@ -21,6 +21,7 @@ proc swap_scan_flops {} {
             incr kept
             continue
         }
+
         # Rebuild the flop under its own name, since the twin has more pins
         set name [$inst getName]
         set nets {}
@@ -142,7 +143,7 @@ proc remove_if_unused {net} {
 # Chains 0 to 14 take the clk flops and chain 15 the hclk flops, each cut
 # from one serpentine, so no chain crosses a domain. The kit's scan flop has
 # only QN, so every stage inverts: a bit shifted through a chain of N flops
-# leaves scan_out inverted N times, and the shift test expects that parity.
+# leaves scan_out inverted N times, and the shift test must expect that.
 proc stitch_scan_chains {} {
     global scan_pairs scan_chains_core scan_chain_bus scan_buffer
     set db [ord::get_db]

@@ -10,6 +10,7 @@ set core_aspect 2.0
 set core_margin 2.16
 set channel_width 10.0
 set macro_halo 1.0
+set macro_gap 0.48
 
 # Store macros by bank and set, staging macros by entry parity
 set bank_macro fakeram_256x64
