@@ -193,5 +193,13 @@ set core_area [expr {[$core_box dx] * [$core_box dy] / double($dbu * $dbu)}]
 puts [format "floorplan: utilization %.1f%% of a %.2f x %.2f um core" \
     [expr {100.0 * $placed_area / $core_area}] [um [$core_box dx]] [um [$core_box dy]]]
 
+# Check the grid, pins and macros against the design rules
+drt::check_drc -output_file $layout_dir/floorplan_drc.rpt
+set channel [open $layout_dir/floorplan_drc.rpt r]
+set violations [regexp -all {violation type:} [read $channel]]
+close $channel
+puts "floorplan: $violations design rule violations in the grid, pins and macros"
+if {$violations} { error "floorplan: see $layout_dir/floorplan_drc.rpt" }
+
 write_db $layout_dir/floorplan.odb
 write_def $layout_dir/floorplan.def
