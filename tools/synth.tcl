@@ -41,10 +41,11 @@ if {$lanes ne ""} {
 read_sdc -read_dir /opt/signoff constraints/ogp_func.sdc
 
 # Build the netlist, with the stages that guide the equivalence check
+# High effort took 3.7% off the estimate of the medium build for twice the time.
 if {$units} {
-    synthesize
+    synthesize -effort high
 } else {
-    synthesize -stages $out/stages
+    synthesize -effort high -stages $out/stages
 }
 
 # Write reports and the netlist
