@@ -551,7 +551,7 @@ def identity_config(levels, shift=0, origin=(0, 0, 0), seed=0x1234ABCD, trans=(0
     return Config(trans=trans, origin=origin, shift=shift, levels=levels, seed=seed)
 
 
-def tile_beats(points, invalid_after=None):
+def tile_beats(points):
     beats = []
     for index, point in enumerate(points):
         beats.append(point_beat(*point, last=index == len(points) - 1))
@@ -581,6 +581,8 @@ def self_test():
     test.check("translation -0.25 and 0.5", transform(quarter, (10, 10, 0))[0][:2], [10, 11])
     swap = Config(rot=[0, 0x10000, 0, 0x10000, 0, 0, 0, 0, 0x10000])
     test.check("ROT1 takes y into x", transform(swap, (3, 5, 9))[0], [5, 3, 9])
+    test.check("staging word", stage_word([-1, 2, 3], False, True, True, False),
+               (1 << 62) | (1 << 61) | (3 << 40) | (2 << 20) | 0xFFFFF)
 
     print("DR14 saturation")
     far = Config(trans=(400000 << 4, 0, 0), levels=10)
