@@ -1,0 +1,689 @@
+#!/usr/bin/env python3
+"""Alpamayo-OGP testbench cases"""
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+import ogp_ref as ref  # noqa: E402
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
+
+# Layout shared with the testbench. meta.hex holds the segment count and the
+# file lengths in words 0 to 6, then from word 8 one group of 16 words per
+# segment (first node beat, node beats, first context beat, context beats,
+# first point beat, point beats, first configuration, configurations, node
+# tiles, point tiles), and the run's own parameters from word 128.
+NODE_WIDTH = 344
+CONTEXT_WIDTH = 464
+META_WORDS = 256
+SEGMENT_BASE = 8
+SEGMENT_STRIDE = 16
+PARAM_BASE = 128
+FLAG_FIRST = 1
+FLAG_MEASURED = 2
+
+
+class Random:
+    """splitmix64, so that the cases never depend on the Python version"""
+
+    def __init__(self, seed):
+        self.state = seed & ((1 << 64) - 1)
+
+    def next64(self):
+        self.state = (self.state + 0x9E3779B97F4A7C15) & ((1 << 64) - 1)
+        value = self.state
+        value = ((value ^ (value >> 30)) * 0xBF58476D1CE4E5B9) & ((1 << 64) - 1)
+        value = ((value ^ (value >> 27)) * 0x94D049BB133111EB) & ((1 << 64) - 1)
+        return value ^ (value >> 31)
+
+    def bits(self, count):
+        return self.next64() >> (64 - count) if count else 0
+
+    def below(self, limit):
+        if limit <= 1:
+            return 0
+        width = (limit - 1).bit_length()
+        while True:
+            value = self.bits(width)
+            if value < limit:
+                return value
+
+    def between(self, low, high):
+        return low + self.below(high - low + 1)
+
+    def chance(self, percent):
+        return self.below(100) < percent
+
+    def choice(self, items):
+        return items[self.below(len(items))]
+
+    def shuffle(self, items):
+        for index in range(len(items) - 1, 0, -1):
+            other = self.below(index + 1)
+            items[index], items[other] = items[other], items[index]
+
+
+# Point tiles
+
+def fits18(value):
+    return -(1 << 17) <= value < (1 << 17)
+
+
+def surface_cells(rng, levels, count, spacing, span=None):
+    """Cells of a gently sloped height field, as a lidar return from the ground"""
+    size = 1 << levels
+    if span is None:
+        span = size
+    side = 1
+    while side * side < count:
+        side += 1
+    width = min(span, size)
+    x0 = rng.below(max(1, size - min(width, side * spacing)))
+    y0 = rng.below(max(1, size - min(width, side * spacing)))
+    centre_x = x0 + side * spacing // 2
+    centre_y = y0 + side * spacing // 2
+    z0 = size // 4 + rng.below(max(1, size // 2))
+    slope_x = rng.between(-4, 4)
+    slope_y = rng.between(-4, 4)
+    cells = []
+    seen = set()
+    for row in range(side):
+        for column in range(side):
+            x = x0 + column * spacing
+            y = y0 + row * spacing
+            bump = (((x * 7919) ^ (y * 104729)) >> 3) % 3
+            z = z0 + (slope_x * (x - centre_x) + slope_y * (y - centre_y)) // 16 + bump
+            cell = (x, y, z)
+            if all(0 <= value < size for value in cell) and cell not in seen:
+                seen.add(cell)
+                cells.append(cell)
+    rng.shuffle(cells)
+    return cells[:count]
+
+
+def identity_points(rng, config, cells, translation):
+    """Input points that land in the given cells under an identity rotation"""
+    origin = [ref.to_signed(value, 20) for value in config.origin]
+    points = []
+    for cell in cells:
+        point = []
+        for axis in range(3):
+            jitter = rng.below(1 << config.shift)
+            point.append(origin[axis] + (cell[axis] << config.shift) + jitter - translation[axis])
+        if all(fits18(value) for value in point):
+            points.append(tuple(point))
+    return points
+
+
+def builder_order(config, points):
+    """Sort points in the Morton order that the builder sees"""
+    def code(point):
+        coords, saturated = ref.transform(config, point)
+        cells, inside = ref.quantize(config, coords)
+        if saturated or not inside:
+            return -1
+        return ref.interleave(cells, config.levels)
+    return sorted(points, key=code)
+
+
+def point_tile(points, invalid=None):
+    """Point beats of one tile; invalid lists positions of beats with no point"""
+    beats = []
+    invalid = set(invalid or [])
+    total = len(points) + len(invalid)
+    source = iter(points)
+    for index in range(total):
+        last = index == total - 1
+        if index in invalid:
+            beats.append(ref.point_beat(0, 0, 0, valid=False, last=last))
+        else:
+            beats.append(ref.point_beat(*next(source), last=last))
+    if not beats:
+        beats.append(ref.point_beat(0, 0, 0, valid=False, last=True))
+    return beats
+
+
+def identity_config(rng, levels, shift=0, translation=(0, 0, 0), origin=None):
+    if origin is None:
+        origin = [rng.between(-60000, 60000) for _axis in range(3)]
+    trans = [value << 4 for value in translation]
+    return ref.Config(trans=trans, origin=origin, shift=shift, levels=levels,
+                      seed=rng.bits(32))
+
+
+def surface_tile(rng, levels, count, spacing, shift=0):
+    translation = [rng.between(-3000, 3000) for _axis in range(3)]
+    config = identity_config(rng, levels, shift, translation)
+    cells = surface_cells(rng, levels, count, spacing)
+    points = identity_points(rng, config, cells, translation)
+    return config, point_tile(builder_order(config, points))
+
+
+# Node tiles
+
+def random_key(rng, levels=10):
+    level = rng.below(levels)
+    return level, rng.bits(3 * level)
+
+
+def tree_keys(tile):
+    return sorted(tile.store.nodes(tile.seed))
+
+
+def mixed_slot(rng, keys, hit_percent=50, levels=10):
+    if keys and rng.chance(hit_percent):
+        key = rng.choice(keys)
+        level, morton = key >> 30, key & ((1 << 30) - 1)
+    else:
+        level, morton = random_key(rng, levels)
+    return ref.descriptor(level, morton, rng.bits(6))
+
+
+def node_tile(rng, tile, beats, masks=None, hit_percent=50):
+    keys = tree_keys(tile)
+    result = []
+    for index in range(beats):
+        mask = 0xFF if masks is None else masks(index)
+        slots = [mixed_slot(rng, keys, hit_percent) for _slot in range(8)]
+        result.append(ref.NodeBeat(slots, mask, index == beats - 1))
+    return result
+
+
+def conflict_free_beat(rng, tile, keys, mask, last):
+    """A beat whose valid slots all fall on different banks"""
+    slots = [0] * 8
+    used = set()
+    for slot in range(8):
+        while True:
+            value = mixed_slot(rng, keys)
+            bank = ref.hash_fields(value & ((1 << 34) - 1), tile.seed)[0]
+            if not (mask >> slot) & 1 or bank not in used:
+                break
+        if (mask >> slot) & 1:
+            used.add(bank)
+        slots[slot] = value
+    return ref.NodeBeat(slots, mask, last)
+
+
+# Files
+
+def header(comment_name, lines):
+    text = "// %s, generated by tests/gen_cases.py: do not edit by hand\n" % comment_name
+    return text + "".join(line + "\n" for line in lines)
+
+
+class CaseWriter:
+    def __init__(self, name):
+        self.name = name
+        self.nodes = []
+        self.contexts = []
+        self.points = []
+        self.configs = []
+        self.snapshots = []
+        self.registers = []
+        self.segments = []
+        self.params = {}
+
+    def add_segment(self, segment, node_tiles=None, point_tiles=None, configs=None):
+        contexts, _counters = segment.expected(node_tiles, point_tiles)
+        entry = [len(self.nodes), 0, len(self.contexts), len(contexts),
+                 len(self.points), 0, len(self.configs), 0,
+                 len(segment.node_tiles), len(segment.point_tiles)]
+        for tile in segment.node_tiles:
+            for index, beat in enumerate(tile):
+                flags = FLAG_FIRST if index == 0 else 0
+                self.nodes.append((flags, beat))
+        for tile in segment.point_tiles:
+            for index, word in enumerate(tile):
+                self.points.append(((FLAG_FIRST if index == 0 else 0), word))
+        for config in configs if configs is not None else segment.configs:
+            self.configs.append(config)
+        self.contexts.extend(contexts)
+        entry[1] = len(self.nodes) - entry[0]
+        entry[5] = len(self.points) - entry[4]
+        entry[7] = len(self.configs) - entry[6]
+        self.segments.append(entry)
+        return entry
+
+    def mark_measured(self, first, count):
+        for index in range(first, first + count):
+            flags, beat = self.nodes[index]
+            self.nodes[index] = (flags | FLAG_MEASURED, beat)
+
+    def add_snapshot(self, segment, node_tiles, point_tiles):
+        _contexts, counters = segment.expected(node_tiles, point_tiles)
+        self.snapshots.append([counters[name] for name in ref.COUNTER_NAMES])
+        return len(self.snapshots) - 1
+
+    def write(self, root):
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        meta = [0] * META_WORDS
+        meta[0] = len(self.segments)
+        meta[1] = len(self.nodes)
+        meta[2] = len(self.contexts)
+        meta[3] = len(self.points)
+        meta[4] = len(self.configs)
+        meta[5] = len(self.snapshots)
+        meta[6] = len(self.registers)
+        for index, entry in enumerate(self.segments):
+            base = SEGMENT_BASE + SEGMENT_STRIDE * index
+            meta[base:base + len(entry)] = entry
+        for index, value in self.params.items():
+            meta[PARAM_BASE + index] = value & ref.MASK32
+        files = {
+            "meta.hex": ["%08x" % value for value in meta],
+            "nodes.hex": ["%0*x" % (NODE_WIDTH // 4,
+                                    (flags << 336) | (int(beat.last) << 328)
+                                    | (beat.mask << 320) | beat.data())
+                          for flags, beat in self.nodes],
+            "ctx.hex": ["%0*x" % (CONTEXT_WIDTH // 4,
+                                  (int(beat.last) << 456) | (beat.mask << 448) | beat.data)
+                        for beat in self.contexts],
+            "points.hex": ["%016x" % ((flags << 56) | word) for flags, word in self.points],
+            "config.hex": ["%08x" % value for config in self.configs
+                           for value in config.register_values()],
+            "snap.hex": ["%08x" % value for snapshot in self.snapshots for value in snapshot],
+            "regs.hex": ["%08x" % value for entry in self.registers for value in entry],
+        }
+        total = 0
+        for file_name, lines in files.items():
+            path = os.path.join(folder, file_name)
+            with open(path, "w") as handle:
+                handle.write(header("%s/%s" % (self.name, file_name), lines))
+            total += os.path.getsize(path)
+        print("  %-12s %4d node beats %4d context beats %5d point beats %3d configs"
+              " %2d snapshots, %7d bytes"
+              % (self.name, len(self.nodes), len(self.contexts), len(self.points),
+                 len(self.configs), len(self.snapshots), total))
+        return total
+
+
+# Runs
+
+def case_workload():
+    rng = Random(0x0F1)
+    case = CaseWriter("workload")
+    segment = ref.Segment()
+    config, beats = surface_tile(rng, levels=10, count=800, spacing=2)
+    tile = segment.add_point_tile(config, beats)
+    built = case.add_snapshot(segment, 0, 1)
+    segment.add_node_tile(node_tile(rng, tile, 384))
+    case.add_segment(segment)
+    case.add_snapshot(segment, 1, 1)
+    case.params[0] = built
+    return case
+
+
+def case_latency():
+    rng = Random(0x1A7)
+    case = CaseWriter("latency")
+    segment = ref.Segment()
+    config, beats = surface_tile(rng, levels=9, count=300, spacing=2)
+    tile = segment.add_point_tile(config, beats)
+    keys = tree_keys(tile)
+    masks = [0xFF] * 24 + [0x0F, 0xF0, 0x81, 0x3C, 0x01, 0x7E]
+    node_beats = [conflict_free_beat(rng, tile, keys, 0xFF, False)]
+    for index, mask in enumerate(masks):
+        node_beats.append(conflict_free_beat(rng, tile, keys, mask, index == len(masks) - 1))
+    segment.add_node_tile(node_beats)
+    case.add_segment(segment)
+    case.mark_measured(1, len(masks))
+    case.add_snapshot(segment, 1, 1)
+    return case
+
+
+def case_points():
+    rng = Random(0x907)
+    case = CaseWriter("points")
+    segment = ref.Segment()
+    config, beats = surface_tile(rng, levels=10, count=1500, spacing=1)
+    tile = segment.add_point_tile(config, beats)
+    segment.add_node_tile(node_tile(rng, tile, 32, hit_percent=80))
+    long_points = len(beats)
+    for _index in range(10):
+        config, beats = surface_tile(rng, levels=8, count=100, spacing=3)
+        tile = segment.add_point_tile(config, beats)
+        segment.add_node_tile(node_tile(rng, tile, 2, hit_percent=80))
+    case.add_segment(segment)
+    case.add_snapshot(segment, 11, 11)
+    case.params[0] = long_points
+    case.params[1] = len(case.points) - long_points
+    return case
+
+
+def random_masks(rng):
+    def mask(_index):
+        roll = rng.below(10)
+        if roll == 0:
+            return 0
+        if roll < 6:
+            return 0xFF
+        return rng.bits(8)
+    return mask
+
+
+def varied_config(rng, index):
+    """Rotations, shifts and level counts that change every tile"""
+    rotations = [
+        [0x10000, 0, 0, 0, 0x10000, 0, 0, 0, 0x10000],
+        [0, 0x30000, 0, 0x10000, 0, 0, 0, 0, 0x10000],
+        [64540, 0x40000 - 11380, 0, 11380, 64540, 0, 0, 0, 0x10000],
+        [0x30000, 0, 0, 0, 0x10000, 0, 0, 0, 0x30000],
+        [0x10000, 0, 0, 0, 64540, 0x40000 - 11380, 0, 11380, 64540],
+        [0x8000, 0, 0, 0, 0x8000, 0, 0, 0, 0x20000],
+    ]
+    rot = rotations[index % len(rotations)]
+    levels = [8, 6, 10, 7, 9, 5][index % 6]
+    shift = [0, 2, 1, 3, 0, 4][index % 6]
+    trans = [rng.between(-20000 * 16, 20000 * 16) for _axis in range(3)]
+    config = ref.Config(rot=rot, trans=trans, origin=(0, 0, 0), shift=shift, levels=levels,
+                        seed=rng.bits(32))
+    return config
+
+
+def scattered_tile(rng, config, count, spread=None):
+    """Points around a random centre, placed so that most land inside the tile"""
+    if spread is None:
+        spread = ((1 << config.levels) << config.shift) // 2
+    centre = [rng.between(-60000, 60000) for _axis in range(3)]
+    points = []
+    for _index in range(count):
+        points.append(tuple(centre[axis] + rng.between(0, spread) for axis in range(3)))
+    coords = [ref.transform(config, point)[0] for point in points]
+    size = (1 << config.levels) << config.shift
+    low = [min(coord[axis] for coord in coords) for axis in range(3)]
+    config.origin = [(low[axis] - rng.below(max(1, size // 8))) & 0xFFFFF for axis in range(3)]
+    return builder_order(config, points)
+
+
+def case_stalls():
+    rng = Random(0x57A)
+    case = CaseWriter("stalls")
+    segment = ref.Segment()
+    for index in range(6):
+        if index % 2:
+            config = varied_config(rng, index)
+            points = scattered_tile(rng, config, 120)
+            beats = point_tile(points, invalid=[rng.below(100), rng.below(100) + 20])
+        else:
+            config, beats = surface_tile(rng, levels=9, count=150, spacing=2)
+        tile = segment.add_point_tile(config, beats)
+        segment.add_node_tile(node_tile(rng, tile, rng.between(12, 30), random_masks(rng)))
+    case.add_segment(segment)
+    case.add_snapshot(segment, 6, 6)
+    return case
+
+
+def case_empty():
+    rng = Random(0xE3)
+    case = CaseWriter("empty")
+    segment = ref.Segment()
+    empty = ref.Config(levels=6, seed=rng.bits(32))
+    tile = segment.add_point_tile(empty, point_tile([]))
+    beats = [conflict_free_beat(rng, tile, [], mask, index == 3)
+             for index, mask in enumerate([0x00, 0x01, 0x80, 0xA5])]
+    segment.add_node_tile(beats)
+
+    config, _beats = surface_tile(rng, levels=7, count=4, spacing=5)
+    points = scattered_tile(rng, config, 3, 60)
+    tile = segment.add_point_tile(config, point_tile(points, invalid=[0, 2, 5]))
+    segment.add_node_tile([ref.NodeBeat([ref.descriptor(0, 0, 0x3F)] * 8, 0x00, True)])
+
+    tile = segment.add_point_tile(ref.Config(levels=10, seed=rng.bits(32)), point_tile([]))
+    segment.add_node_tile(node_tile(rng, tile, 1))
+
+    config, beats = surface_tile(rng, levels=8, count=50, spacing=2)
+    tile = segment.add_point_tile(config, beats)
+    masks = [0x00, 0x10, 0xFF, 0x00, 0x42, 0x00]
+    segment.add_node_tile(node_tile(rng, tile, len(masks), lambda index: masks[index], 80))
+
+    config = ref.Config(levels=4, seed=rng.bits(32))
+    tile = segment.add_point_tile(config, point_tile([(5, 6, 7)]))
+    segment.add_node_tile(node_tile(rng, tile, 2, hit_percent=100))
+    case.add_segment(segment)
+    case.add_snapshot(segment, 5, 5)
+    return case
+
+
+def colliding_tile(rng):
+    """A tile whose level-9 nodes crowd a few buckets"""
+    levels = 10
+    config = ref.Config(origin=(1000, -2000, 3000), levels=levels, seed=rng.bits(32))
+    base = rng.bits(15)
+    groups = {}
+    for low in range(1 << 12):
+        morton = (base << 15) | (low << 3)
+        key = ref.node_key(9, morton >> 3)
+        groups.setdefault(ref.hash_fields(key, config.seed)[:2], []).append(morton)
+    crowded = sorted(groups.values(), key=len, reverse=True)[:3]
+    codes = []
+    for group in crowded:
+        codes.extend(group[:6])
+    cells = [ref.deinterleave(code | rng.bits(3), levels) for code in codes]
+    points = identity_points(rng, config, cells, (0, 0, 0))
+    extra = surface_cells(rng, levels, 400, 3)
+    points += identity_points(rng, config, extra, (0, 0, 0))
+    return config, point_tile(builder_order(config, points))
+
+
+def dropping_tile(rng):
+    """Points outside the tile on every side, and saturated ones"""
+    config = ref.Config(rot=[0x10000, 0, 0, 0, 0x30000, 0, 0, 0, 0x10000],
+                        trans=(400000 << 4, -(400000 << 4), 0), origin=(400000, -400512, -500),
+                        shift=3, levels=6, seed=rng.bits(32))
+    size = 8 << 6
+    points = []
+    for _index in range(40):
+        points.append((rng.below(size), 1 + rng.below(size), rng.below(size) - 500))
+    points += [
+        (-1, 10, 0),
+        (size, 10, 0),
+        (5, 0, 0),
+        (5, size + 1, 0),
+        (5, 10, -501),
+        (5, 10, size - 500),
+        (131071, 10, 0),
+        (5, 131071, 0),
+    ]
+    rng.shuffle(points)
+    return config, point_tile(points)
+
+
+def case_overflow():
+    rng = Random(0x0FF)
+    case = CaseWriter("overflow")
+    segment = ref.Segment()
+    config, beats = colliding_tile(rng)
+    tile = segment.add_point_tile(config, beats)
+    keys = tree_keys(tile)
+    missing = sorted({key for key, _child, full in tile.updates if full})
+    probe = keys + missing
+    rng.shuffle(probe)
+    node_beats = []
+    for start in range(0, len(probe), 8):
+        chunk = probe[start:start + 8]
+        slots = [ref.descriptor(key >> 30, key & ((1 << 30) - 1), rng.bits(6)) for key in chunk]
+        mask = (1 << len(chunk)) - 1
+        node_beats.append(ref.NodeBeat(slots, mask, start + 8 >= len(probe)))
+    segment.add_node_tile(node_beats)
+    config, beats = dropping_tile(rng)
+    tile = segment.add_point_tile(config, beats)
+    segment.add_node_tile(node_tile(rng, tile, 8, hit_percent=70))
+    case.add_segment(segment)
+    case.add_snapshot(segment, 2, 2)
+    if segment.built[0].overflows < 4 or segment.built[1].dropped < 8:
+        raise RuntimeError("overflow case lost its overflows or drops")
+    return case
+
+
+def case_config():
+    rng = Random(0xC0F)
+    case = CaseWriter("config")
+    segment = ref.Segment()
+    for index in range(6):
+        config = varied_config(rng, index)
+        if index == 4:
+            config.levels_raw = 12
+        if index == 5:
+            config.levels_raw = 0
+        points = scattered_tile(rng, config, 60)
+        tile = segment.add_point_tile(config, point_tile(points))
+        beats = 1 if index < 3 else rng.between(4, 8)
+        segment.add_node_tile(node_tile(rng, tile, beats, random_masks(rng), 70))
+    case.add_segment(segment)
+    case.add_snapshot(segment, 6, 6)
+    return case
+
+
+def traffic_segment(rng, tiles, node_beats, points):
+    segment = ref.Segment()
+    for _index in range(tiles):
+        config, beats = surface_tile(rng, levels=rng.between(7, 10), count=points, spacing=2)
+        tile = segment.add_point_tile(config, beats)
+        segment.add_node_tile(node_tile(rng, tile, node_beats, random_masks(rng)))
+    return segment
+
+
+def case_core_reset():
+    rng = Random(0xC4E)
+    case = CaseWriter("core_reset")
+    first = traffic_segment(rng, 4, 20, 150)
+    case.add_segment(first, configs=first.configs[:3])
+    second = traffic_segment(rng, 3, 16, 120)
+    case.add_segment(second)
+    case.add_snapshot(second, 3, 3)
+    third = traffic_segment(rng, 2, 10, 80)
+    case.add_segment(third)
+    case.add_snapshot(third, 2, 2)
+    source = first.configs[3]
+    stale = ref.Config(rot=source.rot, trans=source.trans,
+                       origin=[value + 77 for value in source.origin], shift=source.shift,
+                       levels=source.levels_raw, seed=source.seed)
+    case.configs.append(stale)
+    case.params[0] = len(case.configs) - 1
+    case.params[1] = 30
+    return case
+
+
+def case_bus_reset():
+    rng = Random(0xB05)
+    case = CaseWriter("bus_reset")
+    segment = traffic_segment(rng, 5, 14, 100)
+    case.add_segment(segment)
+    case.add_snapshot(segment, 4, 4)
+    settled = case.snapshots[-1]
+    case.snapshots.append(list(settled))
+    case.snapshots[-1][4] += 1
+    case.add_snapshot(segment, 5, 5)
+    case.params[0] = 0x5A5AC3C3
+    return case
+
+
+def case_registers():
+    case = CaseWriter("registers")
+    codes = {"RO": 0, "RW": 1, "WO": 2, "RO/W1C": 3}
+    for offset, _name, access, reset, mask in ref.REGISTERS:
+        case.registers.append([offset, codes[access], reset if reset is not None else 0, mask])
+    for offset in (0x054, 0x058, 0x07C, 0x098, 0x100, 0x7F0, 0xFFC):
+        case.registers.append([offset, 4, 0, 0])
+    return case
+
+
+def case_directed():
+    case = CaseWriter("directed")
+    rng = Random(0xD1)
+    segment = ref.Segment()
+
+    # Deepest common ancestor, and a first point at the origin
+    config = ref.Config(levels=3, seed=0x00C0FFEE)
+    segment.add_point_tile(config, point_tile([(0, 0, 0), (4, 0, 0)]))
+
+    # A tile that starts on the previous tile's last path
+    config = ref.Config(levels=3, seed=0x13579BDF)
+    segment.add_point_tile(config, point_tile([(4, 0, 0), (5, 0, 0)]))
+
+    # A dropped point between two inserted ones
+    config = ref.Config(levels=4, seed=0x2468ACE0)
+    segment.add_point_tile(config, point_tile([(0, 0, 0), (24, 0, 0), (8, 0, 0)]))
+
+    # Saturation that would wrap into the tile
+    config = ref.Config(trans=(400000 << 4, 0, 0), origin=(531071 - (1 << 20) - 10, 0, 0),
+                        levels=5, seed=0x0BADCAFE)
+    segment.add_point_tile(config, point_tile([(131071, 0, 0), (0, 0, 0)]))
+
+    probes = [
+        [(0, 0), (1, 0), (1, 1), (2, 0), (2, 8), (1, 2), (2, 1), (3, 0)],
+        [(0, 0), (1, 1), (2, 8), (1, 0), (2, 0), (0, 5), (3, 8), (2, 9)],
+        [(0, 0), (1, 0), (1, 1), (2, 0), (2, 8), (3, 0), (3, 64), (1, 3)],
+        [(0, 0), (1, 0), (2, 0), (3, 0), (4, 0), (1, 1), (2, 1), (4, 10)],
+    ]
+    for index, keys in enumerate(probes):
+        slots = [ref.descriptor(level, morton, rng.bits(6)) for level, morton in keys]
+        segment.add_node_tile([ref.NodeBeat(slots, 0xFF, True)])
+
+    # A tile whose first read meets the last write of the tile before, in the other set
+    config, beats = surface_tile(rng, levels=6, count=300, spacing=1)
+    tile = segment.add_point_tile(config, beats)
+    segment.add_node_tile(node_tile(rng, tile, 2, hit_percent=80))
+    last_key = tile.updates[-1][0]
+    bank, word, tag = ref.hash_fields(last_key, tile.seed)
+    shadow = None
+    while shadow is None:
+        seed = rng.bits(32)
+        if ref.hash_fields(ref.node_key(0, 0), seed)[:2] != (bank, word):
+            continue
+        candidate = ref.node_unhash((tag << 11) | (word << 3) | bank, seed)
+        if (candidate >> 30) < 6:
+            shadow = candidate
+    config, beats = surface_tile(rng, levels=6, count=40, spacing=2)
+    config.seed = seed
+    tile = segment.add_point_tile(config, beats)
+    keys = [ref.node_key(0, 0), shadow] + tree_keys(tile)[:6]
+    slots = [ref.descriptor(key >> 30, key & ((1 << 30) - 1), rng.bits(6)) for key in keys]
+    segment.add_node_tile([ref.NodeBeat(slots, 0xFF, True)])
+
+    # A two-beat tile whose first beat has every node on one bank
+    config, beats = surface_tile(rng, levels=8, count=120, spacing=2)
+    tile = segment.add_point_tile(config, beats)
+    banks = {}
+    for key in tree_keys(tile):
+        banks.setdefault(ref.hash_fields(key, tile.seed)[0], []).append(key)
+    crowded = max(banks.values(), key=len)[:8]
+    slots = [ref.descriptor(key >> 30, key & ((1 << 30) - 1), rng.bits(6)) for key in crowded]
+    first = ref.NodeBeat(slots, 0xFF, False)
+    second = conflict_free_beat(rng, tile, tree_keys(tile), 0xFF, True)
+    segment.add_node_tile([first, second])
+    config, beats = surface_tile(rng, levels=7, count=30, spacing=2)
+    tile = segment.add_point_tile(config, beats)
+    segment.add_node_tile(node_tile(rng, tile, 1, hit_percent=80))
+
+    case.add_segment(segment)
+    case.add_snapshot(segment, 0, 2)
+    case.add_snapshot(segment, 8, 8)
+    if len(crowded) < 8:
+        raise RuntimeError("directed case found no bank with eight nodes")
+    return case
+
+
+RUNS = [case_workload, case_latency, case_points, case_stalls, case_empty, case_overflow,
+        case_config, case_core_reset, case_bus_reset, case_registers, case_directed]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases")
+    parser.add_argument("--out", default=CASES, help="folder of the cases")
+    args = parser.parse_args()
+    print("writing cases into %s" % args.out)
+    total = 0
+    for run in RUNS:
+        total += run().write(args.out)
+    print("total %d bytes" % total)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
