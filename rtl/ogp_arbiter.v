@@ -17,7 +17,7 @@ module ogp_arbiter #(
 
     output wire [7:0]                 lookup_ce,
     output wire [63:0]                lookup_addr,
-    output wire [LANES*(9-LANES)-1:0] lane_grant,
+    output wire [LANES*(9-LANES)-1:0] lane_select,
     output reg  [231:0]               request,
 
     output reg                        window_activate,
@@ -28,6 +28,7 @@ module ogp_arbiter #(
     localparam WINDOW = (LANES == 7) ? 3 : 2;
     localparam HEAD = WINDOW - 1;
     localparam NODES = 8 * WINDOW;
+    localparam TREE = (WINDOW == 3) ? 32 : 16;
     localparam SPAN = 9 - LANES;
     localparam [3:0] LANE_COUNT = LANES[3:0];
     localparam LAST = SPAN - 1;
@@ -36,127 +37,137 @@ module ogp_arbiter #(
 
     genvar n;
     genvar b;
-    genvar c;
     genvar k;
     integer i;
     integer j;
+    integer pair;
+
+    // Bank of each slot as one-hot, and which slot pairs share a bank
+    function [63:0] decode_banks;
+        input [271:0] hashes;
+        integer slot;
+        begin
+            decode_banks = 64'd0;
+            for (slot = 0; slot < 8; slot = slot + 1) begin
+                decode_banks[8*slot + {29'd0, hashes[34*slot +: 3]}] = 1'b1;
+            end
+        end
+    endfunction
+
+    function [27:0] same_bank_pairs;
+        input [271:0] hashes;
+        integer first_slot;
+        integer second_slot;
+        integer index;
+        begin
+            same_bank_pairs = 28'd0;
+            index = 0;
+            for (first_slot = 0; first_slot < 8; first_slot = first_slot + 1) begin
+                for (second_slot = first_slot + 1; second_slot < 8; second_slot = second_slot + 1) begin
+                    same_bank_pairs[index] = hashes[34*first_slot +: 3] == hashes[34*second_slot +: 3];
+                    index = index + 1;
+                end
+            end
+        end
+    endfunction
 
     // Window positions
     reg [HEAD*272-1:0] held_hash;
+    reg [HEAD*64-1:0]  held_banks;
+    reg [HEAD*28-1:0]  held_pairs;
     reg [WINDOW-1:0]   present;
     reg [NODES-1:0]    pending;
+    reg [NODES-1:0]    requesting;
     reg [WINDOW-1:0]   first;
     reg [WINDOW-1:0]   last;
     reg [WINDOW*3-1:0] tile;
     reg [WINDOW*3-1:0] index;
-    reg [WINDOW-1:0]   eligible;
+    reg                oldest_eligible;
 
     wire [NODES*34-1:0] node_hash = {window_hash, held_hash};
+    wire [NODES*8-1:0]  node_banks = {decode_banks(window_hash), held_banks};
 
     // Split requests by bank
-    wire [NODES-1:0]   node_request;
     wire [8*NODES-1:0] bank_request;
     wire [8*NODES-1:0] older_request;
     wire [8*NODES-1:0] winner;
     wire [7:0]         bank_busy;
 
     generate
-        for (n = 0; n < NODES; n = n + 1) begin : g_node
-            assign node_request[n] = pending[n] & eligible[n / 8];
-            for (b = 0; b < 8; b = b + 1) begin : g_bank
-                localparam [2:0] BANK = b;
-                assign bank_request[b*NODES+n] = node_request[n] & (node_hash[34*n +: 3] == BANK);
+        for (b = 0; b < 8; b = b + 1) begin : g_bank
+            for (n = 0; n < NODES; n = n + 1) begin : g_node
+                assign bank_request[b*NODES+n] = requesting[n] & node_banks[8*n+b];
             end
-        end
 
-        // Find the oldest requester of each bank
-        for (b = 0; b < 8; b = b + 1) begin : g_oldest
+            // Find the oldest requester
             assign older_request[b*NODES] = 1'b0;
             for (n = 1; n < NODES; n = n + 1) begin : g_prefix
                 assign older_request[b*NODES+n] = |bank_request[b*NODES +: n];
             end
             assign winner[b*NODES +: NODES] = bank_request[b*NODES +: NODES] & ~older_request[b*NODES +: NODES];
-            assign bank_busy[b] = |bank_request[b*NODES +: NODES];
         end
     endgenerate
 
-    // Drive the macro address straight from the winner. Every bank with a
+    // Drive the macro address straight from the window. Every bank with a
     // request is read, granted or not, so that the lane limit stays off the
-    // enable path. A read that gets no lane is dropped.
-    reg [63:0] address_select;
+    // enable path. A read that gets no lane is dropped. The address is taken
+    // by a tree of two-way selects, older half first, which is shallower
+    // than a one-hot select behind the oldest-requester search.
+    wire [63:0] address_select;
 
-    always @* begin
-        address_select = 64'd0;
-        for (i = 0; i < 8; i = i + 1) begin
-            for (j = 0; j < NODES; j = j + 1) begin
-                address_select[8*i +: 8] = address_select[8*i +: 8] | ({8{winner[i*NODES+j]}} & node_hash[34*j+3 +: 8]);
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : g_address
+            wire [2*TREE-2:0]     tree_valid;
+            wire [8*(2*TREE-1)-1:0] tree_address;
+
+            for (n = 0; n < TREE; n = n + 1) begin : g_leaf
+                if (n < NODES) begin : g_node
+                    assign tree_valid[TREE-1+n] = bank_request[b*NODES+n];
+                    assign tree_address[8*(TREE-1+n) +: 8] = node_hash[34*n+3 +: 8];
+                end else begin : g_pad
+                    assign tree_valid[TREE-1+n] = 1'b0;
+                    assign tree_address[8*(TREE-1+n) +: 8] = 8'd0;
+                end
             end
+
+            for (n = 0; n < TREE - 1; n = n + 1) begin : g_join
+                assign tree_valid[n] = tree_valid[2*n+1] | tree_valid[2*n+2];
+                assign tree_address[8*n +: 8] = tree_valid[2*n+1] ? tree_address[8*(2*n+1) +: 8] : tree_address[8*(2*n+2) +: 8];
+            end
+
+            assign address_select[8*b +: 8] = tree_address[7:0];
+            assign bank_busy[b] = tree_valid[0];
         end
-    end
+    endgenerate
 
     assign lookup_ce = bank_busy;
     assign lookup_addr = address_select;
 
-    // Order the busy banks by the age of their winners, with
-    // precedes[8*b+c] set when bank c's winner is older than bank b's
-    wire [63:0] precedes;
-
-    generate
-        for (b = 0; b < 8; b = b + 1) begin : g_order_row
-            assign precedes[9*b] = 1'b0;
-            for (c = b + 1; c < 8; c = c + 1) begin : g_order_column
-                wire c_first = |(winner[b*NODES +: NODES] & older_request[c*NODES +: NODES]);
-                assign precedes[8*b+c] = c_first;
-                assign precedes[8*c+b] = bank_busy[b] & ~c_first;
-            end
-        end
-    endgenerate
-
-    // Grant the oldest LANES winners
-    reg [7:0] granted;
-    reg [3:0] rank;
-
-    always @* begin
-        for (i = 0; i < 8; i = i + 1) begin
-            rank = 4'd0;
-            for (j = 0; j < 8; j = j + 1) begin
-                rank = rank + {3'd0, precedes[8*i+j]};
-            end
-            granted[i] = bank_busy[i] & (rank < LANE_COUNT);
-        end
-    end
-
-    // Lane k serves one of banks k to k+SPAN-1. Bank b goes to lane b less
-    // the ungranted banks below it, capped at SPAN-1, which keeps the
-    // assignment one to one.
-    reg [3:0]      skipped;
-    reg [8*3-1:0]  shift;
-
-    always @* begin
-        skipped = 4'd0;
-        for (i = 0; i < 8; i = i + 1) begin
-            shift[3*i +: 3] = (skipped > {1'b0, LAST_OFFSET}) ? LAST_OFFSET : skipped[2:0];
-            skipped = skipped + {3'd0, ~granted[i]};
-        end
-    end
-
-    generate
-        for (k = 0; k < LANES; k = k + 1) begin : g_lane
-            for (c = 0; c < SPAN; c = c + 1) begin : g_choice
-                localparam [2:0] OFFSET = c;
-                assign lane_grant[k*SPAN+c] = granted[k+c] & (shift[3*(k+c) +: 3] == OFFSET);
-            end
-        end
-    endgenerate
-
-    // Nodes served this cycle
-    reg [NODES-1:0] served;
+    // A winner is granted when fewer than LANES banks have an older
+    // requester, since each of those banks has an older winner
+    reg [NODES-1:0] within_limit;
+    reg [3:0]       banks_ahead;
 
     always @* begin
         for (j = 0; j < NODES; j = j + 1) begin
-            served[j] = 1'b0;
+            banks_ahead = 4'd0;
             for (i = 0; i < 8; i = i + 1) begin
-                served[j] = served[j] | (winner[i*NODES+j] & granted[i]);
+                banks_ahead = banks_ahead + {3'd0, older_request[i*NODES+j]};
+            end
+            within_limit[j] = banks_ahead < LANE_COUNT;
+        end
+    end
+
+    reg [NODES-1:0] served;
+    reg [7:0]       granted;
+
+    always @* begin
+        served = {NODES{1'b0}};
+        granted = 8'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            for (j = 0; j < NODES; j = j + 1) begin
+                served[j] = served[j] | (winner[i*NODES+j] & within_limit[j]);
+                granted[i] = granted[i] | (winner[i*NODES+j] & within_limit[j]);
             end
         end
     end
@@ -176,29 +187,65 @@ module ogp_arbiter #(
         end
     end
 
+    reg [7:0] granted_bank;
+
     always @(posedge clk) begin
         request <= request_select;
     end
 
+    always @(posedge clk) begin
+        if (core_reset) begin
+            granted_bank <= 8'd0;
+        end else begin
+            granted_bank <= granted;
+        end
+    end
+
+    // Pick the lanes in the cycle after the grant, beside the returns.
+    // Lane k serves one of banks k to k+SPAN-1. Bank b goes to lane b less
+    // the ungranted banks below it, capped at SPAN-1, which keeps the
+    // assignment one to one.
+    reg [3:0]     skipped;
+    reg [8*3-1:0] shift;
+
+    always @* begin
+        skipped = 4'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            shift[3*i +: 3] = (skipped > {1'b0, LAST_OFFSET}) ? LAST_OFFSET : skipped[2:0];
+            skipped = skipped + {3'd0, ~granted_bank[i]};
+        end
+    end
+
+    generate
+        for (k = 0; k < LANES; k = k + 1) begin : g_lane
+            for (b = 0; b < SPAN; b = b + 1) begin : g_choice
+                localparam [2:0] OFFSET = b;
+                assign lane_select[k*SPAN+b] = granted_bank[k+b] & (shift[3*(k+b) +: 3] == OFFSET);
+            end
+        end
+    endgenerate
+
     // The oldest beat is done when every pending node of it is granted this
     // cycle, that is when no two share a bank and there are at most LANES.
-    // This is worked out from the registers, not from the grants, because
-    // it enables the hashers and the window shift.
+    // This is worked out from registers, not from the grants, because it
+    // enables the hashers and the window shift.
     reg       oldest_conflict;
     reg [3:0] oldest_count;
 
     always @* begin
         oldest_conflict = 1'b0;
         oldest_count = 4'd0;
+        pair = 0;
         for (i = 0; i < 8; i = i + 1) begin
             oldest_count = oldest_count + {3'd0, pending[i]};
             for (j = i + 1; j < 8; j = j + 1) begin
-                oldest_conflict = oldest_conflict | (pending[i] & pending[j] & (held_hash[34*i +: 3] == held_hash[34*j +: 3]));
+                oldest_conflict = oldest_conflict | (pending[i] & pending[j] & held_pairs[pair]);
+                pair = pair + 1;
             end
         end
     end
 
-    wire oldest_done = present[0] & eligible[0] & ~oldest_conflict & (oldest_count <= LANE_COUNT);
+    wire oldest_done = present[0] & oldest_eligible & ~oldest_conflict & (oldest_count <= LANE_COUNT);
 
     // Close the gap at the lowest free position
     wire [WINDOW-1:0] vacate;
@@ -258,6 +305,7 @@ module ogp_arbiter #(
     reg [WINDOW*3-1:0] tile_next;
     reg [WINDOW*3-1:0] index_next;
     reg [WINDOW-1:0]   eligible_next;
+    reg [NODES-1:0]    requesting_next;
 
     always @* begin
         for (i = 0; i < HEAD; i = i + 1) begin
@@ -295,17 +343,22 @@ module ogp_arbiter #(
         for (i = 0; i < WINDOW; i = i + 1) begin
             eligible_next[i] = active_next & present_next[i] & (tile_next[3*i +: 3] == active_tile);
         end
+        for (j = 0; j < NODES; j = j + 1) begin
+            requesting_next[j] = pending_next[j] & eligible_next[j / 8];
+        end
     end
 
     always @(posedge clk) begin
         if (core_reset) begin
             present <= {WINDOW{1'b0}};
             pending <= {NODES{1'b0}};
-            eligible <= {WINDOW{1'b0}};
+            oldest_eligible <= 1'b0;
+            requesting <= {NODES{1'b0}};
         end else begin
             present <= present_next;
             pending <= pending_next;
-            eligible <= eligible_next;
+            oldest_eligible <= eligible_next[0];
+            requesting <= requesting_next;
         end
     end
 
@@ -316,12 +369,29 @@ module ogp_arbiter #(
         index <= index_next;
     end
 
-    // Move the held hashes down with their beats
+    // Move the held hashes down with their beats, with the bank decode and
+    // the same-bank pairs worked out as they leave the hashers
     generate
         for (k = 0; k < HEAD; k = k + 1) begin : g_hold
             always @(posedge clk) begin
                 if (shift_down[k]) begin
                     held_hash[272*k +: 272] <= node_hash[272*(k+1) +: 272];
+                end
+            end
+
+            if (k + 1 == HEAD) begin : g_from_hashers
+                always @(posedge clk) begin
+                    if (shift_down[k]) begin
+                        held_banks[64*k +: 64] <= decode_banks(window_hash);
+                        held_pairs[28*k +: 28] <= same_bank_pairs(window_hash);
+                    end
+                end
+            end else begin : g_from_held
+                always @(posedge clk) begin
+                    if (shift_down[k]) begin
+                        held_banks[64*k +: 64] <= held_banks[64*(k+1) +: 64];
+                        held_pairs[28*k +: 28] <= held_pairs[28*(k+1) +: 28];
+                    end
                 end
             end
         end

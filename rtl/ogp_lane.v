@@ -5,7 +5,7 @@ module ogp_lane #(
     input  wire               clk,
     input  wire               core_reset,
 
-    input  wire [SPAN-1:0]    grant,
+    input  wire [SPAN-1:0]    select,
     input  wire [SPAN*64-1:0] bank_data,
     input  wire [SPAN*29-1:0] bank_request,
 
@@ -16,22 +16,6 @@ module ogp_lane #(
 );
 
     integer i;
-
-    // Granted request
-    reg [SPAN-1:0] select;
-    reg            granted;
-
-    always @(posedge clk) begin
-        select <= grant;
-    end
-
-    always @(posedge clk) begin
-        if (core_reset) begin
-            granted <= 1'b0;
-        end else begin
-            granted <= |grant;
-        end
-    end
 
     // Select the returned word and its request
     reg [63:0] word_select;
@@ -55,7 +39,7 @@ module ogp_lane #(
         if (core_reset) begin
             returned <= 1'b0;
         end else begin
-            returned <= granted;
+            returned <= |select;
         end
     end
 
