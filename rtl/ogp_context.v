@@ -112,29 +112,32 @@ module ogp_context (
     assign ctx_mask = out_mask;
     assign ctx_last = out_last;
 
-    // Count formed nodes and their misses
-    reg [3:0] nodes_formed;
-    reg [3:0] misses_formed;
+    // Count formed nodes and their misses, a cycle later
+    reg       counted;
+    reg [7:0] counted_mask;
+    reg [7:0] counted_hit;
 
-    always @* begin
-        nodes_formed = 4'd0;
-        misses_formed = 4'd0;
-        for (i = 0; i < 8; i = i + 1) begin
-            nodes_formed = nodes_formed + {3'd0, beat_mask[i]};
-            misses_formed = misses_formed + {3'd0, beat_mask[i] & ~beat_hit[i]};
+    always @(posedge clk) begin
+        if (core_reset) begin
+            counted <= 1'b0;
+        end else begin
+            counted <= take;
         end
     end
 
     always @(posedge clk) begin
-        if (core_reset) begin
-            count_nodes <= 4'd0;
-            count_misses <= 4'd0;
-        end else if (take) begin
-            count_nodes <= nodes_formed;
-            count_misses <= misses_formed;
-        end else begin
-            count_nodes <= 4'd0;
-            count_misses <= 4'd0;
+        if (take) begin
+            counted_mask <= beat_mask;
+            counted_hit <= beat_hit;
+        end
+    end
+
+    always @* begin
+        count_nodes = 4'd0;
+        count_misses = 4'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            count_nodes = count_nodes + {3'd0, counted & counted_mask[i]};
+            count_misses = count_misses + {3'd0, counted & counted_mask[i] & ~counted_hit[i]};
         end
     end
 

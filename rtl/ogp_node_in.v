@@ -16,6 +16,7 @@ module ogp_node_in (
 
     input  wire         alloc_ready,
     input  wire [2:0]   alloc_index,
+    output wire         alloc_fill,
     output wire         alloc_valid,
     output wire [7:0]   alloc_mask,
     output wire [7:0]   alloc_lookup,
@@ -151,6 +152,7 @@ module ogp_node_in (
     endgenerate
 
     // Open the beat's reorder entry as it enters the hashers
+    assign alloc_fill = main_valid;
     assign alloc_valid = take;
     assign alloc_mask = main_mask;
     assign alloc_lookup = lookup;

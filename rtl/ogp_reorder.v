@@ -7,6 +7,7 @@ module ogp_reorder #(
 
     output wire               alloc_ready,
     output wire [2:0]         alloc_index,
+    input  wire               alloc_fill,
     input  wire               alloc_valid,
     input  wire [7:0]         alloc_mask,
     input  wire [7:0]         alloc_lookup,
@@ -42,12 +43,24 @@ module ogp_reorder #(
     reg [511:0] occupancy;
 
     reg [2:0] tail;
-    reg [2:0] head;
+    reg [7:0] head;
 
     assign alloc_index = tail;
     assign alloc_ready = ~used[tail];
 
     wire release_head = head_valid & head_ready;
+
+    // Fill the free tail entry from the input register every cycle, so that
+    // the late take only moves the tail
+    wire [7:0] fill;
+
+    genvar e;
+    generate
+        for (e = 0; e < 8; e = e + 1) begin : g_fill
+            localparam [2:0] ENTRY = e;
+            assign fill[e] = alloc_fill & ~used[e] & (tail == ENTRY);
+        end
+    endgenerate
 
     // Decode the lane writes by entry and slot
     reg [63:0]  write_select;
@@ -82,7 +95,7 @@ module ogp_reorder #(
     // Open an entry for each hashed beat
     always @(posedge clk) begin
         for (entry = 0; entry < 8; entry = entry + 1) begin
-            if (alloc_valid && tail == entry[2:0]) begin
+            if (fill[entry]) begin
                 mask[8*entry +: 8] <= alloc_mask;
                 lookup[8*entry +: 8] <= alloc_lookup;
                 last[entry] <= alloc_last;
@@ -94,7 +107,7 @@ module ogp_reorder #(
     // Mark slots done: those with no lookup at once, the rest as lanes write
     always @(posedge clk) begin
         for (entry = 0; entry < 8; entry = entry + 1) begin
-            if (alloc_valid && tail == entry[2:0]) begin
+            if (fill[entry]) begin
                 done[8*entry +: 8] <= ~alloc_lookup;
             end else begin
                 done[8*entry +: 8] <= done[8*entry +: 8] | write_select[8*entry +: 8];
@@ -106,12 +119,12 @@ module ogp_reorder #(
         if (core_reset) begin
             used <= 8'd0;
             tail <= 3'd0;
-            head <= 3'd0;
+            head <= 8'd1;
         end else begin
             for (entry = 0; entry < 8; entry = entry + 1) begin
                 if (alloc_valid && tail == entry[2:0]) begin
                     used[entry] <= 1'b1;
-                end else if (release_head && head == entry[2:0]) begin
+                end else if (release_head && head[entry]) begin
                     used[entry] <= 1'b0;
                 end
             end
@@ -119,21 +132,47 @@ module ogp_reorder #(
                 tail <= tail + 3'd1;
             end
             if (release_head) begin
-                head <= head + 3'd1;
+                head <= {head[6:0], head[7]};
             end
         end
     end
 
     // Release the head entry once all its slots are done
-    wire [7:0] head_lookup = lookup[8*head +: 8];
-    wire [7:0] head_done = done[8*head +: 8];
-    wire [63:0] head_result = occupancy[64*head +: 64];
+    reg [7:0]  head_used;
+    reg [7:0]  head_lookup;
+    reg [7:0]  head_done;
+    reg [7:0]  head_mask_select;
+    reg        head_last_select;
+    reg [47:0] head_neighbors_select;
+    reg [7:0]  head_hit_select;
+    reg [63:0] head_result;
 
-    assign head_valid = used[head] & (&head_done);
-    assign head_mask = mask[8*head +: 8];
-    assign head_last = last[head];
-    assign head_neighbors = neighbors[48*head +: 48];
-    assign head_hit = hit[8*head +: 8] & head_lookup;
+    always @* begin
+        head_used = 8'd0;
+        head_lookup = 8'd0;
+        head_done = 8'd0;
+        head_mask_select = 8'd0;
+        head_last_select = 1'b0;
+        head_neighbors_select = 48'd0;
+        head_hit_select = 8'd0;
+        head_result = 64'd0;
+        for (entry = 0; entry < 8; entry = entry + 1) begin
+            head_used[entry] = head[entry] & used[entry];
+            head_lookup = head_lookup | ({8{head[entry]}} & lookup[8*entry +: 8]);
+            head_done = head_done | ({8{head[entry]}} & done[8*entry +: 8]);
+            head_mask_select = head_mask_select | ({8{head[entry]}} & mask[8*entry +: 8]);
+            head_last_select = head_last_select | (head[entry] & last[entry]);
+            head_neighbors_select = head_neighbors_select | ({48{head[entry]}} & neighbors[48*entry +: 48]);
+            head_hit_select = head_hit_select | ({8{head[entry]}} & hit[8*entry +: 8]);
+            head_result = head_result | ({64{head[entry]}} & occupancy[64*entry +: 64]);
+        end
+    end
+
+    assign head_valid = (|head_used) & (&head_done);
+    assign head_mask = head_mask_select;
+    assign head_last = head_last_select;
+    assign head_neighbors = head_neighbors_select;
+    assign head_hit = head_hit_select & head_lookup;
 
     genvar s;
     generate
