@@ -26,6 +26,8 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 repair_design
 
+puts [format "place: setup WNS %.1f ps before timing repair" [sta::worst_slack -max]]
+
 # Repair setup towards the stage margin
 repair_timing -setup -setup_margin $margin
 detailed_placement
