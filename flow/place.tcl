@@ -100,4 +100,4 @@ write_def $layout_dir/place.def
 # Route globally for the congestion report only
 global_route -allow_congestion -verbose
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
+puts [format "place: setup WNS %.1f ps on global routes" [sta::worst_slack -max]]
