@@ -263,7 +263,12 @@ module ogp_arbiter #(
 
     assign advance = shift_down[HEAD];
 
-    // Tile activation and release
+    // Tile activation and release. A tile is activated from the oldest
+    // position, so every beat of the tile before it has been granted. The
+    // release goes out two cycles after the last grant of the tile's last
+    // beat, once that read has returned, because the banks steer the returns
+    // by set state. Window nodes request only while their tile is active,
+    // which starts one cycle after the pulse, with the set state.
     reg       tile_open;
     reg       tile_active;
     reg [2:0] active_tile;
