@@ -661,9 +661,23 @@ def case_directed():
     tile = segment.add_point_tile(config, beats)
     segment.add_node_tile(node_tile(rng, tile, 1, hit_percent=80))
 
+    # Sums of products on and next to the rounding point, with odd and even terms
+    rows = [0x7FFF, 0x0001, 0x8000]
+    rot = rows + [rows[2], rows[0], rows[1]] + [rows[1], rows[2], rows[0]]
+    config = ref.Config(rot=rot, origin=(-8, -8, -8), levels=4, seed=rng.bits(32))
+    points = [(x, y, z) for x in range(-3, 4) for y in range(-3, 4) for z in range(-3, 4)]
+    tile = segment.add_point_tile(config, point_tile(builder_order(config, points)))
+    keys = tree_keys(tile)
+    beats = []
+    for start in range(0, len(keys), 8):
+        chunk = keys[start:start + 8]
+        slots = [ref.descriptor(key >> 30, key & ((1 << 30) - 1), rng.bits(6)) for key in chunk]
+        beats.append(ref.NodeBeat(slots, (1 << len(chunk)) - 1, start + 8 >= len(keys)))
+    segment.add_node_tile(beats)
+
     case.add_segment(segment)
     case.add_snapshot(segment, 0, 2)
-    case.add_snapshot(segment, 8, 8)
+    case.add_snapshot(segment, 9, 9)
     if len(crowded) < 8:
         raise RuntimeError("directed case found no bank with eight nodes")
     return case
