@@ -817,6 +817,7 @@ module ogp_tb;
         $display("[%0d] assert rst_n", cycle);
         stop_streams();
         repeat (2) @(posedge clk);
+        $display("check node_ready, pt_ready and ctx_valid stay low while the core is in reset");
         core_quiet_check = 1'b1;
         repeat (low_cycles - 3) @(negedge clk);
         rst_n = 1'b1;
@@ -849,8 +850,10 @@ module ogp_tb;
         rst_n = 1'b0;
         hresetn = 1'b0;
         repeat (6) @(posedge hclk);
+        $display("check hreadyout stays high whenever hresetn is low, and hresp stays OKAY");
         bus_quiet_check = 1'b1;
         repeat (6) @(posedge hclk);
+        $display("check node_ready, pt_ready and ctx_valid stay low while the core is in reset");
         core_quiet_check = 1'b1;
         @(negedge hclk);
         hresetn = 1'b1;
@@ -1428,6 +1431,7 @@ module ogp_tb;
         end
         $display("run %s, clk period %0.3f ns, hclk period %0.3f ns", test_name, clk_period, hclk_period);
         load_case();
+        $display("check every context beat in order against the reference model, and that a stalled beat holds");
         start_up();
         case (test_name)
             "workload": run_workload();
