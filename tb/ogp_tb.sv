@@ -969,38 +969,26 @@ module ogp_tb;
         $display("    %0d intervals over three cycles", gaps);
     endtask
 
-    task automatic run_points();
-        int long_points;
-        int short_points;
+    // Measure the point rate over the whole segment, every beat offered
+    task automatic run_point_rate(string figure);
+        int count;
         real rate;
-        long_points = param(0);
-        short_points = param(1);
+        count = param(0);
         fork
             push_segment(0);
         join_none
         start_segment(0, 1'b1, 1'b1, 1'b1);
         wait_points();
         $display("[%0d] every point accepted", cycle);
-        rate = real'(point_accept_cycle[long_points - 1] - point_accept_cycle[0]) / real'(long_points);
-        $display("long tile: %0d points from edge %0d to edge %0d", long_points, point_accept_cycle[0],
-                 point_accept_cycle[long_points - 1]);
-        report_point_gaps(0, long_points);
-        $display("FIGURE pt_cycles_per_point %0.3f", rate);
-        $display("check pt_cycles_per_point %0.3f is at most 3", rate);
+        rate = real'(point_accept_cycle[count - 1] - point_accept_cycle[0]) / real'(count);
+        $display("%0d points in %0d tiles from edge %0d to edge %0d", count, point_tiles, point_accept_cycle[0],
+                 point_accept_cycle[count - 1]);
+        report_point_gaps(0, count);
+        $display("FIGURE %s %0.3f", figure, rate);
+        $display("check %s %0.3f is at most 3", figure, rate);
         checks = checks + 1;
         if (rate > 3.0) begin
-            fail($sformatf("long tile takes %0.3f cycles per point", rate));
-        end
-        rate = real'(point_accept_cycle[long_points + short_points - 1] - point_accept_cycle[long_points])
-               / real'(short_points);
-        $display("short tiles: %0d points from edge %0d to edge %0d", short_points,
-                 point_accept_cycle[long_points], point_accept_cycle[long_points + short_points - 1]);
-        report_point_gaps(long_points, short_points);
-        $display("FIGURE pt_short_tiles_cycles_per_point %0.3f", rate);
-        $display("check short tiles at most 3 cycles per point: %0.3f", rate);
-        checks = checks + 1;
-        if (rate > 3.0) begin
-            fail($sformatf("short tiles take %0.3f cycles per point", rate));
+            fail($sformatf("%0.3f cycles per point is over 3", rate));
         end
         wait_contexts();
         settle_and_check(0, "at the end");
@@ -1436,7 +1424,8 @@ module ogp_tb;
         case (test_name)
             "workload": run_workload();
             "latency": run_latency();
-            "points": run_points();
+            "points": run_point_rate("pt_cycles_per_point");
+            "tiles": run_point_rate("pt_short_tiles_cycles_per_point");
             "stalls": run_stalls();
             "empty": run_plain(15, 15, 25);
             "overflow": run_plain(0, 0, 0);

@@ -343,15 +343,23 @@ def case_points():
     config, beats = surface_tile(rng, levels=10, count=1500, spacing=1)
     tile = segment.add_point_tile(config, beats)
     segment.add_node_tile(node_tile(rng, tile, 32, hit_percent=80))
-    long_points = len(beats)
+    case.add_segment(segment)
+    case.add_snapshot(segment, 1, 1)
+    case.params[0] = len(beats)
+    return case
+
+
+def case_tiles():
+    rng = Random(0x7E5)
+    case = CaseWriter("tiles")
+    segment = ref.Segment()
     for _index in range(10):
         config, beats = surface_tile(rng, levels=8, count=100, spacing=3)
         tile = segment.add_point_tile(config, beats)
         segment.add_node_tile(node_tile(rng, tile, 2, hit_percent=80))
     case.add_segment(segment)
-    case.add_snapshot(segment, 11, 11)
-    case.params[0] = long_points
-    case.params[1] = len(case.points) - long_points
+    case.add_snapshot(segment, 10, 10)
+    case.params[0] = len(case.points)
     return case
 
 
@@ -683,7 +691,7 @@ def case_directed():
     return case
 
 
-RUNS = [case_workload, case_latency, case_points, case_stalls, case_empty, case_overflow,
+RUNS = [case_workload, case_latency, case_points, case_tiles, case_stalls, case_empty, case_overflow,
         case_config, case_core_reset, case_bus_reset, case_registers, case_directed]
 
 
