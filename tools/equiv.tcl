@@ -55,9 +55,12 @@ if {$scan} {
     if {![regsub {output\s+\[15:0\]\s+scan_out\s*;} $text {wire [15:0] scan_out;} text]} {
         fail "no scan_out port in $netlist"
     }
-    if {![regsub {(module\s+ogp\s*\([^;]*?),?\s*scan_out\s*(,|\))} $text {\1\2} text]} {
-        fail "scan_out is not in the port list of $netlist"
-    }
+    set head_end [string first ";" $text [string first "module" $text]]
+    set head [string range $text 0 $head_end]
+    set removed [regsub {,\s*scan_out\s*\)} $head {)} head]
+    incr removed [regsub {([(,])\s*scan_out\s*,} $head {\1} head]
+    if {$removed != 1} { fail "scan_out is not in the port list of $netlist" }
+    set text $head[string range $text [expr {$head_end + 1}] end]
 }
 set channel [open $work/in/net.v w]
 puts -nonewline $channel $text
