@@ -48,9 +48,10 @@ proc repair_hold_off_arbitration {stage margin estimate} {
 
     # Protect the path
     set control_pins [macro_control_pins]
+    set path_pins [arbitration_paths $control_pins]
     set protected {}
     set path_cells {}
-    dict for {name pin} [arbitration_paths $control_pins] {
+    dict for {name pin} $path_pins {
         set net [get_nets -quiet -of_objects $pin]
         if {[llength $net]} { dict set protected [get_full_name $net] $net }
         dict set path_cells [get_full_name [get_cells -of_objects $pin]] 1
@@ -58,25 +59,30 @@ proc repair_hold_off_arbitration {stage margin estimate} {
     puts "$stage: [dict size $protected] nets from the arbitration to [llength $control_pins] macro pins kept free of hold buffers"
     set_dont_touch [dict values $protected]
     repair_timing -hold -hold_margin $margin
+    unset_dont_touch [dict values $protected]
 
-    # Mend the builder and clear side of the set select
-    # The repair buffers only the net at a failing pin, which is protected
-    # here, so a macro pin that still misses hold gets a delay cell where its
-    # worst path leaves the protected nets. A path that runs from the
-    # arbitration alone, or that has no setup slack to give, is left.
+    # Mend what the repair left
+    # The repair buffers a failing path only on its last nets, which may be
+    # protected: at a macro pin fed by the set select, or at a scan input on
+    # a net that also feeds the arbitration. Each end still under the margin
+    # gets a delay cell at the last input pin of its path that is off the
+    # arbitration-to-address path, such as the builder or clear input of the
+    # set select. An end whose path has no such pin, or whose pin has no
+    # setup slack to give, is left.
     set hold_cell [lindex [lsort [lsearch -all -inline $hold_cells HB*]] end]
     set setup_reserve 60
     for {set round 1} {$round <= 8} {incr round} {
         set inserted 0
         set left 0
-        foreach end [find_timing_paths -path_delay min -scenes ff -to $control_pins \
-                         -endpoint_path_count 1 -group_path_count 100000 -slack_max $margin] {
+        foreach end [find_timing_paths -path_delay min -scenes ff -endpoint_path_count 1 \
+                         -group_path_count 100000 -slack_max $margin] {
+            set start [get_full_name [get_property $end startpoint]]
             set entry ""
             foreach point [lreverse [get_property $end points]] {
                 set pin [get_property $point pin]
+                if {[get_full_name $pin] eq $start} break
                 if {[get_property $pin direction] ne "input"} continue
-                set net [get_nets -quiet -of_objects $pin]
-                if {![llength $net] || [dict exists $protected [get_full_name $net]]} continue
+                if {[dict exists $path_pins [get_full_name $pin]]} continue
                 set entry $pin
                 break
             }
@@ -84,20 +90,19 @@ proc repair_hold_off_arbitration {stage margin estimate} {
                 incr left
                 continue
             }
-            insert_buffer -buffer_cell $hold_cell -load_pins $entry -buffer_name hold_macro -net_name hold_macro
+            insert_buffer -buffer_cell $hold_cell -load_pins $entry -buffer_name hold_mend -net_name hold_mend
             incr inserted
         }
-        puts "$stage: hold round $round, $inserted delay cells before the set select, $left macro pins it cannot mend"
+        puts "$stage: hold round $round, $inserted delay cells off the arbitration path, $left ends it cannot mend"
         if {!$inserted} break
         estimate_parasitics -$estimate
     }
-    unset_dont_touch [dict values $protected]
 
-    # List the macro pins that still miss hold
-    set channel [open $report_dir/${stage}_macro_hold.rpt w]
-    foreach end [find_timing_paths -path_delay min -scenes ff -to $control_pins \
-                     -endpoint_path_count 1 -group_path_count 100000 -slack_max 0] {
-        puts $channel [format "%-40s %7.1f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    # List the ends that still miss hold
+    set channel [open $report_dir/${stage}_hold_left.rpt w]
+    foreach end [find_timing_paths -path_delay min -scenes ff -endpoint_path_count 1 \
+                     -group_path_count 100000 -slack_max 0] {
+        puts $channel [format "%-60s %7.1f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
     }
     close $channel
 
