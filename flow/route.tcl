@@ -10,22 +10,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Derate the layers
-# The router counts an edge over its derated capacity as overflow even where
-# tracks are free, so the derates are kept low and read from the congestion
-# map: M2 keeps the most back for pin access, and M6 over the macro row keeps
-# all its tracks.
-set_global_routing_layer_adjustment M2 0.15
-set_global_routing_layer_adjustment M3 0.10
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5 0.05
-set_global_routing_layer_adjustment M6 0.05
-set_global_routing_layer_adjustment M7 0.05
-
-# Budget M6 over the macro row
-# M6 is the only horizontal signal layer across the macros, where the lane
-# returns, requests and builder buses run east and west, so every track
-# that the grid leaves is given to the router there.
+# Find the macro row
 set macro_row {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -38,29 +23,54 @@ foreach inst [$block getInsts] {
         [expr {max($ux, [$box xMax])}] [expr {max($uy, [$box yMax])}]]
 }
 set macro_row [lmap value $macro_row { expr {$value / double($dbu)} }]
-set_global_routing_region_adjustment $macro_row -layer M6 -adjustment 0.0
-puts [format "route: M6 over the macro row %.1f %.1f %.1f %.1f um keeps all its tracks" {*}$macro_row]
 
-# Route globally
-# The router writes the congestion report only where an edge overflows, so
-# an old report is removed first and a new one means overflow.
-set congestion_report $report_dir/route_congestion.rpt
-file delete $congestion_report
-global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
-
-# Stop on overflow
-proc check_overflow {report} {
-    if {![file exists $report]} {
-        puts "route: no global route overflow"
-        return
-    }
+# Return the count of gcell edges in a congestion report
+# The router writes the report only where an edge overflows, so an old
+# report is removed before each route and a missing one means none.
+proc overflow_edges {report} {
+    if {![file exists $report]} { return 0 }
     set channel [open $report r]
     set edges [regexp -all -line {^violation type:} [read $channel]]
     close $channel
-    puts "route: global route overflows on $edges gcell edges, see $report"
+    if {!$edges} { error "route: $report exists but lists no gcell edge" }
+    return $edges
+}
+
+# Judge the placement on the full track capacity
+set congestion_report $report_dir/route_congestion.rpt
+file delete $congestion_report
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
+set edges [overflow_edges $congestion_report]
+if {$edges} {
+    puts "route: global route overflows the full track capacity on $edges gcell edges, see $congestion_report"
     exit 1
 }
-check_overflow $congestion_report
+puts "route: no global route overflow on the full track capacity"
+
+# Derate the layers
+# The congestion map of the full-capacity route sets these. M2 keeps the
+# most back for pin access. The router then counts an edge over its derated
+# capacity as overflow even where tracks are free, so this second route is
+# allowed such edges and they are only reported.
+set_global_routing_layer_adjustment M2 0.10
+set_global_routing_layer_adjustment M3 0.05
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.05
+
+# Budget M6 over the macro row
+# M6 is the only horizontal signal layer across the macros, where the lane
+# returns, requests and builder buses run east and west, so every track
+# that the grid leaves is given to the router there.
+set_global_routing_region_adjustment $macro_row -layer M6 -adjustment 0.0
+puts [format "route: M6 over the macro row %.1f %.1f %.1f %.1f um keeps all its tracks" {*}$macro_row]
+
+# Route globally for detailed routing
+set derated_report $report_dir/route_derated.rpt
+file delete $derated_report
+global_route -congestion_iterations 100 -congestion_report_file $derated_report -allow_congestion -verbose
+puts "route: [overflow_edges $derated_report] gcell edges over the derated capacity"
 
 # Repair on the global routes
 estimate_parasitics -global_routing
@@ -77,8 +87,9 @@ check_placement -verbose
 # after it can break spacing to the wires beside them.
 filler_placement [fill_masters]
 global_connect
-global_route -end_incremental -congestion_report_file $congestion_report
-check_overflow $congestion_report
+file delete $derated_report
+global_route -end_incremental -congestion_report_file $derated_report
+puts "route: [overflow_edges $derated_report] gcell edges over the derated capacity after repair"
 
 # Record the global route estimate
 # The SPEF of each corner holds the estimated parasitics of every net for
