@@ -83,7 +83,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "Makefile",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/ogp_func.sdc"
     ]
