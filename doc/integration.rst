@@ -43,8 +43,12 @@ Resets
 active low and asynchronous at the port. Each enters only a two-stage reset
 synchronizer of its own clock, which samples it as data, so both clocks must
 run while their resets are asserted. Hold each reset asserted for at least
-four cycles of its own clock. The synchronized reset reaches the logic two to
-three cycles after the port changes, in both directions.
+four cycles of its own clock. The register-interface reset reaches its logic
+two to three cycles of ``hclk`` after ``hresetn`` changes. The core reset is
+registered once more after its synchronizer, so it reaches the core three to
+four cycles of ``clk`` after ``rst_n`` changes, in both directions.
+``pt_ready``, ``node_ready`` and ``ctx_valid`` fall at the edge at which the
+core enters reset and can rise from the edge at which it leaves it.
 
 After a core reset both sets of the store are cleared, which takes 256
 cycles of ``clk``. ``pt_ready`` stays low until a configuration entry has
@@ -56,8 +60,8 @@ Core reset alone
 
 A core reset empties the core, as listed in the interface description
 (section Resets). It discards every beat in flight, including beats accepted
-in the two or three cycles between ``rst_n`` falling and the synchronized
-reset, and it can withdraw a context beat that was being offered. The
+in the three or four cycles between ``rst_n`` falling and the core reset,
+and it can withdraw a context beat that was being offered. The
 register interface keeps its values, cancels a push still in its crossing
 and sets core reset seen in ``STATUS``.
 

@@ -49,14 +49,22 @@ module ogp #(
     assign scan_out = 16'd0;
 
     // Resets
-    wire core_reset;
+    wire port_reset;
     wire bus_reset;
+    reg  core_reset;
 
     ogp_reset_sync u_core_reset (
         .clk(clk),
         .reset_n_in(rst_n),
-        .reset_out(core_reset)
+        .reset_out(port_reset)
     );
+
+    // Retime the core reset. The synchronizer output clears only the port
+    // ready and valid registers, and this copy, a cycle later, resets the
+    // rest of the core, so that no port output waits on the reset net.
+    always @(posedge clk) begin
+        core_reset <= port_reset;
+    end
 
     ogp_reset_sync u_bus_reset (
         .clk(hclk),
@@ -152,6 +160,7 @@ module ogp #(
     ogp_mc u_mc (
         .clk(clk),
         .core_reset(core_reset),
+        .port_reset(port_reset),
         .scan_en(scan_en),
         .cfg_push(cfg_push),
         .cfg_data(cfg_data),
@@ -230,6 +239,7 @@ module ogp #(
     ogp_node_in u_node_in (
         .clk(clk),
         .core_reset(core_reset),
+        .port_reset(port_reset),
         .node_valid(node_valid),
         .node_ready(node_ready),
         .node_data(node_data),
@@ -371,6 +381,7 @@ module ogp #(
     ogp_context u_context (
         .clk(clk),
         .core_reset(core_reset),
+        .port_reset(port_reset),
         .beat_valid(head_valid),
         .beat_ready(head_ready),
         .beat_mask(head_mask),

@@ -2,6 +2,7 @@
 module ogp_context (
     input  wire         clk,
     input  wire         core_reset,
+    input  wire         port_reset,
 
     input  wire         beat_valid,
     output wire         beat_ready,
@@ -72,20 +73,24 @@ module ogp_context (
         end
     endgenerate
 
-    // Output register and skid buffer
+    // Output register and skid buffer. port_reset leads core_reset by a
+    // cycle, so out_valid falls at the edge at which core_reset rises and
+    // stays low through the reset, and ctx_valid needs no gate after it.
+    always @(posedge clk) begin
+        if (port_reset | core_reset) begin
+            out_valid <= 1'b0;
+        end else if (out_free) begin
+            out_valid <= skid_valid | take;
+        end
+    end
+
     always @(posedge clk) begin
         if (core_reset) begin
-            out_valid <= 1'b0;
             skid_valid <= 1'b0;
-        end else begin
-            if (out_free) begin
-                out_valid <= skid_valid | take;
-            end
-            if (out_free) begin
-                skid_valid <= 1'b0;
-            end else if (take) begin
-                skid_valid <= 1'b1;
-            end
+        end else if (out_free) begin
+            skid_valid <= 1'b0;
+        end else if (take) begin
+            skid_valid <= 1'b1;
         end
     end
 
@@ -107,7 +112,7 @@ module ogp_context (
         end
     end
 
-    assign ctx_valid = out_valid & ~core_reset;
+    assign ctx_valid = out_valid;
     assign ctx_data = out_data;
     assign ctx_mask = out_mask;
     assign ctx_last = out_last;

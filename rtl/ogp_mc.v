@@ -2,6 +2,7 @@
 module ogp_mc (
     input  wire         clk,
     input  wire         core_reset,
+    input  wire         port_reset,
     input  wire         scan_en,
 
     input  wire         cfg_push,
@@ -40,18 +41,41 @@ module ogp_mc (
     reg  [1:0]   pending;
     reg          tile_pending;
     reg          count_points_q;
+    reg          ready;
 
     wire issue_last = point_busy & (phase == 2'd2);
-    wire point_free = ~point_busy | issue_last;
-    wire config_ready = (entry_count != 2'd0) & tile_ready & ~tile_pending;
 
-    // Admit a beat only while the output queue can take its word, so the pipeline never stalls
-    assign pt_ready = ~core_reset & point_free & (pending != 2'd3) & (~tile_first | config_ready);
+    assign pt_ready = ready;
 
     wire accept = pt_valid & pt_ready;
     wire push_entry = cfg_push & (entry_count != 2'd2);
     wire pop_entry = accept & tile_first;
     wire stage_pop = stage_valid & stage_ready;
+
+    // Next state of the admission terms
+    wire       free_next = ~accept & ~(point_busy & (phase == 2'd0));
+    wire [1:0] pending_next = pending + {1'b0, accept} - {1'b0, stage_pop};
+    wire       first_next = accept ? pt_data[55] : tile_first;
+    wire [1:0] entries_next = entry_count + {1'b0, push_entry} - {1'b0, pop_entry};
+
+    // A push can fill the builder's tile queue, so the queue is taken as full
+    // in the cycle of a push. That costs nothing after a pop, because the
+    // point input is still busy in the next cycle, and otherwise delays by a
+    // cycle only a first beat that was already waiting for the builder.
+    wire config_next = (entries_next != 2'd0) & tile_ready & ~tile_pending & ~pop_entry;
+
+    // Admit a beat only while the output queue can take its word, so the
+    // pipeline never stalls. The register holds the next cycle's rule.
+    // Because port_reset leads core_reset by a cycle, pt_ready falls at the
+    // edge at which core_reset rises and stays low through the reset, which
+    // leaves no configuration entry.
+    always @(posedge clk) begin
+        if (port_reset | core_reset) begin
+            ready <= 1'b0;
+        end else begin
+            ready <= free_next & (pending_next != 2'd3) & (~first_next | config_next);
+        end
+    end
 
     // Gate the clocks of the entry registers, which load once per tile
     wire entry0_clk;

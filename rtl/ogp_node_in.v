@@ -2,6 +2,7 @@
 module ogp_node_in (
     input  wire         clk,
     input  wire         core_reset,
+    input  wire         port_reset,
 
     input  wire         node_valid,
     output wire         node_ready,
@@ -50,13 +51,12 @@ module ogp_node_in (
     wire accept = node_valid & node_ready;
     wire take;
 
-    assign node_ready = ready & ~core_reset;
+    assign node_ready = ready;
 
     always @(posedge clk) begin
         if (core_reset) begin
             main_valid <= 1'b0;
             skid_valid <= 1'b0;
-            ready <= 1'b0;
         end else begin
             if (skid_valid) begin
                 if (take) begin
@@ -68,6 +68,19 @@ module ogp_node_in (
             if (take | ~main_valid) begin
                 main_valid <= skid_valid | accept;
             end
+        end
+    end
+
+    // Drive node_ready from a register alone. port_reset leads core_reset by
+    // a cycle, so ready falls at the edge at which core_reset rises, and the
+    // last cycle of core_reset sets it for the empty buffers at the edge at
+    // which core_reset falls. It is low exactly while the buffers are in reset.
+    always @(posedge clk) begin
+        if (port_reset) begin
+            ready <= 1'b0;
+        end else if (core_reset) begin
+            ready <= 1'b1;
+        end else begin
             ready <= ~(skid_valid & ~take) & ~(accept & main_valid & ~take);
         end
     end
