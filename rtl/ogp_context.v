@@ -97,6 +97,18 @@ module ogp_context (
     always @(posedge clk) begin
         if (out_free) begin
             out_data <= formed;
+        end
+    end
+
+    // Load the mask and last flag with beats only, so that they keep their
+    // reset values until the first beat
+    wire out_load = out_free & (skid_valid | take);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            out_mask <= 8'd0;
+            out_last <= 1'b0;
+        end else if (out_load) begin
             out_mask <= form_mask;
             out_last <= form_last;
         end
