@@ -20,16 +20,19 @@ module ogp_stage (
     reg        read_odd;
     reg  [1:0] output_count;
 
-    // Prefetch while the output queue has room for every read in flight
-    wire read_issue = (stored != 9'd0) & ({1'b0, output_count} + {2'b00, read_pending} < 3'd3);
-
-    // Yield the macro to a read, so the builder side keeps one word a cycle
-    wire collision = read_issue & (read_pointer[0] == write_pointer[0]);
-
-    assign stage_ready = ~total[8] & ~collision;
+    assign stage_ready = ~total[8];
 
     wire write_issue = stage_valid & stage_ready;
     wire build_pop = build_valid & build_ready;
+
+    // Prefetch while the output queue has room for every read in flight
+    wire read_wanted = (stored != 9'd0) & ({1'b0, output_count} + {2'b00, read_pending} < 3'd3);
+
+    // Give the macro to the write and hold the read a cycle. Motion
+    // compensation has no slack for a stalled word at one point every three
+    // cycles, while the reads still get two cycles in three from a backlog.
+    wire collision = write_issue & (read_pointer[0] == write_pointer[0]);
+    wire read_issue = read_wanted & ~collision;
 
     // Even and odd macros
     wire        even_ce = (write_issue & ~write_pointer[0]) | (read_issue & ~read_pointer[0]);
