@@ -202,3 +202,171 @@ The protocol models later refined the first two fixes: a first beat also
 waits for the node tile two before it to be activated, and the set is
 released after the tile's last read in time. The specification's section
 Protocol models gives both.
+
+Changes after the review
+========================
+
+The lookup RTL departs from the plan's section Units and pipeline in three
+ways, and these changes were reviewed in the same way as the plan. The cases
+were worked through the RTL at three, six and seven lanes, by reading it and
+by simulating it with a checker that compares every grant, lane select,
+macro enable and macro address with the oldest-first rule, and every context
+beat with the specification. The bank-path budgets were taken again from
+synthesis at each lane count and from the clock-tree database at six lanes,
+which is the only lane count laid out so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 28 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Lane return select
+     - None found. Lane ``k`` serves banks ``k`` to ``k+8-LANES``, and bank
+       ``b`` goes to lane ``b`` less the ungranted banks below it, capped at
+       ``8-LANES``. For granted banks ``i < j`` the cap takes off no more
+       than the ungranted banks between them, so ``j`` always lands on a
+       higher lane than ``i``, and with at most ``LANES`` grants no lane
+       number reaches ``LANES``. The worked cases include all eight banks
+       requested (at six lanes, with banks 3 and 5 ungranted, banks 0, 1, 2,
+       4, 6 and 7 take lanes 0 to 5), only banks 5 to 7 (lanes 3 to 5 at six
+       lanes, 4 to 6 at seven) and only bank 7. In simulation no granted
+       bank went without a lane or shared one, and the grants always went to
+       the oldest requester of each bank, and to the ``LANES`` oldest of
+       those, so the oldest waiting node is served in every cycle.
+     - none
+     - None needed. The grant still drives the macro address in its own
+       cycle. Only the lane is decoded a cycle later, beside the macro
+       access, and that adds no cycle.
+     - ``test=workload``, ``test=stalls``, ``test=directed``
+   * - Lane choice path
+     - The new path from the registered grants, through the count of
+       ungranted banks, to a select that drives 93 bits in each lane is not
+       in the plan's budgets. It is the latest path into the lane registers
+       at every lane count, later than the macro read data. Synthesis gives
+       561 ps at seven lanes, 604 ps at six and 669 ps at three, against
+       about 685 ps, so three lanes leave 17 ps before any wire against the
+       floorplan margin of 120 ps. After the clock tree at six lanes its
+       slack is 94.1 ps, between the address path (49.4 ps) and the read
+       data (144.9 ps).
+     - minor
+     - Add the path to the bank-path budgets and follow it at placement. If
+       three lanes is ever built, give each lane its own copy of the granted
+       banks, which takes the fan-out across the block off the path. The
+       decode cannot move into the grant cycle, because the grant path
+       itself has only 39.7 ps after the clock tree at six lanes.
+     - clock-tree and routed timing at SS
+   * - Read of every requested bank
+     - None found. A bank with a requester is read at its oldest requester's
+       word, granted or not. A dropped read changes only that macro's read
+       data in the next cycle, which nothing but a grant of the same bank in
+       the same cycle would use, and every lane takes its word at the next
+       edge. Each bank gates the lookup enable with the ACTIVE state, so the
+       builder and the clear sweep, on the other set's macros, never see it.
+       In simulation the other set was built, read back word by word and
+       cleared while every bank of the active set was read in each cycle,
+       with no error. The reads exceed the grants by 1% at seven lanes on
+       random banks and by 14% when every beat covers all eight banks, and
+       the peak rises from ``LANES`` to eight macro reads a cycle.
+     - none
+     - None needed. The enable and address no longer wait for the lane
+       limit. After the clock tree at six lanes the address path has
+       49.4 ps (est.) and the enable 70.3 ps, against the 35 ps that the
+       plan expected. The static IR-drop budget already takes 4 mW for every
+       store macro, and the macro's view charges its energy on every clock
+       edge, so power sign-off does not see the extra reads.
+     - ``test=directed``, ``test=stalls``, placed and routed timing at SS
+       and FF
+   * - No queue of hashed beats
+     - None found. The hasher output register is the youngest window
+       position, and both hash stages advance only when the window shifts. A
+       beat reaches the oldest position only from the next one, one beat a
+       cycle, so a beat that is served while an older one still waits then
+       spends a cycle at the oldest position before it leaves. Against a
+       cycle model that drops served beats at once, this costs about 1% of
+       the rate at six lanes and 2% at seven, and the RTL still meets the
+       plan's figures (table below). A beat requests in the cycle after its
+       hash, as in the plan. The release still follows the tile's last read
+       in time, because it waits until the tile's last beat is done at the
+       oldest position, and every other beat of the tile is older. Forced
+       misses are found at the hasher input with the set's level count, which
+       the hold of a tile's first beat has already made the tile's own.
+     - none
+     - None needed. Note that a return register beside the banks would take
+       a full beat at three lanes to exactly the bound of 10 cycles.
+     - ``test=workload``, ``test=latency``, ``test=directed``,
+       ``test=config``
+   * - Window entry in the specification
+     - The specification's section Sets says that a tile's first beat enters
+       the window only when its set is BUILT. In the RTL, the first beat of
+       node tile 1, hashed while set 1 is BUILDING, holds the youngest window
+       position as soon as its hash is registered, and only its requests
+       wait for the set to become ACTIVE. The ports show no difference.
+     - minor
+     - Reword the section, so that the beat's requests, not its entry into
+       the window, wait for the set to be BUILT and for the previous tile's
+       reads to return.
+     - ``test=config``
+   * - Seven lanes untested
+     - The RTL's default is six lanes, and neither the testbench nor
+       synthesis nor the layout sets another, although the first full
+       synthesis chose seven. The three-beat window exists only at seven
+       lanes, so no committed run exercises it. Built at seven lanes, every
+       run passes except ``test=tiles`` (3.010 cycles a point), which fails
+       in the same way at three and six lanes.
+     - minor
+     - Set the RTL default, or the build, to the chosen lane count, so that
+       the testbench, synthesis and layout all run it.
+     - every testbench run at seven lanes
+
+The figures below come from the RTL. Random beats are 20,000 beats of eight
+nodes on random banks with ``ctx_ready`` high. The workload case reads lower,
+because it puts 562 of its 3,072 lookups on bank 4, which alone holds it to
+5.47 nodes a cycle. Latency is counted as in the specification, for a beat
+with at most ``LANES`` nodes and for a beat of eight, each on distinct banks.
+Reads are macro reads for each grant, on random beats and on beats that cover
+all eight banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Window (beats)
+     - Required (nodes a cycle)
+     - Plan's model
+     - Random beats
+     - ``test=workload``
+     - Latency (cycles)
+     - Reads for each grant
+   * - 3
+     - 2
+     - 2.00
+     -
+     - 2.996
+     - 2.957
+     - 7 and 9
+     - 2.07 and 2.66
+   * - 6
+     - 2
+     - 4.00
+     - 4.65
+     - 4.687
+     - 4.439
+     - 7 and 8
+     - 1.04 and 1.33
+   * - 7
+     - 3
+     - 4.67
+     - 5.47
+     - 5.510
+     - 5.036
+     - 7 and 8
+     - 1.01 and 1.14
+
+Placed timing at seven lanes was not checked. There the window has 24
+requesters and the address tree a fifth level, and synthesis gives 616 ps to
+the address pins against 640 ps at six lanes. No power analysis of the extra
+reads was run.
