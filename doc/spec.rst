@@ -250,8 +250,9 @@ ACTIVE. The first beat of node tile ``t`` is held ahead of the hashers until
 its set is BUILDING or BUILT and node tile ``t-2``, the set's previous user,
 has been activated, so that it is hashed with its own tile's seed. The
 activation counts at the edge at which the set state becomes ACTIVE. The beat
-then enters the window only when its set is BUILT and every read of the
-previous node tile has returned. The release of a set is its last read in
+can then take the youngest window position, but its nodes request banks only
+once the set is ACTIVE, which it becomes when it is BUILT and every read of
+the previous node tile has returned. The release of a set is its last read in
 time, not the last read of the last beat, because a node of an earlier beat
 can still wait behind a bank conflict. A point tile can lead its node tile by up to two built
 tiles plus the staging FIFO.
