@@ -1,6 +1,6 @@
 // Alpamayo-OGP occupancy predictor
 module ogp #(
-    parameter LANES = 6
+    parameter LANES = 7
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -46,6 +46,9 @@ module ogp #(
 
     localparam SPAN = 9 - LANES;
 
+    // Read-modify-write pipes of the builder, shown in PARAMS
+    localparam PIPES = 4;
+
     assign scan_out = 16'd0;
 
     // Resets
@@ -79,7 +82,8 @@ module ogp #(
     wire [191:0] counters;
 
     ogp_regs #(
-        .LANES(LANES)
+        .LANES(LANES),
+        .PIPES(PIPES)
     ) u_regs (
         .hclk(hclk),
         .bus_reset(bus_reset),
