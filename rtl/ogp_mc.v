@@ -41,11 +41,14 @@ module ogp_mc (
     reg  [1:0]   pending;
     reg          tile_pending;
     reg          count_points_q;
-    reg          ready;
+    reg          ready_n;
 
     wire issue_last = point_busy & (phase == 2'd2);
 
-    assign pt_ready = ready;
+    // Hold the inverse of pt_ready, so that the kit's flop, whose only output
+    // is inverted, drives the port with no gate. The 360 ps outside the
+    // block leave about 80 ps for this path.
+    assign pt_ready = ~ready_n;
 
     wire accept = pt_valid & pt_ready;
     wire push_entry = cfg_push & (entry_count != 2'd2);
@@ -71,9 +74,9 @@ module ogp_mc (
     // leaves no configuration entry.
     always @(posedge clk) begin
         if (port_reset | core_reset) begin
-            ready <= 1'b0;
+            ready_n <= 1'b1;
         end else begin
-            ready <= free_next & (pending_next != 2'd3) & (~first_next | config_next);
+            ready_n <= ~(free_next & (pending_next != 2'd3) & (~first_next | config_next));
         end
     end
 
