@@ -204,7 +204,8 @@ through gated clocks, once per push and once per tile.
 
 The staging FIFO keeps even entries in one 128x64 macro and odd entries in
 the other, so a write and a read proceed in the same cycle unless they meet
-on one macro, where the write yields. Reads run ahead into a three-word
+on one macro, where the read waits a cycle. A write that gave way to a read
+would stall motion compensation, which has no cycle to spare. Reads run ahead into a three-word
 queue, so the builder can take one word a cycle.
 
 The builder passes each staged point through a two-word input buffer, the
@@ -301,7 +302,10 @@ Clocks and resets
 
 Each reset port enters only an ``ogp_reset_sync`` of its own clock. Both
 stages sample the active-low level as data, with no gate ahead of the first
-stage, and the synchronized reset is the inverse of the second stage. Every
+stage, and the synchronized reset is the inverse of the second stage. In the
+core that output clears only the port ready and valid registers, and a plain
+register copy of it resets the rest, so the core reset reaches the logic three
+to four cycles after ``rst_n`` changes. Every
 flop that needs a reset resets synchronously, because the kit's scan flops
 have no reset pin. The constraints bound ``rst_n`` by one ``clk`` period and
 ``hresetn`` by one ``hclk`` period, with no hold check on either, because

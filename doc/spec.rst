@@ -25,7 +25,7 @@ Parameters
      - Value
      - Meaning
    * - ``LANES``
-     - 6 (accepted 3 to 7)
+     - 7 (accepted 3 to 7)
      - lookup lanes, the sizing parameter
    * - store
      - 2 sets x 8 banks x 256 words x 64 bits
@@ -295,9 +295,13 @@ Unit interfaces
 ===============
 
 These internal boundaries are fixed so that the units can be written apart.
-Signals are in the ``clk`` domain unless marked. ``core_reset`` and
-``bus_reset`` are the synchronized, active-high resets of ``clk`` and
-``hclk``.
+Signals are in the ``clk`` domain unless marked. ``bus_reset`` is the
+synchronized, active-high reset of ``hclk``. In the ``clk`` domain the
+synchronizer's output is ``port_reset``, which clears only the registers that
+drive ``node_ready``, ``pt_ready`` and ``ctx_valid``, and a register copy of it
+is ``core_reset`` for the rest of the core. The port registers therefore fall
+at the edge at which ``core_reset`` rises, so no port accepts a transfer while
+the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
