@@ -13,24 +13,9 @@ export LAYOUT_DIR VIEW_DIR
 STAGE_INPUTS := flow/stage.tcl flow/settings.tcl flow/margins.tcl flow/layer_rc.tcl \
 	build/tech/kit.tcl constraints/ogp_func.sdc /opt/signoff/sdc.tcl
 
-.PHONY: cts route eco finish views figures FORCE
+.PHONY: cts route eco finish views figures
 
-# Stamp each stage's inputs by their content
-# The stamp is rewritten only when a hash differs, so a stage runs again
-# only when what it reads has changed, not when a file was merely touched.
-define stamp_inputs
-	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
-endef
-
-# Run a layout stage, keeping its log
-# $(1) stage name, $(2) script
-define run_stage
-	@echo "$(1): running $(2), log in $(LAYOUT_DIR)/$(1).log"
-	$(PNR) -exit $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -40 $(LAYOUT_DIR)/$(1).log; exit 1; }
-	@grep -E "^[a-z_]+: " $(LAYOUT_DIR)/$(1).log | grep -v "^read " || true
-endef
+# The stamp and stage macros come from tools/layout.mk, included first.
 
 # Clock tree
 cts: $(LAYOUT_DIR)/cts.odb
@@ -109,4 +94,3 @@ $(FIGURE_DIR)/figures.txt: $(FIGURE_DIR)/figures.inputs
 	cat $@.new; \
 	if [ $$missed -eq 0 ]; then mv $@.new $@; else rm $@.new; exit 1; fi
 
-FORCE:
