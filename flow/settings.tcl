@@ -38,8 +38,11 @@ set west_layers {M4 M6}
 set pin_corner_space 2.0
 
 # Power grid
+# The M9 straps over the channels stay under 0.64 um, because their via
+# stacks down to the rails leave M7 pads as wide as the strap, and M7 may be
+# no wider than that (rule M7.W.2).
 set rail_width 0.018
-set m9_width 0.8
+set m9_width 0.6
 set m9_macro_width 0.4
 set m9_spacing 0.56
 set m8_width 0.24
