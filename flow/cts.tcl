@@ -95,9 +95,11 @@ foreach pin $macro_pins old_net $macro_nets {
     # Build the buffer in the database
     # insert_buffer refuses the loads of a built clock net, so the cell and
     # its net are made directly.
-    set name macro_clock_[llength $macro_buffers]
-    set buffer [odb::dbInst_create $block [[$best getInst] getMaster] $name]
-    set net [odb::dbNet_create $block $name]
+    # Give the cell and its net different names, because a netlist reader
+    # refuses a cell that shares its name with a net.
+    set index [llength $macro_buffers]
+    set buffer [odb::dbInst_create $block [[$best getInst] getMaster] macro_clock_buffer_$index]
+    set net [odb::dbNet_create $block macro_clock_$index]
     $net setSigType CLOCK
     foreach port [$buffer getITerms] {
         if {[$port isInputSignal]} { $port connect $parent }
