@@ -12,7 +12,7 @@ include tools/layout.mk
 include tools/backend.mk
 include model/model.mk
 
-.PHONY: test ci bench mutants coverage early check-floorplan check-flow four-state signoff clean
+.PHONY: test ci bench mutants coverage early check-floorplan check-flow four-state scan-shift signoff clean
 
 # Bench, mutants and coverage
 bench:
@@ -37,17 +37,22 @@ check-flow: finish
 	openroad -exit -no_init flow/check_flow.tcl
 	tclsh tests/flow_bad/run.tcl
 
+# Shift through every chain of the final netlist
+scan-shift: finish
+	bash tools/scan_shift.sh build/layout
+	python3 tests/scan_bad/run.py
+
 # No control output unknown after reset
 four-state:
 	bash tools/four_state.sh
 
 # Continuous integration
-ci: bench mutants four-state early check-floorplan check-flow equiv-final
+ci: bench mutants four-state early check-floorplan check-flow scan-shift equiv-final
 
 test: ci
 
 # Full rebuild and sign-off
-signoff: views figures
+signoff: views figures scan-shift four-state
 	$(SIGNOFF) run $(CONFIG)
 
 clean:
