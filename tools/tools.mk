@@ -38,10 +38,12 @@ build/synth/cell_counts.txt: build/synth/ogp.v tools/cell_counts.tcl
 
 # Equivalence of the synthesized netlist with the RTL
 equiv: build/synth/ogp.v
-	$(TCLSH) tools/equiv.tcl synth build/synth/ogp.v build/synth/stages
+	$(TCLSH) tools/equiv.tcl synth build/synth/ogp.v -stages build/synth/stages
 
-# Equivalence of the final netlist with the RTL, scan held off
+# Equivalence of the final netlist with the synthesized one, register by
+# register and with scan held off, which with the above proves it equal to
+# the RTL. The direct proof against the RTL did not end within half an hour.
 FINAL_NETLIST ?= build/layout/final.v
 
-equiv-final: $(FINAL_NETLIST)
-	$(TCLSH) tools/equiv.tcl final $(FINAL_NETLIST) "" scan
+equiv-final: equiv $(FINAL_NETLIST)
+	$(TCLSH) tools/equiv.tcl final $(FINAL_NETLIST) -golden build/synth/ogp.v -scan
