@@ -178,3 +178,17 @@ compare points, in the multipliers of ``ogp_mc``, rest on random cycles
 instead of a proof), crossings passed with every crossing listed, and
 structure failed only on the scan ports, which stay unconnected until the
 chains are stitched.
+
+The first routed layout of this netlist gave a final netlist that was proved
+equal to the synthesized netlist in 5 s, register by register, with scan held
+off. A direct proof of that final netlist against the RTL ended undecided
+(exit 2) after ten minutes, and had not ended after 28 minutes with the
+resets named, so the final netlist is proved against the synthesized one.
+
+Follow-up
+=========
+
+After this run the RTL took seven lanes as the top's default (``80a8660``),
+drove ``pt_ready``, ``node_ready`` and ``ctx_valid`` from registers of their
+own (``b31ae1e``, ``4343e74``), and reset the rest of the core from a register
+copy of the synchronized reset one cycle later.
