@@ -38,11 +38,13 @@ set west_layers {M4 M6}
 set pin_corner_space 2.0
 
 # Power grid
-# The M9 straps over the channels stay under 0.64 um, because their via
-# stacks down to the rails leave M7 pads as wide as the strap, and M7 may be
-# no wider than that (rule M7.W.2).
+# The M9 straps over the channels are as wide as those over the macros,
+# because the via stacks down to the rails leave pads on M3 to M8 sized by
+# the strap. At 0.8 um the M7 pads broke the 0.64 um width rule (M7.W.2), and
+# at 0.6 um the M5 pads came out at 0.48 um, an even multiple of the minimum
+# width (M5.W.3). The 0.4 um stacks leave no such pad.
 set rail_width 0.018
-set m9_width 0.6
+set m9_width 0.4
 set m9_macro_width 0.4
 set m9_spacing 0.56
 set m8_width 0.24
