@@ -27,6 +27,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, for the wire lengths")
     parser.add_argument("--estimate", required=True, help="SPEF of the global route estimate")
     parser.add_argument("--extracted", required=True, help="SPEF of the extraction of the same routes")
+    parser.add_argument("--guides", help="global route guides of the estimate; "
+                        "default reports/global_route.guide beside the DEF")
     parser.add_argument("--margins", required=True, help="Tcl file that sets stage_margin(STAGE)")
     parser.add_argument("--figures", required=True, help="folder of the stages' figures files")
     parser.add_argument("--routed", default="route", help="stage whose extracted slack is the reference")
@@ -66,6 +68,30 @@ def main():
         say("largest differences:")
         for error, net in errors[-10:][::-1]:
             say(f"  {net:50s} {100 * error:+7.1f}%")
+
+        # Compare the global routes with the routed wires
+        guides = args.guides or os.path.join(os.path.dirname(args.def_file), "reports", "global_route.guide")
+        planned = layout_data.guide_wires(guides, layout_data.def_units(args.def_file))
+        guided = [net for net, _, _ in pairs if planned.get(net)]
+        say(f"{len(guided)} of them with a global route in {guides}")
+        stretch, moved = [], []
+        for net in guided:
+            plan_total, route_total = sum(planned[net].values()), sum(lengths[net].values())
+            stretch.append(plan_total / route_total - 1)
+            shares = [abs(planned[net].get(layer, 0.0) / plan_total - lengths[net].get(layer, 0.0) / route_total)
+                      for layer in set(planned[net]) | set(lengths[net])]
+            moved.append(sum(shares) / 2)
+        say(f"global route length within 5% of the routed length for "
+            f"{100 * sum(1 for value in stretch if abs(value) <= 0.05) / len(stretch):.1f}% of them, "
+            f"median difference {100 * statistics.median(stretch):+.1f}%")
+        say(f"median share of a net's length routed on another layer than planned: "
+            f"{100 * statistics.median(moved):.1f}%")
+        say(f"{'layer':6s} {'planned (um)':>13s} {'routed (um)':>12s}")
+        for layer in sorted({layer for net in guided for layer in lengths[net]}):
+            say(f"{layer:6s} {sum(planned[net].get(layer, 0.0) for net in guided):13.0f} "
+                f"{sum(lengths[net].get(layer, 0.0) for net in guided):12.0f}")
+        coupling = statistics.median(extracted[net][2] / extracted[net][0] for net, _, _ in pairs)
+        say(f"median share of coupling in the extracted capacitance: {100 * coupling:.1f}%")
 
         # Compare each stage's slack with the extracted slack
         margins = read_margins(args.margins)

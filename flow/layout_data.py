@@ -62,8 +62,14 @@ def components(path):
     return found
 
 
+def via_layer(name):
+    """Return the cut layer (V1 for VIA12 or via1_2_...) of a DEF via name, or the name itself."""
+    found = re.match(r"(?i)via(\d)_?\d", name)
+    return f"V{found.group(1)}" if found else name
+
+
 def net_wires(path):
-    """Return {net: {layer: length in um}} and {net: via count} of the routed signal nets of a DEF."""
+    """Return {net: {layer: length in um}} and {net: {cut layer: via count}} of the routed signal nets of a DEF."""
     lengths, vias, scale = {}, {}, None
     for section, tokens in _sections(path, {"NETS"}):
         if section == "UNITS":
@@ -73,7 +79,7 @@ def net_wires(path):
             continue
         name = plain(tokens[1])
         try:
-            layers, count = {}, 0
+            layers, count = {}, {}
             layer, point, skip, virtual, index = None, None, False, False, 2
             while index < len(tokens):
                 word = tokens[index]
@@ -105,7 +111,8 @@ def net_wires(path):
                 elif word == "MASK":
                     index += 1
                 elif word != ";":
-                    count += 1
+                    cut = via_layer(word)
+                    count[cut] = count.get(cut, 0) + 1
                 index += 1
         except (IndexError, ValueError, TypeError):
             raise InputError(f"{path}: cannot read the routing of net {name}") from None
@@ -120,8 +127,65 @@ def net_wires(path):
     return lengths, vias
 
 
+def def_units(path):
+    """Return the database units per micron of a DEF."""
+    with _open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                return float(words[3])
+            if words[:1] in (["COMPONENTS"], ["NETS"]):
+                break
+    raise InputError(f"{path} has no UNITS DISTANCE MICRONS")
+
+
+def guide_wires(path, scale):
+    """Return {net: {layer: length in um}} of the global routes in a route guide file.
+
+    Each guide box is one gcell wide and spans the gcells of one segment, so
+    its wire runs between the centres of its end gcells. Boxes of one gcell
+    mark vias and pins and add no length.
+    """
+    lengths, net, inside = {}, None, False
+    with _open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words == ["("]:
+                if net is None or inside:
+                    raise InputError(f"{path}:{number}: unexpected '('")
+                inside = True
+            elif words == [")"]:
+                inside, net = False, None
+            elif not inside and len(words) == 1:
+                net = plain(words[0])
+                lengths[net] = {}
+            elif inside and len(words) == 5:
+                try:
+                    x0, y0, x1, y1 = (int(value) for value in words[:4])
+                except ValueError:
+                    raise InputError(f"{path}:{number}: cannot read '{line.strip()}'") from None
+                width, height = abs(x1 - x0), abs(y1 - y0)
+                span = max(width, height) - min(width, height)
+                if span > 0:
+                    layers = lengths[net]
+                    layers[words[4]] = layers.get(words[4], 0.0) + span / scale
+            else:
+                raise InputError(f"{path}:{number}: cannot read '{line.strip()}'")
+    if inside:
+        raise InputError(f"{path} ends inside the guides of {net}")
+    if not lengths:
+        raise InputError(f"{path} has no guides")
+    return {net: layers for net, layers in lengths.items() if layers}
+
+
 def spef_nets(path):
-    """Return {net: (total capacitance in fF, total resistance in kohm)} of a SPEF file."""
+    """Return {net: (total capacitance in fF, total resistance in kohm, coupling capacitance in fF)} of a SPEF file.
+
+    The total is the *D_NET value, which holds every coupling to another net
+    in full, as grounded capacitance.
+    """
     units = {"FF": 1.0, "PF": 1e3, "NF": 1e6}
     ohms = {"OHM": 1e-3, "KOHM": 1.0}
     c_scale = r_scale = None
@@ -140,7 +204,7 @@ def spef_nets(path):
                     r_scale = float(words[1]) * ohms[words[2].upper()]
                 elif head == "*D_NET":
                     net = plain(names.get(words[1], words[1]))
-                    nets[net] = [float(words[2]) * c_scale, 0.0]
+                    nets[net] = [float(words[2]) * c_scale, 0.0, 0.0]
                     section = None
                 elif head in ("*CONN", "*CAP", "*RES"):
                     section = head
@@ -149,6 +213,8 @@ def spef_nets(path):
                     ended += 1
                 elif net is not None and section == "*RES" and len(words) == 4:
                     nets[net][1] += float(words[3]) * r_scale
+                elif net is not None and section == "*CAP" and len(words) == 4:
+                    nets[net][2] += float(words[3]) * c_scale
                 elif net is None and re.fullmatch(r"\*\d+", head) and len(words) == 2:
                     names[head] = words[1]
             except (IndexError, KeyError, ValueError, TypeError):

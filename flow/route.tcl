@@ -92,9 +92,11 @@ global_route -end_incremental -congestion_report_file $derated_report
 puts "route: [overflow_edges $derated_report] gcell edges over the derated capacity after repair"
 
 # Record the global route estimate
-# The SPEF of each corner holds the estimated parasitics of every net for
-# the correlation report.
+# The SPEF of each corner holds the estimated parasitics of every net, and
+# the guides hold the layers that the estimate priced, for the correlation
+# report and the RC fit.
 estimate_parasitics -global_routing -spef_file $report_dir/global_route.spef
+write_guides $report_dir/global_route.guide
 report_stage global_route
 
 # Route in detail
