@@ -1,0 +1,100 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is the
+worst over both clocks, setup at SS and hold at FF, from the flow's own
+timing after extraction unless the row names sign-off. Area is the standard
+cell area without fill, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Lanes
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC markers
+     - Area
+     - Record
+   * - synth-1
+     - ``d5fa19f``
+     - 6
+     - synthesis
+     - -25 (estimate)
+     -
+     -
+     -
+     -
+     - 57,267 cells
+     - ``synthesis.rst``
+   * - route-1
+     - ``2d40bf4`` to ``0bf2a80``
+     - 6
+     - final layout, partial sign-off
+     - +4.3, sign-off +14.9
+     - 0
+     - +7.7, sign-off +6.2
+     - 0
+     - router 0, deck 1,237 (M7.W.2)
+     -
+     - ``first_route.rst``
+   * - synth-2
+     - ``4343e74``
+     - 7
+     - synthesis
+     - 0 (estimate)
+     -
+     -
+     -
+     -
+     - 60,221 cells
+     - ``synthesis.rst``
+   * - place-2
+     - ``18ee0e5``
+     - 7
+     - placement
+     - +54.6
+     - 0
+     -
+     - 0
+     -
+     -
+     - ``route_lanes7.rst``
+   * - route-2
+     - ``49fe3f7``
+     - 7
+     - final layout
+     - +7.0
+     - 0
+     - +6.1
+     - 0
+     - router 0
+     - 10,753 um2
+     - ``route_lanes7.rst``
+   * - signoff-1
+     - ``26a55f9`` on route-2
+     - 7
+     - whole sign-off, FAIL
+     - +13.5
+     -
+     - +5.5
+     -
+     - deck 2,283 (M5.W.3)
+     - 10,753 um2
+     - ``route_lanes7.rst``
+   * - corr-1
+     - ``a3e380f``
+     - 7
+     - final layout, correlation study
+     - +9.5
+     - 0
+     -
+     - 0
+     - router 0
+     -
+     - ``correlation.rst``
