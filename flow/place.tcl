@@ -33,7 +33,8 @@ set port_block [ord::get_db_block]
 foreach term [$port_block getBTerms] {
     if {[$term getName] in {clk hclk}} continue
     set port_net [$term getNet]
-    if {$port_net ne "NULL"} { $port_net setDoNotTouch 1 }
+    if {$port_net eq "NULL" || [$port_net getSigType] ne "SIGNAL"} continue
+    $port_net setDoNotTouch 1
 }
 
 repair_design
