@@ -290,12 +290,40 @@ class BuiltTile:
         self.updates = []
         self.inserted = []
 
+    def insert(self, code):
+        """Issue the read-modify-writes of one inserted point's Morton code"""
+        levels = self.levels
+        previous = self.inserted[-1] if self.inserted else None
+        self.inserted.append(code)
+        if previous is None:
+            first_level = 1
+        else:
+            first_level = None
+            for level in range(1, levels + 1):
+                shift = 3 * (levels - level)
+                if (code >> shift) != (previous >> shift):
+                    first_level = level
+                    break
+        if first_level is None:
+            return
+        for level in range(first_level - 1, levels):
+            key = node_key(level, code >> (3 * (levels - level)))
+            child = (code >> (3 * (levels - 1 - level))) & 7
+            full = self.store.read_modify_write(key, child, self.seed)
+            self.updates.append((key, child, full))
+            if full:
+                self.overflows += 1
+
+    def bucket_full(self, key):
+        """Return the key's bank and whether its bucket has both ways valid"""
+        bank, word, _tag = hash_fields(key, self.seed)
+        value = self.store.read(bank, word)
+        return bank, all(Store.way(value, index)[0] for index in range(2))
+
 
 def build_tile(config, beats, trace=False):
     """Build a tile from its point beats (56-bit words) into a cleared set"""
     tile = BuiltTile(config)
-    levels = config.levels
-    previous = None
     for word in beats:
         point, valid, _last = split_point_beat(word)
         if not valid:
@@ -309,27 +337,7 @@ def build_tile(config, beats, trace=False):
         if not inside:
             tile.dropped += 1
             continue
-        code = interleave(cells, levels)
-        tile.inserted.append(code)
-        if previous is None:
-            first_level = 1
-        else:
-            first_level = None
-            for level in range(1, levels + 1):
-                shift = 3 * (levels - level)
-                if (code >> shift) != (previous >> shift):
-                    first_level = level
-                    break
-        previous = code
-        if first_level is None:
-            continue
-        for level in range(first_level - 1, levels):
-            key = node_key(level, code >> (3 * (levels - level)))
-            child = (code >> (3 * (levels - 1 - level))) & 7
-            full = tile.store.read_modify_write(key, child, tile.seed)
-            tile.updates.append((key, child, full))
-            if full:
-                tile.overflows += 1
+        tile.insert(interleave(cells, tile.levels))
     if trace:
         for key, child, full in tile.updates:
             print("  rmw level %d morton %#x child %d%s"
