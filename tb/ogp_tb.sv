@@ -6,7 +6,7 @@ module ogp_tb;
     // Case file layout
     localparam int NODE_DEPTH = 1024;
     localparam int CONTEXT_DEPTH = 1024;
-    localparam int POINT_DEPTH = 4096;
+    localparam int POINT_DEPTH = 16384;
     localparam int CONFIG_DEPTH = 512;
     localparam int SNAPSHOT_DEPTH = 64;
     localparam int META_DEPTH = 256;
@@ -969,10 +969,13 @@ module ogp_tb;
         $display("    %0d intervals over three cycles", gaps);
     endtask
 
-    // Measure the point rate over the whole segment, every beat offered
+    // Measure the point rate over the first points of the segment, every beat offered
     task automatic run_point_rate(string figure);
         int count;
         real rate;
+        real worst;
+        int first;
+        int tile_points;
         count = param(0);
         fork
             push_segment(0);
@@ -981,7 +984,7 @@ module ogp_tb;
         wait_points();
         $display("[%0d] every point accepted", cycle);
         rate = real'(point_accept_cycle[count - 1] - point_accept_cycle[0]) / real'(count);
-        $display("%0d points in %0d tiles from edge %0d to edge %0d", count, point_tiles, point_accept_cycle[0],
+        $display("%0d points from edge %0d to edge %0d", count, point_accept_cycle[0],
                  point_accept_cycle[count - 1]);
         report_point_gaps(0, count);
         $display("FIGURE %s %0.3f", figure, rate);
@@ -989,6 +992,29 @@ module ogp_tb;
         checks = checks + 1;
         if (rate > 3.0) begin
             fail($sformatf("%0.3f cycles per point is over 3", rate));
+        end
+
+        // Measure each crowded tile on its own
+        if (param(1) > 0) begin
+            worst = 0.0;
+            for (int tile = param(1); tile < point_tiles; tile++) begin
+                first = point_tile_first[tile];
+                tile_points = point_tile_first[tile + 1] - first;
+                rate = real'(point_accept_cycle[first + tile_points - 1] - point_accept_cycle[first])
+                       / real'(tile_points);
+                $display("crowded tile %0d: %0d points from edge %0d, %0.3f cycles per point", tile,
+                         tile_points, point_accept_cycle[first], rate);
+                report_point_gaps(first, tile_points);
+                if (rate > worst) begin
+                    worst = rate;
+                end
+            end
+            $display("FIGURE pt_crowded_cycles_per_point %0.3f", worst);
+            $display("check pt_crowded_cycles_per_point %0.3f is at most 3", worst);
+            checks = checks + 1;
+            if (worst > 3.0) begin
+                fail($sformatf("%0.3f cycles per point on a crowded tile is over 3", worst));
+            end
         end
         wait_contexts();
         settle_and_check(0, "at the end");

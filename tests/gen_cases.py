@@ -162,6 +162,45 @@ def surface_tile(rng, levels, count, spacing, shift=0):
     return config, point_tile(builder_order(config, points))
 
 
+def crowded_tile(rng, bank, count):
+    """Points whose two deepest nodes are dropped in full buckets of one bank, so that its
+    pipe reads that bank about twice a point and has almost nothing to write back"""
+    levels = 10
+    config = identity_config(rng, levels)
+    tile = ref.BuiltTile(config)
+    bottom = levels - 1
+
+    # Fill every bucket of the bank from the first octant
+    full_words = set()
+    node = 0
+    while len(full_words) < ref.WORDS_PER_BANK:
+        if tile.bucket_full(ref.node_key(bottom, node)) == (bank, False):
+            start = len(tile.updates)
+            tile.insert((node << 3) | rng.below(8))
+            for key, _child, _full in tile.updates[start:]:
+                if tile.bucket_full(key) == (bank, True):
+                    full_words.add(ref.hash_fields(key, config.seed)[1])
+        node += 1
+
+    # Pick from the second octant the parents and children that both land in full buckets
+    parent = 1 << (3 * (bottom - 2))
+    added = 0
+    while added < count:
+        if tile.bucket_full(ref.node_key(bottom - 1, parent)) == (bank, True):
+            for child in range(8):
+                node = (parent << 3) | child
+                if added < count and tile.bucket_full(ref.node_key(bottom, node)) == (bank, True):
+                    tile.insert((node << 3) | rng.below(8))
+                    added += 1
+        parent += 1
+
+    cells = [ref.deinterleave(code, levels) for code in tile.inserted]
+    points = identity_points(rng, config, cells, (0, 0, 0))
+    if len(points) != len(cells):
+        raise RuntimeError("crowded tile lost points outside the input range")
+    return config, point_tile(points)
+
+
 # Node tiles
 
 def random_key(rng, levels=10):
@@ -343,9 +382,16 @@ def case_points():
     config, beats = surface_tile(rng, levels=10, count=1500, spacing=1)
     tile = segment.add_point_tile(config, beats)
     segment.add_node_tile(node_tile(rng, tile, 32, hit_percent=80))
-    case.add_segment(segment)
-    case.add_snapshot(segment, 1, 1)
     case.params[0] = len(beats)
+
+    # One crowded tile for a bank of each builder pipe
+    case.params[1] = len(segment.point_tiles)
+    for bank in (0, 3, 5, 6):
+        config, beats = crowded_tile(rng, bank, 1200)
+        tile = segment.add_point_tile(config, beats)
+        segment.add_node_tile(node_tile(rng, tile, 4, hit_percent=80))
+    case.add_segment(segment)
+    case.add_snapshot(segment, len(segment.node_tiles), len(segment.point_tiles))
     return case
 
 
