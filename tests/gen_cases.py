@@ -399,12 +399,12 @@ def case_tiles():
     rng = Random(0x7E5)
     case = CaseWriter("tiles")
     segment = ref.Segment()
-    for _index in range(10):
-        config, beats = surface_tile(rng, levels=8, count=100, spacing=3)
+    for _index in range(24):
+        config, beats = surface_tile(rng, levels=8, count=70, spacing=3)
         tile = segment.add_point_tile(config, beats)
         segment.add_node_tile(node_tile(rng, tile, 2, hit_percent=80))
     case.add_segment(segment)
-    case.add_snapshot(segment, 10, 10)
+    case.add_snapshot(segment, 24, 24)
     case.params[0] = len(case.points)
     return case
 
