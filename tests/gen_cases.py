@@ -384,9 +384,9 @@ def case_points():
     segment.add_node_tile(node_tile(rng, tile, 32, hit_percent=80))
     case.params[0] = len(beats)
 
-    # One crowded tile for a bank of each builder pipe
+    # Crowd each bank in turn
     case.params[1] = len(segment.point_tiles)
-    for bank in (0, 3, 5, 6):
+    for bank in range(ref.BANKS):
         config, beats = crowded_tile(rng, bank, 1200)
         tile = segment.add_point_tile(config, beats)
         segment.add_node_tile(node_tile(rng, tile, 4, hit_percent=80))
