@@ -247,6 +247,33 @@ def conflict_free_beat(rng, tile, keys, mask, last):
     return ref.NodeBeat(slots, mask, last)
 
 
+def covering_keys(keys, seed):
+    """Keys whose tags together hold a 0 and a 1 in every bit, found greedily"""
+    wanted = {(bit, value) for bit in range(23) for value in (0, 1)}
+    chosen = []
+    while wanted:
+        def gain(key):
+            tag = ref.hash_fields(key, seed)[2]
+            return len({(bit, (tag >> bit) & 1) for bit in range(23)} & wanted)
+        best = max(keys, key=gain)
+        if gain(best) == 0:
+            break
+        tag = ref.hash_fields(best, seed)[2]
+        wanted -= {(bit, (tag >> bit) & 1) for bit in range(23)}
+        chosen.append(best)
+    return chosen
+
+
+def tagged_key(rng, bank, tag, tile):
+    """A node key that hashes to the bank and tag and is below the tile's level count"""
+    word = rng.below(ref.WORDS_PER_BANK)
+    while True:
+        key = ref.node_unhash((tag << 11) | (word << 3) | bank, tile.seed)
+        if (key >> 30) < tile.levels:
+            return key
+        word = (word + 1) % ref.WORDS_PER_BANK
+
+
 # Files
 
 def header(comment_name, lines):
@@ -729,9 +756,31 @@ def case_directed():
         beats.append(ref.NodeBeat(slots, (1 << len(chunk)) - 1, start + 8 >= len(keys)))
     segment.add_node_tile(beats)
 
+    # Beats on all eight banks whose youngest slot takes each bank in turn, so that the lane
+    # limit leaves each bank out. The next bank then moves into the left-out bank's lane. Its
+    # nodes are hits whose tags hold both values of every bit, and the left-out node's tag is
+    # the complement of the next bank's.
+    config, beats = surface_tile(rng, levels=8, count=150, spacing=2)
+    tile = segment.add_point_tile(config, beats)
+    by_bank = {}
+    for key in tree_keys(tile):
+        by_bank.setdefault(ref.hash_fields(key, tile.seed)[0], []).append(key)
+    beats = []
+    for left_out in range(ref.BANKS):
+        following = (left_out + 1) % ref.BANKS
+        for next_key in covering_keys(by_bank[following], tile.seed):
+            keys = [next_key if bank == following else rng.choice(by_bank[bank])
+                    for bank in range(ref.BANKS) if bank != left_out]
+            tag = ref.hash_fields(next_key, tile.seed)[2] ^ ((1 << 23) - 1)
+            keys.append(tagged_key(rng, left_out, tag, tile))
+            slots = [ref.descriptor(key >> 30, key & ((1 << 30) - 1), rng.bits(6)) for key in keys]
+            beats.append(ref.NodeBeat(slots, 0xFF, False))
+    beats[-1].last = True
+    segment.add_node_tile(beats)
+
     case.add_segment(segment)
     case.add_snapshot(segment, 0, 2)
-    case.add_snapshot(segment, 9, 9)
+    case.add_snapshot(segment, 10, 10)
     if len(crowded) < 8:
         raise RuntimeError("directed case found no bank with eight nodes")
     return case
