@@ -47,13 +47,18 @@ set rail_width 0.018
 set m9_width 0.4
 set m9_macro_width 0.4
 set m9_spacing 0.56
-set m8_width 0.24
+# The macro grid is dense, because each macro draws its 2 or 4 mW through
+# M5 straps, which are resistive, to M8 straps that carry it to the M9 pair
+# above. At an M5 pitch of 4.8 um and an M8 pitch of 10.8 um the macros alone
+# dropped 10.9 mV, and the staging macros 24.5 mV (3.5%) with the logic around
+# them. At 2.4 and 2.7 um, with 0.4 um M8, the macros alone drop 1.7 mV.
+set m8_width 0.4
 set m8_spacing 0.56
-set m8_pitch 10.8
+set m8_pitch 2.7
 set m8_offset 2.0
 set macro_strap_width 0.216
 set macro_strap_spacing 0.216
-set macro_strap_pitch 4.8
+set macro_strap_pitch 2.4
 set macro_strap_offset 1.5
 set upper_cut_pitch 0.114
 
