@@ -1049,6 +1049,40 @@ module ogp_tb;
         settle_and_check(0, "at the end");
     endtask
 
+    // Withhold the node stream until the point stream stops at a full tile queue
+    task automatic run_empty();
+        int waiting;
+        waiting = param(0);
+        fork
+            push_segment(0);
+        join_none
+        start_segment(0, 1'b0, 1'b1, 1'b1);
+        wait_built_tiles(2);
+        while (push_done <= waiting) begin
+            @(negedge clk);
+        end
+        wait_clk(100);
+        $display("[%0d] check the point stream waits at the first beat of tile %0d with no node beat offered",
+                 cycle, waiting);
+        @(negedge clk);
+        #(SETTLE);
+        expect_word("point beats accepted", 32'(point_index), 32'(point_tile_first[waiting]));
+        checks = checks + 1;
+        if (pt_ready !== 1'b0) begin
+            fail("pt_ready is high at a first beat while the tile queue is full");
+        end
+
+        // Run the rest with gaps and stalls
+        node_gap_percent = 15;
+        point_gap_percent = 15;
+        ctx_stall_percent = 25;
+        start_nodes(segment_field(0, 0), segment_field(0, 1), segment_field(0, 2));
+        wait_contexts();
+        wait_points();
+        ctx_stall_percent = 0;
+        settle_and_check(0, "at the end");
+    endtask
+
     // Each node tile is offered before its point tile, and each push waits for its tile's first point
     task automatic run_config();
         int tile;
@@ -1453,7 +1487,7 @@ module ogp_tb;
             "points": run_point_rate("pt_cycles_per_point");
             "tiles": run_point_rate("pt_short_tiles_cycles_per_point");
             "stalls": run_stalls();
-            "empty": run_plain(15, 15, 25);
+            "empty": run_empty();
             "overflow": run_plain(0, 0, 0);
             "config": run_config();
             "core_reset": run_core_reset();

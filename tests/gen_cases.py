@@ -525,8 +525,15 @@ def case_empty():
     config = ref.Config(levels=4, seed=rng.bits(32))
     tile = segment.add_point_tile(config, point_tile([(5, 6, 7)]))
     segment.add_node_tile(node_tile(rng, tile, 2, hit_percent=100))
+
+    # Add empty tiles, so that more point tiles wait than two built sets and the tile queue hold
+    for _index in range(3):
+        tile = segment.add_point_tile(ref.Config(levels=rng.between(1, 10), seed=rng.bits(32)),
+                                      point_tile([]))
+        segment.add_node_tile(node_tile(rng, tile, 1))
     case.add_segment(segment)
-    case.add_snapshot(segment, 5, 5)
+    case.add_snapshot(segment, 8, 8)
+    case.params[0] = 2 + 4
     return case
 
 
