@@ -87,7 +87,7 @@ First review
        ``t-1`` (set 1) is cleared under the builder, and the block hangs.
      - serious
      - Clear only the set leaving ACTIVE. No set is ACTIVE after reset.
-     - ``make model``, ``test=reference_first``
+     - ``make model``, ``test=directed``
    * - DR9
      - A transfer in the cycles of synchronized ``hresetn`` after the port
        rises completes with OKAY and no effect.
@@ -138,7 +138,7 @@ First review
      - minor
      - Fill way 0 first, count each failed insert, and state a node budget
        of 512 a tile.
-     - ``test=buckets``
+     - ``test=overflow``
    * - DR16
      - A tile's first read meets the previous tile's write to the same bank
        and word of the other set and takes its forwarded word.
@@ -182,7 +182,7 @@ reading the plan, not run.
      - serious
      - Release the set at the last read of its ``node_last`` beat, so that
        the clear sweep starts at once.
-     - ``test=points``, with many short tiles
+     - ``test=tiles``, with 24 short tiles
    * - 3
      - A push is lost while ``STATUS`` still shows a free entry, because the
        count has not yet come back from the core.

@@ -289,7 +289,9 @@ high. A beat offered into an empty window of an ACTIVE set, with no two valid
 slots on one bank, is accepted at the output no later than edge 10. With
 ``ctx_ready`` high and random keys, the block sustains at least ``2*LANES/3``
 nodes per cycle. Motion compensation and the builder sustain one point per
-three cycles on Morton-ordered tiles.
+three cycles on Morton-ordered tiles of at least 64 points. Shorter tiles
+run slower, because a set's clear sweep takes 256 cycles (3.02 cycles per
+point was measured at 50 points a tile).
 
 Unit interfaces
 ===============
