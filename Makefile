@@ -47,7 +47,7 @@ four-state:
 	bash tools/four_state.sh
 
 # Continuous integration
-ci: bench mutants four-state early check-floorplan check-flow scan-shift equiv equiv-final
+ci: bench mutants coverage four-state early check-floorplan check-flow scan-shift equiv equiv-final
 
 test: ci
 
