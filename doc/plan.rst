@@ -11,18 +11,22 @@ the floorplan and the timing budget are both built around them. What each
 unit computes is in the specification, and what is seen at the ports is in
 the interface description.
 
-A figure from a flow stage names that stage. These figures come from
-synthesis, floorplan, placement and clock tree runs of the committed RTL at
-``LANES`` = 6, which ``make synth``, ``make place`` and ``make cts`` rebuild. Routing, extraction and sign-off have not yet run on the full
-design, so every slack here is a pre-route figure. A figure that rests on the
-macros' typical-only timing view is marked (est.).
+``LANES`` is 7, the lane count whose synthesized netlist comes nearest the
+87,000 instances of the estimate. A figure from a flow stage names that stage
+and the run it comes from. Unless another run is named, the figures come from
+route-3, the layout that ``make`` builds from a clean checkout of commit
+``170629b``, and from signoff-3, the whole sign-off run on it. Signoff-2 is
+the previous whole run, on an identical layout. A figure that rests on the
+macros' typical-only timing or power view is marked (est.).
 
 Units
 =====
 
 Every unit is one module file in ``rtl/``. The cell counts come from the
 synthesis run that keeps the units apart, so they add up to slightly more
-than the flat netlist. They include the macros.
+than the flat netlist (63,491 against 60,221). They include the macros. Both
+runs belong to the build of route-3, whose flat netlist is the one of the
+seven-lane synthesis record (synth-2).
 
 .. list-table::
    :header-rows: 1
@@ -35,62 +39,62 @@ than the flat netlist. They include the macros.
    * - ``ogp_node_in``
      - input register and skid buffer, tile hold, eight two-stage hashers
      - 1
-     - 8,846
+     - 8,916
      - 10,000
    * - ``ogp_arbiter``
      - lookup window, oldest requester per bank, address trees, lane choice,
        tile activation and release
      - 1
-     - 4,764
+     - 7,598
      - 4,000
    * - ``ogp_lane``
      - return select of its banks, return register, two-way tag compare
-     - 6
-     - 1,676 (279 each)
-     - 21,000 (3,500 each)
+     - 7
+     - 1,950 (279 each)
+     - 24,500 (3,500 each)
    * - ``ogp_bank``
      - set select of address, control and read data for its two macros
      - 8
-     - 2,337 (292 each)
+     - 2,330 (291 each)
      - 6,400 (800 each)
    * - ``ogp_reorder``
      - reorder buffer of eight beats, released whole and in order
      - 1
-     - 6,738
+     - 6,791
      - 8,000
    * - ``ogp_context``
      - context former for 64 children, skid buffer, output register
      - 1
-     - 2,525
+     - 2,532
      - 6,000
    * - ``ogp_mc``
      - configuration queue, point input, three multipliers over three
        cycles, rounding, saturation, output queue
      - 1
-     - 7,615
+     - 7,669
      - 10,000
    * - ``ogp_stage``
      - staging FIFO of 256 words over the two 128x64 macros
      - 1
-     - 990
+     - 910
      - 1,000
    * - ``ogp_builder``
      - tile queue, quantization, Morton code, path compare, four hashers,
        four read-modify-write pipes (``ogp_builder_pipe``,
        ``ogp_builder_queue``)
      - 1
-     - 20,411
+     - 20,472
      - 14,000
    * - ``ogp_tile_ctrl``
      - set states, clear sweep, six counters
      - 1
-     - 1,310
+     - 1,322
      - 2,500
    * - ``ogp_regs``
      - AHB-Lite slave (``ogp_regs_bus``), core side (``ogp_regs_core``),
        eight bit synchronizers
      - 1
-     - 2,970
+     - 2,976
      - 5,000
    * - ``ogp_reset_sync``
      - two-stage reset synchronizer
@@ -98,26 +102,27 @@ than the flat netlist. They include the macros.
      - 6
      -
    * - top level
-     - wiring
+     - wiring, core reset retiming register
      - 1
-     - 27
+     - 19
      -
    * - total, units kept apart
      -
      -
-     - 60,215
-     - 87,000
+     - 63,491
+     - 91,400
    * - total, flat netlist
-     - 12,240 registers, 18 macros
+     - 12,701 registers, 18 macros
      -
-     - 57,267
+     - 60,221
      -
 
-At six lanes the flat netlist is 66% of the 87,000 instances of the plan
+At seven lanes the flat netlist is 69% of the 87,000 instances of the plan
 estimate, mainly because the lanes and banks came out far smaller than
-estimated. It is 91.1% LVT and 8.8% SLVT by cell count (synthesis), and
-its only RVT cells are the six clock gates. After placement repair SLVT is
-18.1% of the logic cells, against the 35% allowed.
+estimated. It is 91.4% LVT and 8.6% SLVT by cell count (synthesis), and its
+only RVT cells are the six clock gates. After placement repair SLVT is 14.3%
+of the logic cells, and in the routed layout it is 12.2% of 69,654 cells
+(route-3), against the 35% allowed.
 
 Lookup pipeline
 ---------------
@@ -160,25 +165,26 @@ that edge and the logic in the cycle before it.
      -
 
 A beat with at most ``LANES`` lookups that meets no bank conflict therefore
-leaves at edge 7. A full beat of eight needs two grant cycles at six lanes
+leaves at edge 7. A full beat of eight needs two grant cycles at seven lanes
 and leaves at edge 8. The testbench's latency run (``test=latency``) measures
 7 and 8, against the bound of 10 in the specification, so one return register
-beside the banks still fits if routed timing needs it.
+beside the banks still fits if routed timing needs it. The workload run
+sustains 5.036 nodes per cycle against the 4.67 required (signoff-3).
 
-At six lanes the window holds two beats. The older is kept in the arbiter
-with its bank decode and same-bank pairs registered, and the younger is the
-hasher output itself, so a beat requests in the cycle after its hash is
-registered. At seven lanes a third position is added. In each cycle every
-bank with a requester is read, granted or not, so that the lane limit stays
-off the enable path. A read that gets no lane is dropped and its node asks
-again. A bank's oldest requester is granted when fewer than ``LANES`` banks
-have an older requester.
+At seven lanes the window holds three beats. The two older are kept in the
+arbiter with their bank decode and same-bank pairs registered, and the
+youngest is the hasher output itself, so a beat requests in the cycle after
+its hash is registered. At three to six lanes the window holds two beats. In
+each cycle every bank with a requester is read, granted or not, so that the
+lane limit stays off the enable path. A read that gets no lane is dropped
+and its node asks again. A bank's oldest requester is granted when fewer
+than ``LANES`` banks have an older requester.
 
 Lane ``k`` serves banks ``k`` to ``k+SPAN-1``, with ``SPAN`` = 9 - ``LANES``
-(three at six lanes). In the cycle after the grant, bank ``b`` goes to lane
+(two at seven lanes). In the cycle after the grant, bank ``b`` goes to lane
 ``b`` less the number of ungranted banks below it, capped at ``SPAN-1``.
 Because at most ``LANES`` banks are granted, the assignment is one to one.
-The return select is therefore 3:1 and each lane sits near its own banks.
+The return select is therefore 2:1 and each lane sits near its own banks.
 
 The oldest beat leaves the window when every pending node of it can be
 granted in the cycle. This is worked out from the registered pair flags and
@@ -205,8 +211,8 @@ through gated clocks, once per push and once per tile.
 The staging FIFO keeps even entries in one 128x64 macro and odd entries in
 the other, so a write and a read proceed in the same cycle unless they meet
 on one macro, where the read waits a cycle. A write that gave way to a read
-would stall motion compensation, which has no cycle to spare. Reads run ahead into a three-word
-queue, so the builder can take one word a cycle.
+would stall motion compensation, which has no cycle to spare. Reads run
+ahead into a three-word queue, so the builder can take one word a cycle.
 
 The builder passes each staged point through a two-word input buffer, the
 origin subtraction, then shift, bounds check and Morton interleave into one
@@ -285,19 +291,19 @@ Clocks and resets
      - Functional
      - Shift
      - Setup, hold uncertainty
-     - Insertion at SS, with derates (clock tree)
+     - Insertion at SS, with derates (route-3)
      - Sinks
    * - ``clk``
      - 727 ps
      - 10 ns
      - 25 ps, 8 ps
-     - 137 to 276 ps
-     - 11,337 scan flops, 18 macros, 4 clock gates
+     - 122 to 256 ps
+     - 11,798 scan flops, 18 macros, 4 clock gates
    * - ``hclk``
      - 2,000 ps
      - 10 ns
      - 60 ps, 8 ps
-     - 67 to 140 ps
+     - 55 to 117 ps
      - 893 scan flops, 2 clock gates
 
 Each reset port enters only an ``ogp_reset_sync`` of its own clock. Both
@@ -365,11 +371,11 @@ location and stitches the chains, then places again for timing.
 
    * - Chains
      - Clock
-     - Flops (placement)
+     - Flops (route-3)
      - Order
    * - 0 to 14
      - ``clk``
-     - 755 or 756 each, 11,337 in all
+     - 786 or 787 each, 11,798 in all
      - one serpentine of 30 bands of equal count from south to north, two
        bands a chain, so each chain starts and ends at the west edge
    * - 15
@@ -380,7 +386,8 @@ location and stitches the chains, then places again for timing.
 The kit's scan flop has only an inverting output, so every stage inverts and
 a chain of N flops inverts a bit N times. A buffer at the last flop drives
 each ``scan_out``. The ``scan_en`` tree is built by the placement repair and
-reaches 12,236 scan enables through 17 levels, with at most 41 loads a net.
+reaches 12,697 scan enables through 13 levels, with at most 64 loads a net
+(route-3).
 
 Floorplan
 =========
@@ -390,7 +397,7 @@ Core size
 
 ``flow/floorplan.tcl`` sizes the core from the synthesized netlist, so that
 cells, scan twins, taps and macros fill 62% of it, twice as wide as high. The
-figures below are from the floorplan run.
+figures below are from the floorplan of route-3.
 
 .. list-table::
    :header-rows: 1
@@ -399,10 +406,10 @@ figures below are from the floorplan run.
      - Value
      - Source
    * - logic cell area
-     - 8,550 um2
+     - 8,951 um2
      - floorplan
-   * - growth of 12,230 flops into scan twins
-     - 892 um2
+   * - growth of 12,691 flops into scan twins
+     - 925 um2
      - floorplan
    * - macro area, 16 x 16.72 x 42.0 plus 2 x 16.72 x 21.6
      - 11,958 um2
@@ -410,20 +417,20 @@ figures below are from the floorplan run.
    * - tap share, one 0.108 um tap every 25 um of row
      - 0.43%
      - ``flow/settings.tcl``
-   * - core area, (8,550 + 892 + 11,958) / (0.62 - 0.0043)
-     - 34,758 um2
+   * - core area, (8,951 + 925 + 11,958) / (0.62 - 0.0043)
+     - 35,463 um2
      - derived here
    * - core height, the root of area / 2 in rows of 0.27 um
-     - 488 rows, 131.76 um
+     - 493 rows, 133.11 um
      - floorplan
    * - core width, area / height in sites of 0.054 um
-     - 4,885 sites, 263.79 um
+     - 4,934 sites, 266.44 um
      - floorplan
    * - die, with a 2.16 um margin on each side
-     - 268.11 x 136.08 um
+     - 270.76 x 137.43 um
      - ``flow/settings.tcl``
    * - utilization at floorplan, placement and clock tree
-     - 62.1%, 64%, 65%
+     - 62.1%, 63.7%, 64.2%
      - floorplan, placement, clock tree
 
 The margin of 2.16 um is eight rows and 45 M4 tracks, so macros set flush with
@@ -436,7 +443,7 @@ Nine columns of macro and channel sit on the south edge, flush with the
 core's south and east edges, so no short row is left beside them. The column
 pitch is the macro width plus 10 um, rounded to sites, which gives 26.73 um
 and a channel of 10.01 um on the west side of every macro. The remaining
-23.2 um of width lies west of column 0.
+25.9 um of width lies west of column 0.
 
 .. list-table::
    :header-rows: 1
@@ -447,13 +454,13 @@ and a channel of 10.01 um on the west side of every macro. The remaining
      - Upper macro, y (um)
      - Lower macro, y (um)
    * - 0 (staging)
-     - 35.39 to 52.11
-     - 25.38 to 35.39
+     - 38.04 to 54.76
+     - 28.03 to 38.04
      - even entries, 66.72 to 88.32
      - odd entries, 44.64 to 66.24
    * - 1 to 8 (bank ``b`` = column - 1)
-     - 62.12 + 26.73 ``b``
-     - 52.11 + 26.73 ``b``, 10.01 wide
+     - 64.77 + 26.73 ``b``
+     - 54.76 + 26.73 ``b``, 10.01 wide
      - set 0, 44.64 to 86.64
      - set 1, 2.16 to 44.16
 
@@ -467,10 +474,10 @@ All macros are in R0, with their M4 pins on the west edge facing the column's
 own channel. In R0 a macro's address pins are 38.2 to 40.2 um above its
 bottom edge and its read data 0.05 to 18.2 um above it. The address path is
 the tighter of the two bank paths, so R0 keeps the lower macro's address pins
-at the top, nearest the arbitration. At placement the address paths had
-75 ps of worst slack against 162 ps for read data (est.). Set 1 in MX placed
-within the spread between placements (``flow/settings.tcl``), so no row is
-mirrored.
+at the top, nearest the arbitration. In signoff-3 the address paths have
+48.8 ps of worst slack, against at least 112.9 ps into the lane return
+registers (est.). Set 1 in MX placed within the spread between placements
+(``flow/settings.tcl``), so no row is mirrored.
 
 A soft blockage covers each bank channel beside the lower macro, to keep
 unrelated logic out of the place of the set selects and the macros' hold
@@ -479,10 +486,10 @@ buffers. Legalization and repair can still use it.
 Band and regions
 ----------------
 
-The band north of the macros is 47.3 um high (86.64 to 133.92 um) and the
-west strip is 23.2 um wide. No region is fenced, so the timing-driven placer
+The band north of the macros is 48.6 um high (86.64 to 135.27 um) and the
+west strip is 25.9 um wide. No region is fenced, so the timing-driven placer
 arranges the logic. The placed registers of each unit lie as follows
-(middle 80% of each unit's registers, placement).
+(middle 80% of each unit's registers, route-3).
 
 .. list-table::
    :header-rows: 1
@@ -491,41 +498,50 @@ arranges the logic. The placed registers of each unit lie as follows
      - x (um)
      - y (um)
    * - ``ogp_mc``
-     - 6 to 33
-     - 25 to 102
+     - 6 to 37
+     - 23 to 99
    * - ``ogp_regs``
-     - 5 to 20
-     - 61 to 104
+     - 5 to 19
+     - 56 to 101
    * - ``ogp_builder`` front end
-     - 30 to 66
-     - 86 to 124
+     - 24 to 59
+     - 84 to 127
+   * - ``ogp_builder`` pipes 0 to 3
+     - 63 to 194
+     - 63 to 118
    * - ``ogp_node_in``
-     - 81 to 185
-     - 106 to 132
+     - 90 to 186
+     - 108 to 133
    * - ``ogp_arbiter``
-     - 161 to 199
-     - 91 to 111
-   * - ``ogp_lane`` 0 to 5
-     - 107 to 217
-     - 48 to 90, in the bank channels
+     - 150 to 202
+     - 90 to 119
+   * - ``ogp_lane`` 0 to 6
+     - 111 to 217
+     - 49 to 90
    * - ``ogp_reorder``
-     - 204 to 246
-     - 93 to 124
+     - 211 to 252
+     - 91 to 126
    * - ``ogp_context``
-     - 184 to 239
-     - 120 to 133
+     - 181 to 246
+     - 121 to 134
 
 The point side and the register interface therefore sit at the west end,
 the node input under the node pins, the reorder buffer and context former
 under the context pins, and the arbitration at the bottom of the band,
-centered over the bank columns. Each lane sits in the channel of one of its
-own banks. The builder pipes for banks 4 to 7 sit west of their banks, so their
-read data crosses the macro row on M6.
+centered over the bank columns. The return register of each lane lies in a
+bank channel (y 48 to 61) beside its own banks, except that most of lane 2's
+lies in the channel of bank 4, on the east side of bank 3's macros. The
+other registers of the lanes lie at the bottom of the band beside the
+arbitration. The read and write word registers of each builder pipe lie in
+the channel of one of its two banks, while its bank queues stay near the
+builder's front end, so the queue outputs of pipes 2 and 3 run about 100 um
+east along the band.
 
 Pins
 ----
 
-``flow/pins.tcl`` places every port by name. The north edge carries the three
+``flow/pins.tcl`` places every port by name. The spans below are from
+route-3. The north edge carries the three
 streams, which alternate between M5 and M7. The west edge carries the bus,
 clocks, resets and scan, alternating between M4 and M6.
 
@@ -539,41 +555,43 @@ clocks, resets and scan, alternating between M4 and M6.
    * - north
      - point stream, 58
      - ``pt_data`` bit 0 to 55, ``pt_valid``, ``pt_ready``
-     - x 2.2 to 19.9
+     - x 2.2 to 20.1
    * - north
      - node in, 331
      - bit 0 of slots 0 to 7, then bit 1, up to bit 39, the mask as bit 40,
        then ``node_valid``, ``node_ready``, ``node_last``
-     - x 20.2 to 123.0
+     - x 20.4 to 124.2
    * - north
      - context out, 459
      - the same with 56 bits a slot and the mask as bit 56, then
        ``ctx_valid``, ``ctx_ready``, ``ctx_last``
-     - x 123.3 to 265.9
+     - x 124.5 to 268.6
    * - west
      - AHB-Lite, 93
      - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
        ``hprot``, ``hwdata``, ``hready``, ``hrdata``, ``hreadyout``,
        ``hresp``, from north to south
-     - y 133.7 to 70.9
+     - y 135.1 to 71.6
    * - west
      - clocks and resets, 4
      - ``hresetn``, ``hclk``, ``clk``, ``rst_n``, 1 um apart
-     - y 69.5 to 66.5
+     - y 70.2 to 67.2
    * - west
      - scan, 33
      - ``scan_en``, then each ``scan_in`` beside its ``scan_out``
-     - y 64.9 to 43.0
+     - y 65.5 to 43.4
 
 The 848 north pins share the die width less 2 um at each corner, so the
-pitch is 264.11 / 848 = 0.311 um. Pins on one layer are then 0.623 um apart,
+pitch is 266.76 / 848 = 0.315 um. Pins on one layer are then 0.629 um apart,
 well above the two tracks needed (0.096 um on M5, 0.128 um on M7). The bus
-pins take the upper half of the west edge at 63.54 / 93 = 0.683 um.
+pins take the upper half of the west edge at 64.22 / 93 = 0.690 um.
 
 Power grid
 ----------
 
-``flow/pdn.tcl`` builds the grid from the macro columns it finds.
+``flow/pdn.tcl`` builds the grid from the macro columns it finds. The table
+gives the grid as committed. Route-3 and signoff-3 were built with sparser
+straps over the macros (M5 every 4.8 um, M8 0.24 um wide every 10.8 um).
 
 .. list-table::
    :header-rows: 1
@@ -586,14 +604,14 @@ Power grid
      - 0.018
    * - M5
      - straps over every macro to its M4 supply pins
-     - 0.216, 0.216, 4.8
+     - 0.216, 0.216, 2.4
    * - M8
      - horizontal straps over the macros only, joining M5 to M9
-     - 0.24, 0.56, 10.8
+     - 0.4, 0.56, 2.7
    * - M9
      - one VDD and VSS pair centered over every channel, and over the west
        strip, which are the block's supply pins
-     - 0.8, 0.56, 26.73
+     - 0.4, 0.56, 26.73
    * - M9
      - a second pair over the middle of every macro column
      - 0.4, 0.56, 26.73
@@ -605,45 +623,68 @@ spacing. M8 stays over the macros, because a horizontal strap over the rows
 would run along a rail and cut it off from its via stacks. The chip
 therefore connects the block on M9 only.
 
+The channel pairs are as narrow as the pairs over the macros, because each
+via stack leaves a pad on M3 to M8 as wide as its strap. At 0.8 um the M7
+pads broke the 0.64 um width rule (M7.W.2, route-1), and at 0.6 um the M5
+pads came out at 0.48 um, an even multiple of the minimum width (M5.W.3,
+signoff-1). At 0.4 um signoff-3 finds no marker beyond the rules that stock
+blocks also break.
+
+Signoff-3 measured a static drop of 3.5% on VDD and 3.7% on VSS (est.) at
+the even staging macro, against the 2% of the specification. The drop lay in
+the macro grid, where each macro draws its current through the resistive M5
+straps. With the macros' current alone, the sparse straps dropped 10.9 mV
+and those in the table drop 1.7 mV, so the grid was tightened to the table.
+The sign-off run of the tightened grid (commit ``596a7f1``) measures 0.85% on
+VDD and 0.89% on VSS (est.), and its IR check passes. Its layout places and
+routes differently from route-3, and its other figures are not used here.
+
 Taps and routing layers
 -----------------------
 
 Taps are placed every 25 um of row, with margin under the 30 um allowed
 between taps, and at both ends of every row piece, so the short rows of the
-channels are covered. The floorplan placed 1,103 taps and 5,414 end cells.
+channels are covered. The floorplan placed 1,128 taps and 5,424 end cells
+(route-3), and no cell in signoff-3 lies more than 12.42 um from a tap.
 
 Signals route on M2 to M7 and the clock on M4 to M7. Over the bank row M6 is
 the only horizontal signal layer, about 1,320 tracks over its 84.5 um, and
 the router keeps all of them there (``flow/route.tcl``). The global route of
-the placement stage uses 20.8% of M6 and leaves no overflow. Its tightest
-spot is in the channel of bank 4 at 122% of what detailed routing can fill,
-and 2.2% of the die is above 100%.
+the placement stage uses 20.7% of M6 and leaves no overflow. Its tightest
+spot lies over the lower edge of bank 3's upper macro, at 118% of what
+detailed routing can fill, and 1.2% of the die is above 100%. The routing
+stage's global route, with M2 derated by 10% and the other layers by 5%,
+leaves no gcell edge over the derated capacity. Detailed routing ends with
+no violation in 564,859 um of wire and 800,596 vias. Only 23.9 mm of it is
+on M7, against 96.5 mm on M5 (route-3).
 
 Clock tree
 ----------
 
 ``flow/cts.tcl`` takes the macros off the clock nets and builds one tree for
-the registers of each clock, from a BUFx24 root through five or six levels
-of buffers to leaf buffers of at most 20 sinks within 40 um. Each macro then
-gets a leaf buffer of its own, copied from the nearest leaf of the same root
-and placed at its clock pin, so it sits at the depth of the flops. Each such
+the registers of each clock, from a BUFx24 root to leaf buffers of at most 20
+sinks within 40 um. In route-3 the ``clk`` tree has 934 buffers in six or
+seven levels and the ``hclk`` tree 50 buffers in three. Each macro then gets
+a leaf buffer of its own, copied from the nearest leaf of the same root and
+placed at its clock pin, so it sits at the depth of the flops. Each such
 buffer takes the size whose larger offset from the lane flops' mean arrival,
 at SS or at FF, is the smaller. A macro never lands behind a clock gate.
 
-The clock tree run puts every macro within 4.5 ps of the lane flops' mean
-arrival at SS and 6.2 ps at FF, inside the 15 ps that the bank paths allow.
-Midway between early and late, the window registers that launch the address
-arrive at 240 ps, 3 to 11 ps before the macros (243 to 251 ps), which helps
-the address path. The tree is
-not balanced across the block, however. With derates, its latest sinks (the
-lanes, 276 ps) are 140 ps later than its earliest (the builder pipes,
-137 ps), and only the root and the first level are shared.
+The clock tree stage of route-3 puts every macro within 4.5 ps of the lane
+flops' mean arrival at both SS and FF, inside the 15 ps that the bank paths
+allow. Signoff-3 measures a mean latency of 233 ps at SS, 18.0 ps of skew,
+5.8 ps of skew at the port registers and a clock slew of 26.4 ps at the
+registers. The tree is not balanced across the block, however. With
+derates, its latest sinks (the lanes, 256 ps) are 134 ps later than its
+earliest (the counter holding register behind its clock gate, 122 ps), and
+only the root and the first levels are shared.
 
-Hold repair at FF keeps 5 ps of margin and leaves the 1,449 nets from the
-arbitration to the macros' address and enable pins alone. A macro pin that
+Hold repair at FF keeps 5 ps of margin and leaves the 2,280 nets from the
+arbitration to the 160 macro address and enable pins alone. A macro pin that
 still misses hold gets a delay cell where its path leaves those nets, on the
 builder and clear side of the set select, and the stage stops if any cell
-joins the arbitration-to-address path (``flow/hold_repair.tcl``).
+joins the arbitration-to-address path (``flow/hold_repair.tcl``). In route-3
+the clock tree stage added 1,178 hold buffers and two such delay cells.
 
 Timing budget
 =============
@@ -669,27 +710,27 @@ Register to register
      - ``constraints/ogp_func.sdc``
    * - flop setup, at the slews seen
      - -25 to -37
-     - placement and clock tree reports
-   * - 5% derate on both clock paths of about 245 ps (launch 18 ps late,
-       capture 18 ps early), less 11.4 ps credit for the shared root
-     - about -25
-     - clock tree
+     - timing reports
+   * - 5% derate on both clock paths of about 233 ps (launch 11.6 ps late,
+       capture 11.6 ps early), less the credit for their shared part (up to
+       15 ps)
+     - -8 to -23
+     - signoff-3, route-3
    * - left for clock-to-output, logic and wire
-     - 640 to 652
+     - 642 to 669
      - derived here
 
-Skew between unrelated sinks comes on top of this. The clock tree run shows
-140 ps between the builder pipes and the lanes, which matters only on the
-paths between such groups.
+Skew between unrelated sinks comes on top of this. Route-3 shows 134 ps
+between the counter holding register and the lanes, which matters only on
+the paths between such groups.
 
 Bank paths
 ----------
 
 Neither bank path can be registered without breaking the latency bound.
-The wire lengths below are derived from
-the macro coordinates and the LEF pins, with the window at the bottom of the
-band centered over the bank columns (x 159.0, y 87.6) and each lane centered
-over its three banks.
+The wire lengths below are derived from the macro coordinates and the LEF
+pins, with the window at the bottom of the band centered over the bank
+columns (x 161.7, y 87.6) and each lane centered over its two banks.
 
 .. list-table::
    :header-rows: 1
@@ -700,69 +741,61 @@ over its three banks.
      - Manhattan length (um)
    * - address, west end
      - window
-     - bank 0 set 1 ``addr_in`` (62.1, 40.3)
+     - bank 0 set 1 ``addr_in`` (64.8, 40.3)
      - 96.9 + 47.3 = 144
    * - address, east end
      - window
-     - bank 7 set 1 ``addr_in`` (249.2, 40.3)
+     - bank 7 set 1 ``addr_in`` (251.9, 40.3)
      - 90.2 + 47.3 = 138
    * - read data, lower macro
      - set 1 ``rd_out[0]`` (y 2.2)
-     - lane, one column pitch away
-     - 85.4 + 26.7 = 112
+     - lane, half a column pitch away
+     - 85.4 + 13.4 = 99
    * - read data, upper macro
      - set 0 ``rd_out[0]`` (y 44.7)
-     - lane, one column pitch away
-     - 42.9 + 26.7 = 70
+     - lane, half a column pitch away
+     - 42.9 + 13.4 = 56
 
-The placer puts the window registers up to 20 um higher than assumed, so the
-longest placed address path runs 174 um along its pins (bank 7 set 1). The
-longest read path runs 144 um (bank 1 set 1 to lane 1).
+In route-3 the arbitration registers lie up to 31 um higher than assumed
+(y 90 to 119), so the address runs are longer than derived. The lane return
+registers lie in the channels at y 48 to 61, so the read runs are shorter.
 
-The worst path of each kind after the clock tree is broken down below, with
-the placement slack beside it.
+The address path carries the window register, the oldest-requester search,
+the address tree, the set select in ``ogp_bank``, the wire and the macro's
+50 ps setup. The read path carries the macro's 218 ps clock-to-output,
+derated by 10%, the set select, the wire and the 2:1 lane select. The worst
+path of each kind in signoff-3 is:
 
 .. list-table::
    :header-rows: 1
 
-   * - Item (ps)
-     - Address, window to bank 1 set 1
-     - Read data, bank 2 set 1 to lane 2
-   * - launch clock arrival, late
-     - 258.8 (window register)
-     - 264.5 (macro)
-   * - clock to output
-     - 57.0
-     - 239.8, 218 derated by 10% (est.)
-   * - logic
-     - 396.5 (request, oldest requester, address tree)
-     - 262.0 (set select, wire, 3:1 lane select)
-   * - set select, repeater and wire
-     - 131.9
-     - included above
-   * - arrival
-     - 844.2
-     - 766.3
-   * - capture clock arrival, early, one period later
-     - 957.2 (macro)
-     - 956.6 (lane flop)
-   * - uncertainty, common-path credit
-     - -25.0, +11.4
-     - -25.0, +11.4
-   * - capture setup
-     - -50.0 (est.)
-     - -31.8
-   * - slack after the clock tree
-     - 49.4 (est.)
-     - 144.9 (est.)
-   * - worst slack at placement, ideal clocks
-     - 75.1 (bank 7 set 1) (est.)
-     - 162.2 (est.)
+   * - Path
+     - Worst end
+     - Start
+     - Slack (ps)
+   * - address
+     - bank 2 set 1 ``addr_in[7]``
+     - ``u_arbiter.requesting[6]``
+     - 48.8 (est.)
+   * - enable
+     - bank 0 set 1 ``ce_in``
+     - ``u_arbiter.held_banks[72]``
+     - 87.5 (est.)
+   * - write data, clear and builder side
+     - bank 2 set 1 ``wd_in[1]``
+     - set 1 state in ``ogp_tile_ctrl``
+     - 82.4 (est.)
+   * - read data into the lane return register
+     - ``g_lane[6].u_lane.word[59]``
+     - ``u_arbiter.granted_bank[4]``, through the lane select
+     - 112.9 (est.), so every read path from a macro has at least this
 
 The address path is the tighter one. Its margin depends on the macro clock
-against the window registers, on the long run going to M6 and M7, and on
-keeping hold buffers off it. A macro clock 15 ps early, at the edge of its
-window, would take the slack to about 35 ps before routing.
+against the window registers, on the long runs staying on the upper layers,
+and on keeping hold buffers off it. A macro clock 15 ps early, at the edge of
+its window, would take the slack to about 35 ps. The router put most of the
+long wire on M5 rather than M7, and the bank paths were not traced through
+the layers that it chose.
 
 Ports
 -----
@@ -776,78 +809,119 @@ inside is the period less the external delay and the setup uncertainty.
    * - Interface
      - External (ps)
      - Inside (ps)
-     - Worst slack after the clock tree (ps)
+     - Worst slack in signoff-3 (ps)
    * - node in
      - 290
      - 412
-     - 76.0, ``node_valid`` to the skid register
+     - 25.4, ``node_valid`` to the skid register
    * - context out
      - 290
      - 412
-     - 72.3 at ``ctx_valid``, 82.0 from ``ctx_ready``
-   * - ``node_ready``
+     - 117.2 at ``ctx_data``, 79.9 from ``ctx_ready``
+   * - ``node_ready``, ``ctx_valid``
      - 290
      - 412
-     - 90.7, from the core reset synchronizer
+     - 181.6 and 196.3, each from its own register
    * - point stream
      - 360
      - 342
-     - 27.5, ``pt_valid`` to the active-entry clock gate
+     - 21.8, ``pt_valid`` to the register that holds the inverse of
+       ``pt_ready``
    * - ``pt_ready``
      - 360
      - 342
-     - 53.3
+     - 136.3
    * - AHB-Lite
      - 1,000 on ``hclk``
      - 940
-     - 520.8 at ``hreadyout``, 767.4 from ``hsel``
+     - 409.8 at ``hrdata``, 592.4 from ``hwdata``
    * - ``scan_en``, functional mode
      - 290 on both clocks
      - 412
-     - -29.1, into the lane flops
+     - held at 0 by sign-off, +24.5 in the routed timing of route-3, into
+       the context output register
 
-``ctx_valid`` and ``node_ready`` are gated by the synchronized core reset,
-whose register lies at the west edge, so those nets run up to 273 um across
-the band. ``scan_en`` reaches every scan flop through 17 levels, which does
-not fit the functional port budget. These paths make up the whole of the
-clock tree stage's failing slack (-29.1 ps worst, -61.2 ns total). With
-``scan_en`` held at 0, as sign-off holds it in this mode, the stage's worst
-setup slack is 0.7 ps.
+``pt_ready``, ``node_ready`` and ``ctx_valid`` are driven by registers of
+their own, which the synchronized core reset clears, so no port path runs
+through the reset net. ``scan_en`` reaches every scan flop through 13 levels
+and is timed against both clocks in the layout flow. At the clock tree stage
+of route-3 it and ``rst_n`` made up the failing slack (-43.1 ps worst on
+``rst_n`` into the first synchronizer stage, -1,088.7 ps total), and the
+repair on the global routes mended both. ``rst_n`` is bounded by one period
+with no port budget, and signoff-3 gives it 118.5 ps.
 
 Stage margins
 -------------
 
 Each stage before routing reads its slack against a margin
 (``flow/margins.tcl``), for the reasons given in the specification (section
-Timing margins). The runs so far show these steps.
+Timing margins). The specification requires each stage's slack, less its
+margin, to be at most 15 ps better than the extracted slack of the same run.
+In route-3 the routing stage's extraction gives +8.9 ps of setup slack at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Margin (ps)
-     - Measured
+     - Setup WNS at SS (ps)
+     - Less margin, over extracted (ps)
+     - Hold WNS at FF (ps)
+   * - synthesis estimate
+     -
+     - 0
+     -
+     -
    * - floorplan
      - 120
-     - synthesis estimates a 25 ps miss with its own wire model, and
-       placement starts at -47.4 ps before repair
+     - -42.3, placement before repair
+     -
+     -
    * - placement
      - 45
-     - from placement to the clock tree, the bank paths lose 16 to 33 ps and
-       the tile register of ``ogp_node_in`` into the hashers 59.5 ps (60.2 to
-       0.7)
+     - +49.3
+     - -4.6
+     - +2.3
    * - clock tree
      - 20
-     - not yet measured, no routed run
+     - -43.1
+     - -72.0
+     - +5.0
    * - global route
      - 5
-     - not yet measured, no routed run
+     - +7.1
+     - -6.8
+     - +6.0
+   * - routed, extracted
+     -
+     - +8.9
+     -
+     - +2.1
+   * - final layout, after the ECO stage
+     -
+     - +8.9
+     -
+     - +3.7
+   * - signoff-3, extracted by sign-off
+     -
+     - +15.4
+     -
+     - +5.8
 
-The floorplan margin assumes bank runs of 265 to 305 um, and this floorplan
-gives at most 174 um, so it is conservative. The placement margin is
-exceeded on the path from the tile register into the hashers. Both margins
-must be refitted from the first routed runs, together with the wire table in
-``flow/layer_rc.tcl``.
+The timing correlation holds at every stage. The floorplan margin assumes
+bank runs of 265 to 305 um, and the arbitration registers of route-3 lie
+within about 220 um of the farthest address pin, so it is conservative. The
+clock tree stage reads far more pessimistic than extraction, because its
+worst paths are the port paths above.
+
+The per-layer resistance and capacitance in ``flow/layer_rc.tcl`` were
+fitted to the extraction of a seven-lane routed layout (corr-1), capacitance
+to the global routes that the estimate prices and resistance to the routed
+wires and vias. On corr-1 the median difference of the global-route
+capacitance from extraction is +0.31%, within the 3% required, but only
+55.2% of the 8,351 nets over 20 um are within 10%, against 90%. That target
+is open and stands in the sign-off pending list. The correlation report was
+not run on route-3.
 
 What was run
 ============
@@ -858,15 +932,33 @@ What was run
    * - Step
      - State
    * - synthesis, with and without the units kept apart
-     - run, 57,267 cells, 25 ps estimated miss
+     - run, 60,221 cells, the estimate meets 727 ps with 0 ps to spare
    * - floorplan, pins, power grid, scan swap
-     - run, no design rule violation in grid, pins and macros
+     - run (route-3), no design rule violation in grid, pins and macros
    * - placement, scan stitching, global route
-     - run, 53.3 ps worst setup slack, no overflow
+     - run (route-3), +49.3 ps worst setup slack, no overflow
    * - clock tree, hold repair
-     - run, 0.7 ps worst setup slack with ``scan_en`` at 0 (-29.1 ps with it
-       free), -4.6 ps hold at FF inside the arbiter
-   * - testbench latency run
-     - run, 7 and 8 cycles
-   * - routing, extraction, IR drop, sign-off
-     - not run
+     - run (route-3), -43.1 ps worst setup slack on the port paths, +5.0 ps
+       hold at FF
+   * - routing, ECO, final layout
+     - run (route-3), +8.9 ps setup at SS, +3.7 ps hold at FF, no router
+       violation
+   * - whole sign-off
+     - signoff-3 fails on the static IR drop alone (3.7%, est.) and passes
+       timing, clocks, DRC, LVS, equivalence, bench, coverage and mutants.
+       Signoff-2 gave the same timing, failed the grid on 175,636 filler
+       supply pins left on no net, and could not run the IR drop.
+   * - testbench latency and workload runs
+     - run (signoff-3), 7 and 8 cycles, 5.036 nodes per cycle
+   * - capacitance correlation
+     - run on corr-1 only, 55.2% within 10% against 90%
+   * - tightened macro grid
+     - IR check of the sign-off run of commit ``596a7f1``, 0.89% (est.)
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``4343e74``, the last change to ``rtl/``. Every
+seven-lane layout named here, route-3 included, was built from it. After the
+freeze an RTL change needs a reason taken from a report, a review or a
+failing test, and its commit message gives that reason.
