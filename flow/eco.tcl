@@ -43,6 +43,7 @@ set before [instance_state]
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_hold_off_arbitration eco $hold_margin global_routing
+buffer_bare_ports eco
 detailed_placement
 check_placement -verbose
 

@@ -25,18 +25,6 @@ estimate_parasitics -placement
 # its buffer tree.
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
-# Hold each port to its own buffer
-# Timing repair can move a load onto a port's net and leave the port without
-# a buffer, so the nets between the ports and their buffers are not touched
-# again. The clock ports stay free for the tree builder.
-set port_block [ord::get_db_block]
-foreach term [$port_block getBTerms] {
-    if {[$term getName] in {clk hclk}} continue
-    set port_net [$term getNet]
-    if {$port_net eq "NULL" || [$port_net getSigType] ne "SIGNAL"} continue
-    $port_net setDoNotTouch 1
-}
-
 repair_design
 
 puts [format "place: setup WNS %.1f ps before timing repair" [sta::worst_slack -max]]

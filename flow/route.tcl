@@ -79,6 +79,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $stage_margin(global_route)
 repair_hold_off_arbitration global_route $hold_margin global_routing
+buffer_bare_ports route
 detailed_placement
 check_placement -verbose
 

@@ -55,6 +55,32 @@ proc report_stage {stage} {
     report_design_area
 }
 
+# Give every port that lost its buffer a buffer of its own
+# Timing repair can move loads onto a port's net, which leaves the port
+# driving logic directly. A new buffer then takes every load of that net.
+proc buffer_bare_ports {stage} {
+    global buffer_cell
+    set block [ord::get_db_block]
+    set added 0
+    foreach term [$block getBTerms] {
+        if {[$term getName] in {clk hclk}} continue
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master getType] eq "BLOCK"} continue
+            if {[$term getIoType] eq "INPUT" && [$iterm isInputSignal] && ![string match BUF* [$master getName]]} { set bare 1 }
+            if {[$term getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![string match BUF* [$master getName]]} { set bare 1 }
+        }
+        if {!$bare} continue
+        insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+            -buffer_name ${stage}_port_buffer_$added -net_name ${stage}_port_net_$added
+        incr added
+    }
+    puts "$stage: $added ports given a buffer of their own"
+}
+
 # Return the fill cells in every threshold flavour that the library holds
 # The placer fills a gap only with cells of its neighbours' implant, so the
 # set-up's LVT list is taken in each flavour.
