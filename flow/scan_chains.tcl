@@ -24,10 +24,10 @@ proc reached_pins {net} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|HB|INV)} $master]} {
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                 set output [$inst findITerm Y]
                 if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet] [expr {$inversions + [string match INV* $master]}]
+                    lappend queue [$output getNet] [expr {$inversions + [regexp {^(INV|CKINV)} $master]}]
                 }
             } else {
                 lappend found iterm $iterm $inversions
