@@ -70,8 +70,8 @@ proc buffer_bare_ports {stage} {
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
             if {[$master getType] eq "BLOCK"} continue
-            if {[$term getIoType] eq "INPUT" && [$iterm isInputSignal] && ![string match BUF* [$master getName]]} { set bare 1 }
-            if {[$term getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![string match BUF* [$master getName]]} { set bare 1 }
+            if {[$term getIoType] eq "INPUT" && [$iterm isInputSignal] && ![regexp {^(BUF|HB)} [$master getName]]} { set bare 1 }
+            if {[$term getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![regexp {^(BUF|HB)} [$master getName]]} { set bare 1 }
         }
         if {!$bare} continue
         insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
