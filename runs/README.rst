@@ -98,3 +98,47 @@ cell area without fill, taps and macros.
      - router 0
      -
      - ``correlation.rst``
+   * - signoff-2
+     - ``5ba8446``
+     - 7
+     - whole sign-off, FAIL (grid, ir)
+     - +15.4
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 10,683 um2
+     - ``signoff.rst``
+   * - signoff-3
+     - ``170629b``
+     - 7
+     - whole sign-off, FAIL (ir)
+     - +15.4
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 10,683 um2
+     - ``signoff.rst``
+   * - signoff-4
+     - ``596a7f1``
+     - 7
+     - whole sign-off, PASS; scan check failed
+     - +22.1
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 10,844 um2
+     - ``signoff.rst``
+   * - signoff-5
+     - ``3fc9fdb``
+     - 7
+     - whole sign-off, PASS; correlation missed
+     - +19.3
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 10,859 um2
+     - ``signoff.rst``
