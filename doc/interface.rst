@@ -435,6 +435,11 @@ reset values while the core keeps its configuration queue and counters.
 arrives while the synchronized ``hresetn`` is still asserted is held with wait
 states until it ends and is then completed normally. After its reset a
 requester waits for the acknowledge to be low before raising a new request.
+For seven ``hclk`` cycles after the synchronized reset ends, no request is
+raised and ``STATUS`` shows no free entries, because a request cut by the
+reset can still be taken by the core and its acknowledge and queue count take
+that long to return. This holds while ``clk`` runs at least as fast as
+``hclk``, as it does in both modes.
 Holding registers are not cleared by their own domain's reset, so a transfer
 cut by either reset is never torn.
 
