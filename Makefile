@@ -33,7 +33,7 @@ check-floorplan: place
 	openroad -exit -no_init flow/check_floorplan.tcl
 	tclsh tests/floorplan_bad/run.tcl
 
-check-flow: finish
+check-flow: final-report
 	openroad -exit -no_init flow/check_flow.tcl
 	tclsh tests/flow_bad/run.tcl
 

@@ -7,8 +7,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Time the routed wires
-time_extracted $report_dir/eco_before.spef
+# Time the routed wires with their extraction
+read_spef $report_dir/route_rcx.spef
 report_stage eco_before
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
@@ -19,7 +19,9 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
     puts "eco: no setup or hold miss, the routed database is kept"
     write_db $layout_dir/eco.odb
     write_def $layout_dir/eco.def
-    report_stage eco
+    set channel [open $report_dir/eco.figures w]
+    puts $channel "router_violations 0"
+    close $channel
     exit 0
 }
 
@@ -78,15 +80,11 @@ set violations [route_in_detail $report_dir/eco_drc.rpt]
 set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
 puts "eco: $violations router violations, $antennas nets over the antenna rules"
 
-# Save before extraction
+# Save the repaired layout
 check_placement -verbose
 write_db $layout_dir/eco.odb
 write_def $layout_dir/eco.def
-
-# Time the new wires
-time_extracted $report_dir/eco.spef
-report_stage eco
-set channel [open $report_dir/eco.figures a]
+set channel [open $report_dir/eco.figures w]
 puts $channel "router_violations $violations"
 puts $channel "antenna_nets $antennas"
 close $channel

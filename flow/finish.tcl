@@ -11,7 +11,6 @@ set top [[ord::get_db_block] getName]
 set_thread_count 4
 
 # Save the final database
-# Both are written before extraction, which drops the router's patches.
 check_placement -verbose
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
@@ -34,11 +33,3 @@ write_verilog -remove_cells [fill_masters] $layout_dir/final.v
 file copy -force $layout_dir/final.v $view_dir/$top.v
 write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
 write_sdc $view_dir/$top.sdc
-
-# Write the parasitics
-time_extracted $view_dir/$top.spef
-report_stage final
-
-# Record the clock arrivals for the figures
-source $flow_dir/clock_arrivals.tcl
-write_clock_arrivals $report_dir/final_arrivals.tsv {ss ff}

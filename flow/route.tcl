@@ -112,17 +112,13 @@ if {$antennas > 0} {
 }
 puts "route: $violations router violations, $antennas nets over the antenna rules"
 
-# Save before extraction
-# Extraction drops the router's patches from the database in memory, so the
-# database and the DEF are written first.
+# Save the routed layout
+# Timing on the routed wires comes from the extraction of this DEF, which
+# the ECO stage reads.
 check_placement -verbose
 write_db $layout_dir/route.odb
 write_def $layout_dir/route.def
-
-# Time the routed wires
-time_extracted $report_dir/route.spef
-report_stage route
-set channel [open $report_dir/route.figures a]
+set channel [open $report_dir/route.figures w]
 puts $channel "router_violations $violations"
 puts $channel "antenna_nets $antennas"
 close $channel

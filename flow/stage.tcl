@@ -109,12 +109,3 @@ proc route_in_detail {report} {
     close $channel
     return $violations
 }
-
-# Extract the routed wires and time with them
-# Extraction reaches the timer through a SPEF file.
-proc time_extracted {spef} {
-    global kit_dir
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-}
