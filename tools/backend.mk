@@ -1,6 +1,7 @@
 # Layout after placement: clock tree, routing, ECO, final layout, views and figures
 
 PNR ?= laypnr
+OPENROAD ?= openroad
 PYTHON ?= python3
 
 LAYOUT_DIR ?= build/layout
@@ -13,7 +14,7 @@ export LAYOUT_DIR VIEW_DIR
 STAGE_INPUTS := flow/stage.tcl flow/settings.tcl flow/margins.tcl flow/layer_rc.tcl \
 	build/tech/kit.tcl constraints/ogp_func.sdc /opt/signoff/sdc.tcl
 
-.PHONY: cts route eco finish views figures
+.PHONY: cts route eco finish final-report views figures
 
 # The stamp and stage macros come from tools/layout.mk, included first.
 
@@ -36,10 +37,30 @@ $(LAYOUT_DIR)/route.inputs: $(LAYOUT_DIR)/cts.odb flow/route.tcl flow/hold_repai
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.inputs
 	$(call run_stage,route,flow/route.tcl)
 
+# Extract a routed DEF and time it
+# OpenROAD's extractor with the kit's rules is the one that sign-off runs, so
+# every routed figure of the flow rests on the same parasitics.
+# $(1) DEF, $(2) SPEF, $(3) figures file, $(4) log
+define extract_layout
+	@echo "extract: $(1) to $(2), log in $(4)"
+	@mkdir -p $(dir $(2)) $(dir $(3))
+	EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) EXTRACT_FIGURES=$(3) $(OPENROAD) -exit -no_init flow/extract.tcl \
+		> $(4) 2>&1 || { tail -40 $(4); exit 1; }
+	@grep "^extract: " $(4)
+endef
+
+EXTRACT_INPUTS := flow/extract.tcl build/tech/kit.tcl constraints/ogp_func.sdc /opt/signoff/sdc.tcl
+
+$(LAYOUT_DIR)/reports/route_rcx.inputs: $(LAYOUT_DIR)/route.odb $(EXTRACT_INPUTS) FORCE
+	$(stamp_inputs)
+
+$(LAYOUT_DIR)/reports/route_rcx.spef: $(LAYOUT_DIR)/reports/route_rcx.inputs
+	$(call extract_layout,$(LAYOUT_DIR)/route.def,$@,$(LAYOUT_DIR)/reports/route_rcx.figures,$(LAYOUT_DIR)/route_rcx.log)
+
 # Timing ECO on the routed database
 eco: $(LAYOUT_DIR)/eco.odb
 
-$(LAYOUT_DIR)/eco.inputs: $(LAYOUT_DIR)/route.odb flow/eco.tcl flow/hold_repair.tcl $(STAGE_INPUTS) FORCE
+$(LAYOUT_DIR)/eco.inputs: $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/reports/route_rcx.spef flow/eco.tcl flow/hold_repair.tcl $(STAGE_INPUTS) FORCE
 	$(stamp_inputs)
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.inputs
@@ -48,18 +69,35 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.inputs
 # Final database, GDS, netlist, abstract, SPEF and SDC
 finish: $(LAYOUT_DIR)/final.odb
 
-$(LAYOUT_DIR)/finish.inputs: $(LAYOUT_DIR)/eco.odb flow/finish.tcl flow/merge_gds.py flow/clock_arrivals.tcl \
-		$(STAGE_INPUTS) FORCE
+$(LAYOUT_DIR)/finish.inputs: $(LAYOUT_DIR)/eco.odb flow/finish.tcl flow/merge_gds.py $(STAGE_INPUTS) FORCE
 	$(stamp_inputs)
 
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/finish.inputs
 	@test -n "$${PYTHON_EXE:-}" || { echo "finish: PYTHON_EXE must name a Python with the klayout module"; exit 1; }
 	$(call run_stage,finish,flow/finish.tcl)
 
-# Liberty views, one session a corner
-views: $(LAYOUT_DIR)/final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+# Parasitics of the final layout
+$(LAYOUT_DIR)/reports/final_rcx.inputs: $(LAYOUT_DIR)/final.odb $(EXTRACT_INPUTS) FORCE
+	$(stamp_inputs)
 
-$(LAYOUT_DIR)/views.inputs: $(LAYOUT_DIR)/final.odb flow/timing_model.tcl build/tech/kit.tcl \
+$(VIEW_DIR)/$(TOP).spef: $(LAYOUT_DIR)/reports/final_rcx.inputs
+	$(call extract_layout,$(LAYOUT_DIR)/final.def,$@,$(LAYOUT_DIR)/reports/final_rcx.figures,$(LAYOUT_DIR)/final_rcx.log)
+
+# Timing and clock arrivals of the final layout
+final-report: $(LAYOUT_DIR)/reports/final_arrivals.tsv
+
+$(LAYOUT_DIR)/final_report.inputs: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(TOP).spef flow/final_report.tcl \
+		flow/clock_arrivals.tcl $(STAGE_INPUTS) FORCE
+	$(stamp_inputs)
+
+$(LAYOUT_DIR)/reports/final_arrivals.tsv: $(LAYOUT_DIR)/final_report.inputs
+	$(call run_stage,final_report,flow/final_report.tcl)
+
+# Liberty views, one session a corner
+views: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/reports/final_arrivals.tsv \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+
+$(LAYOUT_DIR)/views.inputs: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(TOP).spef flow/timing_model.tcl build/tech/kit.tcl \
 		constraints/ogp_func.sdc /opt/signoff/sdc.tcl FORCE
 	$(stamp_inputs)
 
@@ -73,7 +111,8 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/views.inputs
 # Every check runs, and the rule fails at the end if any missed.
 figures: $(FIGURE_DIR)/figures.txt
 
-$(FIGURE_DIR)/figures.inputs: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/route.odb flow/layout_data.py \
+$(FIGURE_DIR)/figures.inputs: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/route.odb $(VIEW_DIR)/$(TOP).spef \
+		$(LAYOUT_DIR)/reports/final_arrivals.tsv $(LAYOUT_DIR)/reports/route_rcx.spef flow/layout_data.py \
 		flow/check_slvt.py flow/check_clock.py flow/check_correlation.py flow/fit_rc.py flow/margins.tcl FORCE
 	$(stamp_inputs)
 
@@ -86,10 +125,12 @@ $(FIGURE_DIR)/figures.txt: $(FIGURE_DIR)/figures.inputs
 	rm -f $@.new; \
 	run slvt $(PYTHON) flow/check_slvt.py --def $(LAYOUT_DIR)/final.def; \
 	run clock $(PYTHON) flow/check_clock.py --arrivals $(LAYOUT_DIR)/reports/final_arrivals.tsv; \
-	run correlation $(PYTHON) flow/check_correlation.py --def $(LAYOUT_DIR)/route.def \
-		--estimate $(LAYOUT_DIR)/reports/global_route_ss.spef --extracted $(LAYOUT_DIR)/reports/route.spef \
-		--margins flow/margins.tcl --figures $(LAYOUT_DIR)/reports --report $(FIGURE_DIR)/correlation_report.txt; \
-	run layer_rc $(PYTHON) flow/fit_rc.py --def $(LAYOUT_DIR)/route.def --spef $(LAYOUT_DIR)/reports/route.spef \
+	run correlation $(PYTHON) flow/check_correlation.py --def $(LAYOUT_DIR)/final.def \
+		--guides $(LAYOUT_DIR)/reports/global_route.guide \
+		--estimate $(LAYOUT_DIR)/reports/global_route_ss.spef --extracted $(VIEW_DIR)/$(TOP).spef \
+		--margins flow/margins.tcl --figures $(LAYOUT_DIR)/reports --routed route_rcx \
+		--report $(FIGURE_DIR)/correlation_report.txt; \
+	run layer_rc $(PYTHON) flow/fit_rc.py --def $(LAYOUT_DIR)/final.def --spef $(VIEW_DIR)/$(TOP).spef \
 		--out $(FIGURE_DIR)/layer_rc_fitted.tcl; \
 	cat $@.new; \
 	if [ $$missed -eq 0 ]; then mv $@.new $@; else rm $@.new; exit 1; fi
