@@ -31,6 +31,10 @@ if {![llength $macro_pins]} { error "cts: no macro clock pin found" }
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 30
+
+# Return to the signal estimate model
+# The clock value above replaces any estimate settings read with the table.
+if {[info exists ::env(ESTIMATE_SETTINGS)]} { source $::env(ESTIMATE_SETTINGS) }
 estimate_parasitics -placement
 
 proc net_driver {net} {
