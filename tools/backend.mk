@@ -11,7 +11,7 @@ TOP ?= ogp
 VIEW_CORNERS := ss tt ff
 export LAYOUT_DIR VIEW_DIR
 
-STAGE_INPUTS := flow/stage.tcl flow/settings.tcl flow/margins.tcl flow/layer_rc.tcl \
+STAGE_INPUTS := flow/stage.tcl flow/settings.tcl flow/margins.tcl flow/layer_rc.tcl tools/estimate.tcl tools/route_settings.tcl \
 	build/tech/kit.tcl constraints/ogp_func.sdc /opt/signoff/sdc.tcl
 
 .PHONY: cts route eco finish final-report views figures

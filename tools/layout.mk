@@ -11,7 +11,8 @@ export LAYOUT_DIR NETLIST SDC_FILE
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILE) /opt/signoff/sdc.tcl build/tech/kit.tcl \
 	flow/views.tcl flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(SDC_FILE) /opt/signoff/sdc.tcl build/tech/kit.tcl \
-	flow/views.tcl flow/settings.tcl flow/scan.tcl flow/place.tcl flow/layer_rc.tcl flow/margins.tcl
+	flow/views.tcl flow/settings.tcl flow/scan.tcl flow/place.tcl flow/layer_rc.tcl flow/margins.tcl \
+	tools/estimate.tcl
 
 .PHONY: floorplan place picture FORCE
 
@@ -28,7 +29,8 @@ endef
 # $(1) stage name, $(2) script
 define run_stage
 	@echo "$(1): running $(2), log in $(LAYOUT_DIR)/$(1).log"
-	$(PNR) -exit $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -40 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	ESTIMATE_SETTINGS=tools/estimate.tcl ROUTE_SETTINGS=tools/route_settings.tcl $(PNR) -exit $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 \
+		|| { tail -40 $(LAYOUT_DIR)/$(1).log; exit 1; }
 	@grep -E "^[a-z_]+: " $(LAYOUT_DIR)/$(1).log | grep -v "^read " || true
 endef
 
