@@ -36,6 +36,23 @@ proc overflow_edges {report} {
     return $edges
 }
 
+# Keep the bank buses on their planned layers
+# Address, write data and read data of the store macros cross the macro field,
+# where the plan puts them on M6 and M7. The router otherwise moves a third of
+# such wire to M4 and M5, which are half again as resistive.
+set bank_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp $bank_pattern [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set bank_nets [$net getName] 1 }
+    }
+}
+set bank_nets [dict keys $bank_nets]
+set bank_layers M6-M7
+puts "route: [llength $bank_nets] nets on the store macros' pins kept to $bank_layers"
+if {[info exists ::env(ROUTE_SETTINGS)]} { source $::env(ROUTE_SETTINGS) }
+
 # Judge the placement on the full track capacity
 set congestion_report $report_dir/route_congestion.rpt
 file delete $congestion_report
