@@ -116,3 +116,10 @@ max = 10
 [[goal]]
 figure = "bench_pt_cycles_per_point"
 max = 3.0
+
+# Outline at the 62% starting utilization of the frozen netlist: a
+# 266.44 x 133.11 um core with 2.16 um margins is 37,210 um2; 0.25% more
+# covers row and site rounding
+[[goal]]
+figure = "die_area_um2"
+max = 37300
