@@ -43,7 +43,7 @@ set before [instance_state]
 
 # Repair on the extracted wires
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $stage_margin(global_route)
 repair_hold_off_arbitration eco $hold_margin global_routing
 buffer_bare_ports eco
 detailed_placement

@@ -50,8 +50,12 @@ foreach inst [$block getInsts] {
 }
 set bank_nets [dict keys $bank_nets]
 set bank_layers M6-M7
-puts "route: [llength $bank_nets] nets on the store macros' pins kept to $bank_layers"
-if {[info exists ::env(ROUTE_SETTINGS)]} { source $::env(ROUTE_SETTINGS) }
+if {[info exists ::env(ROUTE_SETTINGS)]} {
+    source $::env(ROUTE_SETTINGS)
+    puts "route: [llength $bank_nets] nets on the store macros' pins kept to $bank_layers"
+} else {
+    puts "route: no router settings read, so the [llength $bank_nets] bank nets may take any layer"
+}
 
 # Judge the placement on the full track capacity
 set congestion_report $report_dir/route_congestion.rpt
@@ -96,7 +100,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $stage_margin(global_route)
 repair_hold_off_arbitration global_route $hold_margin global_routing
-buffer_bare_ports route
+
+# Repair again behind new port buffers
+# A buffer that a port gets after repair lengthens every path from it, and
+# scan_en fans out to every scan flop through a tree with no slack to spare.
+if {[buffer_bare_ports route]} {
+    repair_timing -setup -setup_margin $stage_margin(global_route)
+    buffer_bare_ports route_again
+}
 detailed_placement
 check_placement -verbose
 

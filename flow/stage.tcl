@@ -79,6 +79,7 @@ proc buffer_bare_ports {stage} {
         incr added
     }
     puts "$stage: $added ports given a buffer of their own"
+    return $added
 }
 
 # Return the fill cells in every threshold flavour that the library holds
