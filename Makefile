@@ -12,7 +12,8 @@ include tools/layout.mk
 include tools/backend.mk
 include model/model.mk
 
-.PHONY: test ci bench mutants coverage early check-floorplan check-flow four-state scan-shift signoff clean
+.PHONY: test ci bench mutants coverage early check-floorplan check-flow four-state scan-shift refit-rc layer-moves \
+	signoff clean
 
 # Bench, mutants and coverage
 bench:
@@ -46,14 +47,29 @@ scan-shift: finish
 four-state:
 	bash tools/four_state.sh
 
+# Wire table fitted to OpenRCX of the final layout
+# The fit is written to the build folder, and flow/layer_rc.tcl takes it by hand.
+refit-rc: views
+	$(PYTHON) flow/fit_rc.py --def $(LAYOUT_DIR)/final.def --spef $(VIEW_DIR)/$(TOP).spef \
+		--out $(FIGURE_DIR)/layer_rc_fitted.tcl
+
+# Where the router leaves the global route's layers
+layer-moves: route
+	$(PYTHON) flow/layer_moves.py --def $(LAYOUT_DIR)/route.def --guides $(LAYOUT_DIR)/reports/global_route.guide \
+		--macro-lef $$(echo 'source build/tech/kit.tcl; puts $$macro_lefs' | tclsh) \
+		| tee $(LAYOUT_DIR)/reports/layer_moves.txt
+
 # Continuous integration
 ci: bench mutants coverage four-state early check-floorplan check-flow scan-shift equiv equiv-final
 
 test: ci
 
 # Full rebuild and sign-off
-signoff: views figures scan-shift four-state
-	$(SIGNOFF) run $(CONFIG)
+# A missed figure of the project's own still fails the target, but only after
+# the sign-off command has run on the same layout.
+signoff: views scan-shift four-state
+	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a figure or the sign-off run failed, see above"; fi; exit $$status
 
 clean:
 	rm -rf build/*
