@@ -12,7 +12,7 @@ include tools/layout.mk
 include tools/backend.mk
 include model/model.mk
 
-.PHONY: test ci bench mutants coverage early check-floorplan check-flow four-state scan-shift signoff clean
+.PHONY: test ci bench mutants coverage early check-floorplan check-flow four-state scan-shift paths signoff clean
 
 # Bench, mutants and coverage
 bench:
@@ -41,6 +41,11 @@ check-flow: finish
 scan-shift: finish
 	bash tools/scan_shift.sh build/layout
 	python3 tests/scan_bad/run.py
+
+# Bank path and port timing of the final layout, also shown failing on bad input
+paths: finish
+	openroad -exit -no_init flow/report_paths.tcl
+	tclsh tests/paths_bad/run.tcl
 
 # No control output unknown after reset
 four-state:
