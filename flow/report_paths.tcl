@@ -30,7 +30,7 @@ path_class address       func  {setup hold} "cells $window"       "pins $store_m
 path_class enable        func  {setup hold} "cells $window"       "pins $store_macros ce_in"
 path_class read_lane     func  {setup hold} "cells $store_macros" "cells g_lane*.u_lane.*"
 path_class read_builder  func  {setup hold} "cells $store_macros" "cells u_builder.*"
-path_class lane_return   func  {setup hold} {}                    "cells g_lane*.u_lane.*"
+path_class lane_in       func  {setup hold} {}                    "cells g_lane*.u_lane.*"
 path_class builder_write func  {setup hold} "cells u_builder.*"   "pins $store_macros $write_pins"
 path_class clear_write   func  {setup hold} "cells u_tile_ctrl.*" "pins $store_macros $write_pins"
 path_class stage_write   func  {setup hold} {}                    "pins $stage_macros $write_pins"
