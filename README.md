@@ -60,6 +60,7 @@ and the equivalence of the final netlist with the RTL. Other targets:
 | `make place` | floorplan, scan, power grid and placement |
 | `make finish` | clock tree, routing, ECO, GDS, netlist, abstract and SPEF |
 | `make views` | the hand-off views, Liberty at each corner included |
+| `make paths` | the worst slack and routed length of the bank paths, the staging macros and every port group of the final layout, in `build/figures/paths.txt` |
 | `make signoff` | everything from the netlist up, the project's own checks, then the whole sign-off run |
 | `make model` | the two protocol models (outside CI) |
 
