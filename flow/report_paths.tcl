@@ -277,7 +277,8 @@ file delete $report
 
 # Run the sessions two at a time, and stop after a pair that failed
 # Each session loads one corner, because with two corners loaded the timer
-# gives every macro the slow corner's clock-to-output.
+# gives every macro the slow corner's clock-to-output. A session that runs
+# past 20 minutes, about seven times its usual time, is stopped and fails.
 set failed {}
 foreach {first_name first_mode first_corner first_checks second_name second_mode second_corner second_checks} $sessions {
     set running {}
@@ -286,7 +287,7 @@ foreach {first_name first_mode first_corner first_checks second_name second_mode
         file delete $report_dir/paths_$name.txt
         puts "paths: running session $name, log in $log"
         set ::env(PATHS_SESSION) $name
-        dict set running $name [open "|[list [info nameofexecutable] -exit -no_init $script] >& $log" w]
+        dict set running $name [open "|[list timeout 1200 [info nameofexecutable] -exit -no_init $script] >& $log" w]
     }
     unset ::env(PATHS_SESSION)
     dict for {name channel} $running {
