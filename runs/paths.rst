@@ -309,5 +309,5 @@ What was not run
 layout. The script was run with ``PATHS_DEF`` and ``PATHS_SPEF`` on the
 files of signoff-5, and the bad-input test on the same DEF. The TT corner is
 not timed, and neither are the scan ports in the functional mode, where
-sign-off holds ``scan_en`` at 0. A whole report takes about six minutes,
+sign-off holds ``scan_en`` at 0. A whole report takes five to six minutes,
 with two sessions of two threads at a time.
