@@ -1,0 +1,331 @@
+=================================
+Alpamayo-OGP implementation flow
+=================================
+
+The flow takes ``ogp`` from its RTL to a routed and extracted layout, its GDS
+and the hand-off views in ASAP7, timed for setup at 727 ps at SS and for hold
+at FF. Each step is a make target that runs one script on the database of
+the step before it, and everything it writes lands under ``build/``, which
+is never committed. Synthesis and the layout stages run in the tools that
+``tools/README.rst`` lists with their versions and steps. The layout scripts
+in ``flow/`` keep to OpenROAD's commands, and what is particular to a tool
+stays in ``tools/``. Before the first run you set ``PYTHON_EXE`` to a Python
+with the ``klayout`` module, which the GDS merge needs.
+
+Running the flow
+================
+
+``make`` builds the hand-off views and every stage before them. The targets
+run in the order below. Databases and DEF files go to ``build/layout``,
+stage reports to ``build/layout/reports`` and views to ``build/views``.
+
+================  ===========================  =====================================
+Target            Script                       Writes
+================  ===========================  =====================================
+``tech``          ``flow/setup.tcl``           ``build/tech/kit.tcl``, cell lists
+``synth``         ``tools/synth.tcl``          ``build/synth/ogp.v``, cell counts, reports
+``floorplan``     ``flow/floorplan.tcl``       ``floorplan.odb``, ``floorplan_drc.rpt``
+``place``         ``flow/place.tcl``           ``place.odb``, ``place_paths.rpt``, grid reports
+``cts``           ``flow/cts.tcl``             ``cts.odb``, ``placement.*``, ``clock_tree.*``
+``route``         ``flow/route.tcl``           ``route.odb``, ``global_route.*`` (figures,
+                                               SPEF of each corner, guides), congestion,
+                                               router and antenna reports
+(extraction)      ``flow/extract.tcl``         ``route_rcx.spef``, ``route_rcx.figures``
+``eco``           ``flow/eco.tcl``             ``eco.odb``, ``eco_before.*``, ``eco.figures``
+``finish``        ``flow/finish.tcl``          ``final.odb``, ``final.gds``, ``final.v``,
+                                               ``ogp.v``, ``ogp.lef``, ``ogp.sdc``
+(extraction)      ``flow/extract.tcl``         ``build/views/ogp.spef``, ``final_rcx.figures``
+``final-report``  ``flow/final_report.tcl``    ``final.figures``, ``final_arrivals.tsv``
+``views``         ``flow/timing_model.tcl``    ``ogp_ss.lib``, ``ogp_tt.lib``, ``ogp_ff.lib``
+``figures``       ``flow/check_*.py``,         ``build/figures``, with
+                  ``flow/fit_rc.py``           ``correlation_report.txt``
+``refit-rc``      ``flow/fit_rc.py``           ``build/figures/layer_rc_fitted.tcl``
+``layer-moves``   ``flow/layer_moves.py``      ``reports/layer_moves.txt``
+``signoff``       the sign-off command         ``build/signoff/ogp``
+``ci``            the checks of every landing  a folder for each check
+================  ===========================  =====================================
+
+Every layout stage also writes a DEF beside its database, and keeps its
+log as ``build/layout/STAGE.log``. The two extractions have no target of
+their own, and are made when the ECO stage or the final report needs them.
+
+``signoff`` builds the views, the figures, the scan shift and the four-state
+check before it runs the sign-off command. The ``figures`` target runs every
+check and fails at the end if any missed. While the capacitance correlation
+is missed, ``make signoff`` therefore stops there, and you run ``signoff run
+signoff/ogp.toml`` yourself once the other prerequisites are built.
+
+From the floorplan on, every stage depends on a stamp, ``STAGE.inputs``,
+which holds the SHA-256 of each file that the stage reads, the earlier
+stage's database included. The stamp is rewritten only when a hash changes.
+Touching a file, or rebuilding an earlier stage to the same bytes, leaves
+the later stages alone, while any change of content reruns the stage and
+those after it. Synthesis and the set-up use ordinary timestamps.
+
+Placement and routing results can depend on the thread count, so every
+script pins its own and a run repeats exactly. The layout stages run on 8
+threads, and finishing, extraction, the Liberty views and synthesis on 4.
+
+Technology set-up
+=================
+
+``tclsh flow/setup.tcl build/tech`` (``make tech``) reads the ASAP7 platform
+under ``$FLOW_HOME`` and writes the lists below, and ``kit.tcl``, which holds
+the same as Tcl variables for every stage. It only restricts what the kit
+offers, and it fails if a chosen cell is missing from the kit or also
+barred. The libraries are the NLDM views of the LVT, SLVT and RVT cells at
+SS, TT and FF, and the two memories, whose typical view serves every corner.
+
+================  =====  =====================================================
+List              Cells  Contents and reason
+================  =====  =====================================================
+don't-use         186    Every ``xp`` and ``x1p`` cell except the ``HB`` delay
+                         cells, because weak cells are hard to reach for pin
+                         access, as in the kit's own set-up. Also ``DFFHQx4``
+                         and ``DFFLQx4``, which have no scan twin, and
+                         ``DFFASRHQNx1``, which has asynchronous pins. All
+                         three flavours.
+synthesis         196    The remaining LVT and SLVT logic, 98 of each. Scan
+                         flops, clock gates, latches, negative-edge flops,
+                         ``HB`` and ``CKINVDC`` cells are placed by the RTL or
+                         the layout scripts, and ``FAx1`` and ``HAxp5`` have
+                         slow carry arcs at this clock. RVT is kept for hold
+                         cells and the RTL's clock gate. The other 410 cells
+                         are barred from synthesis.
+clock tree        10     ``BUFx4``, ``x8``, ``x12``, ``x12f``, ``x16f`` and
+                         ``CKINVDCx5p33`` to ``x20``, LVT, with ``BUFx24`` as
+                         the root. The tree builder is given the buffers and
+                         the root, and the inverters are listed but not used.
+hold repair       5      ``HB1xp67`` to ``HB4xp67`` and ``BUFx2``, RVT, the
+                         slowest flavour. ``flow/hold_repair.tcl`` places
+                         ``HB4xp67`` where it mends a path off the
+                         arbitration-to-address nets.
+fill              7      ``FILLERxp5``, ``FILLER``, ``DECAPx1`` to
+                         ``DECAPx10``. The names are LVT, and each stage takes
+                         them in all three flavours, because a gap is filled
+                         only with its neighbours' implant.
+tap               1      ``TAPCELL``, LVT, also the end cap, every 25 um of
+                         row against the 30 um allowed.
+tie               2      ``TIEHIx1`` and ``TIELOx1``, LVT, for synthesis.
+scan pairs        9      ``DFFHQNx1``, ``x2``, ``x3`` to ``SDFHx1``, ``x2``,
+                         ``x3`` in each flavour, so a flop keeps its drive.
+lockup latch      1      ``DLLx1``, LVT, in ``kit.tcl`` only. It is named for
+                         a chain that crosses clocks, and none does.
+================  =====  =====================================================
+
+The counts are those that the set-up prints on this checkout.
+
+Wire RC and the estimate
+========================
+
+``flow/layer_rc.tcl`` holds the resistance (kohm/um) and capacitance
+(fF/um) of each layer and the resistance of each via. M2 to M7 and V1 to V6
+are fitted by ``flow/fit_rc.py`` to OpenROAD's extraction of the final
+layout of run route-rcx (commit ``fd74a14``). Capacitance is fitted to the
+global routes that the estimate prices, and resistance to the routed wires
+and via counts, because the router moves about a third of a long net's
+length to another layer of the same direction. M1, M8, M9, V7 and V8 take
+the kit's own figures, since signals carry little or no wire there. For
+placement, signal wires take the kit's mixed value and clock wires the M5
+value, because the tree runs on M5 and M6 and the kit's mixed clock value
+is about two and a half times too resistive. Synthesis reads the table too.
+
+To refit, run ``make refit-rc`` on a finished layout. It writes
+``build/figures/layer_rc_fitted.tcl``, whose header names the checkout and
+the hashes of the DEF, SPEF and guides that it read. You copy its lines
+into ``flow/layer_rc.tcl`` by hand and change the comment to name that run.
+The change reruns synthesis and every stage from placement on.
+
+Extraction (``flow/extract.tcl``) runs OpenRCX in OpenROAD with the kit's
+``rcx_patterns.rules``. The technology LEF has no cut resistance, so the
+script first gives each cut layer the kit's via resistance. This is the
+extraction that the sign-off command runs. On the layout of signoff-5 the
+SPEF of commit ``5e7e711`` equalled the sign-off run's but for the date
+line, and both gave +19.3 ps of setup slack at SS.
+
+The table ends by reading the router's estimate settings, which
+``tools/estimate.tcl`` holds and the make include names. They have the
+router forecast extraction from the same kit rules, with the older of its
+extraction engines. The table is then the fallback, used by synthesis and by
+any stage run without the make include. The clock tree stage reads the
+settings again after the tree is built, because the clock value replaces
+them. The choice was made on the global routes of run closure-1 (commit
+``8949a93``), each estimate compared with OpenRCX of the same layout. The
+first row below comes from the layout of run route-rcx instead.
+
+=================================  ==========  ======  =========================
+Estimate                           Within 10%  Median  Run
+=================================  ==========  ======  =========================
+table before the refit             47.2%       +7.76%  route-rcx (``fd74a14``)
+fitted table                       56.2%       -0.66%  closure-1 (``8949a93``)
+forecast from the rules            59.1%       +2.49%  closure-1 (``8949a93``)
+forecast, older engine (chosen)    60.7%       +2.17%  closure-1 (``8949a93``)
+=================================  ==========  ======  =========================
+
+Routed with the chosen estimate, closure-1 put 62.0% of long nets within
+10% of extraction, with a median of -0.18%.
+
+Stage margins
+=============
+
+The specification (section Timing margins) sets the correlation rule and
+the first margins. Each margin in ``flow/margins.tcl`` is the setup slack
+that a stage is expected to show over the extracted slack of the routed
+layout, and repair at that stage aims at it. The rule is that each stage's
+WNS, less its margin, is at most 15 ps better than the extracted WNS at SS
+of the same run.
+
+=============  ======  ==========================  ==========================
+Stage          Margin  Applied by                  WNS less extracted WNS,
+                                                   closure-2
+=============  ======  ==========================  ==========================
+floorplan      120     no script                   not measured, no wires
+placement      40      ``flow/place.tcl``          +36.5
+clock tree     15      ``flow/cts.tcl``            +12.3
+global route   5       ``flow/route.tcl``,         -6.8
+                       ``flow/eco.tcl``
+=============  ======  ==========================  ==========================
+
+Margins and offsets are in ps. The offsets come from run closure-2 (commit
+``911a4ea``), which had the refitted table, the forecast estimate and the
+bank buses held to their layers. The placement and clock tree offsets were
+rounded up to the next 5 ps. The global route read under the extracted
+slack, so its margin stays at the 5 ps that the ECO stage keeps. Hold repair
+keeps 5 ps at FF at every stage (``flow/hold_repair.tcl``).
+
+Derive the margins again whenever the table, the estimate settings or the
+block changes. Run the flow through ``figures``, take each stage's WNS less
+the extracted WNS from the stage table of the correlation report, and round
+it up to 5 ps. Because repair aims at the margin, a new margin moves the
+stage's own slack, so check the rule on a run made with the new values.
+
+Correlation report
+==================
+
+``make figures`` runs ``flow/check_correlation.py``, which compares the
+route stage's global-route estimate (``global_route_ss.spef`` and the
+guides) with the extraction of the final layout, and writes
+``build/figures/correlation_report.txt``. It stops with an error when fewer
+than 95% of the long nets carry both capacitances. Long nets are those over
+20 um of routed wire.
+
+=========================  ====================================================
+Line                       How to read it
+=========================  ====================================================
+within 10%                 Share of long nets whose estimated total
+                           capacitance is within 10% of the extracted total.
+                           Both count coupling as grounded. Target 90%.
+median difference          Median of estimate over extraction, less one. A
+                           positive value means the estimate is high. Target
+                           within 3%.
+largest differences        The ten worst nets, where a diagnosis starts.
+global route length        Share of long nets whose planned length is within
+                           5% of the routed length, and the median difference.
+                           Detours show here.
+another layer              Median share of a net's length that the router put
+                           on another layer than the global route planned.
+planned and routed         Length of the long nets on each layer, in the
+                           guides and in the routed DEF.
+coupling                   Median share of coupling in a long net's extracted
+                           capacitance.
+stage table                Each stage's WNS at SS, its margin, the two
+                           together, and the difference from the extracted
+                           WNS of ``route_rcx``. A positive difference means
+                           the stage was optimistic. Target at most 15 ps.
+verdict                    ``met``, or the misses.
+=========================  ====================================================
+
+The placement row of the stage table is timed at the start of the clock tree
+stage, on the placed database. The 90% target is missed. The best figure so
+far is 64.2% on run closure-2 (commit ``911a4ea``), and the median is met,
+at -0.18% on closure-1 (commit ``8949a93``). Coupling varies fourfold
+between wires of one layer (run corr-1), and a global route does not settle
+a wire's neighbours. The run record *Capacitance correlation before
+routing* in ``runs/`` gives the diagnosis, and the miss stands in
+``signoff/pending`` with its figure.
+
+Routing layers
+==============
+
+Signals route on M2 to M7 and the clock on M4 to M7. M8 and M9 carry only
+the supply.
+
+The address, write data and read data of the store macros cross the macro
+field, where the plan puts them on M6 and M7. Left free, the router moves a
+third of such wire to M4 and M5, which are about half again as resistive.
+The step "Keep the bank buses on their planned layers" of
+``flow/route.tcl`` collects every signal net on a pin of a store macro, and
+the router's own settings file, ``tools/route_settings.tcl``, holds those
+nets to M6 and M7. This took the median share of a long net moved to another
+layer from about 31% in closure-1 to 23.5% in closure-2, where M7 kept 86%
+of its planned length. ``make layer-moves`` shows where the router still
+leaves the planned layers, split by whether a move lies near an M9 strap,
+over the macro row or under the north pins.
+
+The route stage first routes globally on the full track capacity and stops
+if any gcell edge overflows. It then derates M2 by 10%, for pin access, and
+M3 to M7 by 5%, and routes again for detailed routing, with edges over the
+derated capacity reported but allowed. Over the box of the macro row M6
+keeps all its tracks, because it is the only horizontal signal layer there
+and carries the lane returns, requests and builder buses.
+
+Scan
+====
+
+Scan is inserted by the layout scripts, because the router has no scan
+commands. After the taps, ``flow/floorplan.tcl`` swaps every flop for its
+scan twin under the same name, connects its scan enable to ``scan_en`` and
+feeds its scan input from its own output, so that no cell is pulled across
+the die before the chains exist. The first stages of the synchronizers
+(``sync_first_stage`` in ``flow/settings.tcl``) stay plain and out of every
+chain. The floorplan counts the twins' extra area before it sizes the core.
+
+``flow/place.tcl`` places once, orders the flops by location and stitches
+16 chains before the timing-driven placement. The ``clk`` flops form one
+serpentine of 30 bands, two to each of chains 0 to 14, and the ``hclk``
+flops form chain 15, so no chain crosses a domain. The kit's scan flop has
+only an inverting output, so a chain of N flops inverts a bit N times.
+Route-3 (commit ``170629b``) swapped 12,691 flops and kept 10 plain, with
+786 or 787 flops in each ``clk`` chain and 893 in the ``hclk`` chain.
+
+ECO stage
+=========
+
+``flow/eco.tcl`` reads the routed database and the OpenRCX SPEF of
+``route.def`` and times them at SS and FF. Where neither setup nor hold
+misses, it saves the routed database unchanged. Otherwise it repairs setup
+towards 5 ps and hold with the arbitration-to-address nets protected, as
+the earlier stages do, and legalizes. It then compares every instance's
+cell, location, orientation and nets with those before the repair, removes
+the wires of the nets that changed and of no others, refills the rows and
+routes those nets again.
+
+Moving the flow to a new block
+==============================
+
+When you take the flow to another block on ASAP7, change the files below.
+
+=====================================  ==========================================
+What                                   Where
+=====================================  ==========================================
+RTL file list and top                  ``design.json``, ``TOP`` in
+                                       ``tools/backend.mk``, ``tools/synth.tcl``,
+                                       ``flow/floorplan.tcl``
+outline inputs                         ``flow/settings.tcl``
+macro names, patterns, arrangement     ``flow/settings.tcl``, ``flow/floorplan.tcl``,
+                                       ``flow/pdn.tcl``
+pin order and sides                    ``flow/pins.tcl``
+scan domains, chains, synchronizers    ``flow/settings.tcl``, ``flow/scan.tcl``
+protected hold path, lane reference    ``flow/hold_repair.tcl``,
+                                       ``flow/clock_arrivals.tcl``
+constraints by mode                    ``constraints/``, ``signoff/ogp.toml``
+clock names in stages and checks       ``flow/stage.tcl``,
+                                       ``flow/check_floorplan.tcl``,
+                                       ``flow/check_clock.py``,
+                                       ``flow/scan_chains.tcl``
+=====================================  ==========================================
+
+The set-up, the extraction, the make includes, the correlation report and
+the RC fit stay as they are. The RC table and the
+margins also stay until the new block's first routed run, from which you
+refit the table and then derive the margins, in that order.

@@ -79,4 +79,5 @@ simulation and equivalence tools is kept in `tools/`.
 | `doc/integration.rst` | integration notes |
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `doc/verification.rst` | testbench runs and directed cases |
+| `doc/flow.rst` | implementation flow: stages, technology set-up, wire table, stage margins and correlation report |
 | `runs/` | run table and run records |
