@@ -14,7 +14,7 @@ export LAYOUT_DIR VIEW_DIR
 STAGE_INPUTS := flow/stage.tcl flow/settings.tcl flow/margins.tcl flow/layer_rc.tcl tools/estimate.tcl tools/route_settings.tcl \
 	build/tech/kit.tcl constraints/ogp_func.sdc /opt/signoff/sdc.tcl
 
-.PHONY: cts route eco finish final-report views figures
+.PHONY: cts route eco finish final-report final-picture views figures
 
 # The stamp and stage macros come from tools/layout.mk, included first.
 
@@ -92,6 +92,14 @@ $(LAYOUT_DIR)/final_report.inputs: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(TOP).sp
 
 $(LAYOUT_DIR)/reports/final_arrivals.tsv: $(LAYOUT_DIR)/final_report.inputs
 	$(call run_stage,final_report,flow/final_report.tcl)
+
+# Picture of the routed design, drawn by OpenROAD from the DEF
+final-picture: $(LAYOUT_DIR)/final.png
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(OPENROAD) -exit -no_init flow/picture.tcl \
+		> $(LAYOUT_DIR)/picture_final.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture_final.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/picture_final.log
 
 # Liberty views, one session a corner
 views: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/reports/final_arrivals.tsv \
