@@ -44,7 +44,7 @@ scan-shift: finish
 	python3 tests/scan_bad/run.py
 
 # Bank path and port timing of the final layout, also shown failing on bad input
-paths: finish
+paths: $(VIEW_DIR)/$(TOP).spef
 	openroad -exit -no_init flow/report_paths.tcl
 	tclsh tests/paths_bad/run.tcl
 
@@ -72,7 +72,7 @@ test: ci
 # Full rebuild and sign-off
 # A missed figure of the project's own still fails the target, but only after
 # the sign-off command has run on the same layout.
-signoff: views scan-shift four-state
+signoff: views final-picture scan-shift four-state paths
 	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a figure or the sign-off run failed, see above"; fi; exit $$status
 
