@@ -370,3 +370,77 @@ Placed timing at seven lanes was not checked. There the window has 24
 requesters and the address tree a fifth level, and synthesis gives 616 ps to
 the address pins against 640 ps at six lanes. No power analysis of the extra
 reads was run.
+
+Review of the routed design
+===========================
+
+A read of the repository at commit ``93a719d`` (documents, run records,
+constraints, flow scripts and the layout picture) found seven points in the
+routed design and its records. Each was answered by a run or a test, and
+``runs/closure.rst`` holds the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Point
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The wire table was fitted to, and the correlation report compared
+       against, the router's own extraction, which reads about 6% more
+       capacitance on long nets than OpenRCX, the extraction that the
+       requirements and the sign-off run use.
+     - serious
+     - Extract every routed layout with OpenROAD's extractor and the kit's
+       rules, as sign-off does, refit the table to it, derive the stage
+       margins again and compare against the final layout's extraction.
+     - runs route-rcx and closure-1 to closure-4, ``make figures``
+   * - R2
+     - The detailed router moved 31% of a long net's length to another layer
+       than the global route planned, and half of the planned M7, so the
+       estimate priced layers that the wires did not end on.
+     - serious
+     - The moves were located (``make layer-moves``) and follow no blockage
+       of the grid. The nets on the store macros' pins are held to M6 and
+       M7. The moved share fell to 24%, and M7 keeps 84% to 91% of its plan.
+     - runs closure-1 and closure-2, ``make layer-moves``
+   * - R3
+     - The estimate model was chosen against the router's extraction.
+     - moderate
+     - Four estimates of the same global routes were measured against
+       OpenRCX, and the router's forecast from the kit's rules, which meets
+       the median bound with the most nets within 10%, was taken.
+     - run closure-1
+   * - R4
+     - No run record gave the routed slack of the bank paths or the layers
+       of their wires.
+     - moderate
+     - ``make paths`` reports each bank path class with its slack, routed
+       length and layers, and each port group's slack.
+     - ``make paths`` on the signed-off layout
+   * - R5
+     - The clock tree stage read 69 ps under extraction, with the slot 0
+       hasher launched 38 ps after its capture register.
+     - moderate
+     - The skew was the derate on the unshared part of the tree, and the
+       stage's repair was taken back. The stage reads the estimate settings
+       again after the tree, so that the repair holds.
+     - runs route-rcx and closure-4, and a clock tree run of closure-4's
+       placement without the change
+   * - R6
+     - Five mutants survived over two draws: a pipe's bank alternation, a
+       write-changed term, a counter's bit 31, the active tile load and the
+       bus reset wait count.
+     - moderate
+     - New testbench runs catch them.
+     - ``doc/verification.rst``
+   * - R7
+     - The README showed the placed design and gave no port group or bank
+       path slack.
+     - minor
+     - The README shows the routed design and gives every figure with its
+       run and commit.
+     - README

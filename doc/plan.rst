@@ -763,8 +763,10 @@ registers lie in the channels at y 48 to 61, so the read runs are shorter.
 The address path carries the window register, the oldest-requester search,
 the address tree, the set select in ``ogp_bank``, the wire and the macro's
 50 ps setup. The read path carries the macro's 218 ps clock-to-output,
-derated by 10%, the set select, the wire and the 2:1 lane select. The worst
-path of each kind in signoff-3 is:
+derated by 10%, the set select, the wire and the 2:1 lane select. The nets on
+the store macros' pins are held to M6 and M7 by the route stage. ``make
+paths`` gives the worst path of each kind from the final layout and its
+OpenRCX extraction. In closure-4 (commit ``1d25338``) they are:
 
 .. list-table::
    :header-rows: 1
@@ -772,30 +774,67 @@ path of each kind in signoff-3 is:
    * - Path
      - Worst end
      - Start
-     - Slack (ps)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Routed (um)
+     - Longest layers (um)
    * - address
-     - bank 2 set 1 ``addr_in[7]``
-     - ``u_arbiter.requesting[6]``
-     - 48.8 (est.)
+     - bank 3 set 0 ``addr_in[6]``
+     - ``u_arbiter.held_banks[91]``
+     - 22.8 (est.)
+     - 30.7 (est.)
+     - 82.7
+     - M3 38.6, M4 23.3, M2 10.8
    * - enable
      - bank 0 set 1 ``ce_in``
      - ``u_arbiter.held_banks[72]``
-     - 87.5 (est.)
-   * - write data, clear and builder side
-     - bank 2 set 1 ``wd_in[1]``
+     - 50.3 (est.)
+     - 45.4 (est.)
+     - 189.2
+     - M6 65.4, M7 43.1, M4 32.1
+   * - read data, macro to lane
+     - ``g_lane[0].u_lane.word[50]``
+     - bank 1 set 0 ``rd_out[50]``
+     - 160.2 (est.)
+     - 178.1 (est.)
+     - 75.3
+     - M2 24.4, M6 19.2, M5 11.3
+   * - into the lane return register, any start
+     - ``g_lane[0].u_lane.word[19]``
+     - ``u_arbiter.granted_bank[1]``, through the lane select
+     - 85.7
+     - 10.1, a scan path
+     - 233.8
+     - M6 98.6, M5 48.3, M3 31.4
+   * - write, builder side
+     - bank 7 set 1 ``ce_in``
+     - ``u_builder.rmw[3].u_pipe.u_queue0.count[1]``
+     - 47.5 (est.)
+     - 14.1 (est.)
+     - 258.2
+     - M6 108.1, M4 53.8, M7 46.2
+   * - write, clear side and set state
+     - bank 5 set 1 ``ce_in``
      - set 1 state in ``ogp_tile_ctrl``
-     - 82.4 (est.)
-   * - read data into the lane return register
-     - ``g_lane[6].u_lane.word[59]``
-     - ``u_arbiter.granted_bank[4]``, through the lane select
-     - 112.9 (est.), so every read path from a macro has at least this
+     - 44.1 (est.)
+     - 24.1 (est.)
+     - 227.5
+     - M6 69.8, M4 65.9, M5 45.3
+   * - staging write and read
+     - ``u_stage.u_even`` ``wd_in[26]``, ``u_stage.queue1[1]``
+     - ``u_mc.queue_read[0]``, ``u_stage.u_odd`` ``rd_out[1]``
+     - 58.6 and 202.1 (est.)
+     - 15.4 and 199.3 (est.)
+     - 155.3 and 69.2
+     - M3 54.8, M5 53.4
 
-The address path is the tighter one. Its margin depends on the macro clock
-against the window registers, on the long runs staying on the upper layers,
-and on keeping hold buffers off it. A macro clock 15 ps early, at the edge of
-its window, would take the slack to about 35 ps. The router put most of the
-long wire on M5 rather than M7, and the bank paths were not traced through
-the layers that it chose.
+Lengths count the whole nets of the path, branches to other loads included.
+Figures marked (est.) rest on the macros' typical-only timing views. The
+address path stays the tightest bank path. Its worst path is short (83 um,
+mostly on M2 to M4), so the logic of the search and the address tree, not
+the wire, sets its slack. Signoff-5, before the layer range and the refitted
+estimate, had 56.3 ps on the address path, with 158 um of wire of which a
+third was on M7.
 
 Ports
 -----
@@ -809,37 +848,45 @@ inside is the period less the external delay and the setup uncertainty.
    * - Interface
      - External (ps)
      - Inside (ps)
-     - Worst slack in signoff-3 (ps)
+     - Worst setup slack in closure-4 (ps)
+     - Worst hold slack in closure-4 (ps)
    * - node in
      - 290
      - 412
-     - 25.4, ``node_valid`` to the skid register
+     - 86.4, ``node_data`` to the main register
+     - 4.4, ``node_data`` to the skid register
    * - context out
      - 290
      - 412
-     - 117.2 at ``ctx_data``, 79.9 from ``ctx_ready``
-   * - ``node_ready``, ``ctx_valid``
+     - 83.9 at ``ctx_data``, 37.6 from ``ctx_ready``
+     - 59.6 at ``ctx_data``, 27.3 from ``ctx_ready``
+   * - ``node_ready``
      - 290
      - 412
-     - 181.6 and 196.3, each from its own register
+     - 193.6, from its own register
+     - 72.7
    * - point stream
      - 360
      - 342
-     - 21.8, ``pt_valid`` to the register that holds the inverse of
+     - 40.8, ``pt_valid`` to the register that holds the inverse of
        ``pt_ready``
+     - 10.6
    * - ``pt_ready``
      - 360
      - 342
-     - 136.3
+     - 113.9
+     - 89.0
    * - AHB-Lite
      - 1,000 on ``hclk``
      - 940
-     - 409.8 at ``hrdata``, 592.4 from ``hwdata``
+     - 479.9 at ``hrdata``, 582.4 from ``hwdata``
+     - 57.5 at ``hrdata``, 6.8 from ``hwdata``
    * - ``scan_en``, functional mode
      - 290 on both clocks
      - 412
-     - held at 0 by sign-off, +24.5 in the routed timing of route-3, into
-       the context output register
+     - held at 0 by sign-off, +6.5 in the flow's own timing of the routed
+       layout, into the hasher key registers
+     -
 
 ``pt_ready``, ``node_ready`` and ``ctx_valid`` are driven by registers of
 their own, which the synchronized core reset clears, so no port path runs
@@ -857,7 +904,9 @@ Each stage before routing reads its slack against a margin
 (``flow/margins.tcl``), for the reasons given in the specification (section
 Timing margins). The specification requires each stage's slack, less its
 margin, to be at most 15 ps better than the extracted slack of the same run.
-In route-3 the routing stage's extraction gives +8.9 ps of setup slack at SS.
+The extracted slack is OpenRCX's extraction of the routed layout, timed in
+OpenROAD with ``scan_en`` free as the flow times it. In closure-4 (commit
+``1d25338``) it gives +6.5 ps of setup slack at SS.
 
 .. list-table::
    :header-rows: 1
@@ -874,54 +923,47 @@ In route-3 the routing stage's extraction gives +8.9 ps of setup slack at SS.
      -
    * - floorplan
      - 120
-     - -42.3, placement before repair
+     -
      -
      -
    * - placement
-     - 45
-     - +49.3
-     - -4.6
-     - +2.3
+     - 40
+     - +40.4
+     - -6.2
+     - 0.0
    * - clock tree
-     - 20
-     - -43.1
-     - -72.0
-     - +5.0
+     - 15
+     - +16.5
+     - -5.0
+     - +5.4
    * - global route
      - 5
-     - +7.1
-     - -6.8
-     - +6.0
+     - +0.9
+     - -10.6
+     - +6.9
    * - routed, extracted
      -
-     - +8.9
+     - +6.5
      -
-     - +2.1
+     - +2.8
    * - final layout, after the ECO stage
      -
-     - +8.9
+     - +6.5
      -
-     - +3.7
-   * - signoff-3, extracted by sign-off
-     -
-     - +15.4
-     -
-     - +5.8
+     - +2.8
 
 The timing correlation holds at every stage. The floorplan margin assumes
-bank runs of 265 to 305 um, and the arbitration registers of route-3 lie
-within about 220 um of the farthest address pin, so it is conservative. The
-clock tree stage reads far more pessimistic than extraction, because its
-worst paths are the port paths above.
+bank runs of 265 to 305 um and is not measured, because the floorplan places
+no wires.
 
-The per-layer resistance and capacitance in ``flow/layer_rc.tcl`` were
-fitted to the extraction of a seven-lane routed layout (corr-1), capacitance
-to the global routes that the estimate prices and resistance to the routed
-wires and vias. On corr-1 the median difference of the global-route
-capacitance from extraction is +0.31%, within the 3% required, but only
-55.2% of the 8,351 nets over 20 um are within 10%, against 90%. That target
-is open and stands in the sign-off pending list. The correlation report was
-not run on route-3.
+The per-layer resistance and capacitance in ``flow/layer_rc.tcl`` are fitted
+to OpenRCX, capacitance to the global routes that the estimate prices and
+resistance to the routed wires and vias, and the router's estimate forecasts
+extraction from the kit's rules. On closure-4 the median difference of the
+global-route capacitance from OpenRCX is +1.20%, within the 3% required, but
+only 60.3% of the 8,360 nets over 20 um are within 10%, against 90% (64.7% on
+closure-3). That target is open and stands in the sign-off pending list. The
+run record Closure against the sign-off extraction gives the attempts.
 
 What was run
 ============

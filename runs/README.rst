@@ -4,8 +4,11 @@ Runs
 
 Each run that decided something has a record in this folder. Slack is the
 worst over both clocks, setup at SS and hold at FF, from the flow's own
-timing after extraction unless the row names sign-off. Area is the standard
-cell area without fill, taps and macros.
+timing after extraction unless the row names sign-off. From route-rcx on,
+that extraction is OpenRCX with the kit's rules, timed in OpenROAD, as in
+sign-off, and ``scan_en`` is free as the flow times it. Earlier rows used the
+router's own extraction. Area is the standard cell area without fill, taps
+and macros.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +145,58 @@ cell area without fill, taps and macros.
      - 0
      - 10,859 um2
      - ``signoff.rst``
+   * - route-rcx
+     - ``fd74a14``
+     - 7
+     - final layout, signoff-5 rebuilt, extracted by OpenRCX
+     - +19.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 10,859 um2
+     - ``closure.rst``
+   * - closure-1
+     - ``8949a93``
+     - 7
+     - final layout
+     - +2.7
+     - 0
+     - +4.5
+     - 0
+     - 0
+     -
+     - ``closure.rst``
+   * - closure-2
+     - ``8949a93`` with the layer range of ``911a4ea``
+     - 7
+     - final layout
+     - +1.4
+     - 0
+     - +4.4
+     - 0
+     - 0
+     -
+     - ``closure.rst``
+   * - closure-3
+     - ``15a6387``
+     - 7
+     - final layout
+     - +2.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     -
+     - ``closure.rst``
+   * - closure-4
+     - ``1d25338``
+     - 7
+     - final layout
+     - +6.5
+     - 0
+     - +2.8
+     - 0
+     - 0
+     -
+     - ``closure.rst``
