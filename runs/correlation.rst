@@ -163,3 +163,16 @@ Not checked
   one, and repair on the global routes mends it. Why this placement gave the
   tree that skew was not looked into.
 - The placement estimate (one mixed wire value) was not refitted.
+
+Against OpenRCX
+===============
+
+The figures above were measured against the router's own extraction. The
+flow now extracts every routed layout with OpenRCX and the kit's rules, as
+sign-off does, and the table and the estimate were refitted to it. The run
+record Closure against the sign-off extraction gives the runs. Against
+OpenRCX the old table put 47.2% of long nets within 10% with a median of
++7.76% (route-rcx). The refitted table and the router's forecast from the
+kit's rules reached 60.3% to 64.7% with medians of -0.18% to +1.20% (closure-1
+to closure-4), and the stage rule held in every run. The items under Not
+checked above were taken up there.
