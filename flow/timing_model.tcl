@@ -1,4 +1,4 @@
-# Liberty view of one corner
+# Liberty view of one mode at one corner
 
 # Each corner is written in a session of its own, because with several
 # corners loaded every view takes the slow corner's clock-to-output.
@@ -7,22 +7,30 @@ set tech_dir [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/te
 source $tech_dir/kit.tcl
 set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/views"}]
-set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/ogp_func.sdc"}]
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set_thread_count 4
 
+# Apply the layout tool's own settings for the views
+# The make include names them, so that this script keeps to OpenROAD's
+# commands.
+if {[info exists ::env(VIEW_HOOK)] && $::env(VIEW_HOOK) ne ""} {
+    source $::env(VIEW_HOOK)
+}
+
 # Load the corner's libraries
-set libraries [dict get [dict create SS $slow_libs TT $typical_libs FF $fast_libs] $corner]
+set libraries [dict get [dict create ss $slow_libs tt $typical_libs ff $fast_libs] $corner]
 foreach lib $libraries { read_liberty $lib }
 read_db $layout_dir/final.odb
 set top [[ord::get_db_block] getName]
 
-# Drop the driving cells from the constraints
+# Drop the driving cells from the mode's hand-off constraints
 # The clock port's driving cell would be counted into every arc of the
 # model, so the view is written from a copy without set_driving_cell.
+set sdc_file $view_dir/${top}_$mode.sdc
 set channel [open $sdc_file r]
 set command ""
-set kept {}
+set kept ""
 set dropped 0
 foreach line [split [read $channel] \n] {
     append command $line \n
@@ -35,18 +43,19 @@ foreach line [split [read $channel] \n] {
     set command ""
 }
 close $channel
-set model_sdc $layout_dir/reports/${top}_[string tolower $corner]_model.sdc
+set model_sdc $layout_dir/reports/${top}_${mode}_${corner}_model.sdc
 set channel [open $model_sdc w]
 puts -nonewline $channel $kept
 close $channel
 puts "timing_model: $dropped set_driving_cell commands left out of $model_sdc"
+if {$dropped == 0} { error "timing_model: $sdc_file sets no driving cell, which the hand-off constraints do" }
 
 # Time the extracted layout
-set ::clock_tree_built 1
 read_sdc $model_sdc
 read_spef $view_dir/$top.spef
 
 # Write the view
-set name ${top}_[string tolower $corner]
+set name ${top}_${mode}_$corner
 write_timing_model -library_name $name -cell_name $top $view_dir/$name.lib
+puts "timing_model: wrote $view_dir/$name.lib"
 report_checks -path_delay min_max -format end -group_path_count 3
