@@ -101,19 +101,47 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
 		> $(LAYOUT_DIR)/picture_final.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture_final.log; exit 1; }
 	@tail -1 $(LAYOUT_DIR)/picture_final.log
 
-# Liberty views, one session a corner
-views: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/reports/final_arrivals.tsv \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+# Hand-off views
+# finish writes the GDS, both netlists and the abstract. The constraints of
+# each mode are resolved on the extracted layout, and each Liberty view is
+# written from them in a session of its own mode and corner.
+VIEW_MODES := func shift
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_FILES := $(LAYOUT_DIR)/final.gds $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_power.v $(VIEW_DIR)/$(TOP).lef \
+	$(VIEW_DIR)/$(TOP).spef $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc) $(VIEW_LIBS)
 
-$(LAYOUT_DIR)/views.inputs: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(TOP).spef flow/timing_model.tcl build/tech/kit.tcl \
-		constraints/ogp_func.sdc /opt/signoff/sdc.tcl FORCE
+views: $(LAYOUT_DIR)/reports/final_arrivals.tsv $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+$(LAYOUT_DIR)/final.gds $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_power.v $(VIEW_DIR)/$(TOP).lef: $(LAYOUT_DIR)/final.odb
+	@test -s $@ || { echo "views: finish wrote no $@"; exit 1; }
+
+$(LAYOUT_DIR)/view_sdc_%.inputs: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(TOP).spef flow/view_sdc.tcl build/tech/kit.tcl \
+		constraints/ogp_%.sdc /opt/signoff/sdc.tcl FORCE
 	$(stamp_inputs)
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/views.inputs
-	@echo "views: $* corner, log in $(LAYOUT_DIR)/view_$*.log"
-	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) -exit flow/timing_model.tcl > $(LAYOUT_DIR)/view_$*.log 2>&1 \
-		|| { tail -40 $(LAYOUT_DIR)/view_$*.log; exit 1; }
-	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+.PRECIOUS: $(LAYOUT_DIR)/view_sdc_%.inputs
+
+$(VIEW_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/view_sdc_%.inputs
+	@echo "views: $* constraints, log in $(LAYOUT_DIR)/view_sdc_$*.log"
+	VIEW_MODE=$* $(PNR) -exit flow/view_sdc.tcl > $(LAYOUT_DIR)/view_sdc_$*.log 2>&1 \
+		|| { tail -40 $(LAYOUT_DIR)/view_sdc_$*.log; exit 1; }
+	@grep "^view_sdc: " $(LAYOUT_DIR)/view_sdc_$*.log
+
+# $(1) mode, $(2) corner
+define liberty_view
+$(LAYOUT_DIR)/view_$(1)_$(2).inputs: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(TOP).spef $(VIEW_DIR)/$(TOP)_$(1).sdc \
+		flow/timing_model.tcl tools/views_hook.tcl build/tech/kit.tcl FORCE
+	$$(stamp_inputs)
+
+$(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(LAYOUT_DIR)/view_$(1)_$(2).inputs
+	@echo "views: $(1) mode at $(2), log in $(LAYOUT_DIR)/view_$(1)_$(2).log"
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_HOOK=tools/views_hook.tcl $(PNR) -exit flow/timing_model.tcl \
+		> $(LAYOUT_DIR)/view_$(1)_$(2).log 2>&1 \
+		|| { tail -40 $(LAYOUT_DIR)/view_$(1)_$(2).log; exit 1; }
+	@test -s $$@ || { echo "views: $$@ was not written"; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_view,$(mode),$(corner)))))
 
 # Figures that sign-off does not measure
 # Every check runs, and the rule fails at the end if any missed.
