@@ -12,8 +12,8 @@ include tools/layout.mk
 include tools/backend.mk
 include model/model.mk
 
-.PHONY: test ci bench mutants coverage early check-floorplan check-flow four-state scan-shift paths refit-rc \
-	layer-moves signoff clean
+.PHONY: test ci bench mutants coverage early check-floorplan check-flow check-views four-state scan-shift paths \
+	refit-rc layer-moves signoff clean
 
 # Bench, mutants and coverage
 bench:
@@ -37,6 +37,16 @@ check-floorplan: place
 check-flow: final-report
 	openroad -exit -no_init flow/check_flow.tcl
 	tclsh tests/flow_bad/run.tcl
+
+# Hand-off views as an integrator reads them, each check also shown failing
+# on bad views. The constraints are held to the sign-off run of the same layout.
+SIGNOFF_REPORT ?= build/signoff/ogp/report.json
+
+check-views: views
+	python3 flow/check_abstract.py --lef build/views/ogp.lef --def build/layout/final.def
+	python3 flow/check_view_sdc.py --signoff $(SIGNOFF_REPORT)
+	python3 flow/check_view_liberty.py
+	python3 tests/views_bad/run.py --signoff $(SIGNOFF_REPORT)
 
 # Shift through every chain of the final netlist
 scan-shift: finish
