@@ -36,6 +36,41 @@ you need no relation between their phases or frequencies. The three streams
 are timed on ``clk`` and the bus on ``hclk``, and you must supply each port
 on its own clock.
 
+Port budgets
+------------
+
+Each port has the external delay given in the interface description (section
+Ports), driven by a ``BUFx2_ASAP7_75t_L`` (``BUFx4_ASAP7_75t_L`` on the
+clocks) and loaded with 4 fF on the node and context outputs and 10 fF on the
+others. The budget counts from the mean clock arrival at the block's
+registers, which sign-off measures at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 226.0
+     - 172.4
+     - 142.1
+   * - ``hclk``
+     - 104.0
+     - 77.2
+     - 62.0
+
+These arrivals are from signoff-5. The Liberty views time a port from the
+block's clock pin, so with them you add the arrival to an input's external
+delay and subtract it from an output's. The hand-off SDC instead names, for
+each clock, the register whose arrival lies nearest the mean at every corner
+as the reference of its port delays. Sign-off counts from such a register
+too, with the 5% derates on its clock path: the late arrival for setup and
+the early one for hold. Its port slacks therefore read up to half that
+spread below those counted from the mean, 17.5 ps at SS on ``clk``, whose
+reference register is reached at 208.5 to 243.6 ps (views-1).
+
 Resets
 ======
 
@@ -141,76 +176,192 @@ inserts were dropped.
 Physical interface
 ==================
 
-The core is about 276 um by 138 um, long side north, with its exact outline
-in the abstract. The 18 macros stand in one row along the south edge.
+The die is 270.756 um by 137.430 um, long side north, with its origin at the
+lower left corner. The figures of this section are from signoff-5. The 18 macros stand in one row along the south edge. The
+abstract (``ogp.lef``) gives every pin at its place in the final layout: the
+three streams on the north edge, 424 pins on M5 and 424 on M7, and the
+AHB-Lite ports, clocks, resets and scan on the west edge, 65 pins on M4 and
+65 on M6. The order of the pins is given in the interface description
+(section Ports), and matches the geometry coder's, so the buses abut without
+crossing. The abstract obstructs M1 to M7 over the whole die and leaves M8
+and M9 open except for the block's own supply pins.
+
+Power
+-----
+
+The block's supply pins are the top straps of its grid, and your grid must
+reach them:
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
-     - Layers
-     - Order
-   * - north
-     - point stream, node in, context out (848 pins)
-     - M5 and M7, alternating
-     - west to east by bus, then by bit, then by slot
-   * - west
-     - AHB-Lite, clocks and resets, scan
-     - M4 and M6, alternating
-     - north to south: the AHB-Lite ports, then ``hresetn``, ``hclk``,
-       ``clk`` and ``rst_n`` at the middle of the edge, then ``scan_en`` and
-       each chain's input beside its output
+   * - Layer
+     - Straps
+     - Place
+   * - M9
+     - 20 for each of VDD and VSS, 0.4 um wide, from y = 2.15 to 135.31 um
+     - VDD at x = 5.421 + 13.365 k um (k = 0 to 19), VSS 0.96 um east of
+       each, so one pair over every channel and the west strip and one over
+       the middle of every macro column
+   * - M8
+     - 0.4 um wide, each net every 2.7 um, from y = 4.2 to 42.9 um
+     - over the macro row, across each macro column
 
-On the north edge the point stream comes first, with ``pt_data`` bit 0 to 55,
-then ``pt_valid`` and ``pt_ready``. Node in follows, with bit 0 of slots 0 to
-7, then bit 1 of slots 0 to 7 and so on up to bit 39, then the mask as bit 40
-of each slot, then ``node_valid``, ``node_ready`` and ``node_last``. Context
-out is ordered the same way with 56 bits a slot and the mask as bit 56, then
-``ctx_valid``, ``ctx_ready`` and ``ctx_last``. This matches the geometry
-coder's pin order, so the buses abut without crossing.
+Above M9 the kit has only the pad layer, so the chip grid joins the M9
+straps through V9 from bumps or pad-layer straps over them, or by M9 straps
+of its own that continue them past the north or south edge, where they stop
+2.1 um inside the die. Every shape the block has on M8 and M9 belongs to one
+of its two supply pins.
 
-Signals inside the block use M1 to M7. Power uses straps on M8 (horizontal)
-and M9 (vertical), which you connect from the chip's grid. The block is
-designed for a static IR drop within 2% on each rail, taking 4 mW for each 256x64
-macro and 2 mW for each 128x64 macro. This is the block's own share, so the
-chip's grid must keep its own drop at the block's straps within the share
-the chip leaves it.
+The static drop of the block itself is 5.94 mV (0.849%) on VDD and 7.25 mV
+(1.036%) on VSS, with each M9 strap held at its supply along its
+whole length and the macros taken at the specification's powers (4 mW for
+each 256x64 and 2 mW for each 128x64 macro). The block thus takes 42% of
+the 2% allowed on VDD and 52% of that on VSS. Drops through the hierarchy
+add, so where 2% is the limit at the cells, your grid may drop at most 1.15%
+on VDD and 0.96% on VSS up to the straps. Feeding the straps at their ends
+only, rather than along their length, raises the block's own drop.
 
-The scan chains shift at 100 MHz with ``scan_en`` high. Chains 0 to 14 are
-on ``clk`` and chain 15 on ``hclk``, so drive both clocks in shift. Hold
-``scan_en`` at 0 in functional use.
+Scan
+====
+
+The block has 16 scan chains, which shift at 100 MHz with ``scan_en`` high.
+Drive both clocks in shift, each with the 3 ns outside the block that every
+port has in that mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+     - ``scan_out`` gives ``scan_in``
+   * - 0, 2, 4, 6, 8, 10, 12
+     - ``clk``
+     - 786
+     - as shifted in
+   * - 1, 3, 5, 7, 9, 11, 13
+     - ``clk``
+     - 787
+     - inverted
+   * - 14
+     - ``clk``
+     - 787
+     - inverted
+   * - 15
+     - ``hclk``
+     - 893
+     - inverted
+
+The lengths are those of signoff-5, 12,691 flops in all. No chain crosses a
+clock domain. ``scan_en`` is a static control: sign-off and the hand-off
+views hold it at 0 in the functional mode and at 1 in shift, so no view
+times a change of it. The layout closes it as an input with 290 ps outside
+on both clocks (plan, section Ports). Allow one shift period after each
+change of ``scan_en`` before the next edge of either clock, and hold it at 0
+in functional use.
 
 Hand-off views
 ==============
 
-``make views`` builds every view from the signed-off layout.
+``make views`` builds every view from the final layout, and ``make
+check-views`` checks them as you would read them. The figures below are from
+run views-1, the views of the signoff-5 layout.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Notes
+     - Contents
    * - layout
      - ``build/layout/final.gds``
-     - the SRAM macros are black boxes drawn as their pins, and you merge
-       their layouts at chip level
+     - the block with the kit's cell layouts; the two macro cells are empty
    * - abstract
      - ``build/views/ogp.lef``
-     - outline, pins and the layers the block occupies
-   * - timing
-     - ``build/views/ogp_ss.lib``, ``ogp_tt.lib``, ``ogp_ff.lib``
-     - one Liberty view a corner
+     - outline, pins, supply pins on M8 and M9, obstructions on M1 to M7
    * - netlist
-     - ``build/views/ogp.v``
-     - without fill cells
+     - ``build/views/ogp.v``, ``ogp_power.v``
+     - without fill cells, the second with supply connections
    * - parasitics
      - ``build/views/ogp.spef``
-     - extracted from the final layout
+     - extracted from the final layout, one set for every corner
    * - constraints
-     - ``build/views/ogp.sdc``
-     - functional mode, with the port budgets above
+     - ``build/views/ogp_func.sdc``, ``ogp_shift.sdc``
+     - each mode's constraints with every value resolved
+   * - timing
+     - ``build/views/ogp_MODE_CORNER.lib``
+     - one Liberty view for each mode and corner
 
-The SRAM macros have a typical timing view only, which the block derates by
-10%. Liberty figures of paths through a macro are therefore estimates.
+The GDS holds the cells ``fakeram_256x64`` and ``fakeram7_128x64`` with no
+shapes at all, because the kit ships no layout for them. Replace them with
+the memories' layouts when you merge the chip.
+
+Timing views
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Conditions
+     - Functional
+     - Shift
+   * - SS
+     - 0.63 V, 100 C
+     - ``ogp_func_ss.lib``
+     - ``ogp_shift_ss.lib``
+   * - TT
+     - 0.70 V, 25 C
+     - ``ogp_func_tt.lib``
+     - ``ogp_shift_tt.lib``
+   * - FF
+     - 0.77 V, 0 C
+     - ``ogp_func_ff.lib``
+     - ``ogp_shift_ff.lib``
+
+Each view holds the block as one cell, ``ogp``, with setup and hold arcs
+from every input to its clock and clock-to-output arcs to every output. It
+is written from the mode's hand-off SDC without the driving cells, in a
+session of its own corner, so the fast view has the fast clock-to-output.
+Time setup with the SS view and hold with the FF view. Give the ``ogp``
+cell the block's derates, 0.95 early and 1.05 late: its clock-to-output arcs
+carry none, while its setup and hold arcs already hold the derates inside the
+block. Set up so, with the budgets above, every port group reads within
+2.0 ps of flat timing of the block (views-1).
+
+Through the views the reset ports read 133 to 212 ps better than in flat
+timing, because a view turns their bound, one period from the port to the
+synchronizer with the clock latency ignored, into a setup arc against the
+clock pin. Both resets enter only synchronizers. Judge that bound with the
+netlist, SPEF and SDC.
+
+Flat timing
+-----------
+
+For flat timing read ``ogp.v``, ``ogp.spef`` and the mode's SDC. Read the
+SPEF into each corner, or time one corner a session: read once for several
+corners, it left hold at FF 0.8 ps low. Read alone this way, each SDC gives
+sign-off's worst setup at SS and hold at FF within 0.53 ps (views-1). In the
+shift mode OpenSTA passes no rising edge through the kit's ICG cells while
+``scan_en`` holds their SE at 1, because their clock arcs have a ``when``
+condition on ENA and SE. The registers behind the six clock gates then go
+untimed, among them the reference register of ``hclk`` in the SDC of
+views-1. Time that mode with copies of the libraries whose ICG timing arcs
+have no such condition, as ``make check-views`` does.
+
+Known limits
+============
+
+- The SRAM macros have a typical timing view only, which the block derates
+  by 10%. Every figure of a path through a macro is an estimate.
+- Power and the static drop count the macros at the specification's powers,
+  and are estimates too.
+- The kit has no antenna rules, so the antenna check has nothing to judge,
+  and the abstract gives no antenna values for its pins.
+- The capacitance correlation before routing is missed: 56.5% of nets over
+  20 um have a global-route capacitance within 10% of extraction, against
+  90% (signoff-5, record Capacitance correlation before routing). The block
+  is therefore not signed off. The routed timing, the views and the figures
+  here rest on extraction and are not affected.
+- The macro cells in the GDS are empty, as above.
