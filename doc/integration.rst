@@ -177,11 +177,11 @@ Physical interface
 ==================
 
 The die is 270.756 um by 137.430 um, long side north, with its origin at the
-lower left corner. The figures of this section are from signoff-5. The 18 macros stand in one row along the south edge. The
-abstract (``ogp.lef``) gives every pin at its place in the final layout: the
-three streams on the north edge, 424 pins on M5 and 424 on M7, and the
-AHB-Lite ports, clocks, resets and scan on the west edge, 65 pins on M4 and
-65 on M6. The order of the pins is given in the interface description
+lower left corner. The figures of this section are from signoff-5. The 18
+macros stand in one row along the south edge. The abstract (``ogp.lef``)
+gives every pin at its place in the final layout: the three streams on the
+north edge, 424 pins on M5 and 424 on M7, and the AHB-Lite ports, clocks,
+resets and scan on the west edge, 65 pins on M4 and 65 on M6. The order of the pins is given in the interface description
 (section Ports), and matches the geometry coder's, so the buses abut without
 crossing. The abstract obstructs M1 to M7 over the whole die and leaves M8
 and M9 open except for the block's own supply pins.
@@ -257,7 +257,7 @@ The lengths are those of signoff-5, 12,691 flops in all. No chain crosses a
 clock domain. ``scan_en`` is a static control: sign-off and the hand-off
 views hold it at 0 in the functional mode and at 1 in shift, so no view
 times a change of it. The layout closes it as an input with 290 ps outside
-on both clocks (plan, section Ports). Allow one shift period after each
+on both clocks (the plan, section Ports). Allow one shift period after each
 change of ``scan_en`` before the next edge of either clock, and hold it at 0
 in functional use.
 
