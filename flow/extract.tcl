@@ -45,9 +45,11 @@ puts "extract: wrote $spef_file"
 
 # Time the extracted layout
 if {![info exists ::env(EXTRACT_FIGURES)]} { exit 0 }
+# Read the parasitics into each corner, because read once they reach the
+# slow corner alone and the fast corner's hold reads about 1 ps low.
 set ::clock_tree_built 1
 read_sdc $sdc_file
-read_spef $spef_file
+foreach corner {ss ff} { read_spef -corner $corner $spef_file }
 set figures [open $::env(EXTRACT_FIGURES) w]
 foreach {name corner side} {setup_ss ss max hold_ss ss min setup_ff ff max hold_ff ff min} {
     set scene [sta::find_scene $corner]
