@@ -16,8 +16,9 @@ write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 
 # Merge the cell layouts into the GDS
-# Each kit LEF of the cells names its GDS, and the macros have none, so
-# they stay black boxes drawn as their pins.
+# Each kit LEF of the cells names its GDS. The kit has no layout of the
+# macros, so their cells stay empty in the stream, placed and named, for the
+# memories' own layouts to fill at chip assembly.
 if {![info exists ::env(PYTHON_EXE)]} { error "finish: PYTHON_EXE names no Python with the klayout module" }
 set merge [list $::env(PYTHON_EXE) $flow_dir/merge_gds.py --def $layout_dir/final.def \
     --lyt $kit_dir/KLayout/asap7.lyt --top $top --out $layout_dir/final.gds]

@@ -67,7 +67,7 @@ def main():
         fail(f"{len(missing)} cells have no layout in the kit, such as {missing[0]}")
     black_boxes = sorted(name for name in masters if name not in library and name not in via_cells)
     print(f"merge_gds: {len(masters) - len(black_boxes) - len(via_cells)} cells from the kit, "
-          f"{len(via_cells)} vias, black boxes drawn as their LEF pins: {', '.join(black_boxes) or 'none'}")
+          f"{len(via_cells)} vias, empty cells for the macros without a layout: {', '.join(black_boxes) or 'none'}")
 
     # Write the stream
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
