@@ -81,9 +81,11 @@ test: ci
 
 # Full rebuild and sign-off
 # A missed figure of the project's own still fails the target, but only after
-# the sign-off command has run on the same layout.
+# the sign-off command has run on the same layout. The views are then held to
+# that run's figures.
 signoff: views final-picture scan-shift four-state paths
 	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a figure or the sign-off run failed, see above"; fi; exit $$status
 
 clean:
