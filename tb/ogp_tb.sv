@@ -6,7 +6,7 @@ module ogp_tb;
     // Case file layout
     localparam int NODE_DEPTH = 1024;
     localparam int CONTEXT_DEPTH = 1024;
-    localparam int POINT_DEPTH = 16384;
+    localparam int POINT_DEPTH = 32768;
     localparam int CONFIG_DEPTH = 512;
     localparam int SNAPSHOT_DEPTH = 64;
     localparam int META_DEPTH = 256;
@@ -969,6 +969,34 @@ module ogp_tb;
         $display("    %0d intervals over three cycles", gaps);
     endtask
 
+    // Offer each withheld node tile once the point stream has waited 64 cycles at a full
+    // staging FIFO, or once every point is in
+    longint node_release_cycle [0:TILE_DEPTH];
+
+    task automatic release_node_tiles(int first_tile, int watch_from);
+        int waited;
+        int taken;
+        while (point_index < watch_from) begin
+            @(negedge clk);
+        end
+        for (int tile = first_tile; tile < node_tiles; tile++) begin
+            waited = 0;
+            taken = point_index;
+            while (point_index == taken && point_index < point_end && tile > first_tile) begin
+                @(negedge clk);
+            end
+            while (waited < 64 && point_index < point_end) begin
+                @(negedge clk);
+                #(SETTLE);
+                waited = (pt_valid && pt_ready !== 1'b1) ? waited + 1 : 0;
+            end
+            @(posedge clk);
+            node_end = node_tile_first[tile + 1];
+            node_release_cycle[tile] = cycle;
+            $display("[%0d] offer node tile %0d", cycle, tile);
+        end
+    endtask
+
     // Measure the point rate over the first points of the segment, every beat offered
     task automatic run_point_rate(string figure);
         int count;
@@ -976,11 +1004,23 @@ module ogp_tb;
         real worst;
         int first;
         int tile_points;
+        int accepted;
+        longint window_first;
+        longint window_last;
+        int window_beat;
         count = param(0);
         fork
             push_segment(0);
         join_none
-        start_segment(0, 1'b1, 1'b1, 1'b1);
+        if (param(2) > 0) begin
+            start_segment(0, 1'b0, 1'b1, 1'b1);
+            start_nodes(0, node_tile_first[param(2)], segment_field(0, 2));
+            fork
+                release_node_tiles(param(2), point_tile_first[param(3)] + 1);
+            join_none
+        end else begin
+            start_segment(0, 1'b1, 1'b1, 1'b1);
+        end
         wait_points();
         $display("[%0d] every point accepted", cycle);
         rate = real'(point_accept_cycle[count - 1] - point_accept_cycle[0]) / real'(count);
@@ -997,7 +1037,7 @@ module ogp_tb;
         // Measure each crowded tile on its own
         if (param(1) > 0) begin
             worst = 0.0;
-            for (int tile = param(1); tile < point_tiles; tile++) begin
+            for (int tile = param(1); tile < (param(2) > 0 ? param(2) : point_tiles); tile++) begin
                 first = point_tile_first[tile];
                 tile_points = point_tile_first[tile + 1] - first;
                 rate = real'(point_accept_cycle[first + tile_points - 1] - point_accept_cycle[first])
@@ -1014,6 +1054,49 @@ module ogp_tb;
             checks = checks + 1;
             if (worst > 3.0) begin
                 fail($sformatf("%0.3f cycles per point on a crowded tile is over 3", worst));
+            end
+        end
+
+        // Measure the points taken while each pipe tile is built from a full staging FIFO,
+        // from the release of its set to the wait for the next one
+        if (param(2) > 0) begin
+            while (node_end < segment_field(0, 1)) begin
+                @(negedge clk);
+            end
+            worst = 0.0;
+            for (int tile = param(3); tile < point_tiles; tile++) begin
+                accepted = 0;
+                window_first = 0;
+                window_last = 0;
+                window_beat = 0;
+                for (int beat = point_tile_first[param(3)]; beat < point_end; beat++) begin
+                    if (point_accept_cycle[beat] > node_release_cycle[tile - 2]
+                        && point_accept_cycle[beat] <= node_release_cycle[tile - 1]) begin
+                        if (accepted == 0) begin
+                            window_first = point_accept_cycle[beat];
+                            window_beat = beat;
+                        end
+                        window_last = point_accept_cycle[beat];
+                        accepted = accepted + 1;
+                    end
+                end
+                rate = accepted > 1 ? real'(window_last - window_first) / real'(accepted) : 0.0;
+                $display("pipe tile %0d built from a full staging FIFO: %0d points taken from edge %0d, %0.3f cycles per point",
+                         tile, accepted, window_first, rate);
+                report_point_gaps(window_beat, accepted);
+                checks = checks + 1;
+                if (accepted < 256) begin
+                    fail($sformatf("only %0d points taken while pipe tile %0d was built", accepted, tile));
+                end
+                if (rate > worst) begin
+                    worst = rate;
+                end
+            end
+            $display("FIGURE pt_pipe_cycles_per_point %0.3f", worst);
+            $display("check pt_pipe_cycles_per_point %0.3f is at most 3", worst);
+            checks = checks + 1;
+            if (worst > 3.0) begin
+                fail($sformatf("%0.3f cycles per point on a pipe tile is over 3", worst));
             end
         end
         wait_contexts();

@@ -24,6 +24,10 @@ SEGMENT_STRIDE = 16
 PARAM_BASE = 128
 FLAG_FIRST = 1
 FLAG_MEASURED = 2
+PIPE_FULL_WORDS = 240
+PIPE_FILL_CYCLES = 3.0
+PIPE_BURSTS = 140
+PIPE_SEED = 0x91E0
 
 
 class Random:
@@ -198,6 +202,153 @@ def crowded_tile(rng, bank, count):
     points = identity_points(rng, config, cells, (0, 0, 0))
     if len(points) != len(cells):
         raise RuntimeError("crowded tile lost points outside the input range")
+    return config, point_tile(points)
+
+
+class TrialStore(ref.Store):
+    """A store whose writes stay apart from the one it reads through"""
+
+    def __init__(self, base):
+        super().__init__()
+        self.base = base
+
+    def read(self, bank, word):
+        return self.words.get((bank, word), self.base.read(bank, word))
+
+
+def issued_banks(tile, code):
+    """Bank of each read-modify-write that inserting code would issue, with whether it
+    changes its word, in issue order"""
+    levels = tile.levels
+    previous = tile.inserted[-1] if tile.inserted else None
+    first = 1
+    if previous is not None:
+        first = next((level for level in range(1, levels + 1)
+                      if code >> (3 * (levels - level)) != previous >> (3 * (levels - level))), None)
+        if first is None:
+            return []
+    store = TrialStore(tile.store)
+    issued = []
+    for level in range(first - 1, levels):
+        key = ref.node_key(level, code >> (3 * (levels - level)))
+        child = (code >> (3 * (levels - 1 - level))) & 7
+        bank, word, _tag = ref.hash_fields(key, tile.seed)
+        before = store.read(bank, word)
+        store.read_modify_write(key, child, tile.seed)
+        issued.append((bank, store.read(bank, word) != before))
+    return issued
+
+
+def node_bank(seed, level, morton):
+    return ref.hash_fields(ref.node_key(level, morton), seed)[0]
+
+
+def next_code(tile, counts, accept, limit, most, together=None):
+    """The smallest code after the last inserted one, below limit, whose read-modify-writes
+    number at most most and fall on each bank of counts exactly that often. With together,
+    the pipe's read-modify-writes must also enter its queues in one group of four."""
+    levels = tile.levels
+    previous = tile.inserted[-1]
+    for first in range(levels, levels - most, -1):
+        shift = 3 * (levels - first + 1)
+        start = ((previous >> (3 * (levels - first))) & 7) + 1
+        if start > 7:
+            continue
+        ancestor = node_bank(tile.seed, first - 1, previous >> shift)
+        taken = dict.fromkeys(counts, 0)
+        if ancestor in taken:
+            taken[ancestor] += 1
+            if taken[ancestor] > counts[ancestor]:
+                continue
+        home = 0 if together is not None and ancestor >> 1 == together else None
+
+        # Walk the new nodes from coarse to fine, pruning a bank that is over its count
+        stack = [(first, previous >> shift, taken, home)]
+        while stack:
+            level, prefix, taken, home = stack.pop()
+            if level == levels:
+                code = (prefix << 3) | (start if first == levels else 0)
+                if code < limit and taken == counts and accept(code):
+                    return code
+                continue
+            low = start if level == first else 0
+            group_of_level = (level - first + 1) // 4
+            for group in range(7, low - 1, -1):
+                node = (prefix << 3) | group
+                bank = node_bank(tile.seed, level, node)
+                node_home = home
+                if together is not None and bank >> 1 == together:
+                    if home is not None and home != group_of_level:
+                        continue
+                    node_home = group_of_level
+                if bank in taken:
+                    if taken[bank] == counts[bank]:
+                        continue
+                    stack.append((level + 1, node, {**taken, bank: taken[bank] + 1}, node_home))
+                else:
+                    stack.append((level + 1, node, taken, node_home))
+    return None
+
+
+def full_words(tile, bank):
+    return sum(1 for word in range(ref.WORDS_PER_BANK)
+               if all(ref.Store.way(tile.store.read(bank, word), index)[0] for index in range(2)))
+
+
+def pipe_tile(rng, pipe, bursts):
+    """Points that keep one builder pipe busy with written words on its odd bank and dropped
+    ones on its even bank, after filling every bucket of the even bank"""
+    levels = 10
+    config = identity_config(rng, levels)
+    tile = ref.BuiltTile(config)
+    full_bank = 2 * pipe
+    written_bank = 2 * pipe + 1
+    half = 1 << (3 * levels - 1)
+    tile.insert(0)
+
+    # Fill the even bank from the first half of the tile at about one point per three
+    # cycles, so that the builder reaches the second half only a little ahead of the point
+    # port. A written word holds its bank for two cycles and a dropped one for one.
+    def fills(code):
+        return any(changed for bank, changed in issued_banks(tile, code) if bank == full_bank)
+
+    cost = 0
+    while full_words(tile, full_bank) < PIPE_FULL_WORDS:
+        budget = PIPE_FILL_CYCLES * len(tile.inserted) - cost
+        code = None
+        for count in range(3 if budget > 2.5 else 2 if budget > 1.5 else 1, 0, -1):
+            code = next_code(tile, {full_bank: count, written_bank: 0}, fills, half, 6)
+            if code is not None:
+                break
+        if code is None:
+            code = next_code(tile, {full_bank: 1, written_bank: 0}, fills, half, 9)
+        cost += sum(2 if changed else 1 for bank, changed in issued_banks(tile, code) if bank == full_bank)
+        tile.insert(code)
+
+    # Follow each point with three new nodes on the odd bank, in one group of four, by two
+    # points with three and two nodes in the full even bank. A pipe that alternates its
+    # banks stays ahead of the point port. One that keeps to the even bank lets the odd
+    # bank's queue fill and holds the hashers.
+    def writes(code):
+        return all(changed for bank, changed in issued_banks(tile, code) if bank == written_bank)
+
+    tile.insert(half)
+    pattern = [{written_bank: 3, full_bank: 0}, {full_bank: 3, written_bank: 0}, {full_bank: 2, written_bank: 0}]
+    for index in range(3 * bursts):
+        counts = pattern[index % 3]
+        code = next_code(tile, counts, writes, 1 << (3 * levels), 9, pipe)
+        if code is None and index % 3 == 0:
+            # Leave the pipe's banks to get clear of an ancestor in the even bank
+            bridge = next_code(tile, {full_bank: 0, written_bank: 0}, writes, 1 << (3 * levels), 10)
+            tile.insert(bridge if bridge is not None else next_code(tile, {}, writes, 1 << (3 * levels), 10))
+            code = next_code(tile, counts, writes, 1 << (3 * levels), 9, pipe)
+        if code is not None:
+            tile.insert(code)
+
+    cells = [ref.deinterleave(code, levels) for code in tile.inserted]
+    points = identity_points(rng, config, cells, (0, 0, 0))
+    if len(points) != len(cells):
+        raise RuntimeError("pipe tile lost points outside the input range")
     return config, point_tile(points)
 
 
@@ -415,6 +566,18 @@ def case_points():
     case.params[1] = len(segment.point_tiles)
     for bank in range(ref.BANKS):
         config, beats = crowded_tile(rng, bank, 1200)
+        tile = segment.add_point_tile(config, beats)
+        segment.add_node_tile(node_tile(rng, tile, 4, hit_percent=80))
+
+    # Two short tiles fill both sets, so that each pipe tile starts from a full staging FIFO
+    case.params[2] = len(segment.point_tiles)
+    for _index in range(2):
+        config, beats = surface_tile(rng, levels=8, count=8, spacing=3)
+        tile = segment.add_point_tile(config, beats)
+        segment.add_node_tile(node_tile(rng, tile, 1, hit_percent=80))
+    case.params[3] = len(segment.point_tiles)
+    for pipe in range(4):
+        config, beats = pipe_tile(Random(PIPE_SEED + pipe), pipe, PIPE_BURSTS)
         tile = segment.add_point_tile(config, beats)
         segment.add_node_tile(node_tile(rng, tile, 4, hit_percent=80))
     case.add_segment(segment)
