@@ -431,12 +431,19 @@ routed design and its records. Each was answered by a run or a test, and
      - runs route-rcx and closure-4, and a clock tree run of closure-4's
        placement without the change
    * - R6
-     - Five mutants survived over two draws: a pipe's bank alternation, a
-       write-changed term, a counter's bit 31, the active tile load and the
-       bus reset wait count.
+     - Five mutants survived over two draws. A builder pipe that keeps
+       reading the bank it read last while both queues hold work moved no
+       figure, because the staging FIFO hid the slower build. The others
+       were a write-changed term, a counter's bit 31, the active tile load
+       and the bus reset wait count.
      - moderate
-     - New testbench runs catch them.
-     - ``doc/verification.rst``
+     - ``test=points`` builds four pipe tiles from a full staging FIFO, so
+       the point port follows the builder. The sticky pipe takes 3.038
+       cycles a point against 2.997. The write-changed term is caught by
+       the crowded tiles. Bit 31 needs 2\ :sup:`31` misses, the tile load
+       changes no reachable output, and the wait count only shows for a
+       transfer presented in reset, so these three stay as survivors.
+     - ``test=points``, both draws in ``doc/verification.rst``
    * - R7
      - The README showed the placed design and gave no port group or bank
        path slack.
