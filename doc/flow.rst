@@ -19,31 +19,36 @@ Running the flow
 run in the order below. Databases and DEF files go to ``build/layout``,
 stage reports to ``build/layout/reports`` and views to ``build/views``.
 
-================  ===========================  =====================================
-Target            Script                       Writes
-================  ===========================  =====================================
-``tech``          ``flow/setup.tcl``           ``build/tech/kit.tcl``, cell lists
-``synth``         ``tools/synth.tcl``          ``build/synth/ogp.v``, cell counts, reports
-``floorplan``     ``flow/floorplan.tcl``       ``floorplan.odb``, ``floorplan_drc.rpt``
-``place``         ``flow/place.tcl``           ``place.odb``, ``place_paths.rpt``, grid reports
-``cts``           ``flow/cts.tcl``             ``cts.odb``, ``placement.*``, ``clock_tree.*``
-``route``         ``flow/route.tcl``           ``route.odb``, ``global_route.*`` (figures,
-                                               SPEF of each corner, guides), congestion,
-                                               router and antenna reports
-(extraction)      ``flow/extract.tcl``         ``route_rcx.spef``, ``route_rcx.figures``
-``eco``           ``flow/eco.tcl``             ``eco.odb``, ``eco_before.*``, ``eco.figures``
-``finish``        ``flow/finish.tcl``          ``final.odb``, ``final.gds``, ``final.v``,
-                                               ``ogp.v``, ``ogp.lef``, ``ogp.sdc``
-(extraction)      ``flow/extract.tcl``         ``build/views/ogp.spef``, ``final_rcx.figures``
-``final-report``  ``flow/final_report.tcl``    ``final.figures``, ``final_arrivals.tsv``
-``views``         ``flow/timing_model.tcl``    ``ogp_ss.lib``, ``ogp_tt.lib``, ``ogp_ff.lib``
-``figures``       ``flow/check_*.py``,         ``build/figures``, with
-                  ``flow/fit_rc.py``           ``correlation_report.txt``
-``refit-rc``      ``flow/fit_rc.py``           ``build/figures/layer_rc_fitted.tcl``
-``layer-moves``   ``flow/layer_moves.py``      ``reports/layer_moves.txt``
-``signoff``       the sign-off command         ``build/signoff/ogp``
-``ci``            the checks of every landing  a folder for each check
-================  ===========================  =====================================
+==================  ===========================  =====================================
+Target              Script                       Writes
+==================  ===========================  =====================================
+``tech``            ``flow/setup.tcl``           ``build/tech/kit.tcl``, cell lists
+``synth``           ``tools/synth.tcl``          ``build/synth/ogp.v``, cell counts, reports
+``floorplan``       ``flow/floorplan.tcl``       ``floorplan.odb``, ``floorplan_drc.rpt``
+``place``           ``flow/place.tcl``           ``place.odb``, ``place_paths.rpt``, grid reports
+``cts``             ``flow/cts.tcl``             ``cts.odb``, ``placement.*``, ``clock_tree.*``
+``route``           ``flow/route.tcl``           ``route.odb``, ``global_route.*`` (figures,
+                                                 SPEF of each corner, guides), congestion,
+                                                 router and antenna reports
+(extraction)        ``flow/extract.tcl``         ``route_rcx.spef``, ``route_rcx.figures``
+``eco``             ``flow/eco.tcl``             ``eco.odb``, ``eco_before.*``, ``eco.figures``
+``finish``          ``flow/finish.tcl``          ``final.odb``, ``final.gds``, ``final.v``,
+                                                 ``ogp.v``, ``ogp_power.v``, ``ogp.lef``
+(extraction)        ``flow/extract.tcl``         ``build/views/ogp.spef``, ``final_rcx.figures``
+``final-report``    ``flow/final_report.tcl``    ``final.figures``, ``final_arrivals.tsv``
+``views``           ``flow/view_sdc.tcl``,       ``ogp_func.sdc``, ``ogp_shift.sdc``, and
+                    ``flow/timing_model.tcl``    ``ogp_MODE_CORNER.lib`` for both modes at
+                                                 SS, TT and FF
+``final-picture``   ``flow/picture.tcl``         ``build/layout/final.png``
+``paths``           ``flow/report_paths.tcl``    ``build/figures/paths.txt``
+``check-views``     ``flow/check_*.py``          the integrator's checks of the views
+``figures``         ``flow/check_*.py``,         ``build/figures``, with
+                    ``flow/fit_rc.py``           ``correlation_report.txt``
+``refit-rc``        ``flow/fit_rc.py``           ``build/figures/layer_rc_fitted.tcl``
+``layer-moves``     ``flow/layer_moves.py``      ``reports/layer_moves.txt``
+``signoff``         the sign-off command         ``build/signoff/ogp``
+``ci``              the checks of every landing  a folder for each check
+==================  ===========================  =====================================
 
 Every layout stage also writes a DEF beside its database, and keeps its
 log as ``build/layout/STAGE.log``. The two extractions have no target of
