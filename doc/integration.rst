@@ -53,23 +53,23 @@ registers, which sign-off measures at each corner:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 226.0
-     - 172.4
-     - 142.1
+     - 220.4
+     - 168.4
+     - 139.1
    * - ``hclk``
-     - 104.0
-     - 77.2
-     - 62.0
+     - 105.8
+     - 78.9
+     - 63.6
 
-These arrivals are from signoff-5. The Liberty views time a port from the
+These arrivals are from signoff-6 (equal in signoff-7). The Liberty views time a port from the
 block's clock pin, so with them you add the arrival to an input's external
 delay and subtract it from an output's. The hand-off SDC instead names, for
 each clock, the register whose arrival lies nearest the mean at every corner
 as the reference of its port delays. Sign-off counts from such a register
 too, with the 5% derates on its clock path: the late arrival for setup and
 the early one for hold. Its port slacks therefore read up to half that
-spread below those counted from the mean, 17.5 ps at SS on ``clk``, whose
-reference register is reached at 208.5 to 243.6 ps (views-1).
+spread below those counted from the mean, 17.4 ps at SS on ``clk``, whose
+reference register is reached at 202.98 to 237.74 ps (views-2).
 
 Resets
 ======
@@ -177,7 +177,7 @@ Physical interface
 ==================
 
 The die is 270.756 um by 137.430 um, long side north, with its origin at the
-lower left corner. The figures of this section are from signoff-5. The 18
+lower left corner. The figures of this section are from signoff-6. The 18
 macros stand in one row along the south edge. The abstract (``ogp.lef``)
 gives every pin at its place in the final layout: the three streams on the
 north edge, 424 pins on M5 and 424 on M7, and the AHB-Lite ports, clocks,
@@ -213,13 +213,14 @@ of its own that continue them past the north or south edge, where they stop
 2.1 um inside the die. Every shape the block has on M8 and M9 belongs to one
 of its two supply pins.
 
-The static drop of the block itself is 5.94 mV (0.849%) on VDD and 7.25 mV
-(1.036%) on VSS, with each M9 strap held at its supply along its
+The static drop of the block itself is 7.01 mV (1.00%) on VDD and 7.87 mV
+(1.12%) on VSS (signoff-6, both at a first-level clock buffer of the west
+logic), with each M9 strap held at its supply along its
 whole length and the macros taken at the specification's powers (4 mW for
-each 256x64 and 2 mW for each 128x64 macro). The block thus takes 42% of
-the 2% allowed on VDD and 52% of that on VSS. Drops through the hierarchy
-add, so where 2% is the limit at the cells, your grid may drop at most 1.15%
-on VDD and 0.96% on VSS up to the straps. Feeding the straps at their ends
+each 256x64 and 2 mW for each 128x64 macro). The block thus takes 50% of
+the 2% allowed on VDD and 56% of that on VSS. Drops through the hierarchy
+add, so where 2% is the limit at the cells, your grid may drop at most 0.99%
+on VDD and 0.87% on VSS up to the straps. Feeding the straps at their ends
 only, rather than along their length, raises the block's own drop.
 
 Scan
@@ -253,7 +254,7 @@ port has in that mode.
      - 893
      - inverted
 
-The lengths are those of signoff-5, 12,691 flops in all. No chain crosses a
+The lengths are those of signoff-6, 12,691 flops in all. No chain crosses a
 clock domain. ``scan_en`` is a static control: sign-off and the hand-off
 views hold it at 0 in the functional mode and at 1 in shift, so no view
 times a change of it. The layout closes it as an input with 290 ps outside
@@ -266,7 +267,8 @@ Hand-off views
 
 ``make views`` builds every view from the final layout, and ``make
 check-views`` checks them as you would read them. The figures below are from
-run views-1, the views of the signoff-5 layout.
+run views-2, the views of the signoff-6 layout, built and checked in
+signoff-7.
 
 .. list-table::
    :header-rows: 1
@@ -328,9 +330,9 @@ Time setup with the SS view and hold with the FF view. Give the ``ogp``
 cell the block's derates, 0.95 early and 1.05 late: its clock-to-output arcs
 carry none, while its setup and hold arcs already hold the derates inside the
 block. Set up so, with the budgets above, every port group reads within
-2.0 ps of flat timing of the block (views-1).
+1.1 ps of flat timing of the block (views-2; 2.0 ps in views-1).
 
-Through the views the reset ports read 133 to 212 ps better than in flat
+Through the views the reset ports read 126 to 202 ps better than in flat
 timing, because a view turns their bound, one period from the port to the
 synchronizer with the clock latency ignored, into a setup arc against the
 clock pin. Both resets enter only synchronizers. Judge that bound with the
@@ -342,12 +344,12 @@ Flat timing
 For flat timing read ``ogp.v``, ``ogp.spef`` and the mode's SDC. Read the
 SPEF into each corner, or time one corner a session: read once for several
 corners, it left hold at FF 0.8 ps low. Read alone this way, each SDC gives
-sign-off's worst setup at SS and hold at FF within 0.53 ps (views-1). In the
+sign-off's worst setup at SS and hold at FF within 0.50 ps (views-2). In the
 shift mode OpenSTA passes no rising edge through the kit's ICG cells while
 ``scan_en`` holds their SE at 1, because their clock arcs have a ``when``
 condition on ENA and SE. The registers behind the six clock gates then go
 untimed, among them the reference register of ``hclk`` in the SDC of
-views-1. Time that mode with copies of the libraries whose ICG timing arcs
+views-1 and views-2. Time that mode with copies of the libraries whose ICG timing arcs
 have no such condition, as ``make check-views`` does.
 
 Known limits
@@ -359,9 +361,10 @@ Known limits
   and are estimates too.
 - The kit has no antenna rules, so the antenna check has nothing to judge,
   and the abstract gives no antenna values for its pins.
-- The capacitance correlation before routing is missed: 56.5% of nets over
-  20 um have a global-route capacitance within 10% of extraction, against
-  90% (signoff-5, record Capacitance correlation before routing). The block
-  is therefore not signed off. The routed timing, the views and the figures
+- The capacitance correlation before routing is missed: 60.3% of nets over
+  20 um have a global-route capacitance within 10% of OpenRCX extraction,
+  against 90% (signoff-6 and signoff-7, record Closure against the sign-off
+  extraction). The sign-off command passes, but the item stays open in the
+  project's pending list. The routed timing, the views and the figures
   here rest on extraction and are not affected.
 - The macro cells in the GDS are empty, as above.

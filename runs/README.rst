@@ -200,3 +200,25 @@ and macros.
      - 0
      -
      - ``closure.rst``
+   * - signoff-6
+     - ``09d52be``
+     - 7
+     - whole sign-off with ``--record``, PASS; correlation missed
+     - +14.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 10,845 um2
+     - ``signoff.rst``
+   * - signoff-7
+     - ``774381a``
+     - 7
+     - ``make signoff`` from an empty build folder, PASS with the record check; correlation missed
+     - +14.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 10,845 um2
+     - ``signoff.rst``, ``views.rst``

@@ -107,3 +107,94 @@ macros' typical-only views and the specification's macro powers.
      - 10,683
      - 10,844
      - 10,859
+
+signoff-6 and signoff-7
+=======================
+
+signoff-6 is ``signoff run signoff/ogp.toml --record`` on a clean checkout
+of ``09d52be``, the flow of the closure runs (``closure.rst``), with the
+locked limits copied in and the layout rebuilt from synthesis. It gave
+SIGNOFF PASS with 28 checks passed and wrote the ``runs/signoff.csv`` that
+``774381a`` commits; the record check had no file to compare with yet.
+
+signoff-7 is ``make signoff`` on a clean checkout of ``774381a`` in an empty
+build folder, on a newly laid machine: the whole flow from synthesis, the
+project's own checks, then the sign-off run without ``--record``. It took 51
+minutes with eight threads. Its layout is that of signoff-6, every figure
+below is equal in both, and the record check compared all 22 recorded
+figures with ``runs/signoff.csv`` within 2%::
+
+    PASS  slack        36 of 36 items passed, 278 s
+    PASS  ir           2 of 2 items passed, 779 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS ogp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    slack setup/func/SS   0.014202 ns (at least 0), u_mc.s1_coefs[18]$_DFF_P_/QN to u_mc.s2_middle[41]$_DFF_P_/D
+    slack hold/func/FF    0.004377 ns (at least 0), node_data[103] to u_node_in.skid_data[103]$_DFFE_PP_/D
+    slack setup/shift/SS  6.5824 ns (at least 0), hwdata[0] to u_regs.u_bus.u_push_hold_gate.u_icg/ENA
+    ir drop/VDD           1.0013 % (at most 2), 7.01 mV at clkbuf_2_0_0_clk (56.484, 87.75)
+    ir drop/VSS           1.1244 % (at most 2), 7.87 mV at clkbuf_2_0_0_clk (56.484, 88.02)
+    goals die_area_um2    37210 (at most 37300)
+    record setup_slack_ns 0.014202, recorded as 0.014202 (within 0.0145)
+
+The project's own checks on the same layout, in the same ``make signoff``:
+the floorplan and scan check, the routed layout check, the scan shift
+through all 16 chains, the four-state check, the path report and the view
+checks passed; of the figures the SLVT share (7.3%), the macros' clock
+(within 10.5 ps of the lane flops) and the stage WNS rule passed, and the
+capacitance correlation missed::
+
+    correlation: median share of a net's length routed on another layer than planned: 24.8%
+    correlation: median share of coupling in the extracted capacitance: 57.6%
+    correlation: extracted WNS at SS after route_rcx: 6.5 ps
+    correlation: verdict: missed: only 60.3% of long nets within 10%
+    check_view_sdc: PASS, 4 slacks within 1.0 ps of sign-off
+    check_view_liberty: PASS, 60 group slacks within 3.0 ps of flat timing
+
+``make signoff`` therefore ended with exit 2 after the sign-off run, as it
+must while the correlation row stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-5
+     - signoff-6 and signoff-7
+   * - setup slack, func, SS (ps)
+     - +19.3
+     - +14.2
+   * - hold slack, func, FF (ps)
+     - +5.5
+     - +4.4
+   * - setup slack, shift, SS (ns)
+     - +6.43
+     - +6.48 (output), +6.58 (register)
+   * - static drop VDD, VSS
+     - 0.85%, 1.04%
+     - 1.00%, 1.12%
+   * - power (mW)
+     - 171.0
+     - 170.7
+   * - cell area (um2)
+     - 10,859
+     - 10,845
+   * - die area (um2), goal at most 37,300
+     - 37,210
+     - 37,210
+   * - wire length (mm)
+     - not recorded
+     - 569
+   * - clock skew, port skew (ps)
+     - not recorded
+     - 31.3, 6.9
+   * - SLVT share
+     - 16.3%
+     - 7.3%
+   * - long nets within 10% of extraction
+     - 56.5% (router's extraction)
+     - 60.3% (OpenRCX)
+
+The worst drop of both rails now lies at a first-level clock buffer in the
+west logic. Why it rose from signoff-5 was not traced. Both rails stay
+within the 2% per rail.

@@ -186,3 +186,30 @@ for its date, and the same abstract and SDC files as views-1. ``make
 check-views`` on the rebuilt views, against the signoff-5 report, printed
 the same figures as views-1 in 9 min 45 s, so the figures above hold for
 the rebuilt layout too.
+
+views-2: the views of signoff-6 and signoff-7
+=============================================
+
+``make signoff`` on a clean checkout of ``774381a`` (run signoff-7, the
+layout of signoff-6) built every view in its own session a mode and corner
+and ran ``make check-views`` against that run's sign-off report. All three
+checks passed, and ``tests/views_bad`` saw each fail on its bad copy::
+
+    check_abstract: PASS signal pins: 978 pins in the layout, 0 differ in name, direction, layer, position or edge
+    check_abstract: PASS, 17 checks
+    check_view_sdc: mode   corner check   views (ps)  sign-off (ps)  difference
+    check_view_sdc: func   ss     setup       14.20         14.20      +0.00  PASS
+    check_view_sdc: func   ff     hold         4.54          4.38      +0.17  PASS
+    check_view_sdc: shift  ss     setup     6479.38       6479.88      -0.50  PASS
+    check_view_sdc: shift  ff     hold         4.54          4.38      +0.17  PASS
+    check_view_liberty: func   ss     node     setup      103.64      103.90       +0.25  PASS
+    check_view_liberty: func   ss     bus      setup      469.37      468.32       -1.05  PASS
+    check_view_liberty: func   ff     bus      hold        12.18       11.79       -0.39  PASS
+    check_view_liberty: func   ss     reset    setup      109.19      310.87     +201.69  not judged
+    check_view_liberty: PASS, 60 group slacks within 3.0 ps of flat timing
+    views_bad: 3 passed, 0 failed
+
+The largest Liberty difference is the bus group's setup at SS, 1.05 ps. The
+reset groups stay unjudged for the reason given above. In flat timing with
+the view SDC, ``clk`` reaches its reference register at 202.98 to 237.74 ps
+at SS and ``hclk`` its own at 95.98 to 115.99 ps.
