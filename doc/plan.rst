@@ -766,7 +766,10 @@ the address tree, the set select in ``ogp_bank``, the wire and the macro's
 derated by 10%, the set select, the wire and the 2:1 lane select. The nets on
 the store macros' pins are held to M6 and M7 by the route stage. ``make
 paths`` gives the worst path of each kind from the final layout and its
-OpenRCX extraction. In closure-4 (commit ``1d25338``) they are:
+OpenRCX extraction. On the signed-off layout they are as follows: closure-4
+(commit ``1d25338``), built again from an empty build folder and signed off
+as signoff-6 (``09d52be``) and signoff-7 (``774381a``), whose ``make paths``
+gave the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -848,8 +851,8 @@ inside is the period less the external delay and the setup uncertainty.
    * - Interface
      - External (ps)
      - Inside (ps)
-     - Worst setup slack in closure-4 (ps)
-     - Worst hold slack in closure-4 (ps)
+     - Worst setup slack, signoff-7 (ps)
+     - Worst hold slack, signoff-7 (ps)
    * - node in
      - 290
      - 412
@@ -906,7 +909,9 @@ Timing margins). The specification requires each stage's slack, less its
 margin, to be at most 15 ps better than the extracted slack of the same run.
 The extracted slack is OpenRCX's extraction of the routed layout, timed in
 OpenROAD with ``scan_en`` free as the flow times it. In closure-4 (commit
-``1d25338``) it gives +6.5 ps of setup slack at SS.
+``1d25338``) it gives +6.5 ps of setup slack at SS, and so does signoff-7,
+which rebuilt that layout; sign-off, with ``scan_en`` held at 0, reads
++14.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -945,12 +950,12 @@ OpenROAD with ``scan_en`` free as the flow times it. In closure-4 (commit
      -
      - +6.5
      -
-     - +2.8
+     - +2.5
    * - final layout, after the ECO stage
      -
      - +6.5
      -
-     - +2.8
+     - +2.5
 
 The timing correlation holds at every stage. The floorplan margin assumes
 bank runs of 265 to 305 um and is not measured, because the floorplan places
@@ -975,27 +980,33 @@ What was run
      - State
    * - synthesis, with and without the units kept apart
      - run, 60,221 cells, the estimate meets 727 ps with 0 ps to spare
+       (signoff-7)
    * - floorplan, pins, power grid, scan swap
-     - run (route-3), no design rule violation in grid, pins and macros
-   * - placement, scan stitching, global route
-     - run (route-3), +49.3 ps worst setup slack, no overflow
-   * - clock tree, hold repair
-     - run (route-3), -43.1 ps worst setup slack on the port paths, +5.0 ps
-       hold at FF
-   * - routing, ECO, final layout
-     - run (route-3), +8.9 ps setup at SS, +3.7 ps hold at FF, no router
-       violation
+     - run (signoff-7), no design rule violation in grid, pins and macros,
+       16 chains, 12,691 scan flops
+   * - placement, clock tree, global route, routing, ECO, final layout
+     - run (closure-4, rebuilt in signoff-6 and signoff-7): +6.5 ps setup at
+       SS and +2.5 ps hold at FF with ``scan_en`` free, no overflow, no
+       router violation; the ECO stage found no miss and kept the routed
+       database
    * - whole sign-off
-     - signoff-3 fails on the static IR drop alone (3.7%, est.) and passes
-       timing, clocks, DRC, LVS, equivalence, bench, coverage and mutants.
-       Signoff-2 gave the same timing, failed the grid on 175,636 filler
-       supply pins left on no net, and could not run the IR drop.
+     - signoff-6 with ``--record`` and signoff-7 by ``make signoff`` from an
+       empty build folder: SIGNOFF PASS, 29 checks in signoff-7 with the
+       record check, +14.2 ps setup at SS, +4.4 ps hold at FF, static drop
+       1.00% on VDD and 1.12% on VSS (est.), die 37,210 um2 against the goal
+       of at most 37,300
    * - testbench latency and workload runs
-     - run (signoff-3), 7 and 8 cycles, 5.036 nodes per cycle
+     - run (signoff-7), 8 cycles, 5.036 nodes per cycle, 2.998 cycles per
+       point
    * - capacitance correlation
-     - run on corr-1 only, 55.2% within 10% against 90%
-   * - tightened macro grid
-     - IR check of the sign-off run of commit ``596a7f1``, 0.89% (est.)
+     - run (signoff-7), 60.3% within 10% of OpenRCX against 90%, missed;
+       median +1.20%
+   * - bank paths and port groups
+     - ``make paths`` (signoff-7), tables above
+   * - earlier whole runs
+     - signoff-2 to signoff-5, in the run record Whole sign-off runs: the
+       grid's filler pins, the static drop of the sparse macro grid (3.7%,
+       est.) and a broken scan chain were found and fixed there
 
 RTL freeze
 ==========

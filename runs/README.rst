@@ -195,7 +195,7 @@ and macros.
      - final layout
      - +6.5
      - 0
-     - +2.8
+     - +2.5
      - 0
      - 0
      -

@@ -224,7 +224,7 @@ times it.
      - 24.8%
      - -6.2, -5.0, -10.6
      - +6.5
-     - +2.8
+     - +2.5
 
 The stage rule holds in every run. The median holds from closure-1 on. The
 share of long nets within 10% gained 13 to 17 points but stays far below 90%,
@@ -243,5 +243,8 @@ Not checked
   as a whole in a routed run.
 - Why the router leaves the planned layer on nets without a layer range was
   not traced into its cost model, which is not documented.
-- The hold slack at FF fell to +2.8 ps in closure-4, from the repair after
-  the port buffer. The ECO stage repairs only misses, so it was left.
+- The hold slack at FF fell to +2.5 ps in closure-4, from the repair after
+  the port buffer. (This record first gave +2.8 ps, a figure that no kept
+  report holds; signoff-7's rebuild of the same layout reads +2.52 ps from
+  OpenRCX read once for both corners and +2.28 ps with the SPEF read into
+  each corner, and sign-off, with ``scan_en`` held at 0, +4.38 ps.) The ECO stage repairs only misses, so it was left.
