@@ -198,6 +198,11 @@ rounded up to the next 5 ps. The global route read under the extracted
 slack, so its margin stays at the 5 ps that the ECO stage keeps. Hold repair
 keeps 5 ps at FF at every stage (``flow/hold_repair.tcl``).
 
+On the signed-off layout (signoff-7, commit ``774381a``) the extracted WNS
+at SS is +6.5 ps, and each stage's WNS less its margin lies under it: by
+6.2 ps at placement, 5.0 ps at the clock tree and 10.6 ps at global route,
+so the rule holds.
+
 Derive the margins again whenever the table, the estimate settings or the
 block changes. Run the flow through ``figures``, take each stage's WNS less
 the extracted WNS from the stage table of the correlation report, and round
@@ -241,13 +246,15 @@ verdict                    ``met``, or the misses.
 =========================  ====================================================
 
 The placement row of the stage table is timed at the start of the clock tree
-stage, on the placed database. The 90% target is missed. The best figure so
-far is 64.2% on run closure-2 (commit ``911a4ea``), and the median is met,
-at -0.18% on closure-1 (commit ``8949a93``). Coupling varies fourfold
+stage, on the placed database. The 90% target is missed. On the signed-off
+layout (signoff-7, commit ``774381a``, the layout of closure-4) the report
+reads 60.3% within 10% and a median of +1.20%, so the median is met; the
+best share of any run is 64.7% (closure-3, commit ``15a6387``). Coupling is
+57.6% of a long net's extracted capacitance there and varies fourfold
 between wires of one layer (run corr-1), and a global route does not settle
-a wire's neighbours. The run record *Capacitance correlation before
-routing* in ``runs/`` gives the diagnosis, and the miss stands in
-``signoff/pending`` with its figure.
+a wire's neighbours. The run records *Capacitance correlation before
+routing* and *Closure against the sign-off extraction* in ``runs/`` give the
+diagnosis, and the miss stands in ``signoff/pending`` with its figure.
 
 Routing layers
 ==============
