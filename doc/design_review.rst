@@ -397,7 +397,9 @@ routed design and its records. Each was answered by a run or a test, and
      - Extract every routed layout with OpenROAD's extractor and the kit's
        rules, as sign-off does, refit the table to it, derive the stage
        margins again and compare against the final layout's extraction.
-     - runs route-rcx and closure-1 to closure-4, ``make figures``
+     - runs route-rcx and closure-1 to closure-4, ``make figures`` on the
+       signed-off layout (signoff-7: 60.3% within 10%, median +1.20%,
+       missed and pending)
    * - R2
      - The detailed router moved 31% of a long net's length to another layer
        than the global route planned, and half of the planned M7, so the
@@ -420,7 +422,7 @@ routed design and its records. Each was answered by a run or a test, and
      - moderate
      - ``make paths`` reports each bank path class with its slack, routed
        length and layers, and each port group's slack.
-     - ``make paths`` on the signed-off layout
+     - ``make paths`` on the signed-off layout (signoff-7)
    * - R5
      - The clock tree stage read 69 ps under extraction, with the slot 0
        hasher launched 38 ps after its capture register.
@@ -448,6 +450,6 @@ routed design and its records. Each was answered by a run or a test, and
      - The README showed the placed design and gave no port group or bank
        path slack.
      - minor
-     - The README shows the routed design and gives every figure with its
-       run and commit.
-     - README
+     - The README shows the routed design of signoff-6 and gives every
+       figure with its run and commit.
+     - README, signoff-6 and signoff-7
