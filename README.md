@@ -8,40 +8,116 @@ descriptors, eight per beat, are hashed, looked up in the other set by seven loo
 lanes and leave as eight context words per beat in their arrival order. The block
 is one flat level, `ogp`, in ASAP7 at 1.375 GHz, with 18 SRAM macros.
 
-![Placed layout](runs/images/place.png)
+![Routed layout](runs/images/final.png)
 
-The picture shows the placed design of run signoff-5: the macro row along the
-south edge, the staging macros in column 0 and the three streams' pins on the
-north edge.
+The picture shows the final routed layout of run signoff-6: the store macros in
+one row along the south edge, the staging macros in column 0 at the west, the
+lookup, builder and context logic above the macro row, and the three streams'
+pins on the north edge.
+
+## Release 1.0
+
+Release 1.0 is the first hand-off of the block and its flow. The sign-off command
+passes on it, but the design is **not signed off**: the capacitance correlation
+before routing, one of the requirements' targets, is missed, and it stands in
+`signoff/pending` with its figure, its cause and every attempt. The RTL is frozen
+at commit `4343e74`.
+
+The figures below come from two whole runs of the same layout. signoff-6 ran
+`signoff run signoff/ogp.toml --record` on a clean checkout of `09d52be` and
+wrote `runs/signoff.csv`. signoff-7 ran `make signoff` on a clean checkout of
+`774381a` in an empty build folder, rebuilding everything from synthesis, and gave
+SIGNOFF PASS with 29 checks, the record check among them, and every figure equal
+to signoff-6's. Commits after `774381a` change only documents, run records and
+the pending list. Figures marked (est.) rest on the macros' typical-only timing
+views or on the specification's macro powers. `runs/README.rst` holds the table
+of runs.
 
 ## Targets and results
 
-The sign-off command passes: run signoff-5 on commit `3fc9fdb` gave SIGNOFF PASS
-with 28 checks passed. The design is **not signed off**, because one target of
-the project's own scripts, the capacitance correlation, is missed and stands in
-`signoff/pending`. The RTL is frozen at commit `4343e74`. `runs/README.rst` holds
-the table of runs.
-
 | Target | Bound | Result | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, setup | 727 ps, 25 ps uncertainty | +19.3 ps | signoff-5 |
-| Hold at FF | 8 ps uncertainty | +5.5 ps | signoff-5 |
-| Fabric clock `hclk` | 2.0 ns, 60 ps uncertainty | met within the same figures | signoff-5 |
-| Scan shift at 100 MHz | 10 ns | +6.43 ns setup, +5.5 ps hold | signoff-5 |
-| Port budgets | 290, 360 and 1,000 ps outside | met, 5.1 ps of skew at the port registers | signoff-5 |
-| Lookup lanes | 3 to 7 | 7 | signoff-5 bench |
-| Sustained rate | at least 4.67 nodes per cycle | 5.036 | signoff-5, test=workload |
-| Node in to contexts out | at most 10 cycles | 8 | signoff-5, test=latency |
-| Point rate | at most 3 cycles per point | 2.998, also on short and crowded tiles | signoff-5, test=points, test=tiles |
-| SLVT share | at most 35% of instances | 16.3% | signoff-5 |
-| Outline and utilization | about 2:1, 62% | 266.44 x 133.11 um core, 62.1% at the floorplan | signoff-5 |
-| North pins | about 840 in the coder's order, M5 and M7 | 848, order checked | signoff-5 |
-| Layers | signals M1 to M7, power M8 and M9 | met | signoff-5 |
-| Macro clock | within 15 ps of the lane flops | 3.4 ps | signoff-5 |
-| Static IR drop | 2% per rail | 0.85% VDD, 1.04% VSS (estimate: typical-only macro views) | signoff-5 |
-| Long nets, estimate against extraction | 90% within 10%, median within 3% | **56.5% within 10%, missed**; median +1.4% | signoff-5 |
-| Pre-route WNS less margin against extracted | at most 15 ps better | met, placement the closest at 11.4 ps worse | signoff-5 |
-| DRC, LVS, router markers | none | none | signoff-5 |
+| Core clock `clk` at SS, 0.63 V, 100 C, setup | 727 ps, 25 ps uncertainty | +14.2 ps | signoff-7 (`774381a`) |
+| Hold at FF (also at SS and TT) | 8 ps uncertainty | +4.4 ps at FF, +19.4 ps at SS, +12.8 ps at TT | signoff-7 (`774381a`) |
+| Fabric clock `hclk` at SS, setup | 2.0 ns, 60 ps uncertainty | +479.9 ps (register to `hrdata`) | signoff-7, `make paths` |
+| `hclk` hold at FF | 8 ps uncertainty | +6.8 ps (`hwdata` to a register) | signoff-7, `make paths` |
+| Scan shift at 100 MHz | 10 ns | +6.48 ns setup, +4.4 ps hold; 16 chains shift through in simulation | signoff-7 |
+| Node and context ports | 290 ps outside | node in +86.4 ps setup, +4.4 ps hold; context out +83.9 ps, `ctx_ready` +37.6 ps setup, +27.3 ps hold; `node_ready` +193.6 ps | signoff-7, `make paths` |
+| Point stream ports | 360 ps outside | `pt_valid` +40.8 ps setup, `pt_data` +10.6 ps hold; `pt_ready` +113.9 ps | signoff-7, `make paths` |
+| AHB-Lite ports | 1.0 ns outside on `hclk` | `hwdata` +582.4 ps setup, +6.8 ps hold; `hrdata` +479.9 ps | signoff-7, `make paths` |
+| Scan ports, shift mode | 3 ns outside | `scan_in` +6,726.9 ps setup, +9.2 ps hold; `scan_out` +6,649.4 ps | signoff-7, `make paths` |
+| Skew at the port registers | 36 ps (`clk`), 100 ps (`hclk`) | 6.9 ps (`clk`, SS) and 3.4 ps (`hclk`, FF), the worst corners | signoff-7 |
+| Bank arbitration to macro address, SS | met in the cycle won | +22.8 ps (est.), 82.7 um, mostly M3, M4 and M2 | signoff-7, `make paths` |
+| Arbitration to macro enable, SS | same cycle | +50.3 ps (est.), 189.2 um, mostly M6, M7 and M4 | signoff-7, `make paths` |
+| Macro read data to lane return register, SS | one cycle | +160.2 ps (est.), 75.3 um, mostly M2, M6 and M5 | signoff-7, `make paths` |
+| Any start into the lane return register, SS | one cycle | +85.7 ps, 233.8 um, mostly M6, M5 and M3 | signoff-7, `make paths` |
+| Builder write into the store, SS | one cycle | +47.5 ps (est.), 258.2 um, mostly M6, M4 and M7 | signoff-7, `make paths` |
+| Clear write into the store, SS | one cycle | +44.1 ps (est.), 227.5 um, mostly M6, M4 and M5 | signoff-7, `make paths` |
+| Lookup lanes | 3 to 7, planned 6 | 7 | signoff-7, bench |
+| Sustained rate | two thirds of the lanes, 4.67 nodes per cycle | 5.036 nodes per cycle | signoff-7, test=workload |
+| Node in to contexts out | at most 10 cycles | 8 | signoff-7, test=latency |
+| Point rate | one point per three cycles | 2.998 cycles per point, 2.997 on the pipe tiles | signoff-7, test=points, test=tiles |
+| SLVT share | at most 35% of instances | 7.3% | signoff-7 |
+| Outline and utilization | about 2:1, long side north, 62% at the start | 266.44 x 133.11 um core, 62.1% at the floorplan, 64.9% final | signoff-7 |
+| Die area goal | at most 37,300 um2 | 37,210 um2 | signoff-7 |
+| North pins | about 840, in the coder's order, M5 and M7 | 848 (424 on M5, 424 on M7), order checked | signoff-7, floorplan check |
+| Layers | signals M1 to M7, power M8 and M9 | no signal above M7, supply pins on M8 and M9 only | signoff-7 |
+| Static IR drop | 2% per rail | 1.00% VDD (7.01 mV), 1.12% VSS (7.87 mV) (est.) | signoff-7 |
+| Power on the workload at TT | none stated | 170.7 mW (est.) | signoff-7 |
+| Long nets, global-route capacitance within 10% of OpenRCX | 90% of nets over 20 um | **60.3%, missed**; 64.7% the best of any run (closure-3) | signoff-7, `make figures` |
+| Long nets, median difference | within 3% | +1.20% | signoff-7, `make figures` |
+| Each stage's WNS less its margin against extracted WNS | at most 15 ps better | placement 6.2 ps, clock tree 5.0 ps, global route 10.6 ps worse | signoff-7, `make figures` |
+| Macro clock against the lane flops | within 15 ps (plan) | 10.5 ps | signoff-7, `make figures` |
+| DRC, LVS, router | no class beyond a stock block's | none; 58,762 markers in 17 rules that stock blocks break are not judged | signoff-7 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | signoff-7 |
+| Coverage | 90% of lines and branches | 99.8% and 99.4% | signoff-7 |
+
+Every figure of signoff-7 is equal to signoff-6's. The port and bank path figures
+come from `make paths` on the final layout and its OpenRCX extraction, with the
+sign-off constraints, and `runs/paths.rst` gives the reports.
+
+## What is closed and what is open
+
+Closed in release 1.0: the RTL, testbench and reference model; the constraints
+of both modes; synthesis, scan, floorplan, power grid, placement, clock tree,
+routing, ECO and GDS; the hand-off views (GDS, abstract, Liberty for each mode
+and corner, netlists, SPEF, SDC), each checked by `make check-views`
+(`runs/views.rst`); the technology set-up, RC tables and stage margins; and
+every check of the sign-off command.
+
+Open, with their reasons:
+
+- The capacitance correlation target (above). The router's forecast from the
+  kit's extraction rules, a table refitted to OpenRCX and tables fitted to the
+  router's extraction all missed it, because coupling is 58% of a long net's
+  OpenRCX capacitance and the router moves a median 24.8% of a long net's length
+  to another layer than planned (`runs/closure.rst`, `signoff/pending`).
+- Three mutants of the draw with `--seed 2` survive: bit 31 of the lookup-miss
+  counter, which needs 2^31 misses and no testbench may preset; the active tile
+  register loaded in every cycle, which changes no output in any reachable state;
+  and the bus reset wait count, which only shows for a transfer presented during
+  reset, which the bus protocol forbids (`doc/verification.rst`). The default
+  draw catches every mutant.
+- The SRAM macros have typical-only timing views, derated by 10%, and no layout:
+  every path through a macro, the power and the static drop are estimates, and
+  the GDS holds the two macro cells empty.
+- The kit has no antenna rules, so the antenna check has nothing to judge.
+- The sign-off DRC deck ran on 79 of the die's 392 windows, the default draw.
+- Equivalence with the RTL rests on 20,000 random cycles for 138 of 39,945
+  compare points (registers of the motion compensation, `u_mc.s2_high` among them); the rest is
+  proved, and the final netlist is proved equal to the synthesized one.
+- In the four-state simulator the `points` and `registers` runs fail their
+  power-up check on `hreadyout`, which stays unknown for about 12 `hclk` cycles
+  of reset there; the project's own four-state check passes.
+- A pipe tile whose staging FIFO starts full and whose points each write two
+  words into one bank may take about four cycles a point, by a cycle model
+  only; no run builds such a tile.
+- The reset ports' timing through the Liberty views is not judged, because a
+  view turns their one-period bound into a setup arc (`doc/integration.rst`).
+
+Sign-off marks five checks not applicable: `frozen` (no ECO configuration),
+`antenna` (no rules in the kit), `rebuilt` (no view is rebuilt from another
+level), `levels` (one level) and `faults` (no fault list).
 
 ## Using the repository
 
@@ -49,20 +125,28 @@ The test command, which CI runs on every landing, is:
 
     bash .ci/run
 
-It runs `make ci`: the testbench, mutants and the four-state check through the
-sign-off command, synthesis, floorplan and placement with the early sign-off run
-and the floorplan check, routing to the final layout with the routed layout check,
-and the equivalence of the final netlist with the RTL. Other targets:
+It runs `make ci`: the testbench, mutants, coverage and the four-state check
+through the sign-off command, synthesis, floorplan and placement with the early
+sign-off run and the floorplan check, routing to the final layout with the routed
+layout check, the scan shift through every chain, and the equivalence of the
+final netlist with the RTL. It takes about 15 minutes. Other targets:
 
 | Command | What it builds |
 | --- | --- |
 | `make synth` | the synthesized netlist and its cell counts by unit |
 | `make place` | floorplan, scan, power grid and placement |
-| `make finish` | clock tree, routing, ECO, GDS, netlist, abstract and SPEF |
-| `make views` | the hand-off views, Liberty at each corner included |
-| `make paths` | the worst slack and routed length of the bank paths, the staging macros and every port group of the final layout, in `build/figures/paths.txt` |
-| `make signoff` | everything from the netlist up, the project's own checks, then the whole sign-off run |
+| `make finish` | clock tree, routing, ECO, GDS, netlists, abstract and SPEF |
+| `make views` | the hand-off views, Liberty for each mode and corner included |
+| `make check-views` | the abstract against the final DEF, each SDC alone against sign-off, each Liberty view in a test top |
+| `make paths` | the slack, routed length and layers of the bank paths and every port group, in `build/figures/paths.txt` |
+| `make figures` | SLVT share, macro clock, the correlation report and an RC refit |
+| `make refit-rc` | a per-layer RC table fitted to OpenRCX of the final layout |
+| `make layer-moves` | where the router leaves the planned layers |
+| `make signoff` | everything from the netlist up, the project's own checks, then the whole sign-off run (about 50 minutes with eight threads) |
 | `make model` | the two protocol models (outside CI) |
+
+`make signoff` ends with a non-zero exit while the correlation row stands in
+`signoff/pending`, after running every other check.
 
 The project needs the sign-off command `signoff`, the synthesis, place-and-route,
 simulation and equivalence tools listed with their versions in `tools/README.rst`,
@@ -75,10 +159,10 @@ simulation and equivalence tools is kept in `tools/`.
 | Document | Contents |
 | --- | --- |
 | `doc/spec.rst` | functional specification |
-| `doc/plan.rst` | structure, floorplan, clocking, sizes and margins |
+| `doc/plan.rst` | structure, floorplan, clocking, sizes, bank path and port budgets, margins |
 | `doc/interface.rst` | ports, registers and where requests meet |
-| `doc/integration.rst` | integration notes |
-| `doc/design_review.rst` | review findings and the tests that cover them |
-| `doc/verification.rst` | testbench runs and directed cases |
-| `doc/flow.rst` | implementation flow: stages, technology set-up, wire table, stage margins and correlation report |
+| `doc/integration.rst` | integration notes: views, clocks, resets, scan, power grid, known limits |
+| `doc/design_review.rst` | review findings and the tests and runs that cover them |
+| `doc/verification.rst` | testbench runs, directed cases and mutant survivors |
+| `doc/flow.rst` | implementation flow: technology set-up, RC tables, stage margins, correlation report |
 | `runs/` | run table and run records |
