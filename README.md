@@ -17,8 +17,8 @@ pins on the north edge.
 
 ## Release 1.0
 
-Release 1.0 is the first hand-off of the block and its flow. The sign-off command
-passes on it, but the design is **not signed off**: the capacitance correlation
+Release 1.0 is to be the first hand-off of the block and its flow, and this
+checkout is its candidate. The sign-off command passes on its layout, but the design is **not signed off**: the capacitance correlation
 before routing, one of the requirements' targets, is missed, and it stands in
 `signoff/pending` with its figure, its cause and every attempt. The RTL is frozen
 at commit `4343e74`.
@@ -29,8 +29,11 @@ wrote `runs/signoff.csv`. signoff-7 ran `make signoff` on a clean checkout of
 `774381a` in an empty build folder, rebuilding everything from synthesis, and gave
 SIGNOFF PASS with 29 checks, the record check among them, and every figure equal
 to signoff-6's. Commits after `774381a` change only documents, run records and
-the pending list. Figures marked (est.) rest on the macros' typical-only timing
-views or on the specification's macro powers. `runs/README.rst` holds the table
+the pending list, so they build the same layout. Two release steps have not been
+run yet: `make signoff` on a clean checkout of the commit that carries this
+README (started and stopped for lack of time, so it gave no figure), and
+`signoff run signoff/ogp.toml --release`, which has no verdict yet.
+Figures marked (est.) rest on the macros' typical-only timing views or on the specification's macro powers. `runs/README.rst` holds the table
 of runs.
 
 ## Targets and results
@@ -78,7 +81,7 @@ sign-off constraints, and `runs/paths.rst` gives the reports.
 
 ## What is closed and what is open
 
-Closed in release 1.0: the RTL, testbench and reference model; the constraints
+Closed in the release candidate: the RTL, testbench and reference model; the constraints
 of both modes; synthesis, scan, floorplan, power grid, placement, clock tree,
 routing, ECO and GDS; the hand-off views (GDS, abstract, Liberty for each mode
 and corner, netlists, SPEF, SDC), each checked by `make check-views`
