@@ -268,7 +268,8 @@ Hand-off views
 ``make views`` builds every view from the final layout, and ``make
 check-views`` checks them as you would read them. The figures below are from
 run views-2, the views of the signoff-6 layout, built and checked in
-signoff-7.
+signoff-7. signoff-8 rebuilt and checked the views of release 1.0 (commit
+``c186fd2``) with the same results (run record Whole sign-off runs).
 
 .. list-table::
    :header-rows: 1
@@ -363,8 +364,8 @@ Known limits
   and the abstract gives no antenna values for its pins.
 - The capacitance correlation before routing is missed: 60.3% of nets over
   20 um have a global-route capacitance within 10% of OpenRCX extraction,
-  against 90% (signoff-6 and signoff-7, record Closure against the sign-off
-  extraction). The sign-off command passes, but the item stays open in the
+  against 90% (signoff-6, signoff-7 and signoff-8, record Closure against
+  the sign-off extraction). The sign-off command passes, but the item stays open in the
   project's pending list. The routed timing, the views and the figures
   here rest on extraction and are not affected.
 - The macro cells in the GDS are empty, as above.

@@ -995,6 +995,10 @@ What was run
        record check, +14.2 ps setup at SS, +4.4 ps hold at FF, static drop
        1.00% on VDD and 1.12% on VSS (est.), die 37,210 um2 against the goal
        of at most 37,300
+   * - release 1.0 (``c186fd2``)
+     - signoff-8 by ``make signoff`` from an empty build folder and
+       release-1 by ``signoff run --release``: SIGNOFF PASS, 29 checks each,
+       every figure equal to signoff-7's; the correlation stays missed
    * - testbench latency and workload runs
      - run (signoff-7), 8 cycles, 5.036 nodes per cycle, 2.998 cycles per
        point

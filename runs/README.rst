@@ -222,3 +222,25 @@ and macros.
      - 0
      - 10,845 um2
      - ``signoff.rst``, ``views.rst``
+   * - signoff-8
+     - ``c186fd2``
+     - 7
+     - ``make signoff`` from an empty build folder on the release 1.0 files, PASS with the record check; correlation missed
+     - +14.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 10,845 um2
+     - ``signoff.rst``
+   * - release-1
+     - ``c186fd2``
+     - 7
+     - ``signoff run --release`` on signoff-8's layout, PASS, exit 0; the correlation row is the project's own and not judged
+     - +14.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 10,845 um2
+     - ``signoff.rst``

@@ -139,9 +139,11 @@ figures with ``runs/signoff.csv`` within 2%::
     record setup_slack_ns 0.014202, recorded as 0.014202 (within 0.0145)
 
 The project's own checks on the same layout, in the same ``make signoff``:
-the floorplan and scan check, the routed layout check, the scan shift
-through all 16 chains, the four-state check, the path report and the view
-checks passed; of the figures the SLVT share (7.3%), the macros' clock
+the scan shift through all 16 chains, the four-state check, the path report
+and the view checks passed. (An earlier version of this record also named
+the floorplan and scan check and the routed layout check here, but
+``make signoff`` does not run them; signoff-8 below ran them on the same
+layout.) Of the figures the SLVT share (7.3%), the macros' clock
 (within 10.5 ps of the lane flops) and the stage WNS rule passed, and the
 capacitance correlation missed::
 
@@ -198,3 +200,81 @@ must while the correlation row stands in ``signoff/pending``.
 The worst drop of both rails now lies at a first-level clock buffer in the
 west logic. Why it rose from signoff-5 was not traced. Both rails stay
 within the 2% per rail.
+
+signoff-8 and release-1
+=======================
+
+Both ran on a clean checkout of ``c186fd2``, the files of release 1.0, with
+the locked limits copied in and an empty build folder.
+
+signoff-8 is ``make signoff``: the whole flow from synthesis, the project's
+own checks, then the sign-off run. It took 103 minutes with eight threads,
+of which the sign-off run took 46: its constraint checks (``exceptions``,
+``clocks``, ``constrained``, ``sdc``) ended last, at 2,768 s, behind a
+one-thread timing session of the functional mode at SS. signoff-7 took 51
+minutes in all on an earlier machine. signoff-8 gave SIGNOFF PASS with 29 checks, and the
+record check compared every recorded figure with ``runs/signoff.csv``::
+
+    PASS  slack        36 of 36 items passed, 641 s
+    PASS  rtl          7 of 7 items passed, 898 s
+            note: not a full proof: 270 of 39945 compare points rest on 20000 random cycles (u_mc.s2_high[10], u_mc.s2_high[11], u_mc.s2_high[12] and 267 more)
+    PASS  ir           2 of 2 items passed, 1410 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS ogp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    slack setup/func/SS   0.014202 ns (at least 0), u_mc.s1_coefs[18]$_DFF_P_/QN to u_mc.s2_middle[41]$_DFF_P_/D
+    slack hold/func/FF    0.004377 ns (at least 0), node_data[103] to u_node_in.skid_data[103]$_DFFE_PP_/D
+    slack setup/shift/SS  6.5824 ns (at least 0), hwdata[0] to u_regs.u_bus.u_push_hold_gate.u_icg/ENA
+    ir drop/VDD           1.0013 % (at most 2), 7.01 mV at clkbuf_2_0_0_clk (56.484, 87.75)
+    ir drop/VSS           1.1244 % (at most 2), 7.87 mV at clkbuf_2_0_0_clk (56.484, 88.02)
+    goals die_area_um2    37210 (at most 37300)
+    record setup_slack_ns 0.014202, recorded as 0.014202 (within 0.0145)
+
+Its project checks gave what signoff-7's gave: the scan shift passed through
+all 16 chains (``SCAN SHIFT PASS: 16 chains``) and its two bad inputs
+failed as they must; the four-state check, the path report (every figure in
+``paths.rst``), the abstract check (17 checks), the constraint views (4
+slacks within 1.0 ps of sign-off) and the Liberty views (60 group slacks
+within 3.0 ps of flat timing) passed; the SLVT share is 7.3% and the macros'
+clock lies within 10.5 ps of the lane flops. The capacitance correlation
+missed again with the same figures::
+
+    correlation: 60.3% of them within 10% of extraction (at least 90%)
+    correlation: median difference +1.20% (within 3%)
+    correlation: median share of a net's length routed on another layer than planned: 24.8%
+    correlation: median share of coupling in the extracted capacitance: 57.6%
+    correlation: verdict: missed: only 60.3% of long nets within 10%
+
+so ``make signoff`` ended with exit 2. The routed picture it drew is
+byte for byte the committed ``images/final.png``. ``make signoff`` does not
+run the floorplan and routed layout checks, so their commands (those of
+``make check-floorplan`` and ``make check-flow``) were run after it on the
+same build folder, each with its bad input::
+
+    check_floorplan: PASS north_pins: 848 pins on the north edge in bus, bit and slot order on M5 and M7, out of place:
+    check_floorplan: PASS scan_chains: 16 chains hold 12691 scan flops, 0 left out, faults:
+    check_floorplan: all checks passed
+    floorplan_bad: the check failed on the swapped pins, as it must
+    check_flow: PASS slack: worst setup or hold slack 2.28 ps
+    check_flow: all checks passed
+    flow_bad: the check failed on the slack as it must
+
+release-1 is ``signoff run signoff/ogp.toml --release`` in the same
+checkout, on the layout signoff-8 built. It took 36 minutes and ended with
+exit 0::
+
+    PASS  rtl          7 of 7 items passed, 846 s
+            note: not a full proof: 138 of 39945 compare points rest on 20000 random cycles (u_mc.s2_high[10], u_mc.s2_high[11], u_mc.s2_high[12] and 135 more)
+    PASS  ir           2 of 2 items passed, 1295 s
+    PASS  sdc          21 of 21 items passed, 2154 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS ogp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of signoff-8. The correlation row in
+``signoff/pending`` has a key of the project's own, which the sign-off
+command does not judge, so the release verdict does not cover that target:
+the design stays not signed off for it. The number of compare points left to
+random cycles was 138 in signoff-7 and release-1 and 270 in signoff-8 for
+the same netlist; the cause was not traced.
