@@ -273,8 +273,6 @@ module ogp_tb;
     // Reset windows, in which some checks stand aside or outputs must be quiet
     bit core_reset_window = 1'b1;
     bit core_quiet_check = 1'b0;
-    bit bus_quiet_check = 1'b0;
-    bit bus_checks_on = 1'b0;
     int hclk_since_reset = 0;
 
     initial begin
@@ -291,21 +289,174 @@ module ogp_tb;
         end
     end
 
+    // Bus outputs in reset
+    // Sample from time zero and after both edges of hclk, because hreadyout must follow
+    // hresetn without waiting for a clock edge.
+    function automatic void check_bus_outputs(string when);
+        checks = checks + 1;
+        if (!hresetn && hreadyout !== 1'b1) begin
+            fail($sformatf("hreadyout %b while hresetn is low, %s", hreadyout, when));
+        end
+        if (hresp !== 1'b0) begin
+            fail($sformatf("hresp %b is not OKAY, %s", hresp, when));
+        end
+    endfunction
+
     initial begin
+        #(SETTLE);
+        check_bus_outputs("at time zero");
+        forever begin
+            @(posedge hclk);
+            #(SETTLE);
+            check_bus_outputs($sformatf("after rising hclk edge %0d", hcycle));
+        end
+    end
+
+    // Ready as hresetn rises
+    // Values sampled after a falling edge are those that the next rising edge takes. Masters
+    // drive IDLE in reset, so no data phase is open at the first edge that sees hresetn high
+    // and hreadyout is already high there. The rising hresetn never switches hreadyout, which
+    // bounds the timing of that path.
+    logic hresetn_sampled = 1'b0;
+
+    initial begin
+        #(SETTLE);
+        hresetn_sampled = hresetn;
         forever begin
             @(negedge hclk);
             #(SETTLE);
+            check_bus_outputs($sformatf("after falling hclk edge %0d", hcycle));
+            if (hresetn === 1'b1 && hresetn_sampled !== 1'b1) begin
+                checks = checks + 1;
+                if (hreadyout !== 1'b1) begin
+                    fail($sformatf("hreadyout %b at the first hclk edge that sees hresetn high, edge %0d",
+                                   hreadyout, hcycle + 1));
+                end
+            end
+            hresetn_sampled = hresetn;
             if (hresetn) begin
                 hclk_since_reset = hclk_since_reset + 1;
             end else begin
                 hclk_since_reset = 0;
             end
-            if (bus_quiet_check && !hresetn && hreadyout !== 1'b1) begin
-                fail("hreadyout low while hresetn is low");
+        end
+    end
+
+    // Outputs after each reset
+    // Trace each reset from its assertion (edge 0) to eight rising edges after the first edge
+    // that sees it released, sampling just after every rising edge of the output's clock. The
+    // lines give the edge from which each output stays known and, where the output has a
+    // level in reset, the edge from which it holds that level until the release.
+    string core_reset_kind = "power-up";
+    string bus_reset_kind = "power-up";
+    string core_output_names [0:6] = '{"node_ready", "pt_ready", "ctx_valid", "ctx_data", "ctx_mask",
+                                        "ctx_last", "scan_out[14:0]"};
+    string bus_output_names [0:3] = '{"hreadyout", "hresp", "hrdata", "scan_out[15]"};
+
+    function automatic string trace_line(string kind, string clock, string name, int known_from,
+                                         int level_from, string level, int release_edge, int edges);
+        string text;
+        if (known_from >= edges) begin
+            text = $sformatf("still unknown at edge %0d", edges - 1);
+        end else begin
+            text = $sformatf("known from edge %0d", known_from);
+        end
+        if (level != "") begin
+            if (level_from >= release_edge) begin
+                text = {text, $sformatf(", not %s by the release", level)};
+            end else begin
+                text = {text, $sformatf(", %s from edge %0d", level, level_from)};
             end
-            if (bus_checks_on && hresp !== 1'b0) begin
-                fail("hresp is not OKAY");
+        end
+        return $sformatf("reset %s, %s: %s %s, released at edge %0d", kind, clock, name, text, release_edge);
+    endfunction
+
+    initial begin
+        int edges;
+        int release_edge;
+        int known_from [0:6];
+        int level_from [0:6];
+        bit [6:0] unknown;
+        bit [2:0] raised;
+        #(SETTLE);
+        forever begin
+            edges = 0;
+            release_edge = -1;
+            for (int index = 0; index < 7; index++) begin
+                known_from[index] = 0;
+                level_from[index] = 0;
             end
+            while (release_edge < 0 || edges < release_edge + 8) begin
+                unknown = {$isunknown(scan_out[14:0]), $isunknown(ctx_last), $isunknown(ctx_mask),
+                           $isunknown(ctx_data), $isunknown(ctx_valid), $isunknown(pt_ready),
+                           $isunknown(node_ready)};
+                raised = {ctx_valid !== 1'b0, pt_ready !== 1'b0, node_ready !== 1'b0};
+                for (int index = 0; index < 7; index++) begin
+                    if (unknown[index]) begin
+                        known_from[index] = edges + 1;
+                    end
+                    if (index < 3 && release_edge < 0 && raised[index]) begin
+                        level_from[index] = edges + 1;
+                    end
+                end
+                @(posedge clk);
+                #(SETTLE);
+                edges = edges + 1;
+                if (release_edge < 0 && rst_n) begin
+                    release_edge = edges;
+                end
+            end
+            for (int index = 0; index < 7; index++) begin
+                $display("%s", trace_line(core_reset_kind, "clk", core_output_names[index], known_from[index],
+                                          level_from[index], index < 3 ? "low" : "", release_edge, edges));
+            end
+            wait (rst_n === 1'b1);
+            @(negedge rst_n);
+            #(SETTLE);
+        end
+    end
+
+    initial begin
+        int edges;
+        int release_edge;
+        int known_from [0:3];
+        int level_from [0:3];
+        bit [3:0] unknown;
+        bit [1:0] off_level;
+        #(SETTLE);
+        forever begin
+            edges = 0;
+            release_edge = -1;
+            for (int index = 0; index < 4; index++) begin
+                known_from[index] = 0;
+                level_from[index] = 0;
+            end
+            while (release_edge < 0 || edges < release_edge + 8) begin
+                unknown = {$isunknown(scan_out[15]), $isunknown(hrdata), $isunknown(hresp), $isunknown(hreadyout)};
+                off_level = {hresp !== 1'b0, hreadyout !== 1'b1};
+                for (int index = 0; index < 4; index++) begin
+                    if (unknown[index]) begin
+                        known_from[index] = edges + 1;
+                    end
+                    if (index < 2 && release_edge < 0 && off_level[index]) begin
+                        level_from[index] = edges + 1;
+                    end
+                end
+                @(posedge hclk);
+                #(SETTLE);
+                edges = edges + 1;
+                if (release_edge < 0 && hresetn) begin
+                    release_edge = edges;
+                end
+            end
+            for (int index = 0; index < 4; index++) begin
+                $display("%s", trace_line(bus_reset_kind, "hclk", bus_output_names[index], known_from[index],
+                                          level_from[index], index == 0 ? "high" : (index == 1 ? "OKAY" : ""),
+                                          release_edge, edges));
+            end
+            wait (hresetn === 1'b1);
+            @(negedge hresetn);
+            #(SETTLE);
         end
     end
 
@@ -812,6 +963,7 @@ module ogp_tb;
     // Resets
     task automatic core_reset(int low_cycles);
         @(negedge clk);
+        core_reset_kind = "rst_n alone";
         rst_n = 1'b0;
         core_reset_window = 1'b1;
         $display("[%0d] assert rst_n", cycle);
@@ -847,19 +999,21 @@ module ogp_tb;
     task automatic start_up();
         logic [31:0] value;
         $display("[%0d] power-up reset", cycle);
+        $display("check hreadyout stays high whenever hresetn is low, and hresp stays OKAY");
         rst_n = 1'b0;
         hresetn = 1'b0;
-        repeat (6) @(posedge hclk);
-        $display("check hreadyout stays high whenever hresetn is low, and hresp stays OKAY");
-        bus_quiet_check = 1'b1;
-        repeat (6) @(posedge hclk);
-        $display("check node_ready, pt_ready and ctx_valid stay low while the core is in reset");
-        core_quiet_check = 1'b1;
+        fork
+            begin
+                repeat (3) @(posedge clk);
+                $display("check node_ready, pt_ready and ctx_valid stay low while the core is in reset");
+                core_quiet_check = 1'b1;
+            end
+        join_none
+        repeat (12) @(posedge hclk);
         @(negedge hclk);
         hresetn = 1'b1;
         $display("[%0d] release hresetn", cycle);
         repeat (6) @(posedge hclk);
-        bus_checks_on = 1'b1;
         @(negedge clk);
         rst_n = 1'b1;
         $display("[%0d] release rst_n", cycle);
@@ -1269,11 +1423,36 @@ module ogp_tb;
 
     task automatic bus_reset(int low_cycles);
         @(negedge hclk);
+        bus_reset_kind = "hresetn alone";
         hresetn = 1'b0;
         $display("[%0d] assert hresetn", cycle);
         repeat (low_cycles) @(negedge hclk);
         hresetn = 1'b1;
         $display("[%0d] release hresetn", cycle);
+    endtask
+
+    task automatic both_resets(int low_cycles);
+        @(negedge hclk);
+        core_reset_kind = "both resets";
+        bus_reset_kind = "both resets";
+        rst_n = 1'b0;
+        hresetn = 1'b0;
+        core_reset_window = 1'b1;
+        $display("[%0d] assert rst_n and hresetn together", cycle);
+        fork
+            begin
+                repeat (3) @(posedge clk);
+                core_quiet_check = 1'b1;
+            end
+        join_none
+        repeat (low_cycles) @(negedge hclk);
+        rst_n = 1'b1;
+        hresetn = 1'b1;
+        $display("[%0d] release rst_n and hresetn together", cycle);
+        repeat (2) @(posedge clk);
+        core_quiet_check = 1'b0;
+        repeat (4) @(posedge clk);
+        core_reset_window = 1'b0;
     endtask
 
     task automatic run_bus_reset();
@@ -1302,6 +1481,7 @@ module ogp_tb;
         op_add(1'b1, ADDR_COMMAND, COMMAND_PUSH);
         ahb_run_now();
         @(negedge hclk);
+        bus_reset_kind = "hresetn alone";
         hresetn = 1'b0;
         $display("[%0d] assert hresetn", cycle);
         repeat (3) @(negedge hclk);
@@ -1343,6 +1523,7 @@ module ogp_tb;
         op_add(1'b1, ADDR_COMMAND, COMMAND_SNAPSHOT);
         ahb_run_now();
         @(negedge hclk);
+        bus_reset_kind = "hresetn alone";
         hresetn = 1'b0;
         $display("[%0d] assert hresetn", cycle);
         repeat (2) @(negedge hclk);
@@ -1523,6 +1704,21 @@ module ogp_tb;
         take_snapshot();
         $display("check the core kept its counters through hresetn");
         expect_word("TILES after hresetn", snapshot_values[5], entries);
+
+        // Both resets together
+        for (int word = 0; word < CONFIG_WORDS; word++) begin
+            ahb_write(ADDR_ROT0 + 12'(4 * word), 32'h0000_0009 + word);
+        end
+        both_resets(6);
+        $display("check the registers and counters after both resets");
+        expect_register("ID after both resets", ADDR_ID, ID_VALUE);
+        check_register_values("after both resets");
+        clear_core_reset_seen();
+        take_snapshot();
+        $display("check every counter is cleared by both resets");
+        for (int counter = 0; counter < 6; counter++) begin
+            expect_word(counter_names[counter], snapshot_values[counter], 0);
+        end
     endtask
 
     task automatic run_directed();
