@@ -12,7 +12,8 @@ include tools/layout.mk
 include tools/backend.mk
 include model/model.mk
 
-.PHONY: test ci bench mutants coverage early check-floorplan check-flow check-views four-state scan-shift paths \
+.PHONY: test ci bench mutants coverage early check-floorplan check-flow check-views four-state four-state-bench \
+	power-up scan-shift paths \
 	refit-rc layer-moves signoff clean
 
 # Bench, mutants and coverage
@@ -62,6 +63,14 @@ paths: $(VIEW_DIR)/$(TOP).spef
 four-state:
 	bash tools/four_state.sh
 
+# Every testbench run in four states
+four-state-bench:
+	bash tools/four_state_bench.sh rtl
+
+# Power-up from random register values in two states
+power-up:
+	bash tests/power_up/run.sh rtl
+
 # Wire table fitted to OpenRCX of the final layout
 # The fit is written to the build folder, and flow/layer_rc.tcl takes it by hand.
 refit-rc: views
@@ -75,7 +84,7 @@ layer-moves: route
 		| tee $(LAYOUT_DIR)/reports/layer_moves.txt
 
 # Continuous integration
-ci: bench mutants coverage four-state early check-floorplan check-flow scan-shift equiv equiv-final
+ci: bench mutants coverage four-state four-state-bench power-up early check-floorplan check-flow scan-shift equiv equiv-final
 
 test: ci
 
@@ -83,7 +92,7 @@ test: ci
 # A missed figure of the project's own still fails the target, but only after
 # the sign-off command has run on the same layout. The views are then held to
 # that run's figures.
-signoff: views final-picture scan-shift four-state paths
+signoff: views final-picture scan-shift four-state four-state-bench power-up paths
 	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a figure or the sign-off run failed, see above"; fi; exit $$status
