@@ -1543,6 +1543,40 @@ module ogp_tb;
         wait_points();
         ctx_stall_percent = 0;
         settle_and_check(2, "at the end");
+
+        // Reset again while the first write after hresetn waits
+        // hresetn is high for one hclk edge only, so the write arrives while the synchronized
+        // reset holds and hresetn falls again during its wait state. hreadyout must rise with
+        // hresetn low, which from a start of zeros is the only way to open a data phase that the
+        // bus reset would hold.
+        ahb_acquire();
+        bus_reset_kind = "hresetn alone";
+        hresetn = 1'b0;
+        $display("[%0d] assert hresetn", cycle);
+        repeat (4) @(negedge hclk);
+        hresetn = 1'b1;
+        $display("[%0d] release hresetn for one hclk edge with a write of SEED in it", cycle);
+        op_clear();
+        op_add(1'b1, ADDR_SEED, 32'h5EED_0001);
+        fork
+            ahb_run_now();
+            begin
+                @(negedge hclk);
+                hresetn = 1'b0;
+                $display("[%0d] assert hresetn while the write waits", cycle);
+            end
+        join
+        repeat (3) @(negedge hclk);
+        hresetn = 1'b1;
+        $display("[%0d] release hresetn", cycle);
+        op_clear();
+        op_add(1'b0, ADDR_SEED, '0);
+        op_add(1'b1, ADDR_SEED, param(0));
+        op_add(1'b0, ADDR_SEED, '0);
+        ahb_run_now();
+        ahb_release();
+        expect_word("SEED after a write cut by hresetn", op_rdata[0], 32'h0);
+        expect_word("SEED written after the second release", op_rdata[2], param(0));
     endtask
 
     task automatic check_register_values(string when);
