@@ -88,6 +88,13 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
 # No hold check on hresetn, as above
 set_false_path -hold -from [get_ports hresetn]
+# hresetn also reaches hreadyout through two gates, which hold it high while
+# hresetn is low. Only the falling hresetn, which is asynchronous, switches
+# that path. Masters drive IDLE in reset, so the data phase is clear when
+# hresetn rises, and the testbench asserts at every release that hreadyout
+# stays high. Two hclk periods with both port budgets counted leave one
+# period inside the block, far within any reset.
+set_max_delay [expr {2 * $hclk_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_ports hreadyout]
 
 # Crossings between clk and hclk
 # No chain crosses a domain, so these are the functional crossings, which

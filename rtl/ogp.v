@@ -87,6 +87,7 @@ module ogp #(
     ) u_regs (
         .hclk(hclk),
         .bus_reset(bus_reset),
+        .hresetn(hresetn),
         .clk(clk),
         .core_reset(core_reset),
         .hsel(hsel),

@@ -5,6 +5,7 @@ module ogp_regs #(
 ) (
     input  wire         hclk,
     input  wire         bus_reset,
+    input  wire         hresetn,
     input  wire         clk,
     input  wire         core_reset,
     input  wire         hsel,
@@ -57,6 +58,7 @@ module ogp_regs #(
     ) u_bus (
         .hclk(hclk),
         .bus_reset(bus_reset),
+        .hresetn(hresetn),
         .scan_en(scan_en),
         .hsel(hsel),
         .haddr(haddr[11:2]),

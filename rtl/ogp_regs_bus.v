@@ -5,6 +5,7 @@ module ogp_regs_bus #(
 ) (
     input  wire         hclk,
     input  wire         bus_reset,
+    input  wire         hresetn,
     input  wire         scan_en,
     input  wire         hsel,
     input  wire [11:2]  haddr,
@@ -72,7 +73,12 @@ module ogp_regs_bus #(
         end
     end
 
-    assign hreadyout = !reset_wait;
+    // The ready output is high whenever hresetn is low, from power-up and
+    // before any hclk edge, as the bus protocol asks of a slave in reset.
+    // The data phase and the synchronized reset are unknown at power-up, so
+    // the port itself overrides them. Once hresetn is high, a transfer that
+    // arrives while the synchronized reset still holds gets wait states.
+    assign hreadyout = !(reset_wait && hresetn);
 
     wire bus_write = data_phase && data_write && !bus_reset;
     wire status_write = bus_write && data_addr == ADDR_STATUS;
