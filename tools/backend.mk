@@ -12,9 +12,9 @@ VIEW_CORNERS := ss tt ff
 export LAYOUT_DIR VIEW_DIR
 
 STAGE_INPUTS := flow/stage.tcl flow/settings.tcl flow/margins.tcl flow/layer_rc.tcl tools/estimate.tcl tools/route_settings.tcl \
-	build/tech/kit.tcl constraints/ogp_func.sdc /opt/signoff/sdc.tcl
+	build/tech/kit.tcl $(SDC_FILE) /opt/signoff/sdc.tcl
 
-.PHONY: cts route eco finish final-report final-picture views figures
+.PHONY: cts route eco release-1.0 release-1.0-views eco-timing eco-picture finish final-report final-picture views figures
 
 # The stamp and stage macros come from tools/layout.mk, included first.
 
@@ -49,13 +49,30 @@ define extract_layout
 	@grep "^extract: " $(4)
 endef
 
-EXTRACT_INPUTS := flow/extract.tcl build/tech/kit.tcl constraints/ogp_func.sdc /opt/signoff/sdc.tcl
+EXTRACT_INPUTS := flow/extract.tcl build/tech/kit.tcl $(SDC_FILE) /opt/signoff/sdc.tcl
 
 $(LAYOUT_DIR)/reports/route_rcx.inputs: $(LAYOUT_DIR)/route.odb $(EXTRACT_INPUTS) FORCE
 	$(stamp_inputs)
 
 $(LAYOUT_DIR)/reports/route_rcx.spef: $(LAYOUT_DIR)/reports/route_rcx.inputs
 	$(call extract_layout,$(LAYOUT_DIR)/route.def,$@,$(LAYOUT_DIR)/reports/route_rcx.figures,$(LAYOUT_DIR)/route_rcx.log)
+
+# Releases
+# Release 1.1, the default, is release 1.0's final layout with the functional
+# ECO. RELEASE=1.0 builds a layout by the whole flow, as release 1.0 was
+# built, and is how the ECO's start is built in its own folder.
+RELEASE ?= 1.1
+BASE_LAYOUT_DIR := $(BASE_DIR)/layout
+BASE_VIEW_DIR := $(BASE_DIR)/views
+BASE_MAKE := $(MAKE) --no-print-directory RELEASE=1.0 LAYOUT_DIR=$(BASE_LAYOUT_DIR) VIEW_DIR=$(BASE_VIEW_DIR) \
+	FIGURE_DIR=$(BASE_DIR)/figures NETLIST=$(BASE_DIR)/synth/ogp.v SDC_FILE=$(BASE_DIR)/constraints/ogp_func.sdc
+
+ifeq ($(RELEASE),1.0)
+
+# Release 1.0 is built from its own netlist, never from the RTL in rtl
+ifeq ($(NETLIST),build/synth/ogp.v)
+$(error RELEASE=1.0 needs release 1.0's netlist: run make release-1.0 or make release-1.0-views)
+endif
 
 # Timing ECO on the routed database
 eco: $(LAYOUT_DIR)/eco.odb
@@ -65,6 +82,74 @@ $(LAYOUT_DIR)/eco.inputs: $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/reports/route_rc
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.inputs
 	$(call run_stage,eco,flow/eco.tcl)
+
+# The layout that the placement and correlation checks read
+PLACE_DIR := $(LAYOUT_DIR)
+CORRELATION_LAYOUT_DIR := $(LAYOUT_DIR)
+CORRELATION_VIEW_DIR := $(VIEW_DIR)
+
+else
+
+# Release 1.0's final layout and parasitics, each built in its own folder
+release-1.0: $(BASE_LAYOUT_DIR)/final.odb $(BASE_VIEW_DIR)/$(TOP).spef
+
+$(BASE_LAYOUT_DIR)/final.odb: $(BASE_DIR)/synth/ogp.v FORCE
+	$(BASE_MAKE) $@
+
+$(BASE_VIEW_DIR)/$(TOP).spef: $(BASE_LAYOUT_DIR)/final.odb FORCE
+	$(BASE_MAKE) $@
+
+# Release 1.0's hand-off views, which release 1.1 does not need
+release-1.0-views: $(BASE_DIR)/synth/ogp.v
+	$(BASE_MAKE) views
+
+# Functional ECO on release 1.0's final database
+eco: $(LAYOUT_DIR)/eco.odb
+
+$(LAYOUT_DIR)/eco.inputs: $(BASE_LAYOUT_DIR)/final.odb flow/functional_eco.tcl $(STAGE_INPUTS) FORCE
+	$(stamp_inputs)
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.inputs
+	@echo "eco: running flow/functional_eco.tcl on $(BASE_LAYOUT_DIR)/final.odb, log in $(LAYOUT_DIR)/eco.log"
+	LAYOUT_DIR=$(BASE_LAYOUT_DIR) ECO_DIR=$(LAYOUT_DIR) ESTIMATE_SETTINGS=tools/estimate.tcl ROUTE_SETTINGS=tools/route_settings.tcl \
+		$(PNR) -exit flow/functional_eco.tcl > $(LAYOUT_DIR)/eco.log 2>&1 || { tail -40 $(LAYOUT_DIR)/eco.log; exit 1; }
+	@grep -E "^[a-z_]+: " $(LAYOUT_DIR)/eco.log | grep -v "^read " || true
+
+# Timing of both releases in every mode and corner, each in a session of
+# its own, six at a time. A miss after the ECO fails the target.
+eco-timing: $(FIGURE_DIR)/eco_timing.txt
+
+$(FIGURE_DIR)/eco_timing.inputs: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(TOP).spef $(BASE_VIEW_DIR)/$(TOP).spef \
+		flow/eco_timing.tcl build/tech/kit.tcl constraints/ogp_func.sdc constraints/ogp_shift.sdc /opt/signoff/sdc.tcl FORCE
+	$(stamp_inputs)
+
+$(FIGURE_DIR)/eco_timing.txt: $(FIGURE_DIR)/eco_timing.inputs
+	@mkdir -p $(FIGURE_DIR)/eco_timing
+	@rm -f $@
+	@for release in 1.0 1.1; do for mode in func shift; do for corner in ss tt ff; do \
+		echo $$release $$mode $$corner; done; done; done | \
+	xargs -P 6 -L 1 sh -c 'release=$$0 mode=$$1 corner=$$2; \
+		if [ $$release = 1.0 ]; then layout=$(BASE_LAYOUT_DIR) views=$(BASE_VIEW_DIR) sdc=$(BASE_DIR)/constraints; \
+		else layout=$(LAYOUT_DIR) views=$(VIEW_DIR) sdc=constraints; fi; \
+		out=$(FIGURE_DIR)/eco_timing/$${release}_$${mode}_$${corner}; \
+		TIMING_DEF=$$layout/final.def TIMING_SPEF=$$views/$(TOP).spef TIMING_SDC=$$sdc/ogp_$$mode.sdc \
+		TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$$out.txt \
+		$(OPENROAD) -exit -no_init flow/eco_timing.tcl > $$out.log 2>&1 \
+		|| { echo "eco_timing: $$release $$mode $$corner failed, see $$out.log"; tail -5 $$out.log; exit 255; }'
+	@for release in 1.0 1.1; do for mode in func shift; do for corner in ss tt ff; do \
+		sed "s/^/$$release /" $(FIGURE_DIR)/eco_timing/$${release}_$${mode}_$${corner}.txt; \
+		done; done; done > $@.new
+	@cat $@.new
+	@if grep -E "^1\.1 .* misses [1-9]" $@.new; then echo "eco_timing: the ECO leaves timing misses"; exit 1; fi
+	@mv $@.new $@
+
+# The placement is release 1.0's, and so is the correlation, which is
+# measured at the route stage that the ECO does not repeat
+PLACE_DIR := $(BASE_LAYOUT_DIR)
+CORRELATION_LAYOUT_DIR := $(BASE_LAYOUT_DIR)
+CORRELATION_VIEW_DIR := $(BASE_VIEW_DIR)
+
+endif
 
 # Final database, GDS, netlist, abstract, SPEF and SDC
 finish: $(LAYOUT_DIR)/final.odb
@@ -100,6 +185,14 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(OPENROAD) -exit -no_init flow/picture.tcl \
 		> $(LAYOUT_DIR)/picture_final.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture_final.log; exit 1; }
 	@tail -1 $(LAYOUT_DIR)/picture_final.log
+
+# Picture of the area that the ECO changed, with only its nets' wires
+eco-picture: $(LAYOUT_DIR)/eco_area.png
+
+$(LAYOUT_DIR)/eco_area.png: $(LAYOUT_DIR)/final.odb flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_FILE=$@ $(OPENROAD) -exit -no_init flow/eco_picture.tcl \
+		> $(LAYOUT_DIR)/picture_eco.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture_eco.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/picture_eco.log
 
 # Hand-off views
 # finish writes the GDS, both netlists and the abstract. The constraints of
@@ -147,8 +240,9 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call libe
 # Every check runs, and the rule fails at the end if any missed.
 figures: $(FIGURE_DIR)/figures.txt
 
-$(FIGURE_DIR)/figures.inputs: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/route.odb $(VIEW_DIR)/$(TOP).spef \
-		$(LAYOUT_DIR)/reports/final_arrivals.tsv $(LAYOUT_DIR)/reports/route_rcx.spef flow/layout_data.py \
+$(FIGURE_DIR)/figures.inputs: $(LAYOUT_DIR)/final.odb $(CORRELATION_LAYOUT_DIR)/route.odb $(VIEW_DIR)/$(TOP).spef \
+		$(CORRELATION_VIEW_DIR)/$(TOP).spef $(LAYOUT_DIR)/reports/final_arrivals.tsv \
+		$(CORRELATION_LAYOUT_DIR)/reports/route_rcx.spef flow/layout_data.py \
 		flow/check_slvt.py flow/check_clock.py flow/check_correlation.py flow/fit_rc.py flow/margins.tcl FORCE
 	$(stamp_inputs)
 
@@ -161,10 +255,10 @@ $(FIGURE_DIR)/figures.txt: $(FIGURE_DIR)/figures.inputs
 	rm -f $@.new; \
 	run slvt $(PYTHON) flow/check_slvt.py --def $(LAYOUT_DIR)/final.def; \
 	run clock $(PYTHON) flow/check_clock.py --arrivals $(LAYOUT_DIR)/reports/final_arrivals.tsv; \
-	run correlation $(PYTHON) flow/check_correlation.py --def $(LAYOUT_DIR)/final.def \
-		--guides $(LAYOUT_DIR)/reports/global_route.guide \
-		--estimate $(LAYOUT_DIR)/reports/global_route_ss.spef --extracted $(VIEW_DIR)/$(TOP).spef \
-		--margins flow/margins.tcl --figures $(LAYOUT_DIR)/reports --routed route_rcx \
+	run correlation $(PYTHON) flow/check_correlation.py --def $(CORRELATION_LAYOUT_DIR)/final.def \
+		--guides $(CORRELATION_LAYOUT_DIR)/reports/global_route.guide \
+		--estimate $(CORRELATION_LAYOUT_DIR)/reports/global_route_ss.spef --extracted $(CORRELATION_VIEW_DIR)/$(TOP).spef \
+		--margins flow/margins.tcl --figures $(CORRELATION_LAYOUT_DIR)/reports --routed route_rcx \
 		--report $(FIGURE_DIR)/correlation_report.txt; \
 	run layer_rc $(PYTHON) flow/fit_rc.py --def $(LAYOUT_DIR)/final.def --spef $(VIEW_DIR)/$(TOP).spef \
 		--out $(FIGURE_DIR)/layer_rc_fitted.tcl; \

@@ -33,12 +33,17 @@ set description [read $channel]
 close $channel
 set files [regexp -all -inline {"rtl/[^"]+\.v"} $description]
 set files [lmap file $files { string trim $file \" }]
+
+# Take the RTL from another folder, for a release rebuilt from a patched copy
+if {[info exists ::env(RTL_DIR)]} {
+    set files [lmap file $files { regsub {^rtl/} $file "$::env(RTL_DIR)/" }]
+}
 if {$lanes ne ""} {
     read_rtl -top ogp -parameter LANES=$lanes {*}$files
 } else {
     read_rtl -top ogp {*}$files
 }
-read_sdc -read_dir /opt/signoff constraints/ogp_func.sdc
+read_sdc -read_dir /opt/signoff [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/ogp_func.sdc"}]
 
 # Build the netlist, with the stages that guide the equivalence check
 # High effort took 3.7% off the estimate of the medium build for twice the time.
