@@ -27,13 +27,20 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff_coverage
 
 # Constraints and taps on the placed design
-early: place
-	$(SIGNOFF) run $(CONFIG) --early build/layout/place.def --out build/signoff_early
+# Release 1.1 keeps release 1.0's placement, so both checks read that.
+ifeq ($(RELEASE),1.0)
+PLACED := place
+else
+PLACED := release-1.0
+endif
+
+early: $(PLACED)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DIR)/place.def --out build/signoff_early
 
 # Floorplan, scan and routed layout checks, each also shown failing on a bad copy
-check-floorplan: place
-	openroad -exit -no_init flow/check_floorplan.tcl
-	tclsh tests/floorplan_bad/run.tcl
+check-floorplan: $(PLACED)
+	CHECK_DIR=$(PLACE_DIR) openroad -exit -no_init flow/check_floorplan.tcl
+	tclsh tests/floorplan_bad/run.tcl $(PLACE_DIR)
 
 check-flow: final-report
 	openroad -exit -no_init flow/check_flow.tcl
@@ -92,7 +99,7 @@ test: ci
 # A missed figure of the project's own still fails the target, but only after
 # the sign-off command has run on the same layout. The views are then held to
 # that run's figures.
-signoff: views final-picture scan-shift four-state four-state-bench power-up paths
+signoff: views final-picture eco-picture eco-timing scan-shift four-state four-state-bench power-up paths
 	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a figure or the sign-off run failed, see above"; fi; exit $$status

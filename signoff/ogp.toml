@@ -89,3 +89,12 @@ reason = "every access is taken as a word access at haddr[11:2], whatever its si
 what = "constant_output"
 names = ["hresp"]
 reason = "the slave always answers OKAY"
+
+# Release 1.1, a functional ECO on release 1.0's final layout
+# The change adds two gates at the ready output and reroutes the nets that
+# they join. No cell of release 1.0 moves, and the clock tree, ports and pins
+# stay as they were.
+[frozen]
+start = "build/release-1.0/layout/final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.1 holds hreadyout high while hresetn is low by two gates added to release 1.0's routed layout"
