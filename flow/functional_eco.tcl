@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
     if {[$cell xMax] <= [lindex $window 0] || [$cell xMin] >= [lindex $window 2]} continue
     if {[$cell yMax] <= [lindex $window 1] || [$cell yMin] >= [lindex $window 3]} continue
     lappend removed_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
-        [$inst getPlacementStatus] [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]]
+        [$inst getPlacementStatus] [$inst getSourceType] [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]]
     odb::dbInst_destroy $inst
 }
 
@@ -142,7 +142,7 @@ foreach inst [list $inverter $or_gate] {
 # Put back the fill that the new cells do not overlap
 set replaced_fill {}
 foreach record $removed_fill {
-    lassign $record name master location orient status area
+    lassign $record name master location orient status source area
     set overlap 0
     foreach inst [list $inverter $or_gate] {
         set cell [$inst getBBox]
@@ -157,6 +157,7 @@ foreach record $removed_fill {
     $inst setOrient $orient
     $inst setLocation {*}$location
     $inst setPlacementStatus $status
+    $inst setSourceType $source
 }
 puts $changes "fill cells under the new cells: [join $replaced_fill {, }]"
 filler_placement -prefix ECO_FILLER_ $fill
