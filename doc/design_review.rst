@@ -453,3 +453,48 @@ routed design and its records. Each was answered by a run or a test, and
      - The README shows the routed design of signoff-6 and gives every
        figure with its run and commit.
      - README, signoff-6 and signoff-7
+
+Review of release 1.0
+=====================
+
+A four-state and a two-state power-up check of release 1.0 (``c186fd2``)
+found one fault at the register interface, fixed in release 1.1 by an ECO on
+the released layout (``runs/eco.rst``). The same runs read every output from
+the first edge of each reset, and the interface description (section
+Resets) now gives the edge from which each is defined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Point
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``hreadyout`` is ``!(data_phase && bus_reset)``, and neither has a
+       reset. Powered up with the data phase open and the synchronizer
+       asserting, with ``hready`` fed back, ``hreadyout`` stays low for up
+       to four ``hclk`` cycles while ``hresetn`` is low, against the bus
+       protocol.
+     - serious
+     - ``hreadyout`` is ``!(data_phase && bus_reset && hresetn)`` (RTL
+       ``17506f7``), made on release 1.0's routed database by two gates
+       (``flow/functional_eco.tcl``). The new path is bounded to two
+       ``hclk`` periods, and the testbench asserts that the rising
+       ``hresetn`` never switches it.
+     - ``make four-state-bench`` (12 of 12 runs fail on 1.0, pass on 1.1),
+       ``make power-up`` (6 of 16 seeds fail on 1.0, all pass on 1.1),
+       ``test=bus_reset`` from zeros, the ECO runs in ``runs/eco.rst``
+   * - E2
+     - At power-up ``node_ready``, ``pt_ready`` and ``ctx_valid`` are
+       unknown for the first two ``clk`` edges with ``rst_n`` low, and fall
+       at the third. The interface description said they were low while the
+       synchronized reset was asserted, one edge early.
+     - minor
+     - Not changed in the RTL, because the streams' sources are in reset
+       then and a gate from ``rst_n`` on three north-edge outputs is no
+       small change. The interface description and the integration notes
+       give edge 3 and tell you to hold the sources off until then.
+     - the testbench's reset traces in the four-state runs

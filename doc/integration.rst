@@ -83,7 +83,10 @@ two to three cycles of ``hclk`` after ``hresetn`` changes. The core reset is
 registered once more after its synchronizer, so it reaches the core three to
 four cycles of ``clk`` after ``rst_n`` changes, in both directions.
 ``pt_ready``, ``node_ready`` and ``ctx_valid`` fall at the edge at which the
-core enters reset and can rise from the edge at which it leaves it.
+core enters reset, the third ``clk`` edge after ``rst_n`` falls, and can rise
+from the edge at which it leaves it. At power-up they are unknown until that
+third edge, so keep the frame reader and the geometry coder in reset, or
+their valid low, until then.
 
 After a core reset both sets of the store are cleared, which takes 256
 cycles of ``clk``. ``pt_ready`` stays low until a configuration entry has
@@ -114,9 +117,10 @@ Register-interface reset alone
 
 A register-interface reset returns every register to its reset value. The
 core keeps its configuration queue and counters and goes on processing
-tiles. ``hreadyout`` is high while ``hresetn`` is low, and a transfer that
-arrives while the synchronized reset is still asserted is held with wait
-states and then completed, so the first access after the reset is never lost.
+tiles. ``hreadyout`` is high whenever ``hresetn`` is low, from power-up and
+without a clock edge, and a transfer that arrives while the synchronized reset
+is still asserted is held with wait states and then completed, so the first
+access after the reset is never lost.
 
 The counter registers read 0 until the next snapshot. A push that was in
 its crossing when the reset came reaches the queue whole or not at all, and
@@ -352,6 +356,35 @@ condition on ENA and SE. The registers behind the six clock gates then go
 untimed, among them the reference register of ``hclk`` in the SDC of
 views-1 and views-2. Time that mode with copies of the libraries whose ICG timing arcs
 have no such condition, as ``make check-views`` does.
+
+ECO notice: release 1.1
+=======================
+
+Release 1.1 changes one behaviour of release 1.0 by an ECO on its routed
+layout (run record Functional ECO for release 1.1). In release 1.0
+``hreadyout`` could power up low and stay low for up to four ``hclk`` cycles
+while ``hresetn`` was low, in a system that feeds ``hready`` back from it. In
+release 1.1 it is high whenever ``hresetn`` is low.
+
+What you see change:
+
+- Ports, pin shapes, pin order, outline and the abstract are those of
+  release 1.0. ``ogp.lef`` is byte for byte the same.
+- ``hresetn`` now reaches ``hreadyout`` through two gates. Each Liberty view
+  has a combinational, negative-unate arc from ``hresetn`` to ``hreadyout``,
+  and each hand-off SDC bounds that path to two ``hclk`` periods with both
+  port budgets counted (4,000 ps in the functional mode). Only the falling
+  ``hresetn`` switches it. If your reset controller releases ``hresetn``
+  from an ``hclk`` register, as AHB-Lite asks, the path needs no further
+  care.
+- The netlists hold two more cells, ``eco_hresetn_inverter`` and
+  ``eco_hreadyout_or``, beside the ready output buffer at the west edge. No
+  other cell moved or changed, and every register keeps its name.
+- The SPEF differs on the nets that the ECO rerouted. The worst setup and
+  hold slack in every mode and corner is unchanged (run record Functional
+  ECO for release 1.1, section Timing before and after).
+- The GDS differs only in the two cells, one fill cell under them and the
+  rerouted wires.
 
 Known limits
 ============

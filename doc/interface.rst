@@ -443,6 +443,54 @@ that long to return. This holds while ``clk`` runs at least as fast as
 Holding registers are not cleared by their own domain's reset, so a transfer
 cut by either reset is never torn.
 
+The table gives the edge from which each output is defined once a reset
+asserts. Edges are rising edges of the output's own clock, counted from the
+assertion of the reset port, and power-up is a reset that asserts at time zero
+with every register unknown. The other reset leaves an output as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Reset
+     - Defined from
+     - Value in reset
+   * - ``hreadyout``
+     - ``hresetn``, power-up included
+     - the moment ``hresetn`` falls, with no edge
+     - high while ``hresetn`` is low
+   * - ``hresp``
+     - any
+     - always
+     - OKAY
+   * - ``hrdata``
+     - ``hresetn``
+     - ``hclk`` edge 1 (unknown before it at power-up)
+     - valid only in a read data phase
+   * - ``node_ready``, ``pt_ready``, ``ctx_valid``
+     - ``rst_n``, power-up included
+     - ``clk`` edge 3 (unknown before it at power-up)
+     - low from edge 3 until the synchronized reset ends
+   * - ``ctx_mask``, ``ctx_last``
+     - ``rst_n``
+     - ``clk`` edge 4 (unknown before it at power-up)
+     - valid only with ``ctx_valid``
+   * - ``ctx_data``
+     - ``rst_n``
+     - the first context beat
+     - valid only with ``ctx_valid``
+   * - ``scan_out``
+     - any
+     - not defined outside shift
+     - the chains' last flops
+
+The stream outputs follow ``rst_n`` through its two-stage synchronizer and the
+port registers, so while ``rst_n`` is low at power-up ``node_ready``,
+``pt_ready`` and ``ctx_valid`` are unknown for the first two ``clk`` edges.
+Keep the geometry coder and the frame reader in reset, or their valid low,
+until the block's third ``clk`` edge with ``rst_n`` low. A beat that they
+transfer in those edges of a reset in mid-traffic is discarded.
+
 Where requests meet
 ===================
 

@@ -302,8 +302,13 @@ synchronized, active-high reset of ``hclk``. In the ``clk`` domain the
 synchronizer's output is ``port_reset``, which clears only the registers that
 drive ``node_ready``, ``pt_ready`` and ``ctx_valid``, and a register copy of it
 is ``core_reset`` for the rest of the core. The port registers therefore fall
-at the edge at which ``core_reset`` rises, so no port accepts a transfer while
-the logic behind it is in reset.
+at the edge at which ``core_reset`` rises, the third rising ``clk`` edge after
+``rst_n`` falls, so no port accepts a transfer while the logic behind it is in
+reset. On the bus side ``hreadyout`` is ``!(data_phase && bus_reset &&
+hresetn)``, so it is high as soon as ``hresetn`` is low, with no clock edge,
+although the data phase and ``bus_reset`` power up unknown. The interface
+description (section Resets) gives the edge from which every output is
+defined.
 
 .. list-table::
    :header-rows: 1
