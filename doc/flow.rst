@@ -15,9 +15,14 @@ with the ``klayout`` module, which the GDS merge needs.
 Running the flow
 ================
 
-``make`` builds the hand-off views and every stage before them. The targets
-run in the order below. Databases and DEF files go to ``build/layout``,
-stage reports to ``build/layout/reports`` and views to ``build/views``.
+``make`` builds the hand-off views of release 1.1 and every stage before
+them. Release 1.1 is release 1.0's final layout with one functional ECO
+(section Functional ECO), so the stages from ``synth`` to ``finish`` in the
+table below first run in ``build/release-1.0`` on release 1.0's RTL and
+constraints (``make release-1.0``). The ECO then writes ``build/layout/eco.odb``,
+and ``finish`` and the targets after it run on that as below. Databases and
+DEF files go to ``build/layout``, stage reports to ``build/layout/reports``
+and views to ``build/views``.
 
 ==================  ===========================  =====================================
 Target              Script                       Writes
@@ -31,7 +36,9 @@ Target              Script                       Writes
                                                  SPEF of each corner, guides), congestion,
                                                  router and antenna reports
 (extraction)        ``flow/extract.tcl``         ``route_rcx.spef``, ``route_rcx.figures``
-``eco``             ``flow/eco.tcl``             ``eco.odb``, ``eco_before.*``, ``eco.figures``
+``eco``             ``flow/eco.tcl`` (1.0),      ``eco.odb``, ``eco_before.*``, ``eco.figures``
+                    ``flow/functional_eco.tcl``  (1.0); ``eco.odb``, ``eco_changes.txt``,
+                    (1.1)                        ``eco.figures`` (1.1)
 ``finish``          ``flow/finish.tcl``          ``final.odb``, ``final.gds``, ``final.v``,
                                                  ``ogp.v``, ``ogp_power.v``, ``ogp.lef``
 (extraction)        ``flow/extract.tcl``         ``build/views/ogp.spef``, ``final_rcx.figures``
@@ -46,6 +53,8 @@ Target              Script                       Writes
                     ``flow/fit_rc.py``           ``correlation_report.txt``
 ``refit-rc``        ``flow/fit_rc.py``           ``build/figures/layer_rc_fitted.tcl``
 ``layer-moves``     ``flow/layer_moves.py``      ``reports/layer_moves.txt``
+``eco-timing``      ``flow/eco_timing.tcl``      ``build/figures/eco_timing.txt``
+``eco-picture``     ``flow/eco_picture.tcl``     ``build/layout/eco_area.png``
 ``signoff``         the sign-off command         ``build/signoff/ogp``
 ``ci``              the checks of every landing  a folder for each check
 ==================  ===========================  =====================================
@@ -54,11 +63,12 @@ Every layout stage also writes a DEF beside its database, and keeps its
 log as ``build/layout/STAGE.log``. The two extractions have no target of
 their own, and are made when the ECO stage or the final report needs them.
 
-``signoff`` builds the views, the figures, the scan shift and the four-state
-check before it runs the sign-off command. The ``figures`` target runs every
-check and fails at the end if any missed. While the capacitance correlation
-is missed, ``make signoff`` therefore stops there, and you run ``signoff run
-signoff/ogp.toml`` yourself once the other prerequisites are built.
+``signoff`` builds the views, both pictures, the ECO timing, the scan shift,
+the four-state checks, the power-up check and the path report. It then runs
+the figures, the sign-off command and the view checks, each even if one
+before it failed, and exits non-zero if any did. While the capacitance
+correlation is missed, ``make signoff`` therefore ends non-zero after running
+everything.
 
 From the floorplan on, every stage depends on a stamp, ``STAGE.inputs``,
 which holds the SHA-256 of each file that the stage reads, the earlier
@@ -311,6 +321,30 @@ the earlier stages do, and legalizes. It then compares every instance's
 cell, location, orientation and nets with those before the repair, removes
 the wires of the nets that changed and of no others, refills the rows and
 routes those nets again.
+
+Functional ECO
+==============
+
+Release 1.0's RTL and constraints are ``eco/release-1.0.patch``, the reverse
+of the change, applied to copies in ``build/release-1.0``. Its netlist and
+layout are built there by the unchanged stages, and come out byte for byte
+as released. ``make release-1.0-views`` adds that release's hand-off views.
+
+``flow/functional_eco.tcl`` reads release 1.0's final database, finds the
+cells to change from the ports, checks that the ready logic starts at the
+bus side's data phase and reset synchronizer, and adds its two gates. It
+locks every released cell, frees fill beside the ready buffer, legalizes the
+new gates there and puts the rest of the fill back as it was. Only the nets
+whose pins changed are unrouted before the router runs. The stage writes
+``eco.odb``, ``eco_changes.txt`` (every cell and net it touched) and the
+router's figures, and takes under a minute.
+
+``make eco-timing`` times release 1.0 and release 1.1 in both modes at SS,
+TT and FF, a session each, and fails on any miss after the ECO. ``make
+eco-picture`` draws the changed area with only the rerouted nets' wires. The
+sign-off configuration's ``[frozen]`` table holds the result to release
+1.0's final DEF. The placement checks and the capacitance correlation read
+release 1.0's placement and route stage, which the ECO does not repeat.
 
 Moving the flow to a new block
 ==============================
