@@ -27,15 +27,21 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff_coverage
 
 # Constraints and taps on the placed design
-# Release 1.1 keeps release 1.0's placement, so both checks read that.
+# Release 1.1 keeps release 1.0's placement, which the floorplan check reads.
+# Its constraints time a path that only the ECO adds, so the early run reads
+# the ECO's database, where the new gates were placed.
 ifeq ($(RELEASE),1.0)
 PLACED := place
+EARLY := place
+EARLY_DEF := $(LAYOUT_DIR)/place.def
 else
 PLACED := release-1.0
+EARLY := eco
+EARLY_DEF := $(LAYOUT_DIR)/eco.def
 endif
 
-early: $(PLACED)
-	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DIR)/place.def --out build/signoff_early
+early: $(EARLY)
+	$(SIGNOFF) run $(CONFIG) --early $(EARLY_DEF) --out build/signoff_early
 
 # Floorplan, scan and routed layout checks, each also shown failing on a bad copy
 check-floorplan: $(PLACED)
