@@ -105,8 +105,13 @@ test: ci
 # A missed figure of the project's own still fails the target, but only after
 # the sign-off command has run on the same layout. The views are then held to
 # that run's figures.
-signoff: views final-picture eco-picture eco-timing scan-shift four-state four-state-bench power-up paths
-	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) || status=1; \
+# The synthesized netlist of the RTL is the equivalence reference, which the
+# ECO's layout does not need. SIGNOFF_FLAGS=--record writes the run's figures
+# to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: build/synth/ogp.v views final-picture eco-picture eco-timing scan-shift four-state four-state-bench power-up paths
+	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a figure or the sign-off run failed, see above"; fi; exit $$status
 
