@@ -244,3 +244,47 @@ and macros.
      - 0
      - 10,845 um2
      - ``signoff.rst``
+   * - eco-1
+     - ``e1997af``
+     - 7
+     - functional ECO on release 1.0's final database, timing of both releases in every mode and corner
+     - +14.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 10,845 um2
+     - ``eco.rst``
+   * - signoff-9
+     - ``b38aad1``
+     - 7
+     - ``make signoff`` from an empty build folder on release 1.1; FAIL: no synthesized netlist of the new RTL, three recorded figures moved by the new bound
+     - +14.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 10,845 um2
+     - ``signoff.rst``
+   * - signoff-10
+     - ``4a889bf``
+     - 7
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder on release 1.1, PASS, frozen check 6 of 6; correlation missed
+     - +14.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 10,845 um2
+     - ``signoff.rst``, ``eco.rst``
+   * - release-2
+     - ``4a889bf``
+     - 7
+     - ``signoff run --release`` on signoff-10's layout and record
+     - +14.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 10,845 um2
+     - ``signoff.rst``

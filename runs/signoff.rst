@@ -278,3 +278,73 @@ command does not judge, so the release verdict does not cover that target:
 the design stays not signed off for it. The number of compare points left to
 random cycles was 138 in signoff-7 and release-1 and 270 in signoff-8 for
 the same netlist; the cause was not traced.
+
+signoff-9, signoff-10 and release-2
+====================================
+
+These are the runs of release 1.1, the functional ECO of ``runs/eco.rst``,
+each on a clean checkout with the locked limits copied in and an empty build
+folder. ``make signoff`` now rebuilds release 1.0 from its reverse patch,
+runs the ECO on its final database and then builds and checks release 1.1.
+
+signoff-9 (``b38aad1``) rebuilt release 1.0 byte for byte (its final DEF
+equals the released one) and gave the ECO of eco-1: 2 cells added and 4 nets
+rerouted. It took 97 minutes with eight threads, beside a CI run. The
+sign-off run failed::
+
+    PASS  frozen       6 of 6 items passed, 456 s
+    PASS  rtl          7 of 7 items passed, 709 s
+            note: not a full proof: 138 of 39945 compare points rest on 20000 random cycles (u_mc.s2_high[10], u_mc.s2_high[11], u_mc.s2_high[12] and 135 more)
+    FAIL  record       19 of 23 items passed, 0 s
+            fail measured: 1 recorded figures were not measured: synth_cells
+            fail excepted_endpoints: 3494, recorded as 3488 (within 0.02)
+            fail exceptions: 20, recorded as 18 (within 0.02)
+            fail max_delays_ns: 36.727, recorded as 12.727 (within 0.255)
+    SIGNOFF FAIL ogp (not signed off): 26 passed; failed: gatesim, size, equiv, record; not applicable: antenna, rebuilt, levels, faults
+
+``gatesim``, ``size`` and ``equiv`` stopped with ``files.synth: there is no
+file build/synth/ogp.v``. Release 1.1's layout starts from release 1.0's
+netlist, so nothing in ``make signoff`` built the new RTL's synthesized
+netlist, the equivalence reference. ``make signoff`` now builds it
+(``4a889bf``). Three recorded figures moved because release 1.1's
+constraints add the bound from ``hresetn`` to ``hreadyout`` in each mode: two
+more exceptions, six more excepted endpoints, and 24 ns more of maximum
+delay (4 ns in the functional mode and 20 ns in shift). Every other figure,
+slack and drop equals release 1.0's. The release is therefore recorded anew,
+with ``--record``, in signoff-10. The project's own checks of signoff-9 all
+passed except the correlation, which read 60.3% within 10% and +1.20% again,
+measured on release 1.0's route stage.
+
+signoff-10 (``4a889bf``) is ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean checkout, which records release 1.1's figures in ``runs/signoff.csv``.
+It took 97 minutes with eight threads, the sign-off run 38 of them,
+and gave SIGNOFF PASS with 29 checks::
+
+    PASS  frozen       6 of 6 items passed, 597 s
+    PASS  gatesim      24 of 24 items passed, 724 s
+    PASS  rtl          7 of 7 items passed, 891 s
+    PASS  ir           2 of 2 items passed, 1281 s
+    PASS  sdc          21 of 21 items passed, 2052 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS ogp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record check is not applicable in a recording run. The frozen check
+counted 2 cells added, none removed, resized or moved, and 4 nets rerouted.
+``rtl`` left 138 compare points to random cycles, as release-1 did, with
+``patience = 4``. Against release 1.0's record, six figures changed: the
+three of the constraint above, ``synth_cells`` (60,203 to 59,314, the new
+RTL's netlist), ``cell_area_um2`` (10,844.7 to 10,844.9) and
+``wire_length_um`` (569,063 to 569,066). Setup +14.2 ps at SS, hold +4.4 ps
+at FF, shift setup +6.48 ns, the drop (1.12% on VSS) and the power
+(170.7 mW) are release 1.0's. The project's own checks passed except the
+correlation (60.3% within 10%, +1.20%), so ``make signoff`` ended non-zero
+as it must while that row stands: the ECO timing of both releases, both
+pictures, the scan shift through 16 chains with its bad inputs, the
+four-state check, all twelve runs in four states, the 16 power-up seeds, the
+path report with its bad inputs, the SLVT share (7.3%), the macros' clock
+(10.5 ps) and the view checks with their bad inputs (4 constraint slacks
+within 1.0 ps, 60 Liberty group slacks within 3.0 ps).
+
+release-2 is ``signoff run signoff/ogp.toml --release`` in the same
+checkout, on signoff-10's layout and record, written to its own folder:
+RELEASE2_LINES

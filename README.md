@@ -10,85 +10,133 @@ is one flat level, `ogp`, in ASAP7 at 1.375 GHz, with 18 SRAM macros.
 
 ![Routed layout](runs/images/final.png)
 
-The picture shows the final routed layout of run signoff-6: the store macros in
-one row along the south edge, the staging macros in column 0 at the west, the
-lookup, builder and context logic above the macro row, and the three streams'
-pins on the north edge.
+The picture shows the final routed layout of run signoff-6, which releases 1.0
+and 1.1 share: the store macros in one row along the south edge, the staging
+macros in column 0 at the west, the lookup, builder and context logic above the
+macro row, and the three streams' pins on the north edge. Release 1.1 adds two
+cells beside the `hreadyout` pin on the west edge (`runs/eco.rst`).
+
+## Release 1.1
+
+Release 1.1 is the files of commit `4a889bf`. Commits after it add only
+documents and the records of its release runs, `runs/signoff.csv` among them. It fixes one defect of release
+1.0 at the register interface: `hreadyout` could power up low and stay low for
+up to four `hclk` cycles while `hresetn` was low, where the bus protocol and
+the interface description ask for it high in reset. It is now high whenever
+`hresetn` is low, from power-up and without a clock edge. The fix was made as a
+real block's fix is made once its layout is signed off: two gates added to
+release 1.0's routed database by a scripted ECO stage, with no released cell
+moved, resized or removed.
+
+What changed since release 1.0:
+
+- RTL: `hreadyout` is `!(data_phase && bus_reset && hresetn)` (`17506f7`). No
+  other RTL line changed.
+- Constraints: both modes bound the new path from `hresetn` to `hreadyout` to
+  two `hclk` periods with the port budgets counted, and the testbench asserts
+  at every release of `hresetn` that its rising edge never switches
+  `hreadyout`.
+- Tests: every testbench run checks `hreadyout` from time zero at every reset;
+  `make four-state-bench` runs all twelve runs in the four-state simulator and
+  `make power-up` runs the `registers` run from 16 random power-up states.
+  Release 1.0 fails both (12 of 12 runs, 6 of 16 seeds), release 1.1 passes.
+- Flow: `make` builds release 1.1. Release 1.0's netlist and layout are rebuilt
+  byte for byte from `eco/release-1.0.patch`, the reverse of the change, and
+  `flow/functional_eco.tcl` makes the change on its final database.
+- Views: the abstract is unchanged, each Liberty view has a new combinational
+  arc from `hresetn` to `hreadyout`, and the netlists hold the two new cells
+  (integration notes, section ECO notice).
+- Sign-off: `signoff/ogp.toml` holds the layout to release 1.0's final DEF in
+  a `[frozen]` table (ports, placement, pins, pin order, outline and clock
+  tree), and gives every tool four times its time limit.
+
+The design is **not signed off**, as for release 1.0: the capacitance
+correlation before routing, one of the requirements' targets, is missed, and it
+stands in `signoff/pending` with its figure, cause and every attempt, measured
+on release 1.0's route stage, which the ECO starts from.
+
+Release 1.1 was built and judged on clean checkouts with the locked limits
+copied in and an empty build folder (`runs/signoff.rst`):
+
+- signoff-9 (`b38aad1`): `make signoff` rebuilt release 1.0 byte for byte and
+  made the ECO, but the sign-off run failed. Nothing in `make signoff` built
+  the new RTL's synthesized netlist, the equivalence reference, so `gatesim`,
+  `size` and `equiv` could not run, and the record check found three figures
+  moved by the new constraint (exceptions 18 to 20, excepted endpoints 3,488
+  to 3,494, maximum delays 12.727 to 36.727 ns). `4a889bf` builds the netlist.
+- signoff-10 (`4a889bf`): `make signoff SIGNOFF_FLAGS=--record`, 97
+  minutes with eight threads: SIGNOFF PASS with 29 checks, the frozen check
+  among them (2 cells added, none removed, resized or moved, 4 nets
+  rerouted). It wrote `runs/signoff.csv` anew with release 1.1's figures.
+  Every project check passed except the correlation, so the target ended with
+  a non-zero exit, as it must while that row stands in `signoff/pending`.
+- release-2: `signoff run signoff/ogp.toml --release` on signoff-10's layout,
+  RELEASE2_TEXT
+
+Every slack, drop, power and area figure of release 1.1 equals release 1.0's.
+Figures marked (est.) rest on the macros' typical-only timing views or on the
+specification's macro powers.
 
 ## Release 1.0
 
-Release 1.0 is the first hand-off of the block and its flow: the files of commit
-`c186fd2`. Commits after it add only the records of its two release runs and
-name them here. The sign-off command passes on its layout, but the design is
-**not signed off**: the capacitance correlation before routing, one of the
-requirements' targets, is missed, and it stands in `signoff/pending` with its
-figure, its cause and every attempt. The RTL is frozen at commit `4343e74`.
-
-The release was built and judged on a clean checkout of `c186fd2` with the
-locked limits copied in and an empty build folder:
-
-- signoff-8: `make signoff`, rebuilding everything from synthesis, running the
-  project's own checks and then the whole sign-off run. SIGNOFF PASS with 29
-  checks, the record check (24 of 24 against `runs/signoff.csv`) among them.
-  Every project check passed except the correlation, so the target ended with a
-  non-zero exit, as it must while that row stands in `signoff/pending`. It took
-  103 minutes with eight threads (signoff-7 took 51 minutes on an earlier
-  machine).
-- release-1: `signoff run signoff/ogp.toml --release` on the layout that
-  signoff-8 built, 36 minutes. SIGNOFF PASS with 29 checks and exit 0. The pending list's
-  correlation row has a key of the project's own, which the sign-off command
-  does not judge.
-
-Every figure of signoff-8 and release-1 is equal to those of signoff-6 (`09d52be`,
-which wrote `runs/signoff.csv`) and signoff-7 (`774381a`), which built the same
-layout. Figures marked (est.) rest on the macros' typical-only timing views or on
-the specification's macro powers. `runs/signoff.rst` holds the report lines and
-`runs/README.rst` the table of runs.
+Release 1.0 is the files of commit `c186fd2`. It was built and judged on a clean
+checkout with the locked limits copied in and an empty build folder: signoff-8
+(`make signoff`, 103 minutes) and release-1 (`signoff run signoff/ogp.toml
+--release`, 36 minutes) both gave SIGNOFF PASS with 29 checks
+(`runs/signoff.rst`).
 
 ## Targets and results
 
 | Target | Bound | Result | Run |
 | --- | --- | --- | --- |
-| Core clock `clk` at SS, 0.63 V, 100 C, setup | 727 ps, 25 ps uncertainty | +14.2 ps | signoff-8 (`c186fd2`) |
-| Hold at FF (also at SS and TT) | 8 ps uncertainty | +4.4 ps at FF, +19.4 ps at SS, +12.8 ps at TT | signoff-8 (`c186fd2`) |
-| Fabric clock `hclk` at SS, setup | 2.0 ns, 60 ps uncertainty | +479.9 ps (register to `hrdata`) | signoff-8, `make paths` |
-| `hclk` hold at FF | 8 ps uncertainty | +6.8 ps (`hwdata` to a register) | signoff-8, `make paths` |
-| Scan shift at 100 MHz | 10 ns | +6.48 ns setup, +4.4 ps hold; 16 chains shift through in simulation | signoff-8 |
-| Node and context ports | 290 ps outside | node in +86.4 ps setup, +4.4 ps hold; context out +83.9 ps, `ctx_ready` +37.6 ps setup, +27.3 ps hold; `node_ready` +193.6 ps | signoff-8, `make paths` |
-| Point stream ports | 360 ps outside | `pt_valid` +40.8 ps setup, `pt_data` +10.6 ps hold; `pt_ready` +113.9 ps | signoff-8, `make paths` |
-| AHB-Lite ports | 1.0 ns outside on `hclk` | `hwdata` +582.4 ps setup, +6.8 ps hold; `hrdata` +479.9 ps | signoff-8, `make paths` |
-| Scan ports, shift mode | 3 ns outside | `scan_in` +6,726.9 ps setup, +9.2 ps hold; `scan_out` +6,649.4 ps | signoff-8, `make paths` |
-| Skew at the port registers | 36 ps (`clk`), 100 ps (`hclk`) | 6.9 ps (`clk`, SS) and 3.4 ps (`hclk`, FF), the worst corners | signoff-8 |
-| Bank arbitration to macro address, SS | met in the cycle won | +22.8 ps (est.), 82.7 um, mostly M3, M4 and M2 | signoff-8, `make paths` |
-| Arbitration to macro enable, SS | same cycle | +50.3 ps (est.), 189.2 um, mostly M6, M7 and M4 | signoff-8, `make paths` |
-| Macro read data to lane return register, SS | one cycle | +160.2 ps (est.), 75.3 um, mostly M2, M6 and M5 | signoff-8, `make paths` |
-| Any start into the lane return register, SS | one cycle | +85.7 ps, 233.8 um, mostly M6, M5 and M3 | signoff-8, `make paths` |
-| Builder write into the store, SS | one cycle | +47.5 ps (est.), 258.2 um, mostly M6, M4 and M7 | signoff-8, `make paths` |
-| Clear write into the store, SS | one cycle | +44.1 ps (est.), 227.5 um, mostly M6, M4 and M5 | signoff-8, `make paths` |
-| Lookup lanes | 3 to 7, planned 6 | 7 | signoff-8, bench |
-| Sustained rate | two thirds of the lanes, 4.67 nodes per cycle | 5.036 nodes per cycle | signoff-8, test=workload |
-| Node in to contexts out | at most 10 cycles | 8 | signoff-8, test=latency |
-| Point rate | one point per three cycles | 2.998 cycles per point, 2.997 on the pipe tiles | signoff-8, test=points, test=tiles |
-| SLVT share | at most 35% of instances | 7.3% | signoff-8 |
-| Outline and utilization | about 2:1, long side north, 62% at the start | 266.44 x 133.11 um core, 62.1% at the floorplan, 64.9% final | signoff-8 |
-| Die area goal | at most 37,300 um2 | 37,210 um2 | signoff-8 |
-| North pins | about 840, in the coder's order, M5 and M7 | 848 (424 on M5, 424 on M7), order checked | signoff-8, floorplan check |
-| Layers | signals M1 to M7, power M8 and M9 | no signal above M7, supply pins on M8 and M9 only | signoff-8 |
-| Static IR drop | 2% per rail | 1.00% VDD (7.01 mV), 1.12% VSS (7.87 mV) (est.) | signoff-8 |
-| Power on the workload at TT | none stated | 170.7 mW (est.) | signoff-8 |
-| Long nets, global-route capacitance within 10% of OpenRCX | 90% of nets over 20 um | **60.3%, missed**; 64.7% the best of any run (closure-3) | signoff-8, `make figures` |
-| Long nets, median difference | within 3% | +1.20% | signoff-8, `make figures` |
-| Each stage's WNS less its margin against extracted WNS | at most 15 ps better | placement 6.2 ps, clock tree 5.0 ps, global route 10.6 ps worse | signoff-8, `make figures` |
-| Macro clock against the lane flops | within 15 ps (plan) | 10.5 ps | signoff-8, `make figures` |
-| DRC, LVS, router | no class beyond a stock block's | none; 58,762 markers in 17 rules that stock blocks break are not judged | signoff-8 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | signoff-8 |
-| Coverage | 90% of lines and branches | 99.8% and 99.4% | signoff-8 |
+| Core clock `clk` at SS, 0.63 V, 100 C, setup | 727 ps, 25 ps uncertainty | +14.2 ps | signoff-10 (`4a889bf`) |
+| Hold at FF (also at SS and TT) | 8 ps uncertainty | +4.4 ps at FF, +19.4 ps at SS, +12.8 ps at TT | signoff-10 (`4a889bf`) |
+| `hreadyout` while `hresetn` is low | high, from power-up | high from the moment `hresetn` falls; 12 of 12 four-state runs and 16 of 16 random power-up states pass | signoff-10, `make four-state-bench`, `make power-up` |
+| `hresetn` to `hreadyout` | two `hclk` periods, port budgets counted | +1,728.5 ps at SS, arriving 1,271.5 ps after the launch against 3,000 ps; +13,729.2 ps in shift | signoff-10, `make eco-timing` |
+| ECO on release 1.0's layout | no released cell moved, resized or removed; ports, pins, outline and clock tree kept | 2 cells added, 0 removed, resized or moved, 4 nets rerouted; the frozen check passes 6 of 6 items | signoff-10 |
+| Fabric clock `hclk` at SS, setup | 2.0 ns, 60 ps uncertainty | +479.9 ps (register to `hrdata`) | signoff-10, `make paths` |
+| `hclk` hold at FF | 8 ps uncertainty | +6.8 ps (`hwdata` to a register) | signoff-10, `make paths` |
+| Scan shift at 100 MHz | 10 ns | +6.48 ns setup, +4.4 ps hold; 16 chains shift through in simulation | signoff-10 |
+| Node and context ports | 290 ps outside | node in +86.4 ps setup, +4.4 ps hold; context out +83.9 ps, `ctx_ready` +37.6 ps setup, +27.3 ps hold; `node_ready` +193.6 ps | signoff-10, `make paths` |
+| Point stream ports | 360 ps outside | `pt_valid` +40.8 ps setup, `pt_data` +10.6 ps hold; `pt_ready` +113.9 ps | signoff-10, `make paths` |
+| AHB-Lite ports | 1.0 ns outside on `hclk` | `hwdata` +582.4 ps setup, +6.8 ps hold; `hrdata` +479.9 ps | signoff-10, `make paths` |
+| Scan ports, shift mode | 3 ns outside | `scan_in` +6,726.9 ps setup, +9.2 ps hold; `scan_out` +6,649.4 ps | signoff-10, `make paths` |
+| Skew at the port registers | 36 ps (`clk`), 100 ps (`hclk`) | 6.9 ps (`clk`, SS) and 3.4 ps (`hclk`, FF), the worst corners | signoff-10 |
+| Bank arbitration to macro address, SS | met in the cycle won | +22.8 ps (est.), 82.7 um, mostly M3, M4 and M2 | signoff-10, `make paths` |
+| Arbitration to macro enable, SS | same cycle | +50.3 ps (est.), 189.2 um, mostly M6, M7 and M4 | signoff-10, `make paths` |
+| Macro read data to lane return register, SS | one cycle | +160.2 ps (est.), 75.3 um, mostly M2, M6 and M5 | signoff-10, `make paths` |
+| Any start into the lane return register, SS | one cycle | +85.7 ps, 233.8 um, mostly M6, M5 and M3 | signoff-10, `make paths` |
+| Builder write into the store, SS | one cycle | +47.5 ps (est.), 258.2 um, mostly M6, M4 and M7 | signoff-10, `make paths` |
+| Clear write into the store, SS | one cycle | +44.1 ps (est.), 227.5 um, mostly M6, M4 and M5 | signoff-10, `make paths` |
+| Lookup lanes | 3 to 7, planned 6 | 7 | signoff-10, bench |
+| Sustained rate | two thirds of the lanes, 4.67 nodes per cycle | 5.036 nodes per cycle | signoff-10, test=workload |
+| Node in to contexts out | at most 10 cycles | 8 | signoff-10, test=latency |
+| Point rate | one point per three cycles | 2.998 cycles per point, 2.997 on the pipe tiles | signoff-10, test=points, test=tiles |
+| SLVT share | at most 35% of instances | 7.3% | signoff-10 |
+| Outline and utilization | about 2:1, long side north, 62% at the start | 266.44 x 133.11 um core, 62.1% at the floorplan, 64.9% final | signoff-10 |
+| Die area goal | at most 37,300 um2 | 37,210 um2 | signoff-10 |
+| North pins | about 840, in the coder's order, M5 and M7 | 848 (424 on M5, 424 on M7), order checked | signoff-10, floorplan check |
+| Layers | signals M1 to M7, power M8 and M9 | no signal above M7, supply pins on M8 and M9 only | signoff-10 |
+| Static IR drop | 2% per rail | 1.00% VDD (7.01 mV), 1.12% VSS (7.87 mV) (est.) | signoff-10 |
+| Power on the workload at TT | none stated | 170.7 mW (est.) | signoff-10 |
+| Long nets, global-route capacitance within 10% of OpenRCX | 90% of nets over 20 um | **60.3%, missed**; 64.7% the best of any run (closure-3) | signoff-10, `make figures` |
+| Long nets, median difference | within 3% | +1.20% | signoff-10, `make figures` |
+| Each stage's WNS less its margin against extracted WNS | at most 15 ps better | placement 6.2 ps, clock tree 5.0 ps, global route 10.6 ps worse | signoff-10, `make figures` |
+| Macro clock against the lane flops | within 15 ps (plan) | 10.5 ps | signoff-10, `make figures` |
+| DRC, LVS, router | no class beyond a stock block's | none; 58,762 markers in 17 rules that stock blocks break are not judged | signoff-10 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | signoff-10 |
+| Coverage | 90% of lines and branches | 99.8% and 99.4% | signoff-10 |
 
 The port and bank path figures
 come from `make paths` on the final layout and its OpenRCX extraction, with the
 sign-off constraints, and `runs/paths.rst` gives the reports.
 
 ## What is closed and what is open
+
+Closed in release 1.1: `hreadyout` high whenever `hresetn` is low, from
+power-up, with its failing runs, the ECO on release 1.0's layout and its
+frozen check, and the edge from which each output is defined in reset
+(interface description, section Resets).
 
 Closed in release 1.0: the RTL, testbench and reference model; the constraints
 of both modes; synthesis, scan, floorplan, power grid, placement, clock tree,
@@ -115,22 +163,26 @@ Open, with their reasons:
   the GDS holds the two macro cells empty.
 - The kit has no antenna rules, so the antenna check has nothing to judge.
 - The sign-off DRC deck ran on 79 of the die's 392 windows, the default draw.
-- Equivalence with the RTL rests on 20,000 random cycles for 138 of 39,945
-  compare points in release-1 and signoff-7 and for 270 in signoff-8, on the
-  same netlist (registers of the motion compensation, `u_mc.s2_high` among
-  them; why the count differs between runs was not traced); the rest is
-  proved, and the final netlist is proved equal to the synthesized one.
-- In the four-state simulator the `points` and `registers` runs fail their
-  power-up check on `hreadyout`, which stays unknown for about 12 `hclk` cycles
-  of reset there; the project's own four-state check passes.
+- Equivalence with the RTL leaves 138 of 39,945 compare points to 20,000
+  random cycles: middle bits of the motion compensation's products
+  (`u_mc.s2_low`, `u_mc.s2_middle`, `u_mc.s2_high`) and the sign of its rounded
+  sum, which the check's last proof step gives up on after 3,000 conflicts,
+  because synthesis rebuilds the multipliers. signoff-8 left 270, because that
+  step reached its time limit under load; `patience = 4` now lets it finish.
+  The project's own proof through the synthesis stages covers these registers
+  (`doc/verification.rst`, section Equivalence with the RTL).
+- At power-up `node_ready`, `pt_ready` and `ctx_valid` are unknown for the
+  first two `clk` edges with `rst_n` low and fall at the third, which the
+  interface description now states. The RTL was not changed for it, because a
+  gate from `rst_n` on three north-edge outputs is no small change, and the
+  integration notes ask you to hold the sources off until then.
 - A pipe tile whose staging FIFO starts full and whose points each write two
   words into one bank may take about four cycles a point, by a cycle model
   only; no run builds such a tile.
 - The reset ports' timing through the Liberty views is not judged, because a
   view turns their one-period bound into a setup arc (`doc/integration.rst`).
 
-Sign-off marks five checks not applicable: `frozen` (no ECO configuration),
-`antenna` (no rules in the kit), `rebuilt` (no view is rebuilt from another
+Sign-off marks four checks not applicable: `antenna` (no rules in the kit), `rebuilt` (no view is rebuilt from another
 level), `levels` (one level) and `faults` (no fault list).
 
 ## Using the repository
@@ -139,24 +191,32 @@ The test command, which CI runs on every landing, is:
 
     bash .ci/run
 
-It runs `make ci`: the testbench, mutants, coverage and the four-state check
-through the sign-off command, synthesis, floorplan and placement with the early
-sign-off run and the floorplan check, routing to the final layout with the routed
-layout check, the scan shift through every chain, and the equivalence of the
-final netlist with the RTL. It takes about 15 minutes. Other targets:
+It runs `make ci`: the testbench, mutants and coverage through the sign-off
+command, the four-state check, every testbench run in four states and the
+random power-up case, release 1.0's synthesis, placement and routing with the
+floorplan check, the ECO to release 1.1's final layout with the early sign-off
+run and the routed layout check, the scan shift through every chain, and the
+equivalence of the final netlist with the RTL. On a clean clone of
+`47f8d57` with an empty home folder it passed in 37 minutes on this machine,
+beside a sign-off run. Other targets:
 
 | Command | What it builds |
 | --- | --- |
-| `make synth` | the synthesized netlist and its cell counts by unit |
-| `make place` | floorplan, scan, power grid and placement |
-| `make finish` | clock tree, routing, ECO, GDS, netlists, abstract and SPEF |
-| `make views` | the hand-off views, Liberty for each mode and corner included |
+| `make` or `make views` | release 1.1: its hand-off views and everything before them |
+| `make synth` | release 1.1's synthesized netlist, the equivalence reference, and its cell counts by unit |
+| `make release-1.0` | release 1.0's netlist, layout and parasitics in `build/release-1.0`, from `eco/release-1.0.patch` |
+| `make release-1.0-views` | release 1.0's hand-off views in `build/release-1.0/views` |
+| `make eco` | the functional ECO on release 1.0's final database (`runs/eco.rst`) |
+| `make finish` | release 1.1's GDS, netlists, abstract and SPEF |
+| `make eco-timing` | setup and hold of both releases in every mode and corner |
+| `make eco-picture` | the area that the ECO changed |
+| `make four-state-bench`, `make power-up` | every testbench run in four states, and the random power-up case |
 | `make check-views` | the abstract against the final DEF, each SDC alone against sign-off, each Liberty view in a test top |
 | `make paths` | the slack, routed length and layers of the bank paths and every port group, in `build/figures/paths.txt` |
 | `make figures` | SLVT share, macro clock, the correlation report and an RC refit |
 | `make refit-rc` | a per-layer RC table fitted to OpenRCX of the final layout |
 | `make layer-moves` | where the router leaves the planned layers |
-| `make signoff` | everything from the netlist up, the project's own checks, then the whole sign-off run (51 to 103 minutes with eight threads) |
+| `make signoff` | everything from the netlist up, the project's own checks, then the whole sign-off run (97 minutes for release 1.1 with eight threads) |
 | `make model` | the two protocol models (outside CI) |
 
 `make signoff` ends with a non-zero exit while the correlation row stands in
