@@ -347,4 +347,15 @@ within 1.0 ps, 60 Liberty group slacks within 3.0 ps).
 
 release-2 is ``signoff run signoff/ogp.toml --release`` in the same
 checkout, on signoff-10's layout and record, written to its own folder:
-RELEASE2_LINES
+it took 38 minutes and ended with exit 0::
+
+    PASS  frozen       6 of 6 items passed, 568 s
+    PASS  rtl          7 of 7 items passed, 918 s
+    PASS  sdc          21 of 21 items passed, 2248 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS ogp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+As for release 1.0, the correlation row in ``signoff/pending`` has a key of
+the project's own, which the release verdict does not cover, so the design
+stays not signed off for that target.

@@ -71,7 +71,10 @@ copied in and an empty build folder (`runs/signoff.rst`):
   Every project check passed except the correlation, so the target ended with
   a non-zero exit, as it must while that row stands in `signoff/pending`.
 - release-2: `signoff run signoff/ogp.toml --release` on signoff-10's layout,
-  RELEASE2_TEXT
+  38 minutes: SIGNOFF PASS with 30 checks, the record check (24 of 24 against
+  the new `runs/signoff.csv`) and the frozen check among them, and exit 0.
+  The correlation row has a key of the project's own, which the sign-off
+  command does not judge.
 
 Every slack, drop, power and area figure of release 1.1 equals release 1.0's.
 Figures marked (est.) rest on the macros' typical-only timing views or on the
