@@ -14,7 +14,7 @@ export LAYOUT_DIR VIEW_DIR
 STAGE_INPUTS := flow/stage.tcl flow/settings.tcl flow/margins.tcl flow/layer_rc.tcl tools/estimate.tcl tools/route_settings.tcl \
 	build/tech/kit.tcl $(SDC_FILE) /opt/signoff/sdc.tcl
 
-.PHONY: cts route eco release-1.0 release-1.0-views eco-timing eco-picture finish final-report final-picture views figures
+.PHONY: cts route eco release-1.0 release-1.0-views release-1.1 release-1.1-views eco-timing eco-picture finish final-report final-picture views figures
 
 # The stamp and stage macros come from tools/layout.mk, included first.
 
@@ -58,20 +58,61 @@ $(LAYOUT_DIR)/reports/route_rcx.spef: $(LAYOUT_DIR)/reports/route_rcx.inputs
 	$(call extract_layout,$(LAYOUT_DIR)/route.def,$@,$(LAYOUT_DIR)/reports/route_rcx.figures,$(LAYOUT_DIR)/route_rcx.log)
 
 # Releases
-# Release 1.1, the default, is release 1.0's final layout with the functional
-# ECO. RELEASE=1.0 builds a layout by the whole flow, as release 1.0 was
-# built, and is how the ECO's start is built in its own folder.
-RELEASE ?= 1.1
+# Release 1.2, the default, is built by the whole flow from the RTL in rtl.
+# Release 1.0 is built the same way from its own netlist, without spares, and
+# release 1.1 is release 1.0's final layout with the functional ECO. Each older
+# release has its own folders under build, and its sources are copies that
+# eco/ patches (tools/tools.mk).
+RELEASE ?= 1.2
+CONSTRAINT_DIR ?= constraints
+export CONSTRAINT_DIR
+
 BASE_LAYOUT_DIR := $(BASE_DIR)/layout
 BASE_VIEW_DIR := $(BASE_DIR)/views
 BASE_MAKE := $(MAKE) --no-print-directory RELEASE=1.0 LAYOUT_DIR=$(BASE_LAYOUT_DIR) VIEW_DIR=$(BASE_VIEW_DIR) \
-	FIGURE_DIR=$(BASE_DIR)/figures NETLIST=$(BASE_DIR)/synth/ogp.v SDC_FILE=$(BASE_DIR)/constraints/ogp_func.sdc
+	FIGURE_DIR=$(BASE_DIR)/figures NETLIST=$(BASE_DIR)/synth/ogp.v SDC_FILE=$(BASE_DIR)/constraints/ogp_func.sdc \
+	CONSTRAINT_DIR=$(BASE_DIR)/constraints SPARE_CELLS=0
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_VIEW_DIR := $(ECO_DIR)/views
+ECO_MAKE := $(MAKE) --no-print-directory RELEASE=1.1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEW_DIR=$(ECO_VIEW_DIR) \
+	FIGURE_DIR=$(ECO_DIR)/figures NETLIST=$(ECO_DIR)/synth/ogp.v SDC_FILE=$(ECO_DIR)/constraints/ogp_func.sdc \
+	CONSTRAINT_DIR=$(ECO_DIR)/constraints SPARE_CELLS=0
 
+# Release 1.0's final layout and parasitics, and its views
+release-1.0: $(BASE_LAYOUT_DIR)/final.odb $(BASE_VIEW_DIR)/$(TOP).spef
+
+release-1.0-views: $(BASE_DIR)/synth/ogp.v
+	$(BASE_MAKE) views
+
+ifneq ($(RELEASE),1.0)
+$(BASE_LAYOUT_DIR)/final.odb: $(BASE_DIR)/synth/ogp.v FORCE
+	$(BASE_MAKE) $@
+
+$(BASE_VIEW_DIR)/$(TOP).spef: $(BASE_LAYOUT_DIR)/final.odb FORCE
+	$(BASE_MAKE) $@
+endif
+
+ifneq ($(RELEASE),1.1)
+
+# Release 1.1's final layout, views, timing against release 1.0 and picture
+release-1.1: $(ECO_DIR)/synth/ogp.v
+	$(ECO_MAKE) $(ECO_LAYOUT_DIR)/final.odb $(ECO_VIEW_DIR)/$(TOP).spef
+
+release-1.1-views: $(ECO_DIR)/synth/ogp.v
+	$(ECO_MAKE) views
+
+eco-timing eco-picture: $(ECO_DIR)/synth/ogp.v
+	$(ECO_MAKE) $@
+
+endif
+
+ifneq ($(RELEASE),1.1)
+
+# Releases 1.0 and 1.2: the whole flow
 ifeq ($(RELEASE),1.0)
-
-# Release 1.0 is built from its own netlist, never from the RTL in rtl
 ifeq ($(NETLIST),build/synth/ogp.v)
 $(error RELEASE=1.0 needs release 1.0's netlist: run make release-1.0 or make release-1.0-views)
+endif
 endif
 
 # Timing ECO on the routed database
@@ -90,18 +131,10 @@ CORRELATION_VIEW_DIR := $(VIEW_DIR)
 
 else
 
-# Release 1.0's final layout and parasitics, each built in its own folder
-release-1.0: $(BASE_LAYOUT_DIR)/final.odb $(BASE_VIEW_DIR)/$(TOP).spef
-
-$(BASE_LAYOUT_DIR)/final.odb: $(BASE_DIR)/synth/ogp.v FORCE
-	$(BASE_MAKE) $@
-
-$(BASE_VIEW_DIR)/$(TOP).spef: $(BASE_LAYOUT_DIR)/final.odb FORCE
-	$(BASE_MAKE) $@
-
-# Release 1.0's hand-off views, which release 1.1 does not need
-release-1.0-views: $(BASE_DIR)/synth/ogp.v
-	$(BASE_MAKE) views
+# Release 1.1 is built from its own netlist, which is the equivalence reference
+ifneq ($(NETLIST),$(ECO_DIR)/synth/ogp.v)
+$(error RELEASE=1.1 needs release 1.1's netlist: run make release-1.1 or make release-1.1-views)
+endif
 
 # Functional ECO on release 1.0's final database
 eco: $(LAYOUT_DIR)/eco.odb
@@ -120,7 +153,8 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.inputs
 eco-timing: $(FIGURE_DIR)/eco_timing.txt
 
 $(FIGURE_DIR)/eco_timing.inputs: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(TOP).spef $(BASE_VIEW_DIR)/$(TOP).spef \
-		flow/eco_timing.tcl build/tech/kit.tcl constraints/ogp_func.sdc constraints/ogp_shift.sdc /opt/signoff/sdc.tcl FORCE
+		flow/eco_timing.tcl build/tech/kit.tcl $(BASE_DIR)/constraints/ogp_func.sdc $(BASE_DIR)/constraints/ogp_shift.sdc \
+		$(CONSTRAINT_DIR)/ogp_func.sdc $(CONSTRAINT_DIR)/ogp_shift.sdc /opt/signoff/sdc.tcl FORCE
 	$(stamp_inputs)
 
 $(FIGURE_DIR)/eco_timing.txt: $(FIGURE_DIR)/eco_timing.inputs
@@ -130,7 +164,7 @@ $(FIGURE_DIR)/eco_timing.txt: $(FIGURE_DIR)/eco_timing.inputs
 		echo $$release $$mode $$corner; done; done; done | \
 	xargs -P 6 -L 1 sh -c 'release=$$0 mode=$$1 corner=$$2; \
 		if [ $$release = 1.0 ]; then layout=$(BASE_LAYOUT_DIR) views=$(BASE_VIEW_DIR) sdc=$(BASE_DIR)/constraints; \
-		else layout=$(LAYOUT_DIR) views=$(VIEW_DIR) sdc=constraints; fi; \
+		else layout=$(LAYOUT_DIR) views=$(VIEW_DIR) sdc=$(CONSTRAINT_DIR); fi; \
 		out=$(FIGURE_DIR)/eco_timing/$${release}_$${mode}_$${corner}; \
 		TIMING_DEF=$$layout/final.def TIMING_SPEF=$$views/$(TOP).spef TIMING_SDC=$$sdc/ogp_$$mode.sdc \
 		TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$$out.txt \
@@ -142,6 +176,14 @@ $(FIGURE_DIR)/eco_timing.txt: $(FIGURE_DIR)/eco_timing.inputs
 	@cat $@.new
 	@if grep -E "^1\.1 .* misses [1-9]" $@.new; then echo "eco_timing: the ECO leaves timing misses"; exit 1; fi
 	@mv $@.new $@
+
+# Picture of the area that the ECO changed, with only its nets' wires
+eco-picture: $(LAYOUT_DIR)/eco_area.png
+
+$(LAYOUT_DIR)/eco_area.png: $(LAYOUT_DIR)/final.odb flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_FILE=$@ $(OPENROAD) -exit -no_init flow/eco_picture.tcl \
+		> $(LAYOUT_DIR)/picture_eco.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture_eco.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/picture_eco.log
 
 # The placement is release 1.0's, and so is the correlation, which is
 # measured at the route stage that the ECO does not repeat
@@ -186,14 +228,6 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
 		> $(LAYOUT_DIR)/picture_final.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture_final.log; exit 1; }
 	@tail -1 $(LAYOUT_DIR)/picture_final.log
 
-# Picture of the area that the ECO changed, with only its nets' wires
-eco-picture: $(LAYOUT_DIR)/eco_area.png
-
-$(LAYOUT_DIR)/eco_area.png: $(LAYOUT_DIR)/final.odb flow/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_FILE=$@ $(OPENROAD) -exit -no_init flow/eco_picture.tcl \
-		> $(LAYOUT_DIR)/picture_eco.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture_eco.log; exit 1; }
-	@tail -1 $(LAYOUT_DIR)/picture_eco.log
-
 # Hand-off views
 # finish writes the GDS, both netlists and the abstract. The constraints of
 # each mode are resolved on the extracted layout, and each Liberty view is
@@ -210,7 +244,7 @@ $(LAYOUT_DIR)/final.gds $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_power.v $(VIEW_D
 	@test -s $@ || { echo "views: finish wrote no $@"; exit 1; }
 
 $(LAYOUT_DIR)/view_sdc_%.inputs: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(TOP).spef flow/view_sdc.tcl build/tech/kit.tcl \
-		constraints/ogp_%.sdc /opt/signoff/sdc.tcl FORCE
+		$(CONSTRAINT_DIR)/ogp_%.sdc /opt/signoff/sdc.tcl FORCE
 	$(stamp_inputs)
 
 .PRECIOUS: $(LAYOUT_DIR)/view_sdc_%.inputs
@@ -260,7 +294,8 @@ $(FIGURE_DIR)/figures.txt: $(FIGURE_DIR)/figures.inputs
 		--estimate $(CORRELATION_LAYOUT_DIR)/reports/global_route_ss.spef --extracted $(CORRELATION_VIEW_DIR)/$(TOP).spef \
 		--margins flow/margins.tcl --figures $(CORRELATION_LAYOUT_DIR)/reports --routed route_rcx \
 		--report $(FIGURE_DIR)/correlation_report.txt; \
-	run layer_rc $(PYTHON) flow/fit_rc.py --def $(LAYOUT_DIR)/final.def --spef $(VIEW_DIR)/$(TOP).spef \
+	run layer_rc $(PYTHON) flow/fit_rc.py --def $(CORRELATION_LAYOUT_DIR)/final.def \
+		--guides $(CORRELATION_LAYOUT_DIR)/reports/global_route.guide --spef $(CORRELATION_VIEW_DIR)/$(TOP).spef \
 		--out $(FIGURE_DIR)/layer_rc_fitted.tcl; \
 	cat $@.new; \
 	if [ $$missed -eq 0 ]; then mv $@.new $@; else rm $@.new; exit 1; fi

@@ -36,25 +36,48 @@ build/synth/cell_counts.txt: build/synth/ogp.v tools/cell_counts.tcl
 	$(TCLSH) tools/cell_counts.tcl build/synth/cells.txt build/synth/units/cells.txt > $@
 	cat $@
 
-# Release 1.0, the start of the ECO
-# Its RTL and constraints are the change's reverse patch applied to copies,
-# and its netlist is synthesized from those by the same script.
+# Releases 1.1 and 1.0
+# Each older release's RTL, constraints, testbench and cases are copies that the
+# reverse patches in eco/ take back one release at a time, and each netlist
+# is synthesized from its copy by the same script. The design list of release
+# 1.1's sign-off names its copies.
+ECO_DIR := build/release-1.1
+ECO_SOURCES := $(ECO_DIR)/rtl/ogp.v $(ECO_DIR)/constraints/ogp_func.sdc $(ECO_DIR)/constraints/ogp_shift.sdc \
+	$(ECO_DIR)/tb/ogp_tb.sv
 BASE_DIR := build/release-1.0
 BASE_SOURCES := $(BASE_DIR)/rtl/ogp.v $(BASE_DIR)/constraints/ogp_func.sdc $(BASE_DIR)/constraints/ogp_shift.sdc
 
-$(BASE_SOURCES) &: $(RTL_FILES) constraints/ogp_func.sdc constraints/ogp_shift.sdc eco/release-1.0.patch
+$(ECO_SOURCES) &: $(RTL_FILES) constraints/ogp_func.sdc constraints/ogp_shift.sdc tb/ogp_tb.sv \
+		$(wildcard tests/cases/*/*) eco/release-1.1.patch
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/constraints $(ECO_DIR)/tb $(ECO_DIR)/tests
+	mkdir -p $(ECO_DIR)/tests
+	cp -r rtl constraints tb $(ECO_DIR)
+	cp -r tests/cases $(ECO_DIR)/tests
+	patch -s -p1 -d $(ECO_DIR) < eco/release-1.1.patch
+
+$(ECO_DIR)/design.json: design.json $(ECO_SOURCES)
+	sed -e 's|"rtl/|"$(ECO_DIR)/rtl/|' -e 's|"tb/|"$(ECO_DIR)/tb/|' -e 's|"constraints/|"$(ECO_DIR)/constraints/|' \
+		-e 's|"tests/|"$(ECO_DIR)/tests/|' \
+		design.json > $@
+
+$(BASE_SOURCES) &: $(ECO_SOURCES) eco/release-1.0.patch
 	rm -rf $(BASE_DIR)/rtl $(BASE_DIR)/constraints
 	mkdir -p $(BASE_DIR)
-	cp -r rtl constraints $(BASE_DIR)
+	cp -r $(ECO_DIR)/rtl $(ECO_DIR)/constraints $(BASE_DIR)
 	patch -s -p1 -d $(BASE_DIR) < eco/release-1.0.patch
 
-$(BASE_DIR)/synth/ogp.v: $(TECH) $(BASE_SOURCES) design.json flow/layer_rc.tcl tools/synth.tcl
-	@echo "synth: synthesizing release 1.0, log in $(BASE_DIR)/synth/synth.log"
-	mkdir -p $(BASE_DIR)/synth
-	RTL_DIR=$(BASE_DIR)/rtl SDC_FILE=$(BASE_DIR)/constraints/ogp_func.sdc \
-		$(SYNTH) tools/synth.tcl $(BASE_DIR)/synth "$(LANES)" > $(BASE_DIR)/synth/synth.log 2>&1 \
-		|| { tail -20 $(BASE_DIR)/synth/synth.log; exit 1; }
-	grep -E "FLOW-040|PROOF-001" $(BASE_DIR)/synth/synth.log
+# $(1) release folder, $(2) release
+define synth_release
+$(1)/synth/ogp.v: $$(TECH) $(1)/rtl/ogp.v $(1)/constraints/ogp_func.sdc design.json flow/layer_rc.tcl tools/synth.tcl
+	@echo "synth: synthesizing release $(2), log in $(1)/synth/synth.log"
+	mkdir -p $(1)/synth
+	RTL_DIR=$(1)/rtl SDC_FILE=$(1)/constraints/ogp_func.sdc \
+		$$(SYNTH) tools/synth.tcl $(1)/synth "$$(LANES)" > $(1)/synth/synth.log 2>&1 \
+		|| { tail -20 $(1)/synth/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(1)/synth/synth.log
+endef
+$(eval $(call synth_release,$(ECO_DIR),1.1))
+$(eval $(call synth_release,$(BASE_DIR),1.0))
 
 # Equivalence of the synthesized netlist with the RTL
 equiv: build/synth/ogp.v
