@@ -13,7 +13,7 @@ include tools/backend.mk
 include model/model.mk
 
 .PHONY: test ci bench mutants coverage early check-floorplan check-flow check-views four-state four-state-bench \
-	power-up scan-shift paths \
+	power-up scan-shift paths release-checksums signoff-1.1 \
 	refit-rc layer-moves signoff clean
 
 # Bench, mutants and coverage
@@ -30,14 +30,14 @@ coverage:
 # Release 1.1 keeps release 1.0's placement, which the floorplan check reads.
 # Its constraints time a path that only the ECO adds, so the early run reads
 # the ECO's database, where the new gates were placed.
-ifeq ($(RELEASE),1.0)
-PLACED := place
-EARLY := place
-EARLY_DEF := $(LAYOUT_DIR)/place.def
-else
+ifeq ($(RELEASE),1.1)
 PLACED := release-1.0
 EARLY := eco
 EARLY_DEF := $(LAYOUT_DIR)/eco.def
+else
+PLACED := place
+EARLY := place
+EARLY_DEF := $(LAYOUT_DIR)/place.def
 endif
 
 early: $(EARLY)
@@ -101,19 +101,29 @@ ci: bench mutants coverage four-state four-state-bench power-up early check-floo
 
 test: ci
 
+# Older releases, rebuilt from their patched copies and held to the SHA-256
+# of the released files
+release-checksums: release-1.0 release-1.1
+	$(PYTHON) flow/release_checksums.py --record runs/release_checksums.txt \
+		--release 1.0 $(BASE_DIR) --release 1.1 $(ECO_DIR)
+	bash tests/checksums_bad/run.sh
+
 # Full rebuild and sign-off
 # A missed figure of the project's own still fails the target, but only after
 # the sign-off command has run on the same layout. The views are then held to
-# that run's figures.
-# The synthesized netlist of the RTL is the equivalence reference, which the
-# ECO's layout does not need. SIGNOFF_FLAGS=--record writes the run's figures
-# to runs/signoff.csv.
+# that run's figures. The sign-off's frozen check reads release 1.1's final
+# layout, which is rebuilt and checked first. SIGNOFF_FLAGS=--record writes
+# the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: build/synth/ogp.v views final-picture eco-picture eco-timing scan-shift four-state four-state-bench power-up paths
+signoff: release-checksums views final-picture eco-picture eco-timing scan-shift four-state four-state-bench power-up paths
 	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a figure or the sign-off run failed, see above"; fi; exit $$status
+
+# Sign-off of release 1.1 on its own copies
+signoff-1.1: release-1.1 $(ECO_DIR)/design.json
+	$(SIGNOFF) run signoff/release-1.1.toml --out build/signoff_release_1.1
 
 clean:
 	rm -rf build/*

@@ -15,14 +15,11 @@ with the ``klayout`` module, which the GDS merge needs.
 Running the flow
 ================
 
-``make`` builds the hand-off views of release 1.1 and every stage before
-them. Release 1.1 is release 1.0's final layout with one functional ECO
-(section Functional ECO), so the stages from ``synth`` to ``finish`` in the
-table below first run in ``build/release-1.0`` on release 1.0's RTL and
-constraints (``make release-1.0``). The ECO then writes ``build/layout/eco.odb``,
-and ``finish`` and the targets after it run on that as below. Databases and
-DEF files go to ``build/layout``, stage reports to ``build/layout/reports``
-and views to ``build/views``.
+``make`` builds the hand-off views of release 1.2 and every stage before
+them, from the RTL in ``rtl/`` by the whole flow. Databases and DEF files go
+to ``build/layout``, stage reports to ``build/layout/reports`` and views to
+``build/views``. The older releases are built in folders of their own
+(section Releases).
 
 ==================  ===========================  =====================================
 Target              Script                       Writes
@@ -322,13 +319,43 @@ cell, location, orientation and nets with those before the repair, removes
 the wires of the nets that changed and of no others, refills the rows and
 routes those nets again.
 
-Functional ECO
-==============
+Releases
+========
 
-Release 1.0's RTL and constraints are ``eco/release-1.0.patch``, the reverse
-of the change, applied to copies in ``build/release-1.0``. Its netlist and
-layout are built there by the unchanged stages, and come out byte for byte
-as released. ``make release-1.0-views`` adds that release's hand-off views.
+Every release is rebuilt from this checkout. Release 1.2 is the RTL in
+``rtl/`` and the constraints in ``constraints/``, laid out by the whole flow
+with spare cells. The older releases are copies that the reverse patches in
+``eco/`` take back one release at a time.
+
+=======  =======================  =============================================
+Release  Folder                   Sources and build
+=======  =======================  =============================================
+1.2      ``build``                ``rtl/``, ``constraints/``, the whole flow
+1.1      ``build/release-1.1``    ``eco/release-1.1.patch`` applied to copies
+                                  of ``rtl/``, ``constraints/`` and ``tb/``;
+                                  the functional ECO on release 1.0
+1.0      ``build/release-1.0``    ``eco/release-1.0.patch`` applied to release
+                                  1.1's copies; the whole flow without spares
+=======  =======================  =============================================
+
+``make release-1.0`` and ``make release-1.1`` build each release's final
+layout and parasitics, and ``make release-1.0-views`` and ``make
+release-1.1-views`` its hand-off views. ``make release-checksums`` rebuilds
+both and compares their synthesized netlists, final netlists, final DEF and
+GDS with the SHA-256 in ``runs/release_checksums.txt``, which were taken
+from the build of signoff-10. A GDS carries the time at which it was
+written, so the stream is compared with those fields zeroed. ``make
+signoff`` runs this first, because the sign-off of release 1.2 holds its
+boundary to release 1.1's final DEF.
+
+The floorplan stage keeps the core at the released 493 rows of 4,934 sites
+(``core_rows`` and ``core_sites`` in ``flow/settings.tcl``) instead of sizing
+it from the netlist. One site more would move all 848 north pins, which chip
+integration has routed to. The utilization check at the floorplan then tells
+when a netlist has outgrown the core.
+
+Functional ECO of release 1.1
+-----------------------------
 
 ``flow/functional_eco.tcl`` reads release 1.0's final database, finds the
 cells to change from the ports, checks that the ready logic starts at the
@@ -341,10 +368,38 @@ router's figures, and takes under a minute.
 
 ``make eco-timing`` times release 1.0 and release 1.1 in both modes at SS,
 TT and FF, a session each, and fails on any miss after the ECO. ``make
-eco-picture`` draws the changed area with only the rerouted nets' wires. The
-sign-off configuration's ``[frozen]`` table holds the result to release
-1.0's final DEF. The placement checks and the capacitance correlation read
-release 1.0's placement and route stage, which the ECO does not repeat.
+eco-picture`` draws the changed area with only the rerouted nets' wires.
+Release 1.1 has its own sign-off configuration, ``signoff/release-1.1.toml``,
+with the same limits, its own design list, netlist, constraints and layout
+in ``build/release-1.1``, and a ``[frozen]`` table that holds it to release
+1.0's final DEF. ``make signoff-1.1`` runs it. The placement checks and the
+capacitance correlation of release 1.1 read release 1.0's placement and
+route stage, which the ECO does not repeat.
+
+ECOs on release 1.2
+-------------------
+
+A change to release 1.2 leaves its RTL, constraints and scripts as they are,
+so that ``make`` still rebuilds its database byte for byte. The change's RTL
+or test edit is a patch in ``eco/`` that make applies to a copy, as for
+release 1.1, and the change has its own sign-off configuration with the
+same limits, a ``[frozen]`` table whose start is release 1.2's final DEF,
+and its own make targets.
+
+A metal-only change uses the spare cells (section Spare cells of the plan)
+and keeps every base layer. Its steps are:
+
+#. Synthesize the changed RTL from the patched copy, and find the cells of
+   release 1.2 whose function changes by comparing the two netlists.
+#. Read release 1.2's final database, find spares of the needed kinds
+   nearest the change by their ``spare_`` prefix, and reconnect their inputs
+   from the tie cells to the logic. No cell is added, moved or resized.
+#. Destroy the wires of every net whose pins changed, route those nets
+   incrementally and run the detailed router, then the finish stage.
+#. Sign off with ``keep`` including ``base_layers``, ``placement`` and
+   ``ports``, and with the used spares named under ``except`` where the
+   check needs it. The project's equivalence compares every spare that
+   drives logic, so the used spares are proved against the changed RTL.
 
 Moving the flow to a new block
 ==============================

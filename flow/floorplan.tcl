@@ -54,11 +54,23 @@ foreach {plain scan} $scan_pairs {
 set logic_area [expr {$cell_area + $scan_growth}]
 set core_area [expr {($logic_area + $macro_area) / ($core_utilization - $tap_share)}]
 set rows [expr {int(round(sqrt($core_area / $core_aspect) / $row_height))}]
+set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
+puts [format "floorplan: scan twins add %.0f um2, the netlist sizes a core of %d rows of %d sites" \
+    $scan_growth $rows $sites]
+
+# Hold the core to the released one
+# Chip integration has placed and routed to the released outline and pins, and
+# one site more would move every north pin, so the core keeps its rows and
+# sites whatever the netlist's area. The utilization check at the floorplan
+# tells when the netlist has outgrown it.
+if {$rows != $core_rows || $sites != $core_sites} {
+    puts "floorplan: the core is held at $core_rows rows of $core_sites sites"
+}
+set rows $core_rows
+set sites $core_sites
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
-puts [format "floorplan: scan twins add %.0f um2, core %.2f x %.2f um (%d rows of %d sites)" \
-    $scan_growth $core_width $core_height $rows $sites]
+puts [format "floorplan: core %.2f x %.2f um (%d rows of %d sites)" $core_width $core_height $rows $sites]
 
 set core_lx $core_margin
 set core_ly $core_margin

@@ -7,6 +7,10 @@
 # tracks.
 set core_utilization 0.62
 set core_aspect 2.0
+
+# Core of the released outline, 266.436 x 133.11 um
+set core_rows 493
+set core_sites 4934
 set core_margin 2.16
 set channel_width 10.0
 set macro_halo 1.0

@@ -6,7 +6,8 @@ source $tech_dir/kit.tcl
 set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/views"}]
 set mode $::env(VIEW_MODE)
-set sdc_file constraints/ogp_$mode.sdc
+set constraint_dir [expr {[info exists ::env(CONSTRAINT_DIR)] ? $::env(CONSTRAINT_DIR) : "constraints"}]
+set sdc_file $constraint_dir/ogp_$mode.sdc
 set_thread_count 4
 
 # Load the three corners and the final layout

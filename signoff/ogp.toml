@@ -96,11 +96,10 @@ what = "constant_output"
 names = ["hresp"]
 reason = "the slave always answers OKAY"
 
-# Release 1.1, a functional ECO on release 1.0's final layout
-# The change adds two gates at the ready output and reroutes the nets that
-# they join. No cell of release 1.0 moves, and the clock tree, ports and pins
-# stay as they were.
+# Release 1.2, a new base laid out by the whole flow
+# Chip integration has placed and routed to release 1.1's boundary, which
+# this layout keeps while every cell and wire inside it is new.
 [frozen]
-start = "build/release-1.0/layout/final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.1 holds hreadyout high while hresetn is low by two gates added to release 1.0's routed layout"
+start = "build/release-1.1/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is laid out anew with spare cells and the stream ports gated in reset, inside release 1.1's outline, ports and pins"
