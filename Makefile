@@ -80,7 +80,7 @@ four-state:
 four-state-bench:
 	bash tools/four_state_bench.sh rtl
 
-# Power-up from random register values in two states
+# Power-up and core resets from random register values in two states
 power-up:
 	bash tests/power_up/run.sh rtl
 

@@ -460,6 +460,90 @@ module ogp_tb;
         end
     end
 
+    // Stream ports while rst_n is low
+    // Sample just before each rising edge of clk, where the values are those that the edge
+    // takes, because rst_n can also change on a falling edge of hclk. At every edge with
+    // rst_n low, power-up included, node_ready, pt_ready and ctx_valid must be 0 and no beat
+    // may change hands. With +offer_in_reset the sources hold valid high and the context
+    // sink holds ctx_ready high at those edges.
+    bit offer_in_reset = 1'b0;
+    int reset_low_edges = 0;
+    int reset_open_edges = 0;
+    int reset_node_beats = 0;
+    int reset_point_beats = 0;
+    int reset_context_beats = 0;
+
+    task automatic sample_stream_ports(longint coming_edge);
+        if (cycle != coming_edge - 1) begin
+            fail($sformatf("stream port sample missed clk edge %0d", coming_edge));
+        end
+        if (rst_n !== 1'b1) begin
+            reset_low_edges = reset_low_edges + 1;
+            checks = checks + 1;
+            if (node_ready !== 1'b0 || pt_ready !== 1'b0 || ctx_valid !== 1'b0) begin
+                if (reset_open_edges == 0) begin
+                    fail($sformatf("node_ready %b pt_ready %b ctx_valid %b at clk edge %0d with rst_n low, reset %s",
+                                   node_ready, pt_ready, ctx_valid, coming_edge, core_reset_kind));
+                end
+                reset_open_edges = reset_open_edges + 1;
+            end
+            if (node_valid === 1'b1 && node_ready === 1'b1) begin
+                reset_node_beats = reset_node_beats + 1;
+            end
+            if (pt_valid === 1'b1 && pt_ready === 1'b1) begin
+                reset_point_beats = reset_point_beats + 1;
+            end
+            if (ctx_valid === 1'b1 && ctx_ready === 1'b1) begin
+                reset_context_beats = reset_context_beats + 1;
+            end
+        end
+    endtask
+
+    // Wait as the clock does, so that the first edge is sampled too
+    initial begin
+        longint coming_edge;
+        offer_in_reset = $test$plusargs("offer_in_reset");
+        #(0.05);
+        #(clk_period / 2.0 - SETTLE);
+        sample_stream_ports(1);
+        forever begin
+            @(negedge clk);
+            coming_edge = cycle + 1;
+            #(clk_period / 2.0 - SETTLE);
+            sample_stream_ports(coming_edge);
+        end
+    end
+
+    // Report each core reset as rst_n rises
+    // The port registers are low by then, so the rising rst_n never switches the three
+    // outputs. Their timing from rst_n rests on that.
+    initial begin
+        int beats;
+        forever begin
+            @(posedge rst_n);
+            #(SETTLE);
+            checks = checks + 1;
+            if (node_ready !== 1'b0 || pt_ready !== 1'b0 || ctx_valid !== 1'b0) begin
+                fail($sformatf("rising rst_n switched node_ready %b pt_ready %b ctx_valid %b, reset %s",
+                               node_ready, pt_ready, ctx_valid, core_reset_kind));
+            end
+            beats = reset_node_beats + reset_point_beats + reset_context_beats;
+            $display("reset %s: rst_n low at %0d clk edges, stream outputs not 0 at %0d, beats transferred: %0d node, %0d point, %0d context",
+                     core_reset_kind, reset_low_edges, reset_open_edges, reset_node_beats, reset_point_beats,
+                     reset_context_beats);
+            checks = checks + 1;
+            if (reset_open_edges > 0 || beats > 0) begin
+                fail($sformatf("reset %s: %0d clk edges with a stream output not 0 and %0d beats transferred while rst_n was low",
+                               core_reset_kind, reset_open_edges, beats));
+            end
+            reset_low_edges = 0;
+            reset_open_edges = 0;
+            reset_node_beats = 0;
+            reset_point_beats = 0;
+            reset_context_beats = 0;
+        end
+    end
+
     // Node source
     int node_first = 0;
     int node_index = 0;
@@ -478,6 +562,7 @@ module ogp_tb;
         presenting = 1'b0;
         fire = 1'b0;
         quiet_since = 0;
+        node_valid = $test$plusargs("offer_in_reset");
         forever begin
             @(negedge clk);
             edge_number = cycle;
@@ -504,7 +589,7 @@ module ogp_tb;
                     presenting = 1'b0;
                 end
             end
-            node_valid = presenting;
+            node_valid = presenting || (offer_in_reset && rst_n !== 1'b1);
             if (presenting) begin
                 node_data = node_mem[node_index][319:0];
                 node_mask = node_mem[node_index][327:320];
@@ -528,6 +613,7 @@ module ogp_tb;
         bit fire;
         presenting = 1'b0;
         fire = 1'b0;
+        pt_valid = $test$plusargs("offer_in_reset");
         forever begin
             @(negedge clk);
             if (fire && presenting) begin
@@ -545,7 +631,7 @@ module ogp_tb;
                     presenting = 1'b0;
                 end
             end
-            pt_valid = presenting;
+            pt_valid = presenting || (offer_in_reset && rst_n !== 1'b1);
             if (presenting) begin
                 pt_data = point_mem[point_index][55:0];
             end
@@ -573,6 +659,7 @@ module ogp_tb;
         seen_data = '0;
         seen_mask = '0;
         seen_last = 1'b0;
+        ctx_ready = $test$plusargs("offer_in_reset");
         forever begin
             @(negedge clk);
             if (fire) begin
@@ -605,6 +692,9 @@ module ogp_tb;
             if (ctx_index < ctx_end && ctx_stall_percent > 0) begin
                 ctx_ready = !chance(STREAM_CONTEXT, ctx_stall_percent);
             end else begin
+                ctx_ready = 1'b1;
+            end
+            if (offer_in_reset && rst_n !== 1'b1) begin
                 ctx_ready = 1'b1;
             end
             #(SETTLE);
@@ -1364,6 +1454,16 @@ module ogp_tb;
         while (push_done < segment_field(0, 7)) begin
             @(negedge clk);
         end
+        // Stall the context sink until it holds a beat, so that ctx_valid is high as rst_n falls
+        ctx_stall_percent = 100;
+        for (int wait_cycles = 0; ctx_valid !== 1'b1 && wait_cycles < 64; wait_cycles++) begin
+            @(negedge clk);
+            #(SETTLE);
+        end
+        checks = checks + 1;
+        if (ctx_valid !== 1'b1) begin
+            fail("no context beat offered to hold through the reset");
+        end
         $display("[%0d] push a configuration and reset the core while it crosses", cycle);
         wait_free_entry(1);
         write_config(stale);
@@ -1376,6 +1476,7 @@ module ogp_tb;
                 start_points(segment_field(1, 4), segment_field(1, 5));
             end
         join
+        ctx_stall_percent = 30;
         start_contexts(segment_field(1, 2), segment_field(1, 3));
         release_cycle = cycle;
         while (node_index == segment_field(1, 0)) begin

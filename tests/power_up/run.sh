@@ -1,5 +1,5 @@
 #!/bin/bash
-# Power-up from random register values
+# Resets from random register values
 set -u
 
 # Take the RTL folder, rtl by default
@@ -11,7 +11,10 @@ case $rtl in
 esac
 build=${POWER_UP_BUILD:-$root/build/power_up}
 seeds=${POWER_UP_SEEDS:-"1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16"}
-run=+test=registers
+
+# The bus side's registers, and core resets with the sources offering beats
+# at every clk edge with rst_n low
+runs=("+test=registers" "+test=core_reset +offer_in_reset")
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 
@@ -47,28 +50,33 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
     exit 2
 fi
 
-# Run one testbench run from each seed
+# Run each run from each seed
 cd "$root"
 passed=0
 failed=0
-for seed in $seeds; do
-    log=$build/seed_$seed.log
-    timeout 120 "$build/obj/ogp_tb" $run +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1
-    status=$?
-    verdict=$(grep -E "^BENCH (PASS|FAIL)$" "$log" | tail -1)
-    if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-        echo "power_up: seed $seed PASS"
-        passed=$((passed + 1))
-    else
-        if [ $status -eq 124 ]; then
-            echo "power_up: seed $seed FAIL, timed out, log in $log"
+for run in "${runs[@]}"; do
+    name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+    for seed in $seeds; do
+        log=$build/${name//[^A-Za-z0-9_=,.-]/_}_seed_$seed.log
+        # shellcheck disable=SC2086
+        timeout 120 "$build/obj/ogp_tb" $run +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1
+        status=$?
+        verdict=$(grep -E "^BENCH (PASS|FAIL)$" "$log" | tail -1)
+        if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+            echo "power_up: $name seed $seed PASS"
+            passed=$((passed + 1))
         else
-            echo "power_up: seed $seed FAIL (exit $status), log in $log"
+            if [ $status -eq 124 ]; then
+                echo "power_up: $name seed $seed FAIL, timed out, log in $log"
+            else
+                echo "power_up: $name seed $seed FAIL (exit $status), log in $log"
+            fi
+            grep -m 3 "ERROR" "$log"
+            grep -E "^reset .*beats transferred" "$log" | grep -v "not 0 at 0, beats transferred: 0 node, 0 point, 0 context"
+            failed=$((failed + 1))
         fi
-        grep -m 3 "ERROR" "$log"
-        failed=$((failed + 1))
-    fi
+    done
 done
 
-echo "$passed passed, $failed failed"
+echo "power_up: $passed passed, $failed failed"
 [ $failed -eq 0 ]
