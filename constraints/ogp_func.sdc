@@ -101,8 +101,9 @@ set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$hclk_outside -max 1000 [get_ports hresetn]
 set_input_delay {*}$hclk_outside -min 0 [get_ports hresetn]
 
-# rst_n enters only the core's two-stage reset synchronizer, which resolves
-# any arrival, so its path is bounded by one clk period and has no hold check.
+# rst_n enters no flop but the core's two-stage reset synchronizer, which
+# resolves any arrival, so its path is bounded by one clk period and has no
+# hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on rst_n, as above
 set_false_path -hold -from [get_ports rst_n]
@@ -118,6 +119,16 @@ set_false_path -hold -from [get_ports hresetn]
 # stays high. Two hclk periods with both port budgets counted leave one
 # period inside the block, far within any reset.
 set_max_delay [expr {2 * $hclk_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_ports hreadyout]
+# rst_n also reaches node_ready, pt_ready and ctx_valid through one gate each,
+# which holds them low while rst_n is low. A clk edge that sees rst_n low must
+# also see the three outputs low, so these paths take the synchronizer's bound
+# of one clk period, here with both port budgets counted. Only the falling
+# rst_n switches them, because the port registers behind the gates are low
+# before rst_n rises from any reset of three clk edges or more, and the
+# testbench asserts at every release that the outputs stay low. An early fall
+# only hides a transfer that the core discards in its reset, so the paths need
+# no hold check.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {node_ready pt_ready ctx_valid}]
 
 # Crossings between clk and hclk
 # Every crossing is a request or acknowledge through a two-stage synchronizer,

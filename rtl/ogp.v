@@ -69,6 +69,19 @@ module ogp #(
         core_reset <= port_reset;
     end
 
+    // Hold the stream outputs low whenever rst_n is low, from power-up and at
+    // every clk edge of a reset, because the port registers fall only at the
+    // third edge. The core still takes what the ungated outputs admit at those
+    // edges, and the reset that follows discards it. Only the ports see rst_n
+    // itself, so that no register but the synchronizer's samples it.
+    wire core_node_ready;
+    wire core_pt_ready;
+    wire core_ctx_valid;
+
+    assign node_ready = core_node_ready & rst_n;
+    assign pt_ready = core_pt_ready & rst_n;
+    assign ctx_valid = core_ctx_valid & rst_n;
+
     ogp_reset_sync u_bus_reset (
         .clk(hclk),
         .reset_n_in(hresetn),
@@ -171,7 +184,7 @@ module ogp #(
         .cfg_data(cfg_data),
         .cfg_used(cfg_used),
         .pt_valid(pt_valid),
-        .pt_ready(pt_ready),
+        .pt_ready(core_pt_ready),
         .pt_data(pt_data),
         .stage_valid(stage_valid),
         .stage_ready(stage_ready),
@@ -246,7 +259,7 @@ module ogp #(
         .core_reset(core_reset),
         .port_reset(port_reset),
         .node_valid(node_valid),
-        .node_ready(node_ready),
+        .node_ready(core_node_ready),
         .node_data(node_data),
         .node_mask(node_mask),
         .node_last(node_last),
@@ -394,7 +407,7 @@ module ogp #(
         .beat_neighbors(head_neighbors),
         .beat_hit(head_hit),
         .beat_occupancy(head_occupancy),
-        .ctx_valid(ctx_valid),
+        .ctx_valid(core_ctx_valid),
         .ctx_ready(ctx_ready),
         .ctx_data(ctx_data),
         .ctx_mask(ctx_mask),

@@ -45,7 +45,7 @@ reason = "the layout scripts swap the flops for scan flops after the floorplan a
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "each reset port enters only the two-stage reset synchronizer of its own domain"
+reason = "each reset port reaches no flop but the first stage of the two-stage reset synchronizer of its own domain, and otherwise only the gates that hold the ready and valid outputs in reset"
 
 [[crossing]]
 scheme = "other"
