@@ -461,7 +461,8 @@ A four-state and a two-state power-up check of release 1.0 (``c186fd2``)
 found one fault at the register interface, fixed in release 1.1 by an ECO on
 the released layout (``runs/eco.rst``). The same runs read every output from
 the first edge of each reset, and the interface description (section
-Resets) now gives the edge from which each is defined.
+Resets) now gives the edge from which each is defined. The second point,
+at the stream ports, is fixed in the RTL of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -489,12 +490,20 @@ Resets) now gives the edge from which each is defined.
        ``test=bus_reset`` from zeros, the ECO runs in ``runs/eco.rst``
    * - E2
      - At power-up ``node_ready``, ``pt_ready`` and ``ctx_valid`` are
-       unknown for the first two ``clk`` edges with ``rst_n`` low, and fall
-       at the third. The interface description said they were low while the
-       synchronized reset was asserted, one edge early.
-     - minor
-     - Not changed in the RTL, because the streams' sources are in reset
-       then and a gate from ``rst_n`` on three north-edge outputs is no
-       small change. The interface description and the integration notes
-       give edge 3 and tell you to hold the sources off until then.
-     - the testbench's reset traces in the four-state runs
+       unknown at the first three ``clk`` edges with ``rst_n`` low, because
+       their registers fall only at the third. In a reset in mid-traffic the
+       block takes beats at those edges and then discards them, so a source
+       that is not itself in reset loses them, and a port accepts transfers
+       while the logic behind it is in reset.
+     - moderate
+     - Each output is ANDed with the ``rst_n`` port (RTL ``0245187``), so it
+       is low at every ``clk`` edge at which ``rst_n`` is low, from
+       power-up, and the release of reset is unchanged. No register but the
+       synchronizer's takes raw ``rst_n``. The new paths are bounded to one
+       ``clk`` period with both port budgets counted, and the testbench
+       asserts that the rising ``rst_n`` never switches them. Release 1.1
+       left the RTL as it was and asked you to hold the sources off until
+       edge 3.
+     - ``make four-state-bench`` (12 of 12 runs fail on 1.1, pass after the
+       fix), ``make power-up`` (32 of 32 runs fail on 1.1, pass after the
+       fix), run record Stream ports closed in reset

@@ -75,18 +75,19 @@ Resets
 ======
 
 ``rst_n`` resets the core and ``hresetn`` the register interface. Both are
-active low and asynchronous at the port. Each enters only a two-stage reset
-synchronizer of its own clock, which samples it as data, so both clocks must
+active low and asynchronous at the port. Each enters no flop but a two-stage
+reset synchronizer of its own clock, which samples it as data, so both clocks must
 run while their resets are asserted. Hold each reset asserted for at least
 four cycles of its own clock. The register-interface reset reaches its logic
 two to three cycles of ``hclk`` after ``hresetn`` changes. The core reset is
 registered once more after its synchronizer, so it reaches the core three to
 four cycles of ``clk`` after ``rst_n`` changes, in both directions.
-``pt_ready``, ``node_ready`` and ``ctx_valid`` fall at the edge at which the
-core enters reset, the third ``clk`` edge after ``rst_n`` falls, and can rise
-from the edge at which it leaves it. At power-up they are unknown until that
-third edge, so keep the frame reader and the geometry coder in reset, or
-their valid low, until then.
+``pt_ready``, ``node_ready`` and ``ctx_valid`` are gated by the ``rst_n``
+port itself, so they are low from time zero at power-up and whenever
+``rst_n`` is low, and no beat changes hands at a ``clk`` edge that sees
+``rst_n`` low. They can rise from the edge at which the core leaves reset.
+The frame reader and the geometry coder need not share the block's reset or
+drop valid while it lasts.
 
 After a core reset both sets of the store are cleared, which takes 256
 cycles of ``clk``. ``pt_ready`` stays low until a configuration entry has
@@ -98,17 +99,18 @@ Core reset alone
 
 A core reset empties the core, as listed in the interface description
 (section Resets). It discards every beat in flight, including beats accepted
-in the three or four cycles between ``rst_n`` falling and the core reset,
-and it can withdraw a context beat that was being offered. The
-register interface keeps its values, cancels a push still in its crossing
-and sets core reset seen in ``STATUS``.
+in the cycles just before ``rst_n`` fell, and it withdraws a context beat
+that was being offered as soon as ``rst_n`` falls. No beat is taken or
+given while ``rst_n`` is low, so the sources lose none to the reset beyond
+those already accepted. The register interface keeps its values, cancels a
+push still in its crossing and sets core reset seen in ``STATUS``.
 
 The streams carry no tile number, so the two sources must restart together:
 
 #. Assert ``rst_n`` with ``clk`` running.
 #. Restart both the frame reader and the geometry coder at the first beat of
-   the same tile, and resend every beat of that tile, including those
-   accepted just before the reset. Both sides count tiles from 0 again.
+   the same tile, and resend every beat of that tile that was accepted before
+   ``rst_n`` fell. Both sides count tiles from 0 again.
 #. Clear core reset seen, then push the configuration of the restart tile
    and of the tile after it.
 
@@ -340,8 +342,8 @@ block. Set up so, with the budgets above, every port group reads within
 Through the views the reset ports read 126 to 202 ps better than in flat
 timing, because a view turns their bound, one period from the port to the
 synchronizer with the clock latency ignored, into a setup arc against the
-clock pin. Both resets enter only synchronizers. Judge that bound with the
-netlist, SPEF and SDC.
+clock pin. Both resets enter no flop but their synchronizers. Judge that
+bound with the netlist, SPEF and SDC.
 
 Flat timing
 -----------
@@ -385,6 +387,31 @@ What you see change:
   ECO for release 1.1, section Timing before and after).
 - The GDS differs only in the two cells, one fill cell under them and the
   rerouted wires.
+
+Stream ports in reset: release 1.2
+==================================
+
+In release 1.2, ``node_ready``, ``pt_ready`` and ``ctx_valid`` are each
+ANDed with the ``rst_n`` port. In release 1.1 they followed ``rst_n`` through
+its synchronizer and were unknown at the first three ``clk`` edges of
+power-up, and in a reset in mid-traffic the block took beats at those edges
+and then discarded them.
+
+What you see change:
+
+- Ports, pins and the order of the pins stay as they are.
+- Each Liberty view gains combinational, positive-unate arcs from ``rst_n``
+  to ``node_ready``, ``pt_ready`` and ``ctx_valid``.
+- Each hand-off SDC bounds those paths to one ``clk`` period with both port
+  budgets counted, 727 ps in the functional mode and 10,000 ps in shift. That
+  leaves 147 ps inside the block to ``node_ready`` and ``ctx_valid`` and
+  77 ps to ``pt_ready`` in the functional mode. Only the falling ``rst_n``
+  switches the paths, and they have no hold check.
+- If your reset controller drives ``rst_n`` from a ``clk`` register within
+  the 290 ps input budget, a source sees the three outputs low at the first
+  edge at which the block's synchronizer takes ``rst_n`` low. Hold ``rst_n``
+  low for four ``clk`` cycles or more, as before, so that at least three
+  edges see it low.
 
 Known limits
 ============

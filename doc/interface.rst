@@ -420,9 +420,10 @@ Resets
 
 A core reset (``rst_n``) alone clears the tile pipeline, the staging FIFO,
 the configuration queue, both set states, the reorder buffer and the
-counters, and discards every beat in flight, including those accepted in the
-cycles before the synchronized reset asserted. ``pt_ready``, ``node_ready``
-and ``ctx_valid`` are low while the synchronized core reset is asserted. Store
+counters, and discards every beat in flight, including those accepted just
+before ``rst_n`` fell. ``pt_ready``, ``node_ready`` and ``ctx_valid`` are low
+at every ``clk`` edge at which ``rst_n`` is low and stay low until the core
+leaves reset, so no beat changes hands at those edges. Store
 contents are not reset, because both sets are cleared before first use. The
 register interface keeps its values. The core then signals the reset to the
 register interface, which cancels a pending push and sets core reset seen.
@@ -469,8 +470,8 @@ with every register unknown. The other reset leaves an output as it is.
      - valid only in a read data phase
    * - ``node_ready``, ``pt_ready``, ``ctx_valid``
      - ``rst_n``, power-up included
-     - ``clk`` edge 3 (unknown before it at power-up)
-     - low from edge 3 until the synchronized reset ends
+     - the moment ``rst_n`` falls, with no edge
+     - low while ``rst_n`` is low and until the core leaves reset
    * - ``ctx_mask``, ``ctx_last``
      - ``rst_n``
      - ``clk`` edge 4 (unknown before it at power-up)
@@ -484,12 +485,21 @@ with every register unknown. The other reset leaves an output as it is.
      - not defined outside shift
      - the chains' last flops
 
-The stream outputs follow ``rst_n`` through its two-stage synchronizer and the
-port registers, so while ``rst_n`` is low at power-up ``node_ready``,
-``pt_ready`` and ``ctx_valid`` are unknown for the first two ``clk`` edges.
-Keep the geometry coder and the frame reader in reset, or their valid low,
-until the block's third ``clk`` edge with ``rst_n`` low. A beat that they
-transfer in those edges of a reset in mid-traffic is discarded.
+Each of the three stream outputs is its port register gated by the ``rst_n``
+port, so it is 0 from time zero at power-up and falls as soon as ``rst_n``
+falls in mid-traffic. A source sees no beat taken at any ``clk`` edge at which
+``rst_n`` is low, whether it keeps valid high or not, and need not be held in
+reset with the block. The port registers fall at the third edge with ``rst_n``
+low and keep the outputs low once ``rst_n`` rises. The release is the first
+edge that sees ``rst_n`` high, and the outputs stay low at it and at the two
+edges after it. The first beat can change hands at the third edge after the
+release.
+
+The shortest ``rst_n`` pulse is low at three rising edges of ``clk``. A pulse
+of four ``clk`` cycles gives that at any phase. After a shorter pulse the
+outputs can show the port registers' values from before the reset at the one
+or two edges after ``rst_n`` rises, and a beat transferred there is discarded
+by the core reset that follows.
 
 Where requests meet
 ===================

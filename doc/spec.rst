@@ -302,11 +302,19 @@ synchronized, active-high reset of ``hclk``. In the ``clk`` domain the
 synchronizer's output is ``port_reset``, which clears only the registers that
 drive ``node_ready``, ``pt_ready`` and ``ctx_valid``, and a register copy of it
 is ``core_reset`` for the rest of the core. The port registers therefore fall
-at the edge at which ``core_reset`` rises, the third rising ``clk`` edge after
-``rst_n`` falls, so no port accepts a transfer while the logic behind it is in
-reset. On the bus side ``hreadyout`` is ``!(data_phase && bus_reset &&
-hresetn)``, so it is high as soon as ``hresetn`` is low, with no clock edge,
-although the data phase and ``bus_reset`` power up unknown. The interface
+at the edge at which ``core_reset`` rises, the third rising ``clk`` edge with
+``rst_n`` low. At the top level each of the three outputs is its port register
+ANDed with the ``rst_n`` port, so it is low at every ``clk`` edge at which
+``rst_n`` is low, from power-up on. After ``rst_n`` rises the port registers
+hold the outputs low until ``core_reset`` falls, so no port accepts a transfer
+while the logic behind it is in reset. This holds for every ``rst_n`` pulse
+that is low at three ``clk`` edges or more, which is the shortest pulse. The
+core itself sees the ungated values, because raw ``rst_n`` reaches no register
+but the synchronizer's first stage. A beat that the core takes in at an edge
+with ``rst_n`` low is discarded by the core reset that follows. On the bus
+side ``hreadyout`` is ``!(data_phase && bus_reset && hresetn)``, so it is
+high as soon as ``hresetn`` is low, with no clock edge, although the data
+phase and ``bus_reset`` power up unknown. The interface
 description (section Resets) gives the edge from which every output is
 defined.
 

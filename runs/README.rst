@@ -288,3 +288,14 @@ and macros.
      - 0
      - 10,845 um2
      - ``signoff.rst``
+   * - e2
+     - ``0245187``
+     - 7
+     - synthesis of the RTL with the stream outputs gated in reset, with its bench, four-state, power-up, mutant and coverage runs; layout not rebuilt
+     - -1 (estimate)
+     -
+     -
+     -
+     -
+     - 61,009 cells
+     - ``e2.rst``

@@ -178,7 +178,10 @@ Open, with their reasons:
   first two `clk` edges with `rst_n` low and fall at the third, which the
   interface description now states. The RTL was not changed for it, because a
   gate from `rst_n` on three north-edge outputs is no small change, and the
-  integration notes ask you to hold the sources off until then.
+  integration notes ask you to hold the sources off until then. The RTL for
+  release 1.2 ANDs each of them with `rst_n` (`0245187`), so that no beat
+  changes hands at a `clk` edge with `rst_n` low, but no layout holds that
+  RTL yet (`runs/e2.rst`).
 - A pipe tile whose staging FIFO starts full and whose points each write two
   words into one bank may take about four cycles a point, by a cycle model
   only; no run builds such a tile.
