@@ -1151,6 +1151,27 @@ module ogp_tb;
         end
     endtask
 
+    // Offer every withheld node tile at once, when the point stream has first waited 64
+    // cycles at a full staging FIFO
+    longint held_release_cycle = 0;
+
+    task automatic release_held_node_tiles(int first_tile, int watch_from);
+        int waited;
+        while (point_index < watch_from) begin
+            @(negedge clk);
+        end
+        waited = 0;
+        while (waited < 64 && point_index < point_end) begin
+            @(negedge clk);
+            #(SETTLE);
+            waited = (pt_valid && pt_ready !== 1'b1) ? waited + 1 : 0;
+        end
+        @(posedge clk);
+        node_end = node_tile_first[node_tiles];
+        held_release_cycle = cycle;
+        $display("[%0d] offer node tiles %0d to %0d", cycle, first_tile, node_tiles - 1);
+    endtask
+
     // Measure the point rate over the first points of the segment, every beat offered
     task automatic run_point_rate(string figure);
         int count;
@@ -1171,6 +1192,12 @@ module ogp_tb;
             start_nodes(0, node_tile_first[param(2)], segment_field(0, 2));
             fork
                 release_node_tiles(param(2), point_tile_first[param(3)] + 1);
+            join_none
+        end else if (param(4) > 0) begin
+            start_segment(0, 1'b0, 1'b1, 1'b1);
+            start_nodes(0, node_tile_first[param(4) - 2], segment_field(0, 2));
+            fork
+                release_held_node_tiles(param(4) - 2, point_tile_first[param(4)] + 1);
             join_none
         end else begin
             start_segment(0, 1'b1, 1'b1, 1'b1);
@@ -1251,6 +1278,35 @@ module ogp_tb;
             checks = checks + 1;
             if (worst > 3.0) begin
                 fail($sformatf("%0.3f cycles per point on a pipe tile is over 3", worst));
+            end
+        end
+
+        // Measure the one-bank tile from its first word taken to the next tile's first word,
+        // seen at the port, which takes one point for each word that the builder takes
+        if (param(4) > 0) begin
+            first = point_tile_first[param(4)];
+            tile_points = point_tile_first[param(4) + 1] - first;
+            window_beat = first;
+            while (window_beat < point_end && point_accept_cycle[window_beat] <= held_release_cycle) begin
+                window_beat = window_beat + 1;
+            end
+            $display("one-bank tile %0d on bank %0d: %0d points, %0d beats taken before the staging FIFO filled",
+                     param(4), param(5), tile_points, window_beat - first);
+            checks = checks + 1;
+            if (window_beat - first < tile_points) begin
+                fail($sformatf("the staging FIFO did not hold the one-bank tile at its start (%0d beats)",
+                               window_beat - first));
+            end
+            checks = checks + 1;
+            if (window_beat + tile_points >= point_end) begin
+                fail("too few points after the one-bank tile to keep the staging FIFO full");
+            end else begin
+                window_first = point_accept_cycle[window_beat];
+                window_last = point_accept_cycle[window_beat + tile_points];
+                rate = real'(window_last - window_first) / real'(tile_points);
+                $display("one-bank tile %0d built from a full staging FIFO: points taken from edge %0d to edge %0d, %0d cycles",
+                         param(4), window_first, window_last, window_last - window_first);
+                $display("FIGURE pt_one_bank_cycles_per_point %0.3f", rate);
             end
         end
         wait_contexts();

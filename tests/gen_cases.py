@@ -28,6 +28,7 @@ PIPE_FULL_WORDS = 240
 PIPE_FILL_CYCLES = 3.0
 PIPE_BURSTS = 140
 PIPE_SEED = 0x91E0
+ONE_BANK_POINTS = 256
 
 
 class Random:
@@ -352,6 +353,46 @@ def pipe_tile(rng, pipe, bursts):
     return config, point_tile(points)
 
 
+def one_bank_tile(rng, count):
+    """Morton-ordered points that each put exactly two read-modify-writes into the bank of
+    the tile's root and none into the other bank of its pipe, every one of which writes
+    its word"""
+    levels = 10
+    config = identity_config(rng, levels)
+    tile = ref.BuiltTile(config)
+    bank = node_bank(config.seed, 0, 0)
+    partner = bank ^ 1
+
+    # Start on the smallest path with one more node in the root's bank
+    def path_banks(code):
+        return [node_bank(config.seed, level, code >> (3 * (levels - level))) for level in range(levels)]
+
+    code = 0
+    while path_banks(code).count(bank) != 2 or partner in path_banks(code):
+        code += 1
+    tile.insert(code)
+
+    # Take the next point with the fewest read-modify-writes, the others going to other pipes
+    def writes(code):
+        return all(changed for _bank, changed in issued_banks(tile, code))
+
+    while len(tile.inserted) < count:
+        code = None
+        for most in range(2, levels + 1):
+            code = next_code(tile, {bank: 2, partner: 0}, writes, 1 << (3 * levels), most)
+            if code is not None:
+                break
+        if code is None:
+            raise RuntimeError("one-bank tile found no point after %d" % len(tile.inserted))
+        tile.insert(code)
+
+    cells = [ref.deinterleave(code, levels) for code in tile.inserted]
+    points = identity_points(rng, config, cells, (0, 0, 0))
+    if len(points) != len(cells):
+        raise RuntimeError("one-bank tile lost points outside the input range")
+    return config, point_tile(points), bank
+
+
 # Node tiles
 
 def random_key(rng, levels=10):
@@ -589,13 +630,26 @@ def case_tiles():
     rng = Random(0x7E5)
     case = CaseWriter("tiles")
     segment = ref.Segment()
+    short_points = 0
     for _index in range(24):
         config, beats = surface_tile(rng, levels=8, count=70, spacing=3)
         tile = segment.add_point_tile(config, beats)
         segment.add_node_tile(node_tile(rng, tile, 2, hit_percent=80))
+        short_points += len(beats)
+    case.params[0] = short_points
+
+    # Hold both sets built, so that the one-bank tile starts from a full staging FIFO, and
+    # follow it with a tile long enough to keep the FIFO full until the next tile starts
+    case.params[4] = len(segment.point_tiles)
+    config, beats, bank = one_bank_tile(rng, ONE_BANK_POINTS)
+    tile = segment.add_point_tile(config, beats)
+    segment.add_node_tile(node_tile(rng, tile, 2, hit_percent=80))
+    case.params[5] = bank
+    config, beats = surface_tile(rng, levels=9, count=320, spacing=2)
+    tile = segment.add_point_tile(config, beats)
+    segment.add_node_tile(node_tile(rng, tile, 2, hit_percent=80))
     case.add_segment(segment)
-    case.add_snapshot(segment, 24, 24)
-    case.params[0] = len(case.points)
+    case.add_snapshot(segment, len(segment.node_tiles), len(segment.point_tiles))
     return case
 
 
