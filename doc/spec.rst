@@ -289,9 +289,63 @@ high. A beat offered into an empty window of an ACTIVE set, with no two valid
 slots on one bank, is accepted at the output no later than edge 10. With
 ``ctx_ready`` high and random keys, the block sustains at least ``2*LANES/3``
 nodes per cycle. Motion compensation and the builder sustain one point per
-three cycles on Morton-ordered tiles of at least 64 points. Shorter tiles
-run slower, because a set's clear sweep takes 256 cycles (3.02 cycles per
-point was measured at 50 points a tile).
+three cycles on Morton-ordered tiles of at least 64 points whose nodes the
+hash spreads over the banks. Shorter tiles run slower, because a set's clear
+sweep takes 256 cycles (3.02 cycles per point was measured at 50 points a
+tile). The builder's worst case for points that write two words each is
+slower, at up to ``4 + 16/P`` cycles a point for a tile of ``P`` points, as
+derived below.
+
+Builder worst case
+------------------
+
+Every bank macro has a single port, so a read-modify-write that changes its
+word holds its bank for two cycles. A Morton-ordered point usually writes two
+words, the new child bit in the deepest node it shares with the previous
+point and the new node below it. The hash can put both words into one bank,
+and for some seeds and paths it does so point after point. While the
+staging FIFO has room, motion compensation keeps the port at one point per
+three cycles and the FIFO hides the builder, but a tile that starts with a
+full FIFO is built at the pace of its busiest bank, and the port follows it.
+
+Take a tile of ``P`` points, each of which puts exactly two
+read-modify-writes into bank ``b``, both changing their word, and none into
+the other bank of the same pipe. Its other read-modify-writes go to other
+pipes, each of which has less work a point than bank ``b``. When the next
+tile's set is EMPTY by the time the tile ends, the time from the builder
+taking the tile's first staging word to its taking the next tile's first
+word is at most ``4P + 16`` cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycles
+     - Cause
+   * - ``4P``
+     - ``2P`` reads and ``2P`` writes of bank ``b``, one access a cycle. The
+       pipe issues three reads, then writes them back in the next three
+       cycles, so the bank is never idle while its queue holds work.
+   * - 8
+     - from the first staging word to the tile's first read: the input
+       buffer, the origin subtraction, the shift and interleave, the level
+       generator, the key registers, the two hash stages and the bank queue
+   * - 4
+     - from the last write to the next tile's first word: the cycle in which
+       every stage is seen empty, the done cycle, the idle cycle that starts
+       the next tile, and that tile's start cycle. Because a tile's first read waits
+       until every write of the previous tile has landed, these cycles never
+       overlap the bank's work.
+   * - up to 2
+     - bank ``b`` idle at the start, while the first point's levels pass the
+       level generator four a cycle
+   * - up to 2
+     - bank ``b`` idle before the last write, when the last run of reads is
+       shorter than three
+
+For ``P = 256`` this is 1,040 cycles, 4.06 cycles a point. The first point of
+a tile issues one read-modify-write for every level, and only two of them
+may fall into bank ``b`` for the table to hold.
 
 Unit interfaces
 ===============

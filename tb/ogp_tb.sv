@@ -1151,6 +1151,10 @@ module ogp_tb;
         end
     endtask
 
+    // A tile whose points each put two reads and two writes into one bank may take this
+    // many cycles beyond four a point, from its first word taken to the next tile's
+    localparam int ONE_BANK_OVERHEAD = 16;
+
     // Offer every withheld node tile at once, when the point stream has first waited 64
     // cycles at a full staging FIFO
     longint held_release_cycle = 0;
@@ -1177,6 +1181,7 @@ module ogp_tb;
         int count;
         real rate;
         real worst;
+        real bound;
         int first;
         int tile_points;
         int accepted;
@@ -1304,9 +1309,16 @@ module ogp_tb;
                 window_first = point_accept_cycle[window_beat];
                 window_last = point_accept_cycle[window_beat + tile_points];
                 rate = real'(window_last - window_first) / real'(tile_points);
+                bound = real'(4 * tile_points + ONE_BANK_OVERHEAD) / real'(tile_points);
                 $display("one-bank tile %0d built from a full staging FIFO: points taken from edge %0d to edge %0d, %0d cycles",
                          param(4), window_first, window_last, window_last - window_first);
                 $display("FIGURE pt_one_bank_cycles_per_point %0.3f", rate);
+                $display("check pt_one_bank_cycles_per_point %0.3f is at most %0.3f (%0d cycles)", rate, bound,
+                         4 * tile_points + ONE_BANK_OVERHEAD);
+                checks = checks + 1;
+                if (window_last - window_first > 4 * tile_points + ONE_BANK_OVERHEAD) begin
+                    fail($sformatf("%0.3f cycles per point on the one-bank tile is over %0.3f", rate, bound));
+                end
             end
         end
         wait_contexts();
