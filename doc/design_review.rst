@@ -498,3 +498,33 @@ Resets) now gives the edge from which each is defined.
        small change. The interface description and the integration notes
        give edge 3 and tell you to hold the sources off until then.
      - the testbench's reset traces in the four-state runs
+
+Review for release 1.2
+======================
+
+The one-bank tile of the testbench's ``tiles`` run measured the builder
+where a single bank sets its pace, a case that release 1.1 had judged only
+with a cycle model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Point
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A Morton-ordered tile of 256 points, each of which writes both of its
+       words into bank 2 for the tile's seed, started from a full staging
+       FIFO, takes 4.051 cycles a point. The specification promised one
+       point per three cycles for every Morton-ordered tile of at least 64
+       points.
+     - moderate
+     - The specification keeps one point per three cycles for tiles whose
+       nodes the hash spreads over the banks and bounds such a tile at
+       ``4P + 16`` cycles (section Builder worst case). The RTL is not
+       changed, because the tile meets that bound with 1,037 of 1,040
+       cycles.
+     - ``test=tiles`` (``pt_one_bank_cycles_per_point``), run builder-rate

@@ -288,3 +288,14 @@ and macros.
      - 0
      - 10,845 um2
      - ``signoff.rst``
+   * - builder-rate
+     - ``686b2dd``
+     - 7
+     - testbench, mutants, coverage and four-state runs on release 1.1's RTL, PASS; 4.051 cycles a point on the one-bank tile
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``builder_rate.rst``

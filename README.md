@@ -179,9 +179,11 @@ Open, with their reasons:
   interface description now states. The RTL was not changed for it, because a
   gate from `rst_n` on three north-edge outputs is no small change, and the
   integration notes ask you to hold the sources off until then.
-- A pipe tile whose staging FIFO starts full and whose points each write two
-  words into one bank may take about four cycles a point, by a cycle model
-  only; no run builds such a tile.
+- A tile whose staging FIFO starts full and whose points each write two
+  words into one bank takes 4.051 cycles a point (run builder-rate,
+  `686b2dd`), within the specification's worst case of 4P + 16 cycles
+  (1,037 of 1,040). One point per three cycles holds for tiles whose nodes
+  the hash spreads over the banks.
 - The reset ports' timing through the Liberty views is not judged, because a
   view turns their one-period bound into a setup arc (`doc/integration.rst`).
 
