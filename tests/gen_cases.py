@@ -638,8 +638,9 @@ def case_tiles():
         short_points += len(beats)
     case.params[0] = short_points
 
-    # Hold both sets built, so that the one-bank tile starts from a full staging FIFO, and
-    # follow it with a tile long enough to keep the FIFO full until the next tile starts
+    # Add the one-bank tile and a longer tile after it. The testbench holds back the node
+    # tiles of the one-bank tile's two predecessors, so that it starts from a full staging
+    # FIFO, and the tile after it keeps the FIFO full while it is built.
     case.params[4] = len(segment.point_tiles)
     config, beats, bank = one_bank_tile(rng, ONE_BANK_POINTS)
     tile = segment.add_point_tile(config, beats)
