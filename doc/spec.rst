@@ -333,9 +333,9 @@ word is at most ``4P + 16`` cycles:
    * - 4
      - from the last write to the next tile's first word: the cycle in which
        every stage is seen empty, the done cycle, the idle cycle that starts
-       the next tile, and that tile's start cycle. Because a tile's first read waits
-       until every write of the previous tile has landed, these cycles never
-       overlap the bank's work.
+       the next tile, and that tile's start cycle. Because a tile's first
+       read waits until every write of the previous tile has landed, these
+       cycles never overlap the bank's work.
    * - up to 2
      - bank ``b`` idle at the start, while the first point's levels pass the
        level generator four a cycle
