@@ -311,9 +311,14 @@ constraints add the bound from ``hresetn`` to ``hreadyout`` in each mode: two
 more exceptions, six more excepted endpoints, and 24 ns more of maximum
 delay (4 ns in the functional mode and 20 ns in shift). Every other figure,
 slack and drop equals release 1.0's. The release is therefore recorded anew,
-with ``--record``, in signoff-10. The project's own checks of signoff-9 all
-passed except the correlation, which read 60.3% within 10% and +1.20% again,
-measured on release 1.0's route stage.
+with ``--record``, in signoff-10. Of the project's own checks of signoff-9,
+the correlation missed, reading 60.3% within 10% and +1.20% again on release
+1.0's route stage, and so did the RC refit (``layer_rc missed``, ``fit_rc:
+cannot read the inputs: missing input build/layout/reports/global_route.guide``),
+which looked for a global route beside release 1.1's final DEF, where the ECO
+layout has none. This record first said that only the correlation missed,
+which its log does not bear out. The refit now reads the guides of the
+layout that it fits.
 
 signoff-10 (``4a889bf``) is ``make signoff SIGNOFF_FLAGS=--record`` on a
 clean checkout, which records release 1.1's figures in ``runs/signoff.csv``.
@@ -337,7 +342,9 @@ RTL's netlist), ``cell_area_um2`` (10,844.7 to 10,844.9) and
 ``wire_length_um`` (569,063 to 569,066). Setup +14.2 ps at SS, hold +4.4 ps
 at FF, shift setup +6.48 ns, the drop (1.12% on VSS) and the power
 (170.7 mW) are release 1.0's. The project's own checks passed except the
-correlation (60.3% within 10%, +1.20%), so ``make signoff`` ended non-zero
+correlation (60.3% within 10%, +1.20%) and the RC refit, which missed as in
+signoff-9 for want of a global route beside release 1.1's final DEF (this
+record first named only the correlation), so ``make signoff`` ended non-zero
 as it must while that row stands: the ECO timing of both releases, both
 pictures, the scan shift through 16 chains with its bad inputs, the
 four-state check, all twelve runs in four states, the 16 power-up seeds, the
