@@ -306,16 +306,23 @@ Clocks and resets
      - 55 to 117 ps
      - 893 scan flops, 2 clock gates
 
-Each reset port enters only an ``ogp_reset_sync`` of its own clock. Both
+Each reset port enters no register but an ``ogp_reset_sync`` of its own
+clock. Both
 stages sample the active-low level as data, with no gate ahead of the first
 stage, and the synchronized reset is the inverse of the second stage. In the
 core that output clears only the port ready and valid registers, and a plain
 register copy of it resets the rest, so the core reset reaches the logic three
 to four cycles after ``rst_n`` changes. Every
 flop that needs a reset resets synchronously, because the kit's scan flops
-have no reset pin. The constraints bound ``rst_n`` by one ``clk`` period and
-``hresetn`` by one ``hclk`` period, with no hold check on either, because
-only a synchronizer reads them.
+have no reset pin. Besides the synchronizers, each reset port drives the
+gates that hold its domain's port handshakes in reset: ``hresetn`` the one
+that holds ``hreadyout`` high, and ``rst_n`` the three that hold
+``node_ready``, ``pt_ready`` and ``ctx_valid`` low. The constraints bound
+``rst_n`` by one ``clk`` period and ``hresetn`` by one ``hclk`` period, with
+no hold check on either, because only a synchronizer samples them. The path
+from ``rst_n`` to the three stream outputs keeps the one-period bound with
+both port budgets counted, and the path from ``hresetn`` to ``hreadyout`` is
+bounded by two ``hclk`` periods.
 
 Between the clocks, every path is bounded by one period of the receiving
 clock, with clock latency ignored and no hold check. A held word is stable

@@ -1,7 +1,7 @@
-diff --git a/constraints/ogp_func.sdc b/constraints/ogp_func.sdc
+diff --git b/constraints/ogp_func.sdc a/constraints/ogp_func.sdc
 index ae060b2..b7f7ae6 100644
---- a/constraints/ogp_func.sdc
-+++ b/constraints/ogp_func.sdc
+--- b/constraints/ogp_func.sdc
++++ a/constraints/ogp_func.sdc
 @@ -101,9 +101,8 @@ set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
  set_input_delay {*}$hclk_outside -max 1000 [get_ports hresetn]
  set_input_delay {*}$hclk_outside -min 0 [get_ports hresetn]
@@ -31,10 +31,10 @@ index ae060b2..b7f7ae6 100644
  
  # Crossings between clk and hclk
  # Every crossing is a request or acknowledge through a two-stage synchronizer,
-diff --git a/constraints/ogp_shift.sdc b/constraints/ogp_shift.sdc
+diff --git b/constraints/ogp_shift.sdc a/constraints/ogp_shift.sdc
 index 6c1fd95..d52845e 100644
---- a/constraints/ogp_shift.sdc
-+++ b/constraints/ogp_shift.sdc
+--- b/constraints/ogp_shift.sdc
++++ a/constraints/ogp_shift.sdc
 @@ -78,9 +78,8 @@ set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
  set_input_delay {*}$hclk_outside -max $outside_share [get_ports hresetn]
  set_input_delay {*}$hclk_outside -min 0 [get_ports hresetn]
@@ -64,10 +64,10 @@ index 6c1fd95..d52845e 100644
  
  # Crossings between clk and hclk
  # No chain crosses a domain, so these are the functional crossings, which
-diff --git a/rtl/ogp.v b/rtl/ogp.v
+diff --git b/rtl/ogp.v a/rtl/ogp.v
 index 4355e85..1e36750 100644
---- a/rtl/ogp.v
-+++ b/rtl/ogp.v
+--- b/rtl/ogp.v
++++ a/rtl/ogp.v
 @@ -69,19 +69,6 @@ module ogp #(
          core_reset <= port_reset;
      end
@@ -115,10 +115,39 @@ index 4355e85..1e36750 100644
          .ctx_ready(ctx_ready),
          .ctx_data(ctx_data),
          .ctx_mask(ctx_mask),
-diff --git a/tb/ogp_tb.sv b/tb/ogp_tb.sv
+diff --git b/rtl/ogp_context.v a/rtl/ogp_context.v
+index 8e6350a..f8acd7d 100644
+--- b/rtl/ogp_context.v
++++ a/rtl/ogp_context.v
+@@ -75,8 +75,7 @@ module ogp_context (
+ 
+     // Output register and skid buffer. port_reset leads core_reset by a
+     // cycle, so out_valid falls at the edge at which core_reset rises and
+-    // stays low through the reset. The top level's gate from rst_n covers the
+-    // two edges before port_reset rises.
++    // stays low through the reset, and ctx_valid needs no gate after it.
+     always @(posedge clk) begin
+         if (port_reset | core_reset) begin
+             out_valid <= 1'b0;
+diff --git b/rtl/ogp_mc.v a/rtl/ogp_mc.v
+index 06cbb3f..b0db9fb 100644
+--- b/rtl/ogp_mc.v
++++ a/rtl/ogp_mc.v
+@@ -46,8 +46,8 @@ module ogp_mc (
+     wire issue_last = point_busy & (phase == 2'd2);
+ 
+     // Hold the inverse of pt_ready, so that the kit's flop, whose only output
+-    // is inverted, needs no gate of its own before the top level's reset gate.
+-    // The 360 ps outside the block leave about 80 ps for this path.
++    // is inverted, drives the port with no gate. The 360 ps outside the
++    // block leave about 80 ps for this path.
+     assign pt_ready = ~ready_n;
+ 
+     wire accept = pt_valid & pt_ready;
+diff --git b/tb/ogp_tb.sv a/tb/ogp_tb.sv
 index a7b58b2..6357ec3 100644
---- a/tb/ogp_tb.sv
-+++ b/tb/ogp_tb.sv
+--- b/tb/ogp_tb.sv
++++ a/tb/ogp_tb.sv
 @@ -460,90 +460,6 @@ module ogp_tb;
          end
      end
@@ -381,10 +410,10 @@ index a7b58b2..6357ec3 100644
          start_contexts(segment_field(1, 2), segment_field(1, 3));
          release_cycle = cycle;
          while (node_index == segment_field(1, 0)) begin
-diff --git a/tests/cases/tiles/config.hex b/tests/cases/tiles/config.hex
+diff --git b/tests/cases/tiles/config.hex a/tests/cases/tiles/config.hex
 index 2ff4070..4d65de0 100644
---- a/tests/cases/tiles/config.hex
-+++ b/tests/cases/tiles/config.hex
+--- b/tests/cases/tiles/config.hex
++++ a/tests/cases/tiles/config.hex
 @@ -407,37 +407,3 @@ d6a20c43
  00002f88
  00000800
@@ -423,10 +452,10 @@ index 2ff4070..4d65de0 100644
 -0000b151
 -00000900
 -275db48b
-diff --git a/tests/cases/tiles/ctx.hex b/tests/cases/tiles/ctx.hex
+diff --git b/tests/cases/tiles/ctx.hex a/tests/cases/tiles/ctx.hex
 index 2c95e1c..d211d79 100644
---- a/tests/cases/tiles/ctx.hex
-+++ b/tests/cases/tiles/ctx.hex
+--- b/tests/cases/tiles/ctx.hex
++++ a/tests/cases/tiles/ctx.hex
 @@ -47,7 +47,3 @@
  01ff4c851a2e2913214c8b8a544892a1850808185080814bc90a64095021870e1c3870e1c3ebd92a64a990a24fcd1ab46ad3f340852a248878a6
  00ff4de93764fdd1ab449d1234bc90a644992f144890a544853214a838a44e8d122e4992a14a810a0e2912a04c8b8a5468d3224c8b8a544892a1
@@ -435,10 +464,10 @@ index 2c95e1c..d211d79 100644
 -01ff020408102040814c8d123e2992a244851a644953f24c8f8a64289221448d127449d37344851254495371850a142850a1424c879254485321
 -00ff42892a64897a7553cb92b4299323449937244891268404080870a10142890a642992f246891a646993f244953714485125448d0a64299271
 -01ff448d12742992f242952f142850a5448912642952f144993724489126429527044890a542952f142850a544953f244851a642a937349c50aa
-diff --git a/tests/cases/tiles/meta.hex b/tests/cases/tiles/meta.hex
+diff --git b/tests/cases/tiles/meta.hex a/tests/cases/tiles/meta.hex
 index 3cc3fc4..e16e6a6 100644
---- a/tests/cases/tiles/meta.hex
-+++ b/tests/cases/tiles/meta.hex
+--- b/tests/cases/tiles/meta.hex
++++ a/tests/cases/tiles/meta.hex
 @@ -1,22 +1,22 @@
  // tiles/meta.hex, generated by tests/gen_cases.py: do not edit by hand
  00000001
@@ -483,10 +512,10 @@ index 3cc3fc4..e16e6a6 100644
  00000000
  00000000
  00000000
-diff --git a/tests/cases/tiles/nodes.hex b/tests/cases/tiles/nodes.hex
+diff --git b/tests/cases/tiles/nodes.hex a/tests/cases/tiles/nodes.hex
 index 3901166..8455651 100644
---- a/tests/cases/tiles/nodes.hex
-+++ b/tests/cases/tiles/nodes.hex
+--- b/tests/cases/tiles/nodes.hex
++++ a/tests/cases/tiles/nodes.hex
 @@ -47,7 +47,3 @@
  0001ff99c00f725fe18001fc00e0c00000ae858001eecefd40005527c58001ee54fd8001eecc15c00fe428
  0100ff7d00000c70b5400061cee1c01876e089c018e199ad80031c2309c01876756dc018e4a42dc018e11b
@@ -495,10 +524,10 @@ index 3901166..8455651 100644
 -0001ff3040000005b600000115da4000224ea5c0000093f6400004f33a400021273e428017313a0000002b
 -0100ff84c00001c4d5c01564d0ce00ab22e96a408a1631358002acd7fa00ab2409ca00ab2297a600ab30ae
 -0001ffb600ab26f6c200ab266bb200ab26b1f200ab22f96200ab30393200e20350da00ab27d995c015660e
-diff --git a/tests/cases/tiles/points.hex b/tests/cases/tiles/points.hex
+diff --git b/tests/cases/tiles/points.hex a/tests/cases/tiles/points.hex
 index e652419..5059bfa 100644
---- a/tests/cases/tiles/points.hex
-+++ b/tests/cases/tiles/points.hex
+--- b/tests/cases/tiles/points.hex
++++ a/tests/cases/tiles/points.hex
 @@ -1679,579 +1679,3 @@
  00430e926e9fdf49
  00430e926e9fdf4f
@@ -1079,10 +1108,10 @@ index e652419..5059bfa 100644
 -004a9e3213b83a0c
 -004a9e3213c03a0c
 -00ca9e4213c83a0c
-diff --git a/tests/cases/tiles/snap.hex b/tests/cases/tiles/snap.hex
+diff --git b/tests/cases/tiles/snap.hex a/tests/cases/tiles/snap.hex
 index 1623276..fb18628 100644
---- a/tests/cases/tiles/snap.hex
-+++ b/tests/cases/tiles/snap.hex
+--- b/tests/cases/tiles/snap.hex
++++ a/tests/cases/tiles/snap.hex
 @@ -1,7 +1,7 @@
  // tiles/snap.hex, generated by tests/gen_cases.py: do not edit by hand
 -00000046

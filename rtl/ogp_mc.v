@@ -46,8 +46,8 @@ module ogp_mc (
     wire issue_last = point_busy & (phase == 2'd2);
 
     // Hold the inverse of pt_ready, so that the kit's flop, whose only output
-    // is inverted, drives the port with no gate. The 360 ps outside the
-    // block leave about 80 ps for this path.
+    // is inverted, needs no gate of its own before the top level's reset gate.
+    // The 360 ps outside the block leave about 80 ps for this path.
     assign pt_ready = ~ready_n;
 
     wire accept = pt_valid & pt_ready;
