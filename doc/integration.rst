@@ -402,16 +402,21 @@ What you see change:
 - Ports, pins and the order of the pins stay as they are.
 - Each Liberty view gains combinational, positive-unate arcs from ``rst_n``
   to ``node_ready``, ``pt_ready`` and ``ctx_valid``.
-- Each hand-off SDC bounds those paths to one ``clk`` period with both port
-  budgets counted, 727 ps in the functional mode and 10,000 ps in shift. That
-  leaves 147 ps inside the block to ``node_ready`` and ``ctx_valid`` and
-  77 ps to ``pt_ready`` in the functional mode. Only the falling ``rst_n``
-  switches the paths, and they have no hold check.
-- If your reset controller drives ``rst_n`` from a ``clk`` register within
-  the 290 ps input budget, a source sees the three outputs low at the first
-  edge at which the block's synchronizer takes ``rst_n`` low. Hold ``rst_n``
-  low for four ``clk`` cycles or more, as before, so that at least three
-  edges see it low.
+- Each hand-off SDC bounds those paths to two ``clk`` periods with both port
+  budgets counted, 1,454 ps in the functional mode and 20,000 ps in shift,
+  as for ``hresetn`` to ``hreadyout``. Only the falling ``rst_n`` switches
+  the paths, and they have no hold check.
+- At power-up the outputs are low from time zero. If your reset controller
+  drives ``rst_n`` from a ``clk`` register within the 290 ps input budget in
+  mid-traffic, a source sees the three outputs low from the second edge at
+  which the block's synchronizer takes ``rst_n`` low. At the first such
+  edge they can still be high, and a beat that changes hands there is
+  discarded by the core reset, so a source that keeps offering can lose
+  that one beat. One period, which would close that edge as well, leaves
+  77 ps inside the block from the ``rst_n`` pin to ``pt_ready`` and 147 ps
+  for the 338 um to ``ctx_valid``, and placement missed both (run record
+  Stream ports closed in reset). Hold ``rst_n`` low for four ``clk`` cycles
+  or more, as before, so that at least three edges see it low.
 
 Known limits
 ============

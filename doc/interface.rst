@@ -487,9 +487,12 @@ with every register unknown. The other reset leaves an output as it is.
 
 Each of the three stream outputs is its port register gated by the ``rst_n``
 port, so it is 0 from time zero at power-up and falls as soon as ``rst_n``
-falls in mid-traffic. A source sees no beat taken at any ``clk`` edge at which
-``rst_n`` is low, whether it keeps valid high or not, and need not be held in
-reset with the block. The port registers fall at the third edge with ``rst_n``
+falls in mid-traffic, within two ``clk`` periods of the edge that launched
+``rst_n`` with both port budgets counted. A source sees no beat taken at any
+``clk`` edge at which ``rst_n`` has been low for a whole period, whether it
+keeps valid high or not, and need not be held in reset with the block. At
+the first edge after ``rst_n`` falls in mid-traffic the outputs can still be
+high, and a beat that changes hands there is discarded by the core reset. The port registers fall at the third edge with ``rst_n``
 low and keep the outputs low once ``rst_n`` rises. The release is the first
 edge that sees ``rst_n`` high, and the outputs stay low at it and at the two
 edges after it. The first beat can change hands at the third edge after the

@@ -358,8 +358,11 @@ drive ``node_ready``, ``pt_ready`` and ``ctx_valid``, and a register copy of it
 is ``core_reset`` for the rest of the core. The port registers therefore fall
 at the edge at which ``core_reset`` rises, the third rising ``clk`` edge with
 ``rst_n`` low. At the top level each of the three outputs is its port register
-ANDed with the ``rst_n`` port, so it is low at every ``clk`` edge at which
-``rst_n`` is low, from power-up on. After ``rst_n`` rises the port registers
+ANDed with the ``rst_n`` port, so it is low from power-up on and, in a reset
+in mid-traffic, at every ``clk`` edge at which ``rst_n`` has been low for a
+whole period. The paths from ``rst_n`` are bounded to two ``clk`` periods
+with both port budgets counted, so at the first edge after the fall the
+outputs can still be high. After ``rst_n`` rises the port registers
 hold the outputs low until ``core_reset`` falls, so no port accepts a transfer
 while the logic behind it is in reset. This holds for every ``rst_n`` pulse
 that is low at three ``clk`` edges or more, which is the shortest pulse. The

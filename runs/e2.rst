@@ -54,8 +54,9 @@ discarded by the core reset that follows, as before. The port registers are
 low before ``rst_n`` rises from any reset of three edges or more, so the
 release is unchanged and the rising ``rst_n`` never switches the outputs,
 which the testbench asserts at every release. Both constraint files bound
-``rst_n`` to the three outputs to one ``clk`` period with both port budgets
-counted, and the paths have no hold check.
+``rst_n`` to the three outputs to two ``clk`` periods with both port budgets
+counted, and the paths have no hold check (section Bound of the reset
+paths).
 
 Before and after
 ================
@@ -131,3 +132,49 @@ the north edge) lie about 330 um apart, which the next layout must cover in
 the 147 ps. An early sign-off or the exceptions check on release 1.1's
 layout will find no path from ``rst_n`` to the three outputs, because that
 layout has no gates there.
+
+Bound of the reset paths
+========================
+
+The bound of one ``clk`` period, in which every edge that sees ``rst_n`` low
+also sees the outputs low, was laid out in two trials on the fixed RTL with
+the floorplan held at release 1.1's core. It leaves 77 ps inside the block
+from the ``rst_n`` pin on the west edge to ``pt_ready`` at x = 20.1 um on the
+north edge (input budget 290 ps, output budget 360 ps), and 147 ps for the
+338 um to ``ctx_valid`` at the north-east corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - ``ctx_valid``
+     - ``pt_ready``
+     - ``node_ready``
+     - Worst setup slack
+   * - The flow as it stands, placement
+     - -72.9 ps
+     - -21.3 ps
+     - -9.7 ps
+     - -72.9 ps, with hash paths at -26 ps left unrepaired behind it
+   * - The same, global route
+     - -276.4 ps
+     -
+     -
+     - -276.4 ps
+   * - Port buffers taken off, the paths kept to M6 and M7, repair told
+       that area counts little (placement)
+     - -12.9 ps
+     - -7.8 ps
+     - +27.6 ps
+     - -12.9 ps
+
+In the best trial the path to ``pt_ready`` was two inverters and the AND
+gate after the driver's 15.8 ps into the pin, 69 ps in all, and the path to
+``ctx_valid`` six inverters and the gate. The repair aims at the worst end,
+so a reset path that cannot close also leaves the rest of the design
+unrepaired. The constraints therefore bound these paths to two ``clk``
+periods, as for ``hresetn`` to ``hreadyout``. At power-up the outputs are
+low from time zero, but in a reset in mid-traffic the first edge after the
+fall can still see them high, and a source that keeps offering can lose the
+beat taken there. The trials ran on scratch copies of the placement script
+and are not part of the flow.
