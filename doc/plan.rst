@@ -686,6 +686,200 @@ builder and clear side of the set select, and the stage stops if any cell
 joins the arbitration-to-address path (``flow/hold_repair.tcl``). In route-3
 the clock tree stage added 1,178 hold buffers and two such delay cells.
 
+Spare cells
+===========
+
+Releases 1.0 and 1.1 hold no spare cells, so every fix after their base
+layers were frozen needed new base layers. From release 1.2 the placement
+stage puts groups of unused gates and flops on a grid over the standard-cell
+area, so that a later fix can be made in the metal layers alone. Each group
+is a row of thirteen cells whose inputs are tied low, on the die, core and
+macro places of release 1.1.
+
+Where fixes are likely
+----------------------
+
+Later fixes are most likely where control logic meets an interface or
+decides between requesters: the register interface at the west edge, where
+the one functional ECO so far (release 1.1) landed, the port logic of the
+three streams under the north pins, the bank arbitration and lane control,
+the builder's front end and tile control, and the context former. Only
+registers keep their RTL names in the flat netlist, so each unit was found
+by its register names in the placement of commit ``480d6a6``
+(``make build/layout/place.odb``, the middle 80% of each unit's registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units and their registers
+     - x (um)
+     - y (um)
+     - Region box (um)
+     - Flop clock
+   * - ``registers``
+     - ``ogp_regs`` bus side 4.5 to 22.5 by 48.9 to 83.4, the eight
+       synchronizers at y 81 to 91
+     - west edge
+     - middle
+     - 2.16 to 26.0, 44.0 to 94.0
+     - ``hclk``
+   * - ``context``
+     - ``ogp_context`` 179.3 to 243.3 by 123.1 to 134.5, with the reorder
+       buffer's release below it
+     - 176 to 248
+     - 108 to 135.27
+     - 176.0 to 248.0, 108.0 to 135.27
+     - ``clk``
+   * - ``arbitration``
+     - ``ogp_arbiter`` 150.8 to 202.3 by 89.6 to 118.0, the lanes 110.6 to
+       218.9 by 48.1 to 89.1
+     - 108 to 220
+     - 46 to 120
+     - 108.0 to 220.0, 46.0 to 120.0
+     - ``clk``
+   * - ``builder``
+     - ``ogp_builder`` front end 28.2 to 59.1 by 74.2 to 125.5, where the tile
+       queue and the level generator meet ``ogp_tile_ctrl``
+     - 24 to 62
+     - 70 to 127
+     - 24.0 to 62.0, 70.0 to 127.0
+     - ``clk``
+   * - ``ports``
+     - the port registers of all three streams, under the north pins, with
+       ``ogp_node_in`` at 79.3 to 175.1 by 106.4 to 133.4
+     - whole width
+     - 121 to 135.27
+     - 2.16 to 268.6, 121.0 to 135.27
+     - ``clk``
+
+The register interface is the only region of ``hclk`` logic, so its spare
+flops are clocked by ``hclk`` and all others by ``clk``. Where boxes overlap,
+a grid point belongs to the first region of the table, so that the small
+context region is not taken by the ports strip.
+
+Cell mix
+--------
+
+Each group holds the cells that the usual fixes are built from: an inverted
+or added term, a changed enable, a swapped polarity, a buffer for a long new
+wire and one register. Every cell is LVT, as 91% of the synthesized logic is,
+and none is on the layout's don't-use list, so that a repaired ECO net can be
+resized with the same cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Width (um)
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 0.324
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 0.324
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - 0.432
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - 0.432
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - 0.648
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 0.216
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - 0.378
+   * - ``flop``
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - 1.080
+   * - ``tie_low``, ``tie_high``
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 1 each
+     - 0.162 each
+
+A group is 5.022 um wide in one row of 0.27 um, so its cells cover
+1.356 um2. Every gate input and the flop's data input are tied to the group's
+TIELO. The TIEHI drives nothing and is there for an ECO that needs a high
+level, for example to turn a NAND2 into an inverter.
+
+Grid and area
+-------------
+
+The grid's columns are one column pitch (26.73 um) apart and run through the
+centre of every bank channel, so that every channel has a column of groups
+and no column falls on a bank macro. A last column stands at the east edge
+of the core, because the bank macros end flush with it and the band above
+them would otherwise be 21.7 um from the nearest column. The rows are
+22.18 um apart, six to the core height of 133.11 um, the first half a pitch
+above the core's south edge. Inside the five regions the grid is halved in
+both directions (13.365 by 11.09 um), which puts four times as many groups
+there. A point over a macro or in its 1 um halo is left out.
+
+The cell area of release 1.1 is about 10,845 um2, and 1% to 2% of it is 108
+to 217 um2, or 80 to 160 groups. The grid above gives 121 groups on the
+placement of this netlist, 164.1 um2 or 1.56% of the standard-cell area, of
+which 91 lie in the regions.
+
+Distance bound
+--------------
+
+The distance is Manhattan, from the centre of a logic cell to the centre of
+the nearest spare of a kind, since every kind is in every group. On a
+rectangular grid of pitches p and q the farthest point from the nearest
+grid point lies at the centre of a grid cell, (p + q) / 2 away, which is
+(26.73 + 22.18) / 2 = 24.46 um on the coarse grid. A cell of the group lies
+at most half a group (2.51 um) from the group's centre, and the placement
+may move a group by up to 2 um along a row and into the next row (0.27 um)
+to clear taps and halos. The bound is therefore 24.46 + 2.51 + 2.27 =
+29.24 um, taken as 30 um for every kind over the whole core. Inside a region
+the same sum gives 12.23 + 4.78 = 17.0 um, which is reported but not held as
+a bound, because a region's edge cuts its grid.
+
+Insertion and the later stages
+------------------------------
+
+``flow/spares.tcl`` runs in the placement stage after the timing-driven
+global placement, before port buffering and repair, and writes
+``spares.odb``. Every instance and net it makes is named ``spare_N_KIND``
+under the prefix ``spare_`` (``spare_17_nand2_1``, ``spare_17_low``), so an
+ECO finds a group with ``get_cells spare_17_*`` and the nearest by location.
+Each group is placed on legal sites clear of taps, end caps and halos, and
+locked (``FIXED`` in the DEF), so that legalization moves the other cells
+round it. The gates, the ties and the tie nets are dont_touch, which keeps
+every repair off them. An ECO must clear dont_touch on the cells it takes.
+
+The flops are not dont_touch, because the tree builder stops on a dont_touch
+sink (ODB-0370). Their clock pins join the root net of their clock (``clk``
+or ``hclk``, the net of the port) before the tree is built, so every spare
+flop is clocked and sign-off finds no unclocked register. They are plain
+flops and stay outside the scan chains, which are stitched before the spares
+exist: an ECO that takes one then leaves every chain as it is, and the
+floorplan check accepts a plain flop only as a synchronizer first stage or as
+a spare whose data input is tied.
+
+The placement stage records every spare's cell, location and orientation in
+``place_spares.tsv``. The clock tree, route, ECO and finish stages each fail
+if a spare is missing, added, resized, moved, turned or unlocked.
+``SPARE_CELLS=0`` in the environment leaves the stage out, and the placed
+DEF is then byte for byte the DEF of the flow without it, as release 1.0's
+rebuild needs. Equivalence of the final netlist with the synthesized one
+leaves out only the spares that still drive nothing (implementation flow,
+section Spare cells).
+
 Timing budget
 =============
 
