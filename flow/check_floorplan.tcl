@@ -260,6 +260,36 @@ if {[catch {
     result [expr {![llength $chain_faults] && !$left_out}] scan_chains \
         "16 chains hold $chained scan flops, $left_out left out, faults: [lrange $chain_faults 0 4]"
 
+    # Check the flops left out of the chains
+    # Synchronizer first stages stay plain, and so do the spare flops. Those
+    # are placed after the chains are stitched, so that an ECO that takes one
+    # leaves every chain as it is, and each must sample a tie cell.
+    set first_stages 0
+    set spare_flops 0
+    set stray {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL" || [$inst findITerm SI] ne "NULL"} continue
+        set name [$inst getName]
+        if {[regexp $sync_first_stage $name]} {
+            incr first_stages
+            continue
+        }
+        set tied 0
+        set net [[$inst findITerm D] getNet]
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+            }
+        }
+        if {[string match $spare_prefix* $name] && $tied} {
+            incr spare_flops
+            continue
+        }
+        lappend stray $name
+    }
+    result [expr {![llength $stray]}] plain_flops \
+        "$first_stages synchronizer first stages and $spare_flops tied spare flops stay out of the chains, other plain flops: [lrange $stray 0 4]"
+
 } message]} {
     puts "check_floorplan: FAIL input: $message"
     exit 1

@@ -170,6 +170,7 @@ estimate_parasitics -placement
 
 # Report and save
 report_stage clock_tree
+check_spares cts
 write_clock_arrivals $report_dir/clock_tree_arrivals.tsv {ss ff}
 write_db $layout_dir/cts.odb
 write_def $layout_dir/cts.def

@@ -17,6 +17,7 @@ puts [format "eco: routed slack %.1f ps setup at SS, %.1f ps hold at FF" $setup_
 # Take a copy where nothing misses
 if {$setup_slack >= 0 && $hold_slack >= 0} {
     puts "eco: no setup or hold miss, the routed database is kept"
+    check_spares eco
     write_db $layout_dir/eco.odb
     write_def $layout_dir/eco.def
     set channel [open $report_dir/eco.figures w]
@@ -82,6 +83,7 @@ puts "eco: $violations router violations, $antennas nets over the antenna rules"
 
 # Save the repaired layout
 check_placement -verbose
+check_spares eco
 write_db $layout_dir/eco.odb
 write_def $layout_dir/eco.def
 set channel [open $report_dir/eco.figures w]

@@ -12,6 +12,7 @@ set_thread_count 4
 
 # Save the final database
 check_placement -verbose
+check_spares finish
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 

@@ -18,6 +18,10 @@ stitch_scan_chains
 
 # Place for timing and routes
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Insert the spare cells
+file delete $layout_dir/place_spares.tsv
+if {$spare_cells} { source $flow_dir/spares.tcl }
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, load and fanout

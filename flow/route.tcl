@@ -144,6 +144,7 @@ puts "route: $violations router violations, $antennas nets over the antenna rule
 # Timing on the routed wires comes from the extraction of this DEF, which
 # the ECO stage reads.
 check_placement -verbose
+check_spares route
 write_db $layout_dir/route.odb
 write_def $layout_dir/route.def
 set channel [open $report_dir/route.figures w]

@@ -72,6 +72,36 @@ set buffer_cell BUFx2_ASAP7_75t_L
 # Placement
 set place_density 0.70
 
+# Spare cells
+# SPARE_CELLS=0 leaves them out, which rebuilds release 1.0 as released.
+set spare_cells [expr {[info exists ::env(SPARE_CELLS)] ? $::env(SPARE_CELLS) : 1}]
+set spare_prefix spare_
+set spare_gates {
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2 NOR2x1_ASAP7_75t_L 2
+    aoi21 AOI21x1_ASAP7_75t_L 1
+    oai21 OAI21x1_ASAP7_75t_L 1
+    xor2 XOR2x1_ASAP7_75t_L 1
+    inv INVx2_ASAP7_75t_L 2
+    buf BUFx4_ASAP7_75t_L 1
+}
+set spare_flop DFFHQNx1_ASAP7_75t_L
+
+# Spare grid and the regions where it is twice as dense each way
+# Groups stand one column pitch apart, on the bank channels' centres, and
+# 22.18 um apart in y, six rows to the core. Each region is a box in um
+# with the clock of its spare flops. Where regions overlap, the first
+# listed takes the point.
+set spare_pitch {26.73 22.18}
+set spare_regions {
+    registers hclk {2.16 44.0 26.0 94.0}
+    context clk {176.0 108.0 248.0 135.27}
+    arbitration clk {108.0 46.0 220.0 120.0}
+    builder clk {24.0 70.0 62.0 127.0}
+    ports clk {2.16 121.0 268.6 135.27}
+}
+set spare_distance_bound 30.0
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7

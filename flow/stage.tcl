@@ -110,3 +110,42 @@ proc route_in_detail {report} {
     close $channel
     return $violations
 }
+
+# Check that every spare cell stands where placement put it
+# The placement stage records each spare's master, location and
+# orientation. A stage fails if a spare was moved, resized, removed or
+# added, or lost its locked status.
+proc check_spares {stage} {
+    global layout_dir spare_prefix
+    set expected {}
+    set record $layout_dir/place_spares.tsv
+    if {[file exists $record]} {
+        set channel [open $record r]
+        foreach line [split [read $channel] \n] {
+            if {$line eq ""} continue
+            lassign [split $line \t] name master x y orient
+            dict set expected $name [list $master $x $y $orient LOCKED]
+        }
+        close $channel
+    }
+    set faults {}
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match $spare_prefix* $name]} continue
+        incr found
+        set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+        if {![dict exists $expected $name]} {
+            lappend faults "$name was added"
+        } elseif {[dict get $expected $name] ne $state} {
+            lappend faults "$name is $state, placed as [dict get $expected $name]"
+        }
+        dict unset expected $name
+    }
+    foreach name [dict keys $expected] { lappend faults "$name was removed" }
+    if {[llength $faults]} {
+        puts "$stage: [llength $faults] spare cells changed since placement: [lrange $faults 0 9]"
+        error "$stage: spare cells changed since placement"
+    }
+    puts "$stage: $found spare cells stand as placed"
+}

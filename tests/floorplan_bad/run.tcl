@@ -1,4 +1,4 @@
-# Floorplan check on a bad pin order
+# Floorplan check on a bad pin order and a stray flop
 
 set layout_dir [expr {[llength $argv] ? [lindex $argv 0] : "build/layout"}]
 set work_dir $layout_dir/floorplan_bad
@@ -21,6 +21,7 @@ file copy -force $layout_dir/floorplan.def $work_dir/floorplan.def
 puts "floorplan_bad: swapping $first and $second in a copy of $layout_dir/place.def"
 set channel [open $layout_dir/place.def r]
 set text [read $channel]
+set original $text
 close $channel
 set pins_start [string first "\nPINS " $text]
 set pins_end [string first "\nEND PINS" $text]
@@ -57,6 +58,30 @@ if {!$status} { fail "the check passed a DEF with two pins swapped" }
 if {![regexp {check_floorplan: FAIL north_pins:[^\n]*node_data\[(0|40)\]} $output]} {
     fail "the check failed, but not on the swapped pins"
 }
-file delete -force $work_dir
 puts "floorplan_bad: the check failed on the swapped pins, as it must"
-puts "1 passed, 0 failed"
+
+# Rename a synchronizer first stage in a copy of the placed DEF
+# Under another name it is a plain flop outside the chains that is neither
+# a first stage nor a spare.
+set first_stage {u_regs.u_sync_push_request.sync_stage1}
+set stray {u_regs.u_sync_push_request.sync_capture}
+puts "floorplan_bad: renaming $first_stage to $stray in a copy of $layout_dir/place.def"
+set count [regsub -all -- [string map {. \\.} $first_stage] $original $stray renamed]
+if {!$count} { fail "no instance $first_stage in the DEF" }
+set channel [open $work_dir/place.def w]
+puts -nonewline $channel $renamed
+close $channel
+
+# Run the check, which must fail on the plain flops
+puts "floorplan_bad: running the floorplan check on the renamed copy"
+set status [catch {exec env CHECK_DIR=$work_dir openroad -exit -no_init flow/check_floorplan.tcl 2>@1} output]
+foreach line [split $output \n] {
+    if {[string match "check_floorplan: FAIL*" $line]} { puts "floorplan_bad: saw $line" }
+}
+if {!$status} { fail "the check passed a DEF with a plain flop outside the chains" }
+if {![regexp {check_floorplan: FAIL plain_flops:[^\n]*sync_capture} $output]} {
+    fail "the check failed, but not on the renamed flop"
+}
+file delete -force $work_dir
+puts "floorplan_bad: the check failed on the renamed flop, as it must"
+puts "2 passed, 0 failed"
