@@ -6,12 +6,13 @@ OPENROAD ?= openroad
 LAYOUT_DIR ?= build/layout
 NETLIST ?= build/synth/ogp.v
 SDC_FILE ?= constraints/ogp_func.sdc
-export LAYOUT_DIR NETLIST SDC_FILE
+SPARE_CELLS ?= 1
+export LAYOUT_DIR NETLIST SDC_FILE SPARE_CELLS
 
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILE) /opt/signoff/sdc.tcl build/tech/kit.tcl \
 	flow/views.tcl flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(SDC_FILE) /opt/signoff/sdc.tcl build/tech/kit.tcl \
-	flow/views.tcl flow/settings.tcl flow/scan.tcl flow/place.tcl flow/layer_rc.tcl flow/margins.tcl \
+	flow/views.tcl flow/settings.tcl flow/scan.tcl flow/place.tcl flow/spares.tcl flow/layer_rc.tcl flow/margins.tcl \
 	tools/estimate.tcl
 
 .PHONY: floorplan place picture FORCE
@@ -19,9 +20,10 @@ PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(SDC_FILE) /opt/signoff/sdc.tcl bui
 # Stamp each stage's inputs by their content
 # The stamp is rewritten only when a hash differs, so a stage runs again
 # only when what it reads has changed, not when a file was merely touched.
+# A stage's settings from the environment (stamp_settings) are stamped too.
 define stamp_inputs
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); $(if $(stamp_settings),echo "$(stamp_settings)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -46,6 +48,7 @@ $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.inputs
 # Placement, scan stitching and repair
 place: $(LAYOUT_DIR)/place.odb
 
+$(LAYOUT_DIR)/place.inputs: stamp_settings = SPARE_CELLS=$(SPARE_CELLS)
 $(LAYOUT_DIR)/place.inputs: $(PLACE_INPUTS) FORCE
 	$(stamp_inputs)
 
