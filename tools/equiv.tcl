@@ -36,8 +36,141 @@ proc run {log args} {
     return 0
 }
 
-# Copy a netlist, without the chain outputs where scan is stitched
-proc copy_netlist {from to scan} {
+# Read the output pins of each cell and macro from the Liberty files
+proc liberty_outputs {libraries} {
+    set outputs {}
+    foreach path $libraries {
+        set channel [open $path rb]
+        if {[string match *.gz $path]} { zlib push gunzip $channel }
+        fconfigure $channel -translation auto
+        set cell ""
+        set pin ""
+        while {[gets $channel line] >= 0} {
+            if {[string first ( $line] < 0 && [string first direction $line] < 0} continue
+            if {[regexp {^\s*cell\s*\(\s*"?([^"\s)]+)} $line -> cell]} {
+                dict set outputs $cell {}
+                set pin ""
+            } elseif {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([^"\s)]+)} $line -> pin]} {
+                continue
+            } elseif {$pin ne "" && [regexp {^\s*direction\s*:\s*"?(\w+)} $line -> direction]} {
+                if {$direction eq "output"} { dict lappend outputs $cell $pin }
+                set pin ""
+            }
+        }
+        close $channel
+    }
+    if {![dict size $outputs]} { fail "no cell in the Liberty files" }
+    return $outputs
+}
+
+# Return the nets of a pin's connection, one name each
+proc connection_nets {connection} {
+    set nets {}
+    foreach word [split [string map {\{ , \} ,} $connection] ,] {
+        set word [string trim $word]
+        if {$word eq "" || [regexp {^\d+'} $word]} continue
+        lappend nets $word
+    }
+    return $nets
+}
+
+# Return the name of a port or net without its bit select
+proc base_name {net} {
+    if {[string index $net 0] eq "\\"} { return $net }
+    return [regsub {\[\d+\]$} $net ""]
+}
+
+# Leave out the spare cells whose outputs drive nothing
+# A cell is left out only when its name has the spare prefix and none of
+# its outputs reaches a port or an input of a cell that stays, so a tie goes
+# with the spare gates it feeds. A spare that an ECO has connected stays in
+# the copy and is compared.
+proc leave_out_spares {text prefix outputs record} {
+    set statements [split $text ";"]
+    set ports {}
+    set loads {}
+    set instances {}
+    set index 0
+    foreach statement $statements {
+        set words [string trim $statement]
+        if {[regexp {^output\s+(?:\[[^]]*\]\s*)?(\S+)$} $words -> port]} {
+            dict set ports $port 1
+        } elseif {[regexp {^assign\s} $words]} {
+            foreach net [regexp -all -inline {\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?} $words] { dict incr loads $net }
+        } elseif {[regexp {^([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$} $words -> master name body]} {
+            if {$master in {module input output wire inout reg assign}} { incr index; continue }
+            set pins {}
+            foreach {match pin connection} [regexp -all -inline {\.(\w+)\s*\(([^()]*)\)} $body] {
+                lappend pins $pin [connection_nets $connection]
+            }
+            set output_pins [expr {[dict exists $outputs $master] ? [dict get $outputs $master] : ""}]
+            foreach {pin nets} $pins {
+                if {$pin ni $output_pins} { foreach net $nets { dict incr loads $net } }
+            }
+            dict set instances $index [list [string trimleft $name \\] $master $pins]
+        }
+        incr index
+    }
+
+    # Sweep the dead spares, ties after the gates they feed
+    set removed {}
+    set changed 1
+    while {$changed} {
+        set changed 0
+        dict for {index instance} $instances {
+            lassign $instance name master pins
+            if {[dict exists $removed $index] || ![string match $prefix* $name]} continue
+            if {![dict exists $outputs $master] || ![llength [dict get $outputs $master]]} {
+                fail "spare cell $name is a $master, whose outputs the Liberty files do not give"
+            }
+            set used 0
+            foreach {pin nets} $pins {
+                if {$pin ni [dict get $outputs $master]} continue
+                foreach net $nets {
+                    if {[dict exists $ports [base_name $net]] || ([dict exists $loads $net] && [dict get $loads $net] > 0)} {
+                        set used 1
+                    }
+                }
+            }
+            if {$used} continue
+            dict set removed $index $instance
+            foreach {pin nets} $pins {
+                if {$pin ni [dict get $outputs $master]} { foreach net $nets { dict incr loads $net -1 } }
+            }
+            set changed 1
+        }
+    }
+
+    # Record what was left out, by cell
+    set kinds {}
+    set kept 0
+    dict for {index instance} $instances {
+        if {[dict exists $removed $index]} {
+            dict incr kinds [lindex $instance 1]
+        } elseif {[string match $prefix* [lindex $instance 0]]} {
+            incr kept
+        }
+    }
+    set channel [open $record w]
+    puts $channel "left out [dict size $removed] spare cells that drive nothing, $kept spare cells compared"
+    dict for {master count} $kinds { puts $channel "$count $master" }
+    dict for {index instance} $removed { puts $channel "left out [lindex $instance 0] [lindex $instance 1]" }
+    close $channel
+    puts "equiv: left out [dict size $removed] spare cells that drive nothing, $kept spare cells compared"
+    dict for {master count} $kinds { puts "equiv:   $count $master" }
+
+    set kept_statements {}
+    set index 0
+    foreach statement $statements {
+        if {![dict exists $removed $index]} { lappend kept_statements $statement }
+        incr index
+    }
+    return [join $kept_statements ";"]
+}
+
+# Copy a netlist, without the chain outputs where scan is stitched and
+# without the spare cells that drive nothing
+proc copy_netlist {from to scan {spares {}}} {
     if {![file readable $from]} { fail "missing netlist $from" }
     set channel [open $from r]
     set text [read $channel]
@@ -53,6 +186,7 @@ proc copy_netlist {from to scan} {
         if {$removed != 1} { fail "scan_out is not in the port list of $from" }
         set text $head[string range $text [expr {$head_end + 1}] end]
     }
+    if {[llength $spares]} { set text [leave_out_spares $text {*}$spares] }
     set channel [open $to w]
     puts -nonewline $channel $text
     close $channel
@@ -60,6 +194,7 @@ proc copy_netlist {from to scan} {
 
 if {![file readable build/tech/kit.tcl]} { fail "missing build/tech/kit.tcl" }
 source build/tech/kit.tcl
+source flow/settings.tcl
 
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below.
@@ -67,7 +202,7 @@ file mkdir build/equiv/$name
 set work [exec realpath build/equiv/$name]
 file delete -force $work/in $work/report.json $work/eqcheck.log $work/job.yaml
 file mkdir $work/in
-copy_netlist $netlist $work/in/net.v $scan
+copy_netlist $netlist $work/in/net.v $scan [list $spare_prefix [liberty_outputs $slow_libs] $work/spares.txt]
 set libraries [join [lmap lib $slow_libs { format '%s' $lib }] {, }]
 
 if {$golden ne ""} {
