@@ -12,8 +12,8 @@ include tools/layout.mk
 include tools/backend.mk
 include model/model.mk
 
-.PHONY: test ci bench mutants coverage early check-floorplan check-flow check-views four-state four-state-bench \
-	power-up scan-shift paths \
+.PHONY: test ci bench mutants coverage early check-floorplan check-spares check-flow check-views \
+	four-state four-state-bench power-up scan-shift paths \
 	refit-rc layer-moves signoff clean
 
 # Bench, mutants and coverage
@@ -47,6 +47,11 @@ early: $(EARLY)
 check-floorplan: $(PLACED)
 	CHECK_DIR=$(PLACE_DIR) openroad -exit -no_init flow/check_floorplan.tcl
 	tclsh tests/floorplan_bad/run.tcl $(PLACE_DIR)
+
+# Spare cells of the flow's own placement, also shown failing on bad copies
+check-spares: place
+	python3 flow/check_spares.py --def $(LAYOUT_DIR)/place.def
+	python3 tests/spares_bad/run.py --def $(LAYOUT_DIR)/place.def
 
 check-flow: final-report
 	openroad -exit -no_init flow/check_flow.tcl
@@ -97,7 +102,8 @@ layer-moves: route
 		| tee $(LAYOUT_DIR)/reports/layer_moves.txt
 
 # Continuous integration
-ci: bench mutants coverage four-state four-state-bench power-up early check-floorplan check-flow scan-shift equiv equiv-final
+ci: bench mutants coverage four-state four-state-bench power-up early check-floorplan check-spares check-flow scan-shift \
+	equiv equiv-final
 
 test: ci
 

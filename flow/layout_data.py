@@ -62,6 +62,49 @@ def components(path):
     return found
 
 
+def placements(path):
+    """Return {instance: (master, status, x, y)} of a DEF, with x and y in um, and the units per um."""
+    found, scale = {}, None
+    for section, tokens in _sections(path, {"COMPONENTS"}):
+        if section == "UNITS":
+            scale = float(tokens[3])
+            continue
+        if tokens[0] != "-" or len(tokens) < 3:
+            continue
+        name = plain(tokens[1])
+        for index, word in enumerate(tokens):
+            if word in ("PLACED", "FIXED", "COVER") and index + 3 < len(tokens):
+                try:
+                    found[name] = (tokens[2], word, float(tokens[index + 2]), float(tokens[index + 3]))
+                except ValueError:
+                    raise InputError(f"{path}: cannot read the place of {name}") from None
+                break
+        else:
+            found[name] = (tokens[2], "UNPLACED", None, None)
+    if scale is None or not found:
+        raise InputError(f"{path} has no UNITS or no COMPONENTS")
+    return {name: (master, status, None if x is None else x / scale, None if y is None else y / scale)
+            for name, (master, status, x, y) in found.items()}, scale
+
+
+def lef_sizes(paths):
+    """Return {macro: (width, height)} in um of LEF files."""
+    sizes = {}
+    for path in paths:
+        macro = None
+        with _open(path) as lines:
+            for line in lines:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                    macro = None
+    if not sizes:
+        raise InputError(f"no MACRO with a SIZE in {', '.join(paths)}")
+    return sizes
+
+
 def via_layer(name):
     """Return the cut layer (V1 for VIA12 or via1_2_...) of a DEF via name, or the name itself."""
     found = re.match(r"(?i)via(\d)_?\d", name)
