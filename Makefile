@@ -12,7 +12,7 @@ include tools/layout.mk
 include tools/backend.mk
 include model/model.mk
 
-.PHONY: test ci bench mutants coverage early check-floorplan check-spares check-flow check-views \
+.PHONY: test ci bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views \
 	four-state four-state-bench power-up scan-shift paths \
 	refit-rc layer-moves signoff clean
 
@@ -52,6 +52,14 @@ check-floorplan: $(PLACED)
 check-spares: place
 	python3 flow/check_spares.py --def $(LAYOUT_DIR)/place.def
 	python3 tests/spares_bad/run.py --def $(LAYOUT_DIR)/place.def
+
+# Picture of the placed spares and the regions of the plan
+spares-picture: $(LAYOUT_DIR)/place_spares.png
+
+$(LAYOUT_DIR)/place_spares.png: $(LAYOUT_DIR)/place.def flow/spares_picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_FILE=$@ openroad -exit -no_init flow/spares_picture.tcl \
+		> $(LAYOUT_DIR)/picture_spares.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture_spares.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/picture_spares.log
 
 check-flow: final-report
 	openroad -exit -no_init flow/check_flow.tcl
