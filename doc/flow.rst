@@ -30,7 +30,8 @@ Target              Script                       Writes
 ``tech``            ``flow/setup.tcl``           ``build/tech/kit.tcl``, cell lists
 ``synth``           ``tools/synth.tcl``          ``build/synth/ogp.v``, cell counts, reports
 ``floorplan``       ``flow/floorplan.tcl``       ``floorplan.odb``, ``floorplan_drc.rpt``
-``place``           ``flow/place.tcl``           ``place.odb``, ``place_paths.rpt``, grid reports
+``place``           ``flow/place.tcl``,          ``place.odb``, ``place_paths.rpt``, grid reports,
+                    ``flow/spares.tcl``          ``spares.odb``, ``place_spares.tsv``
 ``cts``             ``flow/cts.tcl``             ``cts.odb``, ``placement.*``, ``clock_tree.*``
 ``route``           ``flow/route.tcl``           ``route.odb``, ``global_route.*`` (figures,
                                                  SPEF of each corner, guides), congestion,
@@ -47,6 +48,8 @@ Target              Script                       Writes
                     ``flow/timing_model.tcl``    ``ogp_MODE_CORNER.lib`` for both modes at
                                                  SS, TT and FF
 ``final-picture``   ``flow/picture.tcl``         ``build/layout/final.png``
+``check-spares``    ``flow/check_spares.py``     the spare report, and its bad copies
+``spares-picture``  ``flow/spares_picture.tcl``  ``build/layout/place_spares.png``
 ``paths``           ``flow/report_paths.tcl``    ``build/figures/paths.txt``
 ``check-views``     ``flow/check_*.py``          the integrator's checks of the views
 ``figures``         ``flow/check_*.py``,         ``build/figures``, with
@@ -345,6 +348,55 @@ eco-picture`` draws the changed area with only the rerouted nets' wires. The
 sign-off configuration's ``[frozen]`` table holds the result to release
 1.0's final DEF. The placement checks and the capacitance correlation read
 release 1.0's placement and route stage, which the ECO does not repeat.
+
+Spare cells
+===========
+
+The placement stage inserts the spare cells of the plan (section Spare
+cells) with ``flow/spares.tcl``, after the timing-driven global placement
+and before the ports are buffered. It writes ``spares.odb`` and
+``place_spares.tsv``, which records each spare's cell, location and
+orientation. The clock tree, route, ECO and finish stages compare their
+database with that record before they write it, and stop if a spare was
+removed, added, resized, moved, turned or unlocked. Their logs say how many
+spares stand as placed.
+
+The stage is on by default. ``make SPARE_CELLS=0`` (or ``SPARE_CELLS=0`` in
+the environment of a stage) leaves it out, and the placement stamp holds the
+setting, so switching it reruns placement. With ``SPARE_CELLS=0`` the stage
+writes ``place.def`` byte for byte as the flow without it did: on the same
+floorplan database, commit ``13bc556`` and commit ``480d6a6`` gave the same
+SHA-256 (``58c5b203...``), and so did their ``place.odb``. Release 1.0's
+rebuild depends on that.
+
+``make check-spares`` runs ``flow/check_spares.py`` on the flow's own
+``place.def``. It counts the spares by kind and region, gives their share of
+the standard-cell area and the farthest logic cell from the nearest spare of
+each kind, and fails when a region holds no spare, a kind is missing, a
+spare is not fixed or a distance is over ``spare_distance_bound``. It then
+runs ``tests/spares_bad/run.py``, which shows the check failing on two bad
+copies of the DEF, one with the registers region emptied and one with every
+spare west of x = 100 um taken out. The regions, the grid and the bound are
+set once in ``flow/settings.tcl``, which the insertion, the check, the
+picture and the bad copies all read. ``make spares-picture`` draws the
+spares and the regions (hatched) over the macros in
+``build/layout/place_spares.png``.
+
+Equivalence of the final netlist with the synthesized one pairs registers
+one to one, and the synthesized netlist has no spares. The equivalence
+script therefore leaves out of its copy of the compared netlist every cell
+under the spare prefix whose outputs reach no port and no input of a cell
+that stays, sweeping ties after the gates they feed. A spare that an ECO has
+connected drives something, so it stays in the copy and is compared. The
+run prints how many cells it left out and of which cells, and writes the
+same, with every name, to ``build/equiv/NAME/spares.txt``.
+
+To use a spare in an ECO, take the group nearest the fix (``get_cells
+spare_17_*``, or a query by location on ``spare_*``), clear dont_touch on the
+cells and on their tie net ``spare_17_low``, and move the inputs from the tie
+net to the new nets. The cells stay where they are, so a metal-only change
+leaves every base layer as it was. A ``[frozen]`` table of such an ECO lists
+the spares it used under ``except``.
 
 Moving the flow to a new block
 ==============================

@@ -712,49 +712,43 @@ by its register names in the placement of commit ``480d6a6``
    :header-rows: 1
 
    * - Region
-     - Units and their registers
-     - x (um)
-     - y (um)
-     - Region box (um)
+     - Registers placed (x, y in um)
+     - Box x (um)
+     - Box y (um)
      - Flop clock
    * - ``registers``
-     - ``ogp_regs`` bus side 4.5 to 22.5 by 48.9 to 83.4, the eight
+     - ``ogp_regs`` bus side 4.5 to 22.5, 48.9 to 83.4, and the eight
        synchronizers at y 81 to 91
-     - west edge
-     - middle
-     - 2.16 to 26.0, 44.0 to 94.0
+     - 2.16 to 26.0
+     - 44.0 to 94.0
      - ``hclk``
    * - ``context``
-     - ``ogp_context`` 179.3 to 243.3 by 123.1 to 134.5, with the reorder
-       buffer's release below it
-     - 176 to 248
-     - 108 to 135.27
-     - 176.0 to 248.0, 108.0 to 135.27
+     - ``ogp_context`` 179.3 to 243.3, 123.1 to 134.5
+     - 176.0 to 248.0
+     - 108.0 to 135.27
      - ``clk``
    * - ``arbitration``
-     - ``ogp_arbiter`` 150.8 to 202.3 by 89.6 to 118.0, the lanes 110.6 to
-       218.9 by 48.1 to 89.1
-     - 108 to 220
-     - 46 to 120
-     - 108.0 to 220.0, 46.0 to 120.0
+     - ``ogp_arbiter`` 150.8 to 202.3, 89.6 to 118.0, and the lanes 110.6 to
+       218.9, 48.1 to 89.1
+     - 108.0 to 220.0
+     - 46.0 to 120.0
      - ``clk``
    * - ``builder``
-     - ``ogp_builder`` front end 28.2 to 59.1 by 74.2 to 125.5, where the tile
-       queue and the level generator meet ``ogp_tile_ctrl``
-     - 24 to 62
-     - 70 to 127
-     - 24.0 to 62.0, 70.0 to 127.0
+     - ``ogp_builder`` front end 28.2 to 59.1, 74.2 to 125.5, and the part
+       of ``ogp_tile_ctrl`` (14.2 to 122.0, 37.8 to 122.6) beside it
+     - 24.0 to 62.0
+     - 70.0 to 127.0
      - ``clk``
    * - ``ports``
-     - the port registers of all three streams, under the north pins, with
-       ``ogp_node_in`` at 79.3 to 175.1 by 106.4 to 133.4
-     - whole width
-     - 121 to 135.27
-     - 2.16 to 268.6, 121.0 to 135.27
+     - the port registers of the three streams under the north pins, with
+       ``ogp_node_in`` at 79.3 to 175.1, 106.4 to 133.4
+     - 2.16 to 268.6
+     - 121.0 to 135.27
      - ``clk``
 
-The register interface is the only region of ``hclk`` logic, so its spare
-flops are clocked by ``hclk`` and all others by ``clk``. Where boxes overlap,
+The bus side of the register interface holds the block's only ``hclk``
+logic, so the spare flops of that region are clocked by ``hclk`` and all
+others by ``clk``. Where boxes overlap,
 a grid point belongs to the first region of the table, so that the small
 context region is not taken by the ports strip.
 
@@ -830,9 +824,10 @@ both directions (13.365 by 11.09 um), which puts four times as many groups
 there. A point over a macro or in its 1 um halo is left out.
 
 The cell area of release 1.1 is about 10,845 um2, and 1% to 2% of it is 108
-to 217 um2, or 80 to 160 groups. The grid above gives 121 groups on the
-placement of this netlist, 164.1 um2 or 1.56% of the standard-cell area, of
-which 91 lie in the regions.
+to 217 um2, or 80 to 160 groups. The grid above gives 121 groups, 91 of them
+in the regions, and 164.1 um2 of cells: 1.51% of release 1.1's cell area and
+1.49% of the final cell area of run spares-1 (commit ``13bc556``), spares
+included.
 
 Distance bound
 --------------
@@ -1193,6 +1188,12 @@ What was run
      - signoff-8 by ``make signoff`` from an empty build folder and
        release-1 by ``signoff run --release``: SIGNOFF PASS, 29 checks each,
        every figure equal to signoff-7's; the correlation stays missed
+   * - spare cells (spares-1, commit ``13bc556``, the release 1.1 netlist)
+     - run through the final layout: 121 groups, 1,573 cells, 1.49% of the
+       final cell area, every logic cell within 24.3 um of each kind against
+       the bound of 30 um, no spare touched by a later stage, no router
+       violation; the final netlist is proved equal to the synthesized one
+       with 1,573 unused spares left out (run record Spare cells)
    * - testbench latency and workload runs
      - run (signoff-7), 8 cycles, 5.036 nodes per cycle, 2.998 cycles per
        point

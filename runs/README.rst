@@ -288,3 +288,25 @@ and macros.
      - 0
      - 10,845 um2
      - ``signoff.rst``
+   * - spares-1
+     - ``13bc556``
+     - 7
+     - final layout with 121 spare groups, release 1.1 netlist, not a release
+     - +13.1
+     - 0
+     - +5.4
+     - 0
+     - router 0
+     - 11,026 um2 with 164 um2 of spares
+     - ``spares.rst``
+   * - nospares-1
+     - ``5014a5c``
+     - 7
+     - final layout with ``SPARE_CELLS=0``, release 1.1 netlist, not a release
+     - +6.1
+     - 0
+     - +0.7
+     - 0
+     - router 0
+     - 10,683 um2
+     - ``spares.rst``

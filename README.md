@@ -150,6 +150,12 @@ every check of the sign-off command.
 
 Open, with their reasons:
 
+- Spare cells for metal-only fixes (plan, section Spare cells) are placed
+  by the placement stage, but no release holds them yet. Release 1.0 is
+  rebuilt byte for byte only with `SPARE_CELLS=0`, and release 1.2 will be
+  laid out again with them. Run spares-1 took them through the whole flow
+  on release 1.1's netlist (`runs/spares.rst`).
+
 - The capacitance correlation target (above). The router's forecast from the
   kit's extraction rules, a table refitted to OpenRCX and tables fitted to the
   router's extraction all missed it, because coupling is 58% of a long net's
@@ -197,7 +203,7 @@ The test command, which CI runs on every landing, is:
 It runs `make ci`: the testbench, mutants and coverage through the sign-off
 command, the four-state check, every testbench run in four states and the
 random power-up case, release 1.0's synthesis, placement and routing with the
-floorplan check, the ECO to release 1.1's final layout with the early sign-off
+floorplan check, the spare cells of the flow's own placement, the ECO to release 1.1's final layout with the early sign-off
 run and the routed layout check, the scan shift through every chain, and the
 equivalence of the final netlist with the RTL. On a clean clone of
 `47f8d57` with an empty home folder it passed in 37 minutes on this machine,
@@ -215,6 +221,8 @@ beside a sign-off run. Other targets:
 | `make eco-picture` | the area that the ECO changed |
 | `make four-state-bench`, `make power-up` | every testbench run in four states, and the random power-up case |
 | `make check-views` | the abstract against the final DEF, each SDC alone against sign-off, each Liberty view in a test top |
+| `make check-spares` | the spare cells of the flow's own placement by kind and region, their distance bound, and the check failing on bad copies |
+| `make spares-picture` | the placed spares and the regions of the plan, in `build/layout/place_spares.png` |
 | `make paths` | the slack, routed length and layers of the bank paths and every port group, in `build/figures/paths.txt` |
 | `make figures` | SLVT share, macro clock, the correlation report and an RC refit |
 | `make refit-rc` | a per-layer RC table fitted to OpenRCX of the final layout |
