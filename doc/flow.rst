@@ -354,12 +354,14 @@ Spare cells
 
 The placement stage inserts the spare cells of the plan (section Spare
 cells) with ``flow/spares.tcl``, after the timing-driven global placement
-and before the ports are buffered. It writes ``spares.odb`` and
-``place_spares.tsv``, which records each spare's cell, location and
-orientation. The clock tree, route, ECO and finish stages compare their
-database with that record before they write it, and stop if a spare was
-removed, added, resized, moved, turned or unlocked. Their logs say how many
-spares stand as placed.
+and before the ports are buffered. It records each spare's cell, location
+and orientation in a string property of the block (``spare_cells``), which
+every later database carries, writes the same lines to ``place_spares.tsv``
+for reading, and saves ``spares.odb``. The clock tree, route, ECO and finish
+stages compare their database with that record before they write it, and
+stop if a spare was removed, added, resized, moved, turned or unlocked. A
+database without the record, such as release 1.0's, must hold no spare.
+Their logs say how many spares stand as placed.
 
 The stage is on by default. ``make SPARE_CELLS=0`` (or ``SPARE_CELLS=0`` in
 the environment of a stage) leaves it out, and the placement stamp holds the

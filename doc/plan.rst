@@ -867,8 +867,10 @@ floorplan check accepts a plain flop only as a synchronizer first stage or as
 a spare whose data input is tied.
 
 The placement stage records every spare's cell, location and orientation in
-``place_spares.tsv``. The clock tree, route, ECO and finish stages each fail
-if a spare is missing, added, resized, moved, turned or unlocked.
+a property of the block, which travels with the database, and in
+``place_spares.tsv`` for reading. The clock tree, route, ECO and finish
+stages each fail if a spare is missing, added, resized, moved, turned or
+unlocked, and a database without the record must hold no spare.
 ``SPARE_CELLS=0`` in the environment leaves the stage out, and the placed
 DEF is then byte for byte the DEF of the flow without it, as release 1.0's
 rebuild needs. Equivalence of the final netlist with the synthesized one

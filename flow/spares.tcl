@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 set bank_x [lsort -integer -unique $bank_x]
 if {[llength $bank_x] < 2} { error "spares: found [llength $bank_x] bank columns" }
-set channel [expr {[lindex $bank_x 1] - [lindex $bank_x 0] - $bank_width}]
+set bank_channel [expr {[lindex $bank_x 1] - [lindex $bank_x 0] - $bank_width}]
 
 # Lay out the grid
 # Columns run through the centre of every bank channel, and a last column
@@ -54,7 +54,7 @@ proc grid_lines {origin pitch low high} {
 }
 set pitch_x [expr {round([lindex $spare_pitch 0] * $dbu)}]
 set pitch_y [expr {round([lindex $spare_pitch 1] * $dbu)}]
-set origin_x [expr {[lindex $bank_x 0] - $channel / 2}]
+set origin_x [expr {[lindex $bank_x 0] - $bank_channel / 2}]
 set origin_y [expr {[$core yMin] + $pitch_y / 2}]
 set half_width [expr {$group_width / 2}]
 set west [expr {[$core xMin] + $half_width}]
@@ -163,7 +163,7 @@ foreach port {clk hclk} {
     if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "spares: no net on the clock port $port" }
     dict set clock_nets $port [$term getNet]
 }
-set channel_out [open $layout_dir/place_spares.tsv w]
+set record {}
 set group 0
 set skipped {}
 set touchless {}
@@ -198,12 +198,19 @@ foreach point $points {
             }
         }
         if {$kind ne "flop"} { lappend touchless [sta::db_to_sta_inst $inst] }
-        puts $channel_out [join [list [$inst getName] $name {*}[$inst getLocation] [$inst getOrient] $region $clock] \t]
+        lappend record [join [list [$inst getName] $name {*}[$inst getLocation] [$inst getOrient] $region $clock] \t]
     }
     $low_net setDoNotTouch 1
     incr group
 }
-close $channel_out
+
+# Record every spare as placed
+# The record is a property of the block, so that it travels with the
+# database to every later stage, and a copy is written for reading.
+odb::dbStringProperty_create $block spare_cells [join $record \n]
+set channel [open $layout_dir/place_spares.tsv w]
+puts $channel [join $record \n]
+close $channel
 
 # Keep repair off the gates and ties
 # The flops stay free of dont_touch, because the tree builder stops on a
@@ -211,6 +218,7 @@ close $channel_out
 set_dont_touch $touchless
 global_connect
 
+# Report the groups and save
 set cell_area 0.0
 foreach {kind name} $members {
     set master $spare_master($kind)

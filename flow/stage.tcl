@@ -113,20 +113,19 @@ proc route_in_detail {report} {
 
 # Check that every spare cell stands where placement put it
 # The placement stage records each spare's master, location and
-# orientation. A stage fails if a spare was moved, resized, removed or
-# added, or lost its locked status.
+# orientation in a property of the block. A database without the record
+# must hold no spare. A stage fails if a spare was moved, resized, removed
+# or added, or lost its locked status.
 proc check_spares {stage} {
-    global layout_dir spare_prefix
+    global spare_prefix
     set expected {}
-    set record $layout_dir/place_spares.tsv
-    if {[file exists $record]} {
-        set channel [open $record r]
-        foreach line [split [read $channel] \n] {
+    set record [odb::dbStringProperty_find [ord::get_db_block] spare_cells]
+    if {$record ne "NULL"} {
+        foreach line [split [$record getValue] \n] {
             if {$line eq ""} continue
             lassign [split $line \t] name master x y orient
             dict set expected $name [list $master $x $y $orient LOCKED]
         }
-        close $channel
     }
     set faults {}
     set found 0
