@@ -12,8 +12,8 @@ include tools/layout.mk
 include tools/backend.mk
 include model/model.mk
 
-.PHONY: test ci bench mutants coverage early check-floorplan check-flow check-views four-state four-state-bench \
-	power-up scan-shift paths release-checksums signoff-1.1 \
+.PHONY: test ci bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views \
+	four-state four-state-bench power-up scan-shift paths release-checksums signoff-1.1 \
 	refit-rc layer-moves signoff clean
 
 # Bench, mutants and coverage
@@ -47,6 +47,19 @@ early: $(EARLY)
 check-floorplan: $(PLACED)
 	CHECK_DIR=$(PLACE_DIR) openroad -exit -no_init flow/check_floorplan.tcl
 	tclsh tests/floorplan_bad/run.tcl $(PLACE_DIR)
+
+# Spare cells of the flow's own placement, also shown failing on bad copies
+check-spares: place
+	python3 flow/check_spares.py --def $(LAYOUT_DIR)/place.def
+	python3 tests/spares_bad/run.py --def $(LAYOUT_DIR)/place.def
+
+# Picture of the placed spares and the regions of the plan
+spares-picture: $(LAYOUT_DIR)/place_spares.png
+
+$(LAYOUT_DIR)/place_spares.png: $(LAYOUT_DIR)/place.def flow/spares_picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_FILE=$@ openroad -exit -no_init flow/spares_picture.tcl \
+		> $(LAYOUT_DIR)/picture_spares.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture_spares.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/picture_spares.log
 
 check-flow: final-report
 	openroad -exit -no_init flow/check_flow.tcl
@@ -97,7 +110,8 @@ layer-moves: route
 		| tee $(LAYOUT_DIR)/reports/layer_moves.txt
 
 # Continuous integration
-ci: bench mutants coverage four-state four-state-bench power-up early check-floorplan check-flow scan-shift equiv equiv-final
+ci: bench mutants coverage four-state four-state-bench power-up early check-floorplan check-spares check-flow scan-shift \
+	equiv equiv-final
 
 test: ci
 
