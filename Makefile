@@ -13,7 +13,7 @@ include tools/backend.mk
 include model/model.mk
 
 .PHONY: test ci bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views \
-	four-state four-state-bench power-up scan-shift paths release-checksums signoff-1.1 \
+	four-state four-state-bench power-up scan-shift paths release-checksums release-timing signoff-1.1 \
 	refit-rc layer-moves signoff clean
 
 # Bench, mutants and coverage
@@ -122,6 +122,24 @@ release-checksums: release-1.0 release-1.1
 		--release 1.0 $(BASE_DIR) --release 1.1 $(ECO_DIR)
 	bash tests/checksums_bad/run.sh
 
+# Setup and hold of releases 1.1 and 1.2 in every mode and corner, each in a
+# session of its own, six at a time
+release-timing: release-1.1 $(VIEW_DIR)/$(TOP).spef
+	@mkdir -p $(FIGURE_DIR)/release_timing
+	@for release in 1.1 1.2; do for mode in func shift; do for corner in ss tt ff; do \
+		echo $$release $$mode $$corner; done; done; done | \
+	xargs -P 6 -L 1 sh -c 'release=$$0 mode=$$1 corner=$$2; \
+		if [ $$release = 1.1 ]; then layout=$(ECO_DIR)/layout views=$(ECO_DIR)/views sdc=$(ECO_DIR)/constraints; \
+		else layout=$(LAYOUT_DIR) views=$(VIEW_DIR) sdc=constraints; fi; \
+		out=$(FIGURE_DIR)/release_timing/$${release}_$${mode}_$${corner}; \
+		TIMING_DEF=$$layout/final.def TIMING_SPEF=$$views/$(TOP).spef TIMING_SDC=$$sdc/ogp_$$mode.sdc \
+		TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$$out.txt \
+		$(OPENROAD) -exit -no_init flow/eco_timing.tcl > $$out.log 2>&1 \
+		|| { echo "release_timing: $$release $$mode $$corner failed, see $$out.log"; tail -5 $$out.log; exit 255; }'
+	@for release in 1.1 1.2; do for mode in func shift; do for corner in ss tt ff; do \
+		sed "s/^/$$release /" $(FIGURE_DIR)/release_timing/$${release}_$${mode}_$${corner}.txt; \
+		done; done; done | tee $(FIGURE_DIR)/release_timing.txt
+
 # Full rebuild and sign-off
 # A missed figure of the project's own still fails the target, but only after
 # the sign-off command has run on the same layout. The views are then held to
@@ -130,7 +148,8 @@ release-checksums: release-1.0 release-1.1
 # the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: release-checksums views final-picture eco-picture eco-timing scan-shift four-state four-state-bench power-up paths
+signoff: release-checksums views final-picture spares-picture check-spares eco-picture eco-timing release-timing \
+	scan-shift four-state four-state-bench power-up paths
 	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a figure or the sign-off run failed, see above"; fi; exit $$status

@@ -60,6 +60,16 @@ if {[llength $paths]} {
     lappend lines "$mode $corner ready_reset none"
 }
 
+# Write the reset-to-stream paths, which release 1.2 gates
+set paths [find_timing_paths -path_delay max -from [get_ports rst_n] -to [get_ports {node_ready pt_ready ctx_valid}]]
+if {[llength $paths]} {
+    set path [lindex $paths 0]
+    lappend lines [format "%s %s stream_reset worst %.1f arrival %.1f at %s" $mode $corner \
+        [expr {[$path slack] * 1e12}] [expr {[$path data_arrival_time] * 1e12}] [get_full_name [get_property $path endpoint]]]
+} else {
+    lappend lines "$mode $corner stream_reset none"
+}
+
 set channel [open $::env(TIMING_OUT) w]
 puts $channel [join $lines \n]
 close $channel
