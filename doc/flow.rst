@@ -21,50 +21,57 @@ to ``build/layout``, stage reports to ``build/layout/reports`` and views to
 ``build/views``. The older releases are built in folders of their own
 (section Releases).
 
-==================  ===========================  =====================================
-Target              Script                       Writes
-==================  ===========================  =====================================
-``tech``            ``flow/setup.tcl``           ``build/tech/kit.tcl``, cell lists
-``synth``           ``tools/synth.tcl``          ``build/synth/ogp.v``, cell counts, reports
-``floorplan``       ``flow/floorplan.tcl``       ``floorplan.odb``, ``floorplan_drc.rpt``
-``place``           ``flow/place.tcl``,          ``place.odb``, ``place_paths.rpt``, grid reports,
-                    ``flow/spares.tcl``          ``spares.odb``, ``place_spares.tsv``
-``cts``             ``flow/cts.tcl``             ``cts.odb``, ``placement.*``, ``clock_tree.*``
-``route``           ``flow/route.tcl``           ``route.odb``, ``global_route.*`` (figures,
-                                                 SPEF of each corner, guides), congestion,
-                                                 router and antenna reports
-(extraction)        ``flow/extract.tcl``         ``route_rcx.spef``, ``route_rcx.figures``
-``eco``             ``flow/eco.tcl`` (1.0),      ``eco.odb``, ``eco_before.*``, ``eco.figures``
-                    ``flow/functional_eco.tcl``  (1.0); ``eco.odb``, ``eco_changes.txt``,
-                    (1.1)                        ``eco.figures`` (1.1)
-``finish``          ``flow/finish.tcl``          ``final.odb``, ``final.gds``, ``final.v``,
-                                                 ``ogp.v``, ``ogp_power.v``, ``ogp.lef``
-(extraction)        ``flow/extract.tcl``         ``build/views/ogp.spef``, ``final_rcx.figures``
-``final-report``    ``flow/final_report.tcl``    ``final.figures``, ``final_arrivals.tsv``
-``views``           ``flow/view_sdc.tcl``,       ``ogp_func.sdc``, ``ogp_shift.sdc``, and
-                    ``flow/timing_model.tcl``    ``ogp_MODE_CORNER.lib`` for both modes at
-                                                 SS, TT and FF
-``final-picture``   ``flow/picture.tcl``         ``build/layout/final.png``
-``check-spares``    ``flow/check_spares.py``     the spare report, and its bad copies
-``spares-picture``  ``flow/spares_picture.tcl``  ``build/layout/place_spares.png``
-``paths``           ``flow/report_paths.tcl``    ``build/figures/paths.txt``
-``check-views``     ``flow/check_*.py``          the integrator's checks of the views
-``figures``         ``flow/check_*.py``,         ``build/figures``, with
-                    ``flow/fit_rc.py``           ``correlation_report.txt``
-``refit-rc``        ``flow/fit_rc.py``           ``build/figures/layer_rc_fitted.tcl``
-``layer-moves``     ``flow/layer_moves.py``      ``reports/layer_moves.txt``
-``eco-timing``      ``flow/eco_timing.tcl``      ``build/figures/eco_timing.txt``
-``eco-picture``     ``flow/eco_picture.tcl``     ``build/layout/eco_area.png``
-``signoff``         the sign-off command         ``build/signoff/ogp``
-``ci``              the checks of every landing  a folder for each check
-==================  ===========================  =====================================
+=====================  =============================  =================================================
+Target                 Script                         Writes
+=====================  =============================  =================================================
+``tech``               ``flow/setup.tcl``             ``build/tech/kit.tcl``, cell lists
+``synth``              ``tools/synth.tcl``            ``build/synth/ogp.v``, cell counts, reports
+``floorplan``          ``flow/floorplan.tcl``         ``floorplan.odb``, ``floorplan_drc.rpt``
+``place``              ``flow/place.tcl``,            ``place.odb``, ``place_paths.rpt``, grid reports,
+                       ``flow/spares.tcl``            ``spares.odb``, ``place_spares.tsv``
+``cts``                ``flow/cts.tcl``               ``cts.odb``, ``placement.*``, ``clock_tree.*``
+``route``              ``flow/route.tcl``             ``route.odb``, ``global_route.*`` (figures,
+                                                      SPEF of each corner, guides), congestion,
+                                                      router and antenna reports
+(extraction)           ``flow/extract.tcl``           ``route_rcx.spef``, ``route_rcx.figures``
+``eco``                ``flow/eco.tcl`` (1.0),        ``eco.odb``, ``eco_before.*``, ``eco.figures``
+                       ``flow/functional_eco.tcl``    (1.0); ``eco.odb``, ``eco_changes.txt``,
+                       (1.1)                          ``eco.figures`` (1.1)
+``finish``             ``flow/finish.tcl``            ``final.odb``, ``final.gds``, ``final.v``,
+                                                      ``ogp.v``, ``ogp_power.v``, ``ogp.lef``
+(extraction)           ``flow/extract.tcl``           ``build/views/ogp.spef``, ``final_rcx.figures``
+``final-report``       ``flow/final_report.tcl``      ``final.figures``, ``final_arrivals.tsv``
+``views``              ``flow/view_sdc.tcl``,         ``ogp_func.sdc``, ``ogp_shift.sdc``, and
+                       ``flow/timing_model.tcl``      ``ogp_MODE_CORNER.lib`` for both modes at
+                                                      SS, TT and FF
+``final-picture``      ``flow/picture.tcl``           ``build/layout/final.png``
+``check-spares``       ``flow/check_spares.py``       the spare report, and its bad copies
+``spares-picture``     ``flow/spares_picture.tcl``    ``build/layout/place_spares.png``
+``paths``              ``flow/report_paths.tcl``      ``build/figures/paths.txt``
+``check-views``        ``flow/check_*.py``            the integrator's checks of the views
+``figures``            ``flow/check_*.py``,           ``build/figures``, with
+                       ``flow/fit_rc.py``             ``correlation_report.txt``
+``refit-rc``           ``flow/fit_rc.py``             ``build/figures/layer_rc_fitted.tcl``
+``layer-moves``        ``flow/layer_moves.py``        ``reports/layer_moves.txt``
+``eco-timing``         ``flow/eco_timing.tcl``        ``build/release-1.1/figures/eco_timing.txt``
+``eco-picture``        ``flow/eco_picture.tcl``       ``build/release-1.1/layout/eco_area.png``
+``release-timing``     ``flow/eco_timing.tcl``        ``build/figures/release_timing.txt``
+``release-checksums``  ``flow/release_checksums.py``  the older releases against their SHA-256
+``signoff``            the sign-off command           ``build/signoff/ogp``
+``signoff-1.1``        the sign-off command           ``build/signoff_release_1.1``
+``ci``                 the checks of every landing    a folder for each check
+=====================  =============================  =================================================
 
 Every layout stage also writes a DEF beside its database, and keeps its
 log as ``build/layout/STAGE.log``. The two extractions have no target of
 their own, and are made when the ECO stage or the final report needs them.
 
-``signoff`` builds the views, both pictures, the ECO timing, the scan shift,
-the four-state checks, the power-up check and the path report. It then runs
+``signoff`` first rebuilds releases 1.0 and 1.1 and compares them with their
+recorded SHA-256 (section Releases). It then builds release 1.2's views, the
+pictures of the final layout, the placed spares and release 1.1's ECO, the
+spare check, the timing of the older releases and of release 1.2 in every
+mode and corner, the scan shift, the four-state checks, the power-up check
+and the path report. It then runs
 the figures, the sign-off command and the view checks, each even if one
 before it failed, and exits non-zero if any did. While the capacitance
 correlation is missed, ``make signoff`` therefore ends non-zero after running

@@ -388,18 +388,24 @@ What you see change:
 - The GDS differs only in the two cells, one fill cell under them and the
   rerouted wires.
 
-Stream ports in reset: release 1.2
-==================================
+Release 1.2 notice
+==================
 
-In release 1.2, ``node_ready``, ``pt_ready`` and ``ctx_valid`` are each
-ANDed with the ``rst_n`` port. In release 1.1 they followed ``rst_n`` through
-its synchronizer and were unknown at the first three ``clk`` edges of
-power-up, and in a reset in mid-traffic the block took beats at those edges
-and then discarded them.
+Release 1.2 is a new base layout, laid out by the whole flow inside release
+1.1's boundary. It changes the stream ports in reset and carries spare cells
+for later metal-only changes. In release 1.2, ``node_ready``, ``pt_ready``
+and ``ctx_valid`` are each ANDed with the ``rst_n`` port. In release 1.1
+they followed ``rst_n`` through its synchronizer and were unknown at the
+first three ``clk`` edges of power-up, and in a reset in mid-traffic the
+block took beats at those edges and then discarded them.
 
 What you see change:
 
-- Ports, pins and the order of the pins stay as they are.
+- Ports, pin shapes, pin order and outline are release 1.1's, which the
+  sign-off's frozen check holds to release 1.1's final DEF, so the abstract
+  you placed and routed to stands. Every cell and wire inside it is new:
+  the netlists, SPEF and GDS are those of a new layout, and register names
+  are kept.
 - Each Liberty view gains combinational, positive-unate arcs from ``rst_n``
   to ``node_ready``, ``pt_ready`` and ``ctx_valid``.
 - Each hand-off SDC bounds those paths to two ``clk`` periods with both port
@@ -417,6 +423,26 @@ What you see change:
   for the 338 um to ``ctx_valid``, and placement missed both (run record
   Stream ports closed in reset). Hold ``rst_n`` low for four ``clk`` cycles
   or more, as before, so that at least three edges see it low.
+
+Spare cells
+-----------
+
+Release 1.2 holds 118 groups of spare cells under the prefix ``spare_``,
+placed by the plan (section Spare cells) in a grid that is denser at the
+register interface, the stream ports under the north pins, the arbitration,
+the builder and the context former. Each group holds two NAND2, two NOR2,
+two inverters, one AOI21, OAI21, XOR2 and BUFx4, one plain flip-flop on its
+region's clock with its data input tied, and one tie cell of each kind. The
+gate inputs are tied, the outputs drive nothing, and the flops are outside
+the scan chains. They appear in the netlists, the GDS and the power figures,
+but not in the abstract or the Liberty views, which have no path through
+them.
+
+A later fix of release 1.2 that needs new logic can be made in metal alone
+by connecting spares of the needed kind near the change, as the
+implementation flow describes (section ECOs on release 1.2). Such a fix
+keeps every base layer, so it reaches you as a new set of metal masks with
+the same abstract, and a new netlist, SPEF and Liberty views.
 
 Known limits
 ============
