@@ -299,6 +299,17 @@ and macros.
      - router 0
      - 11,026 um2 with 164 um2 of spares
      - ``spares.rst``
+   * - spares-2
+     - ``91d54a3``
+     - 7
+     - spares-1 again with the spare record in the database, DEFs equal to spares-1's; sign-off ``constrained`` PASS
+     - +13.1
+     - 0
+     - +5.4
+     - 0
+     - router 0
+     - 11,026 um2 with 164 um2 of spares
+     - ``spares.rst``
    * - nospares-1
      - ``5014a5c``
      - 7

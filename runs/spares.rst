@@ -7,7 +7,11 @@ the spare cells of the plan (section Spare cells), and run nospares-1 took
 the same netlist through the same flow with ``SPARE_CELLS=0``. spares-1 ran
 at commit ``13bc556`` and nospares-1 at ``5014a5c``, whose layout scripts are
 the same, on one synthesis (59,332 cells) in this checkout's build folder,
-each from its own floorplan. Neither is a release: release 1.0 is
+each from its own floorplan. spares-2 repeated spares-1 at commit
+``91d54a3`` (a comment added to ``flow/spares.tcl`` after it started), after
+the spare record had moved from a file into the database. Its
+``place.def`` and ``route.def`` equal spares-1's byte for byte, so the
+figures below hold for both. Neither is a release: release 1.0 is
 rebuilt from its own netlist, and release 1.2 is not built yet. The layout
 stages of the release 1.0 branch of the make files were called by hand on
 this netlist (``make RELEASE=1.0 NETLIST=build/synth/ogp.v
@@ -166,12 +170,16 @@ and not a cost of the spares themselves. The SLVT share stays far under the
 Spares in the later stages
 ==========================
 
-Each stage after placement compared its database with
-``place_spares.tsv`` before writing it. In spares-1 the clock tree, route,
-ECO and finish stages each found all 1,573 spare cells with their cell,
-location, orientation and lock unchanged, so no repair, legalization or
-fill touched a spare. In nospares-1 the same stages found none, as the
-empty record asks.
+Each stage after placement compared its database with the spare record
+before writing it, ``place_spares.tsv`` in spares-1 and the block's property
+in spares-2. In both runs the clock tree, route, ECO and finish stages each
+found all 1,573 spare cells with their cell, location, orientation and lock
+unchanged, so no repair, legalization or fill touched a spare. In
+nospares-1 the same stages found none, as the empty record asks. The check
+was also seen to fail. On spares-2's clock tree database it passed as read.
+After ``spare_7_nand2_1`` was unlocked and moved by one site it named that
+cell with its old and new place and stopped, and with the record taken off
+the block it named all 1,573 spares as added and stopped.
 
 ``SPARE_CELLS=0`` leaves the placement as it was. nospares-1's ``place.def``
 has the SHA-256 ``58c5b203...``, the same as the ``place.def`` of the
@@ -194,8 +202,8 @@ proof failed with ``ctx_last`` different, as it must.
 Sign-off checks and what was not run
 ====================================
 
-No whole sign-off ran on spares-1. Three of its checks ran on spares-1's
-final layout (``signoff run signoff/ogp.toml --only
+No whole sign-off ran on spares-1 or spares-2. Four of its checks were run
+on spares-1's final layout (``signoff run signoff/ogp.toml --only
 structure,equiv,placement,constrained --out build/signoff_spares``):
 
 .. list-table::
@@ -211,11 +219,16 @@ structure,equiv,placement,constrained --out build/signoff_spares``):
    * - ``equiv``
      - PASS, 6 of 6 items, final netlist against the synthesized one with
        ``scan_en`` at 0
+   * - ``constrained``
+     - PASS, 19 of 19 items, on spares-2 (below)
 
 So the unused spares, with their outputs open and their inputs on tie
-cells, need no entry in the sign-off configuration. The ``constrained``
-check of the same run had not ended when this record was written, and its
-result is not given here.
+cells, need no entry in the sign-off configuration for these checks. The
+``constrained`` check of that run was stopped after 20 minutes to free the
+threads for spares-2, and it was run again alone on spares-2's final
+layout, which equals spares-1's (``--only constrained --out
+build/signoff_constrained``, 36 minutes): PASS, 19 of 19 items, with 54,474
+timed endpoints. No spare flop is unclocked or unconstrained.
 
 The floorplan check passed on spares-1's and nospares-1's placements, with
 121 and 0 tied spare flops and 10 synchronizer first stages outside the
