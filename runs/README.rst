@@ -343,3 +343,36 @@ and macros.
      - router 0
      - 10,683 um2
      - ``spares.rst``
+   * - held-1
+     - ``893b604``
+     - 7
+     - final layout of release 1.1's netlist with the core held at release 1.1's, no spares, not a release
+     - +7.3
+     - 0
+     - +5.2
+     - 0
+     - router 0
+     -
+     - ``release_1.2.rst``
+   * - e2-bound-1
+     - ``fc78b08``
+     - 7
+     - global route of the gated RTL with the reset paths bounded by one period, stopped
+     - -276.4 (global route)
+     - -771.9
+     - +7.4
+     - 0
+     -
+     -
+     - ``release_1.2.rst``
+   * - release-1.2-1
+     - ``aed2a06``
+     - 7
+     - final layout of release 1.2 in the development build, with ``make early check-floorplan check-spares check-flow``
+     - +12.9
+     - 0
+     - +3.5
+     - 0
+     - router 0
+     -
+     - ``release_1.2.rst``

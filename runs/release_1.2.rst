@@ -1,0 +1,86 @@
+======================================
+Release 1.2: the new base and its runs
+======================================
+
+Release 1.2 is release 1.1's RTL with the stream outputs gated by ``rst_n``
+(run record Stream ports closed in reset), laid out again by the whole flow
+with the spare cells of the plan (run record Spare cells), inside release
+1.1's outline, core and pins. The floorplan stage now holds the core at
+release 1.1's 493 rows of 4,934 sites instead of sizing it from the netlist.
+Every run below used eight threads for the layout stages.
+
+Trials before the release
+=========================
+
+Three layouts of this checkout's flow decided the release's constraints and
+settings. None is a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist and settings
+     - Placement setup / hold (FF)
+     - Global route setup / hold
+     - Routed setup (SS) / hold (FF)
+     - Outcome
+   * - held-1
+     - release 1.1's netlist (59,332 cells), core held, no spares
+       (``893b604``)
+     - +25.4 / +2.9 ps
+     - +7.2 / +5.8 ps
+     - +7.3 / +5.2 ps
+     - the floorplan hold and the release 1.2 make rules work through
+       ``make early check-floorplan check-flow`` (28 minutes)
+   * - e2-bound-1
+     - the gated RTL (61,009 cells), ``rst_n`` to the stream outputs
+       bounded by one ``clk`` period, no spares (``fc78b08``)
+     - -72.9 ps
+     - -276.4 ps
+     - not reached
+     - stopped after global route, the reset paths could not close
+   * - release-1.2-1
+     - the gated RTL (58,941 cells), the reset paths bounded by two
+       periods, spares (``aed2a06``)
+     - +45.7 / +2.9 ps
+     - +11.1 / +5.9 ps
+     - +12.9 / +3.5 ps
+     - closed, the layout of the release
+
+In e2-bound-1 the worst paths at placement ran from ``rst_n`` to
+``ctx_valid`` (-72.9 ps) and ``pt_ready`` (-21.3 ps), and the repair, which
+aims at the worst end, left hash paths of the node input and the builder
+at -26 ps behind them. At global route the router put the reset nets on
+the lower layers and the path to ``ctx_valid`` fell to -276.4 ps. Three
+placement trials with the reset nets kept to M6 and M7 and without port
+buffers came no closer than -12.9 ps, so the constraints now bound these
+paths by two ``clk`` periods, as ``hresetn`` to ``hreadyout`` is bound
+(run record Stream ports closed in reset, section Bound of the reset paths).
+
+Layout of release 1.2
+=====================
+
+release-1.2-1 ran ``make early check-floorplan check-spares check-flow`` in
+the development build at ``aed2a06``. Synthesis gave 58,941 cells with an
+estimated miss of 7 ps on the path from ``u_mc.ready_n`` through the new
+gate to ``pt_ready``, which the layout met. The stage logs read::
+
+    place: setup WNS -67.3 ps before timing repair
+    place: setup WNS 48.7 ps, less the stage margin of 40 ps 8.7 ps
+    spares: 118 groups of 13 cells, 160.0 um2, 0 grid points without a legal place
+    route: no global route overflow on the full track capacity
+    route: 7 gcell edges over the derated capacity after repair
+    global_route: setup_ss worst slack 11.1 ps, total negative 0.0 ps
+    global_route: hold_ff worst slack 5.9 ps, total negative 0.0 ps
+    route: 0 router violations, 0 nets over the antenna rules
+    route: 1534 spare cells stand as placed
+    eco: routed slack 12.9 ps setup at SS, 3.5 ps hold at FF
+    eco: no setup or hold miss, the routed database is kept
+    check_flow: all checks passed
+
+The spare grid has 118 points on this placement, where the plan's figures
+were taken on release 1.1's netlist with 121. The spare check passed on the
+placed design: 160.0 um2 of spares, 1.52% of the standard-cell area, and
+every logic cell within 24.4 um of a spare of each kind against the bound
+of 30 um. Its two bad copies failed as they must. The design area grew from
+22,695 um2 at placement to 22,876 um2 (65%) after the ECO stage.
