@@ -82,9 +82,10 @@ emptied the region check fails and the farthest cell is 34.9 to 38.3 um
 from each kind, and with every spare west of x = 100 um taken out it is 119
 to 123 um.
 
-The picture below was drawn by ``make spares-picture`` from spares-1's
-``place.def`` and copied to ``runs/images``. It shows the spares as short
-grey bars over the macros and the five regions hatched.
+The picture below was drawn by ``make spares-picture`` from the placement of
+release 1.2 (run release-1.2-1, 118 groups) and copied to ``runs/images``,
+where it replaced spares-1's. It shows the spares as short grey bars over
+the macros and the five regions hatched.
 
 .. image:: images/place_spares.png
 
