@@ -376,3 +376,14 @@ and macros.
      - router 0
      -
      - ``release_1.2.rst``
+   * - signoff-11
+     - ``3c81358``
+     - 7
+     - ``make signoff`` with ``--record`` on a clean checkout: releases 1.0 and 1.1 rebuilt byte for byte, release 1.2 SIGNOFF PASS with 29 checks, frozen against 1.1
+     - +13.0, sign-off
+     - 0
+     - +3.5, sign-off
+     - 0
+     - router 0, deck 53,938 in 18 stock rules, not judged
+     - 10,717 um2 with 160 um2 of spares
+     - ``signoff.rst``

@@ -84,3 +84,55 @@ placed design: 160.0 um2 of spares, 1.52% of the standard-cell area, and
 every logic cell within 24.4 um of a spare of each kind against the bound
 of 30 um. Its two bad copies failed as they must. The design area grew from
 22,695 um2 at placement to 22,876 um2 (65%) after the ECO stage.
+
+Timing of release 1.2 beside release 1.1
+=========================================
+
+``make release-timing`` in signoff-11 timed the final layouts of both
+releases on their OpenRCX extractions with their own constraints, one
+session a mode and corner. Worst slack in ps, with no miss in either:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup 1.1
+     - Setup 1.2
+     - Hold 1.1
+     - Hold 1.2
+   * - func SS
+     - +14.2
+     - +13.0
+     - +19.4
+     - +14.9
+   * - func TT
+     - +129.2
+     - +126.0
+     - +12.8
+     - +7.9
+   * - func FF
+     - +177.0
+     - +173.0
+     - +4.4
+     - +3.5
+   * - shift SS
+     - +6,479.2
+     - +6,387.3
+     - +19.4
+     - +14.9
+   * - shift TT
+     - +6,620.7
+     - +6,566.9
+     - +12.8
+     - +7.9
+   * - shift FF
+     - +6,699.1
+     - +6,666.4
+     - +4.3
+     - +3.5
+
+The path from ``rst_n`` to the stream outputs, which only release 1.2 has,
+reads +297.4 ps at SS against its two-period bound, with ``ctx_valid``
+arriving 866.6 ps after the launch, so one period would have failed by
+about 430 ps on this layout. ``hresetn`` to ``hreadyout`` reads +1,761.7 ps
+at SS (release 1.1: +1,728.5 ps).

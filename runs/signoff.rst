@@ -366,3 +366,55 @@ it took 38 minutes and ended with exit 0::
 As for release 1.0, the correlation row in ``signoff/pending`` has a key of
 the project's own, which the release verdict does not cover, so the design
 stays not signed off for that target.
+
+Release 1.2
+===========
+
+signoff-11 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+``3c81358`` with the locked limits copied in and an empty build folder. It
+took 140 minutes with eight threads, beside a CI run for its first 40, and
+the sign-off run 38 of them. It first rebuilt releases 1.0 and 1.1 and compared them with the recorded
+SHA-256: all eight files matched, the synthesized and final netlists and
+final DEF byte for byte and both GDS but for their write times, and the
+check's bad inputs failed as they must::
+
+    release_checksums: PASS 1.0 layout/final.def: 1f9f5862d89d3ecd170b1012d03bafc806e63ad8fcac83bb82e91c03f61c0393
+    release_checksums: PASS 1.1 layout/final.def: d7443b4bd46ba38d459956295539d4e6bf364a4ea2b7eca5e89f150551a28f27
+    release_checksums: 0 failures
+
+It then built release 1.2 by the whole flow, whose final DEF came out byte
+for byte as in the development run release-1.2-1, and gave SIGNOFF PASS
+with 29 checks::
+
+    PASS  frozen       4 of 4 items passed, 541 s
+    PASS  gatesim      24 of 24 items passed, 662 s
+    PASS  rtl          7 of 7 items passed, 942 s
+    PASS  ir           2 of 2 items passed, 1326 s
+    PASS  sdc          21 of 21 items passed, 2259 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS ogp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check against release 1.1's final DEF found no change in ports,
+pins, pin order or outline, and counted 10,575 cells added, 13,989 removed,
+43,018 resized, 58,142 moved and 78,089 nets rerouted, as a new layout
+inside the same boundary must. ``rtl`` left 134 compare points to random
+cycles, all in the motion compensation's products. Setup +13.0 ps at SS,
+hold +3.5 ps at FF, the drop (1.23% on VSS) and the power (170.6 mW) are
+within a few picoseconds and a tenth of a percent of release 1.1's. Against
+release 1.1's record, ``runs/signoff.csv`` gained the one-bank tile's figure
+(4.051 cycles a point), and ``synth_cells`` (59,314 to 58,923),
+``cell_area_um2`` (10,844.9 to 10,717, spares included), the slacks, the
+three exception figures (22 exceptions, 3,512 excepted endpoints, 38.181 ns
+of maximum delay, for the new bound), ``power_mw`` and ``wire_length_um``
+(569,066 to 556,579) changed.
+
+The project's own checks passed except the correlation, which read 63.1% of
+long nets within 10% (median +0.20%) on release 1.2's own route stage, so
+``make signoff`` ended non-zero as it must while that row stands: the spare
+check and picture, the ECO timing of releases 1.0 and 1.1, the timing of
+releases 1.1 and 1.2 in every mode and corner (no miss), the scan shift
+through 16 chains with its bad inputs, the four-state check, all twelve runs
+in four states, the 32 random-state runs, the path report with its bad
+inputs, the SLVT share (11.6%), the macros' clock (5.6 ps), the RC refit,
+which now reads release 1.2's own global route, and the view checks with
+their bad inputs.
