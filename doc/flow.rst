@@ -266,7 +266,8 @@ The placement row of the stage table is timed at the start of the clock tree
 stage, on the placed database. The 90% target is missed. On the signed-off
 layout (signoff-7, commit ``774381a``, the layout of closure-4) the report
 reads 60.3% within 10% and a median of +1.20%, so the median is met; the
-best share of any run is 64.7% (closure-3, commit ``15a6387``). Coupling is
+best share of any run is 64.7% (closure-3, commit ``15a6387``). Release 1.2's
+own route stage reads 63.1% and a median of +0.20% (signoff-11). Coupling is
 57.6% of a long net's extracted capacitance there and varies fourfold
 between wires of one layer (run corr-1), and a global route does not settle
 a wire's neighbours. The run records *Capacitance correlation before

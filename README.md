@@ -56,10 +56,8 @@ What changed since release 1.1:
   the context former (plan, section Spare cells). The placement stage puts
   them on legal sites after global placement, every later stage fails if
   one moved, and `make check-spares` holds them to the plan's 30 um bound.
-  The picture shows them over the macros, with the plan's regions hatched:
-
-  ![Placed spares](runs/images/place_spares.png)
-
+  `runs/images/place_spares.png` shows them over the macros, with the
+  plan's regions hatched.
 - Flow: the floorplan keeps release 1.1's 493 rows of 4,934 sites instead
   of sizing the core from the netlist, and the rest of the flow, its
   macro placement, grid, clock structure, margins and RC tables are
@@ -74,6 +72,17 @@ What changed since release 1.1:
   in their own folders. `make signoff` compares their netlists, final DEF
   and GDS with the SHA-256 recorded in `runs/release_checksums.txt` from
   signoff-10's build.
+
+Release 1.2 was built and judged on a clean checkout of `3c81358` with the
+locked limits copied in and an empty build folder (`runs/signoff.rst`).
+signoff-11 (`make signoff SIGNOFF_FLAGS=--record`, 140 minutes) rebuilt
+releases 1.0 and 1.1 byte for byte, laid out release 1.2 and gave SIGNOFF
+PASS with 29 checks, the frozen check against release 1.1 among them; every
+project check passed except the correlation, so the target ended with a
+non-zero exit, as it must while that row stands in `signoff/pending`.
+@RELEASE3@
+Figures marked (est.) rest on the macros' typical-only timing views or on
+the specification's macro powers.
 
 ## Release 1.1
 
@@ -206,10 +215,11 @@ Open, with their reasons:
   the GDS holds the two macro cells empty.
 - The kit has no antenna rules, so the antenna check has nothing to judge.
 - The sign-off DRC deck ran on 79 of the die's 392 windows, the default draw.
-- Equivalence with the RTL leaves compare points of the motion compensation's
-  products to 20,000 random cycles (134 of 39,945 in signoff-11: middle bits of `u_mc.s2_low`, `u_mc.s2_middle` and `u_mc.s2_high`), which the check's last proof
-  step gives up on after 3,000 conflicts, because synthesis rebuilds the
-  multipliers. The project's own proof through the synthesis stages covers
+- Equivalence with the RTL leaves 134 of 39,945 compare points in signoff-11
+  to 20,000 random cycles: bits of the motion compensation's products
+  (`u_mc.s2_low`, `u_mc.s2_middle`, `u_mc.s2_high`) and two of its rounded
+  sums (`u_mc.s4_coordinate`), which the check's last proof step gives up on
+  after 3,000 conflicts, because synthesis rebuilds the multipliers. The project's own proof through the synthesis stages covers
   these registers (`doc/verification.rst`, section Equivalence with the RTL).
 - The builder's worst case of 4P + 16 cycles is checked on one tile of 256
   points, one seed and one bank, and its idle allowance is argued, not
