@@ -136,3 +136,24 @@ reads +297.4 ps at SS against its two-period bound, with ``ctx_valid``
 arriving 866.6 ps after the launch, so one period would have failed by
 about 430 ps on this layout. ``hresetn`` to ``hreadyout`` reads +1,761.7 ps
 at SS (release 1.1: +1,728.5 ps).
+
+Views and older releases
+========================
+
+signoff-11 rebuilt the hand-off views from release 1.2, and ``make
+check-views`` passed: the abstract matches the final DEF in all 978 signal
+pins, its size and its supply shapes, the four constraint slacks lie within
+1.0 ps of the sign-off run, and the 60 group slacks of the Liberty views
+within 3.0 ps of flat timing, with each bad view failing as it must. Each
+Liberty view holds combinational, positive-unate arcs from ``rst_n`` to
+``node_ready``, ``pt_ready`` and ``ctx_valid``.
+
+The same run rebuilt releases 1.0 and 1.1 from their reverse patches in
+their own folders before release 1.2, and ``make release-checksums`` found
+all eight recorded files equal (``runs/release_checksums.txt``, from
+signoff-10's build). The GDS files are compared with their write times
+zeroed, because every write of a stream stamps them.
+
+Not run: release 1.1's own sign-off configuration (``make signoff-1.1``),
+for lack of session time; its files are those that signoff-10 and release-2
+signed off, rebuilt byte for byte.
