@@ -387,3 +387,14 @@ and macros.
      - router 0, deck 53,938 in 18 stock rules, not judged
      - 10,717 um2 with 160 um2 of spares
      - ``signoff.rst``
+   * - release-3
+     - ``3c81358``
+     - 7
+     - ``signoff run --release`` on signoff-11's layout and record, SIGNOFF PASS with 30 checks
+     - +13.0
+     - 0
+     - +3.5
+     - 0
+     - router 0
+     - 10,717 um2
+     - ``signoff.rst``

@@ -418,3 +418,18 @@ in four states, the 32 random-state runs, the path report with its bad
 inputs, the SLVT share (11.6%), the macros' clock (5.6 ps), the RC refit,
 which now reads release 1.2's own global route, and the view checks with
 their bad inputs.
+
+release-3 is ``signoff run signoff/ogp.toml --release`` in the same checkout,
+on signoff-11's layout and record, written to its own folder. It took 35
+minutes and ended with exit 0::
+
+    PASS  frozen       4 of 4 items passed, 523 s
+    PASS  rtl          7 of 7 items passed, 862 s
+    PASS  sdc          21 of 21 items passed, 2090 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS ogp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The correlation row in ``signoff/pending`` has a key of the project's own,
+which the release verdict does not cover, so release 1.2 stays not signed
+off for that target.

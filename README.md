@@ -80,7 +80,11 @@ releases 1.0 and 1.1 byte for byte, laid out release 1.2 and gave SIGNOFF
 PASS with 29 checks, the frozen check against release 1.1 among them; every
 project check passed except the correlation, so the target ended with a
 non-zero exit, as it must while that row stands in `signoff/pending`.
-@RELEASE3@
+release-3 (`signoff run signoff/ogp.toml --release` on signoff-11's build, 35
+minutes) gave SIGNOFF PASS with 30 checks, the record check (25 of 25
+against the new `runs/signoff.csv`) and the frozen check among them, and
+exit 0. The correlation row has a key of the project's own, which the
+sign-off command does not judge.
 Figures marked (est.) rest on the macros' typical-only timing views or on
 the specification's macro powers.
 
