@@ -12,7 +12,7 @@ include tools/layout.mk
 include tools/backend.mk
 include model/model.mk
 
-.PHONY: test ci bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views \
+.PHONY: test ci bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views check-gates \
 	four-state four-state-bench power-up scan-shift paths release-checksums release-timing signoff-1.1 \
 	refit-rc layer-moves signoff clean
 
@@ -74,6 +74,12 @@ check-views: views
 	python3 flow/check_view_sdc.py --signoff $(SIGNOFF_REPORT)
 	python3 flow/check_view_liberty.py
 	python3 tests/views_bad/run.py --signoff $(SIGNOFF_REPORT)
+
+# Each gated register group's clock arrival against its clock's ungated
+# registers, also shown failing on bad tables
+check-gates: final-report
+	$(PYTHON) flow/check_gates.py --arrivals $(LAYOUT_DIR)/reports/final_gates.tsv
+	$(PYTHON) tests/gates_bad/run.py --arrivals $(LAYOUT_DIR)/reports/final_gates.tsv
 
 # Shift through every chain of the final netlist
 scan-shift: finish
@@ -148,7 +154,7 @@ release-timing: release-1.1 $(VIEW_DIR)/$(TOP).spef
 # the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: release-checksums views final-picture spares-picture check-spares eco-picture eco-timing release-timing \
+signoff: release-checksums views final-picture spares-picture check-spares check-gates eco-picture eco-timing release-timing \
 	scan-shift four-state four-state-bench power-up paths
 	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-views || status=1; \

@@ -172,5 +172,6 @@ estimate_parasitics -placement
 report_stage clock_tree
 check_spares cts
 write_clock_arrivals $report_dir/clock_tree_arrivals.tsv {ss ff}
+write_gate_arrivals $report_dir/clock_tree_gates.tsv {ss ff}
 write_db $layout_dir/cts.odb
 write_def $layout_dir/cts.def

@@ -14,3 +14,4 @@ report_stage final
 # Record the clock arrivals for the figures
 source $flow_dir/clock_arrivals.tcl
 write_clock_arrivals $report_dir/final_arrivals.tsv {ss ff}
+write_gate_arrivals $report_dir/final_gates.tsv {ss ff}
