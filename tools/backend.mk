@@ -277,7 +277,7 @@ figures: $(FIGURE_DIR)/figures.txt
 $(FIGURE_DIR)/figures.inputs: $(LAYOUT_DIR)/final.odb $(CORRELATION_LAYOUT_DIR)/route.odb $(VIEW_DIR)/$(TOP).spef \
 		$(CORRELATION_VIEW_DIR)/$(TOP).spef $(LAYOUT_DIR)/reports/final_arrivals.tsv \
 		$(CORRELATION_LAYOUT_DIR)/reports/route_rcx.spef flow/layout_data.py \
-		flow/check_slvt.py flow/check_clock.py flow/check_correlation.py flow/fit_rc.py flow/margins.tcl FORCE
+		flow/check_slvt.py flow/check_clock.py flow/check_gates.py flow/check_correlation.py flow/fit_rc.py flow/margins.tcl FORCE
 	$(stamp_inputs)
 
 $(FIGURE_DIR)/figures.txt: $(FIGURE_DIR)/figures.inputs
@@ -289,6 +289,7 @@ $(FIGURE_DIR)/figures.txt: $(FIGURE_DIR)/figures.inputs
 	rm -f $@.new; \
 	run slvt $(PYTHON) flow/check_slvt.py --def $(LAYOUT_DIR)/final.def; \
 	run clock $(PYTHON) flow/check_clock.py --arrivals $(LAYOUT_DIR)/reports/final_arrivals.tsv; \
+	run gates $(PYTHON) flow/check_gates.py --arrivals $(LAYOUT_DIR)/reports/final_gates.tsv; \
 	run correlation $(PYTHON) flow/check_correlation.py --def $(CORRELATION_LAYOUT_DIR)/final.def \
 		--guides $(CORRELATION_LAYOUT_DIR)/reports/global_route.guide \
 		--estimate $(CORRELATION_LAYOUT_DIR)/reports/global_route_ss.spef --extracted $(CORRELATION_VIEW_DIR)/$(TOP).spef \
