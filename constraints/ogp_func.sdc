@@ -116,8 +116,11 @@ set_false_path -hold -from [get_ports hresetn]
 # hresetn is low. Only the falling hresetn, which is asynchronous, switches
 # that path. Masters drive IDLE in reset, so the data phase is clear when
 # hresetn rises, and the testbench asserts at every release that hreadyout
-# stays high. Two hclk periods with both port budgets counted leave one
-# period inside the block, far within any reset.
+# stays high. A bound of two hclk periods with both port budgets counted
+# holds hreadyout high at the master from two periods less the input delay
+# of hresetn after its fall at the pin (3,000 ps in the functional mode).
+# That is the second hclk edge after a fall no later than the input delay
+# after an edge, and the third after a later fall.
 set_max_delay [expr {2 * $hclk_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_ports hreadyout]
 # rst_n also reaches node_ready, pt_ready and ctx_valid through one gate each,
 # which holds them low while rst_n is low. Only the falling rst_n switches
@@ -128,9 +131,12 @@ set_max_delay [expr {2 * $hclk_period}] -ignore_clock_latency -from [get_ports h
 # period would leave 77 ps inside the block from the rst_n pin to pt_ready
 # and 147 ps for the 338 um to ctx_valid, which placement missed by 8 and
 # 13 ps with the paths on M6 and M7 and no port buffers. The outputs are
-# therefore low at every clk edge at which rst_n has been low for a period,
-# and a transfer at the first edge after the fall is discarded by the core's
-# reset. An early fall only hides a transfer, so the paths need no hold check.
+# therefore low at the receiver only from two clk periods less the input
+# delay of rst_n after its fall at the pin (1,164 ps in the functional mode),
+# that is from the second clk edge after a fall no later than the input delay
+# after an edge, and from the third after a later fall. A transfer at an
+# earlier edge is discarded by the core's reset. An early fall only hides a transfer, so the
+# paths need no hold check.
 set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {node_ready pt_ready ctx_valid}]
 
 # Crossings between clk and hclk

@@ -83,11 +83,15 @@ two to three cycles of ``hclk`` after ``hresetn`` changes. The core reset is
 registered once more after its synchronizer, so it reaches the core three to
 four cycles of ``clk`` after ``rst_n`` changes, in both directions.
 ``pt_ready``, ``node_ready`` and ``ctx_valid`` are gated by the ``rst_n``
-port itself, so they are low from time zero at power-up and whenever
-``rst_n`` is low, and no beat changes hands at a ``clk`` edge that sees
-``rst_n`` low. They can rise from the edge at which the core leaves reset.
-The frame reader and the geometry coder need not share the block's reset or
-drop valid while it lasts.
+port itself, so they are low from time zero at power-up. In a reset in
+mid-traffic they are low at your receivers within 1,164 ps of the fall at
+the ``rst_n`` pin. That is the second ``clk`` edge after the fall if
+``rst_n`` falls no later than 290 ps after an edge, its input delay, and the
+third otherwise. Release 1.2 reaches ``ctx_valid``, the slowest of the three,
+576.6 ps after the pin (signoff-11, commit ``3c81358``). The outputs can rise
+from the edge at which the core leaves reset. The frame reader and the
+geometry coder need not share the block's reset or drop valid while it
+lasts.
 
 After a core reset both sets of the store are cleared, which takes 256
 cycles of ``clk``. ``pt_ready`` stays low until a configuration entry has
@@ -99,30 +103,33 @@ Core reset alone
 
 A core reset empties the core, as listed in the interface description
 (section Resets). It discards every beat in flight, including beats accepted
-in the cycles just before ``rst_n`` fell, and it withdraws a context beat
-that was being offered as soon as ``rst_n`` falls. No beat is taken or
-given while ``rst_n`` is low, so the sources lose none to the reset beyond
-those already accepted. The register interface keeps its values, cancels a
-push still in its crossing and sets core reset seen in ``STATUS``.
+in the cycles just before ``rst_n`` fell and any taken at the one or two
+edges after the fall, before the outputs are low. A context beat that was
+being offered is withdrawn by the same fall. The register interface keeps
+its values, cancels a push still in its crossing and sets core reset seen in
+``STATUS``.
 
 The streams carry no tile number, so the two sources must restart together:
 
 #. Assert ``rst_n`` with ``clk`` running.
 #. Restart both the frame reader and the geometry coder at the first beat of
    the same tile, and resend every beat of that tile that was accepted before
-   ``rst_n`` fell. Both sides count tiles from 0 again.
+   the outputs went low. Both sides count tiles from 0 again.
 #. Clear core reset seen, then push the configuration of the restart tile
    and of the tile after it.
 
 Register-interface reset alone
 ------------------------------
 
-A register-interface reset returns every register to its reset value. The
-core keeps its configuration queue and counters and goes on processing
-tiles. ``hreadyout`` is high whenever ``hresetn`` is low, from power-up and
-without a clock edge, and a transfer that arrives while the synchronized reset
-is still asserted is held with wait states and then completed, so the first
-access after the reset is never lost.
+A register-interface reset returns every register to its reset value. The core
+keeps its configuration queue and counters and goes on processing tiles.
+``hreadyout`` is high from time zero at power-up, and after a later fall of
+``hresetn`` it is high at the master within 3,000 ps of the fall at the pin.
+That is the second ``hclk`` edge after the fall if ``hresetn`` falls no later
+than 1,000 ps after an edge, its input delay, and the third otherwise. Release
+1.2 meets that bound with +1,761.7 ps of slack in signoff-11. A transfer that
+arrives while the synchronized reset is still asserted is held with wait
+states and then completed, so the first access after the reset is never lost.
 
 The counter registers read 0 until the next snapshot. A push that was in
 its crossing when the reset came reaches the queue whole or not at all, and
@@ -366,7 +373,9 @@ Release 1.1 changes one behaviour of release 1.0 by an ECO on its routed
 layout (run record Functional ECO for release 1.1). In release 1.0
 ``hreadyout`` could power up low and stay low for up to four ``hclk`` cycles
 while ``hresetn`` was low, in a system that feeds ``hready`` back from it. In
-release 1.1 it is high whenever ``hresetn`` is low.
+release 1.1 it is high from time zero at power-up, and after a later fall
+of ``hresetn`` within the bound of its path (section Register-interface
+reset alone).
 
 What you see change:
 
@@ -412,13 +421,14 @@ What you see change:
   budgets counted, 1,454 ps in the functional mode and 20,000 ps in shift,
   as for ``hresetn`` to ``hreadyout``. Only the falling ``rst_n`` switches
   the paths, and they have no hold check.
-- At power-up the outputs are low from time zero. If your reset controller
-  drives ``rst_n`` from a ``clk`` register within the 290 ps input budget in
-  mid-traffic, a source sees the three outputs low from the second edge at
-  which the block's synchronizer takes ``rst_n`` low. At the first such
-  edge they can still be high, and a beat that changes hands there is
-  discarded by the core reset, so a source that keeps offering can lose
-  that one beat. One period, which would close that edge as well, leaves
+- At power-up the outputs are low from time zero. In mid-traffic the bound
+  puts them low at your receivers within 1,164 ps of the fall at the
+  ``rst_n`` pin. If your reset controller drives ``rst_n`` from a ``clk``
+  register within the 290 ps input budget, that is the second edge after
+  the fall, and otherwise the third. The edges before it can still see the
+  outputs high, and a beat that changes hands there is discarded by the
+  core reset, so a source that keeps offering can lose one beat, or two
+  after a late fall. One period, which would close the first edge, leaves
   77 ps inside the block from the ``rst_n`` pin to ``pt_ready`` and 147 ps
   for the 338 um to ``ctx_valid``, and placement missed both (run record
   Stream ports closed in reset). Hold ``rst_n`` low for four ``clk`` cycles

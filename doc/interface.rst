@@ -422,8 +422,9 @@ A core reset (``rst_n``) alone clears the tile pipeline, the staging FIFO,
 the configuration queue, both set states, the reorder buffer and the
 counters, and discards every beat in flight, including those accepted just
 before ``rst_n`` fell. ``pt_ready``, ``node_ready`` and ``ctx_valid`` are low
-at every ``clk`` edge at which ``rst_n`` is low and stay low until the core
-leaves reset, so no beat changes hands at those edges. Store
+from time zero at power-up. In a reset in mid-traffic they are low at every
+``clk`` edge that comes 1,164 ps or more after ``rst_n`` falls at its pin, and
+they stay low until the core leaves reset. Store
 contents are not reset, because both sets are cleared before first use. The
 register interface keeps its values. The core then signals the reset to the
 register interface, which cancels a pending push and sets core reset seen.
@@ -432,7 +433,9 @@ and ``STATUS`` shows no free entries.
 
 A register-interface reset (``hresetn``) alone returns the registers to their
 reset values while the core keeps its configuration queue and counters.
-``hreadyout`` is high while ``hresetn`` is low. A transfer whose address phase
+``hreadyout`` is high from time zero at power-up. When ``hresetn`` falls
+later, ``hreadyout`` is high at every ``hclk`` edge that comes 3,000 ps or more
+after the fall at the pin, and it stays high while ``hresetn`` is low. A transfer whose address phase
 arrives while the synchronized ``hresetn`` is still asserted is held with wait
 states until it ends and is then completed normally. After its reset a
 requester waits for the acknowledge to be low before raising a new request.
@@ -458,7 +461,8 @@ with every register unknown. The other reset leaves an output as it is.
      - Value in reset
    * - ``hreadyout``
      - ``hresetn``, power-up included
-     - the moment ``hresetn`` falls, with no edge
+     - time zero at power-up, otherwise ``hclk`` edge 2, or edge 3 if
+       ``hresetn`` falls more than 1,000 ps after an edge
      - high while ``hresetn`` is low
    * - ``hresp``
      - any
@@ -470,7 +474,8 @@ with every register unknown. The other reset leaves an output as it is.
      - valid only in a read data phase
    * - ``node_ready``, ``pt_ready``, ``ctx_valid``
      - ``rst_n``, power-up included
-     - the moment ``rst_n`` falls, with no edge
+     - time zero at power-up, otherwise ``clk`` edge 2, or edge 3 if
+       ``rst_n`` falls more than 290 ps after an edge
      - low while ``rst_n`` is low and until the core leaves reset
    * - ``ctx_mask``, ``ctx_last``
      - ``rst_n``
@@ -486,14 +491,58 @@ with every register unknown. The other reset leaves an output as it is.
      - the chains' last flops
 
 Each of the three stream outputs is its port register gated by the ``rst_n``
-port, so it is 0 from time zero at power-up and falls as soon as ``rst_n``
-falls in mid-traffic, within two ``clk`` periods of the edge that launched
-``rst_n`` with both port budgets counted. A source sees no beat taken at any
-``clk`` edge at which ``rst_n`` has been low for a whole period, whether it
-keeps valid high or not, and need not be held in reset with the block. At
-the first edge after ``rst_n`` falls in mid-traffic the outputs can still be
-high, and a beat that changes hands there is discarded by the core reset. The port registers fall at the third edge with ``rst_n``
-low and keep the outputs low once ``rst_n`` rises. The release is the first
+port, so it is 0 from time zero at power-up. When ``rst_n`` falls in
+mid-traffic the output follows after the delay of the path from the pin. The
+constraints bound that path by two ``clk`` periods (1,454 ps) with the 290 ps
+input delay of ``rst_n`` and the output delay of the port counted. An output
+is therefore low at its receiver, with the receiver's own budget counted,
+within 1,164 ps of the fall at the pin. The path itself may take 874 ps to
+``node_ready`` and ``ctx_valid``, whose receivers take 290 ps, and 804 ps to
+``pt_ready``, whose receiver takes 360 ps.
+
+Counted in edges after the fall, the outputs are low at their receivers from
+the second edge if ``rst_n`` falls no later than 290 ps after a ``clk`` edge,
+as it does from a ``clk`` register that meets its input delay. A later fall
+gets them low from the third edge. Note that an edge at which ``rst_n`` has
+been low for a whole period can still see an output high.
+
+``hreadyout`` is bounded in the same way on ``hclk``. Two periods of
+2,000 ps less the 1,000 ps input delay of ``hresetn`` give 3,000 ps from the
+fall at the pin to a high ``hreadyout`` at the master, with the master's
+1,000 ps counted. That is ``hclk`` edge 2 after the fall if ``hresetn`` falls
+no later than 1,000 ps after an edge, and edge 3 otherwise. Outside a reset
+``hreadyout`` is already high, because only a transfer held by the
+synchronized reset drives it low, so the bound matters where ``hresetn`` falls
+again while such a transfer waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Bound from the fall at the pin, receiver's budget counted
+     - Release 1.2, SS
+   * - ``ctx_valid``
+     - 1,164 ps
+     - 576.6 ps to the port, 866.6 ps with the receiver's 290 ps
+   * - ``node_ready``, ``pt_ready``
+     - 1,164 ps
+     - not recorded, the run keeps only the worst path, at ``ctx_valid``
+   * - ``hreadyout``
+     - 3,000 ps
+     - +1,761.7 ps of slack, which puts it high at the master 1,238.3 ps
+       after the fall
+
+The figures of release 1.2 come from ``make release-timing`` in run
+signoff-11 on commit ``3c81358``, which records the worst of the three stream
+paths with its arrival and the ``hreadyout`` path by its slack alone. At
+866.6 ps release 1.2's ``ctx_valid`` is later than one period, so even a fall
+at the launching edge can leave it high at the first edge after the fall.
+
+A source that keeps valid high can thus have a beat taken at the first edge
+after the fall, and also at the second after a late fall. The core reset
+discards every such beat, as it discards the beats accepted just before the
+fall. The port registers fall at the third edge that sees ``rst_n`` low and
+keep the outputs low once ``rst_n`` rises. The release is the first
 edge that sees ``rst_n`` high, and the outputs stay low at it and at the two
 edges after it. The first beat can change hands at the third edge after the
 release.

@@ -319,10 +319,22 @@ gates that hold its domain's port handshakes in reset: ``hresetn`` the one
 that holds ``hreadyout`` high, and ``rst_n`` the three that hold
 ``node_ready``, ``pt_ready`` and ``ctx_valid`` low. The constraints bound
 ``rst_n`` by one ``clk`` period and ``hresetn`` by one ``hclk`` period, with
-no hold check on either, because only a synchronizer samples them. The path
-from ``rst_n`` to the three stream outputs keeps the one-period bound with
-both port budgets counted, and the path from ``hresetn`` to ``hreadyout`` is
-bounded by two ``hclk`` periods.
+no hold check on either, because only a synchronizer samples them. The paths
+from ``rst_n`` to the three stream outputs and from ``hresetn`` to
+``hreadyout`` are bounded by two periods of their clock with both port
+budgets counted. One ``clk`` period left 77 ps inside the block to
+``pt_ready`` and 147 ps to ``ctx_valid``, which placement missed (run record
+Stream ports closed in reset). The bound counts from the launching edge, and
+a reset port can fall as late as its input delay after it. What it
+guarantees is therefore a time from the fall at the pin until the output
+holds its reset value at the receiver, with the receiver's budget counted:
+``2 x 727 - 290 = 1,164`` ps for the stream outputs and
+``2 x 2,000 - 1,000 = 3,000`` ps for ``hreadyout``. That is the second edge
+after the fall when the port falls no later than its input delay after an
+edge, and the third otherwise. In release 1.2 ``ctx_valid``, the slowest
+stream output, reaches its port 576.6 ps after the ``rst_n`` pin, 866.6 ps
+with its receiver's 290 ps, and ``hreadyout`` meets its bound with
++1,761.7 ps of slack (signoff-11, commit ``3c81358``).
 
 Between the clocks, every path is bounded by one period of the receiving
 clock, with clock latency ignored and no hold check. A held word is stable

@@ -358,11 +358,14 @@ drive ``node_ready``, ``pt_ready`` and ``ctx_valid``, and a register copy of it
 is ``core_reset`` for the rest of the core. The port registers therefore fall
 at the edge at which ``core_reset`` rises, the third rising ``clk`` edge with
 ``rst_n`` low. At the top level each of the three outputs is its port register
-ANDed with the ``rst_n`` port, so it is low from power-up on and, in a reset
-in mid-traffic, at every ``clk`` edge at which ``rst_n`` has been low for a
-whole period. The paths from ``rst_n`` are bounded to two ``clk`` periods
-with both port budgets counted, so at the first edge after the fall the
-outputs can still be high. After ``rst_n`` rises the port registers
+ANDed with the ``rst_n`` port, so it is low from power-up on. The paths from
+``rst_n`` are bounded to two ``clk`` periods with both port budgets counted,
+so in a reset in mid-traffic the outputs are low at the receiver within
+1,164 ps of the fall of ``rst_n`` at its pin. That is the second edge after
+the fall, or the third if ``rst_n`` falls more than 290 ps after an edge, and
+the edges before it can still see the outputs high. Release 1.2 reaches ``ctx_valid``,
+the slowest of the three, 576.6 ps after the pin (signoff-11, commit
+``3c81358``). After ``rst_n`` rises the port registers
 hold the outputs low until ``core_reset`` falls, so no port accepts a transfer
 while the logic behind it is in reset. This holds for every ``rst_n`` pulse
 that is low at three ``clk`` edges or more, which is the shortest pulse. The
@@ -370,8 +373,11 @@ core itself sees the ungated values, because raw ``rst_n`` reaches no register
 but the synchronizer's first stage. A beat that the core takes in at an edge
 with ``rst_n`` low is discarded by the core reset that follows. On the bus
 side ``hreadyout`` is ``!(data_phase && bus_reset && hresetn)``, so it is
-high as soon as ``hresetn`` is low, with no clock edge, although the data
-phase and ``bus_reset`` power up unknown. The interface
+high from time zero at power-up, although the data phase and ``bus_reset``
+power up unknown. Its path from ``hresetn`` is bounded to two ``hclk``
+periods in the same way, so after a later fall it is high at the master
+within 3,000 ps of the fall at the pin. Release 1.2 meets that bound with
++1,761.7 ps of slack in the same run. The interface
 description (section Resets) gives the edge from which every output is
 defined.
 

@@ -31,17 +31,17 @@ What changed since release 1.1:
 
 - RTL: `node_ready`, `pt_ready` and `ctx_valid` are each ANDed with the
   `rst_n` port (`0245187`), so they are low from time zero at power-up and
-  fall as soon as `rst_n` falls, where they were unknown at the first two
-  `clk` edges of a power-up and took beats at two edges of a reset in
-  mid-traffic (review point E2). No register but the synchronizer's takes
+  follow a fall of `rst_n` within a bounded time, where they were unknown at
+  the first two `clk` edges of a power-up and took beats at two edges of a
+  reset in mid-traffic (review point E2). No register but the synchronizer's takes
   raw `rst_n`. No other RTL line changed but two comments.
 - Constraints: both modes bound the new paths by two `clk` periods with
   both port budgets counted, as `hresetn` to `hreadyout`, and the testbench
   asserts at every release that the rising `rst_n` never switches them. One
   period, which would also close the first edge after a fall in
   mid-traffic, could not be met (`runs/e2.rst`, section Bound of the reset
-  paths), so a source that keeps offering can still lose the one beat taken
-  at that edge.
+  paths), so a source that keeps offering can still lose the beats taken
+  at the one or two edges before the outputs are low.
 - Tests: every four-state run reads the three outputs at every `clk` edge
   with `rst_n` low, and `make power-up` also runs a core reset in
   mid-traffic from 16 random states with the sources offering, counting
@@ -93,8 +93,9 @@ the specification's macro powers.
 Release 1.1 is the files of commit `4a889bf`, and `make release-1.1` rebuilds
 it byte for byte from this checkout. It fixed one defect of release 1.0 at the
 register interface: `hreadyout` could power up low and stay low for up to four
-`hclk` cycles while `hresetn` was low. It is high whenever `hresetn` is low,
-from power-up and without a clock edge (`hreadyout` is
+`hclk` cycles while `hresetn` was low. It is high from time zero at
+power-up, without a clock edge, and within 3,000 ps of a later fall of
+`hresetn` at its pin (`hreadyout` is
 `!(data_phase && bus_reset && hresetn)`, `17506f7`). The fix was made by a
 scripted functional ECO on release 1.0's routed database that added two
 gates and moved, resized or removed no released cell (`runs/eco.rst`). It
@@ -127,10 +128,10 @@ checkout of `3c81358`) unless the row names another run.
 | --- | --- | --- | --- |
 | Core clock `clk` at SS, 0.63 V, 100 C, setup | 727 ps, 25 ps uncertainty | +13.0 ps | signoff-11 (`3c81358`) |
 | Hold at FF (also at SS and TT) | 8 ps uncertainty | +3.5 ps at FF, +14.9 ps at SS, +7.9 ps at TT | signoff-11 |
-| Stream outputs while `rst_n` is low | no beat taken while the logic behind the port is in reset | low from time zero at power-up, and at every edge at which `rst_n` has been low for a period; 12 of 12 four-state runs and 32 of 32 random-state runs pass, release 1.1 fails all | signoff-11, `make four-state-bench`, `make power-up` |
-| `rst_n` to `node_ready`, `pt_ready`, `ctx_valid` | two `clk` periods, port budgets counted | +297.4 ps at SS (`ctx_valid`, arriving 866.6 ps after the launch); +13,422.9 ps in shift | signoff-11, `make release-timing` |
-| `hreadyout` while `hresetn` is low | high, from power-up | high from the moment `hresetn` falls | signoff-11, `make four-state-bench`, `make power-up` |
-| `hresetn` to `hreadyout` | two `hclk` periods, port budgets counted | +1,761.7 ps at SS; +13,762.6 ps in shift | signoff-11, `make release-timing` |
+| Stream outputs while `rst_n` is low | no beat taken while the logic behind the port is in reset | low from time zero at power-up; in mid-traffic low at the receiver within 1,164 ps of the fall at the pin, the second `clk` edge after it, or the third after a fall more than 290 ps past an edge; 12 of 12 four-state runs and 32 of 32 random-state runs pass without delays, release 1.1 fails all | signoff-11, `make four-state-bench`, `make power-up` |
+| `rst_n` to `node_ready`, `pt_ready`, `ctx_valid` | two `clk` periods, port budgets counted, so 1,164 ps from the fall at the pin to low at the receiver | +297.4 ps at SS (`ctx_valid`, 576.6 ps from the pin to the port, arriving 866.6 ps after the launch; the other two not recorded); +13,422.9 ps in shift | signoff-11, `make release-timing` |
+| `hreadyout` while `hresetn` is low | high, from power-up | high from time zero at power-up; after a later fall high at the master within 3,000 ps of the fall at the pin, the second `hclk` edge after it, or the third after a fall more than 1,000 ps past an edge | signoff-11, `make four-state-bench`, `make power-up` |
+| `hresetn` to `hreadyout` | two `hclk` periods, port budgets counted, so 3,000 ps from the fall at the pin to high at the master | +1,761.7 ps at SS; +13,762.6 ps in shift | signoff-11, `make release-timing` |
 | Boundary of release 1.1 | ports, pins, pin order and outline unchanged | the frozen check against release 1.1's final DEF passes 4 of 4 items with 0 changes; inside it 10,575 cells were added, 13,989 removed and 78,089 nets rerouted, as a new layout does | signoff-11 |
 | Older releases | rebuilt byte for byte | release 1.0 and 1.1: synthesized and final netlists and final DEF equal to the recorded SHA-256, GDS equal but for its write times | signoff-11, `make release-checksums` |
 | Spare cells | 1% to 2% of the cell area, every region of the plan, within 30 um of every logic cell for each kind | 118 groups, 160.0 um2 (1.52%), in all five regions, at most 24.4 um | signoff-11, `make check-spares` |
@@ -183,7 +184,7 @@ placed by plan with their report and equivalence treatment; a new base layout
 inside release 1.1's boundary, held by the frozen check; and releases 1.0 and
 1.1 rebuilt byte for byte from their reverse patches.
 
-Closed in release 1.1: `hreadyout` high whenever `hresetn` is low, from
+Closed in release 1.1: `hreadyout` high while `hresetn` is low, from
 power-up, the ECO on release 1.0's layout and its frozen check.
 
 Closed in release 1.0: the RTL, testbench and reference model; the constraints
@@ -201,13 +202,17 @@ Open, with their reasons:
   OpenRCX capacitance and the router moves a median 23.8% of a long net's
   length to another layer than planned (`runs/closure.rst`,
   `signoff/pending`). No new attempt was made for release 1.2.
-- In a reset in mid-traffic the first `clk` edge after `rst_n` falls can
-  still see `node_ready`, `pt_ready` or `ctx_valid` high, because the paths
-  from `rst_n` are bounded by two periods. A bound of one period, which
-  closes that edge, left 77 ps inside the block to `pt_ready` and 147 ps for
-  the 338 um to `ctx_valid`, and the best placement trial missed both by 8
-  and 13 ps (`runs/e2.rst`). A source that keeps offering can lose the one
-  beat taken at that edge. At power-up the outputs are low from time zero.
+- In a reset in mid-traffic the two-period bound on the paths from `rst_n`
+  puts `node_ready`, `pt_ready` and `ctx_valid` low at the receiver only
+  from 1,164 ps after the fall at the `rst_n` pin. The first `clk` edge
+  after the fall, and the second after a fall more than 290 ps past an edge,
+  can still see them high, and a source that keeps offering can lose the
+  beats taken there. A bound of one period left 77 ps inside the block to
+  `pt_ready` and 147 ps for the 338 um to `ctx_valid`, and the best
+  placement trial missed both by 8 and 13 ps (`runs/e2.rst`). No simulation
+  with the layout's delays checks these edges, because every testbench run,
+  gate-level ones included, runs without delays. At power-up the outputs are
+  low from time zero.
 - Three mutants of the draw with `--seed 2` survive: bit 31 of the lookup-miss
   counter, which needs 2^31 misses and no testbench may preset; the active tile
   register loaded in every cycle, which changes no output in any reachable state;
