@@ -539,3 +539,40 @@ with a cycle model.
        changed, because the tile meets that bound with 1,037 of 1,040
        cycles.
      - ``test=tiles`` (``pt_one_bank_cycles_per_point``), run builder-rate
+
+Review for release 1.3
+======================
+
+The reset statements of the documents and constraint files were read against
+the bounds that the constraints of release 1.2 put on the reset paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Point
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The documents said that the stream outputs are low at every ``clk``
+       edge at which ``rst_n`` is low, and with both constraint files that
+       no beat is taken at an edge at which ``rst_n`` has been low for a
+       period. They also said that ``hreadyout`` is high from the moment
+       ``hresetn`` falls. The two-period bounds give none of these. With
+       ``rst_n`` falling at the launching edge, release 1.2's ``ctx_valid``
+       is low at its receiver 866.6 ps later, after the next edge at
+       727 ps.
+     - moderate
+     - The statements now give what the bounds guarantee from the fall at
+       the pin, with the receiver's budget counted: 1,164 ps for the stream
+       outputs, the second ``clk`` edge after the fall or the third after a
+       fall more than 290 ps past an edge, and 3,000 ps for ``hreadyout``,
+       the second or third ``hclk`` edge by the same rule with 1,000 ps.
+       Release 1.2's figures stand beside them. No RTL, test or constraint
+       command was changed.
+     - The interface description (section Resets), ``make
+       release-timing`` (signoff-11: +297.4 ps and +1,761.7 ps at SS). No
+       test measures a reset in mid-traffic at the edge level, because
+       every testbench run, gate-level ones included, runs without delays.
