@@ -14,7 +14,7 @@ include model/model.mk
 
 .PHONY: test ci bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views \
 	four-state four-state-bench power-up scan-shift paths release-checksums release-timing signoff-1.1 \
-	refit-rc layer-moves signoff clean
+	refit-rc layer-moves enable-duty signoff clean
 
 # Bench, mutants and coverage
 bench:
@@ -96,6 +96,19 @@ four-state-bench:
 # Power-up and core resets from random register values in two states
 power-up:
 	bash tests/power_up/run.sh rtl
+
+# Register enable duty on the workload, with the netlist's bit counts when
+# synthesis has run
+DUTY_DIR := build/enable_duty
+
+enable-duty: build/enable_duty.txt
+
+build/enable_duty.txt: $(RTL_FILES) tb/ogp_tb.sv power/ogp_duty_probe.sv power/enable_duty.py tools/probe_bench.sh
+	mkdir -p $(DUTY_DIR)
+	bash tools/probe_bench.sh power/ogp_duty_probe.sv ogp_duty_probe $(DUTY_DIR) +test=workload \
+		+duty_trace=$(CURDIR)/$(DUTY_DIR)/trace.txt
+	$(PYTHON) power/enable_duty.py $(DUTY_DIR)/trace.txt $(DUTY_DIR)/test=workload.log $@ \
+		$(if $(wildcard build/synth/registers.tsv),--registers build/synth/registers.tsv)
 
 # Wire table fitted to OpenRCX of the final layout
 # The fit is written to the build folder, and flow/layer_rc.tcl takes it by hand.
