@@ -398,3 +398,14 @@ and macros.
      - router 0
      - 10,717 um2
      - ``signoff.rst``
+   * - enable-duty-1
+     - ``8f2f3e7``
+     - 7
+     - workload run on the RTL with the enable probe; 17 register groups and four whole-unit idle conditions worth a gate
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``enable_duty.rst``
