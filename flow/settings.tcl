@@ -109,3 +109,8 @@ set spare_distance_bound 30.0
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Power recovery
+# No cell changes on a path with less setup slack than this at SS.
+set recovery_floor 20.0
+set recovery_batch 1000
