@@ -696,7 +696,9 @@ allow. Signoff-3 measures a mean latency of 233 ps at SS, 18.0 ps of skew,
 registers. The tree is not balanced across the block, however. With
 derates, its latest sinks (the lanes, 256 ps) are 134 ps later than its
 earliest (the counter holding register behind its clock gate, 122 ps), and
-only the root and the first levels are shared.
+only the root and the first levels are shared. Release 1.2's tree stage
+balances the branches behind its gates, and every gated group lies within
+3.0 ps of its clock's ungated registers (section Power).
 
 Hold repair at FF keeps 5 ps of margin and leaves the 2,280 nets from the
 arbitration to the 160 macro address and enable pins alone. A macro pin that
@@ -1179,6 +1181,223 @@ global-route capacitance from OpenRCX is +1.20%, within the 3% required, but
 only 60.3% of the 8,360 nets over 20 um are within 10%, against 90% (64.7% on
 closure-3). That target is open and stands in the sign-off pending list. The
 run record Closure against the sign-off extraction gives the attempts.
+
+Power
+=====
+
+Release 1.3 recovers power from release 1.2 without a change of function or
+boundary. The baseline is release 1.2's final layout on the testbench's
+workload, a serial run: it builds one tile of 800 points (edges 165 to 2690),
+then streams 384 node beats (edges 2694 to 3304) in a run of 3,900 ``clk``
+cycles. The lookup side is idle for 83% of the run, and the builder is idle
+throughout the stream. Every figure is therefore given for the whole run and
+for the node-stream window (``signoff/ogp_stream.toml``). The run record
+Power has the full baseline by part, unit and kind of cell.
+
+.. list-table:: Release 1.2 at TT, mW (signoff-11 and power-stream-1, commit ``3c81358``)
+   :header-rows: 1
+
+   * - Part
+     - Whole run
+     - Stream window
+   * - total (``power_mw``)
+     - 170.64
+     - 179.26
+   * - macros
+     - 136.94
+     - 137.02
+   * - standard cells (total less macros)
+     - 33.70
+     - 42.24
+   * - of which registers (sequential)
+     - 19.69
+     - 21.92
+   * - of which clock tree and gates
+     - 7.70
+     - 7.70
+   * - of which logic (combinational)
+     - 6.30
+     - 12.62
+   * - leakage, macros included
+     - 2.48
+     - 2.48
+
+The registers and the clock tree hold 81% of the standard-cell power of the
+run. An idle register of the lookup side draws about 1.65 uW on its clock pin
+alone (the arbiter's 1,004 flops average 1.77 uW over the run and 2.44 uW in
+the stream), and the tree's leaves add about 0.45 uW for each register they
+clock. The builder's registers draw as much while the builder is idle
+(1.89 uW in the stream window), because its key and hash registers load on
+every edge. The goal of release 1.3 is at most 85% of release 1.2's
+standard-cell power over the run, 28.64 mW.
+
+Clock gates
+-----------
+
+Every gate is an ``ogp_clock_gate`` (the kit's ICG) with ``scan_en`` on its
+test enable, so that every chain shifts on an open clock. A group gate uses
+the load condition that the RTL already has. A unit gate closes while its
+unit is idle, where the idle condition is made from registers and no gated
+register takes a new value while it holds (run enable-duty-1 saw none at any
+idle edge). A register with a synchronous reset takes the reset in its gate's
+enable (enable = load or reset), so that it resets while otherwise gated. The
+context output registers (``ctx_data``, ``ctx_mask``, ``ctx_last``) stay
+ungated, so that the outputs are those of release 1.2 in every cycle, valid
+or not. Duty is the share of edges at which the enable is high, in the
+unit's working phase, the stream window and the whole run (run
+enable-duty-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Bits
+     - Enable
+     - Duty working, stream, run (%)
+     - Reset in enable
+   * - G1, per queue
+     - builder bank queue slots
+     - 1,632
+     - the queue's load or dequeue
+     - 18.4, 0.0, 12.0
+     - no
+   * - G2, per entry
+     - builder tile queue
+     - 404
+     - ``tile_push & (tile_write == k)``
+     - 0.0, 0.0, 0.1
+     - no
+   * - G3
+     - builder tile parameters
+     - 111
+     - ``start_tile``
+     - 0.0, 0.0, 0.1
+     - no
+   * - G4, per entry
+     - reorder lookup results
+     - 576
+     - a write into one of the entry's slots
+     - 31.4, 31.4, 5.0
+     - no
+   * - G5
+     - node input skid buffer
+     - 329
+     - the skid load
+     - 25.4, 25.4, 4.0
+     - no
+   * - G6
+     - context skid buffer
+     - 129
+     - the skid load
+     - 0.0, 0.0, 0.0
+     - no
+   * - G7, per word
+     - builder input buffer, motion compensation and staging output queues,
+       set seeds and levels
+     - 582
+     - the word's load
+     - 10.6 to 30.9, 0.0, 0.0 to 20.1
+     - core reset, for the set seeds and levels
+   * - G8 (``hclk``)
+     - configuration registers
+     - 335
+     - a configuration write
+     - 1.3, 0.0, 1.3
+     - bus reset
+   * - U1
+     - builder registers outside G1 to G3 and G7
+     - about 1,960
+     - builder busy
+     - 95.9, 0.0, 63.4
+     - core reset
+   * - U2
+     - lookup side outside G4 to G6, the node input register and the
+       context output registers
+     - about 3,300
+     - lookup side busy
+     - 100, 100, 17.0
+     - core reset
+   * - U3
+     - motion compensation outside its three existing gates
+     - about 870
+     - motion compensation busy
+     - 95.4, 0.0, 64.8
+     - core reset
+
+The node input register stays outside U2, so that it takes the first beat of
+a stream while the lookup side sleeps, and U2 opens on the next edge from
+its valid bit. A gate's saving is estimated as its registers times 2.1 uW
+(clock pin and leaf) times the share of edges at which it is closed. Over
+the run that is about 4.1 mW for G1 to G3 and G7, 7.1 mW for U2 with G4 to
+G6, 1.5 mW for U1 and 0.6 mW for U3, and more in logic that stops toggling,
+about 13 mW (39%) in all. In the stream window G1 to G3, G7 and U1 close the
+whole builder, about 8.7 mW.
+
+Each gate's clock pin sits ahead of its registers in the tree, so its enable
+has less than a period. The budget of an enable path is
+727 - 25 - (t_registers - t_gate) - t_setup ps, where 25 ps is the setup
+uncertainty, t_registers - t_gate the gate's own depth in the tree at SS and
+t_setup the gate's setup time. In release 1.2's tree a 335-flop gate sits
+73 ps ahead of its registers at SS, which leaves about 610 ps from the
+launching register's clock. A unit gate of 2,000 to 3,300 registers sits one
+or two levels higher, about 100 to 130 ps, and keeps about 550 ps. The
+enables come from registers through a few gates, so every gating check is
+expected to close at SS. The final report writes each gate's depth
+(``final_gates.tsv``), and sign-off times each gating check in both modes.
+
+Clock tree through the gates
+----------------------------
+
+The tree builder balances the branches behind each gate against the rest of
+its tree. In release 1.2's tree stage the six gated groups lie within 3.0 ps
+of their clock's ungated registers at SS and FF. Every gated group's mean
+arrival must lie within 36 ps of its clock's ungated registers at SS and at
+FF, and within 15 ps where it holds lane flops, which are the macros'
+reference for the bank paths. 36 ps is 5% of the period, which the tree's
+own skew limit (30 ps) and its routing reserve already take. A group within
+it moves the paths that enter or leave it by no more than the tree's own
+skew, and setup and hold of those paths are then judged by sign-off. The
+tree stage and the final report write every gate's offsets, and
+``make check-gates`` fails on a group over its bound. Should a group miss it,
+the gate is copied down to the leaves by the tree builder or given a
+latency by buffers on its gated net.
+
+The tree keeps release 1.2's cells and settings: LVT buffers give the
+shortest insertion, on which every port budget rests, and the sizes are the
+tree builder's choice by load. The leaves that a gate holds stop with it, so
+the tree's power falls with the gated registers. The counter holding register,
+which route-3's tree clocked at 122 ps against the lanes' 256 ps, lies
+within 2.8 ps of the ungated registers in release 1.2's tree stage.
+
+Operand isolation
+-----------------
+
+Logic draws 6.30 mW over the run and 12.62 mW in the stream window. The
+datapaths that toggle while their valid is low are the builder's key and
+hash registers while the builder is idle and the lookup side's between
+beats. U1 and U2 hold those registers while their units are idle. In a
+working phase the remaining candidates (the builder's read-modify-write
+stages, valid 20% of the build, and the lanes' return registers, 72% of the
+stream) would need a new enable on registers that the RTL loads every cycle.
+Release 1.3 adds no operand isolation, because the unit gates take the idle
+phases that dominate the serial workload, and a new load rule on those
+registers is a function change that the plan does not need.
+
+Recovery after routing
+----------------------
+
+``flow/recover.tcl`` runs after the ECO stage, on the routed database timed
+with its extraction. Cells with at least 20 ps of setup slack at SS and the
+hold margin (5 ps) at FF go from LVT and SLVT to RVT of the same footprint
+(SLVT to LVT where RVT breaks the floor), so no wire moves. Then cells that
+keep those floors take the next smaller drive of their family, no wider
+than before, and their nets are routed again. Cells change in batches from
+the most slack down, and a changed cell that falls under a floor steps back.
+Spares, macros, the clock network, registers, port buffers, ties and
+physical cells never change. ``doc/flow.rst`` derives the floor. On release
+1.2's ECO database the threshold step changed 10,748 cells and kept setup
+at +13.3 ps and hold at +3.5 ps.
 
 What was run
 ============
