@@ -114,3 +114,5 @@ set clock_layers M4-M7
 # No cell changes on a path with less setup slack than this at SS.
 set recovery_floor 20.0
 set recovery_batch 1000
+# RECOVERY_SIZES=0 leaves the downsizing and its rerouting out.
+set recovery_sizes [expr {[info exists ::env(RECOVERY_SIZES)] ? $::env(RECOVERY_SIZES) : 1}]
