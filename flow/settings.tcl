@@ -1,5 +1,13 @@
 # Layout settings by stage
 
+# Release
+# make passes the release that it builds. A stage run by hand without it
+# builds release 1.3, as make does by default.
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.3"}]
+if {$release ni {1.0 1.1 1.2 1.3}} {
+    error "unknown release '$release' in RELEASE"
+}
+
 # Floorplan
 # Cells, taps and macros fill this share of the core, which is twice as wide
 # as it is high. The margin is a multiple of both the row height and the M4
