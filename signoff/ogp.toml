@@ -96,10 +96,11 @@ what = "constant_output"
 names = ["hresp"]
 reason = "the slave always answers OKAY"
 
-# Release 1.2, a new base laid out by the whole flow
-# Chip integration has placed and routed to release 1.1's boundary, which
-# this layout keeps while every cell and wire inside it is new.
+# Release 1.3, laid out again by the whole flow
+# Chip integration has placed and routed to release 1.2's boundary, which
+# release 1.1 set and this layout keeps while every cell and wire inside it
+# may change.
 [frozen]
-start = "build/release-1.1/layout/final.def"
+start = "build/release-1.2/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is laid out anew with spare cells and the stream ports gated in reset, inside release 1.1's outline, ports and pins"
+reason = "release 1.3 is laid out again by the whole flow inside release 1.2's outline, core and pins"

@@ -72,5 +72,15 @@ mv "$work/ogp.v" "$work/release/synth/ogp.v"
 grep -v final.v "$work/record.txt" > "$work/short.txt" && mv "$work/short.txt" "$work/record.txt"
 expect_failure "a record without the final netlist" $check
 
+# Refuse another folder as release 1.2 of the project's record, and a record without it
+project="python3 $root/flow/release_checksums.py --release 1.2 $work/release"
+expect_failure "a folder that is not release 1.2" $project --record "$root/runs/release_checksums.txt"
+grep -v "^1\.2 " "$root/runs/release_checksums.txt" > "$work/without.txt"
+expect_failure "a record without release 1.2" $project --record "$work/without.txt"
+
+# Refuse to add a release that the record already holds
+expect_failure "a second record of one release" \
+    python3 "$root/flow/release_checksums.py" --append --record "$work/record.txt" --release 9.9 "$work/release"
+
 echo "checksums_bad: $failures failures"
 [ $failures -eq 0 ]
