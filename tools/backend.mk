@@ -14,7 +14,7 @@ export LAYOUT_DIR VIEW_DIR
 STAGE_INPUTS := flow/stage.tcl flow/settings.tcl flow/margins.tcl flow/layer_rc.tcl tools/estimate.tcl tools/route_settings.tcl \
 	build/tech/kit.tcl $(SDC_FILE) /opt/signoff/sdc.tcl
 
-.PHONY: cts route eco release-1.0 release-1.0-views release-1.1 release-1.1-views eco-timing eco-picture finish final-report final-picture views figures
+.PHONY: cts route eco release-1.2 release-1.2-views release-1.0 release-1.0-views release-1.1 release-1.1-views eco-timing eco-picture finish final-report final-picture views figures
 
 # The stamp and stage macros come from tools/layout.mk, included first.
 
@@ -58,14 +58,21 @@ $(LAYOUT_DIR)/reports/route_rcx.spef: $(LAYOUT_DIR)/reports/route_rcx.inputs
 	$(call extract_layout,$(LAYOUT_DIR)/route.def,$@,$(LAYOUT_DIR)/reports/route_rcx.figures,$(LAYOUT_DIR)/route_rcx.log)
 
 # Releases
-# Release 1.2, the default, is built by the whole flow from the RTL in rtl.
-# Release 1.0 is built the same way from its own netlist, without spares, and
-# release 1.1 is release 1.0's final layout with the functional ECO. Each older
-# release has its own folders under build, and its sources are copies that
-# eco/ patches (tools/tools.mk).
-RELEASE ?= 1.2
+# Release 1.3, the default, is built by the whole flow from the RTL in rtl.
+# Release 1.2 and release 1.0 are built the same way from their own netlists,
+# 1.0 without spares, and release 1.1 is release 1.0's final layout with the
+# functional ECO. Each older release has its own folders under build, and its
+# sources are copies that eco/ patches (tools/tools.mk). Every stage gets the
+# release in RELEASE.
+RELEASE ?= 1.3
 CONSTRAINT_DIR ?= constraints
-export CONSTRAINT_DIR
+export RELEASE CONSTRAINT_DIR
+
+FROZEN_LAYOUT_DIR := $(FROZEN_DIR)/layout
+FROZEN_VIEW_DIR := $(FROZEN_DIR)/views
+FROZEN_MAKE := $(MAKE) --no-print-directory RELEASE=1.2 LAYOUT_DIR=$(FROZEN_LAYOUT_DIR) VIEW_DIR=$(FROZEN_VIEW_DIR) \
+	FIGURE_DIR=$(FROZEN_DIR)/figures NETLIST=$(FROZEN_DIR)/synth/ogp.v SDC_FILE=$(FROZEN_DIR)/constraints/ogp_func.sdc \
+	CONSTRAINT_DIR=$(FROZEN_DIR)/constraints SPARE_CELLS=1
 
 BASE_LAYOUT_DIR := $(BASE_DIR)/layout
 BASE_VIEW_DIR := $(BASE_DIR)/views
@@ -77,6 +84,15 @@ ECO_VIEW_DIR := $(ECO_DIR)/views
 ECO_MAKE := $(MAKE) --no-print-directory RELEASE=1.1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEW_DIR=$(ECO_VIEW_DIR) \
 	FIGURE_DIR=$(ECO_DIR)/figures NETLIST=$(ECO_DIR)/synth/ogp.v SDC_FILE=$(ECO_DIR)/constraints/ogp_func.sdc \
 	CONSTRAINT_DIR=$(ECO_DIR)/constraints SPARE_CELLS=0
+
+# Release 1.2's final layout and parasitics, and its views
+ifneq ($(RELEASE),1.2)
+release-1.2: $(FROZEN_DIR)/synth/ogp.v
+	$(FROZEN_MAKE) $(FROZEN_LAYOUT_DIR)/final.odb $(FROZEN_VIEW_DIR)/$(TOP).spef
+
+release-1.2-views: $(FROZEN_DIR)/synth/ogp.v
+	$(FROZEN_MAKE) views
+endif
 
 # Release 1.0's final layout and parasitics, and its views
 release-1.0: $(BASE_LAYOUT_DIR)/final.odb $(BASE_VIEW_DIR)/$(TOP).spef
@@ -108,10 +124,15 @@ endif
 
 ifneq ($(RELEASE),1.1)
 
-# Releases 1.0 and 1.2: the whole flow
+# Releases 1.0, 1.2 and 1.3: the whole flow
 ifeq ($(RELEASE),1.0)
 ifeq ($(NETLIST),build/synth/ogp.v)
 $(error RELEASE=1.0 needs release 1.0's netlist: run make release-1.0 or make release-1.0-views)
+endif
+endif
+ifeq ($(RELEASE),1.2)
+ifeq ($(NETLIST),build/synth/ogp.v)
+$(error RELEASE=1.2 needs release 1.2's netlist: run make release-1.2 or make release-1.2-views)
 endif
 endif
 
@@ -166,7 +187,7 @@ $(FIGURE_DIR)/eco_timing.txt: $(FIGURE_DIR)/eco_timing.inputs
 		if [ $$release = 1.0 ]; then layout=$(BASE_LAYOUT_DIR) views=$(BASE_VIEW_DIR) sdc=$(BASE_DIR)/constraints; \
 		else layout=$(LAYOUT_DIR) views=$(VIEW_DIR) sdc=$(CONSTRAINT_DIR); fi; \
 		out=$(FIGURE_DIR)/eco_timing/$${release}_$${mode}_$${corner}; \
-		TIMING_DEF=$$layout/final.def TIMING_SPEF=$$views/$(TOP).spef TIMING_SDC=$$sdc/ogp_$$mode.sdc \
+		RELEASE=$$release TIMING_DEF=$$layout/final.def TIMING_SPEF=$$views/$(TOP).spef TIMING_SDC=$$sdc/ogp_$$mode.sdc \
 		TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$$out.txt \
 		$(OPENROAD) -exit -no_init flow/eco_timing.tcl > $$out.log 2>&1 \
 		|| { echo "eco_timing: $$release $$mode $$corner failed, see $$out.log"; tail -5 $$out.log; exit 255; }'

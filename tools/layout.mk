@@ -20,7 +20,10 @@ PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(SDC_FILE) /opt/signoff/sdc.tcl bui
 # Stamp each stage's inputs by their content
 # The stamp is rewritten only when a hash differs, so a stage runs again
 # only when what it reads has changed, not when a file was merely touched.
-# A stage's settings from the environment (stamp_settings) are stamped too.
+# A stage's settings from the environment (stamp_settings) are stamped too,
+# the release among them.
+stamp_settings = RELEASE=$(RELEASE)
+
 define stamp_inputs
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(filter-out FORCE,$^); $(if $(stamp_settings),echo "$(stamp_settings)";) } > $@.new
@@ -48,7 +51,7 @@ $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.inputs
 # Placement, scan stitching and repair
 place: $(LAYOUT_DIR)/place.odb
 
-$(LAYOUT_DIR)/place.inputs: stamp_settings = SPARE_CELLS=$(SPARE_CELLS)
+$(LAYOUT_DIR)/place.inputs: private stamp_settings = RELEASE=$(RELEASE) SPARE_CELLS=$(SPARE_CELLS)
 $(LAYOUT_DIR)/place.inputs: $(PLACE_INPUTS) FORCE
 	$(stamp_inputs)
 

@@ -27,32 +27,45 @@ synth: build/synth/ogp.v build/synth/cell_counts.txt
 build/synth/ogp.v: $(TECH) $(RTL_FILES) design.json constraints/ogp_func.sdc flow/layer_rc.tcl tools/synth.tcl
 	@echo "synth: synthesizing ogp, log in build/synth/synth.log"
 	mkdir -p build/synth
-	$(SYNTH) tools/synth.tcl build/synth "$(LANES)" > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }
+	RELEASE=$(RELEASE) $(SYNTH) tools/synth.tcl build/synth "$(LANES)" > build/synth/synth.log 2>&1 \
+		|| { tail -20 build/synth/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" build/synth/synth.log
 
 build/synth/cell_counts.txt: build/synth/ogp.v tools/cell_counts.tcl
 	@echo "synth: counting cells by unit, log in build/synth/units.log"
-	$(SYNTH) tools/synth.tcl build/synth/units "$(LANES)" units > build/synth/units.log 2>&1 || { tail -20 build/synth/units.log; exit 1; }
+	RELEASE=$(RELEASE) $(SYNTH) tools/synth.tcl build/synth/units "$(LANES)" units > build/synth/units.log 2>&1 \
+		|| { tail -20 build/synth/units.log; exit 1; }
 	$(TCLSH) tools/cell_counts.tcl build/synth/cells.txt build/synth/units/cells.txt > $@
 	cat $@
 
-# Releases 1.1 and 1.0
-# Each older release's RTL, constraints, testbench and cases are copies that the
-# reverse patches in eco/ take back one release at a time, and each netlist
-# is synthesized from its copy by the same script. The design list of release
-# 1.1's sign-off names its copies.
+# Releases 1.2, 1.1 and 1.0
+# Each older release's RTL, constraints, testbench and cases are copies that
+# the reverse patches in eco/ take back one release at a time, and each
+# netlist is synthesized from its copy by the same script. Release 1.2's
+# patch is checked against rtl/ and constraints/ before its copy is made, and
+# an empty patch is skipped. The design list of release 1.1's sign-off names
+# its copies.
+FROZEN_DIR := build/release-1.2
+FROZEN_SOURCES := $(FROZEN_DIR)/rtl/ogp.v $(FROZEN_DIR)/constraints/ogp_func.sdc \
+	$(FROZEN_DIR)/constraints/ogp_shift.sdc $(FROZEN_DIR)/tb/ogp_tb.sv
 ECO_DIR := build/release-1.1
 ECO_SOURCES := $(ECO_DIR)/rtl/ogp.v $(ECO_DIR)/constraints/ogp_func.sdc $(ECO_DIR)/constraints/ogp_shift.sdc \
 	$(ECO_DIR)/tb/ogp_tb.sv
 BASE_DIR := build/release-1.0
 BASE_SOURCES := $(BASE_DIR)/rtl/ogp.v $(BASE_DIR)/constraints/ogp_func.sdc $(BASE_DIR)/constraints/ogp_shift.sdc
 
-$(ECO_SOURCES) &: $(RTL_FILES) constraints/ogp_func.sdc constraints/ogp_shift.sdc tb/ogp_tb.sv \
-		$(wildcard tests/cases/*/*) eco/release-1.1.patch
+$(FROZEN_SOURCES) &: $(RTL_FILES) $(wildcard constraints/*) tb/ogp_tb.sv $(wildcard tests/cases/*/*) \
+		eco/release-1.2.patch | check-release-1.2-patch
+	rm -rf $(FROZEN_DIR)/rtl $(FROZEN_DIR)/constraints $(FROZEN_DIR)/tb $(FROZEN_DIR)/tests
+	mkdir -p $(FROZEN_DIR)/tests
+	cp -r rtl constraints tb $(FROZEN_DIR)
+	cp -r tests/cases $(FROZEN_DIR)/tests
+	if grep -q "^diff " eco/release-1.2.patch; then patch -s -p1 -d $(FROZEN_DIR) < eco/release-1.2.patch; fi
+
+$(ECO_SOURCES) &: $(FROZEN_SOURCES) eco/release-1.1.patch
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/constraints $(ECO_DIR)/tb $(ECO_DIR)/tests
-	mkdir -p $(ECO_DIR)/tests
-	cp -r rtl constraints tb $(ECO_DIR)
-	cp -r tests/cases $(ECO_DIR)/tests
+	mkdir -p $(ECO_DIR)
+	cp -r $(FROZEN_DIR)/rtl $(FROZEN_DIR)/constraints $(FROZEN_DIR)/tb $(FROZEN_DIR)/tests $(ECO_DIR)
 	patch -s -p1 -d $(ECO_DIR) < eco/release-1.1.patch
 
 $(ECO_DIR)/design.json: design.json $(ECO_SOURCES)
@@ -71,11 +84,12 @@ define synth_release
 $(1)/synth/ogp.v: $$(TECH) $(1)/rtl/ogp.v $(1)/constraints/ogp_func.sdc design.json flow/layer_rc.tcl tools/synth.tcl
 	@echo "synth: synthesizing release $(2), log in $(1)/synth/synth.log"
 	mkdir -p $(1)/synth
-	RTL_DIR=$(1)/rtl SDC_FILE=$(1)/constraints/ogp_func.sdc \
+	RELEASE=$(2) RTL_DIR=$(1)/rtl SDC_FILE=$(1)/constraints/ogp_func.sdc \
 		$$(SYNTH) tools/synth.tcl $(1)/synth "$$(LANES)" > $(1)/synth/synth.log 2>&1 \
 		|| { tail -20 $(1)/synth/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(1)/synth/synth.log
 endef
+$(eval $(call synth_release,$(FROZEN_DIR),1.2))
 $(eval $(call synth_release,$(ECO_DIR),1.1))
 $(eval $(call synth_release,$(BASE_DIR),1.0))
 
