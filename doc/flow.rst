@@ -56,7 +56,8 @@ Target                 Script                         Writes
 ``eco-timing``         ``flow/eco_timing.tcl``        ``build/release-1.1/figures/eco_timing.txt``
 ``eco-picture``        ``flow/eco_picture.tcl``       ``build/release-1.1/layout/eco_area.png``
 ``release-timing``     ``flow/eco_timing.tcl``        ``build/figures/release_timing.txt``
-``release-checksums``  ``flow/release_checksums.py``  the older releases against their SHA-256
+``release-checksums``  ``flow/release_checksums.py``  releases 1.0 to 1.2 against their SHA-256
+``release-1.2-patch``  ``git diff``                   ``eco/release-1.2.patch``
 ``signoff``            the sign-off command           ``build/signoff/ogp``
 ``signoff-1.1``        the sign-off command           ``build/signoff_release_1.1``
 ``ci``                 the checks of every landing    a folder for each check
@@ -333,31 +334,56 @@ routes those nets again.
 Releases
 ========
 
-Every release is rebuilt from this checkout. Release 1.2 is the RTL in
-``rtl/`` and the constraints in ``constraints/``, laid out by the whole flow
-with spare cells. The older releases are copies that the reverse patches in
-``eco/`` take back one release at a time.
+Every release is rebuilt from this checkout. Release 1.3, the default, is
+the RTL in ``rtl/`` and the constraints in ``constraints/``, laid out by the
+whole flow with spare cells inside release 1.2's outline, core and pins.
+The older releases are copies that the reverse patches in ``eco/`` take
+back one release at a time.
 
 =======  =======================  =============================================
 Release  Folder                   Sources and build
 =======  =======================  =============================================
-1.2      ``build``                ``rtl/``, ``constraints/``, the whole flow
-1.1      ``build/release-1.1``    ``eco/release-1.1.patch`` applied to copies
-                                  of ``rtl/``, ``constraints/`` and ``tb/``;
-                                  the functional ECO on release 1.0
+1.3      ``build``                ``rtl/``, ``constraints/``, the whole flow
+1.2      ``build/release-1.2``    ``eco/release-1.2.patch`` applied to copies
+                                  of ``rtl/``, ``constraints/``, ``tb/`` and
+                                  ``tests/cases/``; the whole flow
+1.1      ``build/release-1.1``    ``eco/release-1.1.patch`` applied to release
+                                  1.2's copies; the functional ECO on release
+                                  1.0
 1.0      ``build/release-1.0``    ``eco/release-1.0.patch`` applied to release
                                   1.1's copies; the whole flow without spares
 =======  =======================  =============================================
 
-``make release-1.0`` and ``make release-1.1`` build each release's final
-layout and parasitics, and ``make release-1.0-views`` and ``make
-release-1.1-views`` its hand-off views. ``make release-checksums`` rebuilds
-both and compares their synthesized netlists, final netlists, final DEF and
-GDS with the SHA-256 in ``runs/release_checksums.txt``, which were taken
-from the build of signoff-10. A GDS carries the time at which it was
-written, so the stream is compared with those fields zeroed. ``make
-signoff`` runs this first, because the sign-off of release 1.2 holds its
-boundary to release 1.1's final DEF.
+``make release-1.2``, ``make release-1.1`` and ``make release-1.0`` build
+each release's final layout and parasitics, and ``make release-1.2-views``
+and its like build the hand-off views. Each runs make again with the
+release's own netlist, constraints and folders, and with ``RELEASE`` set to
+the release. Every synthesis and layout stage gets ``RELEASE`` in its
+environment and in its stamp, and ``flow/settings.tcl`` sets the Tcl
+variable ``release`` from it. A stage run by hand without ``RELEASE``
+builds release 1.3. A flow script that changes for a new release tests
+``release``, so that the older releases keep their bytes.
+
+``eco/release-1.2.patch`` turns the checkout's ``rtl/`` and
+``constraints/`` into those of commit ``3c81358``. ``make
+release-1.2-patch`` writes it from ``git diff``, and its first line says
+so. Write it again and commit it after every change to either folder. Add
+a new file to git before you do, because the diff leaves out files that git
+does not track. Release 1.2's copy is refused while the patch differs from
+what the target would write, and a patch without a file in it is skipped.
+
+``make release-checksums`` rebuilds releases 1.0, 1.1 and 1.2 and compares
+their synthesized netlists, final netlists, final DEF and GDS with the
+SHA-256 in ``runs/release_checksums.txt``. Those of releases 1.0 and 1.1
+were taken from the build of signoff-10, and those of release 1.2 from the
+build of signoff-11 (``flow/release_checksums.py --append``). A GDS carries
+the time at which it was written, so the stream is compared with those
+fields zeroed. ``make older-releases`` runs it with ``make eco-timing`` and
+``make eco-picture``. ``make signoff`` rebuilds only release 1.2, holds it
+to its checksums (``make release-1.2-checksums``), and then signs off
+release 1.3 with a ``[frozen]`` table whose start is release 1.2's final
+DEF, keeping ports, pins, pin order and outline. ``make release-timing``
+times releases 1.2 and 1.3 in both modes at SS, TT and FF.
 
 The floorplan stage keeps the core at the released 493 rows of 4,934 sites
 (``core_rows`` and ``core_sites`` in ``flow/settings.tcl``) instead of sizing

@@ -398,3 +398,14 @@ and macros.
      - router 0
      - 10,717 um2
      - ``signoff.rst``
+   * - relchain-1 to relchain-3
+     - ``beff19a``
+     - 7
+     - releases 1.2, 1.1 and 1.0 rebuilt from their copies, equal to the recorded SHA-256; release 1.3 laid out in ``build``, equal to release 1.2
+     - +13.0
+     - 0
+     - +3.5
+     - 0
+     - router 0
+     - 10,717 um2
+     - ``release_chain.rst``
