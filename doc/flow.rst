@@ -57,6 +57,7 @@ Target                 Script                         Writes
 ``eco-picture``        ``flow/eco_picture.tcl``       ``build/release-1.1/layout/eco_area.png``
 ``release-timing``     ``flow/eco_timing.tcl``        ``build/figures/release_timing.txt``
 ``release-checksums``  ``flow/release_checksums.py``  releases 1.0 to 1.2 against their SHA-256
+``older-releases``     ``flow/release_checksums.py``  releases 1.0 to 1.2 with the ECO timing and picture
 ``release-1.2-patch``  ``git diff``                   ``eco/release-1.2.patch``
 ``signoff``            the sign-off command           ``build/signoff/ogp``
 ``signoff-1.1``        the sign-off command           ``build/signoff_release_1.1``
@@ -67,14 +68,14 @@ Every layout stage also writes a DEF beside its database, and keeps its
 log as ``build/layout/STAGE.log``. The two extractions have no target of
 their own, and are made when the ECO stage or the final report needs them.
 
-``signoff`` first rebuilds releases 1.0 and 1.1 and compares them with their
-recorded SHA-256 (section Releases). It then builds release 1.2's views, the
-pictures of the final layout, the placed spares and release 1.1's ECO, the
-spare check, the timing of the older releases and of release 1.2 in every
-mode and corner, the scan shift, the four-state checks, the power-up check
-and the path report. It then runs
+``signoff`` first rebuilds release 1.2 and compares it with its recorded
+SHA-256 (section Releases). It then builds release 1.3's views, the
+pictures of the final layout and the placed spares, the spare check, the
+timing of releases 1.2 and 1.3 in every mode and corner, the scan shift,
+the four-state checks, the power-up check and the path report. It then runs
 the figures, the sign-off command and the view checks, each even if one
-before it failed, and exits non-zero if any did. While the capacitance
+before it failed, and exits non-zero if any did. Releases 1.0 and 1.1 are
+rebuilt only by ``older-releases``. While the capacitance
 correlation is missed, ``make signoff`` therefore ends non-zero after running
 everything.
 
