@@ -14,7 +14,7 @@ include model/model.mk
 
 .PHONY: test ci bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views \
 	four-state four-state-bench power-up scan-shift paths release-checksums release-timing signoff-1.1 \
-	refit-rc layer-moves signoff clean
+	refit-rc layer-moves power-split signoff clean
 
 # Bench, mutants and coverage
 bench:
@@ -84,6 +84,22 @@ scan-shift: finish
 paths: $(VIEW_DIR)/$(TOP).spef
 	openroad -exit -no_init flow/report_paths.tcl
 	tclsh tests/paths_bad/run.tcl
+
+# Power of a sign-off run by unit and kind, also shown failing on bad input.
+# The script reads the run's power table and the layout that it signed off.
+POWER_RUN ?= build/signoff/ogp
+POWER_DIR ?= $(FIGURE_DIR)/power/$(notdir $(abspath $(POWER_RUN)))
+POWER_SS_SPEF ?= $(POWER_RUN)/parasitics/SS.spef
+TECH_DIR ?= build/tech
+POWER_ENV = POWER_RUN=$(POWER_RUN) POWER_UNITS=$(POWER_DIR)/units.tsv POWER_OUT=$(POWER_DIR) \
+	TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(LAYOUT_DIR)
+
+power-split:
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) flow/power_split.py --signoff $(POWER_RUN) --netlist $(LAYOUT_DIR)/final.v --tech $(TECH_DIR) \
+		--units $(POWER_DIR)/units.tsv --tables $(POWER_DIR)/split.tsv | tee $(POWER_DIR)/split.txt
+	$(PYTHON) tests/power_bad/run.py --script split --signoff $(POWER_RUN) --layout $(LAYOUT_DIR) --tech $(TECH_DIR) \
+		--work $(POWER_DIR)/bad_split
 
 # No control output unknown after reset
 four-state:
