@@ -14,7 +14,7 @@ include model/model.mk
 
 .PHONY: test ci bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views \
 	four-state four-state-bench power-up scan-shift paths release-checksums release-timing signoff-1.1 \
-	refit-rc layer-moves power-split signoff clean
+	refit-rc layer-moves power power-split power-clock-pins power-leakage signoff clean
 
 # Bench, mutants and coverage
 bench:
@@ -85,8 +85,9 @@ paths: $(VIEW_DIR)/$(TOP).spef
 	openroad -exit -no_init flow/report_paths.tcl
 	tclsh tests/paths_bad/run.tcl
 
-# Power of a sign-off run by unit and kind, also shown failing on bad input.
-# The script reads the run's power table and the layout that it signed off.
+# Power of a sign-off run by unit and kind, the flops' clock pins and leakage
+# at SS, each also shown failing on bad input. The scripts read the run's
+# power table, activity and parasitics, and the layout that it signed off.
 POWER_RUN ?= build/signoff/ogp
 POWER_DIR ?= $(FIGURE_DIR)/power/$(notdir $(abspath $(POWER_RUN)))
 POWER_SS_SPEF ?= $(POWER_RUN)/parasitics/SS.spef
@@ -94,12 +95,32 @@ TECH_DIR ?= build/tech
 POWER_ENV = POWER_RUN=$(POWER_RUN) POWER_UNITS=$(POWER_DIR)/units.tsv POWER_OUT=$(POWER_DIR) \
 	TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(LAYOUT_DIR)
 
+power: power-split power-clock-pins power-leakage
+
 power-split:
 	@mkdir -p $(POWER_DIR)
 	$(PYTHON) flow/power_split.py --signoff $(POWER_RUN) --netlist $(LAYOUT_DIR)/final.v --tech $(TECH_DIR) \
 		--units $(POWER_DIR)/units.tsv --tables $(POWER_DIR)/split.tsv | tee $(POWER_DIR)/split.txt
 	$(PYTHON) tests/power_bad/run.py --script split --signoff $(POWER_RUN) --layout $(LAYOUT_DIR) --tech $(TECH_DIR) \
 		--work $(POWER_DIR)/bad_split
+
+power-clock-pins: power-split
+	@echo "power-clock-pins: log in $(POWER_DIR)/clock_pins.log"
+	$(POWER_ENV) $(OPENROAD) -exit -no_init flow/power_clock_pins.tcl > $(POWER_DIR)/clock_pins.log 2>&1 \
+		|| { grep -v STA-1212 $(POWER_DIR)/clock_pins.log | tail -20; exit 1; }
+	@grep "^power_clock_pins: PASS\|macro power" $(POWER_DIR)/clock_pins.log
+	@sed -n '/^Clock-pin power/,/^power_clock_pins: done/p' $(POWER_DIR)/clock_pins.log
+	$(PYTHON) tests/power_bad/run.py --script clock_pins --signoff $(POWER_RUN) --layout $(LAYOUT_DIR) --tech $(TECH_DIR) \
+		--units $(POWER_DIR)/units.tsv --work $(POWER_DIR)/bad_clock_pins
+
+power-leakage: power-clock-pins
+	@echo "power-leakage: log in $(POWER_DIR)/leakage.log"
+	$(POWER_ENV) POWER_SPEF=$(POWER_SS_SPEF) $(OPENROAD) -exit -no_init flow/power_leakage.tcl > $(POWER_DIR)/leakage.log 2>&1 \
+		|| { grep -v STA-1212 $(POWER_DIR)/leakage.log | tail -20; exit 1; }
+	@grep "^power_leakage: .*nom_voltage" $(POWER_DIR)/leakage.log
+	@sed -n '/^Leakage at SS/,/^power_leakage: done/p' $(POWER_DIR)/leakage.log
+	$(PYTHON) tests/power_bad/run.py --script leakage --signoff $(POWER_RUN) --layout $(LAYOUT_DIR) --tech $(TECH_DIR) \
+		--units $(POWER_DIR)/units.tsv --work $(POWER_DIR)/bad_leakage
 
 # No control output unknown after reset
 four-state:

@@ -91,8 +91,8 @@ else:
         run = make_run(name, changes)
         out = os.path.join(args.work, name + "_out")
         os.makedirs(out, exist_ok=True)
-        with open(os.path.join(out, "leakage_tt.tsv"), "w") as channel:
-            channel.write("instance\tleakage_mw\n")
+        with open(os.path.join(out, "instances_tt.tsv"), "w") as channel:
+            channel.write("instance\tinternal_mw\tswitching_mw\tleakage_mw\n")
         environment = {"POWER_RUN": run, "POWER_UNITS": args.units, "POWER_OUT": out,
                        "TECH_DIR": args.tech, "LAYOUT_DIR": args.layout}
         expect(name, ["openroad", "-exit", "-no_init", script], environment, pattern)
