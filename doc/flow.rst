@@ -49,6 +49,9 @@ Target                 Script                         Writes
 ``spares-picture``     ``flow/spares_picture.tcl``    ``build/layout/place_spares.png``
 ``paths``              ``flow/report_paths.tcl``      ``build/figures/paths.txt``
 ``check-views``        ``flow/check_*.py``            the integrator's checks of the views
+``power-split``        ``flow/power_split.py``        ``build/figures/power/RUN/split.*``, ``units.tsv``
+``power-clock-pins``   ``flow/power_clock_pins.tcl``  ``clock_pins.tsv``, ``clock_kinds.tsv`` there
+``power-leakage``      ``flow/power_leakage.tcl``     ``leakage.tsv`` there
 ``figures``            ``flow/check_*.py``,           ``build/figures``, with
                        ``flow/fit_rc.py``             ``correlation_report.txt``
 ``refit-rc``           ``flow/fit_rc.py``             ``build/figures/layer_rc_fitted.tcl``
@@ -462,6 +465,44 @@ cells and on their tie net ``spare_17_low``, and move the inputs from the tie
 net to the new nets. The cells stay where they are, so a metal-only change
 leaves every base layer as it was. A ``[frozen]`` table of such an ECO lists
 the spares it used under ``except``.
+
+Power by unit
+=============
+
+The sign-off command's power check leaves each instance's power
+(``power/instances.tsv``) and each pin's activity (``activity/activity.tcl``)
+in its run folder. ``make power`` reads them, together with the layout that
+the run signed off, and splits the power by unit of the plan and by kind of
+cell. You point it at another run with ``POWER_RUN=FOLDER`` and at that run's
+layout with ``LAYOUT_DIR=FOLDER``, and the results go to
+``build/figures/power/NAME``, where NAME is the run folder's name.
+
+``power-split`` gives every instance a unit and a kind. Registers, clock
+gates and macros keep their RTL names, and the first part of the name gives
+the unit (``u_node_in``, ``g_lane``, ``u_arbiter``, ``g_bank`` and so on, with
+both reset synchronizers and the core reset register as one unit). The spare
+cells are a unit of their own. Every other cell takes the majority unit of
+the first named cells that its outputs reach through unnamed cells, or,
+where it reaches none, that of the named cells that drive it. What is left
+is counted and printed as unassigned. The kind comes from the cell (flop,
+clock gate, macro, tie, fill) or from the prefix that the adding step gave
+the name (clock tree, repair buffer, hold cell). The sums, with the macro
+powers of the limits (``power.macro_mw``), must give the run's ``power_mw``
+to within 0.005 mW.
+
+``power-clock-pins`` times the layout at TT with the run's parasitics and the
+functional constraints, ``scan_en`` held at 0, and annotates every pin with
+the run's activity. Its totals must come within 1% of the run's. A second
+analysis keeps every pin's duty but stops every pin outside the clock
+network, so the flops' internal power there is their clock-pin power.
+``power-leakage`` repeats the first analysis with the SS libraries and
+parasitics. The duties set the state of every cell's leakage. The macros
+have a typical view only, so their SS leakage is their typical figure and
+the SS total is an estimate.
+
+A run made with ``--only power`` has no SS parasitics. Leakage does not
+depend on them, so you can give it another run's of the same layout with
+``POWER_SS_SPEF=FILE``.
 
 Moving the flow to a new block
 ==============================
