@@ -398,3 +398,14 @@ and macros.
      - router 0
      - 10,717 um2
      - ``signoff.rst``
+   * - power-stream-1
+     - ``3c81358``
+     - 7
+     - ``signoff run signoff/ogp_stream.toml --only power`` on signoff-11's build, the node stream from the first node beat to the last context beat: 179.26 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power.rst``

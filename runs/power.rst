@@ -1,0 +1,233 @@
+=====
+Power
+=====
+
+Release 1.2 baseline
+====================
+
+Release 1.2's power was recorded and split by unit and by kind of cell
+before any power recovery. Both windows come from the build of commit
+``3c81358`` that signoff-11 made on a clean checkout, and use its final
+netlist, parasitics and the activity that the sign-off power check wrote
+for the testbench's workload run (``test=workload``), at TT:
+
+- signoff-11, the whole workload, 2,838.886 ns.
+- power-stream-1, ``signoff run signoff/ogp_stream.toml --only power`` on
+  the same build. That configuration includes ``signoff/ogp.toml`` and sets
+  only its name and the power window, from 1,960.918 ns to 2,404.998 ns.
+  These are the ``clk`` edges 2694 and 3304, at which the first node beat
+  and the last context beat are taken, so the window holds the node stream
+  at full rate.
+
+``make power`` gave the tables below with ``POWER_RUN`` set to each run
+folder, ``LAYOUT_DIR`` and ``TECH_DIR`` to that build's layout and set-up,
+and, for power-stream-1, ``POWER_SS_SPEF`` to signoff-11's SS parasitics,
+because an ``--only power`` run extracts TT alone.
+
+Sign-off figures
+----------------
+
+The check's ``power_mw`` is the Liberty power of every instance plus the
+limits' macro powers (4 mW a 256x64 macro, 2 mW a 128x64 macro, 68 mW in
+all), which it adds to the macros. The macro figures are therefore
+estimates.
+
+==================================  ==========  ==============
+Figure (mW)                         signoff-11  power-stream-1
+==================================  ==========  ==============
+power                               170.64      179.26
+internal                            89.64       92.96
+switching                           10.52       15.83
+leakage                             2.48        2.48
+macro powers of the limits (est.)   68.00       68.00
+clock                               7.70        7.70
+sequential                          19.69       21.92
+combinational                       6.30        12.62
+macro (est.)                        136.94      137.02
+window (ns)                         2,838.886   444.080
+energy (nJ)                         484.4       79.6
+==================================  ==========  ==============
+
+By unit and kind
+----------------
+
+``flow/power_split.py`` gives every instance of the run's power table a
+unit and a kind (implementation flow, section Power by unit), and its
+sums gave each run's ``power_mw``, internal, switching and leakage figures
+to 0.0001 mW. Of the 68,861 cells other than fill, decap and tap cells,
+14,259 carry a unit in their names and 54,602 took the unit of the first
+named cells that they reach, 859 of them by their drivers. Three cells
+between ports alone were left unassigned, 0.02 uW in all: the tie and the
+buffer that hold ``hresp`` low (``_105764_``, ``_105765_``) and a buffer of
+``rst_n`` that feeds only the gates of ``node_ready``, ``pt_ready`` and
+``ctx_valid`` (``rebuffer12735``).
+
+signoff-11, in mW:
+
+===================  =====  ==========  =====  ======  =====  =====  =====  ======  ======
+Unit                 Flops  Clock tree  Logic  Repair   Hold  Spare  Macro  Limits   Total
+===================  =====  ==========  =====  ======  =====  =====  =====  ======  ======
+node input            2.68        1.00   0.37    0.22   0.01      0      0            4.27
+lanes                 1.24        0.43   0.12    0.03  <0.01      0      0            1.82
+arbiter               1.78        0.62   0.23    0.07  <0.01      0      0            2.70
+banks                    0        0.39   0.20    0.02   0.02      0  61.27      64  125.90
+reorder               1.92        0.84   0.10    0.09  <0.01      0      0            2.95
+context               1.02        0.35   0.10    0.05  <0.01      0      0            1.52
+motion compensation   1.68        0.70   0.41    0.12  <0.01      0      0            2.91
+builder               7.99        2.86   2.31    1.67   0.01      0      0           14.84
+tile control          0.54        0.18   0.01   <0.01  <0.01      0      0            0.74
+stage                 0.39        0.17   0.07    0.05   0.01      0   7.67       4   12.37
+registers             0.25        0.13  <0.01   <0.01  <0.01      0      0            0.39
+resets                0.01           0      0   <0.01      0      0      0            0.01
+spares                   0        0.03      0       0      0   0.19      0            0.22
+unassigned               0           0  <0.01   <0.01      0      0      0            0.00
+total                19.50        7.70   3.92    2.33   0.05   0.19  68.94      68  170.64
+===================  =====  ==========  =====  ======  =====  =====  =====  ======  ======
+
+power-stream-1, in mW:
+
+===================  =====  ==========  =====  ======  =====  =====  =====  ======  ======
+Unit                 Flops  Clock tree  Logic  Repair   Hold  Spare  Macro  Limits   Total
+===================  =====  ==========  =====  ======  =====  =====  =====  ======  ======
+node input            3.51        1.00   2.26    1.33   0.04      0      0            8.15
+lanes                 1.82        0.43   0.55    0.18   0.01      0      0            2.99
+arbiter               2.45        0.62   1.43    0.41  <0.01      0      0            4.91
+banks                    0        0.39   0.34    0.03  <0.01      0  61.37      64  126.12
+reorder               1.98        0.84   0.59    0.52  <0.01      0      0            3.93
+context               1.23        0.35   0.66    0.30  <0.01      0      0            2.54
+motion compensation   1.54        0.70   0.01    0.01  <0.01      0      0            2.26
+builder               8.01        2.86   2.31    1.54  <0.01      0      0           14.73
+tile control          0.56        0.18   0.05    0.02  <0.01      0      0            0.81
+stage                 0.38        0.17  <0.01   <0.01  <0.01      0   7.65       4   12.21
+registers             0.25        0.13  <0.01   <0.01  <0.01      0      0            0.39
+resets                0.01           0      0   <0.01      0      0      0            0.01
+spares                   0        0.03      0       0      0   0.19      0            0.22
+unassigned               0           0  <0.01   <0.01      0      0      0            0.00
+total                21.73        7.70   8.21    4.35   0.06   0.19  69.02      68  179.26
+===================  =====  ==========  =====  ======  =====  =====  =====  ======  ======
+
+The clock tree column holds the six clock gates, and tie and fill cells
+draw nothing. The macros (est.) take 80% of either window. Of the standard
+cells' 33.7 mW over the whole workload, the flops take 19.5 mW and the
+clock tree 7.7 mW, and the logic and its repair buffers together only
+6.3 mW. In the stream window the five units of the node path (node input,
+lanes, arbiter, reorder and context) draw 22.5 mW against 13.3 mW, while
+motion compensation, which has no points to take, falls from 2.91 mW to
+2.26 mW.
+
+Clock-pin power
+---------------
+
+``flow/power_clock_pins.tcl`` reloads the final layout at TT with the
+run's parasitics and the functional constraints (``scan_en`` at 0,
+propagated clocks), annotates all 299,452 pins with the run's activity and
+reproduces the run's figures, in mW:
+
+=========  ==========  ========  ======  ==============  ========  ======
+Part       signoff-11  Analysis  Change  power-stream-1  Analysis  Change
+=========  ==========  ========  ======  ==============  ========  ======
+internal   89.640      89.737    +0.11%  92.958          93.010    +0.06%
+switching  10.515      10.475    -0.39%  15.825          15.691    -0.85%
+leakage    2.481       2.481     0.00%   2.475           2.475     0.00%
+power      170.636     170.692   +0.03%  179.258         179.175   -0.05%
+=========  ==========  ========  ======  ==============  ========  ======
+
+The power row adds the limits' 68 mW to both sides. Nearly all of the
+switching gap is the macros' read data. The kit's macro views time it from
+the rising clock edge, and the timer then counts no switching power on
+those pins, while the sign-off power check reads copies of the views with
+that arc made combinational. Its table gives the macros 0.048 mW and
+0.142 mW of switching, where this analysis gives none. The clock ports
+take their activity from the clocks here, which adds 0.007 mW to the tree.
+
+A second analysis keeps every duty but sets the density of every pin
+outside the clock network to 0. The flops' internal power there is their
+clock-pin power, beside all their power with the run's activity, in mW:
+
+===================  =====  ==========  =======  ======  ==========  =======  ======
+                            signoff-11                   power-stream-1
+-------------------  -----  ---------------------------  ---------------------------
+Unit                 Flops  Clock pins      All   Share  Clock pins      All   Share
+===================  =====  ==========  =======  ======  ==========  =======  ======
+node input            1501       2.503    2.679   93.4%       2.431    3.514   69.2%
+lanes                  658       1.121    1.240   90.4%       1.070    1.820   58.8%
+arbiter               1004       1.643    1.781   92.3%       1.581    2.449   64.6%
+reorder               1179       1.902    1.921   99.0%       1.863    1.979   94.2%
+context                605       0.981    1.024   95.8%       0.957    1.233   77.6%
+motion compensation   1878       1.498    1.687   88.8%       1.533    1.541   99.5%
+builder               4229       7.004    7.997   87.6%       7.051    8.017   88.0%
+tile control           310       0.536    0.545   98.4%       0.538    0.561   95.9%
+stage                  230       0.377    0.395   95.6%       0.384    0.385  100.0%
+registers             1102       0.251    0.254   98.7%       0.248    0.252   98.6%
+resets                   5       0.006    0.006   99.8%       0.006    0.006   99.9%
+total                12701      17.823   19.529   91.3%      17.664   21.757   81.2%
+===================  =====  ==========  =======  ======  ==========  =======  ======
+
+In both analyses the clock tree and clock gates draw the same power, and
+the macros lose only 0.06 mW of their 68.9 mW, so their Liberty power is
+nearly all clocked.
+
+Leakage at TT and SS
+--------------------
+
+``flow/power_leakage.tcl`` repeats the first analysis with the slow
+libraries, whose standard-cell files all give ``nom_voltage`` 0.63 and
+``nom_temperature`` 100, and SS parasitics. The duties set the state of
+every cell's leakage. The macros have a typical view only (0.7 V, 25 C),
+so their SS leakage is the typical figure, and every SS total is an
+estimate. By unit, in uW, for the whole workload at both corners and for
+the stream window at SS:
+
+===================  ======  ======  =====  ==========
+Unit                     TT      SS  SS/TT  SS, stream
+===================  ======  ======  =====  ==========
+node input             33.1   215.8   6.52       186.0
+lanes                   5.1    33.5   6.57        33.8
+arbiter                13.7    96.2   7.02        88.8
+banks                2066.4  2091.2   1.01      2088.3
+reorder                17.8   128.4   7.23       113.0
+context                 5.0    36.5   7.34        35.1
+motion compensation    21.6   159.1   7.38       168.0
+builder                49.9   342.3   6.86       352.8
+tile control            3.7    23.9   6.53        23.9
+stage                 258.7   265.1   1.02       266.1
+registers               4.2    33.3   8.01        33.7
+resets                  0.1     0.4   6.00         0.4
+spares                  1.5    12.9   8.43        12.9
+unassigned              0.0     0.1   5.58         0.1
+total                2480.7  3438.9   1.39      3402.7
+===================  ======  ======  =====  ==========
+
+By kind, in uW:
+
+==========  ======  ======  =====  ==========
+Kind            TT      SS  SS/TT  SS, stream
+==========  ======  ======  =====  ==========
+flop          31.9   217.1   6.81       222.1
+clock gate     0.5     2.9   6.34         2.9
+clock tree     1.5    15.2  10.23        15.2
+logic         71.5   515.8   7.22       484.0
+repair        53.6   353.5   6.60       344.2
+hold           0.1     1.3  13.52         1.2
+spare          1.5    12.9   8.43        12.9
+macro       2320.2  2320.2   1.00      2320.2
+==========  ======  ======  =====  ==========
+
+Leakage is 1.5% of the power at TT, and the macros (est.) hold 2,320 uW of
+it at both corners. The standard cells leak 160.5 uW at TT and 1,118.7 uW at
+SS, seven times as much. ``make power-leakage`` also prints the SS figures
+by unit and kind and writes them to
+``build/figures/power/RUN/leakage_kinds.tsv``.
+
+What was not checked
+--------------------
+
+A flat cell's unit follows the netlist, not the RTL, so a clock buffer or a
+repair buffer between units counts for the unit of most of its first named
+loads. The stream window's SS analysis read signoff-11's SS parasitics,
+which leave its leakage unchanged. No SS view of the macros exists, so their
+SS leakage was not analysed. The first clock-pin and leakage sessions of
+each window stopped with a Tcl error after their tables, because their
+script was edited while they ran. The figures above come from the ``make
+power`` runs that followed, which passed with every bad-input case failing
+as it should.
