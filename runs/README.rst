@@ -402,6 +402,10 @@ and macros.
      - ``8f2f3e7``
      - 7
      - workload run on the RTL with the enable probe; 17 register groups and four whole-unit idle conditions worth a gate
+   * - power-stream-1
+     - ``3c81358``
+     - 7
+     - ``signoff run signoff/ogp_stream.toml --only power`` on signoff-11's build, the node stream from the first node beat to the last context beat: 179.26 mW
      -
      -
      -
@@ -420,3 +424,4 @@ and macros.
      - router 0
      - 10,717 um2
      - ``release_chain.rst``
+     - ``power.rst``
