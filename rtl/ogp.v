@@ -215,6 +215,7 @@ module ogp #(
     ogp_builder u_builder (
         .clk(clk),
         .core_reset(core_reset),
+        .scan_en(scan_en),
         .tile_valid(tile_valid),
         .tile_ready(tile_ready),
         .tile_word(tile_word),

@@ -2,6 +2,7 @@
 module ogp_builder (
     input  wire         clk,
     input  wire         core_reset,
+    input  wire         scan_en,
 
     input  wire         tile_valid,
     output wire         tile_ready,
@@ -490,6 +491,7 @@ module ogp_builder (
             ogp_builder_pipe #(.DEPTH(QUEUE_DEPTH)) u_pipe (
                 .clk(clk),
                 .core_reset(core_reset),
+                .scan_en(scan_en),
                 .building(building),
                 .enqueue(enqueue),
                 .group_valid(hashed_valid & group_pipe),

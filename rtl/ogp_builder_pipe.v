@@ -4,6 +4,7 @@ module ogp_builder_pipe #(
 ) (
     input  wire         clk,
     input  wire         core_reset,
+    input  wire         scan_en,
     input  wire         building,
 
     input  wire         enqueue,
@@ -34,6 +35,7 @@ module ogp_builder_pipe #(
     ogp_builder_queue #(.DEPTH(DEPTH)) u_queue0 (
         .clk(clk),
         .core_reset(core_reset),
+        .scan_en(scan_en),
         .enqueue(enqueue),
         .select(group_valid & ~group_bank),
         .entries(group_entries),
@@ -46,6 +48,7 @@ module ogp_builder_pipe #(
     ogp_builder_queue #(.DEPTH(DEPTH)) u_queue1 (
         .clk(clk),
         .core_reset(core_reset),
+        .scan_en(scan_en),
         .enqueue(enqueue),
         .select(group_valid & group_bank),
         .entries(group_entries),

@@ -4,6 +4,7 @@ module ogp_builder_queue #(
 ) (
     input  wire         clk,
     input  wire         core_reset,
+    input  wire         scan_en,
 
     input  wire         enqueue,
     input  wire [3:0]   select,
@@ -38,6 +39,16 @@ module ogp_builder_queue #(
     wire [3:0] position2 = base + rank2;
     wire [3:0] position3 = base + rank3;
 
+    // Gate the slots
+    wire slots_clk;
+
+    ogp_clock_gate u_slots_gate (
+        .clk(clk),
+        .enable((enqueue & (|select)) | dequeue),
+        .test_enable(scan_en),
+        .gated_clk(slots_clk)
+    );
+
     // Shift toward the head and write new entries behind the survivors
     genvar index;
     generate
@@ -50,7 +61,7 @@ module ogp_builder_queue #(
                 assign behind = slots[34*index+33:34*index];
             end
 
-            always @(posedge clk) begin
+            always @(posedge slots_clk) begin
                 if (enqueue & select[0] & (position0 == index)) begin
                     slots[34*index+33:34*index] <= entries[33:0];
                 end else if (enqueue & select[1] & (position1 == index)) begin
