@@ -54,19 +54,53 @@ module ogp_builder (
 
     wire tile_push = tile_valid & tile_ready;
 
-    always @(posedge clk) begin
-        if (tile_push & (tile_write == 2'd0)) begin
-            tile_entry0 <= tile_word;
-        end
-        if (tile_push & (tile_write == 2'd1)) begin
-            tile_entry1 <= tile_word;
-        end
-        if (tile_push & (tile_write == 2'd2)) begin
-            tile_entry2 <= tile_word;
-        end
-        if (tile_push & (tile_write == 2'd3)) begin
-            tile_entry3 <= tile_word;
-        end
+    wire tile_entry0_clk;
+    wire tile_entry1_clk;
+    wire tile_entry2_clk;
+    wire tile_entry3_clk;
+
+    ogp_clock_gate u_tile_entry0_gate (
+        .clk(clk),
+        .enable(tile_push & (tile_write == 2'd0)),
+        .test_enable(scan_en),
+        .gated_clk(tile_entry0_clk)
+    );
+
+    ogp_clock_gate u_tile_entry1_gate (
+        .clk(clk),
+        .enable(tile_push & (tile_write == 2'd1)),
+        .test_enable(scan_en),
+        .gated_clk(tile_entry1_clk)
+    );
+
+    ogp_clock_gate u_tile_entry2_gate (
+        .clk(clk),
+        .enable(tile_push & (tile_write == 2'd2)),
+        .test_enable(scan_en),
+        .gated_clk(tile_entry2_clk)
+    );
+
+    ogp_clock_gate u_tile_entry3_gate (
+        .clk(clk),
+        .enable(tile_push & (tile_write == 2'd3)),
+        .test_enable(scan_en),
+        .gated_clk(tile_entry3_clk)
+    );
+
+    always @(posedge tile_entry0_clk) begin
+        tile_entry0 <= tile_word;
+    end
+
+    always @(posedge tile_entry1_clk) begin
+        tile_entry1 <= tile_word;
+    end
+
+    always @(posedge tile_entry2_clk) begin
+        tile_entry2 <= tile_word;
+    end
+
+    always @(posedge tile_entry3_clk) begin
+        tile_entry3 <= tile_word;
     end
 
     always @(*) begin
