@@ -187,16 +187,23 @@ module ogp_builder (
     wire [3:0] levels_field = tile_head[68:65];
     wire [3:0] levels_used = (levels_field == 4'd0) ? 4'd1 : ((levels_field > 4'd10) ? 4'd10 : levels_field);
 
-    always @(posedge clk) begin
-        if (start_tile) begin
-            origin_x <= tile_head[19:0];
-            origin_y <= tile_head[39:20];
-            origin_z <= tile_head[59:40];
-            shift <= tile_head[64:60];
-            levels <= levels_used;
-            level_mask <= ~(10'h3FF << levels_used);
-            seed <= tile_head[100:69];
-        end
+    wire parameters_clk;
+
+    ogp_clock_gate u_parameters_gate (
+        .clk(clk),
+        .enable(start_tile),
+        .test_enable(scan_en),
+        .gated_clk(parameters_clk)
+    );
+
+    always @(posedge parameters_clk) begin
+        origin_x <= tile_head[19:0];
+        origin_y <= tile_head[39:20];
+        origin_z <= tile_head[59:40];
+        shift <= tile_head[64:60];
+        levels <= levels_used;
+        level_mask <= ~(10'h3FF << levels_used);
+        seed <= tile_head[100:69];
     end
 
     assign build_seed = seed;
