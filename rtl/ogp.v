@@ -376,6 +376,7 @@ module ogp #(
     ) u_reorder (
         .clk(clk),
         .core_reset(core_reset),
+        .scan_en(scan_en),
         .alloc_ready(alloc_ready),
         .alloc_index(alloc_index),
         .alloc_fill(alloc_fill),

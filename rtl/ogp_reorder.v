@@ -4,6 +4,7 @@ module ogp_reorder #(
 ) (
     input  wire               clk,
     input  wire               core_reset,
+    input  wire               scan_en,
 
     output wire               alloc_ready,
     output wire [2:0]         alloc_index,
@@ -39,8 +40,12 @@ module ogp_reorder #(
     reg [7:0]   last;
     reg [383:0] neighbors;
     reg [63:0]  done;
+
+    // Each entry's results load on the clock of its own gate
+    /* verilator lint_off MULTIDRIVEN */
     reg [63:0]  hit;
     reg [511:0] occupancy;
+    /* verilator lint_on MULTIDRIVEN */
 
     reg [2:0] tail;
     reg [7:0] head;
@@ -82,15 +87,30 @@ module ogp_reorder #(
         end
     end
 
-    // Write the lookup results
-    always @(posedge clk) begin
-        for (slot = 0; slot < 64; slot = slot + 1) begin
-            if (write_select[slot]) begin
-                hit[slot] <= write_hit_select[slot];
-                occupancy[8*slot +: 8] <= write_occupancy_select[8*slot +: 8];
+    // Write the lookup results, through a clock gate for each entry
+    genvar r;
+    genvar w;
+    generate
+        for (r = 0; r < 8; r = r + 1) begin : g_result
+            wire result_clk;
+
+            ogp_clock_gate u_result_gate (
+                .clk(clk),
+                .enable(|write_select[8*r +: 8]),
+                .test_enable(scan_en),
+                .gated_clk(result_clk)
+            );
+
+            for (w = 0; w < 8; w = w + 1) begin : g_slot
+                always @(posedge result_clk) begin
+                    if (write_select[8*r+w]) begin
+                        hit[8*r+w] <= write_hit_select[8*r+w];
+                        occupancy[64*r+8*w +: 8] <= write_occupancy_select[64*r+8*w +: 8];
+                    end
+                end
             end
         end
-    end
+    endgenerate
 
     // Open an entry for each hashed beat
     always @(posedge clk) begin
