@@ -259,6 +259,7 @@ module ogp #(
         .clk(clk),
         .core_reset(core_reset),
         .port_reset(port_reset),
+        .scan_en(scan_en),
         .node_valid(node_valid),
         .node_ready(core_node_ready),
         .node_data(node_data),

@@ -3,6 +3,7 @@ module ogp_node_in (
     input  wire         clk,
     input  wire         core_reset,
     input  wire         port_reset,
+    input  wire         scan_en,
 
     input  wire         node_valid,
     output wire         node_ready,
@@ -99,7 +100,19 @@ module ogp_node_in (
         end
     end
 
-    always @(posedge clk) begin
+    // Gate the skid buffer without node_valid, which would leave the port
+    // little time ahead of the gate's early clock. The load itself still
+    // waits for the beat.
+    wire skid_clk;
+
+    ogp_clock_gate u_skid_gate (
+        .clk(clk),
+        .enable(~skid_valid & ready & main_valid & ~take),
+        .test_enable(scan_en),
+        .gated_clk(skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
         if (~skid_valid & accept & main_valid & ~take) begin
             skid_data <= node_data;
             skid_mask <= node_mask;
