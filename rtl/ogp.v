@@ -403,6 +403,7 @@ module ogp #(
         .clk(clk),
         .core_reset(core_reset),
         .port_reset(port_reset),
+        .scan_en(scan_en),
         .beat_valid(head_valid),
         .beat_ready(head_ready),
         .beat_mask(head_mask),

@@ -3,6 +3,7 @@ module ogp_context (
     input  wire         clk,
     input  wire         core_reset,
     input  wire         port_reset,
+    input  wire         scan_en,
 
     input  wire         beat_valid,
     output wire         beat_ready,
@@ -115,7 +116,18 @@ module ogp_context (
         end
     end
 
-    always @(posedge clk) begin
+    // Gate the skid buffer on out_valid instead of out_free, so that ctx_ready
+    // stays off the gate's early clock. The load itself still needs out_free low.
+    wire skid_clk;
+
+    ogp_clock_gate u_skid_gate (
+        .clk(clk),
+        .enable(take & out_valid),
+        .test_enable(scan_en),
+        .gated_clk(skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
         if (take & ~out_free) begin
             skid_mask <= beat_mask;
             skid_last <= beat_last;
