@@ -224,15 +224,33 @@ module ogp_builder (
     // Keep every field but last, which has done its work at the accept
     wire [62:0] buffer_word = {build_word[63], build_word[61:0]};
 
-    always @(posedge clk) begin
+    wire buffer0_clk;
+    wire buffer1_clk;
+
+    ogp_clock_gate u_buffer0_gate (
+        .clk(clk),
+        .enable((word_accept & (buffer_slot == 2'd0)) | buffer_pop),
+        .test_enable(scan_en),
+        .gated_clk(buffer0_clk)
+    );
+
+    ogp_clock_gate u_buffer1_gate (
+        .clk(clk),
+        .enable(word_accept & (buffer_slot == 2'd1)),
+        .test_enable(scan_en),
+        .gated_clk(buffer1_clk)
+    );
+
+    always @(posedge buffer0_clk) begin
         if (word_accept & (buffer_slot == 2'd0)) begin
             buffer0 <= buffer_word;
-        end else if (buffer_pop) begin
+        end else begin
             buffer0 <= buffer1;
         end
-        if (word_accept & (buffer_slot == 2'd1)) begin
-            buffer1 <= buffer_word;
-        end
+    end
+
+    always @(posedge buffer1_clk) begin
+        buffer1 <= buffer_word;
     end
 
     always @(posedge clk) begin
