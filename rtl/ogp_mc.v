@@ -358,16 +358,41 @@ module ogp_mc (
     reg  [1:0]  queue_read;
     reg  [1:0]  queue_count;
 
-    always @(posedge clk) begin
-        if (word_done & (queue_write == 2'd0)) begin
-            queue0 <= word;
-        end
-        if (word_done & (queue_write == 2'd1)) begin
-            queue1 <= word;
-        end
-        if (word_done & (queue_write == 2'd2)) begin
-            queue2 <= word;
-        end
+    wire queue0_clk;
+    wire queue1_clk;
+    wire queue2_clk;
+
+    ogp_clock_gate u_queue0_gate (
+        .clk(clk),
+        .enable(word_done & (queue_write == 2'd0)),
+        .test_enable(scan_en),
+        .gated_clk(queue0_clk)
+    );
+
+    ogp_clock_gate u_queue1_gate (
+        .clk(clk),
+        .enable(word_done & (queue_write == 2'd1)),
+        .test_enable(scan_en),
+        .gated_clk(queue1_clk)
+    );
+
+    ogp_clock_gate u_queue2_gate (
+        .clk(clk),
+        .enable(word_done & (queue_write == 2'd2)),
+        .test_enable(scan_en),
+        .gated_clk(queue2_clk)
+    );
+
+    always @(posedge queue0_clk) begin
+        queue0 <= word;
+    end
+
+    always @(posedge queue1_clk) begin
+        queue1 <= word;
+    end
+
+    always @(posedge queue2_clk) begin
+        queue2 <= word;
     end
 
     always @(posedge clk) begin
