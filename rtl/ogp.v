@@ -198,6 +198,7 @@ module ogp #(
     ogp_stage u_stage (
         .clk(clk),
         .core_reset(core_reset),
+        .scan_en(scan_en),
         .stage_valid(stage_valid),
         .stage_ready(stage_ready),
         .stage_word(stage_word),

@@ -2,6 +2,7 @@
 module ogp_stage (
     input  wire        clk,
     input  wire        core_reset,
+    input  wire        scan_en,
 
     input  wire        stage_valid,
     output wire        stage_ready,
@@ -97,20 +98,49 @@ module ogp_stage (
     reg  [63:0] queue1;
     reg  [63:0] queue2;
 
-    always @(posedge clk) begin
+    wire queue0_clk;
+    wire queue1_clk;
+    wire queue2_clk;
+
+    ogp_clock_gate u_queue0_gate (
+        .clk(clk),
+        .enable((read_pending & (queue_slot == 2'd0)) | build_pop),
+        .test_enable(scan_en),
+        .gated_clk(queue0_clk)
+    );
+
+    ogp_clock_gate u_queue1_gate (
+        .clk(clk),
+        .enable((read_pending & (queue_slot == 2'd1)) | build_pop),
+        .test_enable(scan_en),
+        .gated_clk(queue1_clk)
+    );
+
+    ogp_clock_gate u_queue2_gate (
+        .clk(clk),
+        .enable(read_pending & (queue_slot == 2'd2)),
+        .test_enable(scan_en),
+        .gated_clk(queue2_clk)
+    );
+
+    always @(posedge queue0_clk) begin
         if (read_pending & (queue_slot == 2'd0)) begin
             queue0 <= read_word;
-        end else if (build_pop) begin
+        end else begin
             queue0 <= queue1;
         end
+    end
+
+    always @(posedge queue1_clk) begin
         if (read_pending & (queue_slot == 2'd1)) begin
             queue1 <= read_word;
-        end else if (build_pop) begin
+        end else begin
             queue1 <= queue2;
         end
-        if (read_pending & (queue_slot == 2'd2)) begin
-            queue2 <= read_word;
-        end
+    end
+
+    always @(posedge queue2_clk) begin
+        queue2 <= read_word;
     end
 
     always @(posedge clk) begin
