@@ -145,6 +145,7 @@ module ogp #(
     ogp_tile_ctrl u_tile_ctrl (
         .clk(clk),
         .core_reset(core_reset),
+        .scan_en(scan_en),
         .build_start(build_start),
         .build_seed(build_seed),
         .build_levels(build_levels),

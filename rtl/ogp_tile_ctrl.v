@@ -2,6 +2,7 @@
 module ogp_tile_ctrl (
     input  wire         clk,
     input  wire         core_reset,
+    input  wire         scan_en,
     input  wire         build_start,
     input  wire [31:0]  build_seed,
     input  wire [3:0]   build_levels,
@@ -91,7 +92,16 @@ module ogp_tile_ctrl (
             end
 
             // Record the build's seed and level count
-            always @(posedge clk) begin
+            wire start_clk;
+
+            ogp_clock_gate u_start_gate (
+                .clk(clk),
+                .enable(start_ok | core_reset),
+                .test_enable(scan_en),
+                .gated_clk(start_clk)
+            );
+
+            always @(posedge start_clk) begin
                 if (core_reset) begin
                     seed <= 32'd0;
                     levels <= 4'd0;
