@@ -92,12 +92,22 @@ module ogp_regs_bus #(
     reg  [3:0]   levels;
     reg  [31:0]  seed;
 
+    wire config_write = bus_write && data_addr >= ADDR_ROT0 && data_addr <= ADDR_SEED;
+    wire config_clk;
+
+    ogp_clock_gate u_config_gate (
+        .clk(hclk),
+        .enable(config_write || bus_reset),
+        .test_enable(scan_en),
+        .gated_clk(config_clk)
+    );
+
     genvar index;
     generate
         for (index = 0; index < 9; index = index + 1) begin : g_rotation
             reg [17:0] value;
 
-            always @(posedge hclk) begin
+            always @(posedge config_clk) begin
                 if (bus_reset) begin
                     value <= (index % 4 == 0) ? 18'h10000 : 18'h00000;
                 end else if (bus_write && data_addr == ADDR_ROT0 + index) begin
@@ -112,7 +122,7 @@ module ogp_regs_bus #(
             reg [23:0] shift_value;
             reg [19:0] origin_value;
 
-            always @(posedge hclk) begin
+            always @(posedge config_clk) begin
                 if (bus_reset) begin
                     shift_value <= 24'd0;
                 end else if (bus_write && data_addr == ADDR_TX + index) begin
@@ -120,7 +130,7 @@ module ogp_regs_bus #(
                 end
             end
 
-            always @(posedge hclk) begin
+            always @(posedge config_clk) begin
                 if (bus_reset) begin
                     origin_value <= 20'd0;
                 end else if (bus_write && data_addr == ADDR_ORIGIN_X + index) begin
@@ -133,7 +143,7 @@ module ogp_regs_bus #(
         end
     endgenerate
 
-    always @(posedge hclk) begin
+    always @(posedge config_clk) begin
         if (bus_reset) begin
             shift <= 5'd0;
             levels <= 4'd10;
@@ -143,7 +153,7 @@ module ogp_regs_bus #(
         end
     end
 
-    always @(posedge hclk) begin
+    always @(posedge config_clk) begin
         if (bus_reset) begin
             seed <= 32'd0;
         end else if (bus_write && data_addr == ADDR_SEED) begin
