@@ -112,6 +112,9 @@ module ogp_builder (
         endcase
     end
 
+    // Clock of every register that no gate of its own covers, stopped while the builder is idle
+    wire busy_clk;
+
     // Tile sequence
     reg  [2:0] state;
     reg        parity;
@@ -122,7 +125,7 @@ module ogp_builder (
     wire       drained;
     wire       word_accept;
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             tile_write <= 2'd0;
             tile_read <= 2'd0;
@@ -138,7 +141,7 @@ module ogp_builder (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             state <= IDLE;
             parity <= 1'b0;
@@ -253,7 +256,7 @@ module ogp_builder (
         buffer1 <= buffer_word;
     end
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             buffer_count <= 2'd0;
         end else begin
@@ -275,7 +278,7 @@ module ogp_builder (
 
     assign difference_free = ~difference_valid | quantized_free;
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             difference_valid <= 1'b0;
         end else if (buffer_pop) begin
@@ -285,7 +288,7 @@ module ogp_builder (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (buffer_pop) begin
             difference_first <= buffer0[62];
             difference_point <= buffer0[61];
@@ -329,7 +332,7 @@ module ogp_builder (
 
     assign quantized_free = ~quantized_valid | generator_accept;
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             quantized_valid <= 1'b0;
             count_dropped_q <= 1'b0;
@@ -343,7 +346,7 @@ module ogp_builder (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (difference_move) begin
             quantized_first <= difference_first;
             quantized_insert <= insert;
@@ -375,7 +378,7 @@ module ogp_builder (
     wire       has_work = quantized_insert & (~previous_used | (code_difference != 30'd0));
     wire [3:0] first_index = previous_used ? highest_group : levels - 4'd1;
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             previous_valid <= 1'b0;
         end else if (quantized_take & quantized_insert) begin
@@ -385,7 +388,7 @@ module ogp_builder (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (quantized_take & quantized_insert) begin
             previous_code <= quantized_code;
         end
@@ -401,7 +404,7 @@ module ogp_builder (
 
     assign generator_accept = ~generator_valid | (hash_advance & generator_last);
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             generator_valid <= 1'b0;
         end else if (quantized_take) begin
@@ -411,7 +414,7 @@ module ogp_builder (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (quantized_take) begin
             generator_index <= first_index;
             generator_code <= quantized_code;
@@ -480,7 +483,7 @@ module ogp_builder (
             wire [29:0] parent = parent_code(generator_code, index);
             wire [2:0]  child = child_index(generator_code, index);
 
-            always @(posedge clk) begin
+            always @(posedge busy_clk) begin
                 if (core_reset) begin
                     key_valid[slot] <= 1'b0;
                 end else if (hash_advance) begin
@@ -488,7 +491,7 @@ module ogp_builder (
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge busy_clk) begin
                 if (hash_advance) begin
                     keys[34*slot+33:34*slot] <= {level, parent};
                     key_children[3*slot+2:3*slot] <= child;
@@ -496,7 +499,7 @@ module ogp_builder (
             end
 
             ogp_hash u_hash (
-                .clk(clk),
+                .clk(busy_clk),
                 .enable(hash_advance),
                 .key(keys[34*slot+33:34*slot]),
                 .seed(seed),
@@ -507,7 +510,7 @@ module ogp_builder (
         end
     endgenerate
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             hashing_valid <= 4'd0;
             hashed_valid <= 4'd0;
@@ -517,7 +520,7 @@ module ogp_builder (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (hash_advance) begin
             hashing_children <= key_children;
             hashed_children <= hashing_children;
@@ -534,6 +537,7 @@ module ogp_builder (
 
     // Read-modify-write pipes, pipe p on banks 2p and 2p+1
     wire [3:0] pipe_idle;
+    wire [3:0] pipe_quiet;
     wire [3:0] pipe_overflow;
     wire [3:0] group_bank = {hashes[102], hashes[68], hashes[34], hashes[0]};
 
@@ -549,6 +553,7 @@ module ogp_builder (
 
             ogp_builder_pipe #(.DEPTH(QUEUE_DEPTH)) u_pipe (
                 .clk(clk),
+                .busy_clk(busy_clk),
                 .core_reset(core_reset),
                 .scan_en(scan_en),
                 .building(building),
@@ -558,6 +563,7 @@ module ogp_builder (
                 .group_entries(group_entries),
                 .fits(pipe_fits[pipe]),
                 .idle(pipe_idle[pipe]),
+                .quiet(pipe_quiet[pipe]),
                 .overflow(pipe_overflow[pipe]),
                 .bank_ce(build_ce[2*pipe+1:2*pipe]),
                 .bank_we(build_we[2*pipe+1:2*pipe]),
@@ -573,7 +579,7 @@ module ogp_builder (
 
     reg [2:0] count_overflows_q;
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             count_overflows_q <= 3'd0;
         end else begin
@@ -582,5 +588,18 @@ module ogp_builder (
     end
 
     assign count_overflows = count_overflows_q;
+
+    // Stop the other registers while the builder is idle, when none of them
+    // would change but the generator index, keys and hashers. Those follow
+    // hash_advance, and no stage takes them while its valid is low.
+    wire idle = (state == IDLE) & (tile_count == 3'd0) & ~tile_valid & ~building & (parity_state != SET_BUILDING)
+              & drained & (&pipe_quiet) & ~count_dropped_q & (count_overflows_q == 3'd0);
+
+    ogp_clock_gate u_busy_gate (
+        .clk(clk),
+        .enable(~idle | core_reset),
+        .test_enable(scan_en),
+        .gated_clk(busy_clk)
+    );
 
 endmodule

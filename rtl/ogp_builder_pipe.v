@@ -3,6 +3,7 @@ module ogp_builder_pipe #(
     parameter DEPTH = 6
 ) (
     input  wire         clk,
+    input  wire         busy_clk,
     input  wire         core_reset,
     input  wire         scan_en,
     input  wire         building,
@@ -13,6 +14,7 @@ module ogp_builder_pipe #(
     input  wire [135:0] group_entries,
     output wire         fits,
     output wire         idle,
+    output wire         quiet,
     output wire         overflow,
 
     output wire [1:0]   bank_ce,
@@ -34,6 +36,7 @@ module ogp_builder_pipe #(
 
     ogp_builder_queue #(.DEPTH(DEPTH)) u_queue0 (
         .clk(clk),
+        .busy_clk(busy_clk),
         .core_reset(core_reset),
         .scan_en(scan_en),
         .enqueue(enqueue),
@@ -47,6 +50,7 @@ module ogp_builder_pipe #(
 
     ogp_builder_queue #(.DEPTH(DEPTH)) u_queue1 (
         .clk(clk),
+        .busy_clk(busy_clk),
         .core_reset(core_reset),
         .scan_en(scan_en),
         .enqueue(enqueue),
@@ -82,7 +86,7 @@ module ogp_builder_pipe #(
     assign dequeue0 = ready0 & ~pick1;
     assign dequeue1 = pick1;
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             last_pick <= 1'b0;
         end else if (issue) begin
@@ -95,7 +99,7 @@ module ogp_builder_pipe #(
     reg         return_bank;
     reg  [33:0] return_entry;
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         return_bank <= pick1;
         return_entry <= pick1 ? head1 : head0;
     end
@@ -112,7 +116,7 @@ module ogp_builder_pipe #(
     wire [7:0] modify_addr = modify_entry[33:26];
 
     // Compare a cycle ahead with the two writes that the read could not see
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         modify_bank <= return_bank;
         modify_entry <= return_entry;
         modify_rdata <= return_bank ? bank_rdata[127:64] : bank_rdata[63:0];
@@ -138,7 +142,7 @@ module ogp_builder_pipe #(
     wire [31:0] new_way0 = fill0 ? fresh : (way0 | (hit0 ? {24'd0, child_bit} : 32'd0));
     wire [31:0] new_way1 = fill1 ? fresh : (way1 | ((~hit0 & hit1) ? {24'd0, child_bit} : 32'd0));
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         write_bank <= modify_bank;
         write_addr <= modify_addr;
         write_word <= {new_way1, new_way0};
@@ -148,7 +152,7 @@ module ogp_builder_pipe #(
     reg overflow_q;
 
     // Skip the write when the word does not change, which frees the bank for a read
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             return_valid <= 1'b0;
             modify_valid <= 1'b0;
@@ -166,6 +170,7 @@ module ogp_builder_pipe #(
 
     assign overflow = overflow_q;
     assign idle = ~head_valid0 & ~head_valid1 & ~return_valid & ~modify_valid & ~write_changed;
+    assign quiet = ~write_valid & ~overflow_q;
 
     // Bank ports
     assign bank_ce[0] = write_bank0 | dequeue0;

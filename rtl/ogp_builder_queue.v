@@ -3,6 +3,7 @@ module ogp_builder_queue #(
     parameter DEPTH = 6
 ) (
     input  wire         clk,
+    input  wire         busy_clk,
     input  wire         core_reset,
     input  wire         scan_en,
 
@@ -77,7 +78,7 @@ module ogp_builder_queue #(
         end
     endgenerate
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             count <= 4'd0;
             free <= DEPTH;
