@@ -238,6 +238,13 @@ module ogp #(
         .count_overflows(count_overflows)
     );
 
+    // Lookup side clock, stopped while the lookup side is idle
+    wire lookup_clk;
+    wire node_idle;
+    wire arbiter_idle;
+    wire reorder_idle;
+    wire context_idle;
+
     // Node input and hashers
     wire         alloc_ready;
     wire [2:0]   alloc_index;
@@ -259,6 +266,7 @@ module ogp #(
 
     ogp_node_in u_node_in (
         .clk(clk),
+        .lookup_clk(lookup_clk),
         .core_reset(core_reset),
         .port_reset(port_reset),
         .scan_en(scan_en),
@@ -286,7 +294,8 @@ module ogp #(
         .incoming_first(incoming_first),
         .incoming_last(incoming_last),
         .incoming_tile(incoming_tile),
-        .incoming_index(incoming_index)
+        .incoming_index(incoming_index),
+        .idle(node_idle)
     );
 
     // Window and bank arbitration
@@ -298,7 +307,7 @@ module ogp #(
     ogp_arbiter #(
         .LANES(LANES)
     ) u_arbiter (
-        .clk(clk),
+        .clk(lookup_clk),
         .core_reset(core_reset),
         .set_state(set_state),
         .window_hash(window_hash),
@@ -314,7 +323,8 @@ module ogp #(
         .lane_select(lane_select),
         .request(request),
         .window_activate(window_activate),
-        .window_release(window_release)
+        .window_release(window_release),
+        .idle(arbiter_idle)
     );
 
     // Store banks
@@ -352,7 +362,7 @@ module ogp #(
             ogp_lane #(
                 .SPAN(SPAN)
             ) u_lane (
-                .clk(clk),
+                .clk(lookup_clk),
                 .core_reset(core_reset),
                 .select(lane_select[SPAN*k +: SPAN]),
                 .bank_data(lookup_rdata[64*k +: 64*SPAN]),
@@ -378,6 +388,7 @@ module ogp #(
         .LANES(LANES)
     ) u_reorder (
         .clk(clk),
+        .lookup_clk(lookup_clk),
         .core_reset(core_reset),
         .scan_en(scan_en),
         .alloc_ready(alloc_ready),
@@ -398,11 +409,13 @@ module ogp #(
         .head_last(head_last),
         .head_neighbors(head_neighbors),
         .head_hit(head_hit),
-        .head_occupancy(head_occupancy)
+        .head_occupancy(head_occupancy),
+        .idle(reorder_idle)
     );
 
     ogp_context u_context (
         .clk(clk),
+        .lookup_clk(lookup_clk),
         .core_reset(core_reset),
         .port_reset(port_reset),
         .scan_en(scan_en),
@@ -419,7 +432,19 @@ module ogp #(
         .ctx_mask(ctx_mask),
         .ctx_last(ctx_last),
         .count_nodes(count_nodes),
-        .count_misses(count_misses)
+        .count_misses(count_misses),
+        .idle(context_idle)
+    );
+
+    // Stop the lookup side while no beat is held or in flight between the
+    // input register and the context output register, which stay on clk
+    wire lookup_idle = node_idle & arbiter_idle & ~(|write_valid) & reorder_idle & context_idle;
+
+    ogp_clock_gate u_lookup_gate (
+        .clk(clk),
+        .enable(~lookup_idle | core_reset),
+        .test_enable(scan_en),
+        .gated_clk(lookup_clk)
     );
 
 endmodule

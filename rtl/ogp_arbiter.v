@@ -21,7 +21,8 @@ module ogp_arbiter #(
     output reg  [231:0]               request,
 
     output reg                        window_activate,
-    output reg                        window_release
+    output reg                        window_release,
+    output wire                       idle
 );
 
     // The youngest window position is the hasher output itself
@@ -401,5 +402,8 @@ module ogp_arbiter #(
             end
         end
     endgenerate
+
+    assign idle = ~(|present) & ~(|pending) & ~(|requesting) & ~oldest_eligible & ~(|granted_bank) & ~release_pending
+                & ~window_activate & ~window_release;
 
 endmodule

@@ -1,6 +1,7 @@
 // Context former and context port
 module ogp_context (
     input  wire         clk,
+    input  wire         lookup_clk,
     input  wire         core_reset,
     input  wire         port_reset,
     input  wire         scan_en,
@@ -20,7 +21,8 @@ module ogp_context (
     output wire         ctx_last,
 
     output reg  [3:0]   count_nodes,
-    output reg  [3:0]   count_misses
+    output reg  [3:0]   count_misses,
+    output wire         idle
 );
 
     integer i;
@@ -86,7 +88,7 @@ module ogp_context (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge lookup_clk) begin
         if (core_reset) begin
             skid_valid <= 1'b0;
         end else if (out_free) begin
@@ -147,7 +149,7 @@ module ogp_context (
     reg [7:0] counted_mask;
     reg [7:0] counted_hit;
 
-    always @(posedge clk) begin
+    always @(posedge lookup_clk) begin
         if (core_reset) begin
             counted <= 1'b0;
         end else begin
@@ -155,7 +157,7 @@ module ogp_context (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge lookup_clk) begin
         if (take) begin
             counted_mask <= beat_mask;
             counted_hit <= beat_hit;
@@ -170,5 +172,8 @@ module ogp_context (
             count_misses = count_misses + {3'd0, counted & counted_mask[i] & ~counted_hit[i]};
         end
     end
+
+
+    assign idle = ~skid_valid & ~counted;
 
 endmodule

@@ -1,6 +1,7 @@
 // Node port and hashers
 module ogp_node_in (
     input  wire         clk,
+    input  wire         lookup_clk,
     input  wire         core_reset,
     input  wire         port_reset,
     input  wire         scan_en,
@@ -32,7 +33,8 @@ module ogp_node_in (
     output reg          incoming_first,
     output reg          incoming_last,
     output reg  [2:0]   incoming_tile,
-    output reg  [2:0]   incoming_index
+    output reg  [2:0]   incoming_index,
+    output wire         idle
 );
 
     localparam [2:0] BUILDING = 3'd2;
@@ -54,21 +56,25 @@ module ogp_node_in (
 
     assign node_ready = ready;
 
+    // Keep the input register on the ungated clock, so that it takes the
+    // first beat while the lookup side is idle and wakes it for the next edge
     always @(posedge clk) begin
         if (core_reset) begin
             main_valid <= 1'b0;
+        end else if (take | ~main_valid) begin
+            main_valid <= skid_valid | accept;
+        end
+    end
+
+    always @(posedge lookup_clk) begin
+        if (core_reset) begin
             skid_valid <= 1'b0;
-        end else begin
-            if (skid_valid) begin
-                if (take) begin
-                    skid_valid <= 1'b0;
-                end
-            end else if (accept & main_valid & ~take) begin
-                skid_valid <= 1'b1;
+        end else if (skid_valid) begin
+            if (take) begin
+                skid_valid <= 1'b0;
             end
-            if (take | ~main_valid) begin
-                main_valid <= skid_valid | accept;
-            end
+        end else if (accept & main_valid & ~take) begin
+            skid_valid <= 1'b1;
         end
     end
 
@@ -125,7 +131,7 @@ module ogp_node_in (
     reg [2:0] tile;
     reg [2:0] activated;
 
-    always @(posedge clk) begin
+    always @(posedge lookup_clk) begin
         if (core_reset) begin
             tile_first <= 1'b1;
             tile <= 3'd0;
@@ -168,7 +174,7 @@ module ogp_node_in (
             assign neighbors[6*s +: 6] = main_data[40*s+34 +: 6];
 
             ogp_hash u_hash (
-                .clk(clk),
+                .clk(lookup_clk),
                 .enable(advance),
                 .key(main_data[40*s +: 34]),
                 .seed(seed),
@@ -186,7 +192,7 @@ module ogp_node_in (
     assign alloc_neighbors = neighbors;
 
     // Beat in the first hash stage
-    always @(posedge clk) begin
+    always @(posedge lookup_clk) begin
         if (core_reset) begin
             incoming_valid <= 1'b0;
         end else if (advance) begin
@@ -194,7 +200,7 @@ module ogp_node_in (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge lookup_clk) begin
         if (advance) begin
             incoming_lookup <= lookup;
             incoming_first <= tile_first;
@@ -203,5 +209,8 @@ module ogp_node_in (
             incoming_index <= alloc_index;
         end
     end
+
+
+    assign idle = ~main_valid & ~skid_valid & ~incoming_valid;
 
 endmodule

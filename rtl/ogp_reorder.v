@@ -3,6 +3,7 @@ module ogp_reorder #(
     parameter LANES = 6
 ) (
     input  wire               clk,
+    input  wire               lookup_clk,
     input  wire               core_reset,
     input  wire               scan_en,
 
@@ -26,7 +27,8 @@ module ogp_reorder #(
     output wire               head_last,
     output wire [47:0]        head_neighbors,
     output wire [7:0]         head_hit,
-    output wire [63:0]        head_occupancy
+    output wire [63:0]        head_occupancy,
+    output wire               idle
 );
 
     integer entry;
@@ -113,7 +115,7 @@ module ogp_reorder #(
     endgenerate
 
     // Open an entry for each hashed beat
-    always @(posedge clk) begin
+    always @(posedge lookup_clk) begin
         for (entry = 0; entry < 8; entry = entry + 1) begin
             if (fill[entry]) begin
                 mask[8*entry +: 8] <= alloc_mask;
@@ -125,7 +127,7 @@ module ogp_reorder #(
     end
 
     // Mark slots done: those with no lookup at once, the rest as lanes write
-    always @(posedge clk) begin
+    always @(posedge lookup_clk) begin
         for (entry = 0; entry < 8; entry = entry + 1) begin
             if (fill[entry]) begin
                 done[8*entry +: 8] <= ~alloc_lookup;
@@ -135,7 +137,7 @@ module ogp_reorder #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge lookup_clk) begin
         if (core_reset) begin
             used <= 8'd0;
             tail <= 3'd0;
@@ -189,6 +191,7 @@ module ogp_reorder #(
     end
 
     assign head_valid = (|head_used) & (&head_done);
+    assign idle = used == 8'd0;
     assign head_mask = head_mask_select;
     assign head_last = head_last_select;
     assign head_neighbors = head_neighbors_select;
