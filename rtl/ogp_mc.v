@@ -225,6 +225,9 @@ module ogp_mc (
         endcase
     end
 
+    // Clock of the multiplier pipeline and the assembly
+    wire pipeline_clk;
+
     // Stage 1: operands
     reg  [53:0] s1_coefs;
     reg  [53:0] s1_point;
@@ -233,7 +236,7 @@ module ogp_mc (
     reg  [2:0]  s1_flags;
     reg         s1_valid;
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         s1_coefs <= row_coefs;
         s1_point <= point;
         s1_translation <= row_translation;
@@ -270,7 +273,7 @@ module ogp_mc (
             wire signed [24:0] part_middle = coef * operand_middle;
             wire signed [24:0] part_high = coef * operand_high;
 
-            always @(posedge clk) begin
+            always @(posedge pipeline_clk) begin
                 s2_low[25*lane+24:25*lane] <= part_low;
                 s2_middle[25*lane+24:25*lane] <= part_middle;
                 s2_high[25*lane+24:25*lane] <= part_high;
@@ -281,13 +284,13 @@ module ogp_mc (
             wire [24:0] high = s2_high[25*lane+24:25*lane];
             wire [37:0] product = {{13{low[24]}}, low} + {{7{middle[24]}}, middle, 6'd0} + {{1{high[24]}}, high, 12'd0};
 
-            always @(posedge clk) begin
+            always @(posedge pipeline_clk) begin
                 s3_products[38*lane+37:38*lane] <= product;
             end
         end
     endgenerate
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         s2_translation <= s1_translation;
         s2_row <= s1_row;
         s2_flags <= s1_flags;
@@ -310,14 +313,14 @@ module ogp_mc (
     reg  [2:0]  s4_flags;
     reg         s4_valid;
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         s4_coordinate <= coordinate;
         s4_saturated <= overflow;
         s4_row <= s3_row;
         s4_flags <= s3_flags;
     end
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         if (core_reset) begin
             s1_valid <= 1'b0;
             s2_valid <= 1'b0;
@@ -331,12 +334,23 @@ module ogp_mc (
         end
     end
 
+    // Stop the pipeline while no point is in it. The point register stays
+    // on clk, because it takes the beat.
+    wire pipeline_idle = ~point_busy & ~s1_valid & ~s2_valid & ~s3_valid & ~s4_valid;
+
+    ogp_clock_gate u_pipeline_gate (
+        .clk(clk),
+        .enable(~pipeline_idle | core_reset),
+        .test_enable(scan_en),
+        .gated_clk(pipeline_clk)
+    );
+
     // Assemble the staging word
     reg  [19:0] assembly_x;
     reg  [19:0] assembly_y;
     reg         assembly_saturated;
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         if (s4_valid & (s4_row == 2'd0)) begin
             assembly_x <= s4_coordinate;
             assembly_saturated <= s4_saturated;
