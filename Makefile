@@ -13,7 +13,7 @@ include tools/backend.mk
 include model/model.mk
 
 .PHONY: test ci bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views check-gates \
-	four-state four-state-bench power-up scan-shift paths release-checksums release-timing signoff-1.1 \
+	four-state four-state-bench power-up compare-ports scan-shift paths release-checksums release-timing signoff-1.1 \
 	refit-rc layer-moves enable-duty signoff clean
 
 # Bench, mutants and coverage
@@ -102,6 +102,10 @@ four-state-bench:
 # Power-up and core resets from random register values in two states
 power-up:
 	bash tests/power_up/run.sh rtl
+
+# Every output at every clk edge of each run against release 1.2
+compare-ports:
+	bash tests/ports/run.sh 3c81358
 
 # Register enable duty on the workload, with the netlist's bit counts when
 # synthesis has run

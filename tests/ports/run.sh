@@ -1,0 +1,61 @@
+#!/bin/bash
+# Outputs of every testbench run against an earlier release
+#
+# Run as: tests/ports/run.sh [COMMIT]
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+release=${1:-3c81358}
+build=$root/build/compare_ports
+probe=$root/tests/ports/ogp_port_probe.sv
+
+# Copy the bench beside the release's RTL
+rm -rf "$build"
+mkdir -p "$build/release" "$build/traces/design" "$build/traces/release"
+if ! git -C "$root" archive "$release" rtl | tar -x -C "$build/release"; then
+    echo "compare_ports: FAIL, cannot take rtl/ from $release"
+    exit 1
+fi
+cp -r "$root/design.json" "$root/tb" "$root/tools" "$build/release"
+mkdir -p "$build/release/tests"
+cp -r "$root/tests/cases" "$build/release/tests"
+
+# List the runs of design.json
+runs=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$root/design.json")
+if [ -z "$runs" ]; then
+    echo "compare_ports: FAIL, no runs in design.json"
+    exit 1
+fi
+
+# Trace each run on both, then compare
+failed=0
+for run in $runs; do
+    name=${run#+test=}
+    for side in design release; do
+        tree=$root
+        [ $side = release ] && tree=$build/release
+        if ! bash "$tree/tools/probe_bench.sh" "$probe" ogp_port_probe "$build/traces/$side/$name" "$run" \
+                +port_trace="$build/traces/$side/$name.trace" > "$build/traces/$side/$name.out" 2>&1; then
+            echo "compare_ports: $name FAIL on the $side, log in $build/traces/$side/$name.out"
+            failed=$((failed + 1))
+            continue 2
+        fi
+    done
+    edges=$(grep -c "^c " "$build/traces/design/$name.trace")
+    if [ "$edges" -eq 0 ]; then
+        echo "compare_ports: $name FAIL, no clk edge traced"
+        failed=$((failed + 1))
+    elif cmp -s "$build/traces/design/$name.trace" "$build/traces/release/$name.trace"; then
+        echo "compare_ports: $name same at all $edges clk edges"
+    else
+        first=$(diff "$build/traces/design/$name.trace" "$build/traces/release/$name.trace" | grep -m 1 "^[<>]")
+        echo "compare_ports: $name FAIL, first difference: $first"
+        failed=$((failed + 1))
+    fi
+done
+
+if [ $failed -ne 0 ]; then
+    echo "compare_ports: FAIL, $failed runs differ from $release or did not run"
+    exit 1
+fi
+echo "compare_ports: PASS, every output at every edge equals $release"
