@@ -105,7 +105,7 @@ module ogp_tile_ctrl (
                 if (core_reset) begin
                     seed <= 32'd0;
                     levels <= 4'd0;
-                end else if (start_ok) begin
+                end else begin
                     seed <= build_seed;
                     levels <= build_levels;
                 end
