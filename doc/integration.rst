@@ -361,7 +361,7 @@ corners, it left hold at FF 0.8 ps low. Read alone this way, each SDC gives
 sign-off's worst setup at SS and hold at FF within 0.50 ps (views-2). In the
 shift mode OpenSTA passes no rising edge through the kit's ICG cells while
 ``scan_en`` holds their SE at 1, because their clock arcs have a ``when``
-condition on ENA and SE. The registers behind the six clock gates then go
+condition on ENA and SE. The registers behind the clock gates then go
 untimed, among them the reference register of ``hclk`` in the SDC of
 views-1 and views-2. Time that mode with copies of the libraries whose ICG timing arcs
 have no such condition, as ``make check-views`` does.

@@ -206,7 +206,8 @@ beat in three cycles. Each row passes four registered stages:
 
 The z row completes the staging word, which enters a three-word output queue
 read by pointer. The two configuration entries and the active entry load
-through gated clocks, once per push and once per tile.
+through gated clocks, once per push and once per tile, and the stages stop
+while no point is in them.
 
 The staging FIFO keeps even entries in one 128x64 macro and odd entries in
 the other, so a write and a read proceed in the same cycle unless they meet
@@ -341,8 +342,12 @@ clock, with clock latency ignored and no hold check. A held word is stable
 for at least two receiving cycles before the synchronized request that reads
 it, so the bound keeps each word ahead of its request.
 
-The six clock gates are the kit's ICG cell behind ``ogp_clock_gate``, with
-their test enable tied to ``scan_en`` so that every gated flop shifts.
+The clock gates are the kit's ICG cell behind ``ogp_clock_gate``, with
+their test enable tied to ``scan_en`` so that every gated flop shifts. Each
+gate is fed from its clock port's tree, and none from another gate. There
+are 43, which stop the clock of a register group while it holds, either on
+the group's own load (group gates) or while its whole unit is idle (idle
+gates).
 
 .. list-table::
    :header-rows: 1
@@ -359,6 +364,61 @@ their test enable tied to ``scan_en`` so that every gated flop shifts.
      - ``clk``
      - pop at a tile's first point
      - active configuration entry
+   * - ``u_mc.u_queue0_gate`` to ``u_queue2_gate``
+     - ``clk``
+     - staging word completed into that slot
+     - output queue word, 64 bits each
+   * - ``u_mc.u_pipeline_gate``
+     - ``clk``
+     - a point in the point input or in a stage, or core reset
+     - stages ``s1`` to ``s4`` with their valids, word assembly
+   * - ``u_stage.u_queue0_gate`` to ``u_queue2_gate``
+     - ``clk``
+     - read into that slot, or a pop for the lower two
+     - output queue word, 64 bits each
+   * - ``u_builder.u_tile_entry0_gate`` to ``u_tile_entry3_gate``
+     - ``clk``
+     - tile pushed into that entry
+     - tile queue entry, 101 bits each
+   * - ``u_builder.u_parameters_gate``
+     - ``clk``
+     - tile start
+     - origin, shift, levels, level mask and seed of the tile
+   * - ``u_builder.u_buffer0_gate``, ``u_builder.u_buffer1_gate``
+     - ``clk``
+     - word accepted into that slot, or a pop for ``buffer0``
+     - input buffer word, 63 bits each
+   * - ``u_builder.rmw[p].u_pipe.u_queue0.u_slots_gate``,
+       ``u_queue1.u_slots_gate``
+     - ``clk``
+     - group entered with an entry for that bank, or a dequeue
+     - the queue's six slots, 204 bits each
+   * - ``u_builder.u_busy_gate``
+     - ``clk``
+     - builder not idle, or core reset
+     - every other builder register, the pipes' and queue counts among them
+   * - ``u_tile_ctrl.g_set[s].u_start_gate``
+     - ``clk``
+     - build started on that set, or core reset
+     - seed and level count of the set
+   * - ``u_lookup_gate``
+     - ``clk``
+     - lookup side not idle, or core reset
+     - node input but its input register and ``ready``, window and
+       arbitration, lanes, reorder buffer but its results, and the context
+       former's skid valid and counts
+   * - ``u_node_in.u_skid_gate``
+     - ``clk``
+     - input register full and not taken, skid buffer empty, ``ready`` high
+     - skid buffer
+   * - ``u_reorder.g_result[e].u_result_gate``
+     - ``clk``
+     - a lane writes a slot of that entry
+     - hit and occupancy of the entry's eight slots
+   * - ``u_context.u_skid_gate``
+     - ``clk``
+     - beat taken while the output register holds one
+     - skid buffer
    * - ``u_regs.u_core.u_hold_gate``
      - ``clk``
      - snapshot taken
@@ -371,6 +431,44 @@ their test enable tied to ``scan_en`` so that every gated flop shifts.
      - ``hclk``
      - snapshot captured, or bus reset
      - snapshot registers
+   * - ``u_regs.u_bus.u_config_gate``
+     - ``hclk``
+     - write to a configuration address, or bus reset
+     - configuration registers
+
+Every enable is made from registers. A gate's clock pin sits ahead of its
+flops in the tree, and an input's delay counts from the tree's mean
+arrival, so a port in an enable would leave that path little time. Where a
+group's load needs a port (``node_valid`` for the node skid buffer,
+``ctx_ready`` for the context skid buffer), the gate opens on the load
+without that term and the register keeps its own load condition inside,
+which synthesis maps as an enable. The registers that take a port beat
+(the node input register, the point register and the point input's
+control) stay on the ungated clock. A group with a synchronous reset has
+that reset in its gate's enable, so that it resets while otherwise idle.
+
+The builder and lookup idle gates also stop registers that release 1.2
+loaded with new values at idle edges: the builder's generator index, keys
+and hashers (which follow ``hash_advance``) and its pipes' return, modify
+and write words, the node input's hashers and hashed beat, the window's
+held hashes, tags and requests, and the lanes' return registers. These now
+keep their last value while the unit is idle. The difference shows only
+inside the block, because each of them is read only beside a valid that is
+low while the unit is idle, and the edge that raises that valid loads them
+too. No output changes in any cycle. ``ctx_data``, ``ctx_mask`` and
+``ctx_last`` come from the context output register, which stays on ``clk``
+and loads from registers that hold release 1.2's values in every cycle.
+
+A unit's idle condition is exact: at an edge where it holds, no register
+behind the gate would have changed but those above. The builder is idle in
+state ``IDLE`` with no tile queued or offered and its set not building, every
+stage and queue empty, no write or overflow left in a pipe and no count
+pending. The lookup side is idle with its input register, skid buffer,
+hashed beat, window, lanes, reorder buffer and context skid buffer empty
+and no count pending. A beat that the input register takes at an idle edge
+changes no gated register at that edge, and the lookup side runs from the
+next. Motion compensation's pipeline is idle with no point in the point
+input or in a stage.
 
 The block has two modes, each with its own constraints. In the functional
 mode (``constraints/ogp_func.sdc``) sign-off holds ``scan_en`` at 0, while
