@@ -409,3 +409,14 @@ and macros.
      -
      -
      - ``enable_duty.rst``
+   * - gates-1
+     - ``62faaf7`` to ``87a0349``
+     - 7
+     - synthesis; 37 clock gates added, every output equal to release 1.2 at every edge of the twelve runs
+     - -11 (estimate)
+     -
+     -
+     -
+     -
+     - 58,604 cells
+     - ``clock_gates.rst``

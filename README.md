@@ -268,6 +268,7 @@ passed in 40 minutes on this machine, beside a sign-off run. Other targets:
 | `make eco-timing`, `make eco-picture` | setup and hold of releases 1.0 and 1.1 in every mode and corner, and the area that release 1.1's ECO changed |
 | `make release-timing` | setup and hold of releases 1.1 and 1.2 in every mode and corner |
 | `make four-state-bench`, `make power-up` | every testbench run in four states, and the random-state runs |
+| `make compare-ports` | every output at every clock edge of each testbench run, against release 1.2's RTL |
 | `make check-views` | the abstract against the final DEF, each SDC alone against sign-off, each Liberty view in a test top |
 | `make check-spares` | the spare cells of the flow's own placement by kind and region, their distance bound, and the check failing on bad copies |
 | `make spares-picture` | the placed spares and the regions of the plan, in `build/layout/place_spares.png` |
