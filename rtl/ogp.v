@@ -238,7 +238,7 @@ module ogp #(
         .count_overflows(count_overflows)
     );
 
-    // Lookup side clock, stopped while the lookup side is idle
+    // Lookup side clock
     wire lookup_clk;
     wire node_idle;
     wire arbiter_idle;

@@ -112,7 +112,7 @@ module ogp_builder (
         endcase
     end
 
-    // Clock of every register that no gate of its own covers, stopped while the builder is idle
+    // Builder clock, stopped while idle
     wire busy_clk;
 
     // Tile sequence

@@ -225,7 +225,7 @@ module ogp_mc (
         endcase
     end
 
-    // Clock of the multiplier pipeline and the assembly
+    // Pipeline clock
     wire pipeline_clk;
 
     // Stage 1: operands
