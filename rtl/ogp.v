@@ -145,6 +145,7 @@ module ogp #(
     ogp_tile_ctrl u_tile_ctrl (
         .clk(clk),
         .core_reset(core_reset),
+        .scan_en(scan_en),
         .build_start(build_start),
         .build_seed(build_seed),
         .build_levels(build_levels),
@@ -198,6 +199,7 @@ module ogp #(
     ogp_stage u_stage (
         .clk(clk),
         .core_reset(core_reset),
+        .scan_en(scan_en),
         .stage_valid(stage_valid),
         .stage_ready(stage_ready),
         .stage_word(stage_word),
@@ -215,6 +217,7 @@ module ogp #(
     ogp_builder u_builder (
         .clk(clk),
         .core_reset(core_reset),
+        .scan_en(scan_en),
         .tile_valid(tile_valid),
         .tile_ready(tile_ready),
         .tile_word(tile_word),
@@ -234,6 +237,13 @@ module ogp #(
         .count_dropped(count_dropped),
         .count_overflows(count_overflows)
     );
+
+    // Lookup side clock
+    wire lookup_clk;
+    wire node_idle;
+    wire arbiter_idle;
+    wire reorder_idle;
+    wire context_idle;
 
     // Node input and hashers
     wire         alloc_ready;
@@ -256,8 +266,10 @@ module ogp #(
 
     ogp_node_in u_node_in (
         .clk(clk),
+        .lookup_clk(lookup_clk),
         .core_reset(core_reset),
         .port_reset(port_reset),
+        .scan_en(scan_en),
         .node_valid(node_valid),
         .node_ready(core_node_ready),
         .node_data(node_data),
@@ -282,7 +294,8 @@ module ogp #(
         .incoming_first(incoming_first),
         .incoming_last(incoming_last),
         .incoming_tile(incoming_tile),
-        .incoming_index(incoming_index)
+        .incoming_index(incoming_index),
+        .idle(node_idle)
     );
 
     // Window and bank arbitration
@@ -294,7 +307,7 @@ module ogp #(
     ogp_arbiter #(
         .LANES(LANES)
     ) u_arbiter (
-        .clk(clk),
+        .clk(lookup_clk),
         .core_reset(core_reset),
         .set_state(set_state),
         .window_hash(window_hash),
@@ -310,7 +323,8 @@ module ogp #(
         .lane_select(lane_select),
         .request(request),
         .window_activate(window_activate),
-        .window_release(window_release)
+        .window_release(window_release),
+        .idle(arbiter_idle)
     );
 
     // Store banks
@@ -348,7 +362,7 @@ module ogp #(
             ogp_lane #(
                 .SPAN(SPAN)
             ) u_lane (
-                .clk(clk),
+                .clk(lookup_clk),
                 .core_reset(core_reset),
                 .select(lane_select[SPAN*k +: SPAN]),
                 .bank_data(lookup_rdata[64*k +: 64*SPAN]),
@@ -374,7 +388,9 @@ module ogp #(
         .LANES(LANES)
     ) u_reorder (
         .clk(clk),
+        .lookup_clk(lookup_clk),
         .core_reset(core_reset),
+        .scan_en(scan_en),
         .alloc_ready(alloc_ready),
         .alloc_index(alloc_index),
         .alloc_fill(alloc_fill),
@@ -393,13 +409,16 @@ module ogp #(
         .head_last(head_last),
         .head_neighbors(head_neighbors),
         .head_hit(head_hit),
-        .head_occupancy(head_occupancy)
+        .head_occupancy(head_occupancy),
+        .idle(reorder_idle)
     );
 
     ogp_context u_context (
         .clk(clk),
+        .lookup_clk(lookup_clk),
         .core_reset(core_reset),
         .port_reset(port_reset),
+        .scan_en(scan_en),
         .beat_valid(head_valid),
         .beat_ready(head_ready),
         .beat_mask(head_mask),
@@ -413,7 +432,19 @@ module ogp #(
         .ctx_mask(ctx_mask),
         .ctx_last(ctx_last),
         .count_nodes(count_nodes),
-        .count_misses(count_misses)
+        .count_misses(count_misses),
+        .idle(context_idle)
+    );
+
+    // Stop the lookup side while no beat is held or in flight between the
+    // input register and the context output register, which stay on clk
+    wire lookup_idle = node_idle & arbiter_idle & ~(|write_valid) & reorder_idle & context_idle;
+
+    ogp_clock_gate u_lookup_gate (
+        .clk(clk),
+        .enable(~lookup_idle | core_reset),
+        .test_enable(scan_en),
+        .gated_clk(lookup_clk)
     );
 
 endmodule

@@ -2,6 +2,7 @@
 module ogp_builder (
     input  wire         clk,
     input  wire         core_reset,
+    input  wire         scan_en,
 
     input  wire         tile_valid,
     output wire         tile_ready,
@@ -53,19 +54,53 @@ module ogp_builder (
 
     wire tile_push = tile_valid & tile_ready;
 
-    always @(posedge clk) begin
-        if (tile_push & (tile_write == 2'd0)) begin
-            tile_entry0 <= tile_word;
-        end
-        if (tile_push & (tile_write == 2'd1)) begin
-            tile_entry1 <= tile_word;
-        end
-        if (tile_push & (tile_write == 2'd2)) begin
-            tile_entry2 <= tile_word;
-        end
-        if (tile_push & (tile_write == 2'd3)) begin
-            tile_entry3 <= tile_word;
-        end
+    wire tile_entry0_clk;
+    wire tile_entry1_clk;
+    wire tile_entry2_clk;
+    wire tile_entry3_clk;
+
+    ogp_clock_gate u_tile_entry0_gate (
+        .clk(clk),
+        .enable(tile_push & (tile_write == 2'd0)),
+        .test_enable(scan_en),
+        .gated_clk(tile_entry0_clk)
+    );
+
+    ogp_clock_gate u_tile_entry1_gate (
+        .clk(clk),
+        .enable(tile_push & (tile_write == 2'd1)),
+        .test_enable(scan_en),
+        .gated_clk(tile_entry1_clk)
+    );
+
+    ogp_clock_gate u_tile_entry2_gate (
+        .clk(clk),
+        .enable(tile_push & (tile_write == 2'd2)),
+        .test_enable(scan_en),
+        .gated_clk(tile_entry2_clk)
+    );
+
+    ogp_clock_gate u_tile_entry3_gate (
+        .clk(clk),
+        .enable(tile_push & (tile_write == 2'd3)),
+        .test_enable(scan_en),
+        .gated_clk(tile_entry3_clk)
+    );
+
+    always @(posedge tile_entry0_clk) begin
+        tile_entry0 <= tile_word;
+    end
+
+    always @(posedge tile_entry1_clk) begin
+        tile_entry1 <= tile_word;
+    end
+
+    always @(posedge tile_entry2_clk) begin
+        tile_entry2 <= tile_word;
+    end
+
+    always @(posedge tile_entry3_clk) begin
+        tile_entry3 <= tile_word;
     end
 
     always @(*) begin
@@ -77,6 +112,9 @@ module ogp_builder (
         endcase
     end
 
+    // Builder clock, stopped while idle
+    wire busy_clk;
+
     // Tile sequence
     reg  [2:0] state;
     reg        parity;
@@ -87,7 +125,7 @@ module ogp_builder (
     wire       drained;
     wire       word_accept;
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             tile_write <= 2'd0;
             tile_read <= 2'd0;
@@ -103,7 +141,7 @@ module ogp_builder (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             state <= IDLE;
             parity <= 1'b0;
@@ -152,16 +190,23 @@ module ogp_builder (
     wire [3:0] levels_field = tile_head[68:65];
     wire [3:0] levels_used = (levels_field == 4'd0) ? 4'd1 : ((levels_field > 4'd10) ? 4'd10 : levels_field);
 
-    always @(posedge clk) begin
-        if (start_tile) begin
-            origin_x <= tile_head[19:0];
-            origin_y <= tile_head[39:20];
-            origin_z <= tile_head[59:40];
-            shift <= tile_head[64:60];
-            levels <= levels_used;
-            level_mask <= ~(10'h3FF << levels_used);
-            seed <= tile_head[100:69];
-        end
+    wire parameters_clk;
+
+    ogp_clock_gate u_parameters_gate (
+        .clk(clk),
+        .enable(start_tile),
+        .test_enable(scan_en),
+        .gated_clk(parameters_clk)
+    );
+
+    always @(posedge parameters_clk) begin
+        origin_x <= tile_head[19:0];
+        origin_y <= tile_head[39:20];
+        origin_z <= tile_head[59:40];
+        shift <= tile_head[64:60];
+        levels <= levels_used;
+        level_mask <= ~(10'h3FF << levels_used);
+        seed <= tile_head[100:69];
     end
 
     assign build_seed = seed;
@@ -182,18 +227,36 @@ module ogp_builder (
     // Keep every field but last, which has done its work at the accept
     wire [62:0] buffer_word = {build_word[63], build_word[61:0]};
 
-    always @(posedge clk) begin
+    wire buffer0_clk;
+    wire buffer1_clk;
+
+    ogp_clock_gate u_buffer0_gate (
+        .clk(clk),
+        .enable((word_accept & (buffer_slot == 2'd0)) | buffer_pop),
+        .test_enable(scan_en),
+        .gated_clk(buffer0_clk)
+    );
+
+    ogp_clock_gate u_buffer1_gate (
+        .clk(clk),
+        .enable(word_accept & (buffer_slot == 2'd1)),
+        .test_enable(scan_en),
+        .gated_clk(buffer1_clk)
+    );
+
+    always @(posedge buffer0_clk) begin
         if (word_accept & (buffer_slot == 2'd0)) begin
             buffer0 <= buffer_word;
-        end else if (buffer_pop) begin
+        end else begin
             buffer0 <= buffer1;
-        end
-        if (word_accept & (buffer_slot == 2'd1)) begin
-            buffer1 <= buffer_word;
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge buffer1_clk) begin
+        buffer1 <= buffer_word;
+    end
+
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             buffer_count <= 2'd0;
         end else begin
@@ -215,7 +278,7 @@ module ogp_builder (
 
     assign difference_free = ~difference_valid | quantized_free;
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             difference_valid <= 1'b0;
         end else if (buffer_pop) begin
@@ -225,7 +288,7 @@ module ogp_builder (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (buffer_pop) begin
             difference_first <= buffer0[62];
             difference_point <= buffer0[61];
@@ -269,7 +332,7 @@ module ogp_builder (
 
     assign quantized_free = ~quantized_valid | generator_accept;
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             quantized_valid <= 1'b0;
             count_dropped_q <= 1'b0;
@@ -283,7 +346,7 @@ module ogp_builder (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (difference_move) begin
             quantized_first <= difference_first;
             quantized_insert <= insert;
@@ -315,7 +378,7 @@ module ogp_builder (
     wire       has_work = quantized_insert & (~previous_used | (code_difference != 30'd0));
     wire [3:0] first_index = previous_used ? highest_group : levels - 4'd1;
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             previous_valid <= 1'b0;
         end else if (quantized_take & quantized_insert) begin
@@ -325,7 +388,7 @@ module ogp_builder (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (quantized_take & quantized_insert) begin
             previous_code <= quantized_code;
         end
@@ -341,7 +404,7 @@ module ogp_builder (
 
     assign generator_accept = ~generator_valid | (hash_advance & generator_last);
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             generator_valid <= 1'b0;
         end else if (quantized_take) begin
@@ -351,7 +414,7 @@ module ogp_builder (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (quantized_take) begin
             generator_index <= first_index;
             generator_code <= quantized_code;
@@ -420,7 +483,7 @@ module ogp_builder (
             wire [29:0] parent = parent_code(generator_code, index);
             wire [2:0]  child = child_index(generator_code, index);
 
-            always @(posedge clk) begin
+            always @(posedge busy_clk) begin
                 if (core_reset) begin
                     key_valid[slot] <= 1'b0;
                 end else if (hash_advance) begin
@@ -428,7 +491,7 @@ module ogp_builder (
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge busy_clk) begin
                 if (hash_advance) begin
                     keys[34*slot+33:34*slot] <= {level, parent};
                     key_children[3*slot+2:3*slot] <= child;
@@ -436,7 +499,7 @@ module ogp_builder (
             end
 
             ogp_hash u_hash (
-                .clk(clk),
+                .clk(busy_clk),
                 .enable(hash_advance),
                 .key(keys[34*slot+33:34*slot]),
                 .seed(seed),
@@ -447,7 +510,7 @@ module ogp_builder (
         end
     endgenerate
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             hashing_valid <= 4'd0;
             hashed_valid <= 4'd0;
@@ -457,7 +520,7 @@ module ogp_builder (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (hash_advance) begin
             hashing_children <= key_children;
             hashed_children <= hashing_children;
@@ -474,6 +537,7 @@ module ogp_builder (
 
     // Read-modify-write pipes, pipe p on banks 2p and 2p+1
     wire [3:0] pipe_idle;
+    wire [3:0] pipe_quiet;
     wire [3:0] pipe_overflow;
     wire [3:0] group_bank = {hashes[102], hashes[68], hashes[34], hashes[0]};
 
@@ -489,7 +553,9 @@ module ogp_builder (
 
             ogp_builder_pipe #(.DEPTH(QUEUE_DEPTH)) u_pipe (
                 .clk(clk),
+                .busy_clk(busy_clk),
                 .core_reset(core_reset),
+                .scan_en(scan_en),
                 .building(building),
                 .enqueue(enqueue),
                 .group_valid(hashed_valid & group_pipe),
@@ -497,6 +563,7 @@ module ogp_builder (
                 .group_entries(group_entries),
                 .fits(pipe_fits[pipe]),
                 .idle(pipe_idle[pipe]),
+                .quiet(pipe_quiet[pipe]),
                 .overflow(pipe_overflow[pipe]),
                 .bank_ce(build_ce[2*pipe+1:2*pipe]),
                 .bank_we(build_we[2*pipe+1:2*pipe]),
@@ -512,7 +579,7 @@ module ogp_builder (
 
     reg [2:0] count_overflows_q;
 
-    always @(posedge clk) begin
+    always @(posedge busy_clk) begin
         if (core_reset) begin
             count_overflows_q <= 3'd0;
         end else begin
@@ -521,5 +588,18 @@ module ogp_builder (
     end
 
     assign count_overflows = count_overflows_q;
+
+    // Stop the other registers while the builder is idle, when none of them
+    // would change but the generator index, keys and hashers. Those follow
+    // hash_advance, and no stage takes them while its valid is low.
+    wire idle = (state == IDLE) & (tile_count == 3'd0) & ~tile_valid & ~building & (parity_state != SET_BUILDING)
+              & drained & (&pipe_quiet) & ~count_dropped_q & (count_overflows_q == 3'd0);
+
+    ogp_clock_gate u_busy_gate (
+        .clk(clk),
+        .enable(~idle | core_reset),
+        .test_enable(scan_en),
+        .gated_clk(busy_clk)
+    );
 
 endmodule

@@ -3,7 +3,9 @@ module ogp_reorder #(
     parameter LANES = 6
 ) (
     input  wire               clk,
+    input  wire               lookup_clk,
     input  wire               core_reset,
+    input  wire               scan_en,
 
     output wire               alloc_ready,
     output wire [2:0]         alloc_index,
@@ -25,7 +27,8 @@ module ogp_reorder #(
     output wire               head_last,
     output wire [47:0]        head_neighbors,
     output wire [7:0]         head_hit,
-    output wire [63:0]        head_occupancy
+    output wire [63:0]        head_occupancy,
+    output wire               idle
 );
 
     integer entry;
@@ -39,8 +42,12 @@ module ogp_reorder #(
     reg [7:0]   last;
     reg [383:0] neighbors;
     reg [63:0]  done;
+
+    // Each entry's results load on the clock of its own gate
+    /* verilator lint_off MULTIDRIVEN */
     reg [63:0]  hit;
     reg [511:0] occupancy;
+    /* verilator lint_on MULTIDRIVEN */
 
     reg [2:0] tail;
     reg [7:0] head;
@@ -82,18 +89,33 @@ module ogp_reorder #(
         end
     end
 
-    // Write the lookup results
-    always @(posedge clk) begin
-        for (slot = 0; slot < 64; slot = slot + 1) begin
-            if (write_select[slot]) begin
-                hit[slot] <= write_hit_select[slot];
-                occupancy[8*slot +: 8] <= write_occupancy_select[8*slot +: 8];
+    // Write the lookup results, through a clock gate for each entry
+    genvar r;
+    genvar w;
+    generate
+        for (r = 0; r < 8; r = r + 1) begin : g_result
+            wire result_clk;
+
+            ogp_clock_gate u_result_gate (
+                .clk(clk),
+                .enable(|write_select[8*r +: 8]),
+                .test_enable(scan_en),
+                .gated_clk(result_clk)
+            );
+
+            for (w = 0; w < 8; w = w + 1) begin : g_slot
+                always @(posedge result_clk) begin
+                    if (write_select[8*r+w]) begin
+                        hit[8*r+w] <= write_hit_select[8*r+w];
+                        occupancy[64*r+8*w +: 8] <= write_occupancy_select[64*r+8*w +: 8];
+                    end
+                end
             end
         end
-    end
+    endgenerate
 
     // Open an entry for each hashed beat
-    always @(posedge clk) begin
+    always @(posedge lookup_clk) begin
         for (entry = 0; entry < 8; entry = entry + 1) begin
             if (fill[entry]) begin
                 mask[8*entry +: 8] <= alloc_mask;
@@ -105,7 +127,7 @@ module ogp_reorder #(
     end
 
     // Mark slots done: those with no lookup at once, the rest as lanes write
-    always @(posedge clk) begin
+    always @(posedge lookup_clk) begin
         for (entry = 0; entry < 8; entry = entry + 1) begin
             if (fill[entry]) begin
                 done[8*entry +: 8] <= ~alloc_lookup;
@@ -115,7 +137,7 @@ module ogp_reorder #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge lookup_clk) begin
         if (core_reset) begin
             used <= 8'd0;
             tail <= 3'd0;
@@ -169,6 +191,7 @@ module ogp_reorder #(
     end
 
     assign head_valid = (|head_used) & (&head_done);
+    assign idle = used == 8'd0;
     assign head_mask = head_mask_select;
     assign head_last = head_last_select;
     assign head_neighbors = head_neighbors_select;
