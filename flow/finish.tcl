@@ -1,6 +1,7 @@
 # Final layout and hand-off views
 
-set stage_input eco
+# The recovery stage, where it runs, comes between the ECO and the finish.
+set stage_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "eco"}]
 source [file join [file dirname [file normalize [info script]]] stage.tcl]
 set ::clock_tree_built 1
 read_sdc $sdc_file

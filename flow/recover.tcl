@@ -18,6 +18,13 @@ set hold_floor [expr {min($hold_before, $hold_margin)}]
 puts [format "recover: routed slack %.1f ps setup at SS, %.1f ps hold at FF, cell floors %.1f and %.1f ps" \
     $setup_before $hold_before $recovery_floor $hold_margin]
 
+# Count the slew, capacitance and fanout violations
+proc electrical_violations {} {
+    list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+}
+set electrical_before [electrical_violations]
+puts "recover: slew, capacitance and fanout violations before: $electrical_before"
+
 # Return the worst setup and hold slack over a cell's pins, in ps
 proc cell_slack {inst} {
     set setup 1e9
@@ -183,6 +190,11 @@ set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] m
 set hold_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
 puts [format "recover: slack %.1f ps setup at SS, %.1f ps hold at FF" $setup_after $hold_after]
 if {$setup_after < $setup_floor || $hold_after < $hold_floor} { error "recover: the recovery cost slack" }
+set electrical_after [electrical_violations]
+puts "recover: slew, capacitance and fanout violations after: $electrical_after"
+foreach before $electrical_before after $electrical_after {
+    if {$after > $before} { error "recover: the recovery added slew, capacitance or fanout violations" }
+}
 
 # Log each change
 set log [open $report_dir/recover_changes.tsv w]
@@ -234,5 +246,7 @@ set channel [open $report_dir/recover.figures w]
 puts $channel "changed_cells [dict size $changed]"
 puts $channel "resized_cells [llength $resized]"
 puts $channel "router_violations $violations"
+puts $channel "setup_ss_wns_before_route $setup_after"
+puts $channel "hold_ff_wns_before_route $hold_after"
 close $channel
 if {$violations} { error "recover: the router left $violations violations" }
