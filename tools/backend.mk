@@ -14,7 +14,7 @@ export LAYOUT_DIR VIEW_DIR
 STAGE_INPUTS := flow/stage.tcl flow/settings.tcl flow/margins.tcl flow/layer_rc.tcl tools/estimate.tcl tools/route_settings.tcl \
 	build/tech/kit.tcl $(SDC_FILE) /opt/signoff/sdc.tcl
 
-.PHONY: cts route eco release-1.2 release-1.2-views release-1.0 release-1.0-views release-1.1 release-1.1-views eco-timing eco-picture finish final-report final-picture views figures
+.PHONY: cts route eco recover release-1.2 release-1.2-views release-1.0 release-1.0-views release-1.1 release-1.1-views eco-timing eco-picture finish final-report final-picture views figures
 
 # The stamp and stage macros come from tools/layout.mk, included first.
 
@@ -214,10 +214,46 @@ CORRELATION_VIEW_DIR := $(BASE_VIEW_DIR)
 
 endif
 
+# Power recovery on the routed database, release 1.3 on
+# RECOVERY=0 leaves the stage out; the finish then reads the ECO database.
+RECOVERY ?= $(if $(filter 1.3,$(RELEASE)),1,0)
+ifeq ($(RECOVERY),1)
+FINISH_INPUT := recover
+export FINISH_INPUT
+
+$(LAYOUT_DIR)/reports/eco_rcx.inputs: $(LAYOUT_DIR)/eco.odb $(EXTRACT_INPUTS) FORCE
+	$(stamp_inputs)
+
+$(LAYOUT_DIR)/reports/eco_rcx.spef: $(LAYOUT_DIR)/reports/eco_rcx.inputs
+	$(call extract_layout,$(LAYOUT_DIR)/eco.def,$@,$(LAYOUT_DIR)/reports/eco_rcx.figures,$(LAYOUT_DIR)/eco_rcx.log)
+
+recover: $(LAYOUT_DIR)/reports/recover_rcx.spef
+
+$(LAYOUT_DIR)/recover.inputs: $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/reports/eco_rcx.spef flow/recover.tcl \
+		flow/hold_repair.tcl $(STAGE_INPUTS) FORCE
+	$(stamp_inputs)
+
+$(LAYOUT_DIR)/recover.odb: $(LAYOUT_DIR)/recover.inputs
+	$(call run_stage,recover,flow/recover.tcl)
+
+# Time the recovered layout on its own extraction
+$(LAYOUT_DIR)/reports/recover_rcx.inputs: $(LAYOUT_DIR)/recover.odb $(EXTRACT_INPUTS) flow/check_recovery.py FORCE
+	$(stamp_inputs)
+
+$(LAYOUT_DIR)/reports/recover_rcx.spef: $(LAYOUT_DIR)/reports/recover_rcx.inputs
+	$(call extract_layout,$(LAYOUT_DIR)/recover.def,$@.new,$(LAYOUT_DIR)/reports/recover_rcx.figures,$(LAYOUT_DIR)/recover_rcx.log)
+	$(PYTHON) flow/check_recovery.py --before $(LAYOUT_DIR)/reports/eco_rcx.figures \
+		--after $(LAYOUT_DIR)/reports/recover_rcx.figures --stage $(LAYOUT_DIR)/reports/recover.figures
+	mv $@.new $@
+else
+FINISH_INPUT := eco
+endif
+
 # Final database, GDS, netlist, abstract, SPEF and SDC
 finish: $(LAYOUT_DIR)/final.odb
 
-$(LAYOUT_DIR)/finish.inputs: $(LAYOUT_DIR)/eco.odb flow/finish.tcl flow/merge_gds.py $(STAGE_INPUTS) FORCE
+$(LAYOUT_DIR)/finish.inputs: $(LAYOUT_DIR)/$(FINISH_INPUT).odb $(if $(filter 1,$(RECOVERY)),$(LAYOUT_DIR)/reports/recover_rcx.spef) \
+		flow/finish.tcl flow/merge_gds.py $(STAGE_INPUTS) FORCE
 	$(stamp_inputs)
 
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/finish.inputs
