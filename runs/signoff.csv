@@ -22,3 +22,25 @@ ogp,setup_slack_ns,0.012956
 ogp,synth_cells,58923
 ogp,timed_endpoints,54474
 ogp,wire_length_um,556579
+release-1.1,bench_cycles,3900
+release-1.1,bench_lanes,7
+release-1.1,bench_latency_cycles,8
+release-1.1,bench_nodes_per_cycle,5.036
+release-1.1,bench_pt_crowded_cycles_per_point,2.998
+release-1.1,bench_pt_cycles_per_point,2.998
+release-1.1,bench_pt_pipe_cycles_per_point,2.997
+release-1.1,bench_pt_short_tiles_cycles_per_point,2.998
+release-1.1,cell_area_um2,10844.9
+release-1.1,core_area_um2,35465.3
+release-1.1,die_area_um2,37210
+release-1.1,excepted_endpoints,3494
+release-1.1,exceptions,20
+release-1.1,hold_slack_ns,0.004377
+release-1.1,lookup_rate_margin,0.369333
+release-1.1,max_delays_ns,36.727
+release-1.1,period_ns,0.727
+release-1.1,power_mw,170.735
+release-1.1,setup_slack_ns,0.014202
+release-1.1,synth_cells,59314
+release-1.1,timed_endpoints,54474
+release-1.1,wire_length_um,569066

@@ -433,3 +433,26 @@ minutes and ended with exit 0::
 The correlation row in ``signoff/pending`` has a key of the project's own,
 which the release verdict does not cover, so release 1.2 stays not signed
 off for that target.
+
+Release 1.1's own configuration
+===============================
+
+signoff-1.1-1 is the whole run of ``signoff/release-1.1.toml`` with
+``--record`` on signoff-11's build of ``3c81358``, in a clean checkout with
+the locked limits, where ``build/release-1.1`` holds release 1.1's copies,
+netlists and layout as that ``make signoff`` built them (their copies were
+checked equal to a fresh patch of the tree). The command is the recipe of
+``make signoff-1.1 SIGNOFF_FLAGS=--record``; the Makefile of that commit did
+not yet pass the flags. It took 40 minutes::
+
+    PASS  frozen       6 of 6 items passed, 557 s
+    PASS  ir           2 of 2 items passed, 1569 s
+    figures: ... synth_cells=59314 ... power_mw=170.73 period_ns=0.727
+    setup_slack_ns=0.014202 hold_slack_ns=0.004377 ...
+    SIGNOFF PASS release-1.1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record check had nothing to compare, because ``runs/signoff.csv`` held
+no ``release-1.1`` rows; the run wrote its 22 figures there, and those rows
+are committed, so a later run of the configuration is held to them.
+Setup (+14.2 ps at SS) and hold (+4.4 ps at FF) equal signoff-7's figures of
+the same layout.
