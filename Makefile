@@ -79,8 +79,8 @@ check-views: views
 # Each gated register group's clock arrival against its clock's ungated
 # registers, also shown failing on bad tables
 check-gates: final-report
-	$(PYTHON) flow/check_gates.py --arrivals $(LAYOUT_DIR)/reports/final_gates.tsv
-	$(PYTHON) tests/gates_bad/run.py --arrivals $(LAYOUT_DIR)/reports/final_gates.tsv
+	$(PYTHON) flow/check_gates.py --arrivals $(LAYOUT_DIR)/reports/final_gates.tsv --netlist $(LAYOUT_DIR)/final.v
+	$(PYTHON) tests/gates_bad/run.py --arrivals $(LAYOUT_DIR)/reports/final_gates.tsv --netlist $(LAYOUT_DIR)/final.v
 
 # Shift through every chain of the final netlist
 scan-shift: finish

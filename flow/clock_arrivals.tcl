@@ -102,19 +102,26 @@ proc clock_source {pin} {
     }
 }
 
-# Write the mean arrival of each gated group against its clock's ungated registers
-# A row a gate and corner, with the gate's own clock pin arrival, for the
-# enable budgets.
+# Write the mean arrival of each gated group against its clock's registers
+# A row a gate and corner, with the gate's own clock pin arrival for the
+# enable budgets, the mean of every register of the clock (the reference of
+# the port budgets), that of its ungated registers and that of the macros. A
+# register whose clock leads to no port gets a row of its own, which the
+# check fails.
 proc write_gate_arrivals {path corners} {
     set groups {}
     foreach pin [all_registers -clock_pins -edge_triggered] {
         lassign [clock_source $pin] gate port
-        if {$port eq ""} continue
+        if {$port eq ""} { set port unresolved; set gate [get_full_name $pin] }
         dict lappend groups [list $port $gate] $pin
     }
+    set macros [macro_clock_pins]
     set channel [open $path w]
-    puts $channel "clock\tgate\tregisters\tcorner\tgate_clock_ps\tmean_ps\tungated_mean_ps\toffset_ps\tlane_registers"
+    puts $channel [join {clock gate registers corner gate_clock_ps mean_ps ungated_mean_ps clock_mean_ps
+        macro_mean_ps offset_ps macro_offset_ps lane_registers} \t]
     foreach corner $corners {
+        set sums {}
+        set counts {}
         set means {}
         dict for {key pins} $groups {
             set sum 0.0
@@ -126,17 +133,24 @@ proc write_gate_arrivals {path corners} {
                 incr count
             }
             dict set means $key [expr {$count ? $sum / $count : ""}]
+            dict incr counts [lindex $key 0] $count
+            dict set sums [lindex $key 0] [expr {([dict exists $sums [lindex $key 0]] ? [dict get $sums [lindex $key 0]] : 0.0) + $sum}]
         }
+        set macro_sum 0.0
+        foreach pin $macros { set macro_sum [expr {$macro_sum + [clock_arrival $pin $corner]}] }
+        set macro_mean [expr {[llength $macros] ? $macro_sum / [llength $macros] : ""}]
         dict for {key pins} $groups {
             lassign $key port gate
             if {$gate eq ""} continue
-            set reference [expr {[dict exists $means [list $port ""]] ? [dict get $means [list $port ""]] : ""}]
+            set ungated [expr {[dict exists $means [list $port ""]] ? [dict get $means [list $port ""]] : ""}]
+            set clock_mean [expr {[dict exists $counts $port] && [dict get $counts $port] ? [dict get $sums $port] / [dict get $counts $port] : ""}]
             set mean [dict get $means $key]
             set gate_pin [get_pins -quiet $gate/CLK]
             set gate_arrival [expr {[llength $gate_pin] ? [clock_arrival $gate_pin $corner] : ""}]
-            set offset [expr {$mean ne "" && $reference ne "" ? $mean - $reference : ""}]
+            set offset [expr {$mean ne "" && $clock_mean ne "" ? $mean - $clock_mean : ""}]
+            set macro_offset [expr {$port eq "clk" && $mean ne "" && $macro_mean ne "" ? $mean - $macro_mean : ""}]
             set lanes [llength [lsearch -all -glob [lmap pin $pins { get_full_name $pin }] $::lane_pattern]]
-            set values [lmap value [list $gate_arrival $mean $reference $offset] {
+            set values [lmap value [list $gate_arrival $mean $ungated $clock_mean [expr {$port eq "clk" ? $macro_mean : ""}] $offset $macro_offset] {
                 expr {$value eq "" ? "" : [format %.1f $value]}
             }]
             puts $channel [join [list $port $gate [llength $pins] $corner {*}$values $lanes] \t]
