@@ -1327,7 +1327,13 @@ the stream), and the tree's leaves add about 0.45 uW for each register they
 clock. The builder's registers draw as much while the builder is idle
 (1.89 uW in the stream window), because its key and hash registers load on
 every edge. The goal of release 1.3 is at most 85% of release 1.2's
-standard-cell power over the run, 28.64 mW.
+standard-cell power over the run, 28.64 mW, and no more leakage at TT than
+release 1.2's 2.481 mW. Both are goals of ``signoff/ogp.toml`` on the
+command's own figures (``power_mw - macro_power_mw`` and
+``leakage_power_mw``). The stream window's standard-cell power and the
+leakage at SS, 0.63 V and 100 C are figures of the project's own
+(``make power``), with release 1.2's beside them, and the SS leakage may not
+rise. These are the figures of a serial workload.
 
 Clock gates
 -----------
@@ -1335,9 +1341,16 @@ Clock gates
 Every gate is an ``ogp_clock_gate`` (the kit's ICG) with ``scan_en`` on its
 test enable, so that every chain shifts on an open clock. A group gate uses
 the load condition that the RTL already has. A unit gate closes while its
-unit is idle, where the idle condition is made from registers and no gated
-register takes a new value while it holds (run enable-duty-1 saw none at any
-idle edge). A register with a synchronous reset takes the reset in its gate's
+unit is idle, where the idle condition is made from registers and no control
+or enabled register behind it takes a new value while it holds (run
+enable-duty-1 saw none at any idle edge). Registers that release 1.2 loads on
+every edge (the builder's keys and hash rounds, the lanes' return registers)
+keep their last value instead, which is read only beside a valid that is low
+while the unit is idle. The proof of no function change is therefore a
+lock-step run, not the equivalence check, whose reference is the gated RTL:
+``make compare-ports`` runs release 1.2's and release 1.3's RTL side by side
+on all twelve testbench runs in four states and compares every output after
+every ``clk`` and ``hclk`` edge. It does not compare the macros' pins. A register with a synchronous reset takes the reset in its gate's
 enable (enable = load or reset), so that it resets while otherwise gated. The
 context output registers (``ctx_data``, ``ctx_mask``, ``ctx_last``) stay
 ungated, so that the outputs are those of release 1.2 in every cycle, valid
@@ -1434,15 +1447,28 @@ whole builder, about 8.7 mW.
 
 Each gate's clock pin sits ahead of its registers in the tree, so its enable
 has less than a period. The budget of an enable path is
-727 - 25 - (t_registers - t_gate) - t_setup ps, where 25 ps is the setup
-uncertainty, t_registers - t_gate the gate's own depth in the tree at SS and
-t_setup the gate's setup time. In release 1.2's tree a 335-flop gate sits
-73 ps ahead of its registers at SS, which leaves about 610 ps from the
-launching register's clock. A unit gate of 2,000 to 3,300 registers sits one
-or two levels higher, about 100 to 130 ps, and keeps about 550 ps. The
-enables come from registers through a few gates, so every gating check is
-expected to close at SS. The final report writes each gate's depth
-(``final_gates.tsv``), and sign-off times each gating check in both modes.
+727 - 25 - 1.05 (t_registers - t_gate) - t_setup ps, where 25 ps is the
+setup uncertainty, t_registers - t_gate the gate's own depth in the tree at
+SS with the 5% late derate, and t_setup the gate's setup time. In release
+1.2's tree a 335-flop gate sits 73 ps ahead of its registers at SS, which
+leaves about 600 ps from the launching register's clock. At about 36 ps a
+level, a unit gate of 2,000 to 3,300 registers (about 165 leaves) sits 140 to
+180 ps deep and keeps about 480 to 520 ps. Every enable is made from
+registers, none from a port, so every gating check is expected to close at
+SS. The tree stage and the final report write each gate's depth
+(``clock_tree_gates.tsv``, ``final_gates.tsv``), and sign-off times each
+gating check in the functional mode. In the shift mode ``scan_en`` holds
+every gate open, so what is timed there is the shift paths of the gated
+registers.
+
+``scan_en`` also reaches each gate's test enable. The flow leaves it free
+with 290 ps outside the block, so each test enable has about
+727 - 290 - 25 - depth - t_setup ps, about 250 ps for a unit gate, against
+some 400 ps that ``scan_en`` took through its buffer tree to the furthest
+flops of release 1.2. The test enables must be driven from the upper levels
+of that tree; the placement and route reports show whether they are, and
+sign-off does not time them, because it holds ``scan_en`` constant in both
+modes.
 
 Clock tree through the gates
 ----------------------------
@@ -1450,16 +1476,30 @@ Clock tree through the gates
 The tree builder balances the branches behind each gate against the rest of
 its tree. In release 1.2's tree stage the six gated groups lie within 3.0 ps
 of their clock's ungated registers at SS and FF. Every gated group's mean
-arrival must lie within 36 ps of its clock's ungated registers at SS and at
-FF, and within 15 ps where it holds lane flops, which are the macros'
-reference for the bank paths. 36 ps is 5% of the period, which the tree's
-own skew limit (30 ps) and its routing reserve already take. A group within
-it moves the paths that enter or leave it by no more than the tree's own
-skew, and setup and hold of those paths are then judged by sign-off. The
+arrival must lie within 36 ps of the mean of all its clock's registers at SS
+and at FF, which is the reference that the port budgets follow
+(``at_mean_arrival`` in the constraints), and within 15 ps where it holds
+lane flops, which are the macros' reference for the bank paths. The groups
+that write or read the macros (builder, motion compensation, staging, tile
+control and the lookup side) must also lie within 15 ps of the macros' mean,
+because a bank or staging write path has 47.5 ps of setup and 14.1 ps of
+hold (est.), which two bounds of 36 ps in a row could take. 36 ps is 5% of
+the period, which the tree's own skew limit (30 ps) and its routing reserve
+already take. A group within it moves the paths that enter or leave it by no
+more than the tree's own skew, and setup and hold of those paths are then
+judged by sign-off. The
 tree stage and the final report write every gate's offsets, and
-``make check-gates`` fails on a group over its bound. Should a group miss it,
+``make check-gates`` fails on a group over a bound, on a gate of the
+netlist without a group and on a register whose clock leads to no port. Should a group miss it,
 the gate is copied down to the leaves by the tree builder or given a
 latency by buffers on its gated net.
+
+Each macro keeps a leaf of its own on the ungated tree, because the banks
+are written while the lookup side sleeps and the staging macros are read
+while motion compensation sleeps. With most registers behind gates, the
+nearest ungated leaf can lie far from a macro, and the macro check
+(``flow/check_clock.py``, within 15 ps of the lane flops at SS and FF) shows
+whether the leaf buffer still lands in time.
 
 The tree keeps release 1.2's cells and settings: LVT buffers give the
 shortest insertion, on which every port budget rests, and the sizes are the

@@ -104,3 +104,16 @@ reason = "the slave always answers OKAY"
 start = "build/release-1.2/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.3 is laid out again by the whole flow inside release 1.2's outline, core and pins"
+
+# Power goals of release 1.3 on the locked workload
+# Release 1.2 drew 33.697 mW in its standard cells and 2.4806 mW of leakage
+# at TT (signoff-11). The goal keeps 85% of the first and no more of the
+# second.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.642
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 2.4806
