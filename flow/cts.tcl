@@ -76,6 +76,7 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 # the same net and stands at the macro's clock pin, so the macro sits at the
 # depth of the flops with a short wire.
 set macro_buffers {}
+set macro_parents {}
 foreach pin $macro_pins old_net $macro_nets {
     set root [clock_root $old_net]
     set iterm [sta::sta_to_db_pin $pin]
@@ -95,6 +96,13 @@ foreach pin $macro_pins old_net $macro_nets {
     set parent [[lindex [lmap input [[$best getInst] getITerms] {
         expr {[$input isInputSignal] ? $input : [continue]}
     }] 0] getNet]
+    set upper $parent
+    if {[set driver [net_driver $parent]] ne "" && [is_buffer [$driver getInst]]} {
+        set upper [[lindex [lmap input [[$driver getInst] getITerms] {
+            expr {[$input isInputSignal] ? $input : [continue]}
+        }] 0] getNet]
+    }
+    lappend macro_parents [list $parent $upper]
 
     # Build the buffer in the database
     # insert_buffer refuses the loads of a built clock net, so the cell and
@@ -119,28 +127,50 @@ global_connect
 # Size the macro buffers to the lane flops
 # Every size is tried on all macro buffers at once. Each macro keeps the size
 # whose larger offset from the lane flops' mean arrival, at SS or FF, is the
-# smaller.
+# smaller. From release 1.3 on most leaves stand behind clock gates, so the
+# nearest ungated leaf can lie far from a macro and its wire makes the macro
+# late; each buffer may then also hang one level up the tree.
 set lanes [lane_clock_pins]
 set offset {}
-foreach cell $cts_buffers {
-    foreach buffer $macro_buffers { replace_cell $buffer $cell }
-    estimate_parasitics -placement
-    foreach corner {ss ff} {
-        set lane_mean [lane_mean_arrival $lanes $corner]
-        foreach pin $macro_pins {
-            set gap [expr {abs([clock_arrival $pin $corner] - $lane_mean)}]
-            dict set offset [get_full_name $pin] $cell [expr {
-                [dict exists $offset [get_full_name $pin] $cell] ?
-                max($gap, [dict get $offset [get_full_name $pin] $cell]) : $gap}]
+set levels [expr {$release eq "1.3" ? {0 1} : {0}}]
+foreach level $levels {
+    foreach buffer $macro_buffers parents $macro_parents {
+        if {[llength $levels] == 1} break
+        set input [lindex [lmap iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }] 0]
+        $input disconnect
+        $input connect [lindex $parents $level]
+    }
+    foreach cell $cts_buffers {
+        foreach buffer $macro_buffers { replace_cell $buffer $cell }
+        estimate_parasitics -placement
+        foreach corner {ss ff} {
+            set lane_mean [lane_mean_arrival $lanes $corner]
+            foreach pin $macro_pins {
+                set gap [expr {abs([clock_arrival $pin $corner] - $lane_mean)}]
+                set key [list $level $cell]
+                dict set offset [get_full_name $pin] $key [expr {
+                    [dict exists $offset [get_full_name $pin] $key] ?
+                    max($gap, [dict get $offset [get_full_name $pin] $key]) : $gap}]
+            }
         }
     }
 }
-foreach pin $macro_pins buffer $macro_buffers {
+foreach pin $macro_pins buffer $macro_buffers parents $macro_parents {
     set best ""
-    dict for {cell value} [dict get $offset [get_full_name $pin]] {
-        if {$best eq "" || $value < [dict get $offset [get_full_name $pin] $best]} { set best $cell }
+    dict for {key value} [dict get $offset [get_full_name $pin]] {
+        if {$best eq "" || $value < [dict get $offset [get_full_name $pin] $best]} { set best $key }
     }
-    replace_cell $buffer $best
+    lassign $best level cell
+    if {[llength $levels] > 1} {
+        set input [lindex [lmap iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }] 0]
+        $input disconnect
+        $input connect [lindex $parents $level]
+    }
+    replace_cell $buffer $cell
 }
 set_dont_touch $macro_buffers
 estimate_parasitics -placement

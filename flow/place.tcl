@@ -24,6 +24,35 @@ file delete $layout_dir/place_spares.tsv
 if {$spare_cells} { source $flow_dir/spares.tcl }
 estimate_parasitics -placement
 
+# Give the clock gates' test enables a net of their own
+# A gate's clock pin sits ahead of its registers in the tree, so its test
+# enable has less time than a flop's scan enable, and on the flops' buffer
+# tree it would hang at any depth. Release 1.3 feeds the gates from one
+# buffer on scan_en, which repair then buffers apart from the flops.
+if {$release eq "1.3"} {
+    set block [ord::get_db_block]
+    set scan_en_net [$block findNet scan_en]
+    set gate_net [odb::dbNet_create $block scan_en_gates]
+    set gate_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_enable_buffer] scan_en_gates_buffer]
+    [$gate_buffer findITerm A] connect $scan_en_net
+    [$gate_buffer findITerm Y] connect $gate_net
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set enable [$inst findITerm SE]
+        if {[$enable getNet] ne $scan_en_net} { error "place: [$inst getName] takes its test enable from another net" }
+        $enable disconnect
+        $enable connect $gate_net
+        incr gates
+    }
+    set box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+    $gate_buffer setLocation [$box xMin] [$box yMin]
+    $gate_buffer setPlacementStatus PLACED
+    detailed_placement
+    global_connect
+    puts "place: $gates clock gate test enables on a net of their own"
+}
+
 # Buffer the ports and repair slew, load and fanout
 # The scan_en net reaches every scan flop, so this is also where it gets
 # its buffer tree.

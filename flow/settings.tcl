@@ -80,6 +80,7 @@ set scan_chain_bus 15
 set sync_first_stage {(sync_stage1|reset_n_stage1)}
 set scan_buffer BUFx2_ASAP7_75t_L
 set buffer_cell BUFx2_ASAP7_75t_L
+set gate_enable_buffer BUFx4_ASAP7_75t_L
 
 # Placement
 set place_density 0.70
