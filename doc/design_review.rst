@@ -576,3 +576,150 @@ the bounds that the constraints of release 1.2 put on the reset paths.
        release-timing`` (signoff-11: +297.4 ps and +1,761.7 ps at SS). No
        test measures a reset in mid-traffic at the edge level, because
        every testbench run, gate-level ones included, runs without delays.
+
+The power plan of release 1.3 was read before it was issued (points C1 to
+C4), and again, with the clock gates on a branch, by a reviewer with no
+part in it, who worked the cases below from the repository (points P1 to
+P13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Point
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A gated group that the tree clocks 100 ps early would cut setup on its
+       ungated fan-in, hold on its fan-out and the chains, the macro clock
+       bound and every port budget.
+     - serious
+     - Every gated group's mean arrival is held to its clock's registers at
+       SS and FF (36 ps, 15 ps for lane flops and for groups on macro
+       paths), and each gate's depth gives its enable budget.
+     - ``make check-gates`` on the tree stage and the final layout;
+       sign-off timing
+   * - C2
+     - The serial workload averages a build phase and a short stream phase,
+       so whole-run duties would rank every lookup group as holding.
+     - serious
+     - Gates are chosen on their duty while their unit works; the stream
+       window is measured apart; the flops' clock-pin power comes from a
+       second analysis with data held; duties come from the enables.
+     - ``runs/power.rst``, ``runs/enable_duty.rst``,
+       ``signoff/ogp_stream.toml``
+   * - C3
+     - A goal on a figure that the command does not measure, or a pending
+       row under which nothing fails, would make the run fail.
+     - serious
+     - The goals are on ``power_mw - macro_power_mw`` and
+       ``leakage_power_mw``; the stream window and SS leakage are project
+       figures; mutant survivors within the bars go to the verification
+       notes.
+     - The sign-off runs of the release
+   * - C4
+     - The frozen start of 1.3 is release 1.2's layout, releases share the
+       tree script, 1.1's patch applied to the root tree, and the record
+       of 1.1 held no rows.
+     - serious
+     - ``make signoff`` builds 1.2 from ``eco/release-1.2.patch`` and signs
+       off 1.3; every 1.3 change is switched by ``RELEASE``; 1.1's and
+       1.0's patches apply to 1.2's copy; ``make older-releases`` compares
+       all three with their SHA-256; signoff-1.1-1 recorded 1.1's rows.
+     - relchain-1 to relchain-3, signoff-1.1-1
+   * - P1
+     - The builder and motion compensation groups write the macros. At
+       36 ps from the mean plus 15 ps for the macros and 15 ps for the
+       lanes, a bank write (47.5 ps setup, 14.1 ps hold, est.) could lose
+       66 ps.
+     - serious
+     - Groups on macro paths are held within 15 ps of the macros' mean.
+     - ``make check-gates``, ``make paths``
+   * - P2
+     - With the lanes behind the lookup gate, the nearest ungated leaf lies
+       80 to 130 um from the banks, and a macro buffer copied from it comes
+       late.
+     - serious
+     - From release 1.3 a macro buffer may hang one level up the tree, and
+       the size and level with the smaller offset are kept.
+     - ``flow/check_clock.py`` at the tree stage and on the final layout
+   * - P3
+     - The port budgets follow the mean of all of a clock's registers, and
+       most registers are now gated.
+     - serious
+     - The gate check's reference is that mean.
+     - ``make check-gates``; sign-off's port skew
+   * - P4
+     - The plan's enables for the two skid buffers held a port term
+       (``node_valid``, ``ctx_ready``).
+     - moderate
+     - Every enable is made from registers, and the port term stays in the
+       register's own load.
+     - The RTL (gates-1); sign-off timing of the gating checks
+   * - P5
+     - ``scan_en`` reaches the gates' test enables, which the flow times
+       against each gate's early clock; on the flops' tree a test enable
+       hangs at any depth.
+     - moderate
+     - The test enables get a net of their own from one buffer on
+       ``scan_en``. The first 1.3 placement showed the fault: the lookup
+       gate's test enable missed by 50 ps and stalled setup repair.
+     - The placement and tree stage reports
+   * - P6
+     - In shift mode ``scan_en`` holds the gates open, and OpenSTA passes no
+       edge through a gate whose test enable is 1, so the flow's shift
+       reports and views lose the gated registers.
+     - moderate
+     - What shift mode must time is the gated registers' shift paths,
+       which sign-off times; the project's shift views are judged by
+       ``make check-views``.
+     - ``make paths``, ``make check-views``, sign-off shift timing
+   * - P7
+     - Chains are stitched before the tree, so neighbours on a chain can lie
+       in different groups.
+     - moderate
+     - The flow leaves ``scan_en`` free, so shift hold between groups is
+       repaired, and the gate bounds cap the offset between groups.
+     - Sign-off shift hold, ``make scan-shift``
+   * - P8
+     - The unit gates hold registers that release 1.2 loads at every edge,
+       so internal state differs, and equivalence, whose reference is the
+       gated RTL, cannot show that no output changes.
+     - serious
+     - A lock-step run of both releases' RTL compares every output after
+       every edge of all twelve testbench runs in four states.
+     - ``make compare-ports`` (gates-1: 100,755 clk edges, all equal); the
+       macros' pins are not compared
+   * - P9
+     - The recovery stage judged timing before rerouting the resized cells'
+       nets, and checked no electrical limit.
+     - moderate
+     - The recovered layout is extracted and held to the floors by
+       ``flow/check_recovery.py``; the stage fails on any added slew,
+       capacitance or fanout violation.
+     - The recovery stage and its extraction in every 1.3 build
+   * - P10
+     - Release 1.2 had neither a switch nor a record of its bytes.
+     - serious
+     - As C4, and the recovery stage runs for release 1.3 only.
+     - ``make release-1.2-checksums``, ``make older-releases``
+   * - P11
+     - The gate check passed a vanished gate and dropped registers whose
+       clock it could not trace.
+     - moderate
+     - Every clock gate of the netlist must have a group, and a register
+       whose clock leads to no port fails.
+     - ``tests/gates_bad``
+   * - P12
+     - The enable budgets left out the derate and took too shallow a depth
+       for the unit gates.
+     - minor
+     - The budget takes the 5% derate and the depth from the tree stage.
+     - The gate tables of the tree stage and the final report
+   * - P13
+     - The power goal needed a defined figure and check.
+     - minor
+     - Goals in ``signoff/ogp.toml``; project figures by ``make power``.
+     - The sign-off runs of the release
