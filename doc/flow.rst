@@ -37,10 +37,14 @@ Target                 Script                         Writes
 ``eco``                ``flow/eco.tcl`` (1.0),        ``eco.odb``, ``eco_before.*``, ``eco.figures``
                        ``flow/functional_eco.tcl``    (1.0); ``eco.odb``, ``eco_changes.txt``,
                        (1.1)                          ``eco.figures`` (1.1)
+(extraction)           ``flow/extract.tcl``           ``eco_rcx.spef``, ``eco_rcx.figures`` (1.3)
+``recover``            ``flow/recover.tcl``,          ``recover.odb``, ``recover_changes.tsv``,
+                       ``flow/check_recovery.py``     ``recover.figures``, ``recover_rcx.*`` (1.3)
 ``finish``             ``flow/finish.tcl``            ``final.odb``, ``final.gds``, ``final.v``,
                                                       ``ogp.v``, ``ogp_power.v``, ``ogp.lef``
 (extraction)           ``flow/extract.tcl``           ``build/views/ogp.spef``, ``final_rcx.figures``
-``final-report``       ``flow/final_report.tcl``      ``final.figures``, ``final_arrivals.tsv``
+``final-report``       ``flow/final_report.tcl``      ``final.figures``, ``final_arrivals.tsv``,
+                                                      ``final_gates.tsv``
 ``views``              ``flow/view_sdc.tcl``,         ``ogp_func.sdc``, ``ogp_shift.sdc``, and
                        ``flow/timing_model.tcl``      ``ogp_MODE_CORNER.lib`` for both modes at
                                                       SS, TT and FF
@@ -334,6 +338,42 @@ the earlier stages do, and legalizes. It then compares every instance's
 cell, location, orientation and nets with those before the repair, removes
 the wires of the nets that changed and of no others, refills the rows and
 routes those nets again.
+
+Recovery stage
+==============
+
+From release 1.3 on, ``flow/recover.tcl`` runs between the ECO stage and the
+finish (``RECOVERY=0`` leaves it out, and releases 1.0 to 1.2 never run it).
+It reads the ECO database with the OpenRCX SPEF of ``eco.def`` and changes
+cells in three passes: LVT and SLVT cells to RVT, SLVT cells that could not
+take RVT to LVT, and then each cell to the next smaller drive of its family
+and threshold, no wider than before, at the same origin
+(``RECOVERY_SIZES=0`` leaves the last pass out). A threshold keeps the
+footprint, so no wire moves; the nets of a resized cell are routed again.
+
+A cell may change only if its setup slack at SS is at least 20 ps and its
+hold slack at FF at least the hold margin (5 ps), through every one of its
+pins, before and after the change. The floor of 20 ps is the margin of the
+clock tree stage (15 ps) and that of the global route (5 ps) together: a
+path that the recovery slows keeps the slack that those stages held back
+for what the routes could still cost, which covers the reroute of the
+resized cells' nets and a later metal-only change on the spares. Paths
+under the floor keep every cell, so the block's worst slack never falls.
+Spares, macros, the clock network, registers (whose clock pins load the
+tree's leaves), port buffers, ties, delay cells and physical cells keep
+their masters.
+
+Cells change in batches of 1,000 from the most slack down. A changed cell of
+the batch that falls under a floor steps back. If a cell changed earlier
+falls under one, or the block's worst setup or hold slack falls under its
+own floor (20 ps and 5 ps, or the ECO layout's slack where that is lower),
+the batch steps back and is tried again in halves. The stage fails if the
+worst slack falls or a slew, capacitance or fanout violation is added, and
+logs every change in ``recover_changes.tsv``. The recovered layout is then
+extracted, and ``flow/check_recovery.py`` holds its slack to the same
+floors with no router violation, before the finish reads it. Every check
+of the later stages (spares, router, setup and hold of the final layout)
+runs on it as on the ECO database.
 
 Releases
 ========
