@@ -40,7 +40,7 @@ if {$release eq "1.3"} {
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set enable [$inst findITerm SE]
-        if {[$enable getNet] ne $scan_en_net} { error "place: [$inst getName] takes its test enable from another net" }
+        if {[$enable getNet] eq "NULL"} { error "place: [$inst getName] has no test enable" }
         $enable disconnect
         $enable connect $gate_net
         incr gates
