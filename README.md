@@ -21,12 +21,33 @@ figure, cause and every attempt.
 ## Release 1.3
 
 Release 1.3 is the release now in work, and `make` builds it in `build/`.
-It will add clock gates to the RTL, change the clock tree and add a recovery
-stage after routing, laid out again by the whole flow inside release 1.2's
-outline, core and pins. None of these changes has landed yet, so today
-release 1.3 builds the same files as release 1.2. `make signoff` signs it
-off with a `[frozen]` table whose start is release 1.2's final DEF, which
-it rebuilds in `build/release-1.2` and holds to its recorded SHA-256 first.
+It recovers power from release 1.2 without a change of function or
+boundary. It is not released and not signed off: no whole sign-off run has
+been made of it yet, and release 1.2 stays the signed-off release.
+
+What has landed:
+
+- 37 new clock gates in the RTL (43 in all), on register groups chosen by
+  their enable duty while their unit works and on whole units while they
+  are idle (builder, lookup side, motion compensation); every output is
+  equal to release 1.2's after every edge of all twelve testbench runs
+  (`make compare-ports`), with the locked testbench, mutants and coverage
+  as before (run gates-1, `runs/clock_gates.rst`).
+- A recovery stage after routing (`flow/recover.tcl`): thresholds raised
+  and drives reduced where 20 ps of setup and the hold margin stay, checked
+  again on its own extraction (`doc/flow.rst`, Recovery stage).
+- The clock gates' test enables on a net of their own, macro leaf buffers
+  that may hang one level up the tree, and a per-gate arrival check
+  (`make check-gates`).
+- Release 1.2's baseline power in both windows of the serial workload
+  (`runs/power.rst`), the plan (`doc/plan.rst`, section Power) and its
+  review (`doc/design_review.rst`).
+
+`make signoff` signs release 1.3 off with a `[frozen]` table whose start is
+release 1.2's final DEF, which it rebuilds in `build/release-1.2` and holds
+to its recorded SHA-256 first. The power goals of release 1.3 (standard-cell
+power at most 28.642 mW, 85% of release 1.2's, and TT leakage no more than
+2.4806 mW) stand in `signoff/ogp.toml`.
 
 ## Building each release
 
