@@ -30,7 +30,7 @@ if {![llength $macro_pins]} { error "cts: no macro clock pin found" }
 # Build the trees
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 30
+    -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew $cts_max_skew
 
 # Return to the signal estimate model
 # The clock value above replaces any estimate settings read with the table.
@@ -125,23 +125,46 @@ foreach pin $macro_pins old_net $macro_nets {
 global_connect
 
 # Size the macro buffers to the lane flops
-# Every size is tried on all macro buffers at once. Each macro keeps the size
-# whose larger offset from the lane flops' mean arrival, at SS or FF, is the
-# smaller. From release 1.3 on most leaves stand behind clock gates, so the
-# nearest ungated leaf can lie far from a macro and its wire makes the macro
-# late; each buffer may then also hang one level up the tree.
+# Each macro keeps the size whose larger offset from the lane flops' mean
+# arrival, at SS or FF, is the smaller. Up to release 1.2 every size is
+# tried on all macro buffers at once. From release 1.3 on most leaves stand
+# behind clock gates, so the nearest ungated leaf can lie far from a macro
+# and its wire makes the macro late; each buffer may then also hang one level
+# up the tree.
 set lanes [lane_clock_pins]
-set offset {}
-set levels [expr {$release eq "1.3" ? {0 1} : {0}}]
-foreach level $levels {
-    foreach buffer $macro_buffers parents $macro_parents {
-        if {[llength $levels] == 1} break
+if {$release eq "1.3"} {
+    # Take the macros one at a time, each with every level and size, and
+    # keep the best before the next, since buffers that share a net move
+    # each other's arrival.
+    foreach pin $macro_pins buffer $macro_buffers parents $macro_parents {
         set input [lindex [lmap iterm [[sta::sta_to_db_inst $buffer] getITerms] {
             expr {[$iterm isInputSignal] ? $iterm : [continue]}
         }] 0]
+        set best ""
+        set best_gap 0
+        foreach level {0 1} {
+            $input disconnect
+            $input connect [lindex $parents $level]
+            foreach cell $cts_buffers {
+                replace_cell $buffer $cell
+                estimate_parasitics -placement
+                set gap 0
+                foreach corner {ss ff} {
+                    set gap [expr {max($gap, abs([clock_arrival $pin $corner] - [lane_mean_arrival $lanes $corner]))}]
+                }
+                if {$best eq "" || $gap < $best_gap} {
+                    set best [list $level $cell]
+                    set best_gap $gap
+                }
+            }
+        }
+        lassign $best level cell
         $input disconnect
         $input connect [lindex $parents $level]
+        replace_cell $buffer $cell
     }
+} else {
+    set offset {}
     foreach cell $cts_buffers {
         foreach buffer $macro_buffers { replace_cell $buffer $cell }
         estimate_parasitics -placement
@@ -149,28 +172,19 @@ foreach level $levels {
             set lane_mean [lane_mean_arrival $lanes $corner]
             foreach pin $macro_pins {
                 set gap [expr {abs([clock_arrival $pin $corner] - $lane_mean)}]
-                set key [list $level $cell]
-                dict set offset [get_full_name $pin] $key [expr {
-                    [dict exists $offset [get_full_name $pin] $key] ?
-                    max($gap, [dict get $offset [get_full_name $pin] $key]) : $gap}]
+                dict set offset [get_full_name $pin] $cell [expr {
+                    [dict exists $offset [get_full_name $pin] $cell] ?
+                    max($gap, [dict get $offset [get_full_name $pin] $cell]) : $gap}]
             }
         }
     }
-}
-foreach pin $macro_pins buffer $macro_buffers parents $macro_parents {
-    set best ""
-    dict for {key value} [dict get $offset [get_full_name $pin]] {
-        if {$best eq "" || $value < [dict get $offset [get_full_name $pin] $best]} { set best $key }
+    foreach pin $macro_pins buffer $macro_buffers {
+        set best ""
+        dict for {cell value} [dict get $offset [get_full_name $pin]] {
+            if {$best eq "" || $value < [dict get $offset [get_full_name $pin] $best]} { set best $cell }
+        }
+        replace_cell $buffer $best
     }
-    lassign $best level cell
-    if {[llength $levels] > 1} {
-        set input [lindex [lmap iterm [[sta::sta_to_db_inst $buffer] getITerms] {
-            expr {[$iterm isInputSignal] ? $iterm : [continue]}
-        }] 0]
-        $input disconnect
-        $input connect [lindex $parents $level]
-    }
-    replace_cell $buffer $cell
 }
 set_dont_touch $macro_buffers
 estimate_parasitics -placement

@@ -85,6 +85,12 @@ set gate_enable_buffer BUFx4_ASAP7_75t_L
 # Placement
 set place_density 0.70
 
+# Clock tree
+# A limit of 15 ps brought release 1.3's tree to 9.1 ps of skew, but 20 ps
+# later, which took that time from every scan_en path, whose input delay
+# follows the tree's mean while its bound does not.
+set cts_max_skew 30
+
 # Spare cells
 # SPARE_CELLS=0 leaves them out, which rebuilds release 1.0 as released.
 set spare_cells [expr {[info exists ::env(SPARE_CELLS)] ? $::env(SPARE_CELLS) : 1}]
