@@ -171,8 +171,8 @@ layer-moves: route
 		| tee $(LAYOUT_DIR)/reports/layer_moves.txt
 
 # Continuous integration
-ci: bench mutants coverage four-state four-state-bench power-up early check-floorplan check-spares check-flow scan-shift \
-	equiv equiv-final
+ci: bench mutants coverage four-state four-state-bench power-up early check-floorplan check-spares check-flow check-gates \
+	scan-shift equiv equiv-final
 
 test: ci
 
@@ -241,7 +241,7 @@ release-timing: release-1.2 $(VIEW_DIR)/$(TOP).spef
 SIGNOFF_FLAGS ?=
 
 signoff: release-1.2-checksums views final-picture spares-picture check-spares check-gates release-timing \
-	scan-shift four-state four-state-bench power-up paths
+	scan-shift four-state four-state-bench power-up compare-ports paths
 	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a figure or the sign-off run failed, see above"; fi; exit $$status
