@@ -74,11 +74,12 @@ puts "recover: [llength $candidates] cells may change, $kept on the clock networ
 
 # Try a list of changes, each an instance and its new master
 # Changed cells of the list that fall under a floor step back. If a cell
-# changed earlier falls under one, or the block's worst slack falls under
-# its own, the list steps back whole and is tried again in halves.
+# changed earlier falls under one, the block's worst slack falls under its
+# own, or a slew, capacitance or fanout violation is added, the list steps
+# back whole and is tried again in halves.
 set changed {}
 proc try_changes {items} {
-    global changed block db setup_floor hold_floor
+    global changed block db setup_floor hold_floor electrical_before
     set previous {}
     foreach item $items {
         lassign $item inst target
@@ -98,6 +99,9 @@ proc try_changes {items} {
     }]]
     set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
     set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+    foreach before $electrical_before now [electrical_violations] {
+        if {$now > $before} { incr broken }
+    }
     if {!$broken && $setup >= $setup_floor && $hold >= $hold_floor} {
         dict for {name master} $previous {
             if {![dict exists $changed $name]} { dict set changed $name $master }

@@ -1,0 +1,80 @@
+=====================
+Release 1.3 layout
+=====================
+
+Release 1.3 is release 1.2's function with 43 clock gates (37 new), laid
+out again by the whole flow inside release 1.2's outline, core and pins, with
+a recovery stage after routing. Each trial below started from an empty
+layout folder or from the stage named, at 8 threads.
+
+Recovery on release 1.2 (recover-1)
+===================================
+
+The recovery stage was first run on release 1.2's ECO database and route
+extraction (signoff-11's build of ``3c81358``), in a folder of its own.
+Swapping every candidate at once and stepping back what broke the floor
+left only 2,308 changes, because nearly every path then broke it; batches
+of 1,000 from the most slack down kept 10,748. Registers were taken off the
+candidates after a first run lowered the worst hold slack from +3.5 to
++3.4 ps: an RVT flop loads its leaf of the tree differently and moves that
+leaf's arrival. With downsizing (commit ``6f2b141``)::
+
+    recover: LVT and SLVT to RVT: 8601 of 18926 cells changed
+    recover: SLVT to LVT: 2142 of 4905 cells changed
+    recover: smaller drive: 17482 of 23133 cells changed
+    recover: slack 13.2 ps setup at SS, 3.5 ps hold at FF
+    recover: 17482 cells resized, 35402 nets unrouted
+    recover: 0 router violations
+
+That run judged timing only before the reroute, and counted no slew
+violation; both checks were added after the plan's review (points P9).
+
+First layout (release-1.3-1)
+============================
+
+The first layout of the gated RTL (commit ``8bc734e``) was stopped at
+routing. Placement repair ended at +5.2 ps of setup against its 40 ps margin
+(release 1.2: +48.7 ps), because its worst end was the lookup gate's test
+enable: ``scan_en`` reached it through the flops' 17-level buffer tree, and
+the gate's clock pin stands 168 ps ahead of the last register. The repair
+works from the worst end and stalled there::
+
+         0 |  ... |  -50.245 |   -15969.5 |   1440 | u_lookup_gate.u_icg/SE
+     final |  ... |    1.908 |        0.0 |      0 | u_lookup_gate.u_icg/SE
+
+The tree stage then ended at -30.0 ps (TNS -34.1 ns), and with the lanes
+behind the lookup gate the macros' leaf buffers, copied from far ungated
+leaves, came 15.2 to 19.7 ps late at SS (bound 15 ps).
+
+Fixes: the gates' test enables get a net of their own from one buffer on
+``scan_en`` (``flow/place.tcl``), and each macro buffer may hang one level
+up the tree (``flow/cts.tcl``), both for release 1.3 only.
+
+Second layout (release-1.3-2)
+=============================
+
+With both fixes (commit ``6baa46b`` and ``20bab35``), placement repair
+reached +30.3 ps and the tree stage -15.8 ps (TNS -4.95 ns). The worst ends
+were ``scan_en`` paths to the flops' scan enables (-15.8 ps) and hash rounds
+of the builder and node input (-11.2 ps). Every gated group lay within
+12.6 ps of its clock's registers, but the group means spread over 17.5 ps
+at SS (builder groups at 232.6 ps, tile control's at 250.1 ps), and paths
+between groups paid for it. Sizing the macro buffers all at once over two
+levels made it worse for four banks (27.7 to 32.2 ps late at SS), because
+buffers that share a net move each other. Routing still closed::
+
+    global_route: setup_ss worst slack 7.2 ps
+    eco_before: setup_ss worst slack 8.6 ps
+    eco_before: hold_ff worst slack 6.9 ps
+    eco: no setup or hold miss, the routed database is kept
+
+The recovery stage then failed, rightly: downsizing added 100 slew
+violations, which its final check counts. The batches now also step back on
+any added slew, capacitance or fanout violation.
+
+A tree trial on the same placement with a skew limit of 15 ps brought the
+skew to 9.1 ps but the whole tree 20 ps later (269.0 to 278.1 ps), and the
+scan_en paths, whose input delay follows the tree's mean while their bound
+does not, fell to -41.1 ps after repair (TNS -104 ns). The limit stays
+30 ps. Sizing the macro buffers one macro at a time over both levels put
+every macro within 15.2 ps of the lane flops in that trial.
