@@ -436,3 +436,48 @@ and macros.
      -
      - 58,604 cells
      - ``clock_gates.rst``
+
+   * - signoff-1.1-1
+     - ``c83fe24`` (build of ``3c81358``)
+     - 7
+     - whole sign-off of release 1.1's own configuration with ``--record``: SIGNOFF PASS, 29 checks
+     - +14.2 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     -
+     -
+     - 10,845 um2
+     - ``signoff.rst``
+   * - recover-1
+     - ``6f2b141``
+     - 7
+     - recovery stage on release 1.2's ECO database: 10,743 threshold changes, 17,482 cells downsized, rerouted with no router violation
+     - +13.2 (before the reroute)
+     - 0
+     - +3.5
+     -
+     - router 0
+     -
+     - ``release_1.3.rst``
+   * - release-1.3-1
+     - ``8bc734e``
+     - 7
+     - tree stage; stopped: test enable of the lookup gate stalled repair, macros up to 19.7 ps late
+     - -30.0 (tree stage)
+     - -34,086
+     - +6.0
+     -
+     -
+     -
+     - ``release_1.3.rst``
+   * - release-1.3-2
+     - ``6baa46b``, ``20bab35``
+     - 7
+     - routed and ECO kept; recovery stage failed on 100 added slew violations
+     - +8.6
+     - 0
+     - +6.9
+     - 0
+     - router 0
+     -
+     - ``release_1.3.rst``
