@@ -129,5 +129,8 @@ set clock_layers M4-M7
 # No cell changes on a path with less setup slack than this at SS.
 set recovery_floor 20.0
 set recovery_batch 1000
-# RECOVERY_SIZES=0 leaves the downsizing and its rerouting out.
-set recovery_sizes [expr {[info exists ::env(RECOVERY_SIZES)] ? $::env(RECOVERY_SIZES) : 1}]
+# RECOVERY_SIZES=1 adds the downsizing and its rerouting. It is off, because
+# in release-1.3-3 rerouting the nets of 15,892 resized cells cost a path
+# under the floor 2.1 ps (+8.1 to +6.0 ps at SS), which the stage's own
+# timing could not see.
+set recovery_sizes [expr {[info exists ::env(RECOVERY_SIZES)] ? $::env(RECOVERY_SIZES) : 0}]
