@@ -346,10 +346,16 @@ From release 1.3 on, ``flow/recover.tcl`` runs between the ECO stage and the
 finish (``RECOVERY=0`` leaves it out, and releases 1.0 to 1.2 never run it).
 It reads the ECO database with the OpenRCX SPEF of ``eco.def`` and changes
 cells in three passes: LVT and SLVT cells to RVT, SLVT cells that could not
-take RVT to LVT, and then each cell to the next smaller drive of its family
-and threshold, no wider than before, at the same origin
-(``RECOVERY_SIZES=0`` leaves the last pass out). A threshold keeps the
-footprint, so no wire moves; the nets of a resized cell are routed again.
+take RVT to LVT, and, with ``RECOVERY_SIZES=1``, each cell to the next
+smaller drive of its family and threshold, no wider than before, at the same
+origin. A threshold keeps the footprint, so no wire moves; the nets of a
+resized cell are routed again. Downsizing is off by default: in
+release-1.3-3 the reroute of 15,892 resized cells' nets cost a path under the
+floor 2.1 ps of setup (+8.1 to +6.0 ps at SS), because a net that a resized
+cell shares with a critical cell is routed anew, which the stage's own
+timing, on the extraction from before, cannot see. The recovered layout's
+extraction caught it. A resized cell would have to keep every net it shares
+at the floor as well before the pass can return.
 
 A cell may change only if its setup slack at SS is at least 20 ps and its
 hold slack at FF at least the hold margin (5 ps), through every one of its

@@ -1528,9 +1528,10 @@ Recovery after routing
 ``flow/recover.tcl`` runs after the ECO stage, on the routed database timed
 with its extraction. Cells with at least 20 ps of setup slack at SS and the
 hold margin (5 ps) at FF go from LVT and SLVT to RVT of the same footprint
-(SLVT to LVT where RVT breaks the floor), so no wire moves. Then cells that
-keep those floors take the next smaller drive of their family, no wider
-than before, and their nets are routed again. Cells change in batches from
+(SLVT to LVT where RVT breaks the floor), so no wire moves. Downsizing
+(the next smaller drive of a cell's family, no wider, with its nets routed
+again) is written but off, because its reroute cost a path under the floor
+2.1 ps in release-1.3-3. Cells change in batches from
 the most slack down, and a changed cell that falls under a floor steps back.
 Spares, macros, the clock network, registers, port buffers, ties and
 physical cells never change. ``doc/flow.rst`` derives the floor. On release
