@@ -78,3 +78,40 @@ scan_en paths, whose input delay follows the tree's mean while their bound
 does not, fell to -41.1 ps after repair (TNS -104 ns). The limit stays
 30 ps. Sizing the macro buffers one macro at a time over both levels put
 every macro within 15.2 ps of the lane flops in that trial.
+
+Third layout (release-1.3-3)
+============================
+
+Commit ``98187b6`` with the recovery stage of ``085a284`` sized the macro
+buffers one macro at a time over two levels, from release-1.3-2's placement
+(the floorplan and placement ran again and came out the same). Routing
+closed as before::
+
+    clock_tree: setup_ss worst slack -16.8 ps, total negative -7623.9 ps
+    global_route: setup_ss worst slack -1.5 ps, total negative -14.0 ps
+    eco_before: setup_ss worst slack 8.2 ps
+    eco_before: hold_ff worst slack 6.3 ps
+    eco: no setup or hold miss, the routed database is kept
+
+The macros were not held: at the tree stage banks 5 to 7 came 27.4 to
+29.0 ps late at SS against the lane flops (bound 15 ps; 6.5 to 8.1 ps at
+FF). The leaf buffers of the banks' bottom row hang on nets of the ungated
+tree near the port registers, over 80 um away, and neither a level up nor
+any size brings them in time. A tree trial that also allowed two levels up
+and a second pass left them at 25.8 to 31.0 ps (ctsy). The next attempt has
+to give the macros ungated nets near the banks, for instance a buffer chain
+from the clock net of a gate there, sized to the lane flops' arrival.
+
+The recovery stage with downsizing changed 23,215 cells (6,916 to RVT,
+2,039 SLVT to LVT, 15,892 resized), routed 32,557 nets again with no router
+violation and kept +8.4 ps of setup by its own timing, but the recovered
+layout's extraction read +6.0 ps against +8.1 ps before, so
+``flow/check_recovery.py`` failed the build::
+
+    recovery: setup_ss_wns +8.1 ps before, +6.0 ps after, at least +8.1: missed
+
+Downsizing is now off by default. With thresholds alone the stage changed
+8,955 cells, no wire moved, and the extraction read the same slack::
+
+    recovery: setup_ss_wns +8.1 ps before, +8.1 ps after, at least +8.1: met
+    recovery: hold_ff_wns +6.3 ps before, +6.3 ps after, at least +5.0: met
