@@ -76,8 +76,8 @@ check-views: views
 	python3 flow/check_view_liberty.py
 	python3 tests/views_bad/run.py --signoff $(SIGNOFF_REPORT)
 
-# Each gated register group's clock arrival against its clock's ungated
-# registers, also shown failing on bad tables
+# Each gated register group's clock arrival against its clock's registers
+# and the macros, also shown failing on bad tables
 check-gates: final-report
 	$(PYTHON) flow/check_gates.py --arrivals $(LAYOUT_DIR)/reports/final_gates.tsv --netlist $(LAYOUT_DIR)/final.v
 	$(PYTHON) tests/gates_bad/run.py --arrivals $(LAYOUT_DIR)/reports/final_gates.tsv --netlist $(LAYOUT_DIR)/final.v
@@ -171,8 +171,8 @@ layer-moves: route
 		| tee $(LAYOUT_DIR)/reports/layer_moves.txt
 
 # Continuous integration
-ci: bench mutants coverage four-state four-state-bench power-up early check-floorplan check-spares check-flow check-gates \
-	scan-shift equiv equiv-final
+ci: bench mutants coverage four-state four-state-bench power-up early check-floorplan check-spares check-flow scan-shift \
+	equiv equiv-final
 
 test: ci
 

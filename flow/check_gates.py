@@ -15,13 +15,13 @@ MACRO_GROUPS = "u_builder.*,u_mc.*,u_stage.*,u_tile_ctrl.*,u_lookup_gate*"
 
 
 def netlist_gates(path):
-    """Return the clock gate instances of a netlist."""
+    """Return the clock gate instances of a netlist, without the escapes of their names."""
     gates = set()
     with open(path) as handle:
         for line in handle:
             found = re.match(r"\s*ICG\w+\s+\\?(\S+)\s*\(", line)
             if found:
-                gates.add(found.group(1))
+                gates.add(found.group(1).replace("\\", ""))
     return gates
 
 
@@ -61,6 +61,7 @@ def main():
             except (TypeError, ValueError):
                 print(f"gates: {args.arrivals}:{number}: unreadable row for {row.get('gate')}", file=sys.stderr)
                 return 1
+            row["gate"] = row["gate"].replace("\\", "")
             rows.append(row)
     gates = {row["gate"] for row in rows}
     if not gates:
