@@ -454,6 +454,41 @@ implementation flow describes (section ECOs on release 1.2). Such a fix
 keeps every base layer, so it reaches you as a new set of metal masks with
 the same abstract, and a new netlist, SPEF and Liberty views.
 
+Release 1.3 notice
+==================
+
+Release 1.3 is in work and not released. It keeps release 1.2's function
+and boundary and recovers power. Its first full layout (run release-1.3-3)
+gives the figures below, which no whole sign-off run has judged yet.
+
+What you will see change:
+
+- Ports, pin shapes, pin order and outline stay release 1.2's, and the
+  sign-off's frozen check holds them to release 1.2's final DEF. The
+  netlists, SPEF and GDS are those of a new layout, and register names are
+  kept.
+- 43 clock gates (37 new) stop the clocks of register groups while they
+  hold and of the builder, the lookup side and motion compensation while
+  they are idle. Every gate's test enable is ``scan_en``, so every chain
+  shifts on an open clock, and the gates' test enables have a buffer of
+  their own on ``scan_en``. No output changes in any cycle: every output is
+  equal to release 1.2's after every edge of all twelve testbench runs.
+- The power figures are those of the testbench's serial workload, which
+  builds one tile and then streams its node beats. At TT the standard
+  cells draw 17.45 mW over the whole run (release 1.2: 33.70 mW) and
+  24.99 mW in the node-stream window (42.24 mW); the macros' 137 mW is the
+  specification's figure and unchanged. Leakage at TT is 2.453 mW (2.481).
+  A workload that streams and builds at once keeps more clocks running.
+- The recovery stage raised the threshold of 8,955 cells where 20 ps of
+  setup slack remained, with no wire moved.
+- A metal-only change on the spare cells works as release 1.2 describes
+  (section Spare cells): the same 118 groups by the same plan, untouched by
+  every later stage, the recovery stage included.
+- The banks' clock pins of the bottom row arrive up to 38.3 ps after the
+  lane flops at SS in this layout, against 15 ps in the plan and 5.6 ps in
+  release 1.2. The bank paths are judged by sign-off, which has not run on
+  release 1.3.
+
 Known limits
 ============
 

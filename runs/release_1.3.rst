@@ -115,3 +115,12 @@ Downsizing is now off by default. With thresholds alone the stage changed
 
     recovery: setup_ss_wns +8.1 ps before, +8.1 ps after, at least +8.1: met
     recovery: hold_ff_wns +6.3 ps before, +6.3 ps after, at least +5.0: met
+
+The final layout of release-1.3-3 (thresholds only in the recovery stage)
+times at +8.2 ps of setup at SS and +6.3 ps of hold at FF on its
+extraction (release 1.2: +12.9 and +3.5). Every gated group lies within
+11.6 ps of its clock's registers, but eleven groups on macro paths lie 15.7
+to 20.3 ps from the macros' mean and the banks up to 38.3 ps from the lane
+flops, which ``signoff/pending`` lists (rows clock and gates).
+
+.. image:: images/release_1.3_final.png
