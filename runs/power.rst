@@ -231,3 +231,82 @@ each window stopped with a Tcl error after their tables, because their
 script was edited while they ran. The figures above come from the ``make
 power`` runs that followed, which passed with every bad-input case failing
 as it should.
+
+Release 1.3, first layout
+=========================
+
+Release-1.3-3's final layout (commit ``98187b6`` with the recovery stage of
+``085a284``, thresholds only) was run through the same check on its own
+build: ``signoff run signoff/ogp.toml --only power`` (power-13-1) and
+``signoff run signoff/ogp_stream.toml --only power`` (power-13-stream-1).
+Both runs printed the same window edges as release 1.2's
+(``3072 nodes from edge 2694 to edge 3304``), so the window holds the same
+beats.
+
+.. list-table:: Sign-off figures at TT, mW
+   :header-rows: 1
+
+   * - Figure
+     - 1.2, run
+     - 1.3, run
+     - 1.2, stream
+     - 1.3, stream
+   * - ``power_mw``
+     - 170.64
+     - 154.38
+     - 179.26
+     - 162.00
+   * - ``macro_power_mw``
+     - 136.94
+     - 136.94
+     - 137.02
+     - 137.01
+   * - standard cells (the goal's figure)
+     - 33.70
+     - 17.45
+     - 42.24
+     - 24.99
+   * - ``sequential_power_mw``
+     - 19.69
+     - 7.86
+     - 21.92
+     - 11.30
+   * - ``clock_power_mw``
+     - 7.70
+     - 4.55
+     - 7.70
+     - 5.18
+   * - ``combinational_power_mw``
+     - 6.30
+     - 5.03
+     - 12.62
+     - 8.51
+   * - ``switching_power_mw``
+     - 10.52
+     - 6.83
+     - 15.83
+     - 10.61
+   * - ``leakage_power_mw``
+     - 2.481
+     - 2.453
+     - 2.475
+     - 2.452
+
+The standard cells draw 51.8% of release 1.2's power over the run, against
+the goal of at most 85% (28.642 mW), and 59.2% in the stream window. TT
+leakage falls by 0.028 mW, within the goal. The registers' power falls most
+(-11.83 mW over the run), then the tree's (-3.15 mW) and the logic's
+(-1.27 mW), because registers that hold no longer toggle their clock pins,
+and the leaves behind a closed gate stop too. By unit over the run
+(``make power``): builder 7.57 mW (14.84), node input 2.03 (4.27), arbiter
+0.87 (2.70), reorder 0.66 (2.95), context 1.39 (1.52), lanes 0.56 (1.82),
+motion compensation 2.06 (2.91), tile control 0.68 (0.74), in brackets
+release 1.2's. The builder still draws most, because it works for 63% of
+the serial run; its registers draw 3.14 mW and its tree 1.49 mW.
+
+The measures cannot be separated in one layout. The recovery stage's
+threshold changes act on leakage only, a few microwatts at TT; the clock
+gates and the tree behind them give the rest. The plan's estimate of about
+13 mW from the gates over the run compares with the 16.25 mW measured,
+where logic that no longer toggles behind held registers is counted as
+well.
