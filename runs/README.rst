@@ -481,3 +481,25 @@ and macros.
      - router 0
      -
      - ``release_1.3.rst``
+   * - release-1.3-3
+     - ``98187b6``, ``085a284``
+     - 7
+     - final layout; recovery stage by thresholds (downsizing failed its check); macros up to 38.3 ps late
+     - +8.2
+     - 0
+     - +6.3
+     - 0
+     - router 0
+     -
+     - ``release_1.3.rst``
+   * - power-13-1, power-13-stream-1
+     - ``98187b6``, ``085a284``
+     - 7
+     - power check of release-1.3-3: standard cells 17.45 mW over the workload, 24.99 mW in the stream window
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power.rst``

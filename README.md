@@ -43,6 +43,24 @@ What has landed:
   (`runs/power.rst`), the plan (`doc/plan.rst`, section Power) and its
   review (`doc/design_review.rst`).
 
+The first full layout of release 1.3 (run release-1.3-3, `runs/release_1.3.rst`,
+`runs/power.rst`) gives, by the flow's own extraction and the sign-off
+command's power check alone:
+
+| Figure | Release 1.3 | Release 1.2 |
+|---|---|---|
+| Setup at SS, hold at FF (flow) | +8.2 ps, +6.3 ps | +12.9 ps, +3.5 ps |
+| Standard-cell power, whole workload, TT | 17.45 mW (51.8%) | 33.70 mW |
+| Standard-cell power, node-stream window, TT | 24.99 mW (59.2%) | 42.24 mW |
+| Leakage at TT, macros included | 2.453 mW | 2.481 mW |
+| Macros' clock against the lane flops, SS | up to 38.3 ps (missed, 15 ps) | 5.6 ps |
+
+Still open for release 1.3: the banks' clock (row `clock` in
+`signoff/pending`) and the gated groups on macro paths that it drags out
+of their bound (row `gates`), the downsizing pass of the recovery stage
+(off, see `doc/flow.rst`), leakage at SS, and the whole sign-off, release
+run and older-release comparison on a clean checkout.
+
 `make signoff` signs release 1.3 off with a `[frozen]` table whose start is
 release 1.2's final DEF, which it rebuilds in `build/release-1.2` and holds
 to its recorded SHA-256 first. The power goals of release 1.3 (standard-cell
