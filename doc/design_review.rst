@@ -643,8 +643,11 @@ P13).
        late.
      - serious
      - From release 1.3 a macro buffer may hang one level up the tree, and
-       the size and level with the smaller offset are kept.
+       the size and level with the smaller offset are kept, one macro at a
+       time. This is not enough: release-1.3-3's banks 5 to 7 arrive up to
+       38.3 ps late at SS, which stays open in ``signoff/pending``.
      - ``flow/check_clock.py`` at the tree stage and on the final layout
+       (release-1.3-3: missed)
    * - P3
      - The port budgets follow the mean of all of a clock's registers, and
        most registers are now gated.
@@ -665,8 +668,9 @@ P13).
      - moderate
      - The test enables get a net of their own from one buffer on
        ``scan_en``. The first 1.3 placement showed the fault: the lookup
-       gate's test enable missed by 50 ps and stalled setup repair.
-     - The placement and tree stage reports
+       gate's test enable missed by 50 ps and stalled setup repair at
+       +5.2 ps; with the fix placement reached +30.3 ps.
+     - The placement and tree stage reports (release-1.3-1 and -3)
    * - P6
      - In shift mode ``scan_en`` holds the gates open, and OpenSTA passes no
        edge through a gate whose test enable is 1, so the flow's shift
@@ -698,7 +702,8 @@ P13).
      - moderate
      - The recovered layout is extracted and held to the floors by
        ``flow/check_recovery.py``; the stage fails on any added slew,
-       capacitance or fanout violation.
+       capacitance or fanout violation. Both checks failed downsizing in
+       release-1.3-2 and -3, which is now off.
      - The recovery stage and its extraction in every 1.3 build
    * - P10
      - Release 1.2 had neither a switch nor a record of its bytes.
