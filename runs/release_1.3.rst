@@ -123,4 +123,12 @@ extraction (release 1.2: +12.9 and +3.5). Every gated group lies within
 to 20.3 ps from the macros' mean and the banks up to 38.3 ps from the lane
 flops, which ``signoff/pending`` lists (rows clock and gates).
 
+At SS the group gates sit 43.1 to 79.5 ps ahead of their registers, the
+builder's busy gate 145.2 ps and the lookup-side gate 139.7 ps, which leaves
+their enables about 540 ps by the plan's budget; the final timing has no
+gating check among its worst paths. Against the mean of all of their
+clock's registers the groups lie between -5.6 ps (builder queue slots) and
++11.6 ps (tile control's set seeds), and against the macros' mean between
+-20.3 and -3.1 ps, the banks being late (``final_gates.tsv`` of the run).
+
 .. image:: images/release_1.3_final.png
