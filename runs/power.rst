@@ -310,3 +310,15 @@ gates and the tree behind them give the rest. The plan's estimate of about
 13 mW from the gates over the run compares with the 16.25 mW measured,
 where logic that no longer toggles behind held registers is counted as
 well.
+
+On the same run, ``make power``'s sessions (run by hand on that build, with
+``POWER_SS_SPEF`` set to the flow's final extraction) give the flops'
+clock-pin power as 6.13 mW of their 7.68 mW (79.8%; release 1.2: 17.82 of
+19.53 mW), and leakage at SS, 0.63 V and 100 C of 3,277.1 uW, of which
+956.9 uW in the standard cells (release 1.2: 3,438.9 and 1,118.7 uW, est.,
+macros at their typical view). Leakage at SS is therefore no higher than
+release 1.2's. For the stream window the clock-pin session stopped on its
+own check, because its re-analysis read 1.3% less switching power than the
+run (its bound is 1%, the gap lying in the macros' read-data pins, as for
+release 1.2's stream window at 0.85%), so the window's clock-pin and SS
+leakage figures of release 1.3 are not recorded.
