@@ -347,8 +347,9 @@ random-state runs, then release 1.3's synthesis and whole layout flow at full
 size through detailed routing, with the early sign-off run on the placed
 design, the floorplan check, the spare cell check, the routed layout check,
 the scan shift through every chain, and the equivalence of the final netlist
-with the RTL. On a clean clone of `3c81358` with an empty home folder it
-passed in 40 minutes on this machine, beside a sign-off run. Other targets:
+with the RTL. The flow includes release 1.3's recovery stage and its two
+extractions. On a clean clone of `a98d41d` with an empty home folder it
+passed in 54 minutes on this machine, beside two layout runs. Other targets:
 
 | Command | What it builds |
 | --- | --- |
