@@ -133,35 +133,115 @@ global_connect
 # up the tree.
 set lanes [lane_clock_pins]
 if {$release eq "1.3"} {
-    # Take the macros one at a time, each with every level and size, and
-    # keep the best before the next, since buffers that share a net move
-    # each other's arrival.
-    foreach pin $macro_pins buffer $macro_buffers parents $macro_parents {
-        set input [lindex [lmap iterm [[sta::sta_to_db_inst $buffer] getITerms] {
-            expr {[$iterm isInputSignal] ? $iterm : [continue]}
-        }] 0]
+    # Feed the far macros through a buffer of their own
+    # A leaf buffer hung on a far tree net puts a long wire on that net,
+    # which slows the net's other leaves as well as the macro (release-1.3-3:
+    # three macro wires on one four-drive buffer made banks 5 and 6 late by
+    # up to 38 ps). A feed buffer beside the driver of an ungated tree net
+    # takes only its own input from the net and drives the long wire to the
+    # macro's leaf buffer. Each macro tries its nearest leaf's net and the one
+    # above it, as before, and the nearest ungated tree nets whose arrival
+    # leaves room for a feed and a leaf buffer, with every size of both. The
+    # macros are taken one at a time, and each keeps the option and sizes
+    # whose larger offset from the lane flops' mean arrival, at SS or FF, is
+    # the smaller. The lanes stand behind a gate, so no macro option loads
+    # their tree, and their mean is taken once.
+    set lane_means [lmap corner {ss ff} { lane_mean_arrival $lanes $corner }]
+    set feed_cells [lrange $cts_buffers 1 end]
+    set feed_room {60 140}
+    set feed_choices 3
+    proc cell_input {inst} {
+        lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0
+    }
+    proc cell_output {inst} {
+        lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0
+    }
+    set taps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} continue
+        if {[string match macro_clock_* [[$driver getInst] getName]]} continue
+        set arrival [clock_arrival [sta::db_to_sta_pin $driver] ss]
+        if {$arrival eq ""} continue
+        lassign [$driver getAvgXY] found x y
+        dict lappend taps [[clock_root $net] getName] [list $net $x $y $arrival]
+    }
+    set macro_choices {}
+    set macro_feeds {}
+    foreach pin $macro_pins buffer $macro_buffers parents $macro_parents old_net $macro_nets {
+        set leaf [sta::sta_to_db_inst $buffer]
+        set input [cell_input $leaf]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set near {}
+        set root [[clock_root $old_net] getName]
+        foreach tap [expr {[dict exists $taps $root] ? [dict get $taps $root] : {}}] {
+            lassign $tap net tap_x tap_y arrival
+            set room [expr {[lindex $lane_means 0] - $arrival}]
+            if {$room < [lindex $feed_room 0] || $room > [lindex $feed_room 1]} continue
+            lappend near [list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $net $tap_x $tap_y]
+        }
+        set near [lrange [lsort -real -index 0 $near] 0 [expr {$feed_choices - 1}]]
+        set name [$leaf getName]
+        set feed [odb::dbInst_create $block [$leaf getMaster] ${name}_feed]
+        set feed_net [odb::dbNet_create $block "[[[cell_output $leaf] getNet] getName]_feed"]
+        $feed_net setSigType CLOCK
+        [cell_output $feed] connect $feed_net
+        $feed setPlacementStatus PLACED
+        set feed_input [cell_input $feed]
+        set options [lmap net $parents { list direct $net }]
+        foreach choice $near { lappend options [list feed {*}[lrange $choice 1 end]] }
         set best ""
         set best_gap 0
-        foreach level {0 1} {
+        foreach option $options {
             $input disconnect
-            $input connect [lindex $parents $level]
-            foreach cell $cts_buffers {
-                replace_cell $buffer $cell
-                estimate_parasitics -placement
-                set gap 0
-                foreach corner {ss ff} {
-                    set gap [expr {max($gap, abs([clock_arrival $pin $corner] - [lane_mean_arrival $lanes $corner]))}]
-                }
-                if {$best eq "" || $gap < $best_gap} {
-                    set best [list $level $cell]
-                    set best_gap $gap
+            if {[$feed_input getNet] ne "NULL"} { $feed_input disconnect }
+            if {[lindex $option 0] eq "direct"} {
+                $input connect [lindex $option 1]
+                set sizes {{}}
+            } else {
+                lassign $option kind net tap_x tap_y
+                $feed_input connect $net
+                $feed setLocation [expr {int($tap_x)}] [expr {int($tap_y)}]
+                $input connect $feed_net
+                set sizes $feed_cells
+            }
+            foreach feed_cell $sizes {
+                if {$feed_cell ne ""} { replace_cell [sta::db_to_sta_inst $feed] $feed_cell }
+                foreach cell $cts_buffers {
+                    replace_cell $buffer $cell
+                    estimate_parasitics -placement
+                    set gap 0
+                    foreach corner {ss ff} mean $lane_means {
+                        set gap [expr {max($gap, abs([clock_arrival $pin $corner] - $mean))}]
+                    }
+                    if {$best eq "" || $gap < $best_gap} {
+                        set best [list $option $feed_cell $cell]
+                        set best_gap $gap
+                    }
                 }
             }
         }
-        lassign $best level cell
+        lassign $best option feed_cell cell
         $input disconnect
-        $input connect [lindex $parents $level]
+        if {[$feed_input getNet] ne "NULL"} { $feed_input disconnect }
+        if {[lindex $option 0] eq "direct"} {
+            $input connect [lindex $option 1]
+            odb::dbInst_destroy $feed
+            odb::dbNet_destroy $feed_net
+            dict set macro_choices [get_full_name $pin] "on [[lindex $option 1] getName]"
+        } else {
+            lassign $option kind net tap_x tap_y
+            $feed_input connect $net
+            $feed setLocation [expr {int($tap_x)}] [expr {int($tap_y)}]
+            $input connect $feed_net
+            replace_cell [sta::db_to_sta_inst $feed] $feed_cell
+            lappend macro_feeds [sta::db_to_sta_inst $feed]
+            dict set macro_choices [get_full_name $pin] "fed by $feed_cell from [$net getName]"
+        }
         replace_cell $buffer $cell
+        puts [format "cts: %s takes %s with %s, %.1f ps from the lane flops" [get_full_name $pin] \
+            [dict get $macro_choices [get_full_name $pin]] $cell $best_gap]
     }
 } else {
     set offset {}
@@ -187,12 +267,14 @@ if {$release eq "1.3"} {
     }
 }
 set_dont_touch $macro_buffers
+if {[info exists macro_feeds] && [llength $macro_feeds]} { set_dont_touch $macro_feeds }
 estimate_parasitics -placement
 set lane_means [lmap corner {ss ff} { lane_mean_arrival $lanes $corner }]
 foreach pin $macro_pins buffer $macro_buffers {
     set offsets [lmap corner {ss ff} mean $lane_means { expr {[clock_arrival $pin $corner] - $mean} }]
     puts [format "cts: %-36s %-20s %+6.1f ps at SS, %+6.1f ps at FF from the lane flops" \
         [get_full_name $pin] [get_property [get_lib_cells -of_objects $buffer] name] {*}$offsets]
+    if {[info exists macro_choices]} { puts "cts:   [dict get $macro_choices [get_full_name $pin]]" }
 }
 
 # Time the ports against the tree
