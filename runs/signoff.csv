@@ -8,20 +8,21 @@ ogp,bench_pt_cycles_per_point,2.998
 ogp,bench_pt_one_bank_cycles_per_point,4.051
 ogp,bench_pt_pipe_cycles_per_point,2.997
 ogp,bench_pt_short_tiles_cycles_per_point,2.998
-ogp,cell_area_um2,10717
+ogp,cell_area_um2,10979.8
+ogp,cell_power_mw,17.4834
 ogp,core_area_um2,35465.3
 ogp,die_area_um2,37210
 ogp,excepted_endpoints,3512
 ogp,exceptions,22
-ogp,hold_slack_ns,0.00348
+ogp,hold_slack_ns,0.005908
 ogp,lookup_rate_margin,0.369333
 ogp,max_delays_ns,38.181
 ogp,period_ns,0.727
-ogp,power_mw,170.636
-ogp,setup_slack_ns,0.012956
-ogp,synth_cells,58923
-ogp,timed_endpoints,54474
-ogp,wire_length_um,556579
+ogp,power_mw,154.422
+ogp,setup_slack_ns,0.009597
+ogp,synth_cells,58586
+ogp,timed_endpoints,54546
+ogp,wire_length_um,576268
 release-1.1,bench_cycles,3900
 release-1.1,bench_lanes,7
 release-1.1,bench_latency_cycles,8
