@@ -120,7 +120,7 @@ power-clock-pins: power-split
 	$(PYTHON) tests/power_bad/run.py --script clock_pins --signoff $(POWER_RUN) --layout $(LAYOUT_DIR) --tech $(TECH_DIR) \
 		--units $(POWER_DIR)/units.tsv --work $(POWER_DIR)/bad_clock_pins
 
-power-leakage: power-clock-pins
+power-leakage: power-split
 	@echo "power-leakage: log in $(POWER_DIR)/leakage.log"
 	$(POWER_ENV) POWER_SPEF=$(POWER_SS_SPEF) $(OPENROAD) -exit -no_init flow/power_leakage.tcl > $(POWER_DIR)/leakage.log 2>&1 \
 		|| { grep -v STA-1212 $(POWER_DIR)/leakage.log | tail -20; exit 1; }

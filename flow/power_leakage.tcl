@@ -21,7 +21,25 @@ foreach path $slow_libs {
 }
 
 # Read the inputs
-set typical_table [need $out_dir/instances_tt.tsv]
+set typical_table [need $run_dir/power/instances.tsv]
+# Read the typical leakage
+# The typical figure of each instance is the sign-off run's own, in W, so
+# that this session needs no analysis of its own at TT.
+set channel [open $typical_table]
+gets $channel header
+if {[lindex [split $header \t] 4] ne "leakage_w"} { fail "$typical_table has the header $header" }
+set number 1
+while {[gets $channel line] >= 0} {
+    incr number
+    set fields [split $line \t]
+    if {[llength $fields] != 6 || [llength [lmap value [lrange $fields 2 5] {
+        expr {[string is double -strict $value] ? [continue] : $value}
+    }]]} {
+        fail "$typical_table line $number is not an instance's power: [string range $line 0 80]"
+    }
+    set typical([lindex $fields 0]) [expr {1e3 * [lindex $fields 4]}]
+}
+close $channel
 read_units
 read_activity
 load_design $slow_libs [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : "$run_dir/parasitics/SS.spef"}]
@@ -34,13 +52,6 @@ report_power
 set slow [instance_powers]
 
 # Add up the leakage at both corners by unit and kind
-set channel [open $typical_table]
-gets $channel header
-if {[lindex [split $header \t] 3] ne "leakage_mw"} { fail "$typical_table has the header $header" }
-while {[gets $channel line] >= 0} {
-    set typical([lindex [split $line \t] 0]) [lindex [split $line \t] 3]
-}
-close $channel
 
 foreach {name parts} $slow {
     if {![info exists typical($name)]} { fail "$typical_table has no $name" }

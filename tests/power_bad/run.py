@@ -87,6 +87,8 @@ else:
         ("truncated_activity", {"activity/activity.tcl": truncate}, "cut short"),
         ("garbled_activity", {"activity/activity.tcl": garble_activity}, "is not a pin activity"),
     )
+    if args.script == "leakage":
+        cases += (("garbled_instances", {"power/instances.tsv": garble_table}, "is not an instance's power"),)
     for name, changes, pattern in cases:
         run = make_run(name, changes)
         out = os.path.join(args.work, name + "_out")
