@@ -12,7 +12,7 @@ include tools/layout.mk
 include tools/backend.mk
 include model/model.mk
 
-.PHONY: test ci bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views check-gates \
+.PHONY: test ci bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views check-gates check-clock \
 	four-state four-state-bench power-up compare-ports scan-shift paths release-1.2-patch check-release-1.2-patch \
 	release-1.2-checksums release-checksums older-releases release-timing signoff-1.1 refit-rc layer-moves enable-duty \
 	power power-split power-clock-pins power-leakage signoff clean
@@ -75,6 +75,11 @@ check-views: views
 	python3 flow/check_view_sdc.py --signoff $(SIGNOFF_REPORT)
 	python3 flow/check_view_liberty.py
 	python3 tests/views_bad/run.py --signoff $(SIGNOFF_REPORT)
+
+# Each macro's clock arrival against the lane flops' mean, at SS and FF
+# (seen failing on release-1.3-3's and release-1.3-4's layouts)
+check-clock: final-report
+	$(PYTHON) flow/check_clock.py --arrivals $(LAYOUT_DIR)/reports/final_arrivals.tsv
 
 # Each gated register group's clock arrival against its clock's registers
 # and the macros, also shown failing on bad tables
@@ -171,7 +176,7 @@ layer-moves: route
 		| tee $(LAYOUT_DIR)/reports/layer_moves.txt
 
 # Continuous integration
-ci: bench mutants coverage four-state four-state-bench power-up early check-floorplan check-spares check-flow scan-shift \
+ci: bench mutants coverage four-state four-state-bench power-up early check-floorplan check-spares check-flow check-clock check-gates scan-shift \
 	equiv equiv-final
 
 test: ci

@@ -51,6 +51,8 @@ Target                 Script                         Writes
 ``final-picture``      ``flow/picture.tcl``           ``build/layout/final.png``
 ``check-spares``       ``flow/check_spares.py``       the spare report, and its bad copies
 ``spares-picture``     ``flow/spares_picture.tcl``    ``build/layout/place_spares.png``
+``check-clock``        ``flow/check_clock.py``        each macro against the lane flops
+``check-gates``        ``flow/check_gates.py``        each gated group, and its bad tables
 ``paths``              ``flow/report_paths.tcl``      ``build/figures/paths.txt``
 ``check-views``        ``flow/check_*.py``            the integrator's checks of the views
 ``power-split``        ``flow/power_split.py``        ``build/figures/power/RUN/split.*``, ``units.tsv``
