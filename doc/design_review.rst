@@ -642,12 +642,17 @@ P13).
        80 to 130 um from the banks, and a macro buffer copied from it comes
        late.
      - serious
-     - From release 1.3 a macro buffer may hang one level up the tree, and
-       the size and level with the smaller offset are kept, one macro at a
-       time. This is not enough: release-1.3-3's banks 5 to 7 arrive up to
-       38.3 ps late at SS, which stays open in ``signoff/pending``.
-     - ``flow/check_clock.py`` at the tree stage and on the final layout
-       (release-1.3-3: missed)
+     - From release 1.3 a macro buffer may hang one level up the tree, or
+       be fed by a buffer of its own beside the driver of a nearer ungated
+       tree net, and the option and sizes with the smaller offset on the
+       clock wire model are kept, one macro at a time. The level alone was
+       not enough (release-1.3-3: banks 5 to 7 up to 38.3 ps late at SS);
+       with feeds judged on the router's estimate bank 3 came 16.9 ps late
+       (release-1.3-4); judged on the clock model every macro lies within
+       7.7 ps (release-1.3-5).
+     - ``make check-clock`` (in CI) on the final layout, and
+       ``flow/check_clock.py`` at the tree stage (release-1.3-3 and -4:
+       missed; release-1.3-5: met)
    * - P3
      - The port budgets follow the mean of all of a clock's registers, and
        most registers are now gated.

@@ -1501,6 +1501,18 @@ nearest ungated leaf can lie far from a macro, and the macro check
 (``flow/check_clock.py``, within 15 ps of the lane flops at SS and FF) shows
 whether the leaf buffer still lands in time.
 
+In release 1.3 a macro may also be fed: a feed buffer stands beside the
+driver of an ungated tree net whose arrival leaves room for it and a leaf
+buffer, takes only its own input pin from that net and drives the long wire
+to the macro's leaf buffer. A leaf buffer hung straight on a far net had
+put its wire on the net and slowed the net's register leaves with the macro
+(release-1.3-3: three macros on one BUFx4 net, up to 38.3 ps late). Each
+macro takes, one at a time, whichever of its nearest leaf's net, the net
+above it or a feed from one of the three nearest such nets, at every size,
+lies nearest the lane flops' mean at SS and FF, judged on the clock wire
+model with which the tree is built, since the router's estimate read the
+feed wires short (``runs/release_1.3.rst``, release-1.3-4).
+
 The tree keeps release 1.2's cells and settings: LVT buffers give the
 shortest insertion, on which every port budget rests, and the sizes are the
 tree builder's choice by load. The leaves that a gate holds stop with it, so
