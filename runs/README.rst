@@ -502,4 +502,80 @@ and macros.
      -
      -
      -
+     - ``power.rst``   * - signoff-probe
+     - ``98187b6``, ``085a284``
+     - 7
+     - sign-off command alone on release-1.3-3's build: every check passed but record (figures not renewed)
+     - +10.4
+     - 0
+     - +6.3
+     - 0
+     - deck passed
+     -
+     - ``release_1.3.rst``
+   * - ctsz
+     - ``6820cff``
+     - 7
+     - tree stage on release-1.3-3's placement with macro feed buffers: macros within 9.6 ps
+     - -14.4
+     - -2,794.8
+     - +5.3
+     -
+     -
+     -
+     - ``release_1.3.rst``
+   * - release-1.3-4
+     - ``6820cff``
+     - 7
+     - final layout (make signoff stopped before the sign-off command); macros up to 16.9 ps late, gates met
+     - +9.9
+     - 0
+     - +6.1
+     - 0
+     - router 0
+     -
+     - ``release_1.3.rst``
+   * - ctsw
+     - ``e925495``
+     - 7
+     - tree stage on release-1.3-4's placement, macros sized on the clock wire model: within 9.7 ps
+     - -15.9
+     - -4,787.8
+     - +5.3
+     -
+     -
+     -
+     - ``release_1.3.rst``
+   * - relchain-4
+     - ``6820cff``
+     - 7
+     - make older-releases on a clean clone: releases 1.0, 1.1 and 1.2 byte for byte, 58 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_chain.rst``
+   * - release-1.3-5, signoff-12
+     - ``e925495``
+     - 7
+     - make signoff --record on a clean clone: SIGNOFF PASS, 29 checks; macros within 7.7 ps, gates within 13.8 ps
+     - +9.6
+     - 0
+     - +5.9
+     - 0
+     - deck passed
+     - 37,210 um2 die
+     - ``release_1.3.rst``, ``signoff.rst``
+   * - power-13-2, power-13-stream-2
+     - ``e925495``, ``7767e3e``
+     - 7
+     - power check of release-1.3-5: standard cells 17.48 mW over the workload, 24.99 mW in the stream window; SS leakage 3,140.7 and 3,137.7 uW
+     -
+     -
+     -
+     -
+     -
+     -
      - ``power.rst``

@@ -188,7 +188,8 @@ The first coverage run found one branch that no edge could take, the test
 of ``start_ok`` kept inside the set seeds' gate, and the registers now load
 on the gate alone.
 
-The layout was not run. Nothing times the gate enables against their
+The layout was not run in gates-1 (later layouts: ``release_1.3.rst``;
+release-1.3-5 meets every gate's bounds). At gates-1 nothing times the gate enables against their
 gates' early clocks, the clock tree has not been built with 43 gates, and
 ``make check-gates`` has not judged the new groups. The estimate's misses
 between registers and into the macros (down to -11.3 ps) rest on its late

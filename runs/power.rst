@@ -322,3 +322,110 @@ own check, because its re-analysis read 1.3% less switching power than the
 run (its bound is 1%, the gap lying in the macros' read-data pins, as for
 release 1.2's stream window at 0.85%), so the window's clock-pin and SS
 leakage figures of release 1.3 are not recorded.
+
+Release 1.3, signed-off layout
+==============================
+
+Release-1.3-5's final layout (commit ``e925495``, signed off by signoff-12)
+was run through the same check on a copy of that build:
+``signoff run signoff/ogp.toml --only power`` (power-13-2, ``power_mw``
+154.42, the same as signoff-12's) and ``signoff run
+signoff/ogp_stream.toml --only power`` (power-13-stream-2). Both printed
+``3072 nodes from edge 2694 to edge 3304``, release 1.2's window.
+``make power`` then ran on each with ``POWER_SS_SPEF`` set to the flow's
+final extraction, at commit ``7767e3e`` for the leakage sessions (see
+below).
+
+.. list-table:: Sign-off figures at TT, mW
+   :header-rows: 1
+
+   * - Figure
+     - 1.2, run
+     - 1.3, run
+     - 1.2, stream
+     - 1.3, stream
+   * - ``power_mw``
+     - 170.64
+     - 154.42
+     - 179.26
+     - 162.01
+   * - ``macro_power_mw``
+     - 136.94
+     - 136.94
+     - 137.02
+     - 137.02
+   * - standard cells (the goal's figure; stream: ``stream_cell_power_mw``)
+     - 33.70
+     - 17.48 (51.9%)
+     - 42.24
+     - 24.99 (59.2%)
+   * - ``sequential_power_mw``
+     - 19.69
+     - 7.80
+     - 21.92
+     - 11.21
+   * - ``clock_power_mw``
+     - 7.70
+     - 4.68
+     - 7.70
+     - 5.30
+   * - ``combinational_power_mw``
+     - 6.30
+     - 4.99
+     - 12.62
+     - 8.47
+   * - ``switching_power_mw``
+     - 10.52
+     - 6.88
+     - 15.83
+     - 10.66
+   * - ``leakage_power_mw``
+     - 2.481
+     - 2.433
+     - 2.475
+     - 2.432
+   * - leakage at SS, 0.63 V, 100 C (``ss_leakage_uw``, est.)
+     - 3,438.9
+     - 3,140.7
+     - 3,402.7
+     - 3,137.7
+   * - of it standard cells at SS (``ss_cell_leakage_uw``)
+     - 1,118.7
+     - 820.5
+     - 1,082.5
+     - 817.5
+
+Standard-cell power falls to 51.9% of release 1.2's over the run (goal at
+most 85%) and 59.2% in the stream window; TT leakage falls by 0.048 mW
+(goal: no rise) and SS leakage by 298 uW over the run and 265 uW in the
+window, all of it in the standard cells (the macros have a typical view
+only). By unit over the run, in mW (release 1.2 in brackets): builder 7.56
+(14.84), node input 2.02 (4.27), motion compensation 2.06 (2.91), context
+1.31 (1.52), arbiter 0.87 (2.70), tile control 0.68 (0.74), reorder 0.66
+(2.95), lanes 0.56 (1.82). In the stream window the lookup side draws most:
+node input 7.76, arbiter 5.09, reorder 3.22, lanes 3.10, context 2.50,
+while the builder (0.61) and motion compensation (0.29) sleep behind their
+unit gates. The flops' clock pins draw 6.07 of the flops' 7.62 mW over the
+run (79.6%; release 1.2: 17.82 of 19.53 mW).
+
+By measure: the recovery stage changed 10,728 cells (8,218 LVT or SLVT to
+RVT, 2,510 SLVT to LVT) and acts on leakage; its share is the SS leakage
+drop of the standard cells, 298 uW over the run. The gates and the tree
+behind them give the rest of the 16.21 mW, since no wire or drive changed
+for recovery.
+
+The stream window's clock-pin session again stopped on its own check
+(switching 10.516 against the run's 10.656 mW, -1.315%, bound 1%), so the
+window's clock-pin split is not recorded. The SS leakage session no longer
+needs it: from commit ``7767e3e`` it takes each instance's TT leakage from
+the sign-off run's own ``power/instances.tsv`` instead of from the clock-pin
+session's table, and refuses a line of it that is not an instance's power
+(bad case ``garbled_instances``, seen failing in both windows). Release
+1.2's SS figures above come from the earlier session, whose TT table matched
+the run's leakage to 0.000%; its SS analysis is the same.
+
+Each gated group's arrival against the plan's bounds is in
+``release_1.3.rst`` (release-1.3-5): within 13.8 ps of its clock's
+registers (bound 36 ps) and within 11.1 ps of the macros' mean for groups on
+macro paths (bound 15 ps). Setup and hold of both releases by mode and
+corner, and the frozen check's figures, are there too.

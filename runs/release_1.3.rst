@@ -131,4 +131,137 @@ clock's registers the groups lie between -5.6 ps (builder queue slots) and
 +11.6 ps (tile control's set seeds), and against the macros' mean between
 -20.3 and -3.1 ps, the banks being late (``final_gates.tsv`` of the run).
 
+Macro feed buffers (trial ctsz, release-1.3-4)
+==============================================
+
+The tree of release-1.3-3 shows why the banks came late: the leaf buffers
+of banks 5 and 6 (three macros) hung on one net driven by a BUFx4 of the
+tree, ``clkbuf_3_1_0_clk``, whose wires to the bottom row brought its load
+to 29 fF and its delay at SS to 96.8 ps with 98.9 ps of slew, while the
+tree builder had sized it for its three register leaves. Every size of the
+macro buffers and a level up only moved that net's load.
+
+Commit ``6820cff`` gives each macro a third kind of option: a feed buffer
+beside the driver of an ungated tree net whose arrival leaves 60 to 140 ps
+for the feed and a leaf buffer, so that the tree net takes one input pin
+and the feed drives the long wire (the three nearest such nets, every size
+of both buffers). On release-1.3-3's placement the tree stage put every
+macro within 9.6 ps of the lane flops (ctsz; was 29.0 ps), with 13 of 18
+macros fed.
+
+The clean build of that commit (release-1.3-4, folder of run signoff-probe
+below) reproduced ctsz at the tree stage and closed as before::
+
+    global_route: setup_ss worst slack 7.2 ps
+    eco_before: setup_ss worst slack 9.4 ps
+    eco_before: hold_ff worst slack 6.1 ps
+    recover: LVT and SLVT to RVT: 9205 of 19882 cells changed
+    recover: SLVT to LVT: 2439 of 4934 cells changed
+    final: setup_ss worst slack 9.9 ps
+    final: hold_ff worst slack 6.1 ps
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``6820cff``
+built release 1.2 (its SHA-256 held, 24 minutes) beside release 1.3 and
+passed every target before the sign-off command: ``release-timing``,
+``scan-shift``, ``four-state``, ``four-state-bench``, ``power-up``,
+``compare-ports`` and ``paths``. The project's figures missed on ``clock``
+(below) and ``correlation`` (61.0% against 90%, row correlation of
+``signoff/pending``). The run was stopped as the sign-off command began,
+since the clock had missed and its cause was found.
+
+Every gated group met its bounds (worst 12.3 ps), but bank 3's bottom
+macro came +16.9 ps from the lane flops at SS (+11.0 at FF) and bank 4's
++11.1 ps: both are fed from the same BUFx4 net, and the router's estimate,
+on which the macro options were judged, had put them at +9.6 and +3.2 ps.
+The same tree under the clock wire model on M5, with which the tree is
+built, reads +16.8 and +9.7 ps, and foretells every macro's final offset
+within 8 ps at SS and FF (the router's estimate: 7.9 ps short on the fed
+macros). Commit ``e925495`` therefore sizes the macros' leaves on the
+clock model before the flow returns to the router's estimate, for release
+1.3 only. On release-1.3-4's placement that put every macro within 9.7 ps
+on the clock model and 9.0 ps on the router's estimate, and every gated
+group within 13.2 ps of its reference (trial ctsw); the stage ends at
+-15.9 ps of setup at SS and +5.3 ps of hold at FF.
+
+Sign-off run signoff-probe: the sign-off command alone (no ``--record``)
+on release-1.3-3's build (commit ``98187b6`` with ``085a284``'s recovery
+stage) with release 1.2's final DEF as the frozen start, to find early what
+else release 1.3 breaks. Every check passed but ``record``, whose figures
+(power, wire length, the new ``cell_power_mw``) a ``--record`` run renews::
+
+    PASS  slack        36 of 36 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  goals        8 of 8 items passed
+    FAIL  record       22 of 25 items passed
+    SIGNOFF FAIL ogp (not signed off): 29 passed; failed: record
+
+Fifth layout (release-1.3-5, signoff-12)
+========================================
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``e925495``,
+with the locked files copied in and an empty build folder, built release
+1.2 (its SHA-256 held, 17 minutes) beside release 1.3 (38 minutes to the
+views) and ran every target and the sign-off command in 136 minutes. The
+tree stage fed 14 of the 18 macros::
+
+    placement: setup_ss worst slack 30.9 ps
+    clock_tree: setup_ss worst slack -15.9 ps, total negative -4787.8 ps
+    clock_tree: hold_ff worst slack 5.3 ps
+    global_route: setup_ss worst slack 7.2 ps
+    global_route: hold_ff worst slack 7.1 ps
+    route: 0 router violations, 0 nets over the antenna rules
+    eco_before: setup_ss worst slack 9.3 ps
+    eco_before: hold_ff worst slack 5.9 ps
+    recover: LVT and SLVT to RVT: 8218 of 18335 cells changed
+    recover: SLVT to LVT: 2510 of 4786 cells changed
+    recovery: setup_ss_wns +9.5 ps before, +9.6 ps after, at least +9.5: met
+    recovery: hold_ff_wns +5.9 ps before, +5.9 ps after, at least +5.0: met
+    recover: 1534 spare cells stand as placed
+    final: setup_ss worst slack 9.4 ps
+    final: hold_ff worst slack 5.9 ps
+
+The project's figures of the final layout::
+
+    slvt: 4947 of 73657 cells are SLVT, 6.7%, at most 35%: met
+    clock: macros within 7.7 ps of the lane flops, at most 15: met
+    gates: 43 gates, worst offset 13.8 ps, 0 groups over a bound
+    correlation: verdict: missed: only 61.7% of long nets within 10%
+
+Against the mean of all of their clock's registers the gated groups lie
+between -6.5 and +13.8 ps at SS and FF (bound 36 ps), and the 58 offsets
+of groups on macro paths between -10.1 and +11.1 ps from the macros' mean
+(bound 15 ps). The correlation stays in ``signoff/pending`` as for every
+release. The sign-off command (excerpt of its report)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        8 of 8 items passed
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ogp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check found 0 changes to ports, pins, pin order and outline
+against release 1.2's final DEF. Sign-off slack: setup +9.6 ps at SS and
+hold +5.9 ps at FF in both modes; static drop 1.01% on VDD and 1.11% on VSS
+(at most 2%); goals ``cell_power_mw`` 17.483 (at most 28.642) and
+``leakage_power_mw`` 2.4329 (at most 2.4806). ``make check-views`` passed
+(4 slacks within 1.0 ps of sign-off, 60 group slacks within 3.0 ps of flat
+timing, every bad view refused). Setup and hold of both releases by mode
+and corner (``make release-timing``, worst slack in ps, no miss in either):
+
+=====  =====  ======  ======  ======  ======
+Mode   Corner 1.2     1.3     1.2     1.3
+              setup   setup   hold    hold
+=====  =====  ======  ======  ======  ======
+func   SS       13.0     9.6    14.9    19.2
+func   TT      126.0   120.6     7.9    11.3
+func   FF      173.0   164.5     3.5     5.9
+shift  SS     6387.3  6367.6    14.9    26.9
+shift  TT     6566.9  6558.4     7.9    17.0
+shift  FF     6666.4  6662.5     3.5     9.8
+=====  =====  ======  ======  ======  ======
+
+The picture below is the final layout of release-1.3-5: the same floorplan
+and macro row as release 1.2, with the logic above the banks.
+
 .. image:: images/release_1.3_final.png

@@ -108,8 +108,24 @@ Checks seen failing
   against the project's record, a record without release 1.2, and a second
   ``--append`` of one release, besides its earlier cases.
 
-Not run
-=======
+Release 1.3 at sign-off (relchain-4)
+====================================
+
+``make older-releases`` ran again on a clean clone of ``6820cff`` with the
+locked files and an empty build folder, beside the release 1.3 builds of
+other clones: 58 minutes (3,496 s), exit 0. Its flow differs from the
+signed-off ``e925495`` only in release 1.3's branch of the tree stage.
+Releases 1.0, 1.1 and 1.2 were all equal to the record::
+
+    release_checksums: PASS 1.0 layout/final.def: 1f9f5862d89d3ecd170b1012d03bafc806e63ad8fcac83bb82e91c03f61c0393
+    release_checksums: PASS 1.1 layout/final.def: d7443b4bd46ba38d459956295539d4e6bf364a4ea2b7eca5e89f150551a28f27
+    release_checksums: PASS 1.2 layout/final.def: 5b2f0308f57f6882cfd402168e859826add52a2c39acac2ddcdd16b086a6023a
+    release_checksums: 0 failures
+
+The ``make signoff`` of signoff-12 held release 1.2 to its checksums too.
+
+Not run (relchain-1 to -3)
+==========================
 
 ``make signoff`` with the new ``[frozen]`` start, ``make ci``, the early
 sign-off run and ``make signoff-1.1 SIGNOFF_FLAGS=--record`` were not run.
