@@ -408,6 +408,21 @@ while the builder (0.61) and motion compensation (0.29) sleep behind their
 unit gates. The flops' clock pins draw 6.07 of the flops' 7.62 mW over the
 run (79.6%; release 1.2: 17.82 of 19.53 mW).
 
+By kind of cell (``make power``, mW; release 1.2's four clock gates are
+counted with its tree):
+
+============  ========  ========  ===========  ===========
+Kind          1.2, run  1.3, run  1.2, stream  1.3, stream
+============  ========  ========  ===========  ===========
+flops            19.50      7.62        21.73        11.03
+clock gates          -      0.15            -         0.15
+clock tree        7.70      4.53         7.70         5.15
+logic             3.92      3.02         8.21         5.74
+repair            2.33      1.92         4.35         2.67
+hold              0.05      0.05         0.06         0.07
+spare             0.19      0.19         0.19         0.19
+============  ========  ========  ===========  ===========
+
 By measure: the recovery stage changed 10,728 cells (8,218 LVT or SLVT to
 RVT, 2,510 SLVT to LVT) and acts on leakage; its share is the SS leakage
 drop of the standard cells, 298 uW over the run. The gates and the tree

@@ -227,7 +227,9 @@ The project's figures of the final layout::
     gates: 43 gates, worst offset 13.8 ps, 0 groups over a bound
     correlation: verdict: missed: only 61.7% of long nets within 10%
 
-Against the mean of all of their clock's registers the gated groups lie
+Each gate's and each macro's line, at SS and FF, is committed in
+``release_1.3_gates.txt`` and ``release_1.3_clock.txt``. Against the mean
+of all of their clock's registers the gated groups lie
 between -6.5 and +13.8 ps at SS and FF (bound 36 ps), and the 58 offsets
 of groups on macro paths between -10.1 and +11.1 ps from the macros' mean
 (bound 15 ps). The correlation stays in ``signoff/pending`` as for every
