@@ -457,16 +457,17 @@ the same abstract, and a new netlist, SPEF and Liberty views.
 Release 1.3 notice
 ==================
 
-Release 1.3 is in work and not released. It keeps release 1.2's function
-and boundary and recovers power. Its first full layout (run release-1.3-3)
-gives the figures below, which no whole sign-off run has judged yet.
+Release 1.3 keeps release 1.2's function and boundary and recovers power.
+Its layout (run release-1.3-5, commit ``e925495``) is signed off by
+signoff-12 (SIGNOFF PASS) and released by release-4 (``--release``, SIGNOFF PASS). The views in ``build/views`` are
+rebuilt from it and pass ``make check-views``.
 
 What you will see change:
 
-- Ports, pin shapes, pin order and outline stay release 1.2's, and the
-  sign-off's frozen check holds them to release 1.2's final DEF. The
-  netlists, SPEF and GDS are those of a new layout, and register names are
-  kept.
+- Ports, pin shapes, pin order and outline stay release 1.2's: the
+  sign-off's frozen check found no change against release 1.2's final DEF.
+  The netlists, SPEF, GDS and timing views are those of a new layout, and
+  register names are kept.
 - 43 clock gates (37 new) stop the clocks of register groups while they
   hold and of the builder, the lookup side and motion compensation while
   they are idle. Every gate's test enable is ``scan_en``, so every chain
@@ -475,19 +476,19 @@ What you will see change:
   equal to release 1.2's after every edge of all twelve testbench runs.
 - The power figures are those of the testbench's serial workload, which
   builds one tile and then streams its node beats. At TT the standard
-  cells draw 17.45 mW over the whole run (release 1.2: 33.70 mW) and
+  cells draw 17.48 mW over the whole run (release 1.2: 33.70 mW) and
   24.99 mW in the node-stream window (42.24 mW); the macros' 137 mW is the
-  specification's figure and unchanged. Leakage at TT is 2.453 mW (2.481).
-  A workload that streams and builds at once keeps more clocks running.
-- The recovery stage raised the threshold of 8,955 cells where 20 ps of
+  specification's figure and unchanged. Leakage is 2.433 mW at TT (2.481)
+  and 3,140.7 uW at SS, 100 C (3,438.9, est.). A workload that streams and
+  builds at once keeps more clocks running and draws more.
+- Timing at the boundary moves with the new tree: setup +9.6 ps at SS and
+  hold +5.9 ps at FF inside the block (release 1.2: +13.0 and +3.5), and
+  the views give the port arcs of the new layout; read them again.
+- The recovery stage raised the threshold of 10,728 cells where 20 ps of
   setup slack remained, with no wire moved.
 - A metal-only change on the spare cells works as release 1.2 describes
   (section Spare cells): the same 118 groups by the same plan, untouched by
   every later stage, the recovery stage included.
-- The banks' clock pins of the bottom row arrive up to 38.3 ps after the
-  lane flops at SS in this layout, against 15 ps in the plan and 5.6 ps in
-  release 1.2. The bank paths are judged by sign-off, which has not run on
-  release 1.3.
 
 Known limits
 ============

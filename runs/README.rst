@@ -579,3 +579,14 @@ and macros.
      -
      -
      - ``power.rst``
+   * - release-4, relchain-5
+     - ``26c7a8f``, ``ed5c7f1``
+     - 7
+     - signoff run --release on signoff-12's build: SIGNOFF PASS, 30 checks; older releases byte for byte
+     - +9.6
+     - 0
+     - +5.9
+     - 0
+     - deck passed
+     - 37,210 um2 die
+     - ``signoff.rst``

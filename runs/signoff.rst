@@ -456,3 +456,22 @@ no ``release-1.1`` rows; the run wrote its 22 figures there, and those rows
 are committed, so a later run of the configuration is held to them.
 Setup (+14.2 ps at SS) and hold (+4.4 ps at FF) equal signoff-7's figures of
 the same layout.
+
+Release 1.3 (signoff-12 and release-4)
+======================================
+
+signoff-12 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+``e925495`` with the locked files and an empty build folder (136 minutes):
+SIGNOFF PASS, 29 checks, frozen check 0 changes against release 1.2's final
+DEF, goals ``cell_power_mw`` 17.483 and ``leakage_power_mw`` 2.4329; the
+project's figures met but correlation (61.7%, pending). Excerpts are in
+``release_1.3.rst``. release-4 is ``signoff run signoff/ogp.toml --release``
+in the same clone after the record was committed (``26c7a8f``)::
+
+    PASS  sdc          21 of 21 items passed, 2757 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS ogp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+relchain-5, ``make older-releases`` on a clean clone of ``ed5c7f1``, exited
+0 in 53 minutes with releases 1.0, 1.1 and 1.2 equal to their SHA-256.

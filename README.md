@@ -20,12 +20,15 @@ figure, cause and every attempt.
 
 ## Release 1.3
 
-Release 1.3 is the release now in work, and `make` builds it in `build/`.
-It recovers power from release 1.2 without a change of function or
-boundary. It is not released and not signed off: no whole sign-off run has
-been made of it yet, and release 1.2 stays the signed-off release.
+Release 1.3 is release 1.2's function and boundary with the clocks gated
+where registers hold and cells recovered for power, and `make` builds it in
+`build/`. `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
+`e925495` (run signoff-12, 136 minutes) rebuilt release 1.2 to its SHA-256,
+laid out release 1.3 inside release 1.2's outline, core and pins, and ended
+with SIGNOFF PASS (29 checks), the frozen check finding no change to ports,
+pins, pin order or outline. `signoff run signoff/ogp.toml --release` on the same build and record (run release-4) gave SIGNOFF PASS (30 checks, record 26 of 26), and `make older-releases` rebuilt releases 1.0 to 1.2 byte for byte on a clean clone of `ed5c7f1` (relchain-5). Release 1.3 is the signed-off release; the correlation stays open as for every release.
 
-What has landed:
+What changed since release 1.2:
 
 - 37 new clock gates in the RTL (43 in all), on register groups chosen by
   their enable duty while their unit works and on whole units while they
@@ -33,39 +36,34 @@ What has landed:
   equal to release 1.2's after every edge of all twelve testbench runs
   (`make compare-ports`), with the locked testbench, mutants and coverage
   as before (run gates-1, `runs/clock_gates.rst`).
+- The clock gates' test enables on a net of their own, and the macros'
+  leaf buffers fed, where far from an ungated leaf, by a buffer of their
+  own beside a nearer ungated tree net, sized on the clock wire model;
+  `make check-clock` and `make check-gates` hold every macro and gated
+  group to the plan's bounds (`doc/plan.rst`, section Power).
 - A recovery stage after routing (`flow/recover.tcl`): thresholds raised
-  and drives reduced where 20 ps of setup and the hold margin stay, checked
-  again on its own extraction (`doc/flow.rst`, Recovery stage).
-- The clock gates' test enables on a net of their own, macro leaf buffers
-  that may hang one level up the tree, and a per-gate arrival check
-  (`make check-gates`).
-- Release 1.2's baseline power in both windows of the serial workload
-  (`runs/power.rst`), the plan (`doc/plan.rst`, section Power) and its
-  review (`doc/design_review.rst`).
+  where 20 ps of setup and the hold margin stay, checked again on its own
+  extraction (`doc/flow.rst`, Recovery stage); 10,728 cells changed.
+- Release 1.2's baseline power in both windows of the serial workload,
+  the plan and its review (`runs/power.rst`, `doc/plan.rst`,
+  `doc/design_review.rst`).
 
-The first full layout of release 1.3 (run release-1.3-3, `runs/release_1.3.rst`,
-`runs/power.rst`) gives, by the flow's own extraction and the sign-off
-command's power check alone:
-
-| Figure | Release 1.3 | Release 1.2 |
+| Figure (run) | Release 1.3 | Release 1.2 |
 |---|---|---|
-| Setup at SS, hold at FF (flow) | +8.2 ps, +6.3 ps | +12.9 ps, +3.5 ps |
-| Standard-cell power, whole workload, TT | 17.45 mW (51.8%) | 33.70 mW |
-| Standard-cell power, node-stream window, TT | 24.99 mW (59.2%) | 42.24 mW |
-| Leakage at TT, macros included | 2.453 mW | 2.481 mW |
-| Macros' clock against the lane flops, SS | up to 38.3 ps (missed, 15 ps) | 5.6 ps |
+| Setup at SS, hold at FF (signoff-12; signoff-11) | +9.6 ps, +5.9 ps | +13.0 ps, +3.5 ps |
+| Standard-cell power, whole workload, TT (signoff-12) | 17.48 mW (51.9%; goal at most 28.642) | 33.70 mW |
+| Standard-cell power, node-stream window, TT (power-13-stream-2) | 24.99 mW (59.2%) | 42.24 mW |
+| Leakage at TT, macros included (signoff-12) | 2.433 mW (goal at most 2.4806) | 2.481 mW |
+| Leakage at SS, 100 C, whole run / stream window (power-13-2, est.) | 3,140.7 / 3,137.7 uW | 3,438.9 / 3,402.7 uW |
+| Macros' clock against the lane flops (release-1.3-5) | within 7.7 ps (bound 15) | 5.6 ps |
+| Gated groups against their reference (release-1.3-5) | within 13.8 ps (bounds 36 and 15) | 3.0 ps |
+| Static drop, VDD / VSS (signoff-12; signoff-11, est.) | 1.01% / 1.11% | 1.16% / 1.23% |
 
-Still open for release 1.3: the banks' clock (row `clock` in
-`signoff/pending`) and the gated groups on macro paths that it drags out
-of their bound (row `gates`), the downsizing pass of the recovery stage
-(off, see `doc/flow.rst`), leakage at SS, and the whole sign-off, release
-run and older-release comparison on a clean checkout.
-
-`make signoff` signs release 1.3 off with a `[frozen]` table whose start is
-release 1.2's final DEF, which it rebuilds in `build/release-1.2` and holds
-to its recorded SHA-256 first. The power goals of release 1.3 (standard-cell
-power at most 28.642 mW, 85% of release 1.2's, and TT leakage no more than
-2.4806 mW) stand in `signoff/ogp.toml`.
+Still open for release 1.3: the capacitance correlation before routing
+(61.7% against 90%, row correlation of `signoff/pending`, as for every
+release), the downsizing pass of the recovery stage (written, off, see
+`doc/flow.rst`), and the stream window's clock-pin split, whose session
+stops on its own 1% check (`runs/power.rst`).
 
 ## Building each release
 
@@ -104,7 +102,10 @@ checksums come from signoff-11's build of `3c81358`. The older releases
 are not part of `make signoff` or of CI. On an empty build folder, runs
 relchain-1 and relchain-2 rebuilt all three byte for byte (56 minutes), and
 relchain-3 laid out release 1.3 with release 1.2's bytes and timing (run
-record Release chain).
+record Release chain). Run relchain-4, `make older-releases` on a clean
+clone of `6820cff` (whose flow differs from the signed-off `e925495` only in
+release 1.3's tree stage), rebuilt all three byte for byte again in 58
+minutes.
 
 ## Release 1.2
 
