@@ -497,13 +497,16 @@ at the stream ports, is fixed in the RTL of release 1.2.
        while the logic behind it is in reset.
      - moderate
      - Each output is ANDed with the ``rst_n`` port (RTL ``0245187``), so it
-       is low from power-up and at every ``clk`` edge at which ``rst_n``
-       has been low for a period, and the release of reset is unchanged. No
-       register but the synchronizer's takes raw ``rst_n``. The new paths
-       are bounded to two ``clk`` periods with both port budgets counted,
-       because one period missed at placement, so the first edge after a
-       fall in mid-traffic can still take a beat, and the testbench
-       asserts that the rising ``rst_n`` never switches them. Release 1.1
+       is low from power-up. After a fall of ``rst_n`` in mid-traffic the
+       two-period bound puts it low at the receiver within 1,164 ps of the
+       fall at the pin, by the second ``clk`` edge after the fall or the
+       third after a fall more than 290 ps past an edge (point G1), and
+       the release of reset is unchanged. No register but the
+       synchronizer's takes raw ``rst_n``. The new paths are bounded to two
+       ``clk`` periods with both port budgets counted, because one period
+       missed at placement, so the first edge after a fall in mid-traffic
+       can still take a beat, and the testbench asserts that the rising
+       ``rst_n`` never switches them. Release 1.1
        left the RTL as it was and asked you to hold the sources off until
        edge 3.
      - ``make four-state-bench`` (12 of 12 runs fail on 1.1, pass after the

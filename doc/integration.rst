@@ -499,10 +499,11 @@ Known limits
   and are estimates too.
 - The kit has no antenna rules, so the antenna check has nothing to judge,
   and the abstract gives no antenna values for its pins.
-- The capacitance correlation before routing is missed: 63.1% of nets over
+- The capacitance correlation before routing is missed: 61.7% of nets over
   20 um have a global-route capacitance within 10% of OpenRCX extraction on
-  release 1.2's route stage, against 90% (signoff-11; releases 1.0 and 1.1
-  read 60.3%, record Closure against the sign-off extraction). The sign-off command passes, but the item stays open in the
-  project's pending list. The routed timing, the views and the figures
-  here rest on extraction and are not affected.
+  release 1.3's route stage, against 90% (signoff-12). Release 1.2 read
+  63.1% (signoff-11), releases 1.0 and 1.1 60.3% (record Closure against
+  the sign-off extraction). The sign-off command passes, but the item
+  stays open in the project's pending list. The routed timing, the views
+  and the figures here rest on extraction and are not affected.
 - The macro cells in the GDS are empty, as above.
