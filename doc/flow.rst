@@ -15,7 +15,7 @@ with the ``klayout`` module, which the GDS merge needs.
 Running the flow
 ================
 
-``make`` builds the hand-off views of release 1.2 and every stage before
+``make`` builds the hand-off views of release 1.3 and every stage before
 them, from the RTL in ``rtl/`` by the whole flow. Databases and DEF files go
 to ``build/layout``, stage reports to ``build/layout/reports`` and views to
 ``build/views``. The older releases are built in folders of their own

@@ -402,6 +402,13 @@ and macros.
      - ``8f2f3e7``
      - 7
      - workload run on the RTL with the enable probe; 17 register groups and four whole-unit idle conditions worth a gate
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``enable_duty.rst``
    * - power-stream-1
      - ``3c81358``
      - 7
@@ -412,7 +419,7 @@ and macros.
      -
      -
      -
-     - ``enable_duty.rst``
+     - ``power.rst``
    * - relchain-1 to relchain-3
      - ``beff19a``
      - 7
@@ -424,7 +431,6 @@ and macros.
      - router 0
      - 10,717 um2
      - ``release_chain.rst``
-     - ``power.rst``
    * - gates-1
      - ``62faaf7`` to ``87a0349``
      - 7
@@ -502,7 +508,8 @@ and macros.
      -
      -
      -
-     - ``power.rst``   * - signoff-probe
+     - ``power.rst``
+   * - signoff-probe
      - ``98187b6``, ``085a284``
      - 7
      - sign-off command alone on release-1.3-3's build: every check passed but record (figures not renewed)
