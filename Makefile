@@ -12,20 +12,24 @@ include tools/layout.mk
 include tools/backend.mk
 include model/model.mk
 
-.PHONY: test ci bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views check-gates check-clock \
+.PHONY: test ci ci-bench ci-layout bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views check-gates check-clock \
 	four-state four-state-bench power-up compare-ports scan-shift paths release-1.2-patch check-release-1.2-patch \
 	release-1.2-checksums release-checksums older-releases release-timing signoff-1.1 refit-rc layer-moves enable-duty \
 	power power-split power-clock-pins power-leakage signoff clean
 
 # Bench, mutants and coverage
+# These sign-off runs and the early one take a fixed number of cores, so
+# that they run beside the layout flow in CI and repeat exactly.
+SIGNOFF_CORES ?= 4
+
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff_mutants
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff_mutants
 
 coverage:
-	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff_coverage
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff_coverage
 
 # Constraints and taps on the placed design
 # Release 1.1 keeps release 1.0's placement, which the floorplan check reads.
@@ -42,7 +46,7 @@ EARLY_DEF := $(LAYOUT_DIR)/place.def
 endif
 
 early: $(EARLY)
-	$(SIGNOFF) run $(CONFIG) --early $(EARLY_DEF) --out build/signoff_early
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_DEF) --out build/signoff_early
 
 # Floorplan, scan and routed layout checks, each also shown failing on a bad copy
 check-floorplan: $(PLACED)
@@ -176,8 +180,20 @@ layer-moves: route
 		| tee $(LAYOUT_DIR)/reports/layer_moves.txt
 
 # Continuous integration
-ci: bench mutants coverage four-state four-state-bench power-up early check-floorplan check-spares check-flow check-clock check-gates scan-shift \
-	equiv equiv-final
+# Two lanes run side by side, each in its own order. The testbench lane goes
+# on to the checks of the placed design and the equivalence of the
+# synthesized netlist, so that these run beside the rest of the layout. A
+# target that both lanes need is built once, by the first to reach it. The
+# layout stages take 8 threads and the testbench lane's sign-off runs 4.
+CI_BENCH := bench mutants coverage four-state four-state-bench power-up early check-floorplan check-spares equiv
+CI_LAYOUT := check-flow check-clock check-gates scan-shift equiv-final
+
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-bench ci-layout
+
+ci-bench: $(CI_BENCH)
+ci-layout: $(CI_LAYOUT)
+.NOTPARALLEL: ci-bench ci-layout
 
 test: ci
 
