@@ -597,3 +597,14 @@ and macros.
      - deck passed
      - 37,210 um2 die
      - ``signoff.rst``
+   * - ci-times-1, ci-lanes-1
+     - ``3d56010``, ``f9b05ed``
+     - 7
+     - CI on clean clones: each target alone, 2,080 s in all; then two lanes side by side, passed in 1,443 s
+     - +9.4
+     - 0
+     - +5.9
+     - 0
+     - router 0
+     -
+     - ``ci_times.rst``

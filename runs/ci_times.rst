@@ -1,0 +1,80 @@
+=================
+CI time by target
+=================
+
+CI passed on a clean clone of ``a98d41d`` in 54 minutes, with ``make ci``
+running its targets one after another. The requirements aim at 30 minutes.
+Two runs on clean clones with an empty home folder measured where the time
+goes and what running the targets side by side gains. Both ran on this
+machine beside a ``make signoff`` of another clone and timing sessions of a
+third, so the load was 10 to 15 of the 15 cores throughout.
+
+Each target alone (ci-times-1)
+==============================
+
+``.ci/times`` on a clean clone of ``3d56010`` ran every target of ``make ci``
+as its own make call in the order of ``make ci`` and wrote the table below.
+A target's time includes the stages that it was the first to need, so
+synthesis, floorplan and placement fall to ``early`` and the clock tree,
+routing, timing ECO, recovery stage, final layout and their four
+extractions to ``check-flow``.
+
+=====================  ==========  ======
+Target                 Wall (s)    Exit
+=====================  ==========  ======
+``bench``                      36       0
+``mutants``                   135       0
+``coverage``                   37       0
+``four-state``                  0       0
+``four-state-bench``            6       0
+``power-up``                  103       0
+``early``                     218       0
+``check-floorplan``            75       0
+``check-spares``               74       0
+``check-flow``              1,271       0
+``check-clock``                 2       0
+``check-gates``                 4       0
+``scan-shift``                 26       0
+``equiv``                      38       0
+``equiv-final``                55       0
+total                       2,080       0
+=====================  ==========  ======
+
+The layout flow from the clock tree to the final report takes 21 of the 35
+minutes. In it the four OpenRCX extractions (routed, after the ECO, after
+recovery, final) take 3.3 to 3.7 minutes each, 14 minutes together, and
+each stage that they feed needs them, because the ECO, the recovery stage
+and its check and the final timing all read extracted parasitics. The
+testbench targets together take 5.3 minutes and need nothing that the
+layout builds.
+
+Two lanes (ci-lanes-1)
+======================
+
+``make ci`` now runs two lanes side by side in one make call
+(``f9b05ed``). The testbench lane runs the testbench, mutants and coverage
+through the sign-off command, the four-state checks and the random-state
+runs, then the early sign-off run, the floorplan and spare cell checks and
+the equivalence of the synthesized netlist. The layout lane runs the whole
+flow to the final layout, the routed layout check, the macro clock and
+gated group checks, the scan shift and the final equivalence. A target that
+both lanes need (placement) is built once, by the lane that reaches it
+first. The layout stages keep their 8 threads and the extractions 4, and
+every sign-off run of CI is pinned to 4 cores with ``-j``, so the two lanes
+need at most 12 cores.
+
+``bash .ci/run`` on a clean clone of ``f9b05ed`` with an empty home folder
+passed in 1,443 s (24.1 minutes)::
+
+    04:50:52  bench report written
+    04:54:27  mutants report written
+    04:55:28  coverage report written
+    04:55:35  four-state runs done
+    05:02:01  early sign-off report written (placement was done at 04:51:48)
+    05:13:15  final report of the layout lane
+    05:14:49  final netlist proved equal, CI passed
+
+No check was dropped. The layout lane sets the floor: synthesis, floorplan
+and placement take a minute and a half, and the rest is the layout flow
+with its extractions and checks, 23 minutes, which only a shorter flow
+could reduce.
