@@ -458,9 +458,12 @@ Release 1.3 notice
 ==================
 
 Release 1.3 keeps release 1.2's function and boundary and recovers power.
-Its layout (run release-1.3-5, commit ``e925495``) is signed off by
-signoff-12 (SIGNOFF PASS) and released by release-4 (``--release``, SIGNOFF PASS). The views in ``build/views`` are
-rebuilt from it and pass ``make check-views``.
+Its layout is run release-1.3-5 of commit ``e925495``. Release 1.3 passes
+the sign-off command (SIGNOFF PASS in runs signoff-12 and release-4) and
+every project check but the capacitance correlation before routing, which
+the specification requires, so the block does not yet meet every target.
+The views in ``build/views`` are rebuilt from it and pass ``make
+check-views``.
 
 What you will see change:
 

@@ -163,8 +163,10 @@ The SHA-256 that a rebuild must give are these. For a GDS the table gives
 the SHA-256 of its content with the write times zeroed, and
 ``runs/release_checksums.txt`` also keeps that of the file as written.
 Those of releases 1.0 and 1.1 were taken from the build of signoff-10, and
-those of release 1.2 from the build of signoff-11. No SHA-256 of release 1.3
-is recorded.
+those of release 1.2 from the build of signoff-11, and those of release 1.3
+from the build of signoff-13, a clean checkout of ``e925495``. CI runs
+ci-times-1 and ci-lanes-1 (commits ``3d56010`` and ``f9b05ed``) laid out
+release 1.3 equal to them.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +210,18 @@ is recorded.
    * - 1.2
      - ``layout/final.gds``
      - ``f7b3567c6f7337f2e18bb68054952c396926d7d84aa1dd3643eafe3a57724cdf``
+   * - 1.3
+     - ``synth/ogp.v``
+     - ``b0d7b00c2efea46501064a75d35040330cba302c603a92be56d8305557bfd84d``
+   * - 1.3
+     - ``layout/final.v``
+     - ``d14e0e50702b6a609f4f2270045207152f64639bf6cb920dc2edac23019c1523``
+   * - 1.3
+     - ``layout/final.def``
+     - ``3109806301b75bc0cd9c43026e487c88a27750d71ee281e104743d502e71ff3c``
+   * - 1.3
+     - ``layout/final.gds``
+     - ``84770127ecb59bf8ae880f4e92190d5222ed963c48459a9f86b371d747f1158c``
 
 The runs below rebuilt the older releases and found them equal to the
 record. The netlists and DEF were equal byte for byte, and each GDS was
@@ -276,8 +290,10 @@ Release 1.3 is the layout that run release-1.3-5 built from commit
 ``e925495``, inside the outline, core and pins of release 1.2. Commit
 ``26c7a8f`` records its sign-off. Of the RTL, constraints, flow and
 sign-off files, only checks, power scripts, the locked limits of the 1.6 GHz
-grade and ``signoff/pending`` have changed since ``e925495``, and no run has
-rebuilt release 1.3 from a later commit. The integration notes (section
+grade, ``signoff/pending`` and the order of CI's targets have changed since
+``e925495``. signoff-13 rebuilt release 1.3 from ``e925495`` with the same
+figures, and its files are the recorded SHA-256, which the CI runs of
+``3d56010`` and ``f9b05ed`` also gave. The integration notes (section
 Release 1.3 notice) say what you see change at the boundary and in the
 views.
 

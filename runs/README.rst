@@ -608,3 +608,14 @@ and macros.
      - router 0
      -
      - ``ci_times.rst``
+   * - signoff-13
+     - ``e925495``
+     - 7
+     - make signoff on a second clean clone: release 1.3 with signoff-12's figures, SHA-256 of release 1.3 recorded; sign-off FAIL on the record check only, the clone's record being release 1.2's
+     - +9.6
+     - 0
+     - +5.9
+     - 0
+     - deck passed
+     - 37,210 um2 die
+     - ``signoff.rst``

@@ -475,3 +475,39 @@ in the same clone after the record was committed (``26c7a8f``)::
 
 relchain-5, ``make older-releases`` on a clean clone of ``ed5c7f1``, exited
 0 in 53 minutes with releases 1.0, 1.1 and 1.2 equal to their SHA-256.
+
+Release 1.3 rebuilt (signoff-13)
+================================
+
+signoff-13 is ``make signoff`` without ``--record`` on a second clean clone
+of ``e925495`` with the locked files and an empty build folder, run to give
+release 1.3's own figures for the rows of the README that signoff-12's
+record left out (the port and bank path report, skew, hold at SS and TT,
+reset paths, spares, DRC, mutants and coverage). It rebuilt release 1.2 to
+its SHA-256 and laid out release 1.3 with signoff-12's figures: setup
++9.6 ps at SS, hold +5.9 ps at FF, SLVT 6.7%, macros within 7.7 ps, gated
+groups within 13.8 ps, correlation 61.7%, static drop 1.01% and 1.11%,
+154.42 mW on the workload. Every target before the sign-off command
+passed, ``make figures`` missing only the correlation, and ``make
+check-views`` passed after it.
+
+The sign-off command ended with SIGNOFF FAIL on the record check alone::
+
+    FAIL  record       21 of 25 items passed, 0 s
+    SIGNOFF FAIL ogp (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The clone's ``runs/signoff.csv`` is that of ``e925495``, which still held
+release 1.2's figures, because signoff-12's record was committed after it
+(``26c7a8f``). The four misses are release 1.2 against release 1.3: cell
+area 10,980 against 10,717 um2, workload power 154.42 against 170.64 mW,
+wire length 576,268 against 556,580 um, and ``cell_power_mw``, which the
+old record does not list. Every other check passed, 29 in all. A rebuild of
+release 1.3 for its record is to be run from ``26c7a8f`` or later, whose
+layout inputs equal ``e925495``'s.
+
+Further figures of this run, used in the README: skew at the port registers
+14.3 ps (``clk``) and 3.8 ps (``hclk``) at SS, 0 changes in the frozen check
+with 13,906 cells added, 9,092 removed and 78,119 nets rerouted against
+release 1.2, mutants 30 of 30 and 20 of 20, coverage 99.8% of lines and
+99.4% of branches, 258 DRC rules passing on 79 of 392 windows with 57,291
+markers in 18 rules that stock blocks break, and 65.2% utilization.
