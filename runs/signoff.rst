@@ -480,7 +480,8 @@ Release 1.3 rebuilt (signoff-13)
 ================================
 
 signoff-13 is ``make signoff`` without ``--record`` on a second clean clone
-of ``e925495`` with the locked files and an empty build folder, run to give
+of ``e925495`` with the locked files and an empty build folder (94 minutes,
+beside CI runs and timing sessions of other clones), run to give
 release 1.3's own figures for the rows of the README that signoff-12's
 record left out (the port and bank path report, skew, hold at SS and TT,
 reset paths, spares, DRC, mutants and coverage). It rebuilt release 1.2 to
