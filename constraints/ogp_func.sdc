@@ -1,8 +1,11 @@
 # ogp functional mode
 # Times in ps, capacitances in fF.
 
-# Core clock, 1.375 GHz
-set clk_period 727
+# Speed grade
+source [file join [file dirname [file normalize [info script]]] grade.sdc]
+
+# Core clock, 1.375 or 1.6 GHz by grade
+set clk_period $grade_period
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -54,23 +57,23 @@ set hclk_outside [at_mean_arrival hclk]
 # Node in and context out, abutting geometry coder
 set node_inputs [get_ports {node_valid node_data[*] node_mask[*] node_last ctx_ready}]
 set node_outputs [get_ports {node_ready ctx_valid ctx_data[*] ctx_mask[*] ctx_last}]
-set_input_delay {*}$clk_outside -max 290 $node_inputs
+set_input_delay {*}$clk_outside -max $port_delay $node_inputs
 set_input_delay {*}$clk_outside -min 0 $node_inputs
-set_output_delay {*}$clk_outside -max 290 $node_outputs
+set_output_delay {*}$clk_outside -max $port_delay $node_outputs
 set_output_delay {*}$clk_outside -min 0 $node_outputs
 
 # Point stream, frame reader
-set_input_delay {*}$clk_outside -max 360 [get_ports {pt_valid pt_data[*]}]
+set_input_delay {*}$clk_outside -max $point_delay [get_ports {pt_valid pt_data[*]}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {pt_valid pt_data[*]}]
-set_output_delay {*}$clk_outside -max 360 [get_ports pt_ready]
+set_output_delay {*}$clk_outside -max $point_delay [get_ports pt_ready]
 set_output_delay {*}$clk_outside -min 0 [get_ports pt_ready]
 
 # AHB-Lite on hclk
 set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
 set bus_outputs [get_ports {hrdata[*] hreadyout hresp}]
-set_input_delay {*}$hclk_outside -max 1000 $bus_inputs
+set_input_delay {*}$hclk_outside -max $bus_delay $bus_inputs
 set_input_delay {*}$hclk_outside -min 0 $bus_inputs
-set_output_delay {*}$hclk_outside -max 1000 $bus_outputs
+set_output_delay {*}$hclk_outside -max $bus_delay $bus_outputs
 set_output_delay {*}$hclk_outside -min 0 $bus_outputs
 
 # Scan ports
@@ -82,23 +85,23 @@ set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
     scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
     scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$clk_outside -max 290 [get_ports scan_en]
+set_input_delay {*}$clk_outside -max $port_delay [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$hclk_outside -max 290 -add_delay [get_ports scan_en]
+set_input_delay {*}$hclk_outside -max $port_delay -add_delay [get_ports scan_en]
 set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$clk_outside -max 290 $core_scan_in
+set_input_delay {*}$clk_outside -max $port_delay $core_scan_in
 set_input_delay {*}$clk_outside -min 0 $core_scan_in
-set_output_delay {*}$clk_outside -max 290 $core_scan_out
+set_output_delay {*}$clk_outside -max $port_delay $core_scan_out
 set_output_delay {*}$clk_outside -min 0 $core_scan_out
-set_input_delay {*}$hclk_outside -max 290 [get_ports {scan_in[15]}]
+set_input_delay {*}$hclk_outside -max $port_delay [get_ports {scan_in[15]}]
 set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$hclk_outside -max 290 [get_ports {scan_out[15]}]
+set_output_delay {*}$hclk_outside -max $port_delay [get_ports {scan_out[15]}]
 set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[15]}]
 
 # Asynchronous resets
-set_input_delay {*}$clk_outside -max 290 [get_ports rst_n]
+set_input_delay {*}$clk_outside -max $port_delay [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
-set_input_delay {*}$hclk_outside -max 1000 [get_ports hresetn]
+set_input_delay {*}$hclk_outside -max $bus_delay [get_ports hresetn]
 set_input_delay {*}$hclk_outside -min 0 [get_ports hresetn]
 
 # rst_n enters no flop but the core's two-stage reset synchronizer, which
@@ -127,16 +130,17 @@ set_max_delay [expr {2 * $hclk_period}] -ignore_clock_latency -from [get_ports h
 # these paths, because the port registers behind the gates are low before
 # rst_n rises from any reset of three clk edges or more, and the testbench
 # asserts at every release that the outputs stay low. The fall is bounded by
-# two clk periods with both port budgets counted, as for hreadyout. One
-# period would leave 77 ps inside the block from the rst_n pin to pt_ready
-# and 147 ps for the 338 um to ctx_valid, which placement missed by 8 and
-# 13 ps with the paths on M6 and M7 and no port buffers. The outputs are
-# therefore low at the receiver only from two clk periods less the input
-# delay of rst_n after its fall at the pin (1,164 ps in the functional mode),
-# that is from the second clk edge after a fall no later than the input delay
-# after an edge, and from the third after a later fall. A transfer at an
-# earlier edge is discarded by the core's reset. An early fall only hides a transfer, so the
-# paths need no hold check.
+# two clk periods with both port budgets counted, as for hreadyout. At
+# 1.375 GHz one period would leave 77 ps inside the block from the rst_n pin
+# to pt_ready and 147 ps for the 338 um to ctx_valid, which placement missed
+# by 8 and 13 ps with the paths on M6 and M7 and no port buffers. The outputs
+# are therefore low at the receiver only from two clk periods less the input
+# delay of rst_n after its fall at the pin, 2 x 727 - 290 = 1,164 ps at
+# 1.375 GHz and 2 x 625 - 290 = 960 ps at 1.6 GHz. In both grades that is
+# from the second clk edge after a fall no later than the input delay after
+# an edge, and from the third after a later fall. A transfer at an earlier
+# edge is discarded by the core's reset. An early fall only hides a
+# transfer, so the paths need no hold check.
 set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {node_ready pt_ready ctx_valid}]
 
 # Crossings between clk and hclk

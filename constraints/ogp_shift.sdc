@@ -1,6 +1,9 @@
 # ogp scan shift mode
 # Times in ps, capacitances in fF.
 
+# Speed grade
+source [file join [file dirname [file normalize [info script]]] grade.sdc]
+
 # Both clocks at 100 MHz from the tester
 set clk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -45,7 +48,7 @@ set clk_outside [at_mean_arrival clk]
 set hclk_outside [at_mean_arrival hclk]
 
 # Every port has 30% of the shift period outside the block
-set outside_share [expr {0.3 * $clk_period}]
+set outside_share [expr {$shift_share * $clk_period}]
 
 # Ports of the core, on clk
 set core_inputs [get_ports {
@@ -104,16 +107,17 @@ set_max_delay [expr {2 * $hclk_period}] -ignore_clock_latency -from [get_ports h
 # these paths, because the port registers behind the gates are low before
 # rst_n rises from any reset of three clk edges or more, and the testbench
 # asserts at every release that the outputs stay low. The fall is bounded by
-# two clk periods with both port budgets counted, as for hreadyout. One
-# period would leave 77 ps inside the block from the rst_n pin to pt_ready
-# and 147 ps for the 338 um to ctx_valid, which placement missed by 8 and
-# 13 ps with the paths on M6 and M7 and no port buffers. The outputs are
-# therefore low at the receiver only from two clk periods less the input
-# delay of rst_n after its fall at the pin (1,164 ps in the functional mode),
-# that is from the second clk edge after a fall no later than the input delay
-# after an edge, and from the third after a later fall. A transfer at an
-# earlier edge is discarded by the core's reset. An early fall only hides a transfer, so the
-# paths need no hold check.
+# two clk periods with both port budgets counted, as for hreadyout. At
+# 1.375 GHz one period would leave 77 ps inside the block from the rst_n pin
+# to pt_ready and 147 ps for the 338 um to ctx_valid, which placement missed
+# by 8 and 13 ps with the paths on M6 and M7 and no port buffers. The outputs
+# are therefore low at the receiver only from two clk periods less the input
+# delay of rst_n after its fall at the pin. In the functional mode that is
+# 2 x 727 - 290 = 1,164 ps at 1.375 GHz and 2 x 625 - 290 = 960 ps at
+# 1.6 GHz, in both grades from the second clk edge after a fall no later
+# than the input delay after an edge, and from the third after a later
+# fall. A transfer at an earlier edge is discarded by the core's reset. An
+# early fall only hides a transfer, so the paths need no hold check.
 set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {node_ready pt_ready ctx_valid}]
 
 # Crossings between clk and hclk
