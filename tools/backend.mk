@@ -12,7 +12,7 @@ VIEW_CORNERS := ss tt ff
 export LAYOUT_DIR VIEW_DIR
 
 STAGE_INPUTS := flow/stage.tcl flow/settings.tcl flow/margins.tcl flow/layer_rc.tcl tools/estimate.tcl tools/route_settings.tcl \
-	build/tech/kit.tcl $(SDC_FILE) /opt/signoff/sdc.tcl
+	build/tech/kit.tcl $(SDC_SOURCES) /opt/signoff/sdc.tcl
 
 .PHONY: cts route eco recover release-1.2 release-1.2-views release-1.0 release-1.0-views release-1.1 release-1.1-views eco-timing eco-picture finish final-report final-picture views figures
 
@@ -49,7 +49,7 @@ define extract_layout
 	@grep "^extract: " $(4)
 endef
 
-EXTRACT_INPUTS := flow/extract.tcl build/tech/kit.tcl $(SDC_FILE) /opt/signoff/sdc.tcl
+EXTRACT_INPUTS := flow/extract.tcl build/tech/kit.tcl $(SDC_SOURCES) /opt/signoff/sdc.tcl
 
 $(LAYOUT_DIR)/reports/route_rcx.inputs: $(LAYOUT_DIR)/route.odb $(EXTRACT_INPUTS) FORCE
 	$(stamp_inputs)
@@ -175,7 +175,8 @@ eco-timing: $(FIGURE_DIR)/eco_timing.txt
 
 $(FIGURE_DIR)/eco_timing.inputs: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(TOP).spef $(BASE_VIEW_DIR)/$(TOP).spef \
 		flow/eco_timing.tcl build/tech/kit.tcl $(BASE_DIR)/constraints/ogp_func.sdc $(BASE_DIR)/constraints/ogp_shift.sdc \
-		$(CONSTRAINT_DIR)/ogp_func.sdc $(CONSTRAINT_DIR)/ogp_shift.sdc /opt/signoff/sdc.tcl FORCE
+		$(CONSTRAINT_DIR)/ogp_func.sdc $(CONSTRAINT_DIR)/ogp_shift.sdc $(wildcard $(CONSTRAINT_DIR)/grade.sdc) \
+		/opt/signoff/sdc.tcl FORCE
 	$(stamp_inputs)
 
 $(FIGURE_DIR)/eco_timing.txt: $(FIGURE_DIR)/eco_timing.inputs
@@ -301,7 +302,7 @@ $(LAYOUT_DIR)/final.gds $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_power.v $(VIEW_D
 	@test -s $@ || { echo "views: finish wrote no $@"; exit 1; }
 
 $(LAYOUT_DIR)/view_sdc_%.inputs: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(TOP).spef flow/view_sdc.tcl build/tech/kit.tcl \
-		$(CONSTRAINT_DIR)/ogp_%.sdc /opt/signoff/sdc.tcl FORCE
+		$(CONSTRAINT_DIR)/ogp_%.sdc $(wildcard $(CONSTRAINT_DIR)/grade.sdc) /opt/signoff/sdc.tcl FORCE
 	$(stamp_inputs)
 
 .PRECIOUS: $(LAYOUT_DIR)/view_sdc_%.inputs

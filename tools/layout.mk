@@ -9,9 +9,12 @@ SDC_FILE ?= constraints/ogp_func.sdc
 SPARE_CELLS ?= 1
 export LAYOUT_DIR NETLIST SDC_FILE SPARE_CELLS
 
-FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILE) /opt/signoff/sdc.tcl build/tech/kit.tcl \
+# The speed grade file that the constraints source, where a release has one
+SDC_SOURCES := $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))grade.sdc)
+
+FLOORPLAN_INPUTS := $(NETLIST) $(SDC_SOURCES) /opt/signoff/sdc.tcl build/tech/kit.tcl \
 	flow/views.tcl flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
-PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(SDC_FILE) /opt/signoff/sdc.tcl build/tech/kit.tcl \
+PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(SDC_SOURCES) /opt/signoff/sdc.tcl build/tech/kit.tcl \
 	flow/views.tcl flow/settings.tcl flow/scan.tcl flow/place.tcl flow/spares.tcl flow/layer_rc.tcl flow/margins.tcl \
 	tools/estimate.tcl
 
@@ -21,8 +24,8 @@ PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(SDC_FILE) /opt/signoff/sdc.tcl bui
 # The stamp is rewritten only when a hash differs, so a stage runs again
 # only when what it reads has changed, not when a file was merely touched.
 # A stage's settings from the environment (stamp_settings) are stamped too,
-# the release among them.
-stamp_settings = RELEASE=$(RELEASE)
+# the release and the speed grade among them.
+stamp_settings = RELEASE=$(RELEASE) GRADE=$(GRADE)
 
 define stamp_inputs
 	@mkdir -p $(dir $@)
@@ -51,7 +54,7 @@ $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.inputs
 # Placement, scan stitching and repair
 place: $(LAYOUT_DIR)/place.odb
 
-$(LAYOUT_DIR)/place.inputs: private stamp_settings = RELEASE=$(RELEASE) SPARE_CELLS=$(SPARE_CELLS)
+$(LAYOUT_DIR)/place.inputs: private stamp_settings = RELEASE=$(RELEASE) GRADE=$(GRADE) SPARE_CELLS=$(SPARE_CELLS)
 $(LAYOUT_DIR)/place.inputs: $(PLACE_INPUTS) FORCE
 	$(stamp_inputs)
 

@@ -24,7 +24,14 @@ $(TECH): flow/setup.tcl
 # for the counts by unit
 synth: build/synth/ogp.v build/synth/cell_counts.txt
 
-build/synth/ogp.v: $(TECH) $(RTL_FILES) design.json constraints/ogp_func.sdc flow/layer_rc.tcl tools/synth.tcl
+# The speed grade is stamped, so that a change of GRADE synthesizes again
+build/synth/grade: FORCE
+	@mkdir -p $(dir $@)
+	@echo "GRADE=$(GRADE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/synth/ogp.v: $(TECH) $(RTL_FILES) design.json constraints/ogp_func.sdc constraints/grade.sdc flow/layer_rc.tcl tools/synth.tcl \
+		build/synth/grade
 	@echo "synth: synthesizing ogp, log in build/synth/synth.log"
 	mkdir -p build/synth
 	RELEASE=$(RELEASE) $(SYNTH) tools/synth.tcl build/synth "$(LANES)" > build/synth/synth.log 2>&1 \
