@@ -7,6 +7,13 @@ SHELL := /bin/bash
 CONFIG := signoff/ogp.toml
 SIGNOFF := signoff
 
+# Speed grade
+# 1375 builds the 1.375 GHz grade, 1600 the 1.6 GHz grade. Every stage reads
+# it from the environment through constraints/grade.sdc and stamps it, so
+# build the other grade in a checkout or build folder of its own.
+GRADE ?= 1375
+export GRADE
+
 include tools/tools.mk
 include tools/layout.mk
 include tools/backend.mk
@@ -15,7 +22,7 @@ include model/model.mk
 .PHONY: test ci ci-bench ci-layout bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views check-gates check-clock \
 	four-state four-state-bench power-up compare-ports scan-shift paths release-1.2-patch check-release-1.2-patch \
 	release-1.2-checksums release-checksums older-releases release-timing signoff-1.1 refit-rc layer-moves enable-duty \
-	power power-split power-clock-pins power-leakage signoff clean
+	power power-split power-clock-pins power-leakage grade-paths check-grade-constraints signoff clean
 
 # Bench, mutants and coverage
 # These sign-off runs and the early one take a fixed number of cores, so
@@ -100,6 +107,20 @@ scan-shift: finish
 paths: $(VIEW_DIR)/$(TOP).spef
 	openroad -exit -no_init flow/report_paths.tcl
 	tclsh tests/paths_bad/run.tcl
+
+# Each path class of the final layout timed at a speed grade's period, also
+# shown failing on bad input
+PATHS_GRADE ?= 1600
+
+grade-paths: $(VIEW_DIR)/$(TOP).spef
+	GRADE=$(PATHS_GRADE) GRADE_PATHS_LAYOUT=$(LAYOUT_DIR)/final.def GRADE_PATHS_PARASITICS=$(VIEW_DIR)/$(TOP).spef \
+		GRADE_PATHS_OUT=$(FIGURE_DIR)/grade_$(PATHS_GRADE) $(OPENROAD) -exit -no_init flow/grade_paths.tcl
+	tclsh tests/grade_paths_bad/run.tcl $(LAYOUT_DIR)/place.def
+
+# The constraints at the default grade against release 1.3's, on the final
+# layout, and what the 1.6 GHz grade changes
+check-grade-constraints: $(VIEW_DIR)/$(TOP).spef
+	tclsh tests/grade_constraints/run.tcl $(LAYOUT_DIR)/final.def $(VIEW_DIR)/$(TOP).spef e925495
 
 # Power of a sign-off run by unit and kind, the flops' clock pins and leakage
 # at SS, each also shown failing on bad input. The scripts read the run's

@@ -2,8 +2,16 @@
 # Times in ps.
 
 # Grade
-# A reader that sets no ::grade times the 1.375 GHz grade, release 1.3's.
-set speed_grade [expr {[info exists ::grade] ? $::grade : 1375}]
+# Sign-off sets ::grade in each mode. The layout flow and synthesis take
+# GRADE from the environment, which make exports. A reader with neither
+# times the 1.375 GHz grade, release 1.3's.
+if {[info exists ::grade]} {
+    set speed_grade $::grade
+} elseif {[info exists ::env(GRADE)]} {
+    set speed_grade $::env(GRADE)
+} else {
+    set speed_grade 1375
+}
 
 # Core clock period of the grade
 switch -exact -- $speed_grade {

@@ -15,14 +15,16 @@ def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
 # Modes
+# The 1.375 GHz grade in both modes, whatever GRADE the shell holds
 [[mode]]
 name = "func"
 sdc = ["constraints/ogp_func.sdc"]
-vars = { scan_en_value = "0" }
+vars = { scan_en_value = "0", grade = "1375" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ogp_shift.sdc"]
+vars = { grade = "1375" }
 
 # Memories: the kit's views with the project's own models, which write plainly
 [[macro]]
