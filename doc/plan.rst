@@ -1550,6 +1550,318 @@ physical cells never change. ``doc/flow.rst`` derives the floor. On release
 1.2's ECO database the threshold step changed 10,748 cells and kept setup
 at +13.3 ps and hold at +3.5 ps.
 
+1.6 GHz grade
+=============
+
+The 1.6 GHz grade runs ``clk`` at 625 ps, twice the 800 MHz command clock of
+LPDDR5-6400, with release 1.3's function, ports, pins and outline, on the
+locked testbench. Its limits differ from the 1.375 GHz grade's only in the
+period and in the macro powers of the static drop. The outside delays stay
+times, so the time inside the block falls by the whole 102 ps: 310 ps on
+the node and context buses and 240 ps on the point stream (period less
+outside delay less the 25 ps uncertainty). Every other target holds at
+625 ps where it is a time: the skew bound at the port registers becomes
+31 ps (5% of the period), and the latency, rate, builder, area and SLVT
+limits are unchanged.
+
+Starting point
+--------------
+
+Two runs measured where release 1.3 stands (run record Speed grade).
+grade-baseline-1 timed release 1.3's own layout with the grade's
+constraints: every register class but the macro reads misses by 65 to
+92 ps, because release 1.3 was closed to 727 ps and its recovery stage
+raised every path with 20 ps to spare. grade-trial-1 synthesized and laid
+out release 1.3's RTL again at 625 ps, with the flow as it stands, and
+shows what cells and placement alone reach. It ended at -92.5 ps with
+``scan_en`` free (-87.4 ps with ``scan_en`` at 0, as sign-off times it),
+9.4% SLVT and 62.1% utilization at the floorplan. The classes of that run
+decide the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 30 28 14
+
+   * - Class
+     - grade-trial-1, routed (ps)
+     - Cause, from the worst path
+     - Fix
+     - Expected, placed / routed (ps)
+   * - hash rounds, node side
+     - -87.4
+     - logic depth: two rounds, 20 cells, 650 ps of cell delay
+     - one round a stage (H1)
+     - +200 / +170
+   * - hash rounds, builder
+     - -74.4
+     - logic depth: 19 cells
+     - one round a stage, cycles taken back in the front end (H2)
+     - +200 / +170
+   * - motion compensation, product stage
+     - -72.7
+     - logic depth: the 18 x 7 partial products, 15 cells
+     - partial products kept in carry-save form (M1)
+     - +60 / +30
+   * - bank address
+     - -59.4
+     - logic depth, 12 cells, and 61 um of wire; the macro's clock 8 ps early
+     - bank decode in the last hash stage, set state decoded beside each
+       bank (A1, A2)
+     - +45 / +20
+   * - ``pt_valid`` into motion compensation, and its gate
+     - -67.8, -32.1
+     - port budget: 10 cells to ``ready_n`` in 240 ps, capture 30 ps early
+     - point input register (P1)
+     - +110 / +90
+   * - ``rst_n`` to its synchronizer
+     - -76.6
+     - port budget: 74 ps inside once the outside delay counts from the
+       mean clock arrival, 70 um of wire
+     - first stage placed at the pin (R1)
+     - +35 / +30
+   * - ``scan_en`` and the gates' test enables (flow only)
+     - -97.1
+     - port budget and tree depth at the functional period
+     - timed as sign-off times it (S1)
+     - not timed / not timed
+   * - bank queues, context former, node input, tile control
+     - -11.9 to -2.8
+     - cell choice and skew, 16 to 18 ps early capture
+     - SLVT on the worst paths, registers placed at the north pins (C1)
+     - +15 / +5
+   * - reorder, staging, builder writes and reads, lane return, enable
+     - +3.1 to +69.7
+     - met
+     - none
+     - as now
+   * - every hold class
+     - +5.4 at FF
+     - met
+     - none
+     - as now
+
+Logic depth sets the grade: the two hash classes and the product stage are
+cell delay (98% to 99%), and no resizing takes 75 to 90 ps out of 650 ps
+paths. The port classes lose the 102 ps that the fixed outside delays take.
+Wire is no class's main cause, and every hold class meets.
+
+Pipeline changes
+----------------
+
+H1. The node side's eight hashers run one round a stage in four stages
+instead of two rounds in each of two. A round is an exclusive-or with the
+round key, a 17-bit add and an exclusive-or with the left half, about
+10 cells and 325 ps at SS, against about 560 ps that a stage has at 625 ps.
+The round keys are no longer registered in each hasher (``key2_q``,
+``key3_q``): each stage takes its key from the set's seed by a tile parity
+bit that travels with the beat. The seed of a set changes only when the
+builder starts a new tile in it, which needs the set EMPTY, so every beat
+that used the old seed has left the hashers by then.
+
+H2. The builder's four hashers take the same four stages. Its one-bank
+worst case of ``4P + 16`` cycles (specification, section Builder rate)
+counts two hash stages among the 8 cycles from the first staging word to
+the first read, so the builder must take two cycles back. The origin
+subtraction and the shift and interleave are joined into one stage, and the
+level generator drives the first round without the key registers in
+between. Both joined stages have room at 625 ps by grade-trial-1 (the
+builder's other classes meet within 12 ps), and placement must show it
+before the RTL is kept. The read-modify-write pipes are unchanged, so the
+forwarding, the protocol model of the builder pipe and the specification's
+rules stay as they are. If a joined stage misses, a stage is added to the
+builder pipe instead only after the model is extended and run.
+
+A1. The arbitration decodes the youngest beat's bank and its same-bank
+pairs with the older beats in the cycle in which it requests. That decode
+moves into the last hash stage, which has about 230 ps to spare after one
+round, and is registered with the hash. The address path then starts at the
+oldest-requester search, so it is shorter by the decode (3 to 4 cells,
+about 80 ps) and the bank is still won and its address driven in one cycle.
+
+A2. ``ogp_bank`` steers each macro's address, enable and write data by the
+set's state, which comes from ``ogp_tile_ctrl`` through a 44-load tree and
+sits on the address, clear and lane paths. Each bank gets registers of its
+own that hold the decoded state of its two sets (active, building,
+clearing), loaded from the same next-state logic as the state register, so
+they equal it at every edge. The address multiplexer then takes a
+registered select beside the bank, about 20 ps less.
+
+M1. Motion compensation's second stage keeps each 18 x 7 partial product as
+a sum and a carry vector, leaving out the carry-propagate adder (about 7 of
+the 15 cells). The third stage adds six vectors in place of three. The
+point rate does not change, and the point path is one stage no longer.
+
+P1. ``pt_valid`` and ``pt_data`` enter a point input register at the west
+of motion compensation, beside the north pins, whose load enable is
+``pt_ready``'s own register. ``ready_n`` and the gate of motion compensation
+then follow the registered beat, and a one-beat buffer takes a point that
+arrives in the cycle after ``pt_ready`` falls, so one point is still taken
+every three cycles.
+
+R1. The first stage of the core's reset synchronizer is placed within
+15 um of the ``rst_n`` pin, where its wire and port buffer take about
+40 ps of the 74 ps left.
+
+S1. Sign-off holds ``scan_en`` at 0 in the functional mode and times it in
+the shift mode at 10 ns. The layout flow of the grade does the same
+instead of timing ``scan_en`` free at 625 ps, which its 16-level tree
+cannot meet. The scan flops' SI pins stay timed for hold in the functional
+mode (sign-off times them there too), and the shift mode's sign-off judges
+``scan_en`` to every scan enable and test enable.
+
+C1. The remaining classes are within 12 ps. The node input and skid
+registers and the context output registers are placed in the band under
+the north pins, the hold buffers of the node ports go to the register side
+of the net, and the repair may use SLVT on those paths up to the share
+below.
+
+Latency
+-------
+
+The lookup path has two spare cycles today (8 of 10 for a full beat of
+eight at seven lanes). H1 takes both, and no other change adds a register
+to it: A1 moves logic into a stage that H1 adds, P1 lies on the point path
+and C1 adds none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registered, release 1.3
+     - Registered, 1.6 GHz grade
+   * - 0
+     - input register
+     - input register
+   * - 1
+     - hash rounds 0 and 1
+     - hash round 0
+   * - 2
+     - hash rounds 2 and 3
+     - hash round 1
+   * - 3
+     - macro address and enable
+     - hash round 2
+   * - 4
+     - lane return register
+     - hash round 3, bank decode and same-bank pairs
+   * - 5
+     - reorder buffer
+     - macro address and enable
+   * - 6
+     - output register, ``ctx_valid`` high
+     - lane return register
+   * - 7
+     - context beat accepted
+     - reorder buffer
+   * - 8
+     - accepted, full beat
+     - output register, ``ctx_valid`` high
+   * - 9
+     -
+     - context beat accepted
+   * - 10
+     -
+     - accepted, full beat
+
+A full beat therefore leaves at edge 10, the bound, and the testbench's
+latency run is expected to read 10. The sustained rate and the point rate
+do not change, because every added stage passes one beat or row a cycle.
+The builder's worst case stays ``4P + 16`` by H2. A core reset discards the
+beats in the deeper pipe, so in ``test=core_reset`` the grade can take one
+node beat more, or give one context beat fewer, before the reset than
+release 1.3 (design review, point S3).
+
+Clock
+-----
+
+No deliberate offset of the macros' clock is planned. The address path
+(A1, A2) is expected to meet with the macros within 15 ps of the lane
+flops, the bound of release 1.3, which ``make check-clock`` keeps. If the
+address path misses at placement by less than the read path's margin, the
+macros' clock can be set later by the difference: the read path to the
+lanes had +69.7 ps in grade-trial-1, and each picosecond of offset moves a
+picosecond from one side to the other. At FF the offset is about 0.6 of its
+SS value, so a 15 ps offset at SS takes about 9 ps from the address and
+write pins' hold, which had +16.5 ps (builder writes) and +23.2 ps
+(address) in grade-trial-1.
+
+The gated groups keep release 1.3's rules, with the bound to their clock's
+registers at 31 ps (5% of 625 ps) instead of 36 ps, and 15 ps to the macros
+on macro paths. ``make check-gates`` takes the bound from the grade. An
+enable's budget is 625 - 25 - 1.05 (t_registers - t_gate) - t_setup ps,
+about 500 ps for a 335-flop gate 73 ps deep and 380 to 420 ps for a unit
+gate 140 to 180 ps deep. In grade-trial-1 every enable made from registers
+met, and the one from a port (``pt_valid`` to motion compensation's gate)
+missed by 32.1 ps, which P1 removes.
+
+Area
+----
+
+The floorplan check holds the starting utilization to 62% plus or minus
+1.5 points, and one point is 355 um2 of the 35,465 um2 core. Release 1.3
+starts at 61.7%, and the resynthesis at 625 ps alone brings the grade to
+62.1% (grade-trial-1), which leaves 497 um2 up to 63.5%. Flops are counted
+as scan flops (0.365 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Registers
+     - Area (um2)
+   * - H1: two more stages of 34 bits in each of eight hashers, less the
+       per-hasher round keys (272), plus the tile parity and beat fields
+       (17 bits a stage)
+     - +310
+     - +113, with the key multiplexers +125
+   * - H2: two more stages in each of four hashers, less their keys (136),
+       plus the group's fields; one front-end register row fewer
+     - +190 less about 60
+     - +47
+   * - A1: bank decode and same-bank pairs of eight slots
+     - +80
+     - +29
+   * - A2: decoded set state, two sets in each of eight banks
+     - +48
+     - +18
+   * - M1: a carry vector for each of nine partial products
+     - +225
+     - +82, with the wider adder +95
+   * - P1: point input register and one-beat buffer
+     - +114
+     - +42
+   * - total
+     - about 900
+     - about 360, 1.0 point: 63.1% at the floorplan
+
+The grade fits with about 140 um2 to spare, which repair at 625 ps and
+any fallback (an offset on the macros' clock costs no area) must stay
+within. If the floorplan check misses, the outline is not grown: the grade
+is reported as not fitting.
+
+Cells and margins
+-----------------
+
+grade-trial-1 used 21.0% SLVT at placement and 9.4% at the end. The grade
+is planned at no more than 25% of instances, which leaves 10 points under
+the 35% limit. The stage margins (40, 15 and 5 ps at placement, clock tree
+and global route) measure the estimate's error against extraction, not a
+share of the period, so they stay. So does the recovery stage's floor of
+20 ps setup and 5 ps hold, which covers the extraction's spread between the
+recovered layout and sign-off. The clock gates of release 1.3 and the
+recovery stage stay in force for the grade.
+
+Attempts and fallback
+---------------------
+
+Each attempt is a change of RTL, floorplan, clock or cells taken from the
+paths of the one before. The first is the whole plan above. A second would
+set the macros' clock later by the address path's remaining miss, and a
+third would move the read-modify-write pipes' queue decode into the hash
+stage as A1 does for the lanes. If 625 ps is missed after three, the grade's
+timing stands in the pending list with its best worst slack and period,
+and release 1.3 stays the signed-off release.
+
 What was run
 ============
 
