@@ -443,6 +443,28 @@ it from the netlist. One site more would move all 848 north pins, which chip
 integration has routed to. The utilization check at the floorplan then tells
 when a netlist has outgrown the core.
 
+Speed grades
+------------
+
+``GRADE`` chooses the speed grade: 1375 (727 ps, the default) or 1600
+(625 ps). make exports it to every stage and stamps it with the release.
+Both constraint files source ``constraints/grade.sdc``, which sets the
+``clk`` period and the outside delays of the grade, from the Tcl variable
+``grade`` when a reader sets it (the sign-off configurations do, in each
+mode) and otherwise from ``GRADE``. An unknown grade stops the read. The
+outside delays are the same times in both grades, so the 1.6 GHz grade
+takes its whole 102 ps from the time inside the block. Build the other
+grade in a checkout or build folder of its own, for example ``make
+GRADE=1600 final-report``.
+
+``make grade-paths`` times the final layout at a grade's period
+(``PATHS_GRADE``, 1600 by default) in each mode and corner and writes, for
+each path class, the worst setup at SS and hold at FF, the failing
+endpoints, the period at which the class meets and the cause read from its
+worst path (``flow/grade_paths.tcl``). ``make check-grade-constraints``
+shows that the constraints at the default grade write the same SDC and
+timing as those of ``e925495``, release 1.3's commit, in both modes.
+
 Functional ECO of release 1.1
 -----------------------------
 
