@@ -619,3 +619,14 @@ and macros.
      - deck passed
      - 37,210 um2 die
      - ``signoff.rst``
+   * - grade-baseline-1
+     - ``e925495``
+     - 7
+     - a clean build of release 1.3 timed at the 1.6 GHz grade's 625 ps: 6,328 failing endpoints, every one in a class
+     - -92.4
+     -
+     - +5.9
+     -
+     -
+     - 37,210 um2 die
+     - ``speed_grade.rst``

@@ -1,0 +1,742 @@
+==========================================
+Release 1.3 at the 1.6 GHz speed grade
+==========================================
+
+Run grade-baseline-1 timed release 1.3's layout against the constraints of
+the 1.6 GHz grade (``::grade`` 1600: a 625 ps ``clk`` period, the same
+outside delays, the same uncertainty) and, for comparison, against the 1.375
+GHz grade's 727 ps. The layout is a clean build of commit ``e925495`` in its
+own checkout: the placed database (``place.odb``, with the placement stage's
+wire estimate) and the final DEF with its OpenRCX extraction (``final.def``,
+``ogp.spef``). ``flow/grade_paths.tcl`` of commit ``607197a`` timed each in
+four sessions, the functional and shift modes at SS for setup and at FF for
+hold. The functional mode holds ``scan_en`` at 0, as sign-off does, except
+for the two ``scan_en`` classes, which are timed with it free, as the layout
+flow times them. At 727 ps the routed layout gives +9.6 ps of setup and +5.9
+ps of hold, the figures of signoff-12, and the placed one +30.9 ps against
+the placement stage's +30.3 ps with ``scan_en`` free.
+
+The grade-1375 constraints of this run write the same SDC as release 1.3's
+in both modes (``tests/grade_constraints/run.tcl``), so the 727 ps columns
+are release 1.3's own timing.
+
+Reading the table
+=================
+
+A class is a set of start and end points, listed in the script. A failing
+endpoint is one whose worst path from the class's starts misses setup. The
+period at which a class meets is 625 ps less its worst slack, because every
+class is a single-cycle path and the outside delays are fixed times (half
+the slack for ``reset_out``, which is bounded by two periods). Every class
+loses exactly 102 ps of setup between the grades, 204 ps for ``reset_out``,
+and hold does not change. Figures of paths that start or end at a macro
+rest on its typical-only view and are estimates.
+
+The cause is read from the worst path. Depth counts the cells of the data
+path, whose delay is 93% to 100% cell delay on every register path here.
+Synthesis maps the logic to LVT and SLVT cells, so the RVT cells of a path
+come from the recovery stage, which raised cells on paths with at least
+20 ps of slack at 727 ps, and from hold repair, whose delay cells are RVT.
+The clock skew is taken between launch and
+capture without their 5% derates.
+
+Results by class, routed
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup at SS, 727 ps (ps)
+     - Setup at SS, 625 ps (ps)
+     - Failing endpoints at 625 ps
+     - Meets at (ps)
+     - Hold at FF (ps)
+     - Cause of the worst path at 625 ps
+   * - every endpoint
+     - +9.6
+     - -92.4
+     - 6,328
+     - 717.4
+     - +5.9
+     -
+   * - ``address``, window to ``addr_in`` (est.)
+     - +21.4
+     - -80.6
+     - 128
+     - 705.6
+     - +32.7
+     - depth, 12 cells; 3 RVT cells, 177 ps; macro clock 18 ps early
+   * - ``enable``, window to ``ce_in`` (est.)
+     - +32.4
+     - -69.6
+     - 11
+     - 694.6
+     - +54.5
+     - depth, 11 cells; 3 RVT cells, 251 ps; a 79 um net, 19 ps
+   * - ``read_lane``, macro to lane (est.)
+     - +145.4
+     - +43.4
+     - 0
+     - 581.6
+     - +172.1
+     - meets
+   * - ``lane_in``, any start to lane
+     - +24.7
+     - -77.3
+     - 402
+     - 702.3
+     - +10.7
+     - cells, 5 RVT cells, 428 of 596 ps; skew 20 ps
+   * - ``builder_write`` (est.)
+     - +23.2
+     - -78.8
+     - 6
+     - 703.8
+     - +18.0
+     - cells, 5 RVT cells, 373 of 600 ps; a 90 um net, 17 ps
+   * - ``builder_read``, to the read-modify register
+     - +57.1
+     - -44.9
+     - 100
+     - 669.9
+     - +12.3
+     - cells, 4 RVT cells, 368 ps; a 139 um net; skew 22 ps
+   * - ``clear_write`` (est.)
+     - +22.0
+     - -80.0
+     - 172
+     - 705.0
+     - +41.6
+     - cells, 3 RVT cells, 243 ps, one a 100 ps hold buffer at the macro; skew 20 ps
+   * - ``node_hash``, hash rounds of the node side
+     - +12.3
+     - -89.7
+     - 443
+     - 714.7
+     - +6.9
+     - depth, 20 cells, no RVT
+   * - ``builder_hash``, hash rounds of the builder
+     - +12.3
+     - -89.7
+     - 184
+     - 714.7
+     - +7.3
+     - depth, 22 cells
+   * - ``window``, window to window
+     - +12.3
+     - -89.7
+     - 1,424
+     - 714.7
+     - +6.9
+     - depth, the ``node_hash`` path
+   * - ``node_register``, node input and skid registers
+     - +21.1
+     - -80.9
+     - 533
+     - 705.9
+     - +9.8
+     - depth and cells, 13 cells, 5 RVT, 293 ps; skew 22 ps
+   * - ``reorder``
+     - +20.1
+     - -81.9
+     - 735
+     - 706.9
+     - +12.3
+     - depth, 13 cells; 4 RVT cells, 222 ps
+   * - ``context``, context former
+     - +21.0
+     - -81.0
+     - 575
+     - 706.0
+     - +10.9
+     - cells, 6 RVT cells, 369 of 618 ps
+   * - ``builder_queue``, bank queues
+     - +20.4
+     - -81.6
+     - 1,656
+     - 706.6
+     - +9.8
+     - depth and cells, 15 cells, 8 RVT, 351 ps
+   * - ``builder``, builder to builder
+     - +11.6
+     - -90.4
+     - 2,362
+     - 715.4
+     - +7.3
+     - depth, 14 cells
+   * - ``motion``, motion compensation
+     - +9.6
+     - -92.4
+     - 265
+     - 717.4
+     - +8.5
+     - depth, 17 cells of a product stage; skew 20 ps
+   * - ``tile_control``
+     - +21.3
+     - -80.7
+     - 60
+     - 705.7
+     - +5.9
+     - depth, 18 cells of a counter; skew 21 ps
+   * - ``stage``, staging side
+     - +37.5
+     - -64.5
+     - 54
+     - 689.5
+     - +9.4
+     - depth, 19 cells; skew 20 ps
+   * - ``node_in`` ports
+     - +24.6
+     - -77.4
+     - 257
+     - 702.4
+     - +18.5
+     - port budget; 2 RVT cells and a delay-cell port buffer, 317 of 319 ps
+   * - ``node_ready``
+     - +135.1
+     - +33.1
+     - 0
+     - 591.9
+     - +96.4
+     - meets
+   * - ``context_out`` ports
+     - +73.1
+     - -28.9
+     - 5
+     - 653.9
+     - +59.6
+     - port budget; RVT flop and inverter and two delay-cell buffers, 325 ps
+   * - ``ctx_ready``
+     - +21.9
+     - -80.1
+     - 516
+     - 705.1
+     - +31.1
+     - port budget; 4 RVT cells, 237 ps
+   * - ``point_in`` ports
+     - +28.8
+     - -73.2
+     - 67
+     - 698.2
+     - +12.4
+     - port budget (360 ps); capture 28 ps early
+   * - ``pt_ready``
+     - +128.6
+     - +26.6
+     - 0
+     - 598.4
+     - +82.7
+     - meets
+   * - ``scan_in`` ports, functional mode
+     - +89.7
+     - -12.3
+     - 1
+     - 637.3
+     - +13.6
+     - port budget; a delay-cell port buffer and 2 RVT cells, 222 of 224 ps
+   * - ``scan_out`` ports, functional mode
+     - +87.3
+     - -14.7
+     - 3
+     - 639.7
+     - +66.9
+     - port budget; a delay-cell port buffer and 2 RVT cells; a 97 um net
+   * - ``clock_gating``, gate enables
+     - +20.9
+     - -81.1
+     - 21
+     - 706.1
+     - +66.7
+     - clock tree, gate clocked 53 ps early; 74 ps gate setup
+   * - ``reset_out``, ``rst_n`` to the three outputs
+     - +234.9
+     - +30.9
+     - 0
+     - 609.6
+     - none
+     - meets
+   * - ``reset_in``, ``rst_n`` to its synchronizer
+     - +21.5
+     - -80.5
+     - 1
+     - 705.5
+     - none
+     - port budget
+   * - ``scan_enable``, ``scan_en`` free
+     - +21.6
+     - -80.4
+     - 11,827
+     - 705.4
+     - +41.4
+     - clock tree and port budget, lookup gate 151 ps early
+   * - ``gate_test_enable``, ``scan_en`` free
+     - +21.6
+     - -80.4
+     - 40
+     - 705.4
+     - +98.3
+     - as ``scan_enable``
+   * - failing endpoints in no class
+     -
+     -
+     - 0
+     -
+     -
+     -
+
+Every failing endpoint falls in a class. The shift mode keeps its 100 MHz
+clocks in both grades and times the same: +6,367.6 ps setup and +9.8 ps
+hold over every endpoint, +6,746.3 and +14.6 ps for ``scan_in``, and
++6,663.7 and +65.9 ps for ``scan_out``.
+
+Placed against routed
+=====================
+
+The placed layout has ideal clocks and no hold repair, so its hold figures
+(+4.1 ps worst) say nothing. Its setup stands 8 to 30 ps above the routed
+one on the classes of deep logic (hash rounds, builder, motion compensation,
+tile control, staging), inside the placement stage's margin of 40 ps. The
+recovery stage after routing then raised every path with slack to spare to
+within a few ps of its 20 ps floor at 727 ps, so the classes that placement
+left with a wide margin lost most of it by routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Placed, 727 ps
+     - Placed, 625 ps
+     - Placed, failing
+     - Routed, 625 ps
+     - Routed, failing
+   * - every endpoint
+     - +30.9
+     - -71.1
+     - 2,034
+     - -92.4
+     - 6,328
+   * - ``address`` (est.)
+     - +42.0
+     - -60.0
+     - 119
+     - -80.6
+     - 128
+   * - ``enable`` (est.)
+     - +120.7
+     - +18.7
+     - 0
+     - -69.6
+     - 11
+   * - ``builder_write`` (est.)
+     - +123.4
+     - +21.4
+     - 0
+     - -78.8
+     - 6
+   * - ``clear_write`` (est.)
+     - +97.1
+     - -4.9
+     - 1
+     - -80.0
+     - 172
+   * - ``builder_read``
+     - +109.6
+     - +7.6
+     - 0
+     - -44.9
+     - 100
+   * - ``lane_in``
+     - +93.0
+     - -9.0
+     - 3
+     - -77.3
+     - 402
+   * - ``node_hash``, ``window``
+     - +30.9
+     - -71.1
+     - 244, 383
+     - -89.7
+     - 443, 1,424
+   * - ``builder_hash``
+     - +41.8
+     - -60.2
+     - 103
+     - -89.7
+     - 184
+   * - ``builder``
+     - +41.8
+     - -60.2
+     - 832
+     - -90.4
+     - 2,362
+   * - ``motion``
+     - +31.8
+     - -70.2
+     - 155
+     - -92.4
+     - 265
+   * - ``reorder``
+     - +53.8
+     - -48.2
+     - 446
+     - -81.9
+     - 735
+   * - ``context``
+     - +52.2
+     - -49.8
+     - 63
+     - -81.0
+     - 575
+   * - ``builder_queue``
+     - +54.2
+     - -47.8
+     - 709
+     - -81.6
+     - 1,656
+   * - ``node_register``
+     - +58.0
+     - -44.0
+     - 62
+     - -80.9
+     - 533
+   * - ``tile_control``
+     - +34.9
+     - -67.1
+     - 19
+     - -80.7
+     - 60
+   * - ``stage``
+     - +45.8
+     - -56.2
+     - 5
+     - -64.5
+     - 54
+   * - ``node_in``
+     - +68.7
+     - -33.3
+     - 7
+     - -77.4
+     - 257
+   * - ``context_out``
+     - +69.2
+     - -32.8
+     - 3
+     - -28.9
+     - 5
+   * - ``ctx_ready``
+     - +95.0
+     - -7.0
+     - 11
+     - -80.1
+     - 516
+   * - ``point_in``
+     - +85.1
+     - -16.9
+     - 15
+     - -73.2
+     - 67
+   * - ``scan_in`` and ``scan_out`` ports
+     - +128.9, +114.0
+     - +26.9, +12.0
+     - 0
+     - -12.3, -14.7
+     - 1, 3
+   * - ``clock_gating``
+     - +133.5
+     - +31.5
+     - 0
+     - -81.1
+     - 21
+   * - ``reset_in``
+     - +206.9
+     - +104.9
+     - 0
+     - -80.5
+     - 1
+   * - ``scan_enable``
+     - +137.1
+     - +35.1
+     - 0
+     - -80.4
+     - 11,827
+
+``read_lane``, ``node_ready``, ``pt_ready`` and ``reset_out`` meet in both.
+Before the clock tree the port budgets count from the ideal clock, so
+``reset_in``, ``scan_enable`` and ``clock_gating``, whose routed misses come
+from the tree, meet at placement.
+
+Causes
+======
+
+Logic depth sets the limit. The hash rounds of both sides (20 and 22
+cells), the builder's quantizer and the motion compensation's product stage
+(14 and 17 cells) need 715 to 717 ps routed, and 685 to 696 ps already at
+placement, before any cell was raised. The node side's hash rounds hold no
+RVT cell at all. No resizing takes 90 ps out of paths of 650 ps that are
+all cell delay, so the 1.6 GHz grade needs shorter stages there in the RTL.
+
+Cell choice makes most of the other misses. The recovery stage raised
+thresholds wherever 20 ps of setup stayed at 727 ps, so nearly every class
+ends at 20 to 25 ps at 727 ps and meets only at 703 to 707 ps. Their worst
+paths carry 3 to 8 RVT cells for 30% to 75% of their cell delay, among them
+RVT buffers with fanouts of 10 to 44 and an RVT hold buffer at a macro's
+write pin. The port paths add the delay cells that hold repair left at the
+ports. A layout at 625 ps would recover against that period and would
+not show these misses as they stand.
+
+Wire is no class's main cause. The longest net on a failing class's worst
+path is 139 um, and the wires of such a path add at most 43 ps.
+
+The clock tree shows in three ways. Launch and capture differ by 16 to
+22 ps on eleven register classes, within the 30 ps skew bound of the tree
+stage. The reorder result gate is clocked 53 ps ahead of its launch and adds a
+74 ps gate setup. The lookup gate is clocked 151 ps ahead of the registers'
+mean arrival, from which ``scan_en``'s 290 ps input delay counts, and has a
+78 ps setup on its test enable. ``scan_en`` also misses at 11,827 flop scan
+enables, so at 625 ps the layout flow cannot time ``scan_en`` at the
+functional period as it does now.
+
+The port budgets are fixed outside delays, so every port class loses the
+whole 102 ps inside the block. ``node_in``, ``ctx_ready`` and ``point_in``
+miss by 73 to 80 ps. ``reset_in`` misses by 80.5 ps because the input delay
+of ``rst_n`` counts from the mean clock arrival (261 ps) while its
+one-period bound ignores clock latency. ``reset_out`` meets at two periods
+with 30.9 ps to spare.
+
+Worst paths at 625 ps
+=====================
+
+Lines of the routed reports (``func_ss`` session, times in ps), with the
+start, the slowest cell, the arrival, the clock pins where the skew matters,
+and the slack. ``window`` has the ``node_hash`` path and
+``gate_test_enable`` the ``scan_enable`` path.
+
+``address``::
+
+    Startpoint: u_node_in.g_slot[4].u_hash.hash_q[0]$_DFFE_PP_
+    Endpoint: g_bank[1].u_bank.g_set[1].u_sram.u_macro
+                    26.9    1.2  260.0 ^ u_node_in.g_slot[4].u_hash.hash_q[0]$_DFFE_PP_/CLK (SDFHx2_ASAP7_75t_SL)
+         1   13.2  128.0   90.6  852.4 v _095311_/Y (AO221x1_ASAP7_75t_L)
+                                 861.4   data arrival time
+                    22.5    1.8  843.0 ^ g_bank[1].u_bank.g_set[1].u_sram.u_macro/clk (fakeram_256x64)
+                                 -80.6   slack (VIOLATED)
+
+``enable``::
+
+    Startpoint: u_node_in.g_slot[3].u_hash.hash_q[0]$_DFFE_PP_
+    Endpoint: g_bank[5].u_bank.g_set[1].u_sram.u_macro
+         1    7.3   89.5  107.3  852.1 v _091908_/Y (AO221x1_ASAP7_75t_R)
+                                 854.5   data arrival time
+                                 -69.6   slack (VIOLATED)
+
+``lane_in``::
+
+    Startpoint: u_tile_ctrl.g_set[1].state[0]$_DFFE_PP_
+    Endpoint: g_lane[2].u_lane.word[30]$_DFF_P_
+         2    9.1  145.4  123.7  752.9 ^ _069958_/Y (AO32x1_ASAP7_75t_R)
+                                 862.8   data arrival time
+                                 -77.3   slack (VIOLATED)
+
+``builder_write``::
+
+    Startpoint: u_builder.rmw[3].u_pipe.u_queue0.count[2]$_DFF_P_
+    Endpoint: g_bank[7].u_bank.g_set[1].u_sram.u_macro
+        10   18.4  149.7  103.0  669.7 ^ rebuffer10648/Y (BUFx2_ASAP7_75t_R)
+                                 861.9   data arrival time
+                                 -78.8   slack (VIOLATED)
+
+``builder_read``::
+
+    Startpoint: u_tile_ctrl.g_set[1].state[1]$_DFFE_PP_
+    Endpoint: u_builder.rmw[0].u_pipe.modify_rdata[16]$_DFF_P_
+        44   34.6  185.0  113.0  557.8 ^ rebuffer8929/Y (BUFx3_ASAP7_75t_R)
+                                 835.0   data arrival time
+                                 -44.9   slack (VIOLATED)
+
+``clear_write``::
+
+    Startpoint: u_tile_ctrl.g_set[0].state[0]$_DFFE_PP_
+    Endpoint: g_bank[5].u_bank.g_set[0].u_sram.u_macro
+         1    5.4  126.0  100.2  867.5 ^ hold19077/Y (HB1xp67_ASAP7_75t_R)
+                                 868.4   data arrival time
+                                 -80.0   slack (VIOLATED)
+
+``node_hash``::
+
+    Startpoint: u_node_in.g_slot[7].u_hash.right2_q[0]$_DFFE_PP_
+    Endpoint: u_node_in.g_slot[7].u_hash.hash_q[2]$_DFFE_PP_
+         3    3.1   35.6   51.4  650.1 v _084762_/Y (AO22x1_ASAP7_75t_L)
+                                 920.3   data arrival time
+                                 -89.7   slack (VIOLATED)
+
+``builder_hash``::
+
+    Startpoint: u_builder.key_slot[3].u_hash.right2_q[0]$_DFFE_PP_
+    Endpoint: u_builder.key_slot[3].u_hash.hash_q[11]$_DFFE_PP_
+         1    1.5   33.0   66.1  840.5 v _097481_/Y (OA332x1_ASAP7_75t_R)
+                                 909.4   data arrival time
+                                 -89.7   slack (VIOLATED)
+
+``node_register``::
+
+    Startpoint: u_tile_ctrl.g_set[1].state[1]$_DFFE_PP_
+    Endpoint: u_node_in.main_data[69]$_DFFE_PP_
+        20   16.2  128.0  102.5  764.0 ^ rebuffer5729/Y (BUFx2_ASAP7_75t_R)
+                                 896.8   data arrival time
+                                 -80.9   slack (VIOLATED)
+
+``reorder``::
+
+    Startpoint: g_lane[4].u_lane.tag[8]$_DFF_P_
+    Endpoint: u_reorder.occupancy[214]$_DFFE_PP_
+         1    0.7   18.8   61.3  804.2 v _104049_/Y (AO32x1_ASAP7_75t_R)
+                                 905.6   data arrival time
+                                 -81.9   slack (VIOLATED)
+
+``context``::
+
+    Startpoint: u_reorder.head[0]$_DFFE_PP_
+    Endpoint: u_context.out_data[103]$_DFFE_PP_
+        19   16.8  137.8   93.2  719.8 ^ rebuffer1784/Y (BUFx2_ASAP7_75t_R)
+                                 875.8   data arrival time
+                                 -81.0   slack (VIOLATED)
+
+``builder_queue``::
+
+    Startpoint: u_builder.key_slot[0].u_hash.hash_q[2]$_DFFE_PP_
+    Endpoint: u_builder.rmw[2].u_pipe.u_queue0.slots[42]$_DFFE_PP_
+         1    1.7   40.2   76.8  765.3 ^ _096851_/Y (AO332x1_ASAP7_75t_R)
+                                 875.7   data arrival time
+                                 -81.6   slack (VIOLATED)
+
+``builder``::
+
+    Startpoint: u_builder.difference_y[20]$_DFFE_PP_
+    Endpoint: u_builder.quantized_insert$_DFFE_PP_
+         2    2.1   33.0   59.7  695.7 v _071906_/Y (AO32x1_ASAP7_75t_R)
+                                 900.4   data arrival time
+                                 -90.4   slack (VIOLATED)
+
+``motion``::
+
+    Startpoint: u_mc.s1_point[47]$_DFF_P_
+    Endpoint: u_mc.s2_middle[73]$_DFF_P_
+                    18.0    0.6  273.1 ^ u_mc.s1_point[47]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+         1    1.0   16.9   54.5  435.9 ^ _082801_/Y (XOR2x2_ASAP7_75t_R)
+                                 917.6   data arrival time
+                    14.0    0.5  852.7 ^ u_mc.s2_middle[73]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                 -92.4   slack (VIOLATED)
+
+``tile_control``::
+
+    Startpoint: u_tile_ctrl.nodes_step[0]$_DFF_P_
+    Endpoint: u_tile_ctrl.nodes[30]$_DFF_P_
+         5    4.8   39.1   56.7  696.3 v _085271_/Y (OR5x2_ASAP7_75t_SL)
+                                 876.3   data arrival time
+                                 -80.7   slack (VIOLATED)
+
+``stage``::
+
+    Startpoint: u_builder.state[1]$_DFFE_PP_
+    Endpoint: u_stage.total[8]$_DFF_P_
+         7    8.4   41.9   45.4  489.2 v _070938_/Y (AO21x2_ASAP7_75t_SL)
+                                 867.4   data arrival time
+                                 -64.5   slack (VIOLATED)
+
+``node_in``::
+
+    Startpoint: node_data[49]
+    Endpoint: u_node_in.main_data[49]$_DFFE_PP_
+                          290.0  550.7 ^ input external delay
+         1   13.7  215.4  158.0  791.8 ^ _075468_/Y (AO32x1_ASAP7_75t_R)
+                                 883.2   data arrival time
+                                 -77.4   slack (VIOLATED)
+
+``context_out``::
+
+    Startpoint: u_context.out_data[168]$_DFFE_PP_
+    Endpoint: ctx_data[168]
+         2   11.7  181.4   94.4  449.7 ^ _067102_/Y (INVx1_ASAP7_75t_R)
+                                 599.6   data arrival time
+                                 -28.9   slack (VIOLATED)
+
+``ctx_ready``::
+
+    Startpoint: ctx_ready
+    Endpoint: u_context.out_data[120]$_DFFE_PP_
+                          290.0  550.7 v input external delay
+        45   28.1  153.6   89.1  783.5 ^ rebuffer3538/Y (BUFx3_ASAP7_75t_R)
+                                 870.8   data arrival time
+                                 -80.1   slack (VIOLATED)
+
+``point_in``::
+
+    Startpoint: pt_valid
+    Endpoint: u_mc.point_flags[1]$_DFFE_PP_
+                          360.0  620.7 v input external delay
+         1    0.4   18.5   47.6  817.0 ^ _081705_/Y (AO32x1_ASAP7_75t_R)
+                                 849.0   data arrival time
+                    25.4    0.4  834.5 ^ u_mc.point_flags[1]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                 -73.2   slack (VIOLATED)
+
+``scan_in`` and ``scan_out`` ports, functional mode::
+
+    Startpoint: scan_in[14]
+    Endpoint: u_node_in.skid_data[163]$_DFFE_PP_
+                          290.0  550.7 ^ input external delay
+         1    7.7  127.0   81.5  783.6 ^ rebuffer5815/Y (INVx1_ASAP7_75t_R)
+                                 -12.3   slack (VIOLATED)
+    Startpoint: u_builder.keys[28]$_DFFE_PP_
+    Endpoint: scan_out[13]
+         1   10.2  163.3   92.9  583.9 ^ output8733/Y (HB1xp67_ASAP7_75t_SL)
+                                 -14.7   slack (VIOLATED)
+
+``clock_gating``::
+
+    Startpoint: g_lane[5].u_lane.returned$_DFF_P_
+    Endpoint: u_reorder.g_result[6].u_result_gate.u_icg
+                    28.9    1.8  260.4 ^ g_lane[5].u_lane.returned$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+        14    8.6  135.3  115.5  613.6 ^ _081035_/Y (AND3x1_ASAP7_75t_R)
+                                 805.7   data arrival time
+                    31.9    4.4  810.5 ^ u_reorder.g_result[6].u_result_gate.u_icg/CLK (ICGx8DC_ASAP7_75t_SL)
+                          -73.7  724.5   library setup time
+                                 -81.1   slack (VIOLATED)
+
+``reset_in``::
+
+    Startpoint: rst_n
+    Endpoint: u_core_reset.reset_n_stage1$_DFF_P_
+                          290.0  550.7 ^ input external delay
+         3   22.5  105.9   46.8  650.6 ^ rebuffer8759/Y (INVx3_ASAP7_75t_L)
+                                 674.1   data arrival time
+                          625.0  625.0   max_delay
+                                 -80.5   slack (VIOLATED)
+
+``scan_enable``::
+
+    Startpoint: scan_en
+    Endpoint: u_lookup_gate.u_icg
+                          290.0  550.7 ^ input external delay
+         1    2.1   11.9   22.1  687.9 v rebuffer17992/Y (BUFx3_ASAP7_75t_SL)
+                                 694.4   data arrival time
+                    53.0   11.2  717.0 ^ u_lookup_gate.u_icg/CLK (ICGx8DC_ASAP7_75t_SL)
+                          -78.0  614.0   library setup time
+                                 -80.4   slack (VIOLATED)
+
+What was run and what was not
+=============================
+
+Run: ``flow/grade_paths.tcl`` at both grades on the routed layout (in
+OpenROAD) and on the placed database (in the router, which estimates the
+placed wires with its own settings), four sessions each, and
+``tests/grade_paths_bad/run.tcl``, which shows the script stopping on an
+unknown grade, a missing SPEF and a DEF whose node hashers were renamed.
+
+Not run: the typical corner; a layout built for 625 ps, so no repair,
+recovery or clock tree has worked towards the new period; the sign-off
+command's slack check on either grade, of which only an early run with the
+1.6 GHz grade's locked limits was made, on the placed DEF, and passed its
+five checks. The AHB-Lite ports and ``hclk`` paths form no class, because
+neither changes with the grade; they stand in every endpoint and none
+fails.
