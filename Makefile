@@ -14,6 +14,11 @@ SIGNOFF := signoff
 GRADE ?= 1375
 export GRADE
 
+# Synthesis reads an unknown grade as a warning and goes on without a clock
+ifneq ($(words $(filter 1375 1600,$(GRADE))) $(words $(GRADE)),1 1)
+$(error GRADE=$(GRADE) is no speed grade: use 1375 or 1600)
+endif
+
 include tools/tools.mk
 include tools/layout.mk
 include tools/backend.mk
