@@ -1,6 +1,6 @@
-==========================================
+======================================
 Release 1.3 at the 1.6 GHz speed grade
-==========================================
+======================================
 
 Run grade-baseline-1 timed release 1.3's layout against the constraints of
 the 1.6 GHz grade (``::grade`` 1600: a 625 ps ``clk`` period, the same
@@ -482,8 +482,8 @@ ends at 20 to 25 ps at 727 ps and meets only at 703 to 707 ps. Their worst
 paths carry 3 to 8 RVT cells for 30% to 75% of their cell delay, among them
 RVT buffers with fanouts of 10 to 44 and an RVT hold buffer at a macro's
 write pin. The port paths add the delay cells that hold repair left at the
-ports. A layout at 625 ps would recover against that period and would
-not show these misses as they stand.
+ports. grade-trial-1 below shows what a layout built for 625 ps makes of
+them.
 
 Wire is no class's main cause. The longest net on a failing class's worst
 path is 139 um, and the wires of such a path add at most 43 ps.
@@ -503,6 +503,119 @@ miss by 73 to 80 ps. ``reset_in`` misses by 80.5 ps because the input delay
 of ``rst_n`` counts from the mean clock arrival (261 ps) while its
 one-period bound ignores clock latency. ``reset_out`` meets at two periods
 with 30.9 ps to spare.
+
+Release 1.3 laid out for 625 ps (grade-trial-1)
+===============================================
+
+grade-trial-1 synthesized release 1.3's RTL at 625 ps and ran the whole
+flow, unchanged but for the grade, through the final layout
+(``make GRADE=1600 final-report``), to show what synthesis, repair and the
+tree reach at the new period without an RTL change. It ran first in a
+scratch copy of ``1e6316f`` whose grade file defaulted to 1600, and again
+from ``d7b6101`` with ``GRADE=1600`` (@@RERUN@@). ``make grade-paths`` timed the final
+layout by class.
+
+Synthesis gave 60,027 cells (58,604 at 727 ps) and an estimate 19 ps short,
+on the reset-gated outputs. The floorplan started at 62.1%. The stages
+read, setup at SS with ``scan_en`` free as the flow times it::
+
+    place: setup WNS -221.1 ps before timing repair
+    place: setup WNS -26.4 ps, less the stage margin of 40 ps -66.4 ps
+    place: 14856 of 70835 logic cells are SLVT (21.0%)
+    placement: setup_ss worst slack -35.3 ps, total negative -10063.7 ps
+    clock_tree: setup_ss worst slack -113.6 ps, total negative -511284.7 ps
+    global_route: setup_ss worst slack -99.5 ps, total negative -432285.5 ps
+    recover: 3462 cells changed
+    final: setup_ss worst slack -92.5 ps, total negative -329895.8 ps
+    final: hold_ff worst slack 5.4 ps, total negative 0.0 ps
+
+The final layout has 9.4% SLVT. By class, routed, at SS (setup) and FF
+(hold), with ``scan_en`` at 0 but in its own classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - grade-baseline-1 (ps)
+     - grade-trial-1 (ps)
+     - Failing
+     - Cause of the worst path in grade-trial-1
+   * - every endpoint
+     - -92.4
+     - -87.4
+     - 619
+     -
+   * - ``node_hash``, ``window``
+     - -89.7
+     - -87.4
+     - 227, 261
+     - depth, 20 cells, 99% cell delay
+   * - ``builder_hash``, ``builder``
+     - -89.7, -90.4
+     - -74.4
+     - 105, 129
+     - depth, 19 cells
+   * - ``motion``
+     - -92.4
+     - -72.7
+     - 172
+     - depth, 15 cells of the product stage; capture 17 ps early
+   * - ``point_in``
+     - -73.2
+     - -67.8
+     - 23
+     - port budget, 10 cells to ``ready_n``; capture 30 ps early
+   * - ``reset_in``
+     - -80.5
+     - -76.6
+     - 1
+     - port budget, 70 um of wire
+   * - ``address`` (est.)
+     - -80.6
+     - -59.4
+     - 38
+     - depth, 12 cells, and a 61 um net
+   * - ``clock_gating``
+     - -81.1
+     - -32.1
+     - 2
+     - ``pt_valid`` to motion compensation's gate, 94 ps early
+   * - ``builder_queue``, ``context``, ``node_in``, ``tile_control``
+     - -81.6 to -77.4
+     - -11.9 to -2.8
+     - 16, 4, 7, 1
+     - cells and skew, 16 to 18 ps early capture
+   * - ``reorder``, ``stage``, ``context_ready``, ``clear_write``,
+       ``builder_write``, ``lane_in``, ``builder_read``, ``enable``
+     - -82 to -45
+     - +3.1 to +26.7
+     - 0
+     - met
+   * - ``read_lane``, ``context_out``, ``node_ready``, ``pt_ready``,
+       ``reset_out``
+     - -28.9 to +43.4
+     - +52.2 to +89.2
+     - 0
+     - met
+   * - ``scan_enable``, ``gate_test_enable`` (flow only)
+     - -80.4
+     - -97.1
+     - 8,633, 39
+     - port budget, and the builder's gate 164 ps early
+   * - every hold class
+     - +5.9
+     - +5.4
+     - 0
+     - met
+
+Synthesis and repair at 625 ps close the classes whose misses came from
+the recovery stage's thresholds, and leave the logic depth: the two hash
+classes and the product stage are 98% to 99% cell delay and miss by 73 to
+87 ps with 9.4% SLVT. The port classes that a register at the port would
+fix (``point_in``, ``reset_in``), the address path and the one gate fed from
+a port remain. The plan (section 1.6 GHz grade) takes its fixes from this
+table. The tree stage costs 78 ps against placement, almost all of it on
+``scan_en``, which the functional mode of sign-off does not time.
 
 Worst paths at 625 ps
 =====================
