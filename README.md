@@ -93,6 +93,7 @@ asked:
 | Mutants of the draw with `--seed 2` | three survivors that no legal stimulus reaches | `doc/verification.rst` |
 | Recovery stage | its downsizing pass is written but off | `doc/flow.rst` |
 | Stream window's clock-pin power split | not recorded; its session stops on its own 1% check | `runs/power.rst` |
+| 1.6 GHz speed grade (release 1.4) | not built: release 1.3 misses 625 ps by 92.4 ps, and its RTL laid out again for 625 ps by 92.5 ps (runs grade-baseline-1 and grade-trial-1); the plan's pipeline changes are not yet made | `runs/speed_grade.rst`, `doc/plan.rst` |
 
 ## Building and testing
 
@@ -137,6 +138,8 @@ hours.
 | `make release-timing` | setup and hold of releases 1.2 and 1.3 in every mode and corner |
 | `make older-releases` | releases 1.0, 1.1 and 1.2 rebuilt and compared with their SHA-256 |
 | `make power` | power of a sign-off run by unit and kind, the flops' clock pins and leakage at SS |
+| `make GRADE=1600 ...` | any target at the 1.6 GHz grade's 625 ps, in a checkout or build folder of its own |
+| `make grade-paths` | each path class of the final layout timed at 625 ps (`PATHS_GRADE`), with its cause |
 | `make model` | the two protocol models (outside CI) |
 
 `make signoff` ends with a non-zero exit while the correlation row stands
