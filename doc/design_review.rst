@@ -736,3 +736,198 @@ P13).
      - minor
      - Goals in ``signoff/ogp.toml``; project figures by ``make power``.
      - The sign-off runs of the release
+
+Review for release 1.4
+======================
+
+The plan of the 1.6 GHz grade was read twice. Points S1 to S6 were found in
+the grade's draft limits and first plan, against the requirements and the
+repository at release 1.3, before the work was set, and the limits and plan
+were fixed. Points V1 onwards come from a reviewer with no part in the plan,
+given the requirements and the plan (section 1.6 GHz grade), who worked the
+cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Point
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The draft limits scaled the outside delays with the period (250 ps on
+       the node and context buses, 310 ps on the point stream). The
+       requirements give them as times, and the frame reader's extra 70 ps
+       is distance. A layout signed off to the draft would miss the real
+       budgets by up to 50 ps: node in -71.5 ps against -31.5 ps,
+       ``pt_valid`` -70.6 against -20.6 (signoff-11's paths at 625 ps).
+     - serious
+     - The grade's limits keep 290 ps, 360 ps and 1.0 ns, and
+       ``constraints/grade.sdc`` takes the same delays for both grades.
+     - grade-baseline-1 and grade-trial-1 (every port class),
+       ``make check-grade-constraints``
+   * - S2
+     - The first plan gave the ports 375 ps and 315 ps inside the block,
+       leaving out the 25 ps uncertainty, so ``pt_valid`` looked close and
+       the node input 6.5 ps short where it is 71.5 ps short.
+     - serious
+     - The plan gives 310 ps and 240 ps and each port's use from the runs.
+     - grade-baseline-1, ``make grade-paths``
+   * - S3
+     - A core reset discards the beats in flight, and a deeper pipe holds
+       more of them. In ``test=core_reset`` the grade can take one node beat
+       more, or give one context beat fewer, before the reset than release
+       1.3, both correctly, so a comparison of whole beat lists fails
+       correct RTL.
+     - serious
+     - Compare the beats at each stream port reset segment by reset
+       segment: equal in order within a segment, the shorter a prefix of
+       the longer where a reset ends it, equal again after each reset, and
+       seen failing on a bad copy.
+     - The segment comparison on all twelve runs, to be written with the
+       grade's RTL (not yet written)
+   * - S4
+     - ``ogp_hash`` serves the node side and the builder. A stage added to
+       the hasher or the builder's write path moves the builder's first
+       read and writes, so its one-bank worst case becomes ``4P + 17`` or
+       ``4P + 18`` against the ``4P + 16`` that the locked testbench
+       holds, while the locked tile (1,037 of 1,040 cycles) would still
+       pass.
+     - serious
+     - ``4P + 16`` and one point per three cycles are constraints of the
+       plan. H2 takes the builder's two cycles back in its front end and
+       leaves the read-modify-write pipes as they are; a pipe stage would
+       come only after the builder pipe's model is extended and run.
+     - ``test=tiles`` on the grade's RTL, and the specification's
+       derivation of the bound redone for it (not yet run)
+   * - S5
+     - The core stays 493 rows of 4,934 sites, and the floorplan check
+       holds the starting utilization to 62% plus or minus 1.5 points,
+       about 530 um2 of cells. A 68-bit round in each of twelve hashers is
+       about 300 um2 of scan flops before any upsizing.
+     - serious
+     - The plan carries an area budget by change (about 360 um2 against
+       497 um2 from grade-trial-1's 62.1%), and a grade that does not fit
+       is reported, not given a larger outline.
+     - The floorplan check in CI, the frozen check against release 1.3
+   * - S6
+     - ``make check-release-1.2-patch`` compares release 1.2's patch with
+       the working tree's diff against ``3c81358``, so the grade's first
+       RTL commit would refuse release 1.2's copy and stop ``make
+       older-releases``, and a patch written again from the new tree would
+       not apply to release 1.3's copy.
+     - serious
+     - ``eco/release-1.3.patch`` is checked against the release 1.3 commit,
+       and release 1.2's patch becomes the fixed diff from that commit to
+       ``3c81358``, applied to release 1.3's copy. Until the first RTL
+       change of the grade, release 1.2's patch is written again from the
+       tree, as for the constraint files of the grade.
+     - ``make older-releases`` rebuilding releases 1.0 to 1.3 to their
+       SHA-256 (the restructured chain is not yet written)
+   * - V1
+     - P1 as first written kept ``ready_n`` after the registered beat. The
+       output queue counts a beat from its accept until its word is popped,
+       and the input register delays the pop by a cycle, so a rule that
+       reserves room for the beat that may just have been taken accepts
+       three points in ten cycles (3.333 cycles a point against 3.0), and
+       one that does not loses a staging word. The first-beat rule would
+       read ``pt_data[55]`` of a beat not yet known.
+     - serious
+     - The admission rules move to where the point register takes a beat
+       from the input register or buffer, and ``pt_ready`` follows the
+       free input slots (a cycle model gave 2.996 cycles a point and no
+       lost word).
+     - The cycle model before the RTL, ``test=points``, ``test=tiles``,
+       ``test=empty`` on the grade's RTL (not yet run)
+   * - V2
+     - P1 gave the input register and buffer no core reset. A beat offered
+       across the fall of ``rst_n`` is loaded at the edges before
+       ``core_reset`` rises and would be built after the reset, and the
+       source sends it again, so one point is built twice and a point from
+       before the reset leads the restart tile.
+     - moderate
+     - Both valid bits are cleared by ``core_reset``.
+     - ``test=core_reset`` with ``pt_valid`` held across the fall, the
+       four-state runs (not yet run)
+   * - V3
+     - The clock-offset fallback moved a picosecond from the read side to
+       the address side for each picosecond of offset. With the derates it
+       gains 0.95d and costs 1.05d, and release 1.3's tree allows about
+       8 ps before ``make check-clock`` (bank 4 set 0 at +6.3 ps) and
+       ``make check-gates`` (a builder queue group at -10.1 ps at FF) fail;
+       the plan's 15 ps example fails both.
+     - moderate
+     - The plan states the 8 ps cap, and that a larger offset needs both
+       checks' reference moved with a written reason, capped near 29 ps by
+       the address pins' hold.
+     - ``make check-clock``, ``make check-gates``, ``make grade-paths`` on
+       a tree trial with an offset (not yet run)
+   * - V4
+     - The first plan left ``scan_en`` to the shift mode's sign-off, but
+       ``constraints/ogp_shift.sdc`` holds ``scan_en`` at 1 there, so no run
+       would time its tree to about 13,600 scan enables and 43 test enables.
+     - moderate
+     - The grade's flow times a second, shift-mode scene with ``scan_en``
+       free at 10 ns, with setup, hold and hold repair, beside the
+       functional scene that holds it at 0.
+     - ``make grade-paths`` in a shift session on the grade's layout (not
+       yet run)
+   * - V5
+     - The plan said the sustained rate does not change. The reorder
+       entries, taken when a beat enters the hashers, are held two cycles
+       longer, and a cycle model gives 4.0% to 6.0% less (about 4.79 nodes
+       a cycle against 4.67).
+     - minor
+     - The plan states the loss, measures it first and budgets an
+       allocation at the last hash stage or ten entries.
+     - ``test=workload`` on the grade's RTL with two seeds (not yet run)
+   * - V6
+     - The gates' enable budgets took a setup far below the kit's gate
+       cells (45 to 95 ps at SS), so they were 25 to 55 ps high.
+     - minor
+     - Budgets corrected to 448 to 478 ps and 337 to 375 ps.
+     - The ``clock_gating`` class of ``make grade-paths``
+   * - V7
+     - The area table counted one front-end row fewer for H2 where the
+       joined stages remove two, and 80 flops for A1 where it needs 92.
+     - minor
+     - Rows corrected: about 295 um2 in all, 62.95% at the floorplan.
+     - ``make check-floorplan`` on the grade's synthesis (not yet run)
+   * - V8
+     - At three lanes a full beat needs three grant cycles and leaves at
+       edge 11 with the four hash stages.
+     - minor
+     - The grade is built and judged at seven lanes only, where a full
+       beat leaves at edge 10.
+     - ``test=latency`` on the grade's RTL (not yet run)
+   * - V9
+     - R1 assumed 74 ps from the ``rst_n`` pin to the synchronizer, but
+       with the outside delay counted from the tree's mean arrival about
+       43 ps remain, so the placed path would have about +3 ps, not +30.
+     - minor
+     - The plan gives 43 ps and a thin margin that follows the tree's mean
+       arrival.
+     - The ``reset_in`` class of ``make grade-paths``
+   * - V10
+     - H2's fallback of a builder pipe stage would make the bound ``4P +
+       17``, which the plan did not reconcile with ``4P + 16``.
+     - minor
+     - The plan states that no stage can be added there, so a missed
+       joined stage is reported as a miss of the builder's bound.
+     - The one-bank tile of ``test=tiles`` (not yet run)
+   * - V11
+     - The set-ownership model reads the seed once, at hashing, so it does
+       not cover H1's key selection by tile parity in later stages.
+     - minor
+     - The model gets a seed check where a beat leaves the hashers, with
+       four hash stages, before the RTL (a copy passed at depths 2 to 4).
+     - ``make model`` (the model change is not yet committed)
+   * - V12
+     - The run record lacked figures that the plan quoted (hold of the
+       address and builder write pins, the read path's slack) and held a
+       placeholder for the second run of grade-trial-1.
+     - minor
+     - The record gives them.
+     - Run record Speed grade

@@ -1615,15 +1615,15 @@ decide the plan:
      - +110 / +90
    * - ``rst_n`` to its synchronizer
      - -76.6
-     - port budget: 74 ps inside once the outside delay counts from the
-       mean clock arrival, 70 um of wire
+     - port budget: about 43 ps from the pin to the first stage once the
+       outside delay counts from the mean clock arrival, 70 um of wire
      - first stage placed at the pin (R1)
-     - +35 / +30
+     - +10 / +5
    * - ``scan_en`` and the gates' test enables (flow only)
      - -97.1
      - port budget and tree depth at the functional period
-     - timed as sign-off times it (S1)
-     - not timed / not timed
+     - held at 0 in the functional scene, timed in a shift scene (T1)
+     - not timed at 625 ps; several ns in the shift scene
    * - bank queues, context former, node input, tile control
      - -11.9 to -2.8
      - cell choice and skew, 16 to 18 ps early capture
@@ -1656,7 +1656,17 @@ The round keys are no longer registered in each hasher (``key2_q``,
 ``key3_q``): each stage takes its key from the set's seed by a tile parity
 bit that travels with the beat. The seed of a set changes only when the
 builder starts a new tile in it, which needs the set EMPTY, so every beat
-that used the old seed has left the hashers by then.
+that used the old seed has left the hashers by then. Before the RTL, the
+set-ownership model checks the seed where a beat leaves the hashers, with
+four hash stages (a copy with that check passed at depths 2, 3 and 4).
+
+The eight reorder entries are taken when a beat enters the hashers and are
+now held two cycles longer. A cycle model of the window, grants and
+in-order release gives a sustained rate 4.0% to 6.0% lower (median 4.8%
+over 60 seeds), about 4.79 nodes a cycle against the 4.67 required. The
+workload run on the grade's RTL measures it first. If the margin is too
+thin, the entry is taken at the last hash stage (about 62 um2) or the buffer
+holds ten entries (about 107 um2), both within the area left below.
 
 H2. The builder's four hashers take the same four stages. Its one-bank
 worst case of ``4P + 16`` cycles (specification, section Builder rate)
@@ -1668,8 +1678,11 @@ between. Both joined stages have room at 625 ps by grade-trial-1 (the
 builder's other classes meet within 12 ps), and placement must show it
 before the RTL is kept. The read-modify-write pipes are unchanged, so the
 forwarding, the protocol model of the builder pipe and the specification's
-rules stay as they are. If a joined stage misses, a stage is added to the
-builder pipe instead only after the model is extended and run.
+rules stay as they are. The builder counts itself drained only when the
+new hash stages are empty too. No other change keeps ``4P + 16``: a stage
+added anywhere from the first staging word to the first read makes it
+``4P + 17`` (1,041 cycles for 256 points), so if a joined stage misses,
+the grade misses the builder's bound and is reported so.
 
 A1. The arbitration decodes the youngest beat's bank and its same-bank
 pairs with the older beats in the cycle in which it requests. That decode
@@ -1691,23 +1704,41 @@ a sum and a carry vector, leaving out the carry-propagate adder (about 7 of
 the 15 cells). The third stage adds six vectors in place of three. The
 point rate does not change, and the point path is one stage no longer.
 
-P1. ``pt_valid`` and ``pt_data`` enter a point input register at the west
-of motion compensation, beside the north pins, whose load enable is
-``pt_ready``'s own register. ``ready_n`` and the gate of motion compensation
-then follow the registered beat, and a one-beat buffer takes a point that
-arrives in the cycle after ``pt_ready`` falls, so one point is still taken
-every three cycles.
+P1. ``pt_valid`` and ``pt_data`` enter a point input register beside the
+north pins, which loads a beat when ``pt_valid`` and the ``pt_ready``
+register are both high. A one-beat buffer behind it takes a beat that was
+transferred in the cycle before ``pt_ready`` could fall, and a beat offered
+while ``pt_ready`` is low is never taken. The admission rules that today
+decide ``pt_ready`` at the port (room in the three-word output queue, a
+configuration entry and tile-queue room at a tile's first beat, read from
+``pt_data[55]``) move to the point where the point register takes a beat
+from the input register or the buffer, and ``pt_ready`` is driven from the
+free input slots and falls after every accept unless a configuration entry
+and tile-queue room exist. Keeping the rule at the port instead would cost
+one point in three (3.333 cycles a point in a cycle model) or lose a
+staging word. A cycle model of the new rule gave 2.996 cycles a point and
+no lost word, and it is written before the RTL. The input register's and
+the buffer's valid bits are cleared by ``core_reset``, so a beat offered
+across the fall of ``rst_n`` and not transferred is not built after the
+reset. Motion compensation's gate then follows the registered beat.
 
 R1. The first stage of the core's reset synchronizer is placed within
-15 um of the ``rst_n`` pin, where its wire and port buffer take about
-40 ps of the 74 ps left.
+15 um of the ``rst_n`` pin. The bound of one period counts the outside
+delay from the mean clock arrival (about 261 ps), so about 43 ps remain
+from the pin to the flop on release 1.3's tree, and a short wire and the
+port buffer take 30 to 35 ps. The margin is thin and follows the tree's
+mean arrival, so the placed class is read before the tree stage is
+judged.
 
-S1. Sign-off holds ``scan_en`` at 0 in the functional mode and times it in
-the shift mode at 10 ns. The layout flow of the grade does the same
-instead of timing ``scan_en`` free at 625 ps, which its 16-level tree
-cannot meet. The scan flops' SI pins stay timed for hold in the functional
-mode (sign-off times them there too), and the shift mode's sign-off judges
-``scan_en`` to every scan enable and test enable.
+T1. Sign-off holds ``scan_en`` constant in both modes (0 in the functional
+mode, 1 in the shift mode), so it times no path from it. The layout flow
+today times ``scan_en`` free at the functional period, which its 16-level
+tree cannot meet at 625 ps. In the grade's flow the functional scene holds
+``scan_en`` at 0, as sign-off does, and a second scene of the flow times
+the shift mode with ``scan_en`` free at 10 ns, so that its tree to every
+scan enable and test enable keeps a setup and a hold check and hold
+repair. The scan flops' SI pins stay timed for hold in the functional
+scene, where the hold arc does not depend on the scan enable.
 
 C1. The remaining classes are within 12 ps. The node input and skid
 registers and the context output registers are placed in the band under
@@ -1764,8 +1795,10 @@ and C1 adds none.
      - accepted, full beat
 
 A full beat therefore leaves at edge 10, the bound, and the testbench's
-latency run is expected to read 10. The sustained rate and the point rate
-do not change, because every added stage passes one beat or row a cycle.
+latency run is expected to read 10. This holds at four to seven lanes: at
+three lanes a full beat needs three grant cycles and would leave at edge
+11, so the grade is built and judged at seven lanes only. The point rate
+does not change (P1), and the sustained rate falls by about 5% (H1).
 The builder's worst case stays ``4P + 16`` by H2. A core reset discards the
 beats in the deeper pipe, so in ``test=core_reset`` the grade can take one
 node beat more, or give one context beat fewer, before the reset than
@@ -1776,21 +1809,22 @@ Clock
 
 No deliberate offset of the macros' clock is planned. The address path
 (A1, A2) is expected to meet with the macros within 15 ps of the lane
-flops, the bound of release 1.3, which ``make check-clock`` keeps. If the
-address path misses at placement by less than the read path's margin, the
-macros' clock can be set later by the difference: the read path to the
-lanes had +69.7 ps in grade-trial-1, and each picosecond of offset moves a
-picosecond from one side to the other. At FF the offset is about 0.6 of its
-SS value, so a 15 ps offset at SS takes about 9 ps from the address and
-write pins' hold, which had +16.5 ps (builder writes) and +23.2 ps
-(address) in grade-trial-1.
+flops, the bound of release 1.3, which ``make check-clock`` keeps. An
+offset d later at SS gains 0.95d on the address side and costs 1.05d on
+the read side (+69.7 ps in grade-trial-1), with the 5% derates. At FF the
+tree's delay is about 0.64 of its SS value, so the address and write pins
+lose about 1.05 x 0.64d of hold, against +16.5 ps (builder writes) and
++23.2 ps (address) in grade-trial-1. The checks of release 1.3 allow about
+8 ps of it (section Attempts and fallback).
 
 The gated groups keep release 1.3's rules, with the bound to their clock's
 registers at 31 ps (5% of 625 ps) instead of 36 ps, and 15 ps to the macros
 on macro paths. ``make check-gates`` takes the bound from the grade. An
 enable's budget is 625 - 25 - 1.05 (t_registers - t_gate) - t_setup ps,
-about 500 ps for a 335-flop gate 73 ps deep and 380 to 420 ps for a unit
-gate 140 to 180 ps deep. In grade-trial-1 every enable made from registers
+448 to 478 ps for a 335-flop gate 73 ps deep (gate setup 45 to 75 ps), and
+337 to 375 ps for a unit gate 140 to 180 ps deep behind a gate cell with a
+75 to 95 ps setup. The derate term is more exactly 1.05 t_registers -
+0.95 t_gate, less the credit for the shared clock path. In grade-trial-1 every enable made from registers
 met, and the one from a port (``pt_valid`` to motion compensation's gate)
 missed by 32.1 ps, which P1 removes.
 
@@ -1814,13 +1848,14 @@ as scan flops (0.365 um2).
        (17 bits a stage)
      - +310
      - +113, with the key multiplexers +125
-   * - H2: two more stages in each of four hashers, less their keys (136),
-       plus the group's fields; one front-end register row fewer
-     - +190 less about 60
-     - +47
-   * - A1: bank decode and same-bank pairs of eight slots
-     - +80
-     - +29
+   * - H2: two more stages in each of four hashers and the group's
+       fields, less the key row (152) and the origin difference row (67)
+       that the joined stages remove
+     - about -51
+     - -19
+   * - A1: bank decode (64) and same-bank pairs (28) of eight slots
+     - +92
+     - +34
    * - A2: decoded set state, two sets in each of eight banks
      - +48
      - +18
@@ -1831,11 +1866,11 @@ as scan flops (0.365 um2).
      - +114
      - +42
    * - total
-     - about 900
-     - about 360, 1.0 point: 63.1% at the floorplan
+     - about 740
+     - about 295, 0.83 point: 62.95% at the floorplan
 
-The grade fits with about 140 um2 to spare, which repair at 625 ps and
-any fallback (an offset on the macros' clock costs no area) must stay
+The grade fits with about 200 um2 to spare, which repair at 625 ps, the
+reorder fallback of H1 (62 to 107 um2) and any other fallback must stay
 within. If the floorplan check misses, the outline is not grown: the grade
 is reported as not fitting.
 
@@ -1855,12 +1890,16 @@ Attempts and fallback
 ---------------------
 
 Each attempt is a change of RTL, floorplan, clock or cells taken from the
-paths of the one before. The first is the whole plan above. A second would
-set the macros' clock later by the address path's remaining miss, and a
-third would move the read-modify-write pipes' queue decode into the hash
-stage as A1 does for the lanes. If 625 ps is missed after three, the grade's
-timing stands in the pending list with its best worst slack and period,
-and release 1.3 stays the signed-off release.
+paths of the one before. The first is the whole plan above. The second and
+third are taken from the first's paths. A later macro clock is worth about
+8 ps at most under the present checks (bank 4 set 0 at +6.3 ps against the
+15 ps of ``make check-clock``, and the builder's queue group at -10.1 ps at
+FF against the 15 ps of ``make check-gates``), so a larger offset needs the
+reference of both checks moved to it with a written reason, and the
+address pins' hold (+23.2 ps at FF in grade-trial-1, 5 ps margin, no cell
+allowed on those nets) caps it near 29 ps. If 625 ps is missed after
+three, the grade's timing stands in the pending list with its best worst
+slack and period, and release 1.3 stays the signed-off release.
 
 What was run
 ============

@@ -608,6 +608,13 @@ The final layout has 9.4% SLVT. By class, routed, at SS (setup) and FF
      - 0
      - met
 
+Figures of grade-trial-1 that the plan uses: the address class's worst
+path runs from ``u_arbiter.requesting[1]`` to bank 2 set 1 through 12
+cells and a 61 um net, with the macro's clock 8.4 ps ahead of the
+launching flop; the read path from the macros to the lanes has +69.7 ps;
+at FF the address pins have +23.2 ps of hold, the builder's write pins
++16.5 ps and the enable pins +39.4 ps.
+
 Synthesis and repair at 625 ps close the classes whose misses came from
 the recovery stage's thresholds, and leave the logic depth: the two hash
 classes and the product stage are 98% to 99% cell delay and miss by 73 to
