@@ -14,7 +14,7 @@ export LAYOUT_DIR VIEW_DIR
 STAGE_INPUTS := flow/stage.tcl flow/settings.tcl flow/margins.tcl flow/layer_rc.tcl tools/estimate.tcl tools/route_settings.tcl \
 	build/tech/kit.tcl $(SDC_SOURCES) /opt/signoff/sdc.tcl
 
-.PHONY: cts route eco recover release-1.2 release-1.2-views release-1.0 release-1.0-views release-1.1 release-1.1-views eco-timing eco-picture finish final-report final-picture views figures
+.PHONY: cts route eco recover release-1.3 release-1.3-views release-1.2 release-1.2-views release-1.0 release-1.0-views release-1.1 release-1.1-views eco-timing eco-picture finish final-report final-picture views figures
 
 # The stamp and stage macros come from tools/layout.mk, included first.
 
@@ -68,6 +68,12 @@ RELEASE ?= 1.3
 CONSTRAINT_DIR ?= constraints
 export RELEASE CONSTRAINT_DIR
 
+LATEST_LAYOUT_DIR := $(LATEST_DIR)/layout
+LATEST_VIEW_DIR := $(LATEST_DIR)/views
+LATEST_MAKE := $(MAKE) --no-print-directory RELEASE=1.3 LAYOUT_DIR=$(LATEST_LAYOUT_DIR) VIEW_DIR=$(LATEST_VIEW_DIR) \
+	FIGURE_DIR=$(LATEST_DIR)/figures NETLIST=$(LATEST_DIR)/synth/ogp.v SDC_FILE=$(LATEST_DIR)/constraints/ogp_func.sdc \
+	CONSTRAINT_DIR=$(LATEST_DIR)/constraints SPARE_CELLS=1
+
 FROZEN_LAYOUT_DIR := $(FROZEN_DIR)/layout
 FROZEN_VIEW_DIR := $(FROZEN_DIR)/views
 FROZEN_MAKE := $(MAKE) --no-print-directory RELEASE=1.2 LAYOUT_DIR=$(FROZEN_LAYOUT_DIR) VIEW_DIR=$(FROZEN_VIEW_DIR) \
@@ -84,6 +90,15 @@ ECO_VIEW_DIR := $(ECO_DIR)/views
 ECO_MAKE := $(MAKE) --no-print-directory RELEASE=1.1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEW_DIR=$(ECO_VIEW_DIR) \
 	FIGURE_DIR=$(ECO_DIR)/figures NETLIST=$(ECO_DIR)/synth/ogp.v SDC_FILE=$(ECO_DIR)/constraints/ogp_func.sdc \
 	CONSTRAINT_DIR=$(ECO_DIR)/constraints SPARE_CELLS=0
+
+# Release 1.3's final layout and parasitics from its copy, and its views
+ifeq ($(NETLIST),build/synth/ogp.v)
+release-1.3: $(LATEST_DIR)/synth/ogp.v
+	$(LATEST_MAKE) $(LATEST_LAYOUT_DIR)/final.odb $(LATEST_VIEW_DIR)/$(TOP).spef
+
+release-1.3-views: $(LATEST_DIR)/synth/ogp.v
+	$(LATEST_MAKE) views
+endif
 
 # Release 1.2's final layout and parasitics, and its views
 ifneq ($(RELEASE),1.2)

@@ -45,13 +45,17 @@ build/synth/cell_counts.txt: build/synth/ogp.v tools/cell_counts.tcl
 	$(TCLSH) tools/cell_counts.tcl build/synth/cells.txt build/synth/units/cells.txt > $@
 	cat $@
 
-# Releases 1.2, 1.1 and 1.0
-# Each older release's RTL, constraints, testbench and cases are copies that
-# the reverse patches in eco/ take back one release at a time, and each
-# netlist is synthesized from its copy by the same script. Release 1.2's
-# patch is checked against rtl/ and constraints/ before its copy is made, and
-# an empty patch is skipped. The design list of release 1.1's sign-off names
-# its copies.
+# Releases 1.3, 1.2, 1.1 and 1.0
+# Each released version's RTL, constraints, testbench and cases are copies
+# that the reverse patches in eco/ take back one release at a time, and each
+# netlist is synthesized from its copy by the same script. Release 1.3's
+# patch is checked against rtl/ and constraints/, and release 1.2's against
+# the two releases' commits, before their copies are made, and an empty
+# patch is skipped. The design list of release 1.1's sign-off names its
+# copies.
+LATEST_DIR := build/release-1.3
+LATEST_SOURCES := $(LATEST_DIR)/rtl/ogp.v $(LATEST_DIR)/constraints/ogp_func.sdc \
+	$(LATEST_DIR)/constraints/ogp_shift.sdc $(LATEST_DIR)/tb/ogp_tb.sv
 FROZEN_DIR := build/release-1.2
 FROZEN_SOURCES := $(FROZEN_DIR)/rtl/ogp.v $(FROZEN_DIR)/constraints/ogp_func.sdc \
 	$(FROZEN_DIR)/constraints/ogp_shift.sdc $(FROZEN_DIR)/tb/ogp_tb.sv
@@ -61,12 +65,18 @@ ECO_SOURCES := $(ECO_DIR)/rtl/ogp.v $(ECO_DIR)/constraints/ogp_func.sdc $(ECO_DI
 BASE_DIR := build/release-1.0
 BASE_SOURCES := $(BASE_DIR)/rtl/ogp.v $(BASE_DIR)/constraints/ogp_func.sdc $(BASE_DIR)/constraints/ogp_shift.sdc
 
-$(FROZEN_SOURCES) &: $(RTL_FILES) $(wildcard constraints/*) tb/ogp_tb.sv $(wildcard tests/cases/*/*) \
-		eco/release-1.2.patch | check-release-1.2-patch
+$(LATEST_SOURCES) &: $(RTL_FILES) $(wildcard constraints/*) tb/ogp_tb.sv $(wildcard tests/cases/*/*) \
+		eco/release-1.3.patch | check-release-1.3-patch
+	rm -rf $(LATEST_DIR)/rtl $(LATEST_DIR)/constraints $(LATEST_DIR)/tb $(LATEST_DIR)/tests
+	mkdir -p $(LATEST_DIR)/tests
+	cp -r rtl constraints tb $(LATEST_DIR)
+	cp -r tests/cases $(LATEST_DIR)/tests
+	if grep -q "^diff " eco/release-1.3.patch; then patch -s -p1 -d $(LATEST_DIR) < eco/release-1.3.patch; fi
+
+$(FROZEN_SOURCES) &: $(LATEST_SOURCES) eco/release-1.2.patch | check-release-1.2-patch
 	rm -rf $(FROZEN_DIR)/rtl $(FROZEN_DIR)/constraints $(FROZEN_DIR)/tb $(FROZEN_DIR)/tests
-	mkdir -p $(FROZEN_DIR)/tests
-	cp -r rtl constraints tb $(FROZEN_DIR)
-	cp -r tests/cases $(FROZEN_DIR)/tests
+	mkdir -p $(FROZEN_DIR)
+	cp -r $(LATEST_DIR)/rtl $(LATEST_DIR)/constraints $(LATEST_DIR)/tb $(LATEST_DIR)/tests $(FROZEN_DIR)
 	if grep -q "^diff " eco/release-1.2.patch; then patch -s -p1 -d $(FROZEN_DIR) < eco/release-1.2.patch; fi
 
 $(ECO_SOURCES) &: $(FROZEN_SOURCES) eco/release-1.1.patch
@@ -96,6 +106,7 @@ $(1)/synth/ogp.v: $$(TECH) $(1)/rtl/ogp.v $(1)/constraints/ogp_func.sdc design.j
 		|| { tail -20 $(1)/synth/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(1)/synth/synth.log
 endef
+$(eval $(call synth_release,$(LATEST_DIR),1.3))
 $(eval $(call synth_release,$(FROZEN_DIR),1.2))
 $(eval $(call synth_release,$(ECO_DIR),1.1))
 $(eval $(call synth_release,$(BASE_DIR),1.0))
