@@ -65,8 +65,9 @@ Target                 Script                         Writes
 ``eco-timing``         ``flow/eco_timing.tcl``        ``build/release-1.1/figures/eco_timing.txt``
 ``eco-picture``        ``flow/eco_picture.tcl``       ``build/release-1.1/layout/eco_area.png``
 ``release-timing``     ``flow/eco_timing.tcl``        ``build/figures/release_timing.txt``
-``release-checksums``  ``flow/release_checksums.py``  releases 1.0 to 1.2 against their SHA-256
-``older-releases``     ``flow/release_checksums.py``  releases 1.0 to 1.2 with the ECO timing and picture
+``release-checksums``  ``flow/release_checksums.py``  releases 1.0 to 1.3 against their SHA-256
+``older-releases``     ``flow/release_checksums.py``  releases 1.0 to 1.3 with the ECO timing and picture
+``release-1.3-patch``  ``git diff``                   ``eco/release-1.3.patch``
 ``release-1.2-patch``  ``git diff``                   ``eco/release-1.2.patch``
 ``signoff``            the sign-off command           ``build/signoff/ogp``
 ``signoff-1.1``        the sign-off command           ``build/signoff_release_1.1``
@@ -396,9 +397,11 @@ back one release at a time.
 Release  Folder                   Sources and build
 =======  =======================  =============================================
 1.3      ``build``                ``rtl/``, ``constraints/``, the whole flow
-1.2      ``build/release-1.2``    ``eco/release-1.2.patch`` applied to copies
+1.3      ``build/release-1.3``    ``eco/release-1.3.patch`` applied to copies
                                   of ``rtl/``, ``constraints/``, ``tb/`` and
                                   ``tests/cases/``; the whole flow
+1.2      ``build/release-1.2``    ``eco/release-1.2.patch`` applied to release
+                                  1.3's copies; the whole flow
 1.1      ``build/release-1.1``    ``eco/release-1.1.patch`` applied to release
                                   1.2's copies; the functional ECO on release
                                   1.0
@@ -406,8 +409,9 @@ Release  Folder                   Sources and build
                                   1.1's copies; the whole flow without spares
 =======  =======================  =============================================
 
-``make release-1.2``, ``make release-1.1`` and ``make release-1.0`` build
-each release's final layout and parasitics, and ``make release-1.2-views``
+``make release-1.3``, ``make release-1.2``, ``make release-1.1`` and ``make
+release-1.0`` build each release's final layout and parasitics from its
+copies, and ``make release-1.2-views``
 and its like build the hand-off views. Each runs make again with the
 release's own netlist, constraints and folders, and with ``RELEASE`` set to
 the release. Every synthesis and layout stage gets ``RELEASE`` in its
@@ -416,19 +420,23 @@ variable ``release`` from it. A stage run by hand without ``RELEASE``
 builds release 1.3. A flow script that changes for a new release tests
 ``release``, so that the older releases keep their bytes.
 
-``eco/release-1.2.patch`` turns the checkout's ``rtl/`` and
-``constraints/`` into those of commit ``3c81358``. ``make
-release-1.2-patch`` writes it from ``git diff``, and its first line says
-so. Write it again and commit it after every change to either folder. Add
-a new file to git before you do, because the diff leaves out files that git
-does not track. Release 1.2's copy is refused while the patch differs from
-what the target would write, and a patch without a file in it is skipped.
+``eco/release-1.3.patch`` turns the checkout's ``rtl/`` and
+``constraints/`` into those of commit ``e925495``, and
+``eco/release-1.2.patch`` turns those into the ones of ``3c81358``. ``make
+release-1.3-patch`` and ``make release-1.2-patch`` write them from ``git
+diff``, the first from the checkout, the second from the two commits, and
+their first lines say so. Write release 1.3's patch again and commit it
+after every change to either folder. Add a new file to git before you do,
+because the diff leaves out files that git does not track. A copy is
+refused while its patch differs from what its target would write, and a
+patch without a file in it is skipped.
 
-``make release-checksums`` rebuilds releases 1.0, 1.1 and 1.2 and compares
+``make release-checksums`` rebuilds releases 1.0 to 1.3 and compares
 their synthesized netlists, final netlists, final DEF and GDS with the
 SHA-256 in ``runs/release_checksums.txt``. Those of releases 1.0 and 1.1
-were taken from the build of signoff-10, and those of release 1.2 from the
-build of signoff-11 (``flow/release_checksums.py --append``). A GDS carries
+were taken from the build of signoff-10, those of release 1.2 from the
+build of signoff-11 and those of release 1.3 from the build of signoff-13
+(``flow/release_checksums.py --append``). A GDS carries
 the time at which it was written, so the stream is compared with those
 fields zeroed. ``make older-releases`` runs it with ``make eco-timing`` and
 ``make eco-picture``. ``make signoff`` rebuilds only release 1.2, holds it

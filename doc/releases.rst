@@ -63,13 +63,14 @@ Building each release
      - Command
      - Sources
    * - 1.3
-     - ``build``
-     - ``make``
-     - ``rtl/`` and ``constraints/``
+     - ``build``, or ``build/release-1.3``
+     - ``make``, or ``make release-1.3``
+     - ``rtl/`` and ``constraints/`` at ``GRADE`` 1375, or copies patched
+       by ``eco/release-1.3.patch``
    * - 1.2
      - ``build/release-1.2``
      - ``make release-1.2``
-     - copies patched by ``eco/release-1.2.patch``
+     - release 1.3's copies patched by ``eco/release-1.2.patch``
    * - 1.1
      - ``build/release-1.1``
      - ``make release-1.1``
@@ -82,26 +83,27 @@ Building each release
        spare cells
 
 ``make`` (or ``make views``) builds the hand-off views of release 1.3 in
-``build/views`` and all stages before them. The older releases are built
-from copies. ``make release-1.2`` copies ``rtl/``, ``constraints/``, ``tb/``
-and ``tests/cases/`` into ``build/release-1.2`` and applies
-``eco/release-1.2.patch``, which takes ``rtl/`` and ``constraints/`` back to
-commit ``3c81358``. The copies of release 1.1 are made from those of
+``build/views`` and all stages before them. The released versions are also
+built from copies. ``make release-1.3`` copies ``rtl/``, ``constraints/``,
+``tb/`` and ``tests/cases/`` into ``build/release-1.3`` and applies
+``eco/release-1.3.patch``, which takes ``rtl/`` and ``constraints/`` back to
+commit ``e925495``. ``make release-1.2`` copies release 1.3's copies into
+``build/release-1.2`` and applies ``eco/release-1.2.patch``, which takes
+them back to commit ``3c81358``. The copies of release 1.1 are made from those of
 release 1.2 with ``eco/release-1.1.patch``, and the ``rtl/`` and
 ``constraints/`` of release 1.0 from those of release 1.1 with
 ``eco/release-1.0.patch``. Each copy is synthesized by the same synthesis
 script. Releases 1.2 and 1.0 are then laid out by the whole flow, release
 1.0 without spare cells, and release 1.1 is the final layout of release 1.0
-with the functional ECO. Each of the three commands builds the final layout
-and its parasitics, and ``make release-1.2-views``, ``make
+with the functional ECO. Each of these commands builds the final layout
+and its parasitics, and ``make release-1.3-views``, ``make release-1.2-views``, ``make
 release-1.1-views`` and ``make release-1.0-views`` build the hand-off views
 in the ``views`` folder of the release.
 
-The patch of release 1.2 covers ``rtl/`` and ``constraints/`` alone. The
-testbench and the cases are copied as they stand, and they match release
-1.2 only because neither ``tb/`` nor ``tests/cases/`` has changed since
-``3c81358``. A change to either folder would reach the copies of all three
-older releases.
+The patches cover ``rtl/`` and ``constraints/`` alone. The testbench and
+the cases are copied as they stand, and they match the releases only
+because neither ``tb/`` nor ``tests/cases/`` has changed since ``3c81358``.
+A change to either folder would reach the copies of every release.
 
 The release in the flow
 -----------------------
@@ -121,30 +123,34 @@ RELEASE=1.2`` alone stops with::
 
 ``RELEASE=1.1`` and ``RELEASE=1.0`` stop in the same way.
 
-The patch of release 1.2
-------------------------
+The patches of releases 1.3 and 1.2
+-----------------------------------
 
-``eco/release-1.2.patch`` is written by ``make release-1.2-patch``, which
-runs ``git diff -R 3c81358 -- rtl constraints`` with fixed diff options, so
+``eco/release-1.3.patch`` is written by ``make release-1.3-patch``, which
+runs ``git diff -R e925495 -- rtl constraints`` with fixed diff options, so
 that your git settings cannot change it, and puts a header line naming
 that command above the diff. Write the patch again and commit it with each
 change to ``rtl/`` or ``constraints/``. Add a new file to git before you do,
 because the diff leaves out files that git does not track.
+``eco/release-1.2.patch`` is the fixed diff from ``e925495`` to
+``3c81358`` (``make release-1.2-patch``), so it does not change when this
+checkout does.
 
-``make check-release-1.2-patch`` compares the patch with what ``make
-release-1.2-patch`` would write, and the copy of release 1.2 is refused
+``make check-release-1.3-patch`` and ``make check-release-1.2-patch``
+compare each patch with what its target would write, and a copy is refused
 while the two differ::
 
-    release 1.2: eco/release-1.2.patch differs from rtl/ and constraints/, run make release-1.2-patch
+    release 1.3: eco/release-1.3.patch differs from rtl/ and constraints/, run make release-1.3-patch
 
-The run record Release chain shows the check failing on a changed comment
-in ``rtl/ogp.v`` and in ``constraints/ogp_func.sdc``. A patch without a file
+The run record Release chain shows the check of the single patch of
+release 1.2 before this chain failing on a changed comment in
+``rtl/ogp.v`` and in ``constraints/ogp_func.sdc``. A patch without a file
 in it is skipped.
 
 Checksums
 ---------
 
-``make older-releases`` rebuilds releases 1.0, 1.1 and 1.2 in their folders
+``make older-releases`` rebuilds releases 1.0 to 1.3 in their folders
 and compares their synthesized netlists, final netlists, final DEF and GDS
 with the SHA-256 in ``runs/release_checksums.txt`` (``make
 release-checksums``). It then times releases 1.0 and 1.1 in both modes at

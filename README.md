@@ -136,7 +136,7 @@ hours.
 | `make figures` | SLVT share, macro clock, gated groups, the correlation report and an RC refit |
 | `make check-views` | the abstract, each SDC and each Liberty view, held to the sign-off run |
 | `make release-timing` | setup and hold of releases 1.2 and 1.3 in every mode and corner |
-| `make older-releases` | releases 1.0, 1.1 and 1.2 rebuilt and compared with their SHA-256 |
+| `make older-releases` | releases 1.0 to 1.3 rebuilt from their copies (`eco/`) and compared with their SHA-256 |
 | `make power` | power of a sign-off run by unit and kind, the flops' clock pins and leakage at SS |
 | `make GRADE=1600 ...` | any target at the 1.6 GHz grade's 625 ps, in a checkout or build folder of its own |
 | `make grade-paths` | each path class of the final layout timed at 625 ps (`PATHS_GRADE`), with its cause |
