@@ -921,9 +921,12 @@ cases below.
      - The set-ownership model reads the seed once, at hashing, so it does
        not cover H1's key selection by tile parity in later stages.
      - minor
-     - The model gets a seed check where a beat leaves the hashers, with
-       four hash stages, before the RTL (a copy passed at depths 2 to 4).
-     - ``make model`` (the model change is not yet committed)
+     - The model checks the seed where a beat leaves the hashers, and
+       ``make model`` also runs it with four hash stages.
+     - ``make model``: ``set_ownership`` and its four-stage run pass
+       (8,482,560 and 19,319,904 states); the new check has not yet been
+       seen failing on its own, because in four bad copies another check of
+       the model stopped first
    * - V12
      - The run record lacked figures that the plan quoted (hold of the
        address and builder write pins, the read path's slack) and held a

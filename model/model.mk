@@ -6,6 +6,9 @@ MODEL_THREADS ?= 4
 MODEL_TIME_LIMIT ?= 300
 MODEL_NAMES := set_ownership builder_pipe
 
+# Models run again with a constant changed: the hashers of the 1.6 GHz grade
+MODEL_VARIANTS := set_ownership:HASHED_DEPTH:4
+
 # Rule choices that make model-literal turns off, one run each
 MODEL_LITERAL := set_ownership:HOLD_FOR_PREVIOUS_TILE \
                  set_ownership:RELEASE_WHEN_DRAINED \
@@ -23,22 +26,29 @@ model:
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (apt-get install rumur)"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
 	@status=0; \
-	for name in $(MODEL_NAMES); do \
-	  echo "model: generating $$name"; \
+	for item in $(MODEL_NAMES) $(MODEL_VARIANTS); do \
+	  name=$${item%%:*}; source=$(MODEL_DIR)/$$name.m; run=$$name; \
+	  case $$item in *:*:*) \
+	    constant=$$(echo $$item | cut -d: -f2); value=$$(echo $$item | cut -d: -f3); run=$${name}_$${constant}_$$value; \
+	    sed "s/^  $$constant: [^;]*;/  $$constant: $$value;/" $$source > $(MODEL_BUILD)/$$run.m; \
+	    grep -q "^  $$constant: $$value;" $(MODEL_BUILD)/$$run.m || { echo "model: $$constant not found in $$name.m"; exit 1; }; \
+	    source=$(MODEL_BUILD)/$$run.m;; \
+	  esac; \
+	  echo "model: generating $$run"; \
 	  $(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection stuttering \
-	    --output $(MODEL_BUILD)/$$name.c $(MODEL_DIR)/$$name.m || exit 1; \
-	  $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread || exit 1; \
-	  echo "model: checking $$name"; \
+	    --output $(MODEL_BUILD)/$$run.c $$source || exit 1; \
+	  $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$run $(MODEL_BUILD)/$$run.c -lpthread || exit 1; \
+	  echo "model: checking $$run"; \
 	  code=0; \
-	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || code=$$?; \
-	  states=$$(grep -E '^[[:space:]]*[0-9]+ states' $(MODEL_BUILD)/$$name.log | tail -1 | sed 's/^[[:space:]]*//' || true); \
+	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$run > $(MODEL_BUILD)/$$run.log 2>&1 || code=$$?; \
+	  states=$$(grep -E '^[[:space:]]*[0-9]+ states' $(MODEL_BUILD)/$$run.log | tail -1 | sed 's/^[[:space:]]*//' || true); \
 	  if [ $$code -eq 124 ]; then \
-	    echo "model: $$name FAIL, past $(MODEL_TIME_LIMIT) s"; status=1; \
-	  elif [ $$code -eq 0 ] && grep -q 'No error found' $(MODEL_BUILD)/$$name.log; then \
-	    echo "model: $$name PASS, $$states"; \
+	    echo "model: $$run FAIL, past $(MODEL_TIME_LIMIT) s"; status=1; \
+	  elif [ $$code -eq 0 ] && grep -q 'No error found' $(MODEL_BUILD)/$$run.log; then \
+	    echo "model: $$run PASS, $$states"; \
 	  else \
-	    echo "model: $$name FAIL (exit $$code), $$states"; \
-	    grep -A2 'error trace for' $(MODEL_BUILD)/$$name.log | sed 's/^/  /' || true; \
+	    echo "model: $$run FAIL (exit $$code), $$states"; \
+	    grep -A2 'error trace for' $(MODEL_BUILD)/$$run.log | sed 's/^/  /' || true; \
 	    status=1; \
 	  fi; \
 	done; \

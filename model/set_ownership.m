@@ -429,6 +429,16 @@ begin
   undefine hold;
 end;
 
+-- Stop if a beat leaving the hashers finds another tile's seed in its set.
+-- Hashers of more than two stages take their later round keys from the
+-- set's seed, not from the beat.
+procedure check_seed_at_exit();
+begin
+  if isundefined(sets[hashed[0].tile % 2].seed) | sets[hashed[0].tile % 2].seed != hashed[0].tile then
+    error "seed of the set changed while the beat was in the hashers";
+  endif;
+end;
+
 rule "first beat of a tile enters the window"
   hashed_count > 0
   & hashed[0].first
@@ -437,6 +447,7 @@ rule "first beat of a tile enters the window"
   & sets[hashed[0].tile % 2].state = BUILT
 ==>
 begin
+  check_seed_at_exit();
   window_tile := hashed[0].tile;
   window_open := true;
   last_entered := hashed[0].last;
@@ -452,6 +463,7 @@ rule "next beat of a tile enters the window"
   & window_count < WINDOW_DEPTH
 ==>
 begin
+  check_seed_at_exit();
   if !window_open | hashed[0].tile != window_tile then error "node beat enters the window out of tile order"; endif;
   last_entered := hashed[0].last;
   window[window_count] := hashed[0];

@@ -844,6 +844,26 @@ and the slack. ``window`` has the ``node_hash`` path and
                           -78.0  614.0   library setup time
                                  -80.4   slack (VIOLATED)
 
+Protocol model
+==============
+
+Before the grade's RTL, the set-ownership model checks the seed of a beat's
+set where the beat leaves the hashers, because hashers of four stages take
+their later round keys from the set's seed, and ``make model`` runs the
+model again with four hash stages::
+
+    model: set_ownership PASS, 8482560 states, 47727566 rules fired in 23s.
+    model: builder_pipe PASS, 2775848 states, 8649128 rules fired in 29s.
+    model: set_ownership_HASHED_DEPTH_4 PASS, 19319904 states, 110371406 rules fired in 58s.
+
+``make model-literal`` still finds its three counterexamples. The new check
+has not been seen failing on its own. In four bad copies at four hash
+stages (the builder starting on a set that is not EMPTY, the check at the
+hashers' entry removed as well, the first-beat hold turned off, and the set's
+seed moved at activation) another check of the model stopped first: the
+entry check, a lookup reading another tile's set, or an activation of a
+set that is not BUILT.
+
 What was run and what was not
 =============================
 
