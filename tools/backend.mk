@@ -362,7 +362,8 @@ $(FIGURE_DIR)/figures.txt: $(FIGURE_DIR)/figures.inputs
 	rm -f $@.new; \
 	run slvt $(PYTHON) flow/check_slvt.py --def $(LAYOUT_DIR)/final.def; \
 	run clock $(PYTHON) flow/check_clock.py --arrivals $(LAYOUT_DIR)/reports/final_arrivals.tsv; \
-	run gates $(PYTHON) flow/check_gates.py --arrivals $(LAYOUT_DIR)/reports/final_gates.tsv --netlist $(LAYOUT_DIR)/final.v; \
+	run gates $(PYTHON) flow/check_gates.py --arrivals $(LAYOUT_DIR)/reports/final_gates.tsv --netlist $(LAYOUT_DIR)/final.v \
+		--bound $(GATE_BOUND); \
 	run correlation $(PYTHON) flow/check_correlation.py --def $(CORRELATION_LAYOUT_DIR)/final.def \
 		--guides $(CORRELATION_LAYOUT_DIR)/reports/global_route.guide \
 		--estimate $(CORRELATION_LAYOUT_DIR)/reports/global_route_ss.spef --extracted $(CORRELATION_VIEW_DIR)/$(TOP).spef \
