@@ -14,6 +14,9 @@ SIGNOFF := signoff
 GRADE ?= 1375
 export GRADE
 
+# Gated groups lie within 5% of the period of their clock's registers
+GATE_BOUND := $(if $(filter 1600,$(GRADE)),31,36)
+
 # Synthesis reads an unknown grade as a warning and goes on without a clock
 ifneq ($(words $(filter 1375 1600,$(GRADE))) $(words $(GRADE)),1 1)
 $(error GRADE=$(GRADE) is no speed grade: use 1375 or 1600)
@@ -98,9 +101,11 @@ check-clock: final-report
 	$(PYTHON) flow/check_clock.py --arrivals $(LAYOUT_DIR)/reports/final_arrivals.tsv
 
 # Each gated register group's clock arrival against its clock's registers
-# and the macros, also shown failing on bad tables
+# and the macros, also shown failing on bad tables. The bound to the clock's
+# registers is 5% of the grade's period.
 check-gates: final-report
-	$(PYTHON) flow/check_gates.py --arrivals $(LAYOUT_DIR)/reports/final_gates.tsv --netlist $(LAYOUT_DIR)/final.v
+	$(PYTHON) flow/check_gates.py --arrivals $(LAYOUT_DIR)/reports/final_gates.tsv --netlist $(LAYOUT_DIR)/final.v \
+		--bound $(GATE_BOUND)
 	$(PYTHON) tests/gates_bad/run.py --arrivals $(LAYOUT_DIR)/reports/final_gates.tsv --netlist $(LAYOUT_DIR)/final.v
 
 # Shift through every chain of the final netlist
