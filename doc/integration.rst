@@ -493,6 +493,20 @@ What you will see change:
   (section Spare cells): the same 118 groups by the same plan, untouched by
   every later stage, the recovery stage included.
 
+1.6 GHz grade
+=============
+
+A 1.6 GHz grade of the block (625 ps, for the LPDDR5-6400 memory option)
+is planned as release 1.4, with release 1.3's function, ports, pins and
+outline and the same outside delays at every port. It is not available
+yet: release 1.3's layout misses 625 ps by 92.4 ps, and its RTL laid out
+again for 625 ps misses by 92.5 ps, in the hash rounds, motion
+compensation's products, the bank address and the point stream's input.
+The plan adds hash stages, so the grade's node-to-context latency will be
+10 cycles for a full beat (release 1.3: 8) and its sustained rate about 5%
+lower, both within the specification's bounds. Use release 1.3 for the
+1.375 GHz grade.
+
 Known limits
 ============
 
