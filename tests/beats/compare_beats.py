@@ -79,18 +79,24 @@ def compare_run(ours, theirs, labels):
     surplus = []
     for segment in range(count):
         ended_by_reset = segment < count - 1
+        found = []
         for port in PORTS:
             mine = ours["segments"][segment][port]
             other = theirs["segments"][segment][port]
-            found = first_difference(mine, other, ended_by_reset)
-            if found is not None:
-                index, left, right = found
-                return (f"port {port}, segment {segment}, beat {index}: {labels[0]} {describe(left)}; "
-                        f"{labels[1]} {describe(right)}"), None
+            difference = first_difference(mine, other, ended_by_reset)
+            if difference is not None:
+                found.append((min(beat[0] for beat in difference[1:] if beat is not None), port, difference))
+                continue
             if len(mine) != len(other):
                 more = labels[0] if len(mine) > len(other) else labels[1]
                 extra = abs(len(mine) - len(other))
                 surplus.append(f"segment {segment} ends with {extra} {port} beat{'s' if extra > 1 else ''} more on {more}")
+
+        # Report the port whose difference comes first in time
+        if found:
+            _, port, (index, left, right) = min(found, key=lambda item: item[0])
+            return (f"port {port}, segment {segment}, beat {index}: {labels[0]} {describe(left)}; "
+                    f"{labels[1]} {describe(right)}"), None
     return None, surplus
 
 

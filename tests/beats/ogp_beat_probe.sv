@@ -5,10 +5,11 @@ module ogp_beat_probe;
 
     localparam real SETTLE = 0.01;
 
-    integer trace;
+    integer trace = 0;
     longint edge_count = 0;
     longint reset_first = 0;
     longint reset_last = 0;
+    bit broken = 1'b0;
 
     initial begin
         string path;
@@ -29,6 +30,7 @@ module ogp_beat_probe;
     task automatic sample(longint coming_edge);
         if (ogp_tb.cycle != coming_edge - 1) begin
             $display("beat_probe: ERROR missed clk edge %0d", coming_edge);
+            broken = 1'b1;
             $fatal(1);
         end
         edge_count = coming_edge;
@@ -73,13 +75,17 @@ module ogp_beat_probe;
         end
     end
 
-    // Close a reset still open at the end, then mark the trace complete
+    // Close a reset still open at the end, then mark the trace whole
     final begin
-        if (reset_first != 0) begin
-            $fdisplay(trace, "reset %0d %0d", reset_first, reset_last);
+        if (trace != 0) begin
+            if (reset_first != 0) begin
+                $fdisplay(trace, "reset %0d %0d", reset_first, reset_last);
+            end
+            if (!broken) begin
+                $fdisplay(trace, "end %0d", edge_count);
+            end
+            $fclose(trace);
         end
-        $fdisplay(trace, "end %0d", edge_count);
-        $fclose(trace);
     end
 
 endmodule

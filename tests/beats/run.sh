@@ -56,11 +56,13 @@ fi
 # differing beat is shown beside the bench's verdict.
 names=""
 bench_failed=0
+traced=0
 for run in $runs; do
     name=${run#+test=}
     names="$names $name"
     for side in design release; do
         echo "compare_beats: tracing $name on the $side"
+        traced=$((traced + 1))
         if ! bash "$build/$side/tools/probe_bench.sh" "$probe" ogp_beat_probe "$build/traces/$side/$name" "$run" \
                 +beat_trace="$build/traces/$side/$name.beats" > "$build/traces/$side/$name.out" 2>&1; then
             echo "compare_beats: $name FAIL, the bench did not pass on the $side, log in $build/traces/$side/$name.out"
@@ -76,8 +78,13 @@ python3 "$root/tests/beats/compare_beats.py" "$build/traces/design" "$build/trac
     --labels design "$release"
 status=$?
 
+if [ $bench_failed -ne 0 ]; then
+    echo "compare_beats: FAIL, the bench did not pass in $bench_failed of $traced traced runs"
+fi
+if [ $status -ne 0 ]; then
+    echo "compare_beats: FAIL, the beats differ from $release's or a trace cannot be read"
+fi
 if [ $status -ne 0 ] || [ $bench_failed -ne 0 ]; then
-    echo "compare_beats: FAIL, $bench_failed bench runs did not pass, comparison exit $status"
     exit 1
 fi
 echo "compare_beats: PASS, every stream beat of every run equals $release's by reset segment"

@@ -142,6 +142,12 @@ copy = list(lines)
 del copy[line_of("node", last, count_of("node", last) - 1)]
 expect("a node beat fewer at the end of the last segment", copy, False,
        f"port node, segment {last}, beat {count_of('node', last) - 1}: bad no beat")
+copy = list(lines)
+number = line_of("node", rest, count_of("node", rest) - 2)
+copy[number] = flipped(copy[number])
+del copy[line_of("context", rest, 3)]
+expect("a late changed node beat and an early dropped context beat", copy, False,
+       f"port context, segment {rest}, beat 3:")
 
 # Refuse an unequal number of segments, with every beat equal
 copy = list(lines)
