@@ -28,7 +28,7 @@ include tools/backend.mk
 include model/model.mk
 
 .PHONY: test ci ci-bench ci-layout bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views check-gates check-clock \
-	four-state four-state-bench power-up compare-ports scan-shift paths release-1.3-patch check-release-1.3-patch release-1.2-patch check-release-1.2-patch \
+	four-state four-state-bench power-up compare-ports compare-beats scan-shift paths release-1.3-patch check-release-1.3-patch release-1.2-patch check-release-1.2-patch \
 	release-1.2-checksums release-checksums older-releases release-timing signoff-1.1 refit-rc layer-moves enable-duty \
 	power power-split power-clock-pins power-leakage grade-paths check-grade-constraints signoff clean
 
@@ -184,6 +184,12 @@ power-up:
 # Every output at every clk edge of each run against release 1.2
 compare-ports:
 	bash tests/ports/run.sh 3c81358
+
+# Compare the stream beats of each run with release 1.3's by reset segment,
+# then show the comparison failing on bad traces
+compare-beats:
+	bash tests/beats/run.sh e925495
+	python3 tests/beats/bad/run.py
 
 # Register enable duty on the workload, with the netlist's bit counts when
 # synthesis has run
