@@ -786,8 +786,11 @@ cases below.
        segment: equal in order within a segment, the shorter a prefix of
        the longer where a reset ends it, equal again after each reset, and
        seen failing on a bad copy.
-     - The segment comparison on all twelve runs, to be written with the
-       grade's RTL (not yet written)
+     - ``make compare-beats``: release 1.3's RTL equals ``e925495`` in all
+       twelve runs (27 segments a port, 28,919 beats), 18 of 18 bad traces
+       as expected, and a copy that drops one context beat fails; not yet
+       run on the grade's RTL. At a reset the prefix rule accepts any
+       surplus, which the comparison prints
    * - S4
      - ``ogp_hash`` serves the node side and the builder. A stage added to
        the hasher or the builder's write path moves the builder's first

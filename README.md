@@ -139,6 +139,7 @@ hours.
 | `make older-releases` | releases 1.0 to 1.3 rebuilt from their copies (`eco/`) and compared with their SHA-256 |
 | `make power` | power of a sign-off run by unit and kind, the flops' clock pins and leakage at SS |
 | `make GRADE=1600 ...` | any target at the 1.6 GHz grade's 625 ps, in a checkout or build folder of its own |
+| `make compare-beats` | the beats at every stream port of each run against release 1.3's RTL, reset segment by reset segment |
 | `make grade-paths` | each path class of the final layout timed at 625 ps (`PATHS_GRADE`), with its cause |
 | `make model` | the two protocol models (outside CI) |
 
