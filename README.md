@@ -90,7 +90,7 @@ asked:
 | Stream outputs in a reset in mid-traffic | low at the receiver within 1,164 ps of the fall of `rst_n` at its pin, so the first `clk` edge after the fall can still take a beat | `runs/e2.rst`, `doc/interface.rst` |
 | SRAM macro views | typical timing only, derated by 10%, and no layout; paths through a macro, power and static drop are estimates | `doc/integration.rst` |
 | DRC deck | run on the sign-off command's sampled windows, not the whole die | `runs/signoff.rst` |
-| Mutants of the draw with `--seed 2` | three survivors that no legal stimulus reaches | `doc/verification.rst` |
+| Mutants of the draw with `--seed 2` | three survivors: a counter bit that needs 2^31 misses, a register load that changes no output, and a wait count that only a transfer during reset shows | `doc/verification.rst` |
 | Recovery stage | its downsizing pass is written but off | `doc/flow.rst` |
 | Stream window's clock-pin power split | not recorded; its session stops on its own 1% check | `runs/power.rst` |
 | 1.6 GHz speed grade (release 1.4) | not built: release 1.3 misses 625 ps by 92.4 ps, and its RTL laid out again for 625 ps by 92.5 ps (runs grade-baseline-1 and grade-trial-1); the plan's pipeline changes are not yet made | `runs/speed_grade.rst`, `doc/plan.rst` |
