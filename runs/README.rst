@@ -630,3 +630,14 @@ and macros.
      -
      - 37,210 um2 die
      - ``speed_grade.rst``
+   * - grade-trial-1
+     - ``d7b6101``
+     - 7
+     - release 1.3's RTL laid out for 625 ps by the unchanged flow (``make GRADE=1600``): logic depth, the point port, the reset port and the bank address remain
+     - -92.5
+     - -329,895.8
+     - +5.4
+     - 0
+     - router 0
+     - 62.1% at the floorplan
+     - ``speed_grade.rst``

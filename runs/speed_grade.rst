@@ -512,7 +512,7 @@ flow, unchanged but for the grade, through the final layout
 (``make GRADE=1600 final-report``), to show what synthesis, repair and the
 tree reach at the new period without an RTL change. It ran first in a
 scratch copy of ``1e6316f`` whose grade file defaulted to 1600, and again
-from ``d7b6101`` with ``GRADE=1600`` (@@RERUN@@). ``make grade-paths`` timed the final
+from ``d7b6101`` with ``GRADE=1600``, in 35 minutes beside other runs, with the same final DEF byte for byte and the same class tables. ``make grade-paths`` timed the final
 layout by class.
 
 Synthesis gave 60,027 cells (58,604 at 727 ps) and an estimate 19 ps short,
