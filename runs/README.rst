@@ -641,3 +641,14 @@ and macros.
      - router 0
      - 62.1% at the floorplan
      - ``speed_grade.rst``
+   * - relchain-6
+     - ``35dbd30``
+     - 7
+     - make older-releases on a clean clone with release 1.3 built from its own copy: releases 1.0 to 1.3 equal to their SHA-256, 51 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_chain.rst``

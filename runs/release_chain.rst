@@ -124,6 +124,33 @@ Releases 1.0, 1.1 and 1.2 were all equal to the record::
 
 The ``make signoff`` of signoff-12 held release 1.2 to its checksums too.
 
+Release 1.3 in the chain (relchain-6)
+=====================================
+
+From ``35dbd30`` on, release 1.3 is also built from a copy:
+``eco/release-1.3.patch`` takes ``rtl/`` and ``constraints/`` back to
+``e925495`` and is checked against the tree, and ``eco/release-1.2.patch``
+is the fixed diff from ``e925495`` to ``3c81358``, applied to release 1.3's
+copy, and checked against those two commits. The copies of ``35dbd30``
+equal ``e925495``, ``3c81358``, ``4a889bf`` and ``c186fd2`` file for file
+(``rtl/``, ``constraints/``, and for 1.3 and 1.2 also ``tb/`` and
+``tests/cases/``).
+
+``make older-releases`` on a clean clone of ``35dbd30`` with an empty build
+folder, beside a CI run and a layout run of other clones, exited 0 in 51
+minutes (3,056 s). Releases 1.0 to 1.3 were all equal to the record, the
+GDS with their write times zeroed::
+
+    release_checksums: PASS 1.2 layout/final.def: 5b2f0308f57f6882cfd402168e859826add52a2c39acac2ddcdd16b086a6023a
+    release_checksums: PASS 1.3 synth/ogp.v: b0d7b00c2efea46501064a75d35040330cba302c603a92be56d8305557bfd84d
+    release_checksums: PASS 1.3 layout/final.v: d14e0e50702b6a609f4f2270045207152f64639bf6cb920dc2edac23019c1523
+    release_checksums: PASS 1.3 layout/final.def: 3109806301b75bc0cd9c43026e487c88a27750d71ee281e104743d502e71ff3c
+    release_checksums: 0 failures
+
+Release 1.3 built in ``build`` from the tree itself, whose constraints now
+source the grade file at ``GRADE`` 1375, gave the same four files in the CI
+runs of ``f9b05ed`` and ``25d39ec`` (ci-lanes-1, ci18).
+
 Not run (relchain-1 to -3)
 ==========================
 
