@@ -283,6 +283,16 @@ empty build folder (run records Release chain and Whole sign-off runs).
      - ``make older-releases``
      - 53 min
      - all three releases equal, exit 0
+   * - signoff-13
+     - ``e925495``
+     - ``make signoff``
+     - 94 min
+     - release 1.2 held to its SHA-256, release 1.3's SHA-256 recorded
+   * - relchain-6
+     - ``35dbd30``
+     - ``make older-releases``
+     - 51 min
+     - releases 1.0 to 1.3 equal, release 1.3 from its own copy, exit 0
 
 The flow of ``6820cff`` differs from that of ``e925495`` only in the
 release 1.3 branch of the clock tree stage. In the checkout of relchain-1 to
@@ -295,9 +305,10 @@ Release 1.3
 Release 1.3 is the layout that run release-1.3-5 built from commit
 ``e925495``, inside the outline, core and pins of release 1.2. Commit
 ``26c7a8f`` records its sign-off. Of the RTL, constraints, flow and
-sign-off files, only checks, power scripts, the locked limits of the 1.6 GHz
-grade, ``signoff/pending`` and the order of CI's targets have changed since
-``e925495``. signoff-13 rebuilt release 1.3 from ``e925495`` with the same
+sign-off files, checks, power scripts, the locked limits of the 1.6 GHz
+grade, ``signoff/pending``, the order of CI's targets, the grade file of the
+constraints (whose default grade times release 1.3 as before) and the chain
+of patches have changed since ``e925495``. signoff-13 rebuilt release 1.3 from ``e925495`` with the same
 figures, and its files are the recorded SHA-256, which the CI runs of
 ``3d56010`` and ``f9b05ed`` also gave. The integration notes (section
 Release 1.3 notice) say what you see change at the boundary and in the
