@@ -71,10 +71,13 @@ stands in `signoff/pending` with its figure and every attempt.
 | Coverage | 90% of lines and branches | 99.8% and 99.4% | signoff-13 |
 
 (est.) marks figures that rest on the macros' typical-only timing views or
-powers. signoff-12 is `make signoff SIGNOFF_FLAGS=--record` on a clean
-clone of `e925495`, and release-4 the `--release` run on its build.
-signoff-13 is `make signoff` on a second clean clone of `e925495`, which
-rebuilt the same layout with the same figures (`runs/signoff.rst`).
+powers. The runs and their commits: signoff-12 is `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of `e925495`, and release-4 the
+`--release` run on its build and record (`26c7a8f`). signoff-13 is `make
+signoff` on a second clean clone of `e925495`, which rebuilt the same
+layout with the same figures (`runs/signoff.rst`). ci-lanes-1 is CI on
+`f9b05ed` and relchain-5 `make older-releases` on `ed5c7f1`, both with
+release 1.3's layout inputs unchanged.
 
 ## What is closed and what is open
 
