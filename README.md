@@ -76,8 +76,8 @@ SIGNOFF_FLAGS=--record` on a clean clone of `e925495`, and release-4 the
 `--release` run on its build and record (`26c7a8f`). signoff-13 is `make
 signoff` on a second clean clone of `e925495`, which rebuilt the same
 layout with the same figures (`runs/signoff.rst`). ci-lanes-1 is CI on
-`f9b05ed` and relchain-5 `make older-releases` on `ed5c7f1`, both with
-release 1.3's layout inputs unchanged.
+`f9b05ed`, whose layout of release 1.3 equals the recorded SHA-256, and
+relchain-5 is `make older-releases` on `ed5c7f1`.
 
 ## What is closed and what is open
 
