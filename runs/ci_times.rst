@@ -78,3 +78,19 @@ No check was dropped. The layout lane sets the floor: synthesis, floorplan
 and placement take a minute and a half, and the rest is the layout flow
 with its extractions and checks, 23 minutes, which only a shorter flow
 could reduce.
+
+Later runs
+==========
+
+The same ``bash .ci/run`` with an empty home folder on clean clones of
+later commits, each beside other layout runs of this machine:
+
+=========  ============  ========  ======
+Run        Commit        Wall (s)  Result
+=========  ============  ========  ======
+ci18       ``25d39ec``      1,364  passed
+ci19       ``357062f``      1,182  passed
+=========  ============  ========  ======
+
+In ci18 the release 1.3 built in ``build``, whose constraints source the
+grade file at ``GRADE`` 1375, equalled release 1.3's recorded SHA-256.

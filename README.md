@@ -120,9 +120,10 @@ whole layout flow at full size: placement, clock tree, global and detailed
 routing, the timing ECO, the recovery stage and the final layout with their
 four extractions, then the routed layout check, the macro clock and gated
 group checks, the scan shift through every chain, and the equivalence of
-the final netlist. On a clean clone of `f9b05ed` with an empty home
-folder it passed in 24 minutes, against 35 minutes with the targets one
-after another (runs ci-times-1 and ci-lanes-1, `runs/ci_times.rst`). CI
+the final netlist. On clean clones with an empty home folder it passed in
+20 to 24 minutes (runs ci-lanes-1, ci18 and ci19, the last on `357062f`),
+against 35 minutes with the targets one after another (ci-times-1,
+`runs/ci_times.rst`). CI
 leaves to `make signoff` the views and their check, the path report, the
 figures that the sign-off command does not measure, the timing of every
 mode and corner, the comparison with release 1.2, the rebuild of release
