@@ -1,0 +1,23 @@
+# Sign-off of the one level, ogp, at the 1.6 GHz grade
+
+include = ["signoff/ogp_1600.limits.toml", "signoff/ogp_block.toml"]
+
+# Modes
+# The 1.6 GHz grade in both modes, whatever GRADE the shell holds
+[[mode]]
+name = "func"
+sdc = ["constraints/ogp_func.sdc"]
+vars = { scan_en_value = "0", grade = "1600" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ogp_shift.sdc"]
+vars = { grade = "1600" }
+
+# Release 1.4 inside release 1.3's boundary
+# The start is release 1.3's final DEF, which make release-1.3 builds from
+# its copy in the same checkout.
+[frozen]
+start = "build/release-1.3/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.6 GHz grade is laid out again by the whole flow inside release 1.3's outline, core and pins, which chip integration has placed and routed to"
