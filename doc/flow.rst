@@ -463,7 +463,11 @@ mode) and otherwise from ``GRADE``. An unknown grade stops the read. The
 outside delays are the same times in both grades, so the 1.6 GHz grade
 takes its whole 102 ps from the time inside the block. Build the other
 grade in a checkout or build folder of its own, for example ``make
-GRADE=1600 final-report``.
+GRADE=1600 final-report``. ``signoff/ogp.toml`` signs off the 1.375 GHz
+grade and ``signoff/ogp_1600.toml`` the 1.6 GHz grade, each with its own
+locked limits and grade. Both include ``signoff/ogp_block.toml``, which
+holds what the grades share (design list, files, macros, crossings and
+allowed ports).
 
 ``make grade-paths`` times the final layout at a grade's period
 (``PATHS_GRADE``, 1600 by default) in each mode and corner and writes, for
