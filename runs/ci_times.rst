@@ -94,3 +94,6 @@ ci19       ``357062f``      1,182  passed
 
 In ci18 the release 1.3 built in ``build``, whose constraints source the
 grade file at ``GRADE`` 1375, equalled release 1.3's recorded SHA-256.
+
+ci20, on ``9720b06`` with the sign-off configurations split by grade,
+passed in 1,033 s.

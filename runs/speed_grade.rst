@@ -615,6 +615,20 @@ launching flop; the read path from the macros to the lanes has +69.7 ps;
 at FF the address pins have +23.2 ps of hold, the builder's write pins
 +16.5 ps and the enable pins +39.4 ps.
 
+The sign-off command's slack check with the grade's configuration
+(``signoff run signoff/ogp_1600.toml --only lock,slack,clocks`` on this
+build, with ``dcf4ce5``'s configuration files) agrees with the class
+report::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    FAIL  slack        35 of 36 items passed, 426 s
+            fail setup/func/SS: -0.087391 ns (at least 0), u_node_in.tile[0]$_DFFE_PP_/QN to u_node_in.g_slot[7].u_hash.right2_q[11]$_DFFE_PP_/D; 619 of 26764 endpoints miss, by 23.31 ns in all
+
+The clocks check passed 16 of 16 items, the port registers' skew at SS
+13.1 ps on ``clk`` against the grade's 31.25 ps and 5.0 ps on ``hclk``.
+Hold reads +5.4 ps at FF. The run ended SIGNOFF FAIL on the slack check,
+as a partial run of a layout that misses 625 ps must.
+
 Synthesis and repair at 625 ps close the classes whose misses came from
 the recovery stage's thresholds, and leave the logic depth: the two hash
 classes and the product stage are 98% to 99% cell delay and miss by 73 to
