@@ -3,7 +3,8 @@ module ogp_hash (
     input  wire        clk,
     input  wire        enable,
     input  wire [33:0] key,
-    input  wire [31:0] seed,
+    input  wire        parity,
+    input  wire [63:0] seeds,
     output wire [33:0] hash
 );
 
@@ -23,43 +24,55 @@ module ogp_hash (
         end
     endfunction
 
-    wire [16:0] key0 = seed[16:0];
-    wire [16:0] key1 = seed[31:15];
-    wire [16:0] key2 = seed[16:0] ^ 17'h0B5A3;
-    wire [16:0] key3 = seed[31:15] ^ 17'h1C6E5;
-
-    // Rounds 0 and 1
-    wire [16:0] left0 = key[33:17];
-    wire [16:0] right0 = key[16:0];
-    wire [16:0] right1 = left0 ^ round_function(right0, key0);
-    wire [16:0] right2 = right0 ^ round_function(right1, key1);
-
-    reg  [16:0] left2_q;
-    reg  [16:0] right2_q;
-    reg  [16:0] key2_q;
-    reg  [16:0] key3_q;
-
-    always @(posedge clk) begin
-        if (enable) begin
-            left2_q <= right1;
-            right2_q <= right2;
-            key2_q <= key2;
-            key3_q <= key3;
+    // Select the round key from the seed of the beat's set
+    // Each stage reads the seed again by the parity that travels with the
+    // beat. A set's seed changes only when a new tile starts in it, which
+    // needs the set empty, so no beat in the stages sees the change.
+    function automatic [16:0] round_key;
+        input [63:0]  set_seeds;
+        input         set_parity;
+        input integer round;
+        reg   [31:0]  seed;
+        begin
+            seed = set_parity ? set_seeds[63:32] : set_seeds[31:0];
+            case (round)
+                0: round_key = seed[16:0];
+                1: round_key = seed[31:15];
+                2: round_key = seed[16:0] ^ 17'h0B5A3;
+                default: round_key = seed[31:15] ^ 17'h1C6E5;
+            endcase
         end
-    end
+    endfunction
 
-    // Rounds 2 and 3
-    wire [16:0] right3 = left2_q ^ round_function(right2_q, key2_q);
-    wire [16:0] right4 = right2_q ^ round_function(right3, key3_q);
+    // Hash one round a stage
+    reg  [135:0] stage_q;
+    reg  [2:0]   parity_q;
 
-    reg  [33:0] hash_q;
+    wire [135:0] stage_in = {stage_q[101:0], key};
+    wire [3:0]   parity_in = {parity_q, parity};
 
-    always @(posedge clk) begin
-        if (enable) begin
-            hash_q <= {right3, right4};
+    genvar s;
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : g_round
+            wire [16:0] left = stage_in[34*s+33 -: 17];
+            wire [16:0] right = stage_in[34*s+16 -: 17];
+
+            always @(posedge clk) begin
+                if (enable) begin
+                    stage_q[34*s+33 -: 34] <= {right, left ^ round_function(right, round_key(seeds, parity_in[s], s))};
+                end
+            end
+
+            if (s < 3) begin : g_parity
+                always @(posedge clk) begin
+                    if (enable) begin
+                        parity_q[s] <= parity_in[s];
+                    end
+                end
+            end
         end
-    end
+    endgenerate
 
-    assign hash = hash_q;
+    assign hash = stage_q[135:102];
 
 endmodule
