@@ -24,12 +24,34 @@ file delete $layout_dir/place_spares.tsv
 if {$spare_cells} { source $flow_dir/spares.tcl }
 estimate_parasitics -placement
 
+# Place the core reset's first stage at the rst_n pin
+# At 625 ps the outside delay, counted from the mean clock arrival, leaves
+# about 43 ps from the pin to this flop, so its wire must stay short.
+if {$grade == 1600} {
+    set block [ord::get_db_block]
+    set first_stage {}
+    foreach inst [$block getInsts] {
+        if {[string match {u_core_reset.reset_n_stage1*} [$inst getName]]} { lappend first_stage $inst }
+    }
+    if {[llength $first_stage] != 1} { error "place: found [llength $first_stage] first stages of the core reset" }
+    set pin_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$pin_box xMin], [$core xMax]))}]
+    set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax]))}]
+    [lindex $first_stage 0] setLocation $x $y
+    [lindex $first_stage 0] setPlacementStatus PLACED
+    detailed_placement
+    set box [[lindex $first_stage 0] getBBox]
+    set distance [expr {(abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])) / double([$block getDbUnitsPerMicron])}]
+    puts [format "place: core reset's first stage %.1f um from the rst_n pin" $distance]
+}
+
 # Give the clock gates' test enables a net of their own
 # A gate's clock pin sits ahead of its registers in the tree, so its test
 # enable has less time than a flop's scan enable, and on the flops' buffer
 # tree it would hang at any depth. Release 1.3 feeds the gates from one
 # buffer on scan_en, which repair then buffers apart from the flops.
-if {$release eq "1.3"} {
+if {$release in {1.3 1.4}} {
     set block [ord::get_db_block]
     set scan_en_net [$block findNet scan_en]
     set gate_net [odb::dbNet_create $block scan_en_gates]

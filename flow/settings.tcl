@@ -2,10 +2,19 @@
 
 # Release
 # make passes the release that it builds. A stage run by hand without it
-# builds release 1.3, as make does by default.
-set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.3"}]
-if {$release ni {1.0 1.1 1.2 1.3}} {
+# builds release 1.4, as make does by default.
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.4"}]
+if {$release ni {1.0 1.1 1.2 1.3 1.4}} {
     error "unknown release '$release' in RELEASE"
+}
+
+# Speed grade
+# make passes GRADE, which the constraints read too. Every step that only
+# the 1.6 GHz grade takes is switched on it, so the older releases keep
+# their bytes.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "1375"}]
+if {$grade ni {1375 1600}} {
+    error "unknown speed grade '$grade' in GRADE"
 }
 
 # Floorplan
