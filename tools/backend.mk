@@ -58,36 +58,37 @@ $(LAYOUT_DIR)/reports/route_rcx.spef: $(LAYOUT_DIR)/reports/route_rcx.inputs
 	$(call extract_layout,$(LAYOUT_DIR)/route.def,$@,$(LAYOUT_DIR)/reports/route_rcx.figures,$(LAYOUT_DIR)/route_rcx.log)
 
 # Releases
-# Release 1.3, the default, is built by the whole flow from the RTL in rtl.
+# Release 1.4, the default, is built by the whole flow from the RTL in rtl.
+# Release 1.3 is built the same way from its own copy.
 # Release 1.2 and release 1.0 are built the same way from their own netlists,
 # 1.0 without spares, and release 1.1 is release 1.0's final layout with the
 # functional ECO. Each older release has its own folders under build, and its
 # sources are copies that eco/ patches (tools/tools.mk). Every stage gets the
 # release in RELEASE.
-RELEASE ?= 1.3
+RELEASE ?= 1.4
 CONSTRAINT_DIR ?= constraints
 export RELEASE CONSTRAINT_DIR
 
 LATEST_LAYOUT_DIR := $(LATEST_DIR)/layout
 LATEST_VIEW_DIR := $(LATEST_DIR)/views
-LATEST_MAKE := $(MAKE) --no-print-directory RELEASE=1.3 LAYOUT_DIR=$(LATEST_LAYOUT_DIR) VIEW_DIR=$(LATEST_VIEW_DIR) \
+LATEST_MAKE := $(MAKE) --no-print-directory RELEASE=1.3 GRADE=1375 LAYOUT_DIR=$(LATEST_LAYOUT_DIR) VIEW_DIR=$(LATEST_VIEW_DIR) \
 	FIGURE_DIR=$(LATEST_DIR)/figures NETLIST=$(LATEST_DIR)/synth/ogp.v SDC_FILE=$(LATEST_DIR)/constraints/ogp_func.sdc \
 	CONSTRAINT_DIR=$(LATEST_DIR)/constraints SPARE_CELLS=1
 
 FROZEN_LAYOUT_DIR := $(FROZEN_DIR)/layout
 FROZEN_VIEW_DIR := $(FROZEN_DIR)/views
-FROZEN_MAKE := $(MAKE) --no-print-directory RELEASE=1.2 LAYOUT_DIR=$(FROZEN_LAYOUT_DIR) VIEW_DIR=$(FROZEN_VIEW_DIR) \
+FROZEN_MAKE := $(MAKE) --no-print-directory RELEASE=1.2 GRADE=1375 LAYOUT_DIR=$(FROZEN_LAYOUT_DIR) VIEW_DIR=$(FROZEN_VIEW_DIR) \
 	FIGURE_DIR=$(FROZEN_DIR)/figures NETLIST=$(FROZEN_DIR)/synth/ogp.v SDC_FILE=$(FROZEN_DIR)/constraints/ogp_func.sdc \
 	CONSTRAINT_DIR=$(FROZEN_DIR)/constraints SPARE_CELLS=1
 
 BASE_LAYOUT_DIR := $(BASE_DIR)/layout
 BASE_VIEW_DIR := $(BASE_DIR)/views
-BASE_MAKE := $(MAKE) --no-print-directory RELEASE=1.0 LAYOUT_DIR=$(BASE_LAYOUT_DIR) VIEW_DIR=$(BASE_VIEW_DIR) \
+BASE_MAKE := $(MAKE) --no-print-directory RELEASE=1.0 GRADE=1375 LAYOUT_DIR=$(BASE_LAYOUT_DIR) VIEW_DIR=$(BASE_VIEW_DIR) \
 	FIGURE_DIR=$(BASE_DIR)/figures NETLIST=$(BASE_DIR)/synth/ogp.v SDC_FILE=$(BASE_DIR)/constraints/ogp_func.sdc \
 	CONSTRAINT_DIR=$(BASE_DIR)/constraints SPARE_CELLS=0
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 ECO_VIEW_DIR := $(ECO_DIR)/views
-ECO_MAKE := $(MAKE) --no-print-directory RELEASE=1.1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEW_DIR=$(ECO_VIEW_DIR) \
+ECO_MAKE := $(MAKE) --no-print-directory RELEASE=1.1 GRADE=1375 LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEW_DIR=$(ECO_VIEW_DIR) \
 	FIGURE_DIR=$(ECO_DIR)/figures NETLIST=$(ECO_DIR)/synth/ogp.v SDC_FILE=$(ECO_DIR)/constraints/ogp_func.sdc \
 	CONSTRAINT_DIR=$(ECO_DIR)/constraints SPARE_CELLS=0
 
@@ -232,7 +233,7 @@ endif
 
 # Power recovery on the routed database, release 1.3 on
 # RECOVERY=0 leaves the stage out; the finish then reads the ECO database.
-RECOVERY ?= $(if $(filter 1.3,$(RELEASE)),1,0)
+RECOVERY ?= $(if $(filter 1.3 1.4,$(RELEASE)),1,0)
 ifeq ($(RECOVERY),1)
 FINISH_INPUT := recover
 export FINISH_INPUT

@@ -51,8 +51,8 @@ build/synth/cell_counts.txt: build/synth/ogp.v tools/cell_counts.tcl
 # netlist is synthesized from its copy by the same script. Release 1.3's
 # patch is checked against rtl/ and constraints/, and release 1.2's against
 # the two releases' commits, before their copies are made, and an empty
-# patch is skipped. The design list of release 1.1's sign-off names its
-# copies.
+# patch is skipped. The design lists of release 1.1's and release 1.3's
+# sign-off name their copies.
 LATEST_DIR := build/release-1.3
 LATEST_SOURCES := $(LATEST_DIR)/rtl/ogp.v $(LATEST_DIR)/constraints/ogp_func.sdc \
 	$(LATEST_DIR)/constraints/ogp_shift.sdc $(LATEST_DIR)/tb/ogp_tb.sv
@@ -90,6 +90,11 @@ $(ECO_DIR)/design.json: design.json $(ECO_SOURCES)
 		-e 's|"tests/|"$(ECO_DIR)/tests/|' \
 		design.json > $@
 
+$(LATEST_DIR)/design.json: design.json $(LATEST_SOURCES)
+	sed -e 's|"rtl/|"$(LATEST_DIR)/rtl/|' -e 's|"tb/|"$(LATEST_DIR)/tb/|' -e 's|"constraints/|"$(LATEST_DIR)/constraints/|' \
+		-e 's|"tests/|"$(LATEST_DIR)/tests/|' \
+		design.json > $@
+
 $(BASE_SOURCES) &: $(ECO_SOURCES) eco/release-1.0.patch
 	rm -rf $(BASE_DIR)/rtl $(BASE_DIR)/constraints
 	mkdir -p $(BASE_DIR)
@@ -101,7 +106,7 @@ define synth_release
 $(1)/synth/ogp.v: $$(TECH) $(1)/rtl/ogp.v $(1)/constraints/ogp_func.sdc design.json flow/layer_rc.tcl tools/synth.tcl
 	@echo "synth: synthesizing release $(2), log in $(1)/synth/synth.log"
 	mkdir -p $(1)/synth
-	RELEASE=$(2) RTL_DIR=$(1)/rtl SDC_FILE=$(1)/constraints/ogp_func.sdc \
+	RELEASE=$(2) GRADE=1375 RTL_DIR=$(1)/rtl SDC_FILE=$(1)/constraints/ogp_func.sdc \
 		$$(SYNTH) tools/synth.tcl $(1)/synth "$$(LANES)" > $(1)/synth/synth.log 2>&1 \
 		|| { tail -20 $(1)/synth/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(1)/synth/synth.log
