@@ -4,14 +4,16 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DEFAULT_GOAL := views
 
-CONFIG := signoff/ogp.toml
+CONFIG := signoff/ogp_1600.toml
 SIGNOFF := signoff
 
 # Speed grade
-# 1375 builds the 1.375 GHz grade, 1600 the 1.6 GHz grade. Every stage reads
-# it from the environment through constraints/grade.sdc and stamps it, so
-# build the other grade in a checkout or build folder of its own.
-GRADE ?= 1375
+# 1600 builds release 1.4, the 1.6 GHz grade, and 1375 times the same RTL
+# at the 1.375 GHz grade. Every stage reads it from the environment through
+# constraints/grade.sdc and stamps it, so build the other grade in a
+# checkout or build folder of its own. Release 1.3 and the older releases
+# are always built at 1375 from their copies.
+GRADE ?= 1600
 export GRADE
 
 # Gated groups lie within 5% of the period of their clock's registers
@@ -29,7 +31,7 @@ include model/model.mk
 
 .PHONY: test ci ci-bench ci-layout bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views check-gates check-clock \
 	four-state four-state-bench power-up compare-ports compare-beats scan-shift paths release-1.3-patch check-release-1.3-patch release-1.2-patch check-release-1.2-patch \
-	release-1.2-checksums release-checksums older-releases release-timing signoff-1.1 refit-rc layer-moves enable-duty \
+	release-1.2-checksums release-1.3-checksums release-checksums older-releases release-timing signoff-1.1 refit-rc layer-moves enable-duty \
 	power power-split power-clock-pins power-leakage grade-paths check-grade-constraints signoff clean
 
 # Bench, mutants and coverage
@@ -37,13 +39,23 @@ include model/model.mk
 # that they run beside the layout flow in CI and repeat exactly.
 SIGNOFF_CORES ?= 4
 
-bench:
+# Write the design list of the 1.6 GHz grade
+# It is design.json with clk at 0.625 ns, so that the testbench's workload
+# and the power figures of the grade's sign-off run at 1.6 GHz.
+build/design_1600.json: design.json
+	@mkdir -p $(dir $@)
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
+		c = [c for c in d["clocks"] if c["port"] == "clk"]; assert len(c) == 1, "design.json: no single clk"; \
+		c[0]["period_ns"] = c[0]["target_ns"] = 0.625; json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
+	@echo "design_1600: clk at 0.625 ns in $@"
+
+bench: build/design_1600.json
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_bench
 
-mutants:
+mutants: build/design_1600.json
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff_mutants
 
-coverage:
+coverage: build/design_1600.json
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff_coverage
 
 # Constraints and taps on the placed design
@@ -60,7 +72,7 @@ EARLY := place
 EARLY_DEF := $(LAYOUT_DIR)/place.def
 endif
 
-early: $(EARLY)
+early: $(EARLY) build/design_1600.json
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_DEF) --out build/signoff_early
 
 # Floorplan, scan and routed layout checks, each also shown failing on a bad copy
@@ -181,9 +193,10 @@ four-state-bench:
 power-up:
 	bash tests/power_up/run.sh rtl
 
-# Every output at every clk edge of each run against release 1.2
-compare-ports:
-	bash tests/ports/run.sh 3c81358
+# Every output at every clk edge of each run of release 1.3's copy against
+# release 1.2
+compare-ports: $(LATEST_SOURCES)
+	PORTS_DESIGN_RTL=$(LATEST_DIR)/rtl bash tests/ports/run.sh 3c81358
 
 # Compare the stream beats of each run with release 1.3's by reset segment,
 # then show the comparison failing on bad traces
@@ -272,7 +285,7 @@ check-release-1.2-patch:
 	@echo "release 1.2: eco/release-1.2.patch matches the diff of $(RELEASE_1_3_COMMIT) to $(RELEASE_1_2_COMMIT)"
 
 # Releases held to the SHA-256 of the released files
-# Release 1.2 is the frozen start of release 1.3, so make signoff holds it
+# Release 1.3 is the frozen start of release 1.4, so make signoff holds it
 # too. The older releases are rebuilt only by make older-releases.
 RELEASE_CHECKSUMS := $(PYTHON) flow/release_checksums.py --record runs/release_checksums.txt
 
@@ -289,34 +302,38 @@ release-checksums: release-1.3 release-1.2 release-1.1 release-1.0
 # and picture of release 1.1's ECO
 older-releases: release-checksums eco-picture eco-timing
 
-# Setup and hold of releases 1.2 and 1.3 in every mode and corner, each in a
+# Setup and hold of releases 1.3 and 1.4 in every mode and corner, each in a
 # session of its own, six at a time
-release-timing: release-1.2 $(VIEW_DIR)/$(TOP).spef
+release-timing: release-1.3 $(VIEW_DIR)/$(TOP).spef
 	@mkdir -p $(FIGURE_DIR)/release_timing
-	@for release in 1.2 1.3; do for mode in func shift; do for corner in ss tt ff; do \
+	@for release in 1.3 1.4; do for mode in func shift; do for corner in ss tt ff; do \
 		echo $$release $$mode $$corner; done; done; done | \
 	xargs -P 6 -L 1 sh -c 'release=$$0 mode=$$1 corner=$$2; \
-		if [ $$release = 1.2 ]; then layout=$(FROZEN_LAYOUT_DIR) views=$(FROZEN_VIEW_DIR) sdc=$(FROZEN_DIR)/constraints; \
+		if [ $$release = 1.3 ]; then layout=$(LATEST_LAYOUT_DIR) views=$(LATEST_VIEW_DIR) sdc=$(LATEST_DIR)/constraints; \
 		else layout=$(LAYOUT_DIR) views=$(VIEW_DIR) sdc=$(CONSTRAINT_DIR); fi; \
 		out=$(FIGURE_DIR)/release_timing/$${release}_$${mode}_$${corner}; \
 		RELEASE=$$release TIMING_DEF=$$layout/final.def TIMING_SPEF=$$views/$(TOP).spef TIMING_SDC=$$sdc/ogp_$$mode.sdc \
 		TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$$out.txt \
 		$(OPENROAD) -exit -no_init flow/eco_timing.tcl > $$out.log 2>&1 \
 		|| { echo "release_timing: $$release $$mode $$corner failed, see $$out.log"; tail -5 $$out.log; exit 255; }'
-	@for release in 1.2 1.3; do for mode in func shift; do for corner in ss tt ff; do \
+	@for release in 1.3 1.4; do for mode in func shift; do for corner in ss tt ff; do \
 		sed "s/^/$$release /" $(FIGURE_DIR)/release_timing/$${release}_$${mode}_$${corner}.txt; \
 		done; done; done | tee $(FIGURE_DIR)/release_timing.txt
 
 # Full rebuild and sign-off
 # A missed figure of the project's own still fails the target, but only after
 # the sign-off command has run on the same layout. The views are then held to
-# that run's figures. The sign-off's frozen check reads release 1.2's final
-# layout, which is rebuilt and checked first. SIGNOFF_FLAGS=--record writes
-# the run's figures to runs/signoff.csv.
+# that run's figures. The sign-off's frozen check reads release 1.3's final
+# layout, which is rebuilt from its copy and held to its SHA-256 first.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: release-1.2-checksums views final-picture spares-picture check-spares check-gates release-timing \
-	scan-shift four-state four-state-bench power-up compare-ports paths
+release-1.3-checksums: release-1.3
+	$(RELEASE_CHECKSUMS) --release 1.3 $(LATEST_DIR)
+	bash tests/checksums_bad/run.sh
+
+signoff: release-1.3-checksums views final-picture spares-picture check-spares check-gates release-timing \
+	scan-shift four-state four-state-bench power-up compare-ports compare-beats paths grade-paths build/design_1600.json
 	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a figure or the sign-off run failed, see above"; fi; exit $$status

@@ -1,17 +1,27 @@
-# Sign-off of the one level, ogp
+# Sign-off of the one level, ogp, at the 1.375 GHz grade
 
 include = ["signoff/ogp.limits.toml", "signoff/ogp_block.toml"]
+
+# Release 1.3 on its own copies
+# make release-1.3 builds them from eco/release-1.3.patch, and the design
+# list names the copied RTL.
+design = "build/release-1.3/design.json"
+
+[files]
+synth = "build/release-1.3/synth/ogp.v"
+def = "build/release-1.3/layout/final.def"
+gds = "build/release-1.3/layout/final.gds"
 
 # Modes
 # The 1.375 GHz grade in both modes, whatever GRADE the shell holds
 [[mode]]
 name = "func"
-sdc = ["constraints/ogp_func.sdc"]
+sdc = ["build/release-1.3/constraints/ogp_func.sdc"]
 vars = { scan_en_value = "0", grade = "1375" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ogp_shift.sdc"]
+sdc = ["build/release-1.3/constraints/ogp_shift.sdc"]
 vars = { grade = "1375" }
 
 # Release 1.3, laid out again by the whole flow

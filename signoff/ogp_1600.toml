@@ -2,6 +2,17 @@
 
 include = ["signoff/ogp_1600.limits.toml", "signoff/ogp_block.toml"]
 
+# Release 1.4 from this checkout
+# The design list is design.json with clk at 0.625 ns, which make writes, so
+# that the testbench's workload, the activity and the static drop are at
+# 1.6 GHz.
+design = "build/design_1600.json"
+
+[files]
+synth = "build/synth/ogp.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
 # Modes
 # The 1.6 GHz grade in both modes, whatever GRADE the shell holds
 [[mode]]

@@ -1,17 +1,10 @@
 # Block settings that every grade's sign-off shares
 
-design = "design.json"
-
 # The rtl check's last proof step has a wall-clock limit, which a loaded
 # machine reached in signoff-8, leaving 270 compare points to random cycles
 # where release-1 left 138. Four times the limit lets that step finish on a
 # quarter of a core.
 patience = 4
-
-[files]
-synth = "build/synth/ogp.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
 
 # Memories: the kit's views with the project's own models, which write plainly
 [[macro]]

@@ -2,6 +2,8 @@
 # Outputs of every testbench run against an earlier release
 #
 # Run as: tests/ports/run.sh [COMMIT]
+# PORTS_DESIGN_RTL names another RTL folder for the design side, such as an
+# older release's copy.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -12,6 +14,7 @@ probe=$root/tests/ports/ogp_port_probe.sv
 # Copy the bench beside the release's RTL
 rm -rf "$build"
 mkdir -p "$build/release" "$build/traces/design" "$build/traces/release"
+design_tree=$root
 if ! git -C "$root" archive "$release" rtl | tar -x -C "$build/release"; then
     echo "compare_ports: FAIL, cannot take rtl/ from $release"
     exit 1
@@ -19,6 +22,20 @@ fi
 cp -r "$root/design.json" "$root/tb" "$root/tools" "$build/release"
 mkdir -p "$build/release/tests"
 cp -r "$root/tests/cases" "$build/release/tests"
+
+# Copy the bench beside another design RTL where one is named
+if [ -n "${PORTS_DESIGN_RTL:-}" ]; then
+    if [ ! -f "$PORTS_DESIGN_RTL/ogp.v" ]; then
+        echo "compare_ports: FAIL, no ogp.v in $PORTS_DESIGN_RTL"
+        exit 1
+    fi
+    design_tree=$build/design
+    mkdir -p "$design_tree/tests"
+    cp -r "$PORTS_DESIGN_RTL" "$design_tree/rtl"
+    cp -r "$root/design.json" "$root/tb" "$root/tools" "$design_tree"
+    cp -r "$root/tests/cases" "$design_tree/tests"
+    echo "compare_ports: design side from $PORTS_DESIGN_RTL"
+fi
 
 # List the runs of design.json
 runs=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$root/design.json")
@@ -32,7 +49,7 @@ failed=0
 for run in $runs; do
     name=${run#+test=}
     for side in design release; do
-        tree=$root
+        tree=$design_tree
         [ $side = release ] && tree=$build/release
         if ! bash "$tree/tools/probe_bench.sh" "$probe" ogp_port_probe "$build/traces/$side/$name" "$run" \
                 +port_trace="$build/traces/$side/$name.trace" > "$build/traces/$side/$name.out" 2>&1; then
