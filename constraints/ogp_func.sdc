@@ -89,18 +89,6 @@ set_input_delay {*}$clk_outside -max $port_delay [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$hclk_outside -max $port_delay -add_delay [get_ports scan_en]
 set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
-
-# Scan enable at the 1.6 GHz grade, layout flow only
-# scan_en changes only in the shift mode, where clk runs at 10 ns, and is 0
-# throughout the functional mode, so sign-off holds it in both. Its tree to
-# about 13,600 scan enables cannot meet 625 ps and need not. Where the flow
-# leaves it free, its paths to clk are timed for setup at the shift period
-# (16 x 625 ps) and for hold at the launch edge, as in the shift mode, and
-# still get hold repair.
-if {$speed_grade == 1600 && ![info exists ::scan_en_value]} {
-    set_multicycle_path -setup 16 -from [get_ports scan_en] -to [get_clocks clk]
-    set_multicycle_path -hold 15 -from [get_ports scan_en] -to [get_clocks clk]
-}
 set_input_delay {*}$clk_outside -max $port_delay $core_scan_in
 set_input_delay {*}$clk_outside -min 0 $core_scan_in
 set_output_delay {*}$clk_outside -max $port_delay $core_scan_out
@@ -109,6 +97,18 @@ set_input_delay {*}$hclk_outside -max $port_delay [get_ports {scan_in[15]}]
 set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$hclk_outside -max $port_delay [get_ports {scan_out[15]}]
 set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[15]}]
+
+# Scan enable at the 1.6 GHz grade, layout flow only
+# scan_en changes only in the shift mode, where clk runs at 10 ns, and is 0
+# throughout the functional mode, so sign-off holds it in both. Its tree to
+# about 12,700 scan enables cannot meet 625 ps and need not. Where the flow
+# leaves it free, its paths to clk, from either clock's input delay, are
+# bounded by the shift period instead, and keep their hold checks and hold
+# repair.
+if {$speed_grade == 1600 && ![info exists ::scan_en_value]} {
+    set shift_period 10000
+    set_max_delay $shift_period -from [get_ports scan_en] -to [get_clocks clk]
+}
 
 # Asynchronous resets
 set_input_delay {*}$clk_outside -max $port_delay [get_ports rst_n]
