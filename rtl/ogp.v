@@ -124,9 +124,11 @@ module ogp #(
 
     // Sets and counters
     wire [5:0]  set_state;
+    wire [1:0]  set_active_next;
+    wire [1:0]  set_building_next;
+    wire [1:0]  set_clearing_next;
     wire [63:0] set_seed;
     wire [7:0]  set_levels;
-    wire [1:0]  clear_ce;
     wire [7:0]  clear_addr;
 
     wire        build_start;
@@ -158,9 +160,11 @@ module ogp #(
         .count_nodes(count_nodes),
         .count_misses(count_misses),
         .set_state(set_state),
+        .set_active_next(set_active_next),
+        .set_building_next(set_building_next),
+        .set_clearing_next(set_clearing_next),
         .set_seed(set_seed),
         .set_levels(set_levels),
-        .clear_ce(clear_ce),
         .clear_addr(clear_addr),
         .counters(counters)
     );
@@ -335,7 +339,9 @@ module ogp #(
         for (b = 0; b < 8; b = b + 1) begin : g_bank
             ogp_bank u_bank (
                 .clk(clk),
-                .set_state(set_state),
+                .set_active_next(set_active_next),
+                .set_building_next(set_building_next),
+                .set_clearing_next(set_clearing_next),
                 .lookup_ce(lookup_ce[b]),
                 .lookup_addr(lookup_addr[8*b +: 8]),
                 .lookup_rdata(lookup_rdata[64*b +: 64]),
@@ -344,7 +350,6 @@ module ogp #(
                 .build_addr(build_addr[8*b +: 8]),
                 .build_wdata(build_wdata[64*b +: 64]),
                 .build_rdata(build_rdata[64*b +: 64]),
-                .clear_ce(clear_ce),
                 .clear_addr(clear_addr)
             );
         end

@@ -1,7 +1,9 @@
 // Store bank, one macro per set
 module ogp_bank (
     input  wire        clk,
-    input  wire [5:0]  set_state,
+    input  wire [1:0]  set_active_next,
+    input  wire [1:0]  set_building_next,
+    input  wire [1:0]  set_clearing_next,
 
     input  wire        lookup_ce,
     input  wire [7:0]  lookup_addr,
@@ -13,29 +15,32 @@ module ogp_bank (
     input  wire [63:0] build_wdata,
     output wire [63:0] build_rdata,
 
-    input  wire [1:0]  clear_ce,
     input  wire [7:0]  clear_addr
 );
 
-    localparam [2:0] CLEARING = 3'd0;
-    localparam [2:0] BUILDING = 3'd2;
-    localparam [2:0] ACTIVE = 3'd4;
+    // Keep each bank's own copy of the decoded set states. Synthesis may join
+    // equal registers, and one shared copy would put the load tree back on
+    // the macro paths.
+    (* keep *) reg [1:0] active;
+    (* keep *) reg [1:0] building;
+    (* keep *) reg [1:0] clearing;
+
+    always @(posedge clk) begin
+        active <= set_active_next;
+        building <= set_building_next;
+        clearing <= set_clearing_next;
+    end
 
     wire [127:0] read_data;
 
     genvar set;
     generate
         for (set = 0; set < 2; set = set + 1) begin : g_set
-            wire [2:0] state = set_state[3*set +: 3];
-            wire is_active = state == ACTIVE;
-            wire is_building = state == BUILDING;
-            wire is_clearing = state == CLEARING;
-
             // Steer the macro to the user of its set
-            wire       ce = (is_active & lookup_ce) | (is_building & build_ce) | (is_clearing & clear_ce[set]);
-            wire       we = (is_building & build_we) | is_clearing;
-            wire [7:0] addr = is_active ? lookup_addr : (is_building ? build_addr : clear_addr);
-            wire [63:0] wdata = is_building ? build_wdata : 64'd0;
+            wire       ce = (active[set] & lookup_ce) | (building[set] & build_ce) | clearing[set];
+            wire       we = (building[set] & build_we) | clearing[set];
+            wire [7:0] addr = active[set] ? lookup_addr : (building[set] ? build_addr : clear_addr);
+            wire [63:0] wdata = building[set] ? build_wdata : 64'd0;
 
             ogp_sram_256x64 u_sram (
                 .clk(clk),
@@ -49,10 +54,7 @@ module ogp_bank (
     endgenerate
 
     // Return each set's read data to its user
-    wire lookup_from_set1 = set_state[5:3] == ACTIVE;
-    wire build_from_set1 = set_state[5:3] == BUILDING;
-
-    assign lookup_rdata = lookup_from_set1 ? read_data[127:64] : read_data[63:0];
-    assign build_rdata = build_from_set1 ? read_data[127:64] : read_data[63:0];
+    assign lookup_rdata = active[1] ? read_data[127:64] : read_data[63:0];
+    assign build_rdata = building[1] ? read_data[127:64] : read_data[63:0];
 
 endmodule

@@ -15,9 +15,11 @@ module ogp_tile_ctrl (
     input  wire [3:0]   count_nodes,
     input  wire [3:0]   count_misses,
     output wire [5:0]   set_state,
+    output wire [1:0]   set_active_next,
+    output wire [1:0]   set_building_next,
+    output wire [1:0]   set_clearing_next,
     output wire [63:0]  set_seed,
     output wire [7:0]   set_levels,
-    output wire [1:0]   clear_ce,
     output wire [7:0]   clear_addr,
     output wire [191:0] counters
 );
@@ -35,6 +37,8 @@ module ogp_tile_ctrl (
 
     // Clear sweep address, shared by both sets
     reg [7:0] sweep_addr;
+
+    wire [1:0] clear_ce;
 
     wire any_clearing = |clear_ce;
     wire [7:0] sweep_next = any_clearing ? sweep_addr + 8'd1 : sweep_addr;
@@ -73,22 +77,32 @@ module ogp_tile_ctrl (
             wire activate_ok = window_activate && node_next == set && state == BUILT;
             wire release_ok = window_release && node_parity == set && state == ACTIVE;
 
-            always @(posedge clk) begin
+            // Decide the next state apart from the register, reset included,
+            // because the banks' copies of its decode load from it.
+            reg [2:0] state_next;
+
+            always @(*) begin
                 if (core_reset) begin
-                    state <= CLEARING;
+                    state_next = CLEARING;
                 end else if (clear_done) begin
-                    state <= EMPTY;
+                    state_next = EMPTY;
                 end else if (start_ok) begin
-                    state <= BUILDING;
+                    state_next = BUILDING;
                 end else if (done_ok) begin
-                    state <= BUILT;
+                    state_next = BUILT;
                 end else if (activate_ok) begin
-                    state <= ACTIVE;
+                    state_next = ACTIVE;
                 end else if (release_ok) begin
-                    state <= DIRTY;
+                    state_next = DIRTY;
                 end else if (state == DIRTY) begin
-                    state <= CLEARING;
+                    state_next = CLEARING;
+                end else begin
+                    state_next = state;
                 end
+            end
+
+            always @(posedge clk) begin
+                state <= state_next;
             end
 
             // Record the build's seed and level count
@@ -122,6 +136,9 @@ module ogp_tile_ctrl (
             end
 
             assign set_state[3*set +: 3] = state;
+            assign set_active_next[set] = state_next == ACTIVE;
+            assign set_building_next[set] = state_next == BUILDING;
+            assign set_clearing_next[set] = state_next == CLEARING;
             assign set_seed[32*set +: 32] = seed;
             assign set_levels[4*set +: 4] = levels;
             assign clear_ce[set] = state == CLEARING;
