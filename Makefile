@@ -28,7 +28,7 @@ include tools/backend.mk
 include model/model.mk
 
 .PHONY: test ci ci-bench ci-layout bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views check-gates check-clock \
-	four-state four-state-bench power-up compare-ports compare-beats scan-shift paths release-1.3-patch check-release-1.3-patch release-1.2-patch check-release-1.2-patch \
+	four-state four-state-bench power-up bank-state compare-ports compare-beats scan-shift paths release-1.3-patch check-release-1.3-patch release-1.2-patch check-release-1.2-patch \
 	release-1.2-checksums release-checksums older-releases release-timing signoff-1.1 refit-rc layer-moves enable-duty \
 	power power-split power-clock-pins power-leakage grade-paths check-grade-constraints signoff clean
 
@@ -181,6 +181,11 @@ four-state-bench:
 power-up:
 	bash tests/power_up/run.sh rtl
 
+# Each bank's copy of the set states against the set state registers at every
+# clk edge of every run, then the same check failing on bad copies
+bank-state:
+	bash tests/bank_state/run.sh rtl
+
 # Every output at every clk edge of each run against release 1.2
 compare-ports:
 	bash tests/ports/run.sh 3c81358
@@ -222,7 +227,7 @@ layer-moves: route
 # synthesized netlist, so that these run beside the rest of the layout. A
 # target that both lanes need is built once, by the first to reach it. The
 # layout stages take 8 threads and the testbench lane's sign-off runs 4.
-CI_BENCH := bench mutants coverage four-state four-state-bench power-up early check-floorplan check-spares equiv
+CI_BENCH := bench mutants coverage four-state four-state-bench power-up bank-state early check-floorplan check-spares equiv
 CI_LAYOUT := check-flow check-clock check-gates scan-shift equiv-final
 
 ci:
@@ -316,7 +321,7 @@ release-timing: release-1.2 $(VIEW_DIR)/$(TOP).spef
 SIGNOFF_FLAGS ?=
 
 signoff: release-1.2-checksums views final-picture spares-picture check-spares check-gates release-timing \
-	scan-shift four-state four-state-bench power-up compare-ports paths
+	scan-shift four-state four-state-bench power-up bank-state compare-ports paths
 	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a figure or the sign-off run failed, see above"; fi; exit $$status
