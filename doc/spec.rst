@@ -412,11 +412,11 @@ defined.
      - ``ogp_bank`` b
      - ``build_ce``, ``build_we``, ``build_addr[7:0]``, ``build_wdata[63:0]``; back ``build_rdata[63:0]``
    * - ``ogp_tile_ctrl``
-     - all
+     - ``ogp_builder``, node side
      - ``set_state[5:0]`` (3 bits a set), ``set_seed[63:0]``, ``set_levels[7:0]``
    * - ``ogp_tile_ctrl``
      - ``ogp_bank`` b
-     - ``clear_ce[1:0]`` (per set), ``clear_addr[7:0]``
+     - ``set_active_next[1:0]``, ``set_building_next[1:0]``, ``set_clearing_next[1:0]`` (decoded next state, per set), ``clear_addr[7:0]``
    * - node side
      - ``ogp_tile_ctrl``
      - ``window_activate`` (pulse), ``window_release`` (pulse); the set is the node side's tile parity
@@ -427,7 +427,12 @@ defined.
 State codes are CLEARING 0, EMPTY 1, BUILDING 2, BUILT 3, ACTIVE 4, DIRTY 5.
 Bank ``b`` drives the macro of the ACTIVE set from the lookup side, the
 macro of a BUILDING set from the builder and the macro of a CLEARING set from
-the clear sweep, and returns the read data of each set to its user. The
+the clear sweep, and returns the read data of each set to its user. It takes
+that choice from registers of its own, which hold whether each set is
+ACTIVE, BUILDING or CLEARING. They load the decode of the next state that
+the set state register loads, core reset included, so after every ``clk``
+edge they equal the decode of that register, and ``make bank-state`` checks
+this on every testbench run. The
 macros' read data is valid after the edge that follows ``ce`` and holds until
 the next access. A read of a word being written in the same cycle returns the
 old word.
