@@ -14,6 +14,10 @@ MODEL_LITERAL := set_ownership:HOLD_FOR_PREVIOUS_TILE \
                  set_ownership:RELEASE_WHEN_DRAINED \
                  builder_pipe:FIRST_READ_WAITS
 
+# Point port rules that the cycle model must refuse
+POINT_MODEL := $(MODEL_DIR)/point_admission.py
+POINT_BAD_RULES := v1-reserve v1-plain
+
 RUMUR ?= rumur
 MODEL_CC ?= gcc
 MODEL_CFLAGS := -O2 -mcx16
@@ -26,6 +30,10 @@ model:
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (apt-get install rumur)"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
 	@status=0; \
+	echo "model: checking point_admission"; \
+	python3 $(POINT_MODEL) > $(MODEL_BUILD)/point_admission.log 2>&1 || status=1; \
+	sed 's/^/  /' $(MODEL_BUILD)/point_admission.log; \
+	if [ $$status -eq 0 ]; then echo "model: point_admission PASS"; else echo "model: point_admission FAIL"; fi; \
 	for item in $(MODEL_NAMES) $(MODEL_VARIANTS); do \
 	  name=$${item%%:*}; source=$(MODEL_DIR)/$$name.m; run=$$name; \
 	  case $$item in *:*:*) \
@@ -60,6 +68,15 @@ model-literal:
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (apt-get install rumur)"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
 	@status=0; \
+	for rule in $(POINT_BAD_RULES); do \
+	  echo "model: checking point_admission with rule $$rule"; \
+	  log=$(MODEL_BUILD)/point_admission_$$rule.log; \
+	  if python3 $(POINT_MODEL) --rule $$rule > $$log 2>&1; then \
+	    echo "model: point_admission_$$rule FAIL, the rule passed"; status=1; \
+	  else \
+	    echo "model: point_admission_$$rule refused as expected:"; grep FAIL $$log | sed 's/^/  /'; \
+	  fi; \
+	done; \
 	for item in $(MODEL_LITERAL); do \
 	  name=$${item%%:*}; rule=$${item##*:}; run=$${name}_without_$$rule; \
 	  echo "model: checking $$name without $$rule"; \
