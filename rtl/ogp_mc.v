@@ -34,6 +34,12 @@ module ogp_mc (
 
     // Point input
     reg          tile_first;
+    reg          input_valid;
+    reg          input_first;
+    reg  [55:0]  input_data;
+    reg          buffer_valid;
+    reg          buffer_first;
+    reg  [55:0]  buffer_data;
     reg          point_busy;
     reg  [1:0]   phase;
     reg  [53:0]  point;
@@ -50,25 +56,46 @@ module ogp_mc (
     // The 360 ps outside the block leave about 80 ps for this path.
     assign pt_ready = ~ready_n;
 
-    wire accept = pt_valid & pt_ready;
+    wire accept = pt_valid & ~ready_n;
     wire push_entry = cfg_push & (entry_count != 2'd2);
-    wire pop_entry = accept & tile_first;
     wire stage_pop = stage_valid & stage_ready;
 
+    // Take the oldest held beat, the buffer's before the input register's
+    wire        head_valid = buffer_valid | input_valid;
+    wire        head_first = buffer_valid ? buffer_first : input_first;
+    wire [55:0] head_data = buffer_valid ? buffer_data : input_data;
+
+    // Admit a beat into the point register only while the output queue can
+    // take its word, so the pipeline never stalls, and a first beat only with
+    // a configuration entry and room in the builder's tile queue
+    wire config_room = (entry_count != 2'd0) & tile_ready & ~tile_pending;
+    wire point_free = ~point_busy | issue_last;
+    wire take = head_valid & point_free & (pending != 2'd3) & (~head_first | config_room);
+    wire pop_entry = take & head_first;
+
+    // Move an input beat that is not taken into the buffer
+    wire take_buffer = take & buffer_valid;
+    wire take_input = take & ~buffer_valid;
+    wire input_held = input_valid & ~take_input;
+    wire input_moves = input_held & (~buffer_valid | take_buffer);
+    wire buffer_next = (buffer_valid & ~take_buffer) | input_moves;
+
     // Next state of the admission terms
-    wire       free_next = ~accept & ~(point_busy & (phase == 2'd0));
-    wire [1:0] pending_next = pending + {1'b0, accept} - {1'b0, stage_pop};
-    wire       first_next = accept ? pt_data[55] : tile_first;
     wire [1:0] entries_next = entry_count + {1'b0, push_entry} - {1'b0, pop_entry};
+    wire       first_held = (buffer_valid & ~take_buffer & buffer_first) | (input_held & input_first);
 
     // A push can fill the builder's tile queue, so the queue is taken as full
-    // in the cycle of a push. That costs nothing after a pop, because the
-    // point input is still busy in the next cycle, and otherwise delays by a
-    // cycle only a first beat that was already waiting for the builder.
-    wire config_next = (entries_next != 2'd0) & tile_ready & ~tile_pending & ~pop_entry;
+    // in the cycle of a push. Only one first beat is held at a time, because
+    // tile_ready shows room for one tile word.
+    wire config_next = (entries_next != 2'd0) & tile_ready & ~tile_pending & ~pop_entry & ~first_held;
 
-    // Admit a beat only while the output queue can take its word, so the
-    // pipeline never stalls. The register holds the next cycle's rule.
+    // Decide pt_ready from the slots, one value for an edge with a transfer
+    // and one without, so that pt_valid only selects. After a transfer it
+    // falls unless a first beat could follow, since pt_data[55] is not yet
+    // registered.
+    wire ready_idle = ~buffer_next & (~tile_first | config_next);
+    wire ready_after = ~buffer_next & ~tile_first & config_next;
+
     // Because port_reset leads core_reset by a cycle, pt_ready falls at the
     // edge at which core_reset rises and stays low through the reset, which
     // leaves no configuration entry.
@@ -76,7 +103,32 @@ module ogp_mc (
         if (port_reset | core_reset) begin
             ready_n <= 1'b1;
         end else begin
-            ready_n <= ~(free_next & (pending_next != 2'd3) & (~first_next | config_next));
+            ready_n <= ~(accept ? ready_after : ready_idle);
+        end
+    end
+
+    // Clear both slots in a core reset, so a beat transferred at an edge with
+    // rst_n low is never built after the reset
+    always @(posedge clk) begin
+        if (core_reset) begin
+            input_valid <= 1'b0;
+            buffer_valid <= 1'b0;
+        end else begin
+            input_valid <= accept | (input_held & ~input_moves);
+            buffer_valid <= buffer_next;
+        end
+    end
+
+    // Load the input data whenever pt_ready is high, because the slot is then
+    // empty or being emptied, so that pt_valid drives only the valid bit
+    always @(posedge clk) begin
+        if (~ready_n) begin
+            input_data <= pt_data;
+            input_first <= tile_first;
+        end
+        if (input_moves) begin
+            buffer_data <= input_data;
+            buffer_first <= input_first;
         end
     end
 
@@ -152,7 +204,7 @@ module ogp_mc (
     assign tile_word = active[334:234];
     assign cfg_used = entry_count;
 
-    // Follow tile boundaries
+    // Follow tile boundaries at the port
     always @(posedge clk) begin
         if (core_reset) begin
             tile_first <= 1'b1;
@@ -161,11 +213,11 @@ module ogp_mc (
         end
     end
 
-    // Capture the accepted beat
+    // Capture the taken beat
     always @(posedge clk) begin
-        if (accept) begin
-            point <= pt_data[53:0];
-            point_flags <= {tile_first, pt_data[55], pt_data[54]};
+        if (take) begin
+            point <= head_data[53:0];
+            point_flags <= {head_first, head_data[55], head_data[54]};
         end
     end
 
@@ -174,7 +226,7 @@ module ogp_mc (
         if (core_reset) begin
             point_busy <= 1'b0;
             phase <= 2'd0;
-        end else if (accept) begin
+        end else if (take) begin
             point_busy <= 1'b1;
             phase <= 2'd0;
         end else if (issue_last) begin
@@ -185,12 +237,12 @@ module ogp_mc (
         end
     end
 
-    // Count beats between input and output queue
+    // Count beats from the take to the output queue
     always @(posedge clk) begin
         if (core_reset) begin
             pending <= 2'd0;
         end else begin
-            pending <= pending + {1'b0, accept} - {1'b0, stage_pop};
+            pending <= pending + {1'b0, take} - {1'b0, stage_pop};
         end
     end
 
@@ -198,7 +250,7 @@ module ogp_mc (
         if (core_reset) begin
             count_points_q <= 1'b0;
         end else begin
-            count_points_q <= accept & pt_data[54];
+            count_points_q <= take & head_data[54];
         end
     end
 
