@@ -307,9 +307,11 @@ The three streams follow the same rules.
 * A source must not wait for ready before it raises valid. The block's ready
   outputs never depend on the valid input in the same cycle, and
   ``ctx_valid`` never depends on ``ctx_ready``.
-* ``pt_ready`` is low at the first beat of a point tile while the
-  configuration queue is empty or the builder's tile queue is full. Motion
-  compensation takes at most one point beat every three cycles.
+* ``pt_ready`` is driven from a register. It is low at the first beat of a
+  point tile while the configuration queue is empty or the builder's tile
+  queue is full. Up to two point beats wait ahead of motion compensation, so
+  two beats can be transferred in consecutive cycles, but beyond those the
+  block takes at most one point beat every three cycles.
 * Node tiles and point tiles are numbered separately from 0 after a core
   reset, and node tile ``t`` is looked up in the store built from point tile
   ``t``. No context beat of node tile ``t`` is offered before point tile

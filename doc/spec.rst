@@ -93,11 +93,142 @@ Tiles and configuration
 
 The first beat after a core reset, and the beat after every beat with
 ``pt_data[55]`` set, is the first beat of a point tile. Motion compensation
-pops one configuration entry at each first beat and holds ``pt_ready`` low at
-a first beat while the configuration queue is empty or the tile queue is full.
-The motion parameters of the entry apply to every beat of that tile. Its
-builder part (origin, shift, level count, seed) enters the tile queue and
+pops one configuration entry as it takes each first beat (section Point
+stream). The motion parameters of the entry apply to every beat of that tile.
+Its builder part (origin, shift, level count, seed) enters the tile queue and
 travels with the tile.
+
+Point stream
+============
+
+Point beats enter an input register beside the north pins. ``pt_ready`` is
+driven from a register, and a beat is transferred at every edge at which
+``pt_valid`` and ``pt_ready`` are both high. A one-beat buffer behind the
+input register holds a beat that motion compensation has not taken when the
+next one arrives, so at most two beats wait outside the point register. The
+point register takes the older of them, the buffer's before the input
+register's, and works on it for three cycles, one row of the rotation each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Holds
+     - Loaded
+     - Cleared by ``core_reset``
+   * - input register
+     - ``pt_data``, valid, first
+     - data and first flag at every edge with ``pt_ready`` high, valid at a
+       transfer
+     - valid
+   * - buffer
+     - ``pt_data``, valid, first
+     - from the input register when its beat is not taken and the buffer is
+       empty or being taken
+     - valid
+   * - ``pt_ready`` (held inverted)
+     - 1 bit
+     - every edge
+     - set low, by the port reset too
+   * - point register
+     - ``pt_data[53:0]``, first, last, valid
+     - when it takes a beat
+     - busy
+
+The point register takes the oldest waiting beat at an edge at which all of
+these hold:
+
+* it is idle or working on its third row,
+* fewer than three beats lie between a take and the three-word output queue,
+  counted from the take until their staging word leaves the queue, so that
+  the pipeline never stalls, and
+* for a first beat, the configuration queue holds an entry, ``tile_ready`` is
+  high and no tile word waits for the builder.
+
+A first beat pops its entry at the take, and the points counter counts a
+beat at its take. ``pt_ready`` for the next cycle follows these rules:
+
+* It is low while the buffer will hold a beat after the edge, so that the
+  buffer has room for a beat transferred in the cycle before ``pt_ready``
+  falls.
+* Without a transfer at the edge, it is high if the next beat is not a first
+  beat, or if a first beat could be admitted: an entry remains after the
+  edge, ``tile_ready`` is high, no tile word waits, no entry is popped at the
+  edge and no first beat is waiting.
+* After a transfer, it is high only if the transferred beat was not a first
+  beat and a first beat could be admitted, because the transferred beat's
+  ``pt_data[55]`` is not yet registered. While the next tile has no entry,
+  ``pt_ready`` therefore falls for a cycle after every transfer.
+
+Only one first beat waits at a time, because ``tile_ready`` shows room for
+one tile word. ``pt_ready`` is low at a first beat while the configuration
+queue is empty or the tile queue is full, and a first beat that has been
+transferred is taken without waiting for a push. With a steady source and
+room downstream, the point register takes one beat every three cycles, and
+two beats can be transferred in consecutive cycles while the buffer fills.
+
+``pt_valid`` only sets the input register's valid bit and selects one of two
+ready values computed from registers, and ``pt_data`` reaches the input
+register through its load multiplexer alone. The clock gate of the active
+configuration register is enabled by a take of a first beat. The port's
+paths are therefore a few cells deep, within the 240 ps that the 1.6 GHz
+grade leaves inside the block.
+
+A core reset clears both valid bits. A beat transferred at an edge with
+``rst_n`` low, or waiting when ``rst_n`` falls, is discarded like the beats
+already in the pipeline and is never built after the reset, and the source
+sends it again.
+
+Cycle model
+-----------
+
+The admission rules were checked in a cycle model (``model/point_admission.py``)
+before the RTL was written. You run it with ``make model``, and
+``make model-literal`` runs the two rejected rules below and passes only when
+the model refuses both. The model clocks the port, the slots, the point
+register, the four pipeline stages, the output queue, the configuration queue
+and the builder's tile queue cycle by cycle. It fails when a beat is
+overwritten in a slot or the point register, a staging word meets a full
+output queue, the staging words leave out of order or with a wrong first
+flag, a first beat is transferred or taken with no entry or tile-queue room,
+or a steady stream of three 256-point tiles takes more than three cycles a
+point. It also runs a full tile queue, which must stop the stream at the
+first beat of the fifth tile, and 200 seeds each of random short and empty
+tiles with source gaps, staging stalls and late pushes, and of long tiles
+with the staging side not ready half the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Cycles a point, point register
+     - Cycles a point, port
+     - Result
+   * - release 1.3, admission at the port
+     - 2.996
+     - 2.996
+     - passes
+   * - input register and buffer, admission at the take
+     - 2.996
+     - 2.992
+     - passes
+   * - release 1.3's rule run from the registered beat, output queue counted
+       from the transfer
+     - 3.328
+     - 3.328
+     - refused, three points in ten cycles, and a tile started with no entry
+   * - the same, output queue counted from the take
+     - 3.246
+     - 3.246
+     - refused, a staging word lost at the full output queue, and a tile
+       started with no entry
+
+The port reads 2.992 with the buffer because the first two beats are taken
+ahead of the point register. Both rejected rules decide the first-beat rule
+from a beat whose ``pt_data[55]`` is not yet known, so a second beat can start
+a tile for which no entry was counted. The model leaves out resets, the
+configuration crossing, and the staging FIFO and builder beyond
+``stage_ready`` and ``tile_ready``.
 
 Quantization and Morton code
 ============================
@@ -276,7 +407,7 @@ Six 32-bit counters in the core, cleared by a core reset, wrap at ``2**32``.
    * - nodes
      - valid node slots whose context has been formed
    * - points
-     - point beats with ``pt_data[54]`` set accepted at ``pt_ready``
+     - point beats with ``pt_data[54]`` set taken by motion compensation
    * - tiles
      - point tiles whose set became BUILT
 
