@@ -148,7 +148,6 @@ module ogp_node_in (
     end
 
     wire [2:0]  state = tile[0] ? set_state[5:3] : set_state[2:0];
-    wire [31:0] seed = tile[0] ? set_seed[63:32] : set_seed[31:0];
     wire [3:0]  levels = tile[0] ? set_levels[7:4] : set_levels[3:0];
 
     // Hold a tile's first beat until its set holds this tile's seed. The set
@@ -177,7 +176,8 @@ module ogp_node_in (
                 .clk(lookup_clk),
                 .enable(advance),
                 .key(main_data[40*s +: 34]),
-                .seed(seed),
+                .parity(tile[0]),
+                .seeds(set_seed),
                 .hash(window_hash[34*s +: 34])
             );
         end
@@ -191,26 +191,51 @@ module ogp_node_in (
     assign alloc_last = main_last;
     assign alloc_neighbors = neighbors;
 
-    // Beat in the first hash stage
+    // Carry the beat through the first two hash stages
+    reg [1:0]  stage_valid;
+    reg [15:0] stage_lookup;
+    reg [1:0]  stage_first;
+    reg [1:0]  stage_last;
+    reg [5:0]  stage_tile;
+    reg [5:0]  stage_index;
+
     always @(posedge lookup_clk) begin
         if (core_reset) begin
-            incoming_valid <= 1'b0;
+            stage_valid <= 2'd0;
         end else if (advance) begin
-            incoming_valid <= take;
+            stage_valid <= {stage_valid[0], take};
         end
     end
 
     always @(posedge lookup_clk) begin
         if (advance) begin
-            incoming_lookup <= lookup;
-            incoming_first <= tile_first;
-            incoming_last <= main_last;
-            incoming_tile <= tile;
-            incoming_index <= alloc_index;
+            stage_lookup <= {stage_lookup[7:0], lookup};
+            stage_first <= {stage_first[0], tile_first};
+            stage_last <= {stage_last[0], main_last};
+            stage_tile <= {stage_tile[2:0], tile};
+            stage_index <= {stage_index[2:0], alloc_index};
         end
     end
 
+    // Hand the beat to the window a stage ahead of its hash
+    always @(posedge lookup_clk) begin
+        if (core_reset) begin
+            incoming_valid <= 1'b0;
+        end else if (advance) begin
+            incoming_valid <= stage_valid[1];
+        end
+    end
 
-    assign idle = ~main_valid & ~skid_valid & ~incoming_valid;
+    always @(posedge lookup_clk) begin
+        if (advance) begin
+            incoming_lookup <= stage_lookup[15:8];
+            incoming_first <= stage_first[1];
+            incoming_last <= stage_last[1];
+            incoming_tile <= stage_tile[5:3];
+            incoming_index <= stage_index[5:3];
+        end
+    end
+
+    assign idle = ~main_valid & ~skid_valid & ~(|stage_valid) & ~incoming_valid;
 
 endmodule
