@@ -5,7 +5,8 @@ module ogp_hash (
     input  wire [33:0] key,
     input  wire        parity,
     input  wire [63:0] seeds,
-    output wire [33:0] hash
+    output wire [33:0] hash,
+    output wire [33:0] next_hash
 );
 
     function automatic [16:0] rotl;
@@ -51,15 +52,19 @@ module ogp_hash (
     wire [135:0] stage_in = {stage_q[101:0], key};
     wire [3:0]   parity_in = {parity_q, parity};
 
+    wire [135:0] stage_next;
+
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : g_round
             wire [16:0] left = stage_in[34*s+33 -: 17];
             wire [16:0] right = stage_in[34*s+16 -: 17];
 
+            assign stage_next[34*s+33 -: 34] = {right, left ^ round_function(right, round_key(seeds, parity_in[s], s))};
+
             always @(posedge clk) begin
                 if (enable) begin
-                    stage_q[34*s+33 -: 34] <= {right, left ^ round_function(right, round_key(seeds, parity_in[s], s))};
+                    stage_q[34*s+33 -: 34] <= stage_next[34*s+33 -: 34];
                 end
             end
 
@@ -74,5 +79,9 @@ module ogp_hash (
     endgenerate
 
     assign hash = stage_q[135:102];
+
+    // Give the last round's result too, so that a user can register logic
+    // of the hash at the edge at which the hash itself is registered
+    assign next_hash = stage_next[135:102];
 
 endmodule
