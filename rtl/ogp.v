@@ -257,6 +257,8 @@ module ogp #(
 
     wire         advance;
     wire [271:0] window_hash;
+    wire [63:0]  window_banks;
+    wire [27:0]  window_pairs;
     wire         incoming_valid;
     wire [7:0]   incoming_lookup;
     wire         incoming_first;
@@ -289,6 +291,8 @@ module ogp #(
         .alloc_neighbors(alloc_neighbors),
         .advance(advance),
         .window_hash(window_hash),
+        .window_banks(window_banks),
+        .window_pairs(window_pairs),
         .incoming_valid(incoming_valid),
         .incoming_lookup(incoming_lookup),
         .incoming_first(incoming_first),
@@ -311,6 +315,8 @@ module ogp #(
         .core_reset(core_reset),
         .set_state(set_state),
         .window_hash(window_hash),
+        .window_banks(window_banks),
+        .window_pairs(window_pairs),
         .incoming_valid(incoming_valid),
         .incoming_lookup(incoming_lookup),
         .incoming_first(incoming_first),

@@ -7,6 +7,8 @@ module ogp_arbiter #(
     input  wire [5:0]                 set_state,
 
     input  wire [271:0]               window_hash,
+    input  wire [63:0]                window_banks,
+    input  wire [27:0]                window_pairs,
     input  wire                       incoming_valid,
     input  wire [7:0]                 incoming_lookup,
     input  wire                       incoming_first,
@@ -43,35 +45,6 @@ module ogp_arbiter #(
     integer j;
     integer pair;
 
-    // Bank of each slot as one-hot, and which slot pairs share a bank
-    function [63:0] decode_banks;
-        input [271:0] hashes;
-        integer slot;
-        begin
-            decode_banks = 64'd0;
-            for (slot = 0; slot < 8; slot = slot + 1) begin
-                decode_banks[8*slot + {29'd0, hashes[34*slot +: 3]}] = 1'b1;
-            end
-        end
-    endfunction
-
-    function [27:0] same_bank_pairs;
-        input [271:0] hashes;
-        integer first_slot;
-        integer second_slot;
-        integer index;
-        begin
-            same_bank_pairs = 28'd0;
-            index = 0;
-            for (first_slot = 0; first_slot < 8; first_slot = first_slot + 1) begin
-                for (second_slot = first_slot + 1; second_slot < 8; second_slot = second_slot + 1) begin
-                    same_bank_pairs[index] = hashes[34*first_slot +: 3] == hashes[34*second_slot +: 3];
-                    index = index + 1;
-                end
-            end
-        end
-    endfunction
-
     // Window positions
     reg [HEAD*272-1:0] held_hash;
     reg [HEAD*64-1:0]  held_banks;
@@ -86,7 +59,7 @@ module ogp_arbiter #(
     reg                oldest_eligible;
 
     wire [NODES*34-1:0] node_hash = {window_hash, held_hash};
-    wire [NODES*8-1:0]  node_banks = {decode_banks(window_hash), held_banks};
+    wire [NODES*8-1:0]  node_banks = {window_banks, held_banks};
 
     // Split requests by bank
     wire [8*NODES-1:0] bank_request;
@@ -376,7 +349,7 @@ module ogp_arbiter #(
     end
 
     // Move the held hashes down with their beats, with the bank decode and
-    // the same-bank pairs worked out as they leave the hashers
+    // the same-bank pairs that the last hash stage registered
     generate
         for (k = 0; k < HEAD; k = k + 1) begin : g_hold
             always @(posedge clk) begin
@@ -388,8 +361,8 @@ module ogp_arbiter #(
             if (k + 1 == HEAD) begin : g_from_hashers
                 always @(posedge clk) begin
                     if (shift_down[k]) begin
-                        held_banks[64*k +: 64] <= decode_banks(window_hash);
-                        held_pairs[28*k +: 28] <= same_bank_pairs(window_hash);
+                        held_banks[64*k +: 64] <= window_banks;
+                        held_pairs[28*k +: 28] <= window_pairs;
                     end
                 end
             end else begin : g_from_held

@@ -28,6 +28,8 @@ module ogp_node_in (
 
     input  wire         advance,
     output wire [271:0] window_hash,
+    output reg  [63:0]  window_banks,
+    output reg  [27:0]  window_pairs,
     output reg          incoming_valid,
     output reg  [7:0]   incoming_lookup,
     output reg          incoming_first,
@@ -163,8 +165,9 @@ module ogp_node_in (
     // A level at or above the level count never hits, so it skips the lookup
     wire [3:0] level_count = (levels == 4'd0) ? 4'd1 : ((levels > 4'd10) ? 4'd10 : levels);
 
-    wire [7:0]  lookup;
-    wire [47:0] neighbors;
+    wire [7:0]   lookup;
+    wire [47:0]  neighbors;
+    wire [271:0] next_hash;
 
     genvar s;
     generate
@@ -178,10 +181,41 @@ module ogp_node_in (
                 .key(main_data[40*s +: 34]),
                 .parity(tile[0]),
                 .seeds(set_seed),
-                .hash(window_hash[34*s +: 34])
+                .hash(window_hash[34*s +: 34]),
+                .next_hash(next_hash[34*s +: 34])
             );
         end
     endgenerate
+
+    // Decode banks in the last hash stage
+    // The bank one-hots and same-bank pairs are registered with the hash
+    // from the last round's result, so the arbitration starts its cycle at
+    // the oldest-requester search.
+    integer first_slot;
+    integer second_slot;
+    integer pair;
+    reg [63:0] next_banks;
+    reg [27:0] next_pairs;
+
+    always @* begin
+        next_banks = 64'd0;
+        next_pairs = 28'd0;
+        pair = 0;
+        for (first_slot = 0; first_slot < 8; first_slot = first_slot + 1) begin
+            next_banks[8*first_slot + {29'd0, next_hash[34*first_slot +: 3]}] = 1'b1;
+            for (second_slot = first_slot + 1; second_slot < 8; second_slot = second_slot + 1) begin
+                next_pairs[pair] = next_hash[34*first_slot +: 3] == next_hash[34*second_slot +: 3];
+                pair = pair + 1;
+            end
+        end
+    end
+
+    always @(posedge lookup_clk) begin
+        if (advance) begin
+            window_banks <= next_banks;
+            window_pairs <= next_pairs;
+        end
+    end
 
     // Open the beat's reorder entry as it enters the hashers
     assign alloc_fill = main_valid;
