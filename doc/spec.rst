@@ -138,7 +138,11 @@ bijection for every seed. All arithmetic is on 17-bit values, modulo ``2**17``.
 ``hash[2:0]`` selects the bank, ``hash[10:3]`` the word and ``hash[33:11]`` is
 the 23-bit tag. Because the hash is a bijection, a tag match is exact. The node
 side and the builder instantiate the same hash module (``ogp_hash``), which
-registers after round 1 and after round 3.
+registers after every round, so the hash of a key is ready four enabled cycles
+after the key. Each stage takes its round key from the seed of the beat's set,
+selected by the tile parity that travels with the beat. A set's seed changes
+only when the builder starts a tile in it, which needs the set EMPTY, so no
+beat in the stages sees the change.
 
 Store word
 ==========
@@ -195,6 +199,22 @@ count, the lookup is a miss. Otherwise the node hits when a valid way has its
 tag (way 0 checked first), and the hit gives that way's occupancy ``r``. A
 miss gives ``r = 0`` and ``h = 0``. Every miss of a valid slot is counted in
 the lookup-miss counter.
+
+Arbitration
+-----------
+
+Lookups wait in a window of beats, three at seven lanes and two at three to
+six lanes. The youngest position is the node hashers' output, and the older
+positions are held in the arbiter. Every beat's bank one-hots and the flags of
+its slot pairs that share a bank are registered together with its hash, in
+the last hash stage, and move down the window with it. In each cycle a bank
+is granted to its oldest requesting node when fewer than ``LANES`` banks have
+an older requester. A node that is not granted requests again in the next
+cycle. The bank's macro address and enable are driven in the cycle in which
+the bank is won, and no register is allowed on that path, because the
+latency bound below has no cycle for it. The oldest beat leaves the window
+when every pending node of it can be granted in the cycle, which is decided
+from its registered pair flags.
 
 Context former
 ==============
@@ -295,6 +315,43 @@ sweep takes 256 cycles (3.02 cycles per point was measured at 50 points a
 tile). The builder's worst case for points that write two words each is
 slower, at up to ``4 + 16/P`` cycles a point for a tile of ``P`` points, as
 derived below.
+
+Lookup latency
+--------------
+
+A node beat without bank conflicts is registered at the edges below. A beat
+with at most ``LANES`` lookups is granted in one cycle and leaves at edge 9.
+A full beat of eight needs two grant cycles at seven lanes and leaves at edge
+10, the bound, so the testbench's latency run must read 10. At three lanes a
+full beat needs three grant cycles and would leave at edge 11, so the block is
+built and judged at seven lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registered
+   * - 0
+     - input register (or skid register)
+   * - 1 to 3
+     - hash rounds 0 to 2, with the beat's window fields
+   * - 4
+     - hash round 3, bank one-hots and same-bank pairs
+   * - 5
+     - macro address and enable
+   * - 6
+     - lane return register
+   * - 7
+     - reorder buffer
+   * - 8
+     - output register, ``ctx_valid`` high
+   * - 9
+     - context beat accepted with ``ctx_ready`` high
+
+A beat's reorder entry is taken when the beat enters the hashers, so the
+eight entries cover two more stages than in release 1.3 and the sustained rate
+is about 4% lower, still above the bound. A core reset discards every beat in
+these stages.
 
 Builder worst case
 ------------------
