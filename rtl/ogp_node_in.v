@@ -28,6 +28,8 @@ module ogp_node_in (
 
     input  wire         advance,
     output wire [271:0] window_hash,
+    output reg  [63:0]  window_banks,
+    output reg  [27:0]  window_pairs,
     output reg          incoming_valid,
     output reg  [7:0]   incoming_lookup,
     output reg          incoming_first,
@@ -148,7 +150,6 @@ module ogp_node_in (
     end
 
     wire [2:0]  state = tile[0] ? set_state[5:3] : set_state[2:0];
-    wire [31:0] seed = tile[0] ? set_seed[63:32] : set_seed[31:0];
     wire [3:0]  levels = tile[0] ? set_levels[7:4] : set_levels[3:0];
 
     // Hold a tile's first beat until its set holds this tile's seed. The set
@@ -164,8 +165,9 @@ module ogp_node_in (
     // A level at or above the level count never hits, so it skips the lookup
     wire [3:0] level_count = (levels == 4'd0) ? 4'd1 : ((levels > 4'd10) ? 4'd10 : levels);
 
-    wire [7:0]  lookup;
-    wire [47:0] neighbors;
+    wire [7:0]   lookup;
+    wire [47:0]  neighbors;
+    wire [271:0] next_hash;
 
     genvar s;
     generate
@@ -177,11 +179,43 @@ module ogp_node_in (
                 .clk(lookup_clk),
                 .enable(advance),
                 .key(main_data[40*s +: 34]),
-                .seed(seed),
-                .hash(window_hash[34*s +: 34])
+                .parity(tile[0]),
+                .seeds(set_seed),
+                .hash(window_hash[34*s +: 34]),
+                .next_hash(next_hash[34*s +: 34])
             );
         end
     endgenerate
+
+    // Decode banks in the last hash stage
+    // The bank one-hots and same-bank pairs are registered with the hash
+    // from the last round's result, so the arbitration starts its cycle at
+    // the oldest-requester search.
+    integer first_slot;
+    integer second_slot;
+    integer pair;
+    reg [63:0] next_banks;
+    reg [27:0] next_pairs;
+
+    always @* begin
+        next_banks = 64'd0;
+        next_pairs = 28'd0;
+        pair = 0;
+        for (first_slot = 0; first_slot < 8; first_slot = first_slot + 1) begin
+            next_banks[8*first_slot + {29'd0, next_hash[34*first_slot +: 3]}] = 1'b1;
+            for (second_slot = first_slot + 1; second_slot < 8; second_slot = second_slot + 1) begin
+                next_pairs[pair] = next_hash[34*first_slot +: 3] == next_hash[34*second_slot +: 3];
+                pair = pair + 1;
+            end
+        end
+    end
+
+    always @(posedge lookup_clk) begin
+        if (advance) begin
+            window_banks <= next_banks;
+            window_pairs <= next_pairs;
+        end
+    end
 
     // Open the beat's reorder entry as it enters the hashers
     assign alloc_fill = main_valid;
@@ -191,26 +225,51 @@ module ogp_node_in (
     assign alloc_last = main_last;
     assign alloc_neighbors = neighbors;
 
-    // Beat in the first hash stage
+    // Carry the beat through the first two hash stages
+    reg [1:0]  stage_valid;
+    reg [15:0] stage_lookup;
+    reg [1:0]  stage_first;
+    reg [1:0]  stage_last;
+    reg [5:0]  stage_tile;
+    reg [5:0]  stage_index;
+
     always @(posedge lookup_clk) begin
         if (core_reset) begin
-            incoming_valid <= 1'b0;
+            stage_valid <= 2'd0;
         end else if (advance) begin
-            incoming_valid <= take;
+            stage_valid <= {stage_valid[0], take};
         end
     end
 
     always @(posedge lookup_clk) begin
         if (advance) begin
-            incoming_lookup <= lookup;
-            incoming_first <= tile_first;
-            incoming_last <= main_last;
-            incoming_tile <= tile;
-            incoming_index <= alloc_index;
+            stage_lookup <= {stage_lookup[7:0], lookup};
+            stage_first <= {stage_first[0], tile_first};
+            stage_last <= {stage_last[0], main_last};
+            stage_tile <= {stage_tile[2:0], tile};
+            stage_index <= {stage_index[2:0], alloc_index};
         end
     end
 
+    // Hand the beat to the window a stage ahead of its hash
+    always @(posedge lookup_clk) begin
+        if (core_reset) begin
+            incoming_valid <= 1'b0;
+        end else if (advance) begin
+            incoming_valid <= stage_valid[1];
+        end
+    end
 
-    assign idle = ~main_valid & ~skid_valid & ~incoming_valid;
+    always @(posedge lookup_clk) begin
+        if (advance) begin
+            incoming_lookup <= stage_lookup[15:8];
+            incoming_first <= stage_first[1];
+            incoming_last <= stage_last[1];
+            incoming_tile <= stage_tile[5:3];
+            incoming_index <= stage_index[5:3];
+        end
+    end
+
+    assign idle = ~main_valid & ~skid_valid & ~(|stage_valid) & ~incoming_valid;
 
 endmodule
