@@ -184,11 +184,24 @@ module ogp_builder (
     reg  [19:0] origin_z;
     reg  [4:0]  shift;
     reg  [3:0]  levels;
-    reg  [9:0]  level_mask;
+    reg  [19:0] outside_mask;
     reg  [31:0] seed;
 
     wire [3:0] levels_field = tile_head[68:65];
     wire [3:0] levels_used = (levels_field == 4'd0) ? 4'd1 : ((levels_field > 4'd10) ? 4'd10 : levels_field);
+    wire [5:0] inside_bits = {2'd0, levels_used} + {1'b0, tile_head[64:60]};
+
+    // Mark the difference bits that put a point outside the tile
+    // A difference of N + S bits or more is outside once shifted, so the bound
+    // check needs no shifter in the joined stage.
+    reg  [19:0] outside_bits;
+    integer     mask_index;
+
+    always @(*) begin
+        for (mask_index = 0; mask_index < 20; mask_index = mask_index + 1) begin
+            outside_bits[mask_index] = mask_index >= inside_bits;
+        end
+    end
 
     wire parameters_clk;
 
@@ -205,7 +218,7 @@ module ogp_builder (
         origin_z <= tile_head[59:40];
         shift <= tile_head[64:60];
         levels <= levels_used;
-        level_mask <= ~(10'h3FF << levels_used);
+        outside_mask <= outside_bits;
         seed <= tile_head[100:69];
     end
 
@@ -217,8 +230,8 @@ module ogp_builder (
     reg  [62:0] buffer1;
     reg  [1:0]  buffer_count;
 
-    wire difference_free;
-    wire buffer_pop = (buffer_count != 2'd0) & difference_free;
+    wire quantized_free;
+    wire buffer_pop = (buffer_count != 2'd0) & quantized_free;
     wire [1:0] buffer_slot = buffer_count - {1'b0, buffer_pop};
 
     assign build_ready = (state == RUN) & ~buffer_count[1];
@@ -265,48 +278,19 @@ module ogp_builder (
     end
 
     // Subtract the tile origin
-    reg         difference_valid;
-    reg         difference_first;
-    reg         difference_point;
-    reg         difference_saturated;
-    reg  [20:0] difference_x;
-    reg  [20:0] difference_y;
-    reg  [20:0] difference_z;
+    wire [20:0] difference_x = {buffer0[19], buffer0[19:0]} - {origin_x[19], origin_x};
+    wire [20:0] difference_y = {buffer0[39], buffer0[39:20]} - {origin_y[19], origin_y};
+    wire [20:0] difference_z = {buffer0[59], buffer0[59:40]} - {origin_z[19], origin_z};
 
-    wire quantized_free;
-    wire difference_move = difference_valid & quantized_free;
+    // Check the tile bounds
+    wire in_tile = ((difference_x & {1'b1, outside_mask}) == 21'd0) & ((difference_y & {1'b1, outside_mask}) == 21'd0)
+                 & ((difference_z & {1'b1, outside_mask}) == 21'd0);
+    wire insert = buffer0[61] & ~buffer0[60] & in_tile;
 
-    assign difference_free = ~difference_valid | quantized_free;
-
-    always @(posedge busy_clk) begin
-        if (core_reset) begin
-            difference_valid <= 1'b0;
-        end else if (buffer_pop) begin
-            difference_valid <= 1'b1;
-        end else if (difference_move) begin
-            difference_valid <= 1'b0;
-        end
-    end
-
-    always @(posedge busy_clk) begin
-        if (buffer_pop) begin
-            difference_first <= buffer0[62];
-            difference_point <= buffer0[61];
-            difference_saturated <= buffer0[60];
-            difference_x <= {buffer0[19], buffer0[19:0]} - {origin_x[19], origin_x};
-            difference_y <= {buffer0[39], buffer0[39:20]} - {origin_y[19], origin_y};
-            difference_z <= {buffer0[59], buffer0[59:40]} - {origin_z[19], origin_z};
-        end
-    end
-
-    // Shift and check the tile bounds
+    // Shift to the cell
     wire signed [20:0] cell_x = $signed(difference_x) >>> shift;
     wire signed [20:0] cell_y = $signed(difference_y) >>> shift;
     wire signed [20:0] cell_z = $signed(difference_z) >>> shift;
-    wire [20:0] outside_mask = {11'h7FF, ~level_mask};
-
-    wire in_tile = ((cell_x & outside_mask) == 21'd0) & ((cell_y & outside_mask) == 21'd0) & ((cell_z & outside_mask) == 21'd0);
-    wire insert = difference_point & ~difference_saturated & in_tile;
 
     // Interleave the Morton code
     reg  [29:0] code;
@@ -337,18 +321,18 @@ module ogp_builder (
             quantized_valid <= 1'b0;
             count_dropped_q <= 1'b0;
         end else begin
-            if (difference_move) begin
+            if (buffer_pop) begin
                 quantized_valid <= 1'b1;
             end else if (quantized_take) begin
                 quantized_valid <= 1'b0;
             end
-            count_dropped_q <= difference_move & difference_point & ~insert;
+            count_dropped_q <= buffer_pop & buffer0[61] & ~insert;
         end
     end
 
     always @(posedge busy_clk) begin
-        if (difference_move) begin
-            quantized_first <= difference_first;
+        if (buffer_pop) begin
+            quantized_first <= buffer0[62];
             quantized_insert <= insert;
             quantized_code <= code;
         end
@@ -395,9 +379,12 @@ module ogp_builder (
     end
 
     // Level generator, four levels a cycle from coarse to fine
+    // The code is held shifted up by the levels already issued, so every slot
+    // takes its parent and child at fixed bits and round 0 follows the
+    // register with no multiplexer in between.
     reg         generator_valid;
     reg  [3:0]  generator_index;
-    reg  [29:0] generator_code;
+    reg  [56:0] generator_code;
 
     wire hash_advance;
     wire generator_last = generator_index < 4'd4;
@@ -417,92 +404,65 @@ module ogp_builder (
     always @(posedge busy_clk) begin
         if (quantized_take) begin
             generator_index <= first_index;
-            generator_code <= quantized_code;
+            generator_code <= aligned_code(quantized_code, first_index);
         end else if (hash_advance) begin
             generator_index <= generator_index - 4'd4;
+            generator_code <= generator_code << 12;
         end
     end
 
-    function automatic [29:0] parent_code;
+    function automatic [56:0] aligned_code;
         input [29:0] value;
         input [3:0]  index;
         begin
             case (index)
-                4'd0: parent_code = value >> 3;
-                4'd1: parent_code = value >> 6;
-                4'd2: parent_code = value >> 9;
-                4'd3: parent_code = value >> 12;
-                4'd4: parent_code = value >> 15;
-                4'd5: parent_code = value >> 18;
-                4'd6: parent_code = value >> 21;
-                4'd7: parent_code = value >> 24;
-                4'd8: parent_code = value >> 27;
-                default: parent_code = 30'd0;
+                4'd0: aligned_code = {value, 27'd0};
+                4'd1: aligned_code = {3'd0, value, 24'd0};
+                4'd2: aligned_code = {6'd0, value, 21'd0};
+                4'd3: aligned_code = {9'd0, value, 18'd0};
+                4'd4: aligned_code = {12'd0, value, 15'd0};
+                4'd5: aligned_code = {15'd0, value, 12'd0};
+                4'd6: aligned_code = {18'd0, value, 9'd0};
+                4'd7: aligned_code = {21'd0, value, 6'd0};
+                4'd8: aligned_code = {24'd0, value, 3'd0};
+                default: aligned_code = {27'd0, value};
             endcase
         end
     endfunction
 
-    function automatic [2:0] child_index;
-        input [29:0] value;
-        input [3:0]  index;
-        begin
-            case (index)
-                4'd0: child_index = value[2:0];
-                4'd1: child_index = value[5:3];
-                4'd2: child_index = value[8:6];
-                4'd3: child_index = value[11:9];
-                4'd4: child_index = value[14:12];
-                4'd5: child_index = value[17:15];
-                4'd6: child_index = value[20:18];
-                4'd7: child_index = value[23:21];
-                4'd8: child_index = value[26:24];
-                default: child_index = value[29:27];
-            endcase
-        end
-    endfunction
-
-    // Keys, hashers and the hashed group
-    reg  [3:0]   key_valid;
-    reg  [135:0] keys;
-    reg  [11:0]  key_children;
-    reg  [3:0]   hashing_valid;
-    reg  [11:0]  hashing_children;
+    // Hashers and the hashed group
+    // The level generator drives round 0 directly. The seed register changes
+    // only at a tile start, which follows a drain that covers every hash
+    // stage, so no key in the stages sees two seeds.
+    wire [3:0]   generator_active;
+    wire [11:0]  generator_children;
+    reg  [11:0]  hashing_valid;
+    reg  [35:0]  hashing_children;
     reg  [3:0]   hashed_valid;
     reg  [11:0]  hashed_children;
     wire [135:0] hashes;
     wire [135:0] group_entries;
     wire [3:0]   pipe_fits;
 
+    wire [38:0] generator_parents = {3'd0, generator_code[56:21]};
+
     genvar slot;
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : key_slot
             wire [4:0]  remaining = {1'b0, generator_index} - slot;
             wire [3:0]  index = remaining[3:0];
-            wire        active = generator_valid & ~remaining[4];
             wire [3:0]  level = levels - 4'd1 - index;
-            wire [29:0] parent = parent_code(generator_code, index);
-            wire [2:0]  child = child_index(generator_code, index);
+            wire [29:0] parent = generator_parents[38-3*slot -: 30];
 
-            always @(posedge busy_clk) begin
-                if (core_reset) begin
-                    key_valid[slot] <= 1'b0;
-                end else if (hash_advance) begin
-                    key_valid[slot] <= active;
-                end
-            end
-
-            always @(posedge busy_clk) begin
-                if (hash_advance) begin
-                    keys[34*slot+33:34*slot] <= {level, parent};
-                    key_children[3*slot+2:3*slot] <= child;
-                end
-            end
+            assign generator_active[slot] = generator_valid & ~remaining[4];
+            assign generator_children[3*slot+2:3*slot] = generator_code[29-3*slot -: 3];
 
             ogp_hash u_hash (
                 .clk(busy_clk),
                 .enable(hash_advance),
-                .key(keys[34*slot+33:34*slot]),
-                .seed(seed),
+                .key({level, parent}),
+                .parity(1'b0),
+                .seeds({2{seed}}),
                 .hash(hashes[34*slot+33:34*slot])
             );
 
@@ -510,20 +470,21 @@ module ogp_builder (
         end
     endgenerate
 
+    // Track each slot through rounds 0 to 2, then the hashed group
     always @(posedge busy_clk) begin
         if (core_reset) begin
-            hashing_valid <= 4'd0;
+            hashing_valid <= 12'd0;
             hashed_valid <= 4'd0;
         end else if (hash_advance) begin
-            hashing_valid <= key_valid;
-            hashed_valid <= hashing_valid;
+            hashing_valid <= {hashing_valid[7:0], generator_active};
+            hashed_valid <= hashing_valid[11:8];
         end
     end
 
     always @(posedge busy_clk) begin
         if (hash_advance) begin
-            hashing_children <= key_children;
-            hashed_children <= hashing_children;
+            hashing_children <= {hashing_children[23:0], generator_children};
+            hashed_children <= hashing_children[35:24];
         end
     end
 
@@ -575,7 +536,7 @@ module ogp_builder (
     endgenerate
 
     // Every write of the tile has landed once all stages are empty
-    assign drained = (buffer_count == 2'd0) & ~difference_valid & ~quantized_valid & ~generator_valid & (key_valid == 4'd0) & (hashing_valid == 4'd0) & (hashed_valid == 4'd0) & (&pipe_idle);
+    assign drained = (buffer_count == 2'd0) & ~quantized_valid & ~generator_valid & (hashing_valid == 12'd0) & (hashed_valid == 4'd0) & (&pipe_idle);
 
     reg [2:0] count_overflows_q;
 
@@ -590,7 +551,7 @@ module ogp_builder (
     assign count_overflows = count_overflows_q;
 
     // Stop the other registers while the builder is idle, when none of them
-    // would change but the generator index, keys and hashers. Those follow
+    // would change but the generator index and the hash stages. Those follow
     // hash_advance, and no stage takes them while its valid is low.
     wire idle = (state == IDLE) & (tile_count == 3'd0) & ~tile_valid & ~building & (parity_state != SET_BUILDING)
               & drained & (&pipe_quiet) & ~count_dropped_q & (count_overflows_q == 3'd0);
