@@ -215,10 +215,17 @@ on one macro, where the read waits a cycle. A write that gave way to a read
 would stall motion compensation, which has no cycle to spare. Reads run
 ahead into a three-word queue, so the builder can take one word a cycle.
 
-The builder passes each staged point through a two-word input buffer, the
-origin subtraction, then shift, bounds check and Morton interleave into one
-register. The path compare feeds a level generator that issues up to four
-levels a cycle into four key registers and four two-stage hashers. A hashed
+The builder passes each staged point through a two-word input buffer, then
+subtracts the tile origin, checks the bounds, shifts and interleaves the
+Morton code into one register. The bounds check reads the difference against
+a mask of ``N + S`` bits made when the tile starts, so it does not wait for
+the shifter. The path compare feeds a level generator that issues up to
+four levels a cycle straight into the first round of four hashers of four
+stages. The generator holds the code shifted by the levels already issued,
+so each hasher takes its key at fixed bits. The hashers read the tile's seed
+from the builder's own register, which is loaded only when a tile starts.
+A tile starts only after the previous one has drained, and the drain counts
+every hash stage, so no key in the hashers sees a second seed. A hashed
 group enters the bank queues only when all of its entries fit. Pipe ``p``
 owns banks ``2p`` and ``2p+1``, with a queue of six entries for each bank,
 and runs four stages:

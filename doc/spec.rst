@@ -328,8 +328,8 @@ word is at most ``4P + 16`` cycles:
        cycles, so the bank is never idle while its queue holds work.
    * - 8
      - from the first staging word to the tile's first read: the input
-       buffer, the origin subtraction, the shift and interleave, the level
-       generator, the key registers, the two hash stages and the bank queue
+       buffer, the stage that subtracts the origin, shifts and interleaves,
+       the level generator, the four hash stages and the bank queue
    * - 4
      - from the last write to the next tile's first word: the cycle in which
        every stage is seen empty, the done cycle, the idle cycle that starts
@@ -346,6 +346,12 @@ word is at most ``4P + 16`` cycles:
 For ``P = 256`` this is 1,040 cycles, 4.06 cycles a point. The first point of
 a tile issues one read-modify-write for every level, and only two of them
 may fall into bank ``b`` for the table to hold.
+
+Each of the 8 cycles is one register, so a register added anywhere from the
+input buffer to the bank queue makes the bound ``4P + 17``. The hash takes
+one round a stage, and the front end makes room for its four stages: the
+origin subtraction shares a stage with the shift and interleave, and the
+level generator drives the first round without a key register in between.
 
 Unit interfaces
 ===============
