@@ -878,6 +878,48 @@ seed moved at activation) another check of the model stopped first: the
 entry check, a lookup reading another tile's set, or an activation of a
 set that is not BUILT.
 
+First runs on the grade's RTL
+=============================
+
+grade-bench-1 ran ``make bench`` (lock, design and bench checks with
+``signoff/ogp_1600.toml``, the design list at 0.625 ns) on commit ``757588b``,
+the merged RTL of H1, A1, H2, P1 and A2 without M1. Every run of the locked
+testbench passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (signoff-12)
+     - grade-bench-1
+     - Bound
+   * - latency, full beat at seven lanes (cycles)
+     - 8
+     - 10
+     - at most 10
+   * - sustained rate (nodes a cycle)
+     - 5.036
+     - 4.845
+     - at least 4.67
+   * - point stream (cycles a point)
+     - 2.998
+     - 2.996
+     - at most 3
+   * - one-bank builder tile (cycles a point)
+     - 4.051
+     - 4.051
+     - 4P + 16
+
+grade-place-1 placed release 1.3's RTL at 625 ps with the grade's flow
+(``scan_en`` bounded by the shift period, the reset's first stage at its pin,
+2.5 um away): +28.2 ps setup at placement against the 40 ps stage margin,
+17.2% SLVT. The worst paths were the builder's and the node side's two-round
+hash stages, ``pt_valid`` into motion compensation and motion compensation's
+second stage, which H1, H2, P1 and M1 address.
+
+Not yet run on the grade's RTL: the four-state and power-up runs, the beat
+comparison, mutants, coverage, equivalence and any layout.
+
 What was run and what was not
 =============================
 
