@@ -15,6 +15,7 @@ out=$3
 run=$4
 shift 4
 seconds=${PROBE_BENCH_SECONDS:-900}
+start=${PROBE_BENCH_START:-unknown}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
@@ -45,14 +46,24 @@ echo "-v $cell_model" >> "$out/files.f"
 realpath "$probe" >> "$out/files.f"
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$root/design.json")
 
+# Start the registers unknown, or at zero as a two-state simulator would
+case $start in
+    unknown) start_options=() ;;
+    zero) start_options=(--x-initial 0) ;;
+    *)
+        echo "probe_bench: PROBE_BENCH_START is $start, not unknown or zero"
+        exit 2
+        ;;
+esac
+
 # Simulate from the project root, as the sign-off bench does
 name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
 log=$out/${name//[^A-Za-z0-9_=,.-]/_}.log
-echo "probe_bench: $name with $probe_top, log in $log"
+echo "probe_bench: $name with $probe_top from $start registers, log in $log"
 cd "$root"
 # shellcheck disable=SC2086
 timeout "$seconds" poppy sim -f "$out/files.f" --top ogp_tb --top "$probe_top" --seed 1 --threads 1 \
-    --build-threads 2 -nospecify $run "$@" +period_ns=$period > "$log" 2>&1
+    --build-threads 2 -nospecify "${start_options[@]}" $run "$@" +period_ns=$period > "$log" 2>&1
 status=$?
 grep -m 5 "ERROR" "$log"
 if [ $status -eq 124 ]; then
