@@ -30,7 +30,7 @@ include tools/backend.mk
 include model/model.mk
 
 .PHONY: test ci ci-bench ci-layout bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views check-gates check-clock \
-	four-state four-state-bench power-up bank-state compare-ports compare-beats scan-shift paths release-1.3-patch check-release-1.3-patch release-1.2-patch check-release-1.2-patch \
+	four-state four-state-bench power-up bank-state point-reset compare-ports compare-beats scan-shift paths release-1.3-patch check-release-1.3-patch release-1.2-patch check-release-1.2-patch \
 	release-1.2-checksums release-1.3-checksums release-checksums older-releases release-timing signoff-1.1 refit-rc layer-moves enable-duty \
 	power power-split power-clock-pins power-leakage grade-paths check-grade-constraints signoff clean
 
@@ -198,6 +198,12 @@ power-up:
 bank-state:
 	bash tests/bank_state/run.sh rtl
 
+# The point input register and buffer empty after every core reset, and no
+# point from before a reset leaving motion compensation after it, on every
+# run, then the same checks on bad copies
+point-reset:
+	bash tests/point_reset/run.sh rtl
+
 # Every output at every clk edge of each run of release 1.3's copy against
 # release 1.2
 compare-ports: $(LATEST_SOURCES)
@@ -240,7 +246,7 @@ layer-moves: route
 # synthesized netlist, so that these run beside the rest of the layout. A
 # target that both lanes need is built once, by the first to reach it. The
 # layout stages take 8 threads and the testbench lane's sign-off runs 4.
-CI_BENCH := bench mutants coverage four-state four-state-bench power-up bank-state early check-floorplan check-spares equiv
+CI_BENCH := bench mutants coverage four-state four-state-bench power-up bank-state point-reset early check-floorplan check-spares equiv
 CI_LAYOUT := check-flow check-clock check-gates scan-shift equiv-final
 
 ci:
@@ -338,7 +344,7 @@ release-1.3-checksums: release-1.3
 	bash tests/checksums_bad/run.sh
 
 signoff: release-1.3-checksums views final-picture spares-picture check-spares check-gates release-timing \
-	scan-shift four-state four-state-bench power-up bank-state compare-ports compare-beats paths grade-paths build/design_1600.json
+	scan-shift four-state four-state-bench power-up bank-state point-reset compare-ports compare-beats paths grade-paths build/design_1600.json
 	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a figure or the sign-off run failed, see above"; fi; exit $$status

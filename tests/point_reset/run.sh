@@ -1,0 +1,128 @@
+#!/bin/bash
+# Point slots through core reset on every testbench run
+#
+# Run as: tests/point_reset/run.sh [RTL_FOLDER [RUN...]]
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${1:-$root/rtl}
+shift $(( $# > 0 ? 1 : 0 ))
+build=${POINT_RESET_BUILD:-$root/build/point_reset}
+probe=$root/tests/point_reset/ogp_point_reset_probe.sv
+bad_run=${POINT_RESET_BAD_RUN:-+test=core_reset}
+
+if [ ! -f "$rtl/ogp.v" ]; then
+    echo "point_reset: FAIL, no RTL in $rtl"
+    exit 1
+fi
+rtl=$(cd "$rtl" && pwd)
+rm -rf "$build"
+mkdir -p "$build"
+
+# Take the runs of design.json unless named, and add the core reset run with
+# the point source offering a beat at every edge with rst_n low
+if [ $# -gt 0 ]; then
+    runs=("$@")
+else
+    mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$root/design.json")
+    runs+=("+test=core_reset +offer_in_reset")
+fi
+if [ ${#runs[@]} -eq 0 ]; then
+    echo "point_reset: FAIL, no runs listed"
+    exit 1
+fi
+
+echo "point_reset: checks that the point input register and buffer are empty at the first clk edge after each core reset takes effect and after it ends (slots),"
+echo "point_reset: and that every point taken and every staging word leaving motion compensation after a core reset comes from a beat accepted since it, in order (stream)"
+
+# Copy a project tree around an RTL folder, because the probe script reads
+# the RTL that design.json names beside it
+make_tree() {
+    local tree=$1
+    mkdir -p "$tree/tests"
+    cp -r "$rtl" "$tree/rtl"
+    cp -r "$root/tb" "$root/tools" "$root/design.json" "$tree"
+    cp -r "$root/tests/cases" "$tree/tests"
+}
+
+# Name a run's log as the probe script does
+log_name() {
+    local name
+    name=$(echo "$1" | sed 's/^+//; s/ +/,/g')
+    echo "${name//[^A-Za-z0-9_=,.-]/_}"
+}
+
+# Probe each run
+make_tree "$build/design"
+failed=0
+for run in "${runs[@]}"; do
+    name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+    file=$(log_name "$run")
+    out=$build/$file.out
+    echo "point_reset: probing $name"
+    if bash "$build/design/tools/probe_bench.sh" "$probe" ogp_point_reset_probe "$build/runs" "$run" > "$out" 2>&1 \
+            && counts=$(grep -m 1 '^point_reset_probe: [0-9]' "$build/runs/$file.log"); then
+        echo "point_reset: $name PASS, ${counts#point_reset_probe: }"
+    else
+        echo "point_reset: $name FAIL, log in $out"
+        grep -m 1 "probe_bench: FAIL" "$out"
+        grep -m 3 "point_reset_probe: " "$build/runs/$file.log"
+        failed=$((failed + 1))
+    fi
+done
+
+# Show the probe failing on bad copies of the RTL. From unknown registers the
+# slot check must fail at the power-up reset. From zero the copies are run
+# on every run again, to see whether a reset in the runs leaves a beat behind.
+bad_failed=0
+bad_copy() {
+    local label=$1 expression=$2
+    local tree=$build/bad_$label
+    make_tree "$tree"
+    sed -i "$expression" "$tree/rtl/ogp_mc.v"
+    if cmp -s "$rtl/ogp_mc.v" "$tree/rtl/ogp_mc.v"; then
+        echo "point_reset: bad copy $label FAIL, the edit of ogp_mc.v changed nothing"
+        bad_failed=$((bad_failed + 1))
+        return
+    fi
+
+    # Require the slot check to fail from unknown registers
+    echo "point_reset: probing bad copy $label on $bad_run from unknown registers"
+    bash "$tree/tools/probe_bench.sh" "$probe" ogp_point_reset_probe "$tree/unknown" "$bad_run" > "$tree/unknown.out" 2>&1
+    if grep -q "point_reset_probe: ERROR slots" "$tree/unknown/"*.log; then
+        echo "point_reset: bad copy $label fails as expected, $(grep -h -m 1 'point_reset_probe: ERROR slots' "$tree/unknown/"*.log | sed 's/.*point_reset_probe: ERROR //')"
+    else
+        echo "point_reset: bad copy $label FAIL, the slot check found no miss, log in $tree/unknown.out"
+        bad_failed=$((bad_failed + 1))
+    fi
+
+    # Report both checks on every run from zero
+    local slot_runs=() stream_runs=() bench_runs=()
+    for run in "${runs[@]}"; do
+        local name file log
+        name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+        file=$(log_name "$run")
+        log=$tree/zero/$file.log
+        PROBE_BENCH_START=zero bash "$tree/tools/probe_bench.sh" "$probe" ogp_point_reset_probe "$tree/zero" "$run" \
+            > "$tree/zero_$file.out" 2>&1
+        grep -q "point_reset_probe: ERROR slots" "$log" && slot_runs+=("$name")
+        grep -q "point_reset_probe: ERROR stream" "$log" && stream_runs+=("$name")
+        grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log" || bench_runs+=("$name")
+    done
+    echo "point_reset: bad copy $label from zero, slot check fails ${#slot_runs[@]} of ${#runs[@]} runs${slot_runs[*]:+ (${slot_runs[*]})}," \
+        "stream check fails ${#stream_runs[@]}${stream_runs[*]:+ (${stream_runs[*]})}, testbench fails ${#bench_runs[@]}${bench_runs[*]:+ (${bench_runs[*]})}"
+    if [ ${#stream_runs[@]} -gt 0 ]; then
+        echo "point_reset: bad copy $label, $(grep -h -m 1 'point_reset_probe: ERROR stream' "$tree/zero/"*.log | head -1 | sed 's/.*point_reset_probe: ERROR //')"
+    else
+        echo "point_reset: bad copy $label from zero is NOT caught by the stream check on any run, because no run leaves a beat in that slot when a core reset takes effect"
+    fi
+}
+
+# Keep the input register's valid bit through a core reset
+bad_copy register "/ input_valid <= 1'b0;/d"
+
+# Keep the buffer's valid bit through a core reset
+bad_copy buffer "/ buffer_valid <= 1'b0;/d"
+
+echo "point_reset: $(( ${#runs[@]} - failed )) of ${#runs[@]} runs passed, $bad_failed of 2 bad copies not caught"
+[ $failed -eq 0 ] && [ $bad_failed -eq 0 ]
