@@ -852,8 +852,12 @@ cases below.
        before the reset leads the restart tile.
      - moderate
      - Both valid bits are cleared by ``core_reset``.
-     - ``test=core_reset`` with ``pt_valid`` held across the fall, the
-       four-state runs (not yet run)
+     - ``make point-reset``: both valid bits are 0 after every core reset
+       and no point from before a reset leaves motion compensation after
+       it, in 13 of 13 runs (``core_reset`` also with ``pt_valid`` held
+       through the reset). A copy that keeps either bit fails at power-up.
+       No run leaves a beat in the slots at a reset in mid-traffic, so that
+       case is not exercised
    * - V3
      - The clock-offset fallback moved a picosecond from the read side to
        the address side for each picosecond of offset. With the derates it
