@@ -200,7 +200,8 @@ bank-state:
 
 # The point input register and buffer empty after every core reset, and no
 # point from before a reset leaving motion compensation after it, on every
-# run, then the same checks on bad copies
+# run and on two directed cases that hold a beat in the slots at a reset,
+# then the same checks on bad copies
 point-reset:
 	bash tests/point_reset/run.sh rtl
 
