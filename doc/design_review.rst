@@ -855,9 +855,13 @@ cases below.
      - ``make point-reset``: both valid bits are 0 after every core reset
        and no point from before a reset leaves motion compensation after
        it, in 13 of 13 runs (``core_reset`` also with ``pt_valid`` held
-       through the reset). A copy that keeps either bit fails at power-up.
-       No run leaves a beat in the slots at a reset in mid-traffic, so that
-       case is not exercised
+       through the reset) and in two directed cases that stall the take
+       before each reset of ``core_reset``, so that 1 beat waits in the
+       buffer, or 2 in the buffer and input register, at the reset in
+       mid-traffic. All held beats are dropped. A copy that keeps either
+       bit fails at power-up, and from zero fails its own directed case at
+       the reset in mid-traffic. No case holds a beat in the input register
+       alone
    * - V3
      - The clock-offset fallback moved a picosecond from the read side to
        the address side for each picosecond of offset. With the derates it
