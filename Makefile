@@ -30,7 +30,7 @@ include tools/backend.mk
 include model/model.mk
 
 .PHONY: test ci ci-bench ci-layout bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views check-gates check-clock \
-	four-state four-state-bench power-up bank-state point-reset compare-ports compare-beats scan-shift paths release-1.3-patch check-release-1.3-patch release-1.2-patch check-release-1.2-patch \
+	four-state four-state-bench power-up bank-state point-reset point-first compare-ports compare-beats scan-shift paths release-1.3-patch check-release-1.3-patch release-1.2-patch check-release-1.2-patch \
 	release-1.2-checksums release-1.3-checksums release-checksums older-releases release-timing signoff-1.1 refit-rc layer-moves enable-duty \
 	power power-split power-clock-pins power-leakage grade-paths check-grade-constraints signoff clean
 
@@ -205,6 +205,13 @@ bank-state:
 point-reset:
 	bash tests/point_reset/run.sh rtl
 
+# Every point taken and every staging word with the tile-first flag that the
+# stream gives its beat, on every run and on a directed case that holds a
+# tile's last beat in the buffer while the input register loads the next
+# beat's flag, then the same checks on bad copies
+point-first:
+	bash tests/point_first/run.sh rtl
+
 # Every output at every clk edge of each run of release 1.3's copy against
 # release 1.2
 compare-ports: $(LATEST_SOURCES)
@@ -247,7 +254,7 @@ layer-moves: route
 # synthesized netlist, so that these run beside the rest of the layout. A
 # target that both lanes need is built once, by the first to reach it. The
 # layout stages take 8 threads and the testbench lane's sign-off runs 4.
-CI_BENCH := bench mutants coverage four-state four-state-bench power-up bank-state point-reset early check-floorplan check-spares equiv
+CI_BENCH := bench mutants coverage four-state four-state-bench power-up bank-state point-reset point-first early check-floorplan check-spares equiv
 CI_LAYOUT := check-flow check-clock check-gates scan-shift equiv-final
 
 ci:
@@ -345,7 +352,7 @@ release-1.3-checksums: release-1.3
 	bash tests/checksums_bad/run.sh
 
 signoff: release-1.3-checksums views final-picture spares-picture check-spares check-gates release-timing \
-	scan-shift four-state four-state-bench power-up bank-state point-reset compare-ports compare-beats paths grade-paths build/design_1600.json
+	scan-shift four-state four-state-bench power-up bank-state point-reset point-first compare-ports compare-beats paths grade-paths build/design_1600.json
 	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a figure or the sign-off run failed, see above"; fi; exit $$status
