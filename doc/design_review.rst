@@ -788,9 +788,12 @@ cases below.
        seen failing on a bad copy.
      - ``make compare-beats``: release 1.3's RTL equals ``e925495`` in all
        twelve runs (27 segments a port, 28,919 beats), 18 of 18 bad traces
-       as expected, and a copy that drops one context beat fails; not yet
-       run on the grade's RTL. At a reset the prefix rule accepts any
-       surplus, which the comparison prints
+       as expected, and a copy that drops one context beat fails. On the
+       grade's RTL (grade-verify-1, commit ``075a7dc``) every run is equal
+       by segment, 28,915 beats against 28,919. In ``test=core_reset``
+       segment 1 ends with two node beats and two context beats fewer than
+       on ``e925495``, which the prefix rule accepts. At a reset the rule
+       accepts any surplus, which the comparison prints
    * - S4
      - ``ogp_hash`` serves the node side and the builder. A stage added to
        the hasher or the builder's write path moves the builder's first
@@ -803,8 +806,10 @@ cases below.
        plan. H2 takes the builder's two cycles back in its front end and
        leaves the read-modify-write pipes as they are; a pipe stage would
        come only after the builder pipe's model is extended and run.
-     - ``test=tiles`` on the grade's RTL, and the specification's
-       derivation of the bound redone for it (not yet run)
+     - ``test=tiles`` on the grade's RTL (grade-bench-1): the one-bank
+       tile takes 1,037 cycles against 1,040, as in release 1.3. The
+       specification's derivation of the bound is redone for four hash
+       stages and the joined front-end stage
    * - S5
      - The core stays 493 rows of 4,934 sites, and the floorplan check
        holds the starting utilization to 62% plus or minus 1.5 points,
@@ -842,8 +847,10 @@ cases below.
        from the input register or buffer, and ``pt_ready`` follows the
        free input slots (a cycle model gave 2.996 cycles a point and no
        lost word).
-     - The cycle model before the RTL, ``test=points``, ``test=tiles``,
-       ``test=empty`` on the grade's RTL (not yet run)
+     - The cycle model before the RTL (2.996 cycles a point, no lost
+       word in 200 seeds). On the grade's RTL (grade-bench-1)
+       ``test=points`` gives 2.996 cycles a point, and ``test=tiles`` and
+       ``test=empty`` pass
    * - V2
      - P1 gave the input register and buffer no core reset. A beat offered
        across the fall of ``rst_n`` is loaded at the edges before
@@ -893,7 +900,9 @@ cases below.
      - minor
      - The plan states the loss, measures it first and budgets an
        allocation at the last hash stage or ten entries.
-     - ``test=workload`` on the grade's RTL with two seeds (not yet run)
+     - ``test=workload`` on the grade's RTL (grade-bench-1): 4.845 nodes
+       a cycle against 5.036 in release 1.3, 3.8% less, against 4.67.
+       Only the locked testbench's own seed was run
    * - V6
      - The gates' enable budgets took a setup far below the kit's gate
        cells (45 to 95 ps at SS), so they were 25 to 55 ps high.
@@ -905,14 +914,17 @@ cases below.
        joined stages remove two, and 80 flops for A1 where it needs 92.
      - minor
      - Rows corrected: about 295 um2 in all, 62.95% at the floorplan.
-     - ``make check-floorplan`` on the grade's synthesis (not yet run)
+     - ``make check-floorplan`` on the grade's synthesis (grade-layout-1
+       and CI run ci21): 63.0% at the floorplan, within 62% plus or minus
+       1.5 points
    * - V8
      - At three lanes a full beat needs three grant cycles and leaves at
        edge 11 with the four hash stages.
      - minor
      - The grade is built and judged at seven lanes only, where a full
        beat leaves at edge 10.
-     - ``test=latency`` on the grade's RTL (not yet run)
+     - ``test=latency`` on the grade's RTL (grade-bench-1): 10 cycles at
+       seven lanes. Three lanes were not run
    * - V9
      - R1 assumed 74 ps from the ``rst_n`` pin to the synchronizer, but
        with the outside delay counted from the tree's mean arrival about
@@ -927,7 +939,8 @@ cases below.
      - minor
      - The plan states that no stage can be added there, so a missed
        joined stage is reported as a miss of the builder's bound.
-     - The one-bank tile of ``test=tiles`` (not yet run)
+     - The one-bank tile of ``test=tiles`` (grade-bench-1): 1,037
+       cycles against 1,040
    * - V11
      - The set-ownership model reads the seed once, at hashing, so it does
        not cover H1's key selection by tile parity in later stages.

@@ -97,3 +97,9 @@ grade file at ``GRADE`` 1375, equalled release 1.3's recorded SHA-256.
 
 ci20, on ``9720b06`` with the sign-off configurations split by grade,
 passed in 1,033 s.
+
+ci21, on ``075a7dc`` (branch ``grade``: the grade's RTL, release 1.4 as the
+default build at ``GRADE`` 1600, and ``make bank-state`` in the testbench
+lane), passed in 1,250 s beside a layout run and a sign-off run of other
+clones. Its layout lane placed at +49.3 ps and routed at +13.4 ps setup at
+SS and +4.3 ps hold at FF, the figures of grade-layout-1.

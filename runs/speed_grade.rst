@@ -917,8 +917,371 @@ grade-place-1 placed release 1.3's RTL at 625 ps with the grade's flow
 hash stages, ``pt_valid`` into motion compensation and motion compensation's
 second stage, which H1, H2, P1 and M1 address.
 
-Not yet run on the grade's RTL: the four-state and power-up runs, the beat
-comparison, mutants, coverage, equivalence and any layout.
+grade-verify-1 ran the remaining RTL checks on commit ``075a7dc`` (the
+same RTL), one target after the other in a clean clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make four-state``
+     - passed
+   * - ``make four-state-bench``
+     - 12 of 12 runs pass
+   * - ``make power-up``
+     - 32 of 32 runs pass
+   * - ``make bank-state``
+     - 12 of 12 runs pass, both bad copies fail
+   * - ``make compare-beats``
+     - every run equal by reset segment against ``e925495``, 27 segments
+       a port, 28,915 beats against 28,919, and the bad traces fail
+   * - ``make mutants``
+     - 30 of 30 caught (one more proved equivalent), control draw 19 of 20
+       (one set aside)
+   * - ``make coverage``
+     - lines 99.80% (1,010 of 1,012), branches 99.36% (466 of 469)
+
+In ``test=core_reset`` the first segment ends with two node beats and two
+context beats fewer than on release 1.3, because the deeper pipe holds the
+beats that release 1.3 had already passed on when the reset comes. The
+control mutant that survives (``input_moves`` stuck at 1 as the load
+condition of ``buffer_first`` in motion compensation) and the one set
+aside are listed in the verification notes with the case that catches the
+survivor.
+
+Release 1.4 laid out (grade-layout-1)
+=====================================
+
+grade-layout-1 is ``make check-flow check-clock check-gates`` on a clean
+clone of ``075a7dc`` at ``GRADE`` 1600, with eight threads. It is the plan
+as written (H1, A1, H2, P1, A2, R1 and T1), without M1. Every stage met
+its margin, so it is the only attempt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Stage margin (ps)
+   * - synthesis estimate
+     - -20
+     -
+     -
+   * - placement, before repair
+     - -42.9
+     -
+     -
+   * - placement
+     - +49.3 (+41.3 on global routes)
+     -
+     - 40
+   * - clock tree, as built
+     - -167.1
+     - -21.0
+     -
+   * - clock tree, repaired
+     - +1.1
+     - +5.1
+     - 15
+   * - global route
+     - +13.2
+     - +5.3
+     - 5
+   * - routed (OpenRCX)
+     - +13.4 (+12.7)
+     - +4.3
+     - 0
+   * - final, after recovery
+     - +13.4 (+12.7)
+     - +4.3
+     - 0
+
+Synthesis gave 60,924 cells, 13,249 of them registers, and the floorplan
+63.0% of the released core, within 62% plus or minus 1.5 points. Placement
+put the core reset's first stage 2.3 um from the ``rst_n`` pin. The tree
+stage ends at +1.1 ps, 13.9 ps under its 15 ps margin (release-1.3-3's
+ended at -16.8 ps), and global route recovers it. Global route left no
+overflow on the full track capacity, and the router no violation. The ECO
+stage found nothing to mend. The recovery stage raised 13,125 cells
+(9,987 LVT or SLVT to RVT, 3,138 SLVT to LVT) without moving the worst
+slack. SLVT is 17.5% of the logic cells at placement and 7.0% in the final
+layout (5,148 of 73,207), against 35%.
+
+The clock tables of the final layout, ``make check-clock`` and ``make
+check-gates``::
+
+    clock: ff: 658 lane flops, insertion delay 164.3 ps (157.2 to 171.5)
+    clock: macros within 9.4 ps of the lane flops, at most 15: met
+    gates: 43 gates, worst offset 7.9 ps, 0 groups over a bound
+
+No offset of the macros' clock was planned or built, so the macros sit on
+the lane flops' arrival, as in release 1.3.
+
+.. image:: images/grade_layout_1.png
+   :width: 640
+   :alt: Final layout of grade-layout-1
+
+The layout keeps release 1.3's floorplan: the sixteen store macros in
+eight columns along the south edge, the staging macros at the west, and
+the logic above the macro row under the north pins.
+
+Slack by class
+--------------
+
+``make grade-paths`` on grade-layout-1 (final DEF with its OpenRCX
+extraction, the script's four sessions). The first columns are release
+1.3's at 625 ps from the routed table above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.3 at 625 ps, setup (ps)
+     - Failing
+     - Release 1.4, setup (ps)
+     - Failing
+     - Release 1.4, hold at FF (ps)
+     - Cause of release 1.4's worst path
+   * - every endpoint
+     - -92.4
+     - 6,328
+     - +10.3
+     - 0
+     - +4.3
+     - 
+   * - ``address``, window to ``addr_in`` (est.)
+     - -80.6
+     - 128
+     - +20.3
+     - 0
+     - +43.9
+     - wire, cells, depth
+   * - ``enable``, window to ``ce_in`` (est.)
+     - -69.6
+     - 11
+     - +31.4
+     - 0
+     - +58.9
+     - wire, depth
+   * - ``read_lane``, macro to lane (est.)
+     - +43.4
+     - 0
+     - +29.7
+     - 0
+     - +181.1
+     - clock, wire, cells
+   * - ``lane_in``, any start to lane
+     - -77.3
+     - 402
+     - +26.0
+     - 0
+     - +8.0
+     - clock, wire, cells
+   * - ``builder_write`` (est.)
+     - -78.8
+     - 6
+     - +25.7
+     - 0
+     - +19.6
+     - cells, depth
+   * - ``builder_read``, to the read-modify register
+     - -44.9
+     - 100
+     - +20.5
+     - 0
+     - +13.8
+     - clock, wire, cells
+   * - ``clear_write`` (est.)
+     - -80.0
+     - 172
+     - +81.9
+     - 0
+     - +25.2
+     - clock, wire, cells
+   * - ``node_hash``, hash rounds of the node side
+     - -89.7
+     - 443
+     - +20.8
+     - 0
+     - +8.3
+     - depth
+   * - ``builder_hash``, hash rounds of the builder
+     - -89.7
+     - 184
+     - +17.9
+     - 0
+     - +9.2
+     - clock, depth
+   * - ``window``, window to window
+     - -89.7
+     - 1,424
+     - +20.1
+     - 0
+     - +4.3
+     - clock, cells, depth
+   * - ``node_register``, node input and skid registers
+     - -80.9
+     - 533
+     - +16.8
+     - 0
+     - +9.2
+     - port, clock, cells, depth
+   * - ``reorder``
+     - -81.9
+     - 735
+     - +20.3
+     - 0
+     - +10.8
+     - clock, depth
+   * - ``context``, context former
+     - -81.0
+     - 575
+     - +17.4
+     - 0
+     - +9.5
+     - port, clock, wire, depth
+   * - ``builder_queue``, bank queues
+     - -81.6
+     - 1,656
+     - +20.4
+     - 0
+     - +11.0
+     - clock, wire, cells, depth
+   * - ``builder``, builder to builder
+     - -90.4
+     - 2,362
+     - +17.9
+     - 0
+     - +8.0
+     - clock, depth
+   * - ``motion``, motion compensation
+     - -92.4
+     - 265
+     - +10.3
+     - 0
+     - +6.2
+     - port, clock, cells
+   * - ``tile_control``
+     - -80.7
+     - 60
+     - +21.4
+     - 0
+     - +8.5
+     - clock, wire, cells, depth
+   * - ``stage``, staging side
+     - -64.5
+     - 54
+     - +21.1
+     - 0
+     - +8.3
+     - cells
+   * - ``node_in`` ports
+     - -77.4
+     - 257
+     - +16.8
+     - 0
+     - +17.8
+     - port, clock, cells, depth
+   * - ``node_ready``
+     - +33.1
+     - 0
+     - +115.6
+     - 0
+     - +65.8
+     - port, cells
+   * - ``context_out`` ports
+     - -28.9
+     - 5
+     - +59.4
+     - 0
+     - +60.1
+     - port, cells
+   * - ``ctx_ready``
+     - -80.1
+     - 516
+     - +17.4
+     - 0
+     - +24.0
+     - port, clock, wire, depth
+   * - ``point_in`` ports
+     - -73.2
+     - 67
+     - +10.3
+     - 0
+     - +17.4
+     - port, clock, cells
+   * - ``pt_ready``
+     - +26.6
+     - 0
+     - +75.1
+     - 0
+     - +65.9
+     - port, cells
+   * - ``scan_in`` ports, functional mode
+     - -12.3
+     - 1
+     - +53.3
+     - 0
+     - +12.6
+     - port, cells
+   * - ``scan_out`` ports, functional mode
+     - -14.7
+     - 3
+     - +74.8
+     - 0
+     - +63.1
+     - port, cells
+   * - ``clock_gating``, gate enables
+     - -81.1
+     - 21
+     - +20.3
+     - 0
+     - +85.0
+     - clock, depth
+   * - ``reset_out``, ``rst_n`` to the three outputs
+     - +30.9
+     - 0
+     - +17.2
+     - 0
+     - -
+     - port, wire, cells, depth
+   * - ``reset_in``, ``rst_n`` to its synchronizer
+     - -80.5
+     - 1
+     - +23.1
+     - 0
+     - -
+     - port, cells
+   * - ``scan_enable``, ``scan_en`` free
+     - -80.4
+     - 11,827
+     - -1322.1
+     - 12,383
+     - +30.3
+     - port, wire, cells, depth
+   * - ``gate_test_enable``, ``scan_en`` free
+     - -80.4
+     - 40
+     - -373.3
+     - 37
+     - +57.9
+     - port, wire, cells
+
+Every class meets at SS and FF. The worst setup paths, at +10.3 ps, run
+from ``pt_valid`` and the point register into motion compensation. The
+``every endpoint`` figure of the script's own session is 3.1 ps under the
+flow's final report, which times the flow's extraction of the same layout.
+
+``scan_enable`` and ``gate_test_enable`` are timed in the script with
+``scan_en`` free and a 625 ps relation. The grade's flow bounds these
+paths by the 10 ns shift period (T1), so the tree that feeds 13,282 scan
+enables is built for 10 ns: its worst path is 1,451 ps through 17 cells,
+which meets at 1,947 ps, 8,053 ps inside the bound. Sign-off holds
+``scan_en`` at 0 in the functional mode and at 1 in the shift mode, so it
+times neither class. Their hold is met (+30.3 and +57.9 ps). The shift
+mode meets with +6,280.9 ps of setup and +9.0 ps of hold.
 
 What was run and what was not
 =============================
