@@ -880,8 +880,10 @@ cases below.
      - The plan states the 8 ps cap, and that a larger offset needs both
        checks' reference moved with a written reason, capped near 29 ps by
        the address pins' hold.
-     - ``make check-clock``, ``make check-gates``, ``make grade-paths`` on
-       a tree trial with an offset (not yet run)
+     - No offset was needed: grade-layout-1 met every class with the
+       macros on the lane flops' arrival (``make check-clock``: within
+       9.4 ps, ``make check-gates``: worst 7.9 ps). A tree trial with an
+       offset was not run
    * - V4
      - The first plan left ``scan_en`` to the shift mode's sign-off, but
        ``constraints/ogp_shift.sdc`` holds ``scan_en`` at 1 there, so no run
@@ -890,8 +892,11 @@ cases below.
      - The grade's flow times a second, shift-mode scene with ``scan_en``
        free at 10 ns, with setup, hold and hold repair, beside the
        functional scene that holds it at 0.
-     - ``make grade-paths`` in a shift session on the grade's layout (not
-       yet run)
+     - ``make grade-paths`` on grade-layout-1: ``scan_en`` free meets at
+       1,947 ps against the 10 ns bound, with +30.3 ps of hold, and the
+       shift session meets with +6,280.9 ps of setup and +9.0 ps of hold.
+       ``make scan-shift`` shifts through every chain of the final netlist
+       in CI
    * - V5
      - The plan said the sustained rate does not change. The reorder
        entries, taken when a beat enters the hashers, are held two cycles
@@ -908,7 +913,8 @@ cases below.
        cells (45 to 95 ps at SS), so they were 25 to 55 ps high.
      - minor
      - Budgets corrected to 448 to 478 ps and 337 to 375 ps.
-     - The ``clock_gating`` class of ``make grade-paths``
+     - The ``clock_gating`` class of ``make grade-paths`` on
+       grade-layout-1: +20.3 ps at SS
    * - V7
      - The area table counted one front-end row fewer for H2 where the
        joined stages remove two, and 80 flops for A1 where it needs 92.
@@ -932,7 +938,8 @@ cases below.
      - minor
      - The plan gives 43 ps and a thin margin that follows the tree's mean
        arrival.
-     - The ``reset_in`` class of ``make grade-paths``
+     - The ``reset_in`` class of ``make grade-paths`` on grade-layout-1:
+       +23.1 ps at SS, the first stage 2.3 um from the pin
    * - V10
      - H2's fallback of a builder pipe stage would make the bound ``4P +
        17``, which the plan did not reconcile with ``4P + 16``.
