@@ -534,6 +534,15 @@ again while such a transfer waits.
      - +1,761.7 ps of slack, which puts it high at the master 1,238.3 ps
        after the fall
 
+At the 1.6 GHz grade (release 1.4) the same two periods give
+2 x 625 - 290 = 960 ps from the fall at the pin, with the receiver's budget
+counted, and the same edges: the second after the fall if ``rst_n`` falls
+no later than 290 ps after an edge, the third otherwise. The path itself
+may then take 670 ps to ``node_ready`` and ``ctx_valid`` and 600 ps to
+``pt_ready``. Release 1.4 meets it with +17.2 ps at SS (``reset_out`` class
+of ``make grade-paths``, run grade-layout-1). ``hreadyout`` keeps its
+3,000 ps, because ``hclk`` does not change with the grade.
+
 The figures of release 1.2 come from ``make release-timing`` in run
 signoff-11 on commit ``3c81358``, which records the worst of the three stream
 paths with its arrival and the ``hreadyout`` path by its slack alone. At
