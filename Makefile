@@ -150,6 +150,8 @@ check-grade-constraints: $(VIEW_DIR)/$(TOP).spef
 POWER_RUN ?= build/signoff/ogp
 POWER_DIR ?= $(FIGURE_DIR)/power/$(notdir $(abspath $(POWER_RUN)))
 POWER_SS_SPEF ?= $(POWER_RUN)/parasitics/SS.spef
+# The macro powers that the run adds to power_mw are the grade's limits
+POWER_LIMITS ?= $(if $(filter 1600,$(GRADE)),signoff/ogp_1600.limits.toml,signoff/ogp.limits.toml)
 TECH_DIR ?= build/tech
 POWER_ENV = POWER_RUN=$(POWER_RUN) POWER_UNITS=$(POWER_DIR)/units.tsv POWER_OUT=$(POWER_DIR) \
 	TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(LAYOUT_DIR)
@@ -159,9 +161,10 @@ power: power-split power-clock-pins power-leakage
 power-split:
 	@mkdir -p $(POWER_DIR)
 	$(PYTHON) flow/power_split.py --signoff $(POWER_RUN) --netlist $(LAYOUT_DIR)/final.v --tech $(TECH_DIR) \
-		--units $(POWER_DIR)/units.tsv --tables $(POWER_DIR)/split.tsv | tee $(POWER_DIR)/split.txt
+		--limits $(POWER_LIMITS) --units $(POWER_DIR)/units.tsv --tables $(POWER_DIR)/split.tsv \
+		| tee $(POWER_DIR)/split.txt
 	$(PYTHON) tests/power_bad/run.py --script split --signoff $(POWER_RUN) --layout $(LAYOUT_DIR) --tech $(TECH_DIR) \
-		--work $(POWER_DIR)/bad_split
+		--limits $(POWER_LIMITS) --work $(POWER_DIR)/bad_split
 
 power-clock-pins: power-split
 	@echo "power-clock-pins: log in $(POWER_DIR)/clock_pins.log"

@@ -14,6 +14,7 @@ parser.add_argument("--signoff", required=True)
 parser.add_argument("--layout", required=True)
 parser.add_argument("--tech", required=True)
 parser.add_argument("--units")
+parser.add_argument("--limits", default="signoff/ogp.limits.toml")
 parser.add_argument("--work", required=True)
 args = parser.parse_args()
 results = []
@@ -79,7 +80,7 @@ if args.script == "split":
     for name, changes, pattern in cases:
         run = make_run(name, changes)
         command = [sys.executable, "flow/power_split.py", "--signoff", run, "--netlist",
-                   os.path.join(args.layout, "final.v"), "--tech", args.tech]
+                   os.path.join(args.layout, "final.v"), "--tech", args.tech, "--limits", args.limits]
         expect(name, command, {}, pattern)
 else:
     script = f"flow/power_{args.script}.tcl"
