@@ -99,7 +99,8 @@ check-flow: final-report
 
 # Hand-off views as an integrator reads them, each check also shown failing
 # on bad views. The constraints are held to the sign-off run of the same layout.
-SIGNOFF_REPORT ?= build/signoff/ogp/report.json
+SIGNOFF_RUN := build/signoff/$(basename $(notdir $(CONFIG)))
+SIGNOFF_REPORT ?= $(SIGNOFF_RUN)/report.json
 
 check-views: views
 	python3 flow/check_abstract.py --lef build/views/ogp.lef --def build/layout/final.def
@@ -147,7 +148,7 @@ check-grade-constraints: $(VIEW_DIR)/$(TOP).spef
 # Power of a sign-off run by unit and kind, the flops' clock pins and leakage
 # at SS, each also shown failing on bad input. The scripts read the run's
 # power table, activity and parasitics, and the layout that it signed off.
-POWER_RUN ?= build/signoff/ogp
+POWER_RUN ?= $(SIGNOFF_RUN)
 POWER_DIR ?= $(FIGURE_DIR)/power/$(notdir $(abspath $(POWER_RUN)))
 POWER_SS_SPEF ?= $(POWER_RUN)/parasitics/SS.spef
 # The macro powers that the run adds to power_mw are the grade's limits
