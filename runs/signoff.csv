@@ -23,6 +23,29 @@ ogp,setup_slack_ns,0.009597
 ogp,synth_cells,58586
 ogp,timed_endpoints,54546
 ogp,wire_length_um,576268
+ogp_1600,bench_cycles,4059
+ogp_1600,bench_lanes,7
+ogp_1600,bench_latency_cycles,10
+ogp_1600,bench_nodes_per_cycle,4.845
+ogp_1600,bench_pt_crowded_cycles_per_point,2.999
+ogp_1600,bench_pt_cycles_per_point,2.996
+ogp_1600,bench_pt_one_bank_cycles_per_point,4.051
+ogp_1600,bench_pt_pipe_cycles_per_point,2.997
+ogp_1600,bench_pt_short_tiles_cycles_per_point,2.996
+ogp_1600,cell_area_um2,11233
+ogp_1600,core_area_um2,35465.3
+ogp_1600,die_area_um2,37210
+ogp_1600,excepted_endpoints,3512
+ogp_1600,exceptions,22
+ogp_1600,hold_slack_ns,0.004318
+ogp_1600,lookup_rate_margin,0.178333
+ogp_1600,max_delays_ns,37.875
+ogp_1600,period_ns,0.625
+ogp_1600,power_mw,180.377
+ogp_1600,setup_slack_ns,0.010261
+ogp_1600,synth_cells,60906
+ogp_1600,timed_endpoints,56738
+ogp_1600,wire_length_um,610916
 release-1.1,bench_cycles,3900
 release-1.1,bench_lanes,7
 release-1.1,bench_latency_cycles,8
