@@ -4,33 +4,12 @@
 # Run as: tests/point_reset/run.sh [RTL_FOLDER [RUN...]]
 set -u
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-rtl=${1:-$root/rtl}
-shift $(( $# > 0 ? 1 : 0 ))
-build=${POINT_RESET_BUILD:-$root/build/point_reset}
-probe=$root/tests/point_reset/ogp_point_reset_probe.sv
-bad_run=${POINT_RESET_BAD_RUN:-+test=core_reset}
-
-if [ ! -f "$rtl/ogp.v" ]; then
-    echo "point_reset: FAIL, no RTL in $rtl"
-    exit 1
-fi
-rtl=$(cd "$rtl" && pwd)
-rm -rf "$build"
-mkdir -p "$build"
+check=point_reset
 
 # Take the runs of design.json unless named, and add the core reset run with
 # the point source offering a beat at every edge with rst_n low
-if [ $# -gt 0 ]; then
-    runs=("$@")
-else
-    mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$root/design.json")
-    runs+=("+test=core_reset +offer_in_reset")
-fi
-if [ ${#runs[@]} -eq 0 ]; then
-    echo "point_reset: FAIL, no runs listed"
-    exit 1
-fi
+added_runs=("+test=core_reset +offer_in_reset")
+source "$(dirname "$0")/../probe_runs.sh" "$@"
 
 # Directed cases stall the take from each fall of rst_n until core_reset
 # takes effect, so that a beat is held in the buffer, or in the input
@@ -44,41 +23,15 @@ declare -A case_runs=(
 echo "point_reset: checks that the point input register and buffer are empty at the first clk edge after each core reset takes effect and after it ends (slots),"
 echo "point_reset: and that every point taken and every staging word leaving motion compensation after a core reset comes from a beat accepted since it, in order (stream)"
 
-# Copy a project tree around an RTL folder, because the probe script reads
-# the RTL that design.json names beside it
-make_tree() {
-    local tree=$1
-    mkdir -p "$tree/tests"
-    cp -r "$rtl" "$tree/rtl"
-    cp -r "$root/tb" "$root/tools" "$root/design.json" "$tree"
-    cp -r "$root/tests/cases" "$tree/tests"
-}
-
-# Name a run's log as the probe script does
-log_name() {
-    local name
-    name=$(echo "$1" | sed 's/^+//; s/ +/,/g')
-    echo "${name//[^A-Za-z0-9_=,.-]/_}"
+# Report a run's counts, which it must print
+report_pass() {
+    local counts
+    counts=$(grep -m 1 '^point_reset_probe: [0-9]' "$2") || return 1
+    echo "point_reset: $1 PASS, ${counts#point_reset_probe: }"
 }
 
 # Probe each run
-make_tree "$build/design"
-failed=0
-for run in "${runs[@]}"; do
-    name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
-    file=$(log_name "$run")
-    out=$build/$file.out
-    echo "point_reset: probing $name"
-    if bash "$build/design/tools/probe_bench.sh" "$probe" ogp_point_reset_probe "$build/runs" "$run" > "$out" 2>&1 \
-            && counts=$(grep -m 1 '^point_reset_probe: [0-9]' "$build/runs/$file.log"); then
-        echo "point_reset: $name PASS, ${counts#point_reset_probe: }"
-    else
-        echo "point_reset: $name FAIL, log in $out"
-        grep -m 1 "probe_bench: FAIL" "$out"
-        grep -m 3 "point_reset_probe: " "$build/runs/$file.log"
-        failed=$((failed + 1))
-    fi
-done
+probe_runs "point_reset_probe: "
 
 # Run each directed case
 case_failed=0
@@ -87,15 +40,13 @@ for kind in "${cases[@]}"; do
     file=$(log_name "$run")
     out=$build/$file.out
     echo "point_reset: directed case $kind, $run"
-    if bash "$build/design/tools/probe_bench.sh" "$probe" ogp_point_reset_probe "$build/runs" "$run" > "$out" 2>&1 \
+    if probe_bench "$build/design" "$build/runs" "$run" > "$out" 2>&1 \
             && held=$(grep -m 1 "^point_reset_probe: case $kind stalled" "$build/runs/$file.log"); then
         grep "^point_reset_probe: core reset" "$build/runs/$file.log" | sed 's/^point_reset_probe: /point_reset:   /'
         echo "point_reset: case $kind PASS, ${held#point_reset_probe: case $kind }"
         echo "point_reset: case $kind, $(grep -m 1 '^point_reset_probe: [0-9]' "$build/runs/$file.log" | sed 's/^point_reset_probe: //')"
     else
-        echo "point_reset: case $kind FAIL, log in $out"
-        grep -m 1 "probe_bench: FAIL" "$out"
-        grep -m 3 "point_reset_probe: ERROR" "$build/runs/$file.log"
+        report_failure "case $kind" "$out" "$build/runs/$file.log" "point_reset_probe: ERROR"
         case_failed=$((case_failed + 1))
     fi
 done
@@ -104,8 +55,7 @@ done
 # +offer_in_reset no second beat arrives for the input register.
 echo "point_reset: directed case register without +offer_in_reset, which must fail for want of a held beat"
 unreached=$build/unreached
-bash "$build/design/tools/probe_bench.sh" "$probe" ogp_point_reset_probe "$unreached" "+test=core_reset +point_stall=register" \
-    > "$unreached.out" 2>&1
+probe_bench "$build/design" "$unreached" "+test=core_reset +point_stall=register" > "$unreached.out" 2>&1
 if grep -q "point_reset_probe: ERROR case register held no beat" "$unreached/"*.log; then
     echo "point_reset: case register without +offer_in_reset fails as expected, $(grep -h -m 1 '^point_reset_probe: case register stalled' "$unreached/"*.log | sed 's/^point_reset_probe: case register //')"
 else
@@ -116,21 +66,16 @@ fi
 # Show the probe failing on bad copies of the RTL. From unknown registers the
 # slot check must fail at the power-up reset. From zero the copies are run
 # on every run again, to see whether a reset in the runs leaves a beat behind.
+bad_run=${POINT_RESET_BAD_RUN:-+test=core_reset}
 bad_failed=0
 bad_copy() {
     local label=$1 expression=$2
     local tree=$build/bad_$label
-    make_tree "$tree"
-    sed -i "$expression" "$tree/rtl/ogp_mc.v"
-    if cmp -s "$rtl/ogp_mc.v" "$tree/rtl/ogp_mc.v"; then
-        echo "point_reset: bad copy $label FAIL, the edit of ogp_mc.v changed nothing"
-        bad_failed=$((bad_failed + 1))
-        return
-    fi
+    edit_copy "$label" ogp_mc.v sed -i "$expression" || { bad_failed=$((bad_failed + 1)); return; }
 
     # Require the slot check to fail from unknown registers
     echo "point_reset: probing bad copy $label on $bad_run from unknown registers"
-    bash "$tree/tools/probe_bench.sh" "$probe" ogp_point_reset_probe "$tree/unknown" "$bad_run" > "$tree/unknown.out" 2>&1
+    probe_bench "$tree" "$tree/unknown" "$bad_run" > "$tree/unknown.out" 2>&1
     if grep -q "point_reset_probe: ERROR slots" "$tree/unknown/"*.log; then
         echo "point_reset: bad copy $label fails as expected, $(grep -h -m 1 'point_reset_probe: ERROR slots' "$tree/unknown/"*.log | sed 's/.*point_reset_probe: ERROR //')"
     else
@@ -142,14 +87,14 @@ bad_copy() {
     local slot_runs=() stream_runs=() bench_runs=()
     for run in "${runs[@]}"; do
         local name file log
-        name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+        name=$(run_name "$run")
         file=$(log_name "$run")
         log=$tree/zero/$file.log
-        PROBE_BENCH_START=zero bash "$tree/tools/probe_bench.sh" "$probe" ogp_point_reset_probe "$tree/zero" "$run" \
+        PROBE_BENCH_START=zero probe_bench "$tree" "$tree/zero" "$run" \
             > "$tree/zero_$file.out" 2>&1
         grep -q "point_reset_probe: ERROR slots" "$log" && slot_runs+=("$name")
         grep -q "point_reset_probe: ERROR stream" "$log" && stream_runs+=("$name")
-        grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log" || bench_runs+=("$name")
+        bench_passed "$log" || bench_runs+=("$name")
     done
     echo "point_reset: bad copy $label from zero, slot check fails ${#slot_runs[@]} of ${#runs[@]} runs${slot_runs[*]:+ (${slot_runs[*]})}," \
         "stream check fails ${#stream_runs[@]}${stream_runs[*]:+ (${stream_runs[*]})}, testbench fails ${#bench_runs[@]}${bench_runs[*]:+ (${bench_runs[*]})}"
@@ -168,11 +113,11 @@ bad_copy() {
         file=$(log_name "$run")
         log=$tree/cases/$file.log
         echo "point_reset: probing bad copy $label on directed case $kind from zero registers"
-        PROBE_BENCH_START=zero bash "$tree/tools/probe_bench.sh" "$probe" ogp_point_reset_probe "$tree/cases" "$run" \
+        PROBE_BENCH_START=zero probe_bench "$tree" "$tree/cases" "$run" \
             > "$tree/case_$kind.out" 2>&1
         grep "^point_reset_probe: core reset" "$log" | sed 's/^point_reset_probe: /point_reset:   /'
         bench=fails
-        grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log" && bench=passes
+        bench_passed "$log" && bench=passes
         misses=$(grep -E "point_reset_probe: ERROR (slots|stream) .*core reset ([2-9]|[1-9][0-9])" "$log" | sed 's/.*point_reset_probe: ERROR //')
         if [ -n "$misses" ]; then
             echo "point_reset: bad copy $label, case $kind fails after a reset in mid-traffic with $(echo "$misses" | grep -c '^slots') slot" \
