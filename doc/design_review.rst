@@ -819,7 +819,9 @@ cases below.
      - The plan carries an area budget by change (about 360 um2 against
        497 um2 from grade-trial-1's 62.1%), and a grade that does not fit
        is reported, not given a larger outline.
-     - The floorplan check in CI, the frozen check against release 1.3
+     - The floorplan check in CI (ci21, ci22: 63.0% at the floorplan), the
+       frozen check against release 1.3 (signoff-14: 0 changes to ports,
+       pins, pin order and outline)
    * - S6
      - ``make check-release-1.2-patch`` compares release 1.2's patch with
        the working tree's diff against ``3c81358``, so the grade's first
@@ -833,7 +835,9 @@ cases below.
        change of the grade, release 1.2's patch is written again from the
        tree, as for the constraint files of the grade.
      - ``make older-releases`` rebuilding releases 1.0 to 1.3 to their
-       SHA-256 (the restructured chain is not yet written)
+       SHA-256 on the grade's commit (relchain-7, ``d825fc4``), and
+       ``make check-release-1.3-patch`` and ``make check-release-1.2-patch``
+       against their own pairs of commits
    * - V1
      - P1 as first written kept ``ready_n`` after the registered beat. The
        output queue counts a beat from its accept until its word is popped,

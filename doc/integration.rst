@@ -22,7 +22,9 @@ Clocks
      - Scan shift
      - Drives
    * - ``clk``
-     - 1.375 GHz (727 ps), twice the LPDDR5-5500 command clock
+     - 1.6 GHz (625 ps) in release 1.4, twice the LPDDR5-6400 command
+       clock, or 1.375 GHz (727 ps) in release 1.3, twice the LPDDR5-5500
+       command clock
      - 100 MHz
      - the core and the three streams
    * - ``hclk``
@@ -267,7 +269,11 @@ port has in that mode.
      - 893
      - inverted
 
-The lengths are those of signoff-6, 12,691 flops in all. No chain crosses a
+The lengths are those of signoff-6, 12,691 flops in all. Release 1.4 has
+more flops, so its chains differ: chains 0 to 13 have 823 flops each and
+give ``scan_in`` inverted, chain 14 has 824 and gives it as shifted in, and
+chain 15 keeps 893 on ``hclk``, 13,239 flops in all (``make scan-shift`` in
+signoff-14). No chain crosses a
 clock domain. ``scan_en`` is a static control: sign-off and the hand-off
 views hold it at 0 in the functional mode and at 1 in shift, so no view
 times a change of it. The layout closes it as an input with 290 ps outside
@@ -493,19 +499,56 @@ What you will see change:
   (section Spare cells): the same 118 groups by the same plan, untouched by
   every later stage, the recovery stage included.
 
-1.6 GHz grade
-=============
+Release 1.4 notice: the 1.6 GHz grade
+=====================================
 
-A 1.6 GHz grade of the block (625 ps, for the LPDDR5-6400 memory option)
-is planned as release 1.4, with release 1.3's function, ports, pins and
-outline and the same outside delays at every port. It is not available
-yet: release 1.3's layout misses 625 ps by 92.4 ps, and its RTL laid out
-again for 625 ps misses by 92.5 ps, in the hash rounds, motion
-compensation's products, the bank address and the point stream's input.
-The plan adds hash stages, so the grade's node-to-context latency will be
-10 cycles for a full beat (release 1.3: 8) and its sustained rate about 5%
-lower, both within the specification's bounds. Use release 1.3 for the
-1.375 GHz grade.
+Release 1.4 is the block at 1.6 GHz (625 ps), for the LPDDR5-6400 memory
+option, with release 1.3's function, ports, pins, pin order and outline
+and the same outside delays at every port. Release 1.3 stays the
+1.375 GHz grade. Use release 1.4 where ``clk`` runs above 1.375 GHz, and
+release 1.3 otherwise, because release 1.3 has the shorter latency and the
+lower power. ``make`` builds release 1.4, and ``make release-1.3`` builds
+release 1.3 from its copy in ``build/release-1.3``, byte for byte.
+Release 1.4's layout is that of signoff-14 (commit ``d825fc4``, its record
+``81b1e26``), which passes the sign-off command with the grade's limits.
+The views in ``build/views`` are built from it and pass ``make
+check-views`` (abstract, both SDCs within 1.0 ps of sign-off and every
+Liberty view within 3.0 ps of flat timing, run on signoff-14's build).
+
+What you will see change against release 1.3:
+
+- Ports, pin shapes, pin order and outline are unchanged: the sign-off's
+  frozen check finds no change against release 1.3's final DEF. The
+  netlists, SPEF, GDS and timing views are those of a new layout.
+- A node beat takes 10 cycles from ``node_valid`` to its last context beat
+  at seven lanes (release 1.3: 8), because the hash has four stages of one
+  round each. The sustained rate on the workload is 4.845 nodes a cycle
+  (5.036), against the specification's 4.67. The point stream still takes
+  one point in three cycles, and the builder's one-bank tile still takes
+  1,037 cycles for 256 points.
+- ``pt_ready`` now comes from a register, and the block can take point
+  beats in two consecutive cycles into its input register and a one-beat
+  buffer. The stream protocol is unchanged, and a source that follows it
+  needs no change.
+- Inside the block the node and context buses have 310 ps and the point
+  stream 240 ps of the period, with the outside delays of 290 ps and
+  360 ps as before. The Liberty views give the arcs at 625 ps. Read them
+  again, and time your side against them.
+- The stream outputs are low at your receivers within 960 ps of a fall of
+  ``rst_n`` at its pin (2 x 625 - 290), at the same edges as before.
+- The power figures are at 1.6 GHz on the testbench's serial workload
+  (signoff-14 over the run, grade-power-stream-1 in the window). At TT the standard cells draw 21.36 mW over the whole run
+  (release 1.3: 17.48 mW) and 30.89 mW in the node-stream window
+  (24.99 mW). Leakage is 2.450 mW at TT (2.433 mW). The static drop counts
+  the macros at 4.66 mW (256x64) and 2.33 mW (128x64) and reads 0.99% on
+  VDD and 0.89% on VSS (1.01% and 1.11%).
+- The mean clock arrival at the block's registers is 257.3 ps at SS,
+  198.4 ps at TT and 164.9 ps at FF on ``clk``, and 113.3, 83.8 and
+  67.0 ps on ``hclk`` (signoff-14). Add these to the port budgets as
+  section Port budgets describes.
+- ``scan_en`` still needs one shift period after each change before the
+  next clock edge. The layout bounds its tree by that period, and no
+  longer by one ``clk`` period.
 
 Known limits
 ============

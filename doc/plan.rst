@@ -1908,6 +1908,19 @@ allowed on those nets) caps it near 29 ps. If 625 ps is missed after
 three, the grade's timing stands in the pending list with its best worst
 slack and period, and release 1.3 stays the signed-off release.
 
+Outcome
+-------
+
+The first attempt met 625 ps, so no second or third was made and M1 was
+not built. Against the plan's stage targets, grade-layout-1 placed at
++49.3 ps (margin 40 ps), ended the tree stage at +1.1 ps (13.9 ps under
+its 15 ps margin, which release 1.3's tree stage also missed), reached +13.2 ps at global route and +13.4 ps
+routed, with +4.3 ps of hold at FF. SLVT was 17.5% at placement and 7.0%
+at the end, under the planned 25%. The floorplan started at 63.0%, inside
+the check's band. Every path class met, the closest being the point
+stream's input into motion compensation at +10.3 ps (run record Speed
+grade).
+
 What was run
 ============
 

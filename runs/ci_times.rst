@@ -103,3 +103,7 @@ default build at ``GRADE`` 1600, and ``make bank-state`` in the testbench
 lane), passed in 1,250 s beside a layout run and a sign-off run of other
 clones. Its layout lane placed at +49.3 ps and routed at +13.4 ps setup at
 SS and +4.3 ps hold at FF, the figures of grade-layout-1.
+
+ci22, on ``3d4c349`` (the grade with ``make point-reset`` and ``make
+point-first`` in the testbench lane), passed in 1,295 s beside release
+1.4's sign-off run and an older-release rebuild of other clones.

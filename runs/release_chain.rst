@@ -151,6 +151,25 @@ Release 1.3 built in ``build`` from the tree itself, whose constraints now
 source the grade file at ``GRADE`` 1375, gave the same four files in the CI
 runs of ``f9b05ed`` and ``25d39ec`` (ci-lanes-1, ci18).
 
+Release 1.4's chain (relchain-7)
+================================
+
+On the grade's commit ``d825fc4`` the tree holds release 1.4's RTL and
+constraints, and ``eco/release-1.3.patch`` takes them back to
+``e925495``. ``make older-releases`` on a clean clone of ``d825fc4`` with
+an empty build folder, beside release 1.4's sign-off run and a CI run of
+other clones, exited 0 in 53 minutes (3,179 s). Releases 1.0 to 1.3 were
+all equal to the record, the GDS with their write times zeroed::
+
+    release_checksums: PASS 1.2 layout/final.def: 5b2f0308f57f6882cfd402168e859826add52a2c39acac2ddcdd16b086a6023a
+    release_checksums: PASS 1.3 synth/ogp.v: b0d7b00c2efea46501064a75d35040330cba302c603a92be56d8305557bfd84d
+    release_checksums: PASS 1.3 layout/final.v: d14e0e50702b6a609f4f2270045207152f64639bf6cb920dc2edac23019c1523
+    release_checksums: PASS 1.3 layout/final.def: 3109806301b75bc0cd9c43026e487c88a27750d71ee281e104743d502e71ff3c
+    release_checksums: 0 failures
+
+signoff-14 built release 1.3 from the same copy in its own clone and held
+it to the same four SHA-256 before the frozen check read its DEF.
+
 Not run (relchain-1 to -3)
 ==========================
 

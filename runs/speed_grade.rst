@@ -1283,19 +1283,224 @@ which meets at 1,947 ps, 8,053 ps inside the bound. Sign-off holds
 times neither class. Their hold is met (+30.3 and +57.9 ps). The shift
 mode meets with +6,280.9 ps of setup and +9.0 ps of hold.
 
+Release 1.4 signed off (signoff-14)
+===================================
+
+signoff-14 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+``d825fc4`` with the locked files and an empty build folder. It rebuilt
+release 1.3 from its copy and held it to its SHA-256, then laid out
+release 1.4, whose final DEF and netlist equal grade-layout-1's byte for
+byte. The frozen check read release 1.3's final DEF from the same build::
+
+    PASS  frozen       4 of 4 items passed
+      ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
+
+The sign-off command passed every check it ran (107 minutes for the whole
+target, 33 of them in the sign-off run)::
+
+    PASS  frozen       4 of 4 items passed, 367 s
+    PASS  slack        36 of 36 items passed, 495 s
+    PASS  power        4 of 4 items passed, 792 s
+    PASS  mutants      2 of 2 items passed, 896 s
+    PASS  ir           2 of 2 items passed, 902 s
+    PASS  clocks       16 of 16 items passed, 1973 s
+    PASS  sdc          21 of 21 items passed, 1974 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS ogp_1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its setup slack is +10.3 ps at SS (``pt_data[1]`` into the point input
+register) and its hold slack +4.3 ps at FF, port skew 15.4 ps against
+31.25 ps, static drop 0.99%, and 23 figures went to ``signoff.csv``
+(commit ``81b1e26``). ``make figures`` met every figure but the
+correlation (61.1%), so the target ended with a non-zero exit, as
+release 1.3's did. The first ``make check-views`` after it stopped on a
+missing ``build/signoff/ogp/report.json``, because the target still named
+release 1.3's run folder; ``6bd792e`` names the configuration's folder,
+and the views check then passed on the same build (run record Sign-off).
+
+``make release-timing`` timed both releases in every mode and corner, each
+in a session of its own, release 1.3 with its own constraints at 727 ps
+and release 1.4 with the grade's at 625 ps. The stream reset column is the
+slack of ``rst_n`` to the three stream outputs against two periods:
+
+.. list-table:: Worst slack by mode and corner (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - 1.3 setup
+     - 1.3 hold
+     - 1.4 setup
+     - 1.4 hold
+     - 1.3 stream reset
+     - 1.4 stream reset
+   * - func, SS
+     - +9.6
+     - +19.2
+     - +10.3
+     - +19.0
+     - +234.9
+     - +17.2
+   * - func, TT
+     - +120.6
+     - +11.3
+     - +80.2
+     - +10.5
+     - +404.6
+     - +193.3
+   * - func, FF
+     - +164.5
+     - +5.9
+     - +113.2
+     - +4.3
+     - +498.9
+     - +294.5
+   * - shift, SS
+     - +6367.6
+     - +26.9
+     - +6280.9
+     - +25.7
+     - +13364.1
+     - +13348.7
+   * - shift, TT
+     - +6558.4
+     - +17.0
+     - +6502.7
+     - +16.1
+     - +13530.6
+     - +13527.8
+   * - shift, FF
+     - +6662.5
+     - +9.8
+     - +6625.8
+     - +9.0
+     - +13628.5
+     - +13629.1
+
+The shift mode's setup is that of the 100 MHz clocks in both releases.
+Release 1.4's stream reset slack at SS is the smallest of its port paths,
++17.2 ps with ``ctx_valid`` reached 942.8 ps after the pin, receiver's
+budget counted, against the 960 ps bound.
+
+The macro and gated-group clock tables of release 1.4 are committed beside
+this record (``release_1.4_clock.txt``, ``release_1.4_gates.txt``). Every
+macro lies within 9.4 ps of the lane flops at SS and FF (bound 15 ps,
+release 1.3: 7.7 ps), and every gated group within 7.9 ps of its
+reference (bound 31 ps at 625 ps, release 1.3: 13.8 ps against 36 ps).
+
+Power at 1.6 GHz
+================
+
+Power was taken on grade-layout-1's final layout by the sign-off power
+check at TT over the whole workload (grade-power-1, a sign-off run of
+``signoff/ogp_1600.toml`` on that build at ``075a7dc`` with every layout
+check but the frozen one, all 20 passed) and in
+the node-stream window (grade-power-stream-1, ``signoff run
+signoff/ogp_1600_stream.toml --only power`` of ``33e5611``, ``3072 nodes from edge 2813 to
+edge 3447``), then split by ``make power`` with the grade's macro powers
+and the SS parasitics of grade-power-1. The testbench runs ``clk`` at
+0.626 ns, because its 1 ps time step rounds the half period, as it ran
+release 1.3 at 0.728 ns. The power check states both periods and passes.
+Release 1.3's figures are power-13-2 and power-13-stream-2 (run record
+Power).
+
+.. list-table:: Sign-off figures at TT, mW
+   :header-rows: 1
+
+   * - Figure
+     - 1.3, run
+     - 1.4, run
+     - 1.3, stream
+     - 1.4, stream
+   * - ``power_mw``
+     - 154.42
+     - 180.38
+     - 162.01
+     - 190.00
+   * - ``macro_power_mw``
+     - 136.94
+     - 159.01
+     - 137.02
+     - 159.11
+   * - standard cells
+     - 17.48
+     - 21.36
+     - 24.99
+     - 30.89
+   * - ``leakage_power_mw``
+     - 2.433
+     - 2.450
+     - 2.432
+     - 2.447
+   * - leakage at SS, 0.63 V, 100 C (est.)
+     - 3,140.7 uW
+     - 3,245 uW
+     - 3,137.7 uW
+     - 3,235 uW
+   * - of it standard cells at SS
+     - 820.5 uW
+     - 925 uW
+     - 817.5 uW
+     - 915 uW
+
+By kind of cell (``make power``, mW):
+
+============  ========  ========  ===========  ===========
+Kind          1.3, run  1.4, run  1.3, stream  1.4, stream
+============  ========  ========  ===========  ===========
+flops             7.62      9.45        11.03        14.13
+clock gates       0.15      0.15         0.15         0.15
+clock tree        4.53      5.31         5.15         6.37
+logic             3.02      3.88         5.74         6.96
+repair            1.92      2.30         2.67         2.92
+hold              0.05      0.07         0.07         0.15
+spare             0.19      0.22         0.19         0.22
+============  ========  ========  ===========  ===========
+
+The clock alone raises every dynamic figure by 0.728 / 0.626, 16.3%, which
+would take release 1.3's 17.48 mW to about 20.3 mW over the run and its
+24.99 mW to about 29.1 mW in the window. The grade's measures add the rest,
+about 1.0 mW over the run and 1.8 mW in the window. By unit over the run,
+in mW, with release 1.3's figure times 1.163 in brackets: builder 9.00
+(8.79), motion compensation 2.80 (2.40), node input 2.52 (2.35), context
+1.53 (1.52), arbiter 0.98 (1.01), tile control 0.84 (0.79), reorder 0.75
+(0.77), lanes 0.73 (0.65). Motion compensation's point input register and
+buffer (P1) cost about 0.4 mW, the node input's two added hash stages and
+the fields carried beside them (H1) about 0.2 mW, and the builder's four
+hash stages less its joined front end (H2) about 0.2 mW. In the stream
+window the node input draws 10.00 mW, the lanes 4.03, the arbiter 5.73,
+the reorder buffer 3.69 and the context former 2.85, while the builder
+(0.69) and motion compensation (0.76) sleep behind their gates. The
+stream also takes 634 cycles against release 1.3's 610, because the rate
+is 3.8% lower. Leakage rises by 0.017 mW at TT and about 0.10 mW at SS,
+from the 548 added registers and the recovery stage's smaller share of
+raised cells (13,125 against 10,728, with 7.0% SLVT left against 6.7%).
+
+The flops' clock pins draw 7.33 of the flops' 9.46 mW over the run
+(77.6%; release 1.3: 6.07 of 7.62 mW). The stream window's clock-pin
+split is not recorded, because its session stops on its own 1% check
+(switching 1.357% under the run's), as release 1.3's did.
+
 What was run and what was not
 =============================
 
-Run: ``flow/grade_paths.tcl`` at both grades on the routed layout (in
-OpenROAD) and on the placed database (in the router, which estimates the
-placed wires with its own settings), four sessions each, and
-``tests/grade_paths_bad/run.tcl``, which shows the script stopping on an
-unknown grade, a missing SPEF and a DEF whose node hashers were renamed.
+For the baseline: ``flow/grade_paths.tcl`` at both grades on release 1.3's
+routed layout (in OpenROAD) and on its placed database (in the router,
+which estimates the placed wires with its own settings), four sessions
+each, and ``tests/grade_paths_bad/run.tcl``, which shows the script
+stopping on an unknown grade, a missing SPEF and a DEF whose node hashers
+were renamed. The baseline did not time the typical corner.
 
-Not run: the typical corner; a layout built for 625 ps, so no repair,
-recovery or clock tree has worked towards the new period; the sign-off
-command's slack check on either grade, of which only an early run with the
-1.6 GHz grade's locked limits was made, on the placed DEF, and passed its
-five checks. The AHB-Lite ports and ``hclk`` paths form no class, because
-neither changes with the grade; they stand in every endpoint and none
-fails.
+For release 1.4: the runs above (grade-bench-1, grade-verify-1,
+grade-layout-1, its ``make grade-paths``, grade-power-1 and
+grade-power-stream-1), CI runs ci21 and ci22, signoff-14, release-5 and
+relchain-7. ``make grade-paths`` does not time the typical corner either;
+sign-off and ``make release-timing`` do. The AHB-Lite ports and ``hclk``
+paths form no class, because neither changes with the grade; they stand
+in every endpoint and none fails.
+
+Not run: a second or third attempt, because the first met every stage;
+the plan's M1 (carry-save products in motion compensation), which the
+first attempt did not need (motion compensation's worst path +10.3 ps);
+a clock tree with a macro offset; ``test=workload`` with a second seed and
+``test=latency`` at three lanes. The correlation was measured on the
+grade's layout but not attempted again.
