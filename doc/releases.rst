@@ -4,14 +4,16 @@ Alpamayo-OGP releases
 
 Alpamayo-OGP is the inter-frame octree occupancy predictor of a lidar
 point-cloud encoder, hardened as one flat level, ``ogp``, in ASAP7 at
-1.375 GHz with 18 SRAM macros. It has had four releases. Release 1.0 set the
+1.375 GHz with 18 SRAM macros, and at 1.6 GHz since release 1.4. It has
+had five releases. Release 1.0 set the
 boundary that chip integration placed and routed to, and from release 1.1 on
 each release was held to the boundary of the release before by the
 sign-off's frozen check. Ports, pin shapes, pin order and outline are
 therefore still those of release 1.0, and only what lies inside them has
-changed. All four releases are rebuilt from this checkout, each in a
+changed. All five releases are rebuilt from this checkout, each in a
 separate folder under ``build/``, and plain ``make`` builds the newest,
-release 1.3.
+release 1.4. Release 1.4 is a speed grade of release 1.3, which stays the
+1.375 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +23,14 @@ release 1.3.
      - Change against the release before
      - Sign-off run
      - Release run
+   * - 1.4
+     - ``81b1e26``
+     - the 1.6 GHz grade: four hash stages, a registered bank decode, the
+       builder's front end joined, a point input register and buffer, the
+       set states beside each bank, laid out anew inside the boundary of
+       release 1.3
+     - signoff-14
+     - release-5
    * - 1.3
      - ``e925495``
      - 37 more clock gates and a recovery stage after routing, laid out anew
@@ -47,7 +57,7 @@ release 1.3.
 
 Each sign-off run and each release run gave SIGNOFF PASS. The capacitance
 correlation before routing, a target that a project script checks and the
-sign-off command does not judge, was missed at all four releases, so no
+sign-off command does not judge, was missed at all five releases, so no
 release is signed off for that target (section Open at all releases).
 The runs are recorded in ``runs/``, and each figure below names the run
 that made it.
@@ -62,11 +72,14 @@ Building each release
      - Folder
      - Command
      - Sources
+   * - 1.4
+     - ``build``
+     - ``make``
+     - ``rtl/`` and ``constraints/`` at ``GRADE`` 1600
    * - 1.3
-     - ``build``, or ``build/release-1.3``
-     - ``make``, or ``make release-1.3``
-     - ``rtl/`` and ``constraints/`` at ``GRADE`` 1375, or copies patched
-       by ``eco/release-1.3.patch``
+     - ``build/release-1.3``
+     - ``make release-1.3``
+     - copies patched by ``eco/release-1.3.patch``, at ``GRADE`` 1375
    * - 1.2
      - ``build/release-1.2``
      - ``make release-1.2``
@@ -82,7 +95,7 @@ Building each release
      - release 1.1's copies patched by ``eco/release-1.0.patch``, without
        spare cells
 
-``make`` (or ``make views``) builds the hand-off views of release 1.3 in
+``make`` (or ``make views``) builds the hand-off views of release 1.4 in
 ``build/views`` and all stages before them. The released versions are also
 built from copies. ``make release-1.3`` copies ``rtl/``, ``constraints/``,
 ``tb/`` and ``tests/cases/`` into ``build/release-1.3`` and applies
@@ -112,9 +125,14 @@ Each synthesis and layout stage gets the release that it builds in the
 ``RELEASE`` variable, in its environment and in its stamp, and
 ``flow/settings.tcl`` sets the Tcl variable ``release`` from it. A flow
 script that changes for a new release tests ``release``, so that the older
-releases keep their bytes. ``RELEASE`` takes 1.0, 1.1, 1.2 or 1.3, and
+releases keep their bytes. ``RELEASE`` takes 1.0, 1.1, 1.2, 1.3 or 1.4, and
 ``flow/settings.tcl`` stops on any other value. A stage run by hand without
-it builds release 1.3. The recovery stage runs for release 1.3 only.
+it builds release 1.4. The recovery stage runs for releases 1.3 and 1.4.
+The speed grade travels beside it in ``GRADE`` (1600 for release 1.4, 1375
+for every older release), which the constraints read as well. A step that
+only the 1.6 GHz grade takes tests ``grade``. A stage run by hand without
+``GRADE`` takes 1375, so set both variables when you run one for release
+1.4.
 
 An older release needs a netlist and folders of its own, so ``make
 RELEASE=1.2`` alone stops with::
@@ -298,6 +316,96 @@ The flow of ``6820cff`` differs from that of ``e925495`` only in the
 release 1.3 branch of the clock tree stage. In the checkout of relchain-1 to
 relchain-3, ``make signoff``, ``make ci``, the early sign-off run and ``make
 signoff-1.1 SIGNOFF_FLAGS=--record`` were not run.
+
+Release 1.4
+===========
+
+Release 1.4 is the 1.6 GHz grade of the block: the layout that signoff-14
+built from commit ``d825fc4`` inside the outline, core and pins of release
+1.3, the same layout that grade-layout-1 built from ``075a7dc``. Commit
+``81b1e26`` records its sign-off. It has release 1.3's function, ports and
+boundary. Its latency is 10 cycles for a full beat (release 1.3: 8) and
+its sustained rate 4.845 nodes a cycle (5.036), both within the
+specification. Release 1.3 stays the 1.375 GHz grade and is built from its
+copy. The integration notes (section Release 1.4 notice) say what you see
+change at the boundary and in the views.
+
+What changed
+------------
+
+The plan (section 1.6 GHz grade) gives each change with the path class
+that called for it, and the run record Speed grade gives the classes
+before and after.
+
+- The node hash has four stages of one round each, with the round keys
+  chosen by the tile parity that travels with the beat (H1). The bank
+  decode and the same-bank pairs are registered with the last hash stage
+  (A1).
+- The builder's four hashers are fed from the level generator, with the
+  origin subtraction, shift and interleave joined in one stage, so its
+  one-bank tile keeps 1,037 cycles for 256 points (H2).
+- Motion compensation has a point input register and a one-beat buffer,
+  with the admission rules at the point register's take and ``pt_ready``
+  from registers (P1). Both slots are cleared by the core reset.
+- Each bank holds its decoded set states in registers of its own (A2).
+- In the flow, at ``GRADE`` 1600 only, the core reset's first stage is
+  placed at the ``rst_n`` pin (R1), and ``scan_en``'s paths to ``clk`` are
+  bounded by the 10 ns shift period (T1). The recovery stage runs with the
+  floor of release 1.3.
+- Release 1.3 is built from ``eco/release-1.3.patch``, and release 1.2's
+  patch is the fixed diff from ``e925495`` to ``3c81358``.
+- New checks: ``make compare-beats`` (the stream beats against release
+  1.3's RTL by reset segment), ``make bank-state``, ``make point-reset``,
+  ``make point-first`` and ``make grade-paths``.
+
+Sign-off and release runs
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Time
+     - Outcome
+   * - signoff-14
+     - ``d825fc4``
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with the
+       locked files and an empty build folder
+     - 107 min
+     - SIGNOFF PASS with 29 checks, the frozen check finding 0 changes
+       to ports, pins, pin order and outline against release 1.3's final
+       DEF, rebuilt to its SHA-256 in the same build; all project figures
+       met but the correlation
+   * - release-5
+     - ``81b1e26``
+     - ``signoff run signoff/ogp_1600.toml --release`` on the build and
+       record of signoff-14, in the same clone
+     - 37 min
+     - SIGNOFF PASS with 30 checks, record 25 of 25, goals 6 of 6
+   * - relchain-7
+     - ``d825fc4``
+     - ``make older-releases`` on a clean clone
+     - 53 min
+     - releases 1.0, 1.1, 1.2 and 1.3 equal to their SHA-256
+
+Open at release 1.4
+-------------------
+
+- The capacitance correlation before routing, 61.1% against 90% (row
+  correlation of ``signoff/pending``), as at all releases. No new attempt
+  was made for the grade.
+- One control mutant survives the locked testbench in new logic (the
+  point buffer's tile-first load); ``make point-first`` catches it
+  outside the mutant check (verification notes, section Mutants on
+  release 1.4).
+- The testbench runs ``clk`` at 0.626 ns, because its 1 ps step rounds the
+  half period, so the grade's activity and power are 0.16% low.
+- The clock-pin split of the stream window is not recorded, as at release
+  1.3.
+- The open points of release 1.3 on the recovery stage and the workload's
+  power stand for release 1.4 too.
 
 Release 1.3
 ===========

@@ -652,3 +652,69 @@ and macros.
      -
      -
      - ``release_chain.rst``
+   * - grade-verify-1
+     - ``075a7dc``
+     - 7
+     - the grade's RTL: four-state, power-up, bank-state, beat comparison against release 1.3, mutants (30 of 30, control 19 of 20) and coverage (99.8% and 99.4%), all passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``speed_grade.rst``
+   * - grade-layout-1
+     - ``075a7dc``
+     - 7
+     - release 1.4 laid out at 625 ps (``make check-flow check-clock check-gates``), the plan without M1: every stage met its margin, first attempt
+     - +13.4
+     - 0.0
+     - +4.3
+     - 0
+     - router 0
+     - 63.0% at the floorplan, 11,233 um2
+     - ``speed_grade.rst``
+   * - grade-power-1, grade-power-stream-1
+     - ``075a7dc``, ``33e5611``
+     - 7
+     - sign-off power of grade-layout-1 over the workload and in the node-stream window, split by ``make power``: standard cells 21.36 and 30.89 mW at TT
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``speed_grade.rst``
+   * - signoff-14
+     - ``d825fc4``
+     - 7
+     - make signoff SIGNOFF_FLAGS=--record on a clean clone: release 1.3 rebuilt to its SHA-256, release 1.4 laid out equal to grade-layout-1, SIGNOFF PASS with 29 checks, frozen check 0 changes, 107 minutes
+     - +10.3 (sign-off)
+     - 0.0
+     - +4.3 (sign-off)
+     - 0
+     - router 0
+     - 11,233 um2
+     - ``signoff.rst``
+   * - release-5
+     - ``81b1e26``
+     - 7
+     - signoff run signoff/ogp_1600.toml --release on signoff-14's build and record: SIGNOFF PASS with 30 checks, record 25 of 25, 37 minutes
+     - +10.3 (sign-off)
+     - 0.0
+     - +4.3 (sign-off)
+     - 0
+     - router 0
+     - 11,233 um2
+     - ``signoff.rst``
+   * - relchain-7
+     - ``d825fc4``
+     - 7
+     - make older-releases on a clean clone: releases 1.0 to 1.3 equal to their SHA-256, 53 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_chain.rst``

@@ -107,3 +107,7 @@ SS and +4.3 ps hold at FF, the figures of grade-layout-1.
 ci22, on ``3d4c349`` (the grade with ``make point-reset`` and ``make
 point-first`` in the testbench lane), passed in 1,295 s beside release
 1.4's sign-off run and an older-release rebuild of other clones.
+
+ci23, on ``3620e54`` (the three probe checks on a shared script, and
+release 1.4's records), passed in 1,579 s beside release 1.4's release run
+and a second ``make signoff`` of other clones.

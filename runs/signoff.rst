@@ -512,3 +512,51 @@ with 13,906 cells added, 9,092 removed and 78,119 nets rerouted against
 release 1.2, mutants 30 of 30 and 20 of 20, coverage 99.8% of lines and
 99.4% of branches, 258 DRC rules passing on 79 of 392 windows with 57,291
 markers in 18 rules that stock blocks break, and 65.2% utilization.
+
+Release 1.4 (signoff-14 and release-5)
+======================================
+
+signoff-14 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+``d825fc4`` with the locked files and an empty build folder (107 minutes,
+beside an older-release rebuild and a CI run of other clones). It rebuilt
+release 1.3 from its copy to its SHA-256, laid out release 1.4 at
+``GRADE`` 1600 equal to grade-layout-1 byte for byte, and signed it off
+with ``signoff/ogp_1600.toml``: SIGNOFF PASS, 29 checks, the frozen check
+finding 0 changes to ports, pins, pin order and outline against release
+1.3's final DEF, and goals 6 of 6 (lanes, rate margin 0.178 nodes a
+cycle, latency 10, 2.996 cycles a point, die area 37,210 um2). Its 23
+figures were committed as ``81b1e26``. Excerpts and the timing by mode and
+corner are in ``speed_grade.rst``.
+
+Further figures of this run, used in the README: skew at the port registers
+15.4 ps (``clk``, against 31.25 ps) and 3.5 ps (``hclk``) at SS, mutants 30
+of 30 and 19 of 20, coverage 99.8% of lines and 99.4% of branches, 258 DRC
+rules passing on 79 of 392 windows with 60,087 markers in 18 rules that
+stock blocks break, and 66.0% utilization.
+
+``make figures`` missed the correlation alone, so the target exits
+non-zero, and its last step, ``make check-views``, stopped on
+``build/signoff/ogp/report.json``, release 1.3's run folder, which the
+Makefile still named. ``6bd792e`` takes the folder from the configuration,
+and ``make check-views`` then ran on signoff-14's build at ``81b1e26``:
+it passed in 13 minutes::
+
+    check_abstract: PASS, 17 checks
+    check_view_sdc: PASS, 4 slacks within 1.0 ps of sign-off
+    check_view_liberty: PASS, 60 group slacks within 3.0 ps of flat timing
+    3 passed, 0 failed
+
+The last line is the views check failing on its three bad views, as it
+must.
+
+release-5 is ``signoff run signoff/ogp_1600.toml --release`` in the same
+clone at ``81b1e26``, on signoff-14's build and record: it took 37 minutes and
+ended with exit 0::
+
+    PASS  frozen       4 of 4 items passed, 385 s
+    PASS  sdc          21 of 21 items passed, 2240 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS ogp_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its record check compared the run with the rows of ``81b1e26``.
