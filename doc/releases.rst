@@ -384,6 +384,12 @@ Sign-off and release runs
        record of signoff-14, in the same clone
      - 37 min
      - SIGNOFF PASS with 30 checks, record 25 of 25, goals 6 of 6
+   * - signoff-15
+     - ``81b1e26``
+     - ``make signoff`` on a second clean clone
+     - 120 min
+     - SIGNOFF PASS with 30 checks, record 25 of 25 against signoff-14's
+       figures, the same layout, ``make check-views`` passed
    * - relchain-7
      - ``d825fc4``
      - ``make older-releases`` on a clean clone

@@ -718,3 +718,14 @@ and macros.
      -
      -
      - ``release_chain.rst``
+   * - signoff-15
+     - ``81b1e26``
+     - 7
+     - make signoff on a second clean clone: release 1.3 to its SHA-256, release 1.4 equal to signoff-14's, SIGNOFF PASS with 30 checks (record 25 of 25), views check passed, 120 minutes
+     - +10.3 (sign-off)
+     - 0.0
+     - +4.3 (sign-off)
+     - 0
+     - router 0
+     - 11,233 um2
+     - ``signoff.rst``

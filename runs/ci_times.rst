@@ -111,3 +111,6 @@ point-first`` in the testbench lane), passed in 1,295 s beside release
 ci23, on ``3620e54`` (the three probe checks on a shared script, and
 release 1.4's records), passed in 1,579 s beside release 1.4's release run
 and a second ``make signoff`` of other clones.
+
+ci24, on ``5703c24``, main's head with release 1.4 merged, passed in
+1,246 s beside a second ``make signoff`` of another clone.

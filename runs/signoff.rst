@@ -560,3 +560,18 @@ ended with exit 0::
     SIGNOFF PASS ogp_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Its record check compared the run with the rows of ``81b1e26``.
+
+signoff-15 is ``make signoff`` without ``--record`` on a second clean clone
+of ``81b1e26``, the commit whose Makefile names the configuration's run
+folder (120 minutes, beside the release run and CI runs of other clones).
+It rebuilt release 1.3 to its SHA-256, laid out release 1.4 equal to
+signoff-14's final DEF byte for byte, and every step of the target
+passed but the correlation figure, which ends it with a non-zero exit::
+
+    SIGNOFF PASS ogp_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       25 of 25 items passed, 0 s
+    check_abstract: PASS, 17 checks
+    check_view_sdc: PASS, 4 slacks within 1.0 ps of sign-off
+    check_view_liberty: PASS, 60 group slacks within 3.0 ps of flat timing
+
+Its record check held it to signoff-14's committed figures.

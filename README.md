@@ -86,7 +86,8 @@ powers. The runs and their commits: signoff-14 is `make signoff
 SIGNOFF_FLAGS=--record` on a clean clone of `d825fc4`, and release-5 the
 `--release` run on its build and record (`81b1e26`). grade-layout-1 is the
 same layout built by `make check-flow` on `075a7dc`. relchain-7 is `make
-older-releases` on a clean clone of `d825fc4`. signoff-12 is `make signoff
+older-releases` on a clean clone of `d825fc4`. signoff-15 is a second `make signoff`, on
+`81b1e26`, which gave the same layout and record and passed the views check. signoff-12 is `make signoff
 SIGNOFF_FLAGS=--record` on a clean clone of `e925495`, release-4 the
 `--release` run on its build and record (`26c7a8f`), and signoff-13 a
 second `make signoff` on `e925495` with the same figures
