@@ -7,7 +7,7 @@ module ogp_tb;
     localparam int NODE_DEPTH = 1024;
     localparam int CONTEXT_DEPTH = 1024;
     localparam int POINT_DEPTH = 32768;
-    localparam int CONFIG_DEPTH = 512;
+    localparam int CONFIG_DEPTH = 1024;
     localparam int SNAPSHOT_DEPTH = 64;
     localparam int META_DEPTH = 256;
     localparam int REGISTER_DEPTH = 256;
@@ -50,6 +50,8 @@ module ogp_tb;
     logic hclk = 1'b0;
     longint cycle = 0;
     longint hcycle = 0;
+    real clk_rise_time = 0.0;
+    real hclk_rise_time = 0.0;
 
     initial begin
         string text;
@@ -60,6 +62,9 @@ module ogp_tb;
         #(0.05);
         forever begin
             #(clk_period / 2.0);
+            if (!clk) begin
+                clk_rise_time = $realtime;
+            end
             clk = ~clk;
             if (clk) begin
                 cycle = cycle + 1;
@@ -71,6 +76,9 @@ module ogp_tb;
         #(0.31);
         forever begin
             #(hclk_period / 2.0);
+            if (!hclk) begin
+                hclk_rise_time = $realtime;
+            end
             hclk = ~hclk;
             if (hclk) begin
                 hcycle = hcycle + 1;
@@ -289,12 +297,56 @@ module ogp_tb;
         end
     end
 
+    // Bus ready at each rising edge of hclk
+    // Sample just before each rising edge, where the values are those that the edge takes.
+    // hreadyout must be high after the first edge that sees hresetn low, except that a data
+    // phase already waiting at that edge may wait up to four edges in all. At power-up it may
+    // be unknown until four edges have seen hresetn low, which clears the bus side.
+    localparam int BUS_CARRIED_WAITS = 4;
+    localparam int BUS_POWER_UP_EDGES = 4;
+    int bus_low_edges = 0;
+    int bus_waits = 0;
+    bit bus_wait_carried = 1'b0;
+    bit bus_ready_due = 1'b0;
+    bit bus_power_up = 1'b1;
+
+    function automatic void sample_bus_ready();
+        if (hresetn !== 1'b1) begin
+            bus_low_edges = bus_low_edges + 1;
+        end else begin
+            bus_low_edges = 0;
+            bus_power_up = 1'b0;
+        end
+        if (hreadyout === 1'b1) begin
+            bus_waits = 0;
+            bus_wait_carried = 1'b0;
+        end else begin
+            bus_waits = bus_waits + 1;
+        end
+        if (bus_low_edges == 1) begin
+            bus_wait_carried = bus_waits > 0;
+        end
+        bus_ready_due = bus_low_edges >= (bus_power_up ? BUS_POWER_UP_EDGES : 1)
+                        && !(bus_wait_carried && bus_waits < BUS_CARRIED_WAITS);
+    endfunction
+
+    initial begin
+        #(0.31);
+        #(hclk_period / 2.0 - SETTLE);
+        sample_bus_ready();
+        forever begin
+            @(negedge hclk);
+            #(hclk_period / 2.0 - SETTLE);
+            sample_bus_ready();
+        end
+    end
+
     // Bus outputs in reset
-    // Sample from time zero and after both edges of hclk, because hreadyout must follow
-    // hresetn without waiting for a clock edge.
+    // Sample from time zero and after both edges of hclk. hreadyout is held to the window
+    // above, and hresp is OKAY at every sample.
     function automatic void check_bus_outputs(string when);
         checks = checks + 1;
-        if (!hresetn && hreadyout !== 1'b1) begin
+        if (!hresetn && bus_ready_due && hreadyout !== 1'b1) begin
             fail($sformatf("hreadyout %b while hresetn is low, %s", hreadyout, when));
         end
         if (hresp !== 1'b0) begin
@@ -462,22 +514,37 @@ module ogp_tb;
 
     // Stream ports while rst_n is low
     // Sample just before each rising edge of clk, where the values are those that the edge
-    // takes, because rst_n can also change on a falling edge of hclk. At every edge with
-    // rst_n low, power-up included, node_ready, pt_ready and ctx_valid must be 0 and no beat
-    // may change hands. With +offer_in_reset the sources hold valid high and the context
-    // sink holds ctx_ready high at those edges.
+    // takes, because rst_n can also change on a falling edge of hclk. The port registers
+    // take the core reset at the third edge that sees rst_n low, so at the first three such
+    // edges node_ready, pt_ready and ctx_valid may still be high (unknown at power-up), and
+    // the reset discards a beat that changes hands there. From the fourth such edge until
+    // rst_n rises they must be 0 and no beat may change hands. With +offer_in_reset the
+    // sources hold valid high and the context sink holds ctx_ready high at those edges.
+    localparam int RESET_OPEN_EDGES = 3;
     bit offer_in_reset = 1'b0;
     int reset_low_edges = 0;
     int reset_open_edges = 0;
     int reset_node_beats = 0;
     int reset_point_beats = 0;
     int reset_context_beats = 0;
+    int reset_early_beats = 0;
 
     task automatic sample_stream_ports(longint coming_edge);
         if (cycle != coming_edge - 1) begin
             fail($sformatf("stream port sample missed clk edge %0d", coming_edge));
         end
-        if (rst_n !== 1'b1) begin
+        if (rst_n !== 1'b1 && reset_low_edges < RESET_OPEN_EDGES) begin
+            reset_low_edges = reset_low_edges + 1;
+            if (node_valid === 1'b1 && node_ready === 1'b1) begin
+                reset_early_beats = reset_early_beats + 1;
+            end
+            if (pt_valid === 1'b1 && pt_ready === 1'b1) begin
+                reset_early_beats = reset_early_beats + 1;
+            end
+            if (ctx_valid === 1'b1 && ctx_ready === 1'b1) begin
+                reset_early_beats = reset_early_beats + 1;
+            end
+        end else if (rst_n !== 1'b1) begin
             reset_low_edges = reset_low_edges + 1;
             checks = checks + 1;
             if (node_ready !== 1'b0 || pt_ready !== 1'b0 || ctx_valid !== 1'b0) begin
@@ -499,6 +566,39 @@ module ogp_tb;
         end
     endtask
 
+    // Tile order at the ports
+    // Count the point tiles whose last beat has been taken and the node tile of the next
+    // context beat, both from the first edge that sees rst_n high after a core reset. A
+    // context beat of node tile t must not be taken before the last beat of point tile t.
+    // Beats at edges with rst_n low belong to no tile, because the reset discards them.
+    int order_point_tiles = 0;
+    int order_node_tile = 0;
+    int order_errors = 0;
+
+    task automatic track_tile_order(longint coming_edge);
+        if (rst_n !== 1'b1) begin
+            order_point_tiles = 0;
+            order_node_tile = 0;
+            return;
+        end
+        if (pt_valid === 1'b1 && pt_ready === 1'b1 && pt_data[55] === 1'b1) begin
+            order_point_tiles = order_point_tiles + 1;
+        end
+        if (ctx_valid === 1'b1 && ctx_ready === 1'b1) begin
+            checks = checks + 1;
+            if (order_node_tile >= order_point_tiles) begin
+                order_errors = order_errors + 1;
+                if (order_errors <= 8) begin
+                    fail($sformatf("context beat of node tile %0d (mask %02h) taken at clk edge %0d before the last beat of point tile %0d",
+                                   order_node_tile, ctx_mask, coming_edge, order_node_tile));
+                end
+            end
+            if (ctx_last === 1'b1) begin
+                order_node_tile = order_node_tile + 1;
+            end
+        end
+    endtask
+
     // Wait as the clock does, so that the first edge is sampled too
     initial begin
         longint coming_edge;
@@ -506,11 +606,13 @@ module ogp_tb;
         #(0.05);
         #(clk_period / 2.0 - SETTLE);
         sample_stream_ports(1);
+        track_tile_order(1);
         forever begin
             @(negedge clk);
             coming_edge = cycle + 1;
             #(clk_period / 2.0 - SETTLE);
             sample_stream_ports(coming_edge);
+            track_tile_order(coming_edge);
         end
     end
 
@@ -528,6 +630,8 @@ module ogp_tb;
                                node_ready, pt_ready, ctx_valid, core_reset_kind));
             end
             beats = reset_node_beats + reset_point_beats + reset_context_beats;
+            $display("reset %s: %0d beats at the first %0d clk edges with rst_n low, discarded by the reset",
+                     core_reset_kind, reset_early_beats, RESET_OPEN_EDGES);
             $display("reset %s: rst_n low at %0d clk edges, stream outputs not 0 at %0d, beats transferred: %0d node, %0d point, %0d context",
                      core_reset_kind, reset_low_edges, reset_open_edges, reset_node_beats, reset_point_beats,
                      reset_context_beats);
@@ -537,10 +641,43 @@ module ogp_tb;
                                core_reset_kind, reset_open_edges, beats));
             end
             reset_low_edges = 0;
+            reset_early_beats = 0;
             reset_open_edges = 0;
             reset_node_beats = 0;
             reset_point_beats = 0;
             reset_context_beats = 0;
+        end
+    end
+
+    // Output changes away from the rising edge of their clock
+    // The testbench's clocks are ideal, so a register output changes in the time step of
+    // the edge. A change more than a tenth of a period after the last rising edge did not
+    // come from a register of that clock.
+    int edge_errors = 0;
+
+    function automatic void check_output_edge(string name, string clock, real since_edge, real period);
+        checks = checks + 1;
+        if ($realtime > 0.0 && since_edge > period / 10.0) begin
+            edge_errors = edge_errors + 1;
+            if (edge_errors <= 8) begin
+                fail($sformatf("%s changed %0.3f ns after the rising %s edge, at %0.3f ns (rst_n %b hresetn %b)",
+                               name, since_edge, clock, $realtime, rst_n, hresetn));
+            end
+        end
+    endfunction
+
+    initial begin
+        forever begin
+            @(node_ready or pt_ready or ctx_valid);
+            check_output_edge($sformatf("node_ready %b pt_ready %b ctx_valid %b", node_ready, pt_ready, ctx_valid),
+                              "clk", $realtime - clk_rise_time, clk_period);
+        end
+    end
+
+    initial begin
+        forever begin
+            @(hreadyout);
+            check_output_edge($sformatf("hreadyout %b", hreadyout), "hclk", $realtime - hclk_rise_time, hclk_period);
         end
     end
 
@@ -1089,7 +1226,7 @@ module ogp_tb;
     task automatic start_up();
         logic [31:0] value;
         $display("[%0d] power-up reset", cycle);
-        $display("check hreadyout stays high whenever hresetn is low, and hresp stays OKAY");
+        $display("check hreadyout is high while hresetn is low once the bus side has taken the reset, and hresp stays OKAY");
         rst_n = 1'b0;
         hresetn = 1'b0;
         fork
@@ -1261,9 +1398,9 @@ module ogp_tb;
             waited = (pt_valid && pt_ready !== 1'b1) ? waited + 1 : 0;
         end
         @(posedge clk);
-        node_end = node_tile_first[node_tiles];
+        node_end = node_tile_first[segment_field(0, 8)];
         held_release_cycle = cycle;
-        $display("[%0d] offer node tiles %0d to %0d", cycle, first_tile, node_tiles - 1);
+        $display("[%0d] offer node tiles %0d to %0d", cycle, first_tile, segment_field(0, 8) - 1);
     endtask
 
     // Measure the point rate over the first points of the segment, every beat offered
@@ -1940,6 +2077,341 @@ module ogp_tb;
         settle_and_check(1, "at the end");
     endtask
 
+    // First beats of node tiles whose sets were built long before
+    // Each single tile is offered 1,000 cycles after its point tile was built, and each pair
+    // of one-beat tiles 1,000 cycles after both of its point tiles were built, in consecutive
+    // cycles. A beat with more lookups than lanes needs a second grant and is not measured.
+    localparam int BUILT_WAIT_CYCLES = 1000;
+
+    task automatic offer_first_beats(int tile, int count, inout longint largest, inout int measured);
+        int first;
+        int beats;
+        int context_first;
+        int lookups;
+        longint latency;
+        first = node_tile_first[tile];
+        beats = node_tile_first[tile + count] - first;
+        context_first = first - segment_field(1, 0) + segment_field(1, 2);
+        $display("[%0d] offer node tiles %0d to %0d, %0d beats", cycle, tile, tile + count - 1, beats);
+        start_nodes(first, beats, context_first);
+        while (ctx_index < context_first + beats) begin
+            @(negedge clk);
+        end
+        for (int beat = first; beat < first + beats; beat++) begin
+            lookups = $countones(node_mem[beat][327:320]);
+            latency = ctx_accept_cycle[beat - first + context_first] - node_accept_cycle[beat];
+            $display("first beat of node tile %0d, mask %02h, %0d lookups on distinct banks, taken at edge %0d: latency %0d cycles%0s",
+                     tile + beat - first, node_mem[beat][327:320], lookups, node_accept_cycle[beat], latency,
+                     lookups > lanes ? " (more lookups than lanes, not measured)" : "");
+            if (lookups <= lanes) begin
+                measured = measured + 1;
+                if (latency > largest) begin
+                    largest = latency;
+                end
+            end
+        end
+    endtask
+
+    task automatic run_first_latency();
+        int tile;
+        int entry;
+        int points;
+        int measured;
+        longint largest;
+        tile = segment_field(0, 8);
+        entry = segment_field(1, 6);
+        largest = 0;
+        measured = 0;
+        node_single = 1'b0;
+        start_contexts(segment_field(1, 2), segment_field(1, 3));
+
+        // Single tiles
+        for (int single = 0; single < param(0); single++) begin
+            push_config(entry);
+            entry = entry + 1;
+            points = point_tile_first[tile + 1] - point_tile_first[tile];
+            start_points(point_tile_first[tile], points);
+            wait_points();
+            wait_built_tiles(tile + 1);
+            wait_clk(BUILT_WAIT_CYCLES);
+            offer_first_beats(tile, 1, largest, measured);
+            tile = tile + 1;
+        end
+
+        // Pairs offered back to back
+        for (int pair = 0; pair < param(1); pair++) begin
+            push_config(entry);
+            push_config(entry + 1);
+            entry = entry + 2;
+            points = point_tile_first[tile + 2] - point_tile_first[tile];
+            start_points(point_tile_first[tile], points);
+            wait_points();
+            wait_built_tiles(tile + 2);
+            wait_clk(BUILT_WAIT_CYCLES);
+            offer_first_beats(tile, 2, largest, measured);
+            tile = tile + 2;
+        end
+        $display("FIGURE first_latency_cycles %0d", largest);
+        $display("check first_latency_cycles %0d is at most 10, over %0d first beats", largest, measured);
+        checks = checks + 1;
+        if (measured == 0) begin
+            fail("no first beat was measured");
+        end
+        if (largest > 10) begin
+            fail($sformatf("first-beat latency %0d cycles is over 10", largest));
+        end
+        settle_and_check(1, "after the first beats");
+    endtask
+
+    // Rate across node tiles of 512 nodes
+    // Every tile has one point, so the builder is quick and the rate is set by the lookups
+    // and the turn of the sets. The window runs from the last context beat of the second
+    // tile to the last context beat of the last tile but one.
+    task automatic run_tile_rate();
+        int first_tile;
+        int tiles;
+        int node_base;
+        int context_base;
+        int first;
+        int last;
+        int nodes;
+        longint previous;
+        longint window_first;
+        longint window_last;
+        real rate;
+        first_tile = segment_field(0, 8);
+        tiles = segment_field(1, 8);
+        node_base = segment_field(1, 0);
+        context_base = segment_field(1, 2);
+        node_gap_percent = 0;
+        point_gap_percent = 0;
+        ctx_stall_percent = 0;
+        node_single = 1'b0;
+        $display("[%0d] %0d node tiles of %0d beats behind point tiles of one point", cycle, tiles,
+                 node_tile_first[first_tile + 1] - node_tile_first[first_tile]);
+        fork
+            push_segment(1);
+        join_none
+        start_segment(1, 1'b1, 1'b1, 1'b1);
+        wait_contexts();
+        wait_points();
+
+        // Report each tile, then count the window
+        nodes = 0;
+        previous = 0;
+        for (int tile = 0; tile < tiles; tile++) begin
+            first = node_tile_first[first_tile + tile] - node_base + context_base;
+            last = node_tile_first[first_tile + tile + 1] - 1 - node_base + context_base;
+            $display("rate tile %0d (node tile %0d): context beats from edge %0d to edge %0d, %0d cycles after the tile before",
+                     tile, first_tile + tile, ctx_accept_cycle[first], ctx_accept_cycle[last],
+                     tile == 0 ? 0 : ctx_accept_cycle[first] - previous);
+            previous = ctx_accept_cycle[last];
+            if (tile == 1) begin
+                window_first = ctx_accept_cycle[last];
+            end
+            if (tile >= 2 && tile < tiles - 1) begin
+                window_last = ctx_accept_cycle[last];
+                for (int beat = node_tile_first[first_tile + tile]; beat < node_tile_first[first_tile + tile + 1]; beat++) begin
+                    nodes = nodes + $countones(node_mem[beat][327:320]);
+                end
+            end
+        end
+        rate = real'(nodes) / real'(window_last - window_first);
+        $display("%0d nodes of rate tiles 2 to %0d from edge %0d to edge %0d", nodes, tiles - 2, window_first, window_last);
+        $display("FIGURE tile_nodes_per_cycle %0.3f", rate);
+        $display("check tile_nodes_per_cycle %0.3f against two thirds of %0d lanes", rate, lanes);
+        checks = checks + 1;
+        if (rate * 3.0 < real'(2 * lanes)) begin
+            fail($sformatf("tile_nodes_per_cycle %0.3f is below %0.3f", rate, real'(2 * lanes) / 3.0));
+        end
+        settle_and_check(1, "after the tiles of 512 nodes");
+    endtask
+
+    // Node tiles whose head beats need no lookup
+    // After both resets and the clear of both sets, each tile's configuration is pushed and
+    // the first beat of its point tile sent, and the rest of the point tile is held for 100
+    // cycles while the node tile is offered. The tile order check must see no context beat
+    // of the tile before its last point beat.
+    task automatic run_first_tiles();
+        int tile;
+        int beats;
+        int context_first;
+        both_resets(6);
+        clear_core_reset_seen();
+        wait_clk(300);
+        tile = segment_field(0, 8);
+        start_contexts(segment_field(1, 2), segment_field(1, 3));
+        for (int index = 0; index < segment_field(1, 8); index++) begin
+            push_config(segment_field(1, 6) + index);
+            set_point_hold(point_tile_first[tile] + 1);
+            start_points(point_tile_first[tile], point_tile_first[tile + 1] - point_tile_first[tile]);
+            while (point_index <= point_tile_first[tile]) begin
+                @(negedge clk);
+            end
+            beats = node_tile_first[tile + 1] - node_tile_first[tile];
+            context_first = node_tile_first[tile] - segment_field(1, 0) + segment_field(1, 2);
+            $display("[%0d] first point beat of tile %0d taken, hold the other %0d and offer node tile %0d (%0d beats, first mask %02h)",
+                     cycle, index, point_tile_first[tile + 1] - point_tile_first[tile] - 1, index, beats,
+                     node_mem[node_tile_first[tile]][327:320]);
+            start_nodes(node_tile_first[tile], beats, context_first);
+            wait_clk(100);
+            set_point_hold(1 << 30);
+            wait_points();
+            while (ctx_index < context_first + beats) begin
+                @(negedge clk);
+            end
+            $display("[%0d] last point beat of tile %0d taken at edge %0d, first context beat at edge %0d",
+                     cycle, index, point_accept_cycle[point_tile_first[tile + 1] - 1], ctx_accept_cycle[context_first]);
+            wait_clk(300);
+            tile = tile + 1;
+        end
+        settle_and_check(2, "after the tiles with heads without lookups");
+    endtask
+
+    // Core reset between clk edges
+    // rst_n falls 0.3 of a period after a rising edge, at which node_ready, pt_ready and
+    // ctx_valid are all high, and rises 0.7 of a period after one.
+    task automatic core_reset_between_edges(int low_cycles);
+        core_reset_kind = "rst_n alone, between edges";
+        rst_n = 1'b0;
+        core_reset_window = 1'b1;
+        $display("[%0d] assert rst_n %0.3f ns after a rising clk edge, node_ready %b pt_ready %b ctx_valid %b",
+                 cycle, $realtime - clk_rise_time, node_ready, pt_ready, ctx_valid);
+        stop_streams();
+        repeat (2) @(posedge clk);
+        core_quiet_check = 1'b1;
+        repeat (low_cycles - 3) @(posedge clk);
+        #(0.7 * clk_period);
+        rst_n = 1'b1;
+        $display("[%0d] release rst_n %0.3f ns after a rising clk edge", cycle, $realtime - clk_rise_time);
+        repeat (2) @(posedge clk);
+        core_quiet_check = 1'b0;
+        repeat (4) @(posedge clk);
+        core_reset_window = 1'b0;
+    endtask
+
+    task automatic run_core_reset_between_edges();
+        int pushed;
+        bit busy;
+        pushed = push_done;
+        ctx_stall_percent = 30;
+        node_gap_percent = 0;
+        fork
+            push_segment(3);
+        join_none
+        start_segment(3, 1'b1, 1'b1, 1'b1);
+        while (node_index < segment_field(3, 0) + 20 || push_done < pushed + segment_field(3, 7)) begin
+            @(negedge clk);
+        end
+
+        // Find a cycle with all three stream outputs high
+        busy = 1'b0;
+        for (int attempt = 0; attempt < 400 && !busy; attempt++) begin
+            @(posedge clk);
+            #(0.3 * clk_period);
+            busy = node_valid && pt_valid && node_ready === 1'b1 && pt_ready === 1'b1 && ctx_valid === 1'b1;
+        end
+        checks = checks + 1;
+        if (!busy) begin
+            fail("no cycle with node_ready, pt_ready and ctx_valid all high to reset in");
+        end
+        fork
+            core_reset_between_edges(12);
+            begin
+                wait_clk(5);
+                start_nodes(segment_field(4, 0), segment_field(4, 1), segment_field(4, 2));
+                start_points(segment_field(4, 4), segment_field(4, 5));
+            end
+        join
+        start_contexts(segment_field(4, 2), segment_field(4, 3));
+        while (node_index == segment_field(4, 0)) begin
+            @(negedge clk);
+        end
+        $display("[%0d] first node beat after the reset accepted at edge %0d", cycle,
+                 node_accept_cycle[segment_field(4, 0)]);
+        clear_core_reset_seen();
+        push_segment(4);
+        wait_contexts();
+        wait_points();
+        ctx_stall_percent = 0;
+        settle_and_check(2, "after the reset between edges");
+    endtask
+
+    // Register-interface reset between hclk edges
+    // A master keeps issuing reads of ID and writes of SEED through the reset. hresetn falls
+    // 0.3 of a period after a rising edge and rises 0.7 of a period after one, in a data
+    // phase. It then falls again while a transfer after the release waits. Only reads whose
+    // address and data phases both lie outside the reset are checked.
+    task automatic run_bus_reset_between_edges();
+        longint first_low;
+        longint last_low;
+        bit dropped;
+        logic [31:0] value;
+        ahb_acquire();
+        op_clear();
+        for (int index = 0; index < 32; index++) begin
+            if (index % 2 == 0) begin
+                op_add(1'b0, ADDR_ID, '0);
+            end else begin
+                op_add(1'b1, ADDR_SEED, 32'h5EED_0100 + index);
+            end
+        end
+        $display("[%0d] reset the register interface between hclk edges while transfers continue", cycle);
+        first_low = 0;
+        last_low = 0;
+        fork
+            ahb_run_now();
+            begin
+                repeat (4) @(posedge hclk);
+                #(0.3 * hclk_period);
+                bus_reset_kind = "hresetn alone, between edges";
+                hresetn = 1'b0;
+                first_low = hcycle + 1;
+                $display("[%0d] assert hresetn %0.3f ns after a rising hclk edge", cycle, $realtime - hclk_rise_time);
+                repeat (5) @(posedge hclk);
+                #(0.7 * hclk_period);
+                hresetn = 1'b1;
+                $display("[%0d] release hresetn %0.3f ns after a rising hclk edge, in a data phase", cycle,
+                         $realtime - hclk_rise_time);
+                dropped = 1'b0;
+                for (int edges = 0; edges < 4 && !dropped; edges++) begin
+                    @(posedge hclk);
+                    #(0.3 * hclk_period);
+                    if (hreadyout !== 1'b1) begin
+                        hresetn = 1'b0;
+                        dropped = 1'b1;
+                    end
+                end
+                if (!dropped) begin
+                    hresetn = 1'b0;
+                end
+                $display("[%0d] assert hresetn %0.3f ns after a rising hclk edge, %0s", cycle, $realtime - hclk_rise_time,
+                         dropped ? "while a transfer after the release waits" : "with no transfer waiting");
+                repeat (5) @(posedge hclk);
+                #(0.7 * hclk_period);
+                last_low = hcycle;
+                hresetn = 1'b1;
+                $display("[%0d] release hresetn %0.3f ns after a rising hclk edge, in a data phase", cycle,
+                         $realtime - hclk_rise_time);
+            end
+        join
+        ahb_release();
+
+        // Check the reads outside the reset and the last write
+        $display("check ID on reads outside the reset, hclk edges %0d to %0d", first_low, last_low);
+        for (int index = 0; index + 1 < 32; index += 2) begin
+            if (op_hcycle[index + 1] < first_low || op_hcycle[index] > last_low) begin
+                expect_word($sformatf("ID read at hclk edge %0d", op_hcycle[index]), op_rdata[index], ID_VALUE);
+            end
+        end
+        checks = checks + 1;
+        if (op_hcycle[31] <= last_low) begin
+            fail("the transfers ended before the last release of hresetn");
+        end
+        ahb_read(ADDR_SEED, value);
+        expect_word("SEED written after the last release", value, op_wdata[31]);
+    endtask
+
     // Main sequence
     initial begin
         int unsigned seed;
@@ -1965,17 +2437,32 @@ module ogp_tb;
         start_up();
         case (test_name)
             "workload": run_workload();
-            "latency": run_latency();
+            "latency": begin
+                run_latency();
+                run_first_latency();
+            end
             "points": run_point_rate("pt_cycles_per_point");
-            "tiles": run_point_rate("pt_short_tiles_cycles_per_point");
+            "tiles": begin
+                run_point_rate("pt_short_tiles_cycles_per_point");
+                run_tile_rate();
+            end
             "stalls": run_stalls();
             "empty": run_empty();
             "overflow": run_plain(0, 0, 0);
             "config": run_config();
-            "core_reset": run_core_reset();
-            "bus_reset": run_bus_reset();
+            "core_reset": begin
+                run_core_reset();
+                run_core_reset_between_edges();
+            end
+            "bus_reset": begin
+                run_bus_reset();
+                run_bus_reset_between_edges();
+            end
             "registers": run_registers();
-            "directed": run_directed();
+            "directed": begin
+                run_directed();
+                run_first_tiles();
+            end
             default: fail($sformatf("no run named %s", test_name));
         endcase
         wait_clk(100);

@@ -29,6 +29,8 @@ PIPE_FILL_CYCLES = 3.0
 PIPE_BURSTS = 140
 PIPE_SEED = 0x91E0
 ONE_BANK_POINTS = 256
+RATE_TILES = 10
+RATE_TILE_BEATS = 64
 
 
 class Random:
@@ -466,6 +468,62 @@ def tagged_key(rng, bank, tag, tile):
         word = (word + 1) % ref.WORDS_PER_BANK
 
 
+def lookup_slot(rng, tile, keys, hit_percent=50):
+    """A descriptor below the tile's level count, so that it is looked up"""
+    return mixed_slot(rng, keys, hit_percent, tile.levels)
+
+
+def banked_beat(rng, tile, mask, last):
+    """A beat whose valid slots are all looked up, each on a bank of its own"""
+    keys = tree_keys(tile)
+    slots = [0] * 8
+    used = set()
+    for slot in range(8):
+        while True:
+            value = lookup_slot(rng, tile, keys)
+            bank = ref.hash_fields(value & ((1 << 34) - 1), tile.seed)[0]
+            if not (mask >> slot) & 1 or bank not in used:
+                break
+        if (mask >> slot) & 1:
+            used.add(bank)
+        slots[slot] = value
+    return ref.NodeBeat(slots, mask, last)
+
+
+def random_cell_tile(rng, levels, count):
+    """Points in distinct random cells of a tile at the origin, in Morton order"""
+    config = ref.Config(levels=levels, seed=rng.bits(32))
+    cells = set()
+    while len(cells) < count:
+        cells.add(tuple(rng.below(1 << levels) for _axis in range(3)))
+    points = [tuple(value << config.shift for value in cell) for cell in sorted(cells)]
+    return config, point_tile(builder_order(config, points))
+
+
+def single_point_tile(rng):
+    """One point at level count 10 with a seed of its own"""
+    config = identity_config(rng, 10)
+    cell = tuple(rng.below(1 << 10) for _axis in range(3))
+    return config, point_tile(identity_points(rng, config, [cell], (0, 0, 0)))
+
+
+def distinct_key_tile(rng, tile, beats):
+    """Full beats of distinct keys, the tile's own nodes among random keys at levels 0 to 9"""
+    keys = tree_keys(tile)
+    chosen = set(keys)
+    while len(chosen) < 8 * beats:
+        level, morton = random_key(rng)
+        chosen.add(ref.node_key(level, morton))
+    order = sorted(chosen)
+    rng.shuffle(order)
+    result = []
+    for index in range(beats):
+        slots = [ref.descriptor(key >> 30, key & ((1 << 30) - 1), rng.bits(6))
+                 for key in order[8 * index:8 * index + 8]]
+        result.append(ref.NodeBeat(slots, 0xFF, index == beats - 1))
+    return result
+
+
 # Files
 
 def header(comment_name, lines):
@@ -485,19 +543,22 @@ class CaseWriter:
         self.segments = []
         self.params = {}
 
-    def add_segment(self, segment, node_tiles=None, point_tiles=None, configs=None):
+    def add_segment(self, segment, node_tiles=None, point_tiles=None, configs=None, first_tile=0):
+        """Add the segment's tiles from first_tile on, whose traffic follows the earlier
+        tiles without a core reset"""
         contexts, _counters = segment.expected(node_tiles, point_tiles)
+        contexts = contexts[sum(len(tile) for tile in segment.node_tiles[:first_tile]):]
         entry = [len(self.nodes), 0, len(self.contexts), len(contexts),
                  len(self.points), 0, len(self.configs), 0,
-                 len(segment.node_tiles), len(segment.point_tiles)]
-        for tile in segment.node_tiles:
+                 len(segment.node_tiles) - first_tile, len(segment.point_tiles) - first_tile]
+        for tile in segment.node_tiles[first_tile:]:
             for index, beat in enumerate(tile):
                 flags = FLAG_FIRST if index == 0 else 0
                 self.nodes.append((flags, beat))
-        for tile in segment.point_tiles:
+        for tile in segment.point_tiles[first_tile:]:
             for index, word in enumerate(tile):
                 self.points.append(((FLAG_FIRST if index == 0 else 0), word))
-        for config in configs if configs is not None else segment.configs:
+        for config in configs if configs is not None else segment.configs[first_tile:]:
             self.configs.append(config)
         self.contexts.extend(contexts)
         entry[1] = len(self.nodes) - entry[0]
@@ -591,6 +652,19 @@ def case_latency():
     case.add_segment(segment)
     case.mark_measured(1, len(masks))
     case.add_snapshot(segment, 1, 1)
+
+    # First beats of tiles built long before, one to seven lookups on distinct banks, then
+    # pairs of one-beat tiles offered back to back
+    single_masks = [0x10, 0x81, 0x2A, 0xF0, 0x1F, 0x7E, 0xFE]
+    paired_masks = [(0x07, 0xE0), (0x7F, 0xFE)]
+    for mask in single_masks + [mask for pair in paired_masks for mask in pair]:
+        config, beats = surface_tile(rng, levels=9, count=60, spacing=2)
+        tile = segment.add_point_tile(config, beats)
+        segment.add_node_tile([banked_beat(rng, tile, mask, True)])
+    case.add_segment(segment, first_tile=1)
+    case.add_snapshot(segment, len(segment.node_tiles), len(segment.point_tiles))
+    case.params[0] = len(single_masks)
+    case.params[1] = len(paired_masks)
     return case
 
 
@@ -650,6 +724,15 @@ def case_tiles():
     tile = segment.add_point_tile(config, beats)
     segment.add_node_tile(node_tile(rng, tile, 2, hit_percent=80))
     case.add_segment(segment)
+    case.add_snapshot(segment, len(segment.node_tiles), len(segment.point_tiles))
+
+    # Ten node tiles of 512 nodes behind point tiles of one point
+    first = len(segment.node_tiles)
+    for _index in range(RATE_TILES):
+        config, beats = single_point_tile(rng)
+        tile = segment.add_point_tile(config, beats)
+        segment.add_node_tile(distinct_key_tile(rng, tile, RATE_TILE_BEATS))
+    case.add_segment(segment, first_tile=first)
     case.add_snapshot(segment, len(segment.node_tiles), len(segment.point_tiles))
     return case
 
@@ -872,6 +955,13 @@ def case_core_reset():
     case.configs.append(stale)
     case.params[0] = len(case.configs) - 1
     case.params[1] = 30
+
+    # Traffic cut by a reset between clk edges, and the traffic after it
+    fourth = traffic_segment(rng, 3, 24, 150)
+    case.add_segment(fourth)
+    fifth = traffic_segment(rng, 3, 16, 120)
+    case.add_segment(fifth)
+    case.add_snapshot(fifth, 3, 3)
     return case
 
 
@@ -1008,6 +1098,43 @@ def case_directed():
     case.add_snapshot(segment, 10, 10)
     if len(crowded) < 8:
         raise RuntimeError("directed case found no bank with eight nodes")
+
+    # After both resets, node tiles whose head beats need no lookup, each offered while only
+    # the first beat of its point tile of 40 points has been sent
+    first_tiles = ref.Segment()
+    config, beats = random_cell_tile(rng, 3, 40)
+    tile = first_tiles.add_point_tile(config, beats)
+    keys = tree_keys(tile)
+    head = [ref.NodeBeat([lookup_slot(rng, tile, keys) for _slot in range(8)], 0x00, False)]
+    tail = [ref.NodeBeat([lookup_slot(rng, tile, keys) for _slot in range(8)], 0xFF, index == 1)
+            for index in range(2)]
+    first_tiles.add_node_tile(head + tail)
+
+    config, beats = random_cell_tile(rng, 4, 40)
+    tile = first_tiles.add_point_tile(config, beats)
+    keys = tree_keys(tile)
+    slots = [lookup_slot(rng, tile, keys) for _slot in range(8)]
+    slots[0] = ref.descriptor(6, rng.bits(18), rng.bits(6))
+    slots[5] = ref.descriptor(7, rng.bits(21), rng.bits(6))
+    head = [ref.NodeBeat(slots, 0x21, False)]
+    tail = [ref.NodeBeat([lookup_slot(rng, tile, keys) for _slot in range(8)], 0xFF, index == 1)
+            for index in range(2)]
+    first_tiles.add_node_tile(head + tail)
+
+    config, beats = random_cell_tile(rng, 5, 40)
+    tile = first_tiles.add_point_tile(config, beats)
+    keys = tree_keys(tile)
+    slots = [lookup_slot(rng, tile, keys) for _slot in range(8)]
+    slots[2] = ref.descriptor(5, rng.bits(15), rng.bits(6))
+    slots[7] = ref.descriptor(9, rng.bits(27), rng.bits(6))
+    head = [ref.NodeBeat([lookup_slot(rng, tile, keys) for _slot in range(8)], 0x00, False),
+            ref.NodeBeat(slots, 0x84, False),
+            ref.NodeBeat([lookup_slot(rng, tile, keys) for _slot in range(8)], 0x00, False)]
+    tail = [ref.NodeBeat([lookup_slot(rng, tile, keys) for _slot in range(8)], 0xFF, index == 1)
+            for index in range(2)]
+    first_tiles.add_node_tile(head + tail)
+    case.add_segment(first_tiles)
+    case.add_snapshot(first_tiles, 3, 3)
     return case
 
 
