@@ -114,6 +114,18 @@ min = 0.0
 figure = "bench_latency_cycles"
 max = 10
 
+# The same for the first beat of a node tile whose set was built before it
+[[goal]]
+figure = "bench_first_latency_cycles"
+max = 10
+
+# The sustained rate across node tiles of 512 nodes, the largest that the
+# node budget allows, with random keys and short point tiles
+[[goal]]
+figure = "tile_rate_margin"
+value = "bench_tile_nodes_per_cycle - bench_lanes * 2.0 / 3.0"
+min = 0.0
+
 # Motion compensation: one point per three cycles
 [[goal]]
 figure = "bench_pt_cycles_per_point"
