@@ -87,38 +87,13 @@ set_input_delay {*}$hclk_outside -min 0 [get_ports hresetn]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on rst_n, as above
 set_false_path -hold -from [get_ports rst_n]
-# hresetn enters only the bus side's reset synchronizer, bounded by one hclk
-# period for the same reason.
+# hresetn enters the bus side's reset synchronizer and the hreadyout
+# register, bounded by one hclk period. The bus protocol releases hresetn on
+# an hclk edge, so the bound times the rise at the hreadyout register like
+# any bus input. A fall can only raise a hreadyout held low by wait states.
 set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
 # No hold check on hresetn, as above
 set_false_path -hold -from [get_ports hresetn]
-# hresetn also reaches hreadyout through two gates, which hold it high while
-# hresetn is low. Only the falling hresetn, which is asynchronous, switches
-# that path. Masters drive IDLE in reset, so the data phase is clear when
-# hresetn rises, and the testbench asserts at every release that hreadyout
-# stays high. A bound of two hclk periods with both port budgets counted
-# holds hreadyout high at the master from two periods less the input delay
-# of hresetn after its fall at the pin (3,000 ps in the functional mode).
-# That is the second hclk edge after a fall no later than the input delay
-# after an edge, and the third after a later fall.
-set_max_delay [expr {2 * $hclk_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_ports hreadyout]
-# rst_n also reaches node_ready, pt_ready and ctx_valid through one gate each,
-# which holds them low while rst_n is low. Only the falling rst_n switches
-# these paths, because the port registers behind the gates are low before
-# rst_n rises from any reset of three clk edges or more, and the testbench
-# asserts at every release that the outputs stay low. The fall is bounded by
-# two clk periods with both port budgets counted, as for hreadyout. At
-# 1.375 GHz one period would leave 77 ps inside the block from the rst_n pin
-# to pt_ready and 147 ps for the 338 um to ctx_valid, which placement missed
-# by 8 and 13 ps with the paths on M6 and M7 and no port buffers. The outputs
-# are therefore low at the receiver only from two clk periods less the input
-# delay of rst_n after its fall at the pin. In the functional mode that is
-# 2 x 727 - 290 = 1,164 ps at 1.375 GHz and 2 x 625 - 290 = 960 ps at
-# 1.6 GHz, in both grades from the second clk edge after a fall no later
-# than the input delay after an edge, and from the third after a later
-# fall. A transfer at an earlier edge is discarded by the core's reset. An
-# early fall only hides a transfer, so the paths need no hold check.
-set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {node_ready pt_ready ctx_valid}]
 
 # Crossings between clk and hclk
 # No chain crosses a domain, so these are the functional crossings, which

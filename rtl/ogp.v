@@ -54,12 +54,16 @@ module ogp #(
     // Resets
     wire port_reset;
     wire bus_reset;
+    wire bus_reset_next;
     reg  core_reset;
 
     ogp_reset_sync u_core_reset (
         .clk(clk),
         .reset_n_in(rst_n),
-        .reset_out(port_reset)
+        .reset_out(port_reset),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .reset_next()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     // Retime the core reset. The synchronizer output clears only the port
@@ -69,23 +73,15 @@ module ogp #(
         core_reset <= port_reset;
     end
 
-    // Hold the stream outputs low whenever rst_n is low, from power-up and at
-    // every clk edge of a reset, because the port registers fall only at the
-    // third edge. The core still takes what the ungated outputs admit at those
-    // edges, and the reset that follows discards it. Only the ports see rst_n
-    // itself, so that no register but the synchronizer's samples it.
-    wire core_node_ready;
-    wire core_pt_ready;
-    wire core_ctx_valid;
-
-    assign node_ready = core_node_ready & rst_n;
-    assign pt_ready = core_pt_ready & rst_n;
-    assign ctx_valid = core_ctx_valid & rst_n;
+    // The stream outputs come straight from their port registers, which
+    // switch only on clk edges and fall at the edge at which core_reset
+    // rises. The core takes what they admit at the edges before it.
 
     ogp_reset_sync u_bus_reset (
         .clk(hclk),
         .reset_n_in(hresetn),
-        .reset_out(bus_reset)
+        .reset_out(bus_reset),
+        .reset_next(bus_reset_next)
     );
 
     // Register interface
@@ -100,6 +96,7 @@ module ogp #(
     ) u_regs (
         .hclk(hclk),
         .bus_reset(bus_reset),
+        .bus_reset_next(bus_reset_next),
         .hresetn(hresetn),
         .clk(clk),
         .core_reset(core_reset),
@@ -135,8 +132,11 @@ module ogp #(
     wire [31:0] build_seed;
     wire [3:0]  build_levels;
     wire        build_done;
-    wire        window_activate;
-    wire        window_release;
+    wire [1:0]  window_activate;
+    wire [1:0]  window_release;
+    wire [7:0]  build_ce;
+    wire [7:0]  build_we;
+    wire [63:0] build_addr;
 
     wire        count_points;
     wire        count_dropped;
@@ -154,6 +154,8 @@ module ogp #(
         .build_done(build_done),
         .window_activate(window_activate),
         .window_release(window_release),
+        .build_we(build_we),
+        .build_addr(build_addr),
         .count_points(count_points),
         .count_dropped(count_dropped),
         .count_overflows(count_overflows),
@@ -189,7 +191,7 @@ module ogp #(
         .cfg_data(cfg_data),
         .cfg_used(cfg_used),
         .pt_valid(pt_valid),
-        .pt_ready(core_pt_ready),
+        .pt_ready(pt_ready),
         .pt_data(pt_data),
         .stage_valid(stage_valid),
         .stage_ready(stage_ready),
@@ -212,9 +214,6 @@ module ogp #(
         .build_word(build_word)
     );
 
-    wire [7:0]   build_ce;
-    wire [7:0]   build_we;
-    wire [63:0]  build_addr;
     wire [511:0] build_wdata;
     wire [511:0] build_rdata;
 
@@ -265,7 +264,6 @@ module ogp #(
     wire [27:0]  window_pairs;
     wire         incoming_valid;
     wire [7:0]   incoming_lookup;
-    wire         incoming_first;
     wire         incoming_last;
     wire [2:0]   incoming_tile;
     wire [2:0]   incoming_index;
@@ -277,7 +275,7 @@ module ogp #(
         .port_reset(port_reset),
         .scan_en(scan_en),
         .node_valid(node_valid),
-        .node_ready(core_node_ready),
+        .node_ready(node_ready),
         .node_data(node_data),
         .node_mask(node_mask),
         .node_last(node_last),
@@ -299,7 +297,6 @@ module ogp #(
         .window_pairs(window_pairs),
         .incoming_valid(incoming_valid),
         .incoming_lookup(incoming_lookup),
-        .incoming_first(incoming_first),
         .incoming_last(incoming_last),
         .incoming_tile(incoming_tile),
         .incoming_index(incoming_index),
@@ -309,6 +306,9 @@ module ogp #(
     // Window and bank arbitration
     wire [7:0]              lookup_ce;
     wire [63:0]             lookup_addr;
+    wire [7:0]              lookup_set;
+    wire                    retire_valid;
+    wire [2:0]              retire_index;
     wire [LANES*SPAN-1:0]   lane_select;
     wire [231:0]            request;
 
@@ -323,17 +323,19 @@ module ogp #(
         .window_pairs(window_pairs),
         .incoming_valid(incoming_valid),
         .incoming_lookup(incoming_lookup),
-        .incoming_first(incoming_first),
         .incoming_last(incoming_last),
         .incoming_tile(incoming_tile),
         .incoming_index(incoming_index),
         .advance(advance),
         .lookup_ce(lookup_ce),
         .lookup_addr(lookup_addr),
+        .lookup_set(lookup_set),
         .lane_select(lane_select),
         .request(request),
         .window_activate(window_activate),
         .window_release(window_release),
+        .retire_valid(retire_valid),
+        .retire_index(retire_index),
         .idle(arbiter_idle)
     );
 
@@ -350,6 +352,7 @@ module ogp #(
                 .set_clearing_next(set_clearing_next),
                 .lookup_ce(lookup_ce[b]),
                 .lookup_addr(lookup_addr[8*b +: 8]),
+                .lookup_set(lookup_set[b]),
                 .lookup_rdata(lookup_rdata[64*b +: 64]),
                 .build_ce(build_ce[b]),
                 .build_we(build_we[b]),
@@ -410,6 +413,8 @@ module ogp #(
         .alloc_lookup(alloc_lookup),
         .alloc_last(alloc_last),
         .alloc_neighbors(alloc_neighbors),
+        .retire_valid(retire_valid),
+        .retire_index(retire_index),
         .write_valid(write_valid),
         .write_address(write_address),
         .write_hit(write_hit),
@@ -437,7 +442,7 @@ module ogp #(
         .beat_neighbors(head_neighbors),
         .beat_hit(head_hit),
         .beat_occupancy(head_occupancy),
-        .ctx_valid(core_ctx_valid),
+        .ctx_valid(ctx_valid),
         .ctx_ready(ctx_ready),
         .ctx_data(ctx_data),
         .ctx_mask(ctx_mask),

@@ -11,7 +11,6 @@ module ogp_arbiter #(
     input  wire [27:0]                window_pairs,
     input  wire                       incoming_valid,
     input  wire [7:0]                 incoming_lookup,
-    input  wire                       incoming_first,
     input  wire                       incoming_last,
     input  wire [2:0]                 incoming_tile,
     input  wire [2:0]                 incoming_index,
@@ -19,11 +18,14 @@ module ogp_arbiter #(
 
     output wire [7:0]                 lookup_ce,
     output wire [63:0]                lookup_addr,
+    output wire [7:0]                 lookup_set,
     output wire [LANES*(9-LANES)-1:0] lane_select,
     output reg  [231:0]               request,
 
-    output reg                        window_activate,
-    output reg                        window_release,
+    output reg  [1:0]                 window_activate,
+    output reg  [1:0]                 window_release,
+    output reg                        retire_valid,
+    output reg  [2:0]                 retire_index,
     output wire                       idle
 );
 
@@ -52,7 +54,6 @@ module ogp_arbiter #(
     reg [WINDOW-1:0]   present;
     reg [NODES-1:0]    pending;
     reg [NODES-1:0]    requesting;
-    reg [WINDOW-1:0]   first;
     reg [WINDOW-1:0]   last;
     reg [WINDOW*3-1:0] tile;
     reg [WINDOW*3-1:0] index;
@@ -86,36 +87,41 @@ module ogp_arbiter #(
     // request is read, granted or not, so that the lane limit stays off the
     // enable path. A read that gets no lane is dropped. The address is taken
     // by a tree of two-way selects, older half first, which is shallower
-    // than a one-hot select behind the oldest-requester search.
+    // than a one-hot select behind the oldest-requester search. The set of
+    // the node's tile goes with the address, because the tiles of both sets
+    // can be active at once.
     wire [63:0] address_select;
+    wire [7:0]  set_select;
 
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_address
             wire [2*TREE-2:0]     tree_valid;
-            wire [8*(2*TREE-1)-1:0] tree_address;
+            wire [9*(2*TREE-1)-1:0] tree_address;
 
             for (n = 0; n < TREE; n = n + 1) begin : g_leaf
                 if (n < NODES) begin : g_node
                     assign tree_valid[TREE-1+n] = bank_request[b*NODES+n];
-                    assign tree_address[8*(TREE-1+n) +: 8] = node_hash[34*n+3 +: 8];
+                    assign tree_address[9*(TREE-1+n) +: 9] = {tile[3*(n/8)], node_hash[34*n+3 +: 8]};
                 end else begin : g_pad
                     assign tree_valid[TREE-1+n] = 1'b0;
-                    assign tree_address[8*(TREE-1+n) +: 8] = 8'd0;
+                    assign tree_address[9*(TREE-1+n) +: 9] = 9'd0;
                 end
             end
 
             for (n = 0; n < TREE - 1; n = n + 1) begin : g_join
                 assign tree_valid[n] = tree_valid[2*n+1] | tree_valid[2*n+2];
-                assign tree_address[8*n +: 8] = tree_valid[2*n+1] ? tree_address[8*(2*n+1) +: 8] : tree_address[8*(2*n+2) +: 8];
+                assign tree_address[9*n +: 9] = tree_valid[2*n+1] ? tree_address[9*(2*n+1) +: 9] : tree_address[9*(2*n+2) +: 9];
             end
 
             assign address_select[8*b +: 8] = tree_address[7:0];
+            assign set_select[b] = tree_address[8];
             assign bank_busy[b] = tree_valid[0];
         end
     endgenerate
 
     assign lookup_ce = bank_busy;
     assign lookup_addr = address_select;
+    assign lookup_set = set_select;
 
     // A winner is granted when fewer than LANES banks have an older
     // requester, since each of those banks has an older winner
@@ -237,49 +243,62 @@ module ogp_arbiter #(
 
     assign advance = shift_down[HEAD];
 
-    // Tile activation and release. A tile is activated from the oldest
-    // position, so every beat of the tile before it has been granted. The
-    // release goes out two cycles after the last grant of the tile's last
-    // beat, once that read has returned, because the banks steer the returns
-    // by set state. Window nodes request only while their tile is active,
-    // which starts one cycle after the pulse, with the set state.
-    reg       tile_open;
-    reg       tile_active;
-    reg [2:0] active_tile;
-    reg       release_pending;
+    // Tile activation and release
+    // Node tiles are activated in order, each as soon as its set is built,
+    // without waiting for its beats, so that a tile's first beat finds its
+    // set active. The set built next always belongs to the next tile, since
+    // a set is cleared only after the tile two earlier has been released.
+    // The release goes out two cycles after the last grant of the tile's
+    // last beat, once that read has returned. Window nodes request only
+    // while their set is active, which starts one cycle after the pulse,
+    // with the set state.
+    reg [2:0] next_tile;
+    reg [1:0] set_open;
+    reg [1:0] set_active;
+    reg [1:0] release_pending;
 
-    wire [2:0] oldest_state = tile[0] ? set_state[5:3] : set_state[2:0];
-    wire activate_now = present[0] & first[0] & ~tile_open & (oldest_state == BUILT);
-    wire release_now = oldest_done & last[0];
+    wire [2:0] next_state = next_tile[0] ? set_state[5:3] : set_state[2:0];
+    wire activate_now = (next_state == BUILT) & ~set_open[next_tile[0]];
+    wire [1:0] activate_set = {activate_now & next_tile[0], activate_now & ~next_tile[0]};
+    wire [1:0] release_now = {2{oldest_done & last[0]}} & {tile[0], ~tile[0]};
 
-    wire active_next = window_activate | (tile_active & ~release_now);
+    wire [1:0] active_next = window_activate | (set_active & ~release_now);
 
     always @(posedge clk) begin
-        if (activate_now) begin
-            active_tile <= tile[2:0];
+        if (core_reset) begin
+            next_tile <= 3'd0;
+            set_open <= 2'b00;
+            set_active <= 2'b00;
+            release_pending <= 2'b00;
+            window_activate <= 2'b00;
+            window_release <= 2'b00;
+        end else begin
+            next_tile <= next_tile + {2'd0, activate_now};
+            set_open <= activate_set | (set_open & ~release_pending);
+            set_active <= active_next;
+            release_pending <= release_now;
+            window_activate <= activate_set;
+            window_release <= release_pending;
+        end
+    end
+
+    // Hand each retired beat to the reorder buffer, which then counts its
+    // slots without a lookup as done
+    always @(posedge clk) begin
+        if (core_reset) begin
+            retire_valid <= 1'b0;
+        end else begin
+            retire_valid <= oldest_done;
         end
     end
 
     always @(posedge clk) begin
-        if (core_reset) begin
-            tile_open <= 1'b0;
-            tile_active <= 1'b0;
-            release_pending <= 1'b0;
-            window_activate <= 1'b0;
-            window_release <= 1'b0;
-        end else begin
-            tile_open <= activate_now | (tile_open & ~release_pending);
-            tile_active <= active_next;
-            release_pending <= release_now;
-            window_activate <= activate_now;
-            window_release <= release_pending;
-        end
+        retire_index <= index[2:0];
     end
 
     // Next window contents
     reg [WINDOW-1:0]   present_next;
     reg [NODES-1:0]    pending_next;
-    reg [WINDOW-1:0]   first_next;
     reg [WINDOW-1:0]   last_next;
     reg [WINDOW*3-1:0] tile_next;
     reg [WINDOW*3-1:0] index_next;
@@ -291,14 +310,12 @@ module ogp_arbiter #(
             if (shift_down[i]) begin
                 present_next[i] = present[i+1];
                 pending_next[8*i +: 8] = pending_after[8*(i+1) +: 8];
-                first_next[i] = first[i+1];
                 last_next[i] = last[i+1];
                 tile_next[3*i +: 3] = tile[3*(i+1) +: 3];
                 index_next[3*i +: 3] = index[3*(i+1) +: 3];
             end else begin
                 present_next[i] = present[i];
                 pending_next[8*i +: 8] = pending_after[8*i +: 8];
-                first_next[i] = first[i];
                 last_next[i] = last[i];
                 tile_next[3*i +: 3] = tile[3*i +: 3];
                 index_next[3*i +: 3] = index[3*i +: 3];
@@ -307,20 +324,18 @@ module ogp_arbiter #(
         if (advance) begin
             present_next[HEAD] = incoming_valid;
             pending_next[8*HEAD +: 8] = incoming_valid ? incoming_lookup : 8'd0;
-            first_next[HEAD] = incoming_first;
             last_next[HEAD] = incoming_last;
             tile_next[3*HEAD +: 3] = incoming_tile;
             index_next[3*HEAD +: 3] = incoming_index;
         end else begin
             present_next[HEAD] = present[HEAD];
             pending_next[8*HEAD +: 8] = pending_after[8*HEAD +: 8];
-            first_next[HEAD] = first[HEAD];
             last_next[HEAD] = last[HEAD];
             tile_next[3*HEAD +: 3] = tile[3*HEAD +: 3];
             index_next[3*HEAD +: 3] = index[3*HEAD +: 3];
         end
         for (i = 0; i < WINDOW; i = i + 1) begin
-            eligible_next[i] = active_next & present_next[i] & (tile_next[3*i +: 3] == active_tile);
+            eligible_next[i] = present_next[i] & active_next[tile_next[3*i]];
         end
         for (j = 0; j < NODES; j = j + 1) begin
             requesting_next[j] = pending_next[j] & eligible_next[j / 8];
@@ -342,7 +357,6 @@ module ogp_arbiter #(
     end
 
     always @(posedge clk) begin
-        first <= first_next;
         last <= last_next;
         tile <= tile_next;
         index <= index_next;
@@ -376,7 +390,8 @@ module ogp_arbiter #(
         end
     endgenerate
 
-    assign idle = ~(|present) & ~(|pending) & ~(|requesting) & ~oldest_eligible & ~(|granted_bank) & ~release_pending
-                & ~window_activate & ~window_release;
+    // Keep the clock running for an activation that is due, too
+    assign idle = ~(|present) & ~(|pending) & ~(|requesting) & ~oldest_eligible & ~(|granted_bank) & ~(|release_pending)
+                & ~(|window_activate) & ~(|window_release) & ~retire_valid & ~activate_now;
 
 endmodule

@@ -7,6 +7,7 @@ module ogp_bank (
 
     input  wire        lookup_ce,
     input  wire [7:0]  lookup_addr,
+    input  wire        lookup_set,
     output wire [63:0] lookup_rdata,
 
     input  wire        build_ce,
@@ -33,11 +34,20 @@ module ogp_bank (
 
     wire [127:0] read_data;
 
+    // Record the set of each lookup, which steers its read data
+    reg read_set;
+
+    always @(posedge clk) begin
+        read_set <= lookup_set;
+    end
+
     genvar set;
     generate
         for (set = 0; set < 2; set = set + 1) begin : g_set
             // Steer the macro to the user of its set
-            wire       ce = (active[set] & lookup_ce) | (building[set] & build_ce) | clearing[set];
+            localparam [0:0] SET = set;
+
+            wire       ce = (active[set] & lookup_ce & (lookup_set == SET)) | (building[set] & build_ce) | clearing[set];
             wire       we = (building[set] & build_we) | clearing[set];
             wire [7:0] addr = active[set] ? lookup_addr : (building[set] ? build_addr : clear_addr);
             wire [63:0] wdata = building[set] ? build_wdata : 64'd0;
@@ -54,7 +64,7 @@ module ogp_bank (
     endgenerate
 
     // Return each set's read data to its user
-    assign lookup_rdata = active[1] ? read_data[127:64] : read_data[63:0];
+    assign lookup_rdata = read_set ? read_data[127:64] : read_data[63:0];
     assign build_rdata = building[1] ? read_data[127:64] : read_data[63:0];
 
 endmodule

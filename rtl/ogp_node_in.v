@@ -15,7 +15,7 @@ module ogp_node_in (
     input  wire [5:0]   set_state,
     input  wire [63:0]  set_seed,
     input  wire [7:0]   set_levels,
-    input  wire         window_activate,
+    input  wire [1:0]   window_activate,
 
     input  wire         alloc_ready,
     input  wire [2:0]   alloc_index,
@@ -32,7 +32,6 @@ module ogp_node_in (
     output reg  [27:0]  window_pairs,
     output reg          incoming_valid,
     output reg  [7:0]   incoming_lookup,
-    output reg          incoming_first,
     output reg          incoming_last,
     output reg  [2:0]   incoming_tile,
     output reg  [2:0]   incoming_index,
@@ -41,6 +40,7 @@ module ogp_node_in (
 
     localparam [2:0] BUILDING = 3'd2;
     localparam [2:0] BUILT = 3'd3;
+    localparam [2:0] ACTIVE = 3'd4;
 
     // Input register and skid buffer
     reg         ready;
@@ -143,7 +143,7 @@ module ogp_node_in (
                 tile_first <= main_last;
                 tile <= tile + {2'd0, main_last};
             end
-            if (window_activate) begin
+            if (|window_activate) begin
                 activated <= activated + 3'd1;
             end
         end
@@ -152,12 +152,15 @@ module ogp_node_in (
     wire [2:0]  state = tile[0] ? set_state[5:3] : set_state[2:0];
     wire [3:0]  levels = tile[0] ? set_levels[7:4] : set_levels[3:0];
 
-    // Hold a tile's first beat until its set holds this tile's seed. The set
-    // must be building or built, and the node tile two earlier, which used
-    // the same set, must already be activated. Otherwise a set still built
-    // for that older tile would let the beat through with the wrong seed.
+    // Hold a tile's first beat until its set holds this tile's seed. Tiles
+    // are activated ahead of their beats, up to two tiles ahead of this one,
+    // so the count difference runs from -2 to 2. A building or built set is
+    // this tile's once the tile two earlier, which used the same set, has
+    // been activated. An active set is this tile's once this tile has been.
     wire [2:0] waiting = tile - activated;
-    wire set_ready = (state == BUILDING || state == BUILT) && waiting <= 3'd1;
+    wire built_for_tile = (state == BUILDING || state == BUILT) && (waiting == 3'd0 || waiting == 3'd1);
+    wire active_for_tile = state == ACTIVE && (waiting == 3'd7 || waiting == 3'd6);
+    wire set_ready = built_for_tile | active_for_tile;
     wire hold = tile_first & ~set_ready;
 
     assign take = main_valid & advance & ~hold & alloc_ready;
@@ -228,7 +231,6 @@ module ogp_node_in (
     // Carry the beat through the first two hash stages
     reg [1:0]  stage_valid;
     reg [15:0] stage_lookup;
-    reg [1:0]  stage_first;
     reg [1:0]  stage_last;
     reg [5:0]  stage_tile;
     reg [5:0]  stage_index;
@@ -244,7 +246,6 @@ module ogp_node_in (
     always @(posedge lookup_clk) begin
         if (advance) begin
             stage_lookup <= {stage_lookup[7:0], lookup};
-            stage_first <= {stage_first[0], tile_first};
             stage_last <= {stage_last[0], main_last};
             stage_tile <= {stage_tile[2:0], tile};
             stage_index <= {stage_index[2:0], alloc_index};
@@ -263,7 +264,6 @@ module ogp_node_in (
     always @(posedge lookup_clk) begin
         if (advance) begin
             incoming_lookup <= stage_lookup[15:8];
-            incoming_first <= stage_first[1];
             incoming_last <= stage_last[1];
             incoming_tile <= stage_tile[5:3];
             incoming_index <= stage_index[5:3];

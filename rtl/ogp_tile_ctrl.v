@@ -7,8 +7,10 @@ module ogp_tile_ctrl (
     input  wire [31:0]  build_seed,
     input  wire [3:0]   build_levels,
     input  wire         build_done,
-    input  wire         window_activate,
-    input  wire         window_release,
+    input  wire [1:0]   window_activate,
+    input  wire [1:0]   window_release,
+    input  wire [7:0]   build_we,
+    input  wire [63:0]  build_addr,
     input  wire         count_points,
     input  wire         count_dropped,
     input  wire [2:0]   count_overflows,
@@ -31,36 +33,108 @@ module ogp_tile_ctrl (
     localparam [2:0] ACTIVE = 3'd4;
     localparam [2:0] DIRTY = 3'd5;
 
-    // Tile parity of each side
+    // Tile parity of the builder
     reg builder_parity;
-    reg node_parity;
 
-    // Clear sweep address, shared by both sets
-    reg [7:0] sweep_addr;
+    // Clear sweep, shared by both sets
+    // Each set keeps a dirty flag for every group of four addresses that the
+    // builder wrote in any bank, and the sweep visits only those groups, so
+    // that a set written by a short point tile clears in a few cycles.
+    wire [127:0] dirty;
+    reg [5:0]   group;
+    reg [1:0]   offset;
+    reg [1:0]   group_sets;
 
     wire [1:0] clear_ce;
 
     wire any_clearing = |clear_ce;
-    wire [7:0] sweep_next = any_clearing ? sweep_addr + 8'd1 : sweep_addr;
+    wire [63:0] wanted = (dirty[63:0] & {64{clear_ce[0]}}) | (dirty[127:64] & {64{clear_ce[1]}});
+    wire [63:0] current = 64'd1 << group;
+    wire group_wanted = |(wanted & current);
+
+    // Find the lowest wanted group
+    function automatic [5:0] lowest(input [63:0] groups);
+        integer index;
+        begin
+            lowest = 6'd0;
+            for (index = 63; index >= 0; index = index - 1) begin
+                if (groups[index]) begin
+                    lowest = index[5:0];
+                end
+            end
+        end
+    endfunction
+
+    // Take the groups in address order from the current one and wrap, so
+    // that a set joining the sweep never holds back the set already in it
+    wire [63:0] upper = wanted & ~((current << 1) - 64'd1);
+    wire [5:0] first_wanted = lowest(wanted);
+    wire [5:0] next_wanted = (|upper) ? lowest(upper) : lowest(wanted & ~current);
+
+    // Step through the four words of a wanted group, and jump over the rest.
+    // Only the sets that were clearing at the group's first word count it
+    // as cleared, because a set that joins the sweep mid-group missed words.
+    wire group_end = any_clearing && group_wanted && offset == 2'd3;
 
     always @(posedge clk) begin
         if (core_reset) begin
-            sweep_addr <= 8'd0;
-        end else begin
-            sweep_addr <= sweep_next;
+            group <= 6'd0;
+            offset <= 2'd0;
+            group_sets <= 2'b11;
+        end else if (any_clearing) begin
+            if (offset == 2'd0 && !group_wanted) begin
+                group <= first_wanted;
+            end else begin
+                if (offset == 2'd0) begin
+                    group_sets <= clear_ce;
+                end
+                offset <= offset + 2'd1;
+                if (offset == 2'd3) begin
+                    group <= next_wanted;
+                end
+            end
         end
     end
 
-    assign clear_addr = sweep_addr;
+    assign clear_addr = {group, offset};
 
-    // Set state machines. A start or an activate in the same cycle as the
-    // done or release of the tile before it belongs to the next tile, so
-    // it takes the parity that the done or release leaves.
+    // Register the builder's writes
+    reg [7:0]  write_q;
+    reg [47:0] write_group_q;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            write_q <= 8'd0;
+        end else begin
+            write_q <= build_we;
+        end
+    end
+
+    integer bank;
+
+    always @(posedge clk) begin
+        for (bank = 0; bank < 8; bank = bank + 1) begin
+            write_group_q[6*bank +: 6] <= build_addr[8*bank+2 +: 6];
+        end
+    end
+
+    reg [63:0] written;
+
+    always @* begin
+        written = 64'd0;
+        for (bank = 0; bank < 8; bank = bank + 1) begin
+            if (write_q[bank]) begin
+                written = written | (64'd1 << write_group_q[6*bank +: 6]);
+            end
+        end
+    end
+
+    // Set state machines
+    // A start in the same cycle as the done of the tile before it belongs
+    // to the next tile, so it takes the parity that the done leaves.
     wire [1:0] build_accepted;
-    wire [1:0] release_accepted;
 
     wire builder_next = builder_parity ^ (|build_accepted);
-    wire node_next = node_parity ^ (|release_accepted);
 
     genvar set;
     generate
@@ -68,14 +142,13 @@ module ogp_tile_ctrl (
             reg [2:0]  state;
             reg [31:0] seed;
             reg [3:0]  levels;
-            reg [7:0]  sweep_last;
 
             // Qualify each pulse with the state that expects it
-            wire clear_done = state == CLEARING && sweep_addr == sweep_last;
+            wire clear_done = state == CLEARING && dirty[64*set +: 64] == 64'd0;
             wire start_ok = build_start && builder_next == set && state == EMPTY;
             wire done_ok = build_done && builder_parity == set && state == BUILDING;
-            wire activate_ok = window_activate && node_next == set && state == BUILT;
-            wire release_ok = window_release && node_parity == set && state == ACTIVE;
+            wire activate_ok = window_activate[set] && state == BUILT;
+            wire release_ok = window_release[set] && state == ACTIVE;
 
             // Decide the next state apart from the register, reset included,
             // because the banks' copies of its decode load from it.
@@ -125,15 +198,25 @@ module ogp_tile_ctrl (
                 end
             end
 
-            // A sweep that starts while the other set is clearing joins the
-            // running address and ends 256 words later, one below its start.
+            // Mark the groups that the builder writes, and clear those that
+            // the sweep ends. Every group is dirty after a core reset.
+            reg [63:0] marks;
+            reg        building_q;
+
+            always @(posedge clk) begin
+                building_q <= state == BUILDING;
+            end
+
             always @(posedge clk) begin
                 if (core_reset) begin
-                    sweep_last <= 8'd255;
-                end else if (state == DIRTY) begin
-                    sweep_last <= sweep_next - 8'd1;
+                    marks <= {64{1'b1}};
+                end else begin
+                    marks <= (marks & ~({64{group_end && group_sets[set] && clear_ce[set]}} & current))
+                           | ({64{building_q}} & written);
                 end
             end
+
+            assign dirty[64*set +: 64] = marks;
 
             assign set_state[3*set +: 3] = state;
             assign set_active_next[set] = state_next == ACTIVE;
@@ -143,18 +226,15 @@ module ogp_tile_ctrl (
             assign set_levels[4*set +: 4] = levels;
             assign clear_ce[set] = state == CLEARING;
             assign build_accepted[set] = done_ok;
-            assign release_accepted[set] = release_ok;
         end
     endgenerate
 
-    // Advance the parities on accepted pulses only
+    // Advance the parity on accepted pulses only
     always @(posedge clk) begin
         if (core_reset) begin
             builder_parity <= 1'b0;
-            node_parity <= 1'b0;
         end else begin
             builder_parity <= builder_next;
-            node_parity <= node_next;
         end
     end
 
