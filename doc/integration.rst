@@ -34,7 +34,9 @@ Clocks
 
 The two clocks are asynchronous. Every crossing between them is a four-phase
 request and acknowledge through two-stage synchronizers inside the block, so
-you need no relation between their phases or frequencies. The three streams
+you need no relation between their phases. ``clk`` must run at least as fast
+as ``hclk``, because the register interface's reset relies on it (interface
+description, Resets). The three streams
 are timed on ``clk`` and the bus on ``hclk``, and you must supply each port
 on its own clock.
 

@@ -347,8 +347,8 @@ slave inserts no wait state. An address not listed reads 0 and ignores writes.
    * - 0x004
      - ``STATUS``
      - RO, W1C
-     - see fields
-     - [1:0] free configuration entries (0 to 2); [2] push busy; [3] snapshot busy; [8] core reset seen (sticky, W1C); [9] push rejected (sticky, W1C)
+     - 0, then core reset seen as below
+     - [1:0] free configuration entries (0 to 2); [2] push busy, 1 from an accepted push until its crossing ends; [3] snapshot busy, 1 from an accepted snapshot until the copy is visible; [8] core reset seen (sticky, W1C), set by every core reset, power-up included, once the register interface is out of reset, and cleared by a later register-interface reset; [9] push rejected (sticky, W1C)
    * - 0x008
      - ``COMMAND``
      - WO
@@ -391,7 +391,9 @@ slave inserts no wait state. An address not listed reads 0 and ignores writes.
      - snapshot of the core's counters
 
 Reads of RW registers return the stored bits with zeros above. A write to
-``STATUS`` clears the sticky bits written with 1.
+``STATUS`` clears the sticky bits written with 1. A read returns the registers
+as the transfer before it left them, so a read right after a write, or after
+a ``COMMAND`` write that sets a sticky bit, sees the change.
 
 Push
 ----
