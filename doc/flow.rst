@@ -342,6 +342,14 @@ cell, location, orientation and nets with those before the repair, removes
 the wires of the nets that changed and of no others, refills the rows and
 routes those nets again.
 
+Its figures, ``eco.figures``, hold ``routed 0`` where the routed database
+was kept, and otherwise ``routed 1`` with the router's violation count and
+the nets over the antenna rules. The stage stops when the router leaves a
+violation, unless a row of ``signoff/pending`` lists ``ogp:routing``. It
+writes its database and figures before it stops, so that you can inspect
+them. The open items only decide whether the stage stops, so they are not
+part of its stamp.
+
 Recovery stage
 ==============
 
@@ -382,7 +390,8 @@ logs every change in ``recover_changes.tsv``. The recovered layout is then
 extracted, and ``flow/check_recovery.py`` holds its slack to the same
 floors with no router violation, before the finish reads it. Every check
 of the later stages (spares, router, setup and hold of the final layout)
-runs on it as on the ECO database.
+runs on it as on the ECO database. The stage's figures say ``routed 1``
+only when it resized cells and routed their nets.
 
 Releases
 ========

@@ -21,7 +21,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
     write_db $layout_dir/eco.odb
     write_def $layout_dir/eco.def
     set channel [open $report_dir/eco.figures w]
-    puts $channel "router_violations 0"
+    puts $channel "routed 0"
     close $channel
     exit 0
 }
@@ -87,6 +87,23 @@ check_spares eco
 write_db $layout_dir/eco.odb
 write_def $layout_dir/eco.def
 set channel [open $report_dir/eco.figures w]
+puts $channel "routed 1"
 puts $channel "router_violations $violations"
 puts $channel "antenna_nets $antennas"
 close $channel
+
+# Stop on router violations unless the open items list the routing row
+# The open items are read here and not stamped, because they decide only
+# whether the stage stops, and the routed layout check judges the count again.
+set pending_files [expr {[info exists ::env(PENDING_FILES)] ? $::env(PENDING_FILES) : "signoff/pending tb/pending"}]
+set listed 0
+foreach file $pending_files {
+    if {![file exists $file]} continue
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*(\S+)\s+\S} $line -> key] && [string match $key ogp:routing]} { set listed 1 }
+    }
+    close $channel
+}
+if {$violations && !$listed} { error "eco: the router left $violations violations" }
+if {$violations} { puts "eco: $violations router violations stand, the open items list the routing row" }

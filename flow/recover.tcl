@@ -249,6 +249,7 @@ write_def $layout_dir/recover.def
 set channel [open $report_dir/recover.figures w]
 puts $channel "changed_cells [dict size $changed]"
 puts $channel "resized_cells [llength $resized]"
+puts $channel "routed [expr {[llength $resized] > 0}]"
 puts $channel "router_violations $violations"
 puts $channel "setup_ss_wns_before_route $setup_after"
 puts $channel "hold_ff_wns_before_route $hold_after"
