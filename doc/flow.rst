@@ -347,8 +347,9 @@ was kept, and otherwise ``routed 1`` with the router's violation count and
 the nets over the antenna rules. The stage stops when the router leaves a
 violation, unless a row of ``signoff/pending`` lists ``ogp:routing``. It
 writes its database and figures before it stops, so that you can inspect
-them. The open items only decide whether the stage stops, so they are not
-part of its stamp.
+them. Note that a second make then goes on from that database, and the
+routed layout check fails on the count instead. The open items only decide
+whether the stage stops, so they are not part of its stamp.
 
 Recovery stage
 ==============
@@ -392,6 +393,35 @@ floors with no router violation, before the finish reads it. Every check
 of the later stages (spares, router, setup and hold of the final layout)
 runs on it as on the ECO database. The stage's figures say ``routed 1``
 only when it resized cells and routed their nets.
+
+Routed layout check
+===================
+
+``make check-flow``, which CI runs, reads the final layout with
+``flow/check_flow.tcl``. It fails on negative setup or hold slack, a router
+violation, an illegal placement, a supply pin on no net or a signal net
+without wires, unless a row of ``signoff/pending`` lists the check
+(``ogp:slack``, ``ogp:routing``, ``ogp:placement`` or ``ogp:grid``). A
+missing or unreadable figures file fails it too.
+
+The final layout carries the wires of the stage that the finish read, which
+the check takes from ``FINISH_INPUT`` as the finish does (``recover`` where
+the recovery stage runs, otherwise ``eco``). The router count is that of the
+last stage up to that one which routed.
+
+=========  ===================  ============================================
+Stage      Figures              Routes
+=========  ===================  ============================================
+route      ``route.figures``    always
+ECO        ``eco.figures``      when it repairs a setup or hold miss, and
+                                always in release 1.1's functional ECO
+recovery   ``recover.figures``  when it resizes a cell (``RECOVERY_SIZES=1``)
+=========  ===================  ============================================
+
+``tests/flow_bad/run.tcl`` then runs the check on a copy of the final
+layout three times: with a setup slack of -5 ps and with three router
+violations after the ECO stage, where it must fail, and with the ECO's count
+at 0, where it must pass.
 
 Releases
 ========

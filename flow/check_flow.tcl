@@ -35,23 +35,29 @@ proc listed {check} {
     return 0
 }
 
-# Read the final stage's figures
-set figure_file $layout_dir/reports/final.figures
-if {![file exists $figure_file]} {
-    puts "check_flow: FAIL figures: $figure_file is missing"
-    exit 1
-}
-set figures {}
-set handle [open $figure_file]
-foreach line [split [read $handle] "\n"] {
-    if {$line eq ""} continue
-    if {![regexp {^(\S+)\s+(-?[0-9.]+)$} $line -> name value]} {
-        puts "check_flow: FAIL figures: unreadable line '$line' in $figure_file"
+# Read a figures file, one name and value a line
+proc read_figures {file} {
+    if {![file exists $file]} {
+        puts "check_flow: FAIL figures: $file is missing"
         exit 1
     }
-    dict set figures $name $value
+    set figures {}
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+        if {$line eq ""} continue
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)$} $line -> name value]} {
+            puts "check_flow: FAIL figures: unreadable line '$line' in $file"
+            exit 1
+        }
+        dict set figures $name $value
+    }
+    close $handle
+    return $figures
 }
-close $handle
+
+# Read the final stage's figures
+set figure_file $layout_dir/reports/final.figures
+set figures [read_figures $figure_file]
 foreach name {setup_ss_wns hold_ss_wns setup_ff_wns hold_ff_wns} {
     if {![dict exists $figures $name]} {
         puts "check_flow: FAIL figures: $name is missing from $figure_file"
@@ -59,22 +65,34 @@ foreach name {setup_ss_wns hold_ss_wns setup_ff_wns hold_ff_wns} {
     }
 }
 
-# Judge slack and router violations
+# Judge slack
 set worst [tcl::mathfunc::min {*}[dict values [dict filter $figures key *_wns]]]
 result [expr {$worst >= 0 || [listed slack]}] slack "worst setup or hold slack $worst ps"
-set route_file $layout_dir/reports/route.figures
-if {![file exists $route_file]} {
-    puts "check_flow: FAIL routing: $route_file is missing"
+
+# Find the router count of the final layout
+# The final layout carries the wires of the stage that the finish read
+# (FINISH_INPUT). The ECO and recovery stages route only when they change
+# cells and write routed 0 when they did not, so the count is taken from the
+# last stage up to the finish's input that routed.
+set stages {route eco recover}
+set finish_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "eco"}]
+set last [lsearch -exact $stages $finish_input]
+if {$last < 0} {
+    puts "check_flow: FAIL routing: the finish input '$finish_input' is none of $stages"
     exit 1
 }
-set handle [open $route_file]
-set route_text [read $handle]
-close $handle
-if {![regexp -line {^router_violations\s+([0-9]+)$} $route_text -> violations]} {
-    puts "check_flow: FAIL routing: no router_violations line in $route_file"
-    exit 1
+foreach stage [lreverse [lrange $stages 0 $last]] {
+    set stage_file $layout_dir/reports/$stage.figures
+    set stage_figures [read_figures $stage_file]
+    if {$stage ne "route" && [dict exists $stage_figures routed] && ![dict get $stage_figures routed]} continue
+    if {![dict exists $stage_figures router_violations]} {
+        puts "check_flow: FAIL routing: no router_violations line in $stage_file"
+        exit 1
+    }
+    break
 }
-result [expr {$violations == 0 || [listed routing]}] router_violations "$violations markers"
+set violations [dict get $stage_figures router_violations]
+result [expr {$violations == 0 || [listed routing]}] router_violations "$violations markers after the $stage stage"
 
 # Read the final layout
 source $tech_dir/kit.tcl
