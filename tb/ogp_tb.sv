@@ -2339,9 +2339,10 @@ module ogp_tb;
 
     // Register-interface reset between hclk edges
     // A master keeps issuing reads of ID and writes of SEED through the reset. hresetn falls
-    // 0.3 of a period after a rising edge and rises 0.7 of a period after one, in a data
-    // phase. It then falls again while a transfer after the release waits. Only reads whose
-    // address and data phases both lie outside the reset are checked.
+    // and rises 0.3 of a period after a rising edge, the rise in a data phase, and falls
+    // again while a transfer after the release waits. Each release comes before the falling
+    // edge, because the check of hreadyout as hresetn rises samples hresetn at falling
+    // edges. Only reads whose address and data phases both lie outside the reset are checked.
     task automatic run_bus_reset_between_edges();
         longint first_low;
         longint last_low;
@@ -2369,7 +2370,7 @@ module ogp_tb;
                 first_low = hcycle + 1;
                 $display("[%0d] assert hresetn %0.3f ns after a rising hclk edge", cycle, $realtime - hclk_rise_time);
                 repeat (5) @(posedge hclk);
-                #(0.7 * hclk_period);
+                #(0.3 * hclk_period);
                 hresetn = 1'b1;
                 $display("[%0d] release hresetn %0.3f ns after a rising hclk edge, in a data phase", cycle,
                          $realtime - hclk_rise_time);
@@ -2388,7 +2389,7 @@ module ogp_tb;
                 $display("[%0d] assert hresetn %0.3f ns after a rising hclk edge, %0s", cycle, $realtime - hclk_rise_time,
                          dropped ? "while a transfer after the release waits" : "with no transfer waiting");
                 repeat (5) @(posedge hclk);
-                #(0.7 * hclk_period);
+                #(0.3 * hclk_period);
                 last_low = hcycle;
                 hresetn = 1'b1;
                 $display("[%0d] release hresetn %0.3f ns after a rising hclk edge, in a data phase", cycle,
