@@ -2163,6 +2163,28 @@ module ogp_tb;
         settle_and_check(1, "after the first beats");
     endtask
 
+    // Write each configuration ahead of its push, which then waits only for a free entry.
+    // A tile of 512 nodes takes about 100 clk cycles, which at 1.6 GHz is less than the
+    // 17 writes of a configuration on the bus.
+    task automatic run_early_pusher(int first, int count);
+        for (int index = first; index < first + count; index++) begin
+            write_config(index);
+            wait_free_entry(1);
+            ahb_acquire();
+            op_clear();
+            op_add(1'b1, ADDR_COMMAND, COMMAND_PUSH);
+            op_add(1'b0, ADDR_STATUS, '0);
+            ahb_run_now();
+            ahb_release();
+            $display("[%0d] push configuration %0d", cycle, index);
+            checks = checks + 1;
+            if (op_rdata[1][9]) begin
+                fail("push rejected with a free entry shown");
+            end
+            push_done = push_done + 1;
+        end
+    endtask
+
     // Rate across node tiles of 512 nodes
     // Every tile has one point, so the builder is quick and the rate is set by the lookups
     // and the turn of the sets. The window runs from the last context beat of the second
@@ -2190,7 +2212,7 @@ module ogp_tb;
         $display("[%0d] %0d node tiles of %0d beats behind point tiles of one point", cycle, tiles,
                  node_tile_first[first_tile + 1] - node_tile_first[first_tile]);
         fork
-            push_segment(1);
+            run_early_pusher(segment_field(1, 6), segment_field(1, 7));
         join_none
         start_segment(1, 1'b1, 1'b1, 1'b1);
         wait_contexts();
