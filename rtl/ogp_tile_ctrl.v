@@ -52,24 +52,56 @@ module ogp_tile_ctrl (
     wire [63:0] current = 64'd1 << group;
     wire group_wanted = |(wanted & current);
 
-    // Find the lowest wanted group
+    // Find the lowest set bit of 64 in two levels of eight
     function automatic [5:0] lowest(input [63:0] groups);
+        reg [7:0] octets;
+        reg [2:0] octet;
+        reg [7:0] bits;
         integer index;
         begin
-            lowest = 6'd0;
-            for (index = 63; index >= 0; index = index - 1) begin
-                if (groups[index]) begin
-                    lowest = index[5:0];
-                end
+            for (index = 0; index < 8; index = index + 1) begin
+                octets[index] = |groups[8*index +: 8];
             end
+            octet = lowest8(octets);
+            bits = groups[8*octet +: 8];
+            lowest = {octet, lowest8(bits)};
         end
     endfunction
 
+    function automatic [2:0] lowest8(input [7:0] bits);
+        casez (bits)
+            8'b???????1: lowest8 = 3'd0;
+            8'b??????10: lowest8 = 3'd1;
+            8'b?????100: lowest8 = 3'd2;
+            8'b????1000: lowest8 = 3'd3;
+            8'b???10000: lowest8 = 3'd4;
+            8'b??100000: lowest8 = 3'd5;
+            8'b?1000000: lowest8 = 3'd6;
+            default: lowest8 = 3'd7;
+        endcase
+    endfunction
+
     // Take the groups in address order from the current one and wrap, so
-    // that a set joining the sweep never holds back the set already in it
-    wire [63:0] upper = wanted & ~((current << 1) - 64'd1);
-    wire [5:0] first_wanted = lowest(wanted);
-    wire [5:0] next_wanted = (|upper) ? lowest(upper) : lowest(wanted & ~current);
+    // that a set joining the sweep never holds back the set already in it.
+    // The choices are registered a cycle ahead of their use, because a
+    // group takes four cycles and the search is long.
+    reg [63:0] above;
+    integer position;
+
+    always @* begin
+        for (position = 0; position < 64; position = position + 1) begin
+            above[position] = position > group;
+        end
+    end
+
+    wire [63:0] upper = wanted & above;
+    reg  [5:0]  first_wanted;
+    reg  [5:0]  next_wanted;
+
+    always @(posedge clk) begin
+        first_wanted <= lowest(wanted);
+        next_wanted <= (|upper) ? lowest(upper) : lowest(wanted & ~current);
+    end
 
     // Step through the four words of a wanted group, and jump over the rest.
     // Only the sets that were clearing at the group's first word count it
