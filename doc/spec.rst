@@ -344,8 +344,8 @@ an older requester. A node that is not granted requests again in the next
 cycle. The bank's macro address and enable are driven in the cycle in which
 the bank is won, and no register is allowed on that path, because the
 latency bound below has no cycle for it. The oldest beat leaves the window
-when every pending node of it can be granted in the cycle, which is decided
-from its registered pair flags.
+when its set is ACTIVE and every pending node of it can be granted in the
+cycle, which is decided from its registered pair flags.
 
 Context former
 ==============
@@ -378,35 +378,65 @@ both sides start at 0 after a core reset. Each set is in one of six states.
      - Entered when
      - Left when
    * - CLEARING
-     - core reset (both sets), or DIRTY
-     - all 256 words of its eight macros are written with zero (256 cycles)
+     - core reset (both sets, every group dirty), or DIRTY
+     - none of its groups is dirty (section Clear sweep)
    * - EMPTY
-     - the clear sweep ends
+     - the clear ends
      - the builder starts the next point tile of its parity
    * - BUILDING
      - the builder starts a tile; seed and level count are recorded
      - the tile's last beat is processed and every write has landed
    * - BUILT
      - building ends; the tiles counter counts one
-     - the first beat of the node tile of its parity enters the window
+     - the node tile of its parity is activated
    * - ACTIVE
      - see above
-     - the tile's last beat has entered the window and no read of the tile is waiting or in flight
+     - two cycles after the last grant of the tile's last beat
    * - DIRTY
      - leaving ACTIVE
      - at once, to CLEARING
 
-Only a set leaving ACTIVE is ever cleared, and after a core reset no set is
-ACTIVE. The first beat of node tile ``t`` is held ahead of the hashers until
-its set is BUILDING or BUILT and node tile ``t-2``, the set's previous user,
-has been activated, so that it is hashed with its own tile's seed. The
-activation counts at the edge at which the set state becomes ACTIVE. The beat
-can then take the youngest window position, but its nodes request banks only
-once the set is ACTIVE, which it becomes when it is BUILT and every read of
-the previous node tile has returned. The release of a set is its last read in
-time, not the last read of the last beat, because a node of an earlier beat
-can still wait behind a bank conflict. A point tile can lead its node tile by up to two built
+Node tiles are activated in order, each as soon as its set is BUILT and the
+node tile before it has been activated, whether or not any of its beats has
+arrived. The set becomes ACTIVE one cycle after the activation pulse. A tile
+does not wait for the release of the tile before it, so both sets can be
+ACTIVE at once, for node tiles ``t`` and ``t+1``, and every bank read carries
+the set of its node's tile. Each set is released on its own, two cycles after
+the last grant of its tile's last beat, when that read has returned. Beats
+leave the window in order, so this grant is the tile's last read in time. Only
+a set leaving ACTIVE is ever cleared, and after a core reset no set is ACTIVE.
+
+The first beat of node tile ``t`` is held ahead of the hashers until its set
+holds the tile's seed. The set must be BUILDING or BUILT with node tile
+``t-2``, its previous user, already activated, or ACTIVE with node tile ``t``
+itself activated. An activation counts at the edge at which the set state
+becomes ACTIVE. The beat can then take the youngest window position, and its
+nodes request banks once the set is ACTIVE.
+
+A beat leaves the window only while its set is ACTIVE, whether or not it has
+a lookup. The reorder buffer marks the slots without a lookup (empty slots,
+and slots whose level is not below the set's level count) done only when
+their beat leaves the window. No context beat of node tile ``t``, not even
+one of a beat without any lookup, is therefore offered before point tile
+``t`` has been built. A point tile can lead its node tile by up to two built
 tiles plus the staging FIFO.
+
+Clear sweep
+-----------
+
+Each set keeps a dirty flag for every group of four word addresses, 64 groups
+in all. A group is marked when the builder writes any of its words in any
+bank of the set, and a core reset marks every group of both sets. One sweep
+serves both sets. It visits only the groups that are dirty in a CLEARING set,
+in address order and wrapping from group 63 to group 0, and a set that enters
+CLEARING while the sweep runs takes it from where it stands. At each visit
+the sweep writes zero to the group's four words, one a cycle, in the eight
+macros of every CLEARING set. It clears the group's flag only in a set that
+was CLEARING from the group's first word, so a set that joins in the middle
+of a group counts that group from its next visit. A set becomes EMPTY once
+none of its groups is dirty. A set with every group dirty, as after a core
+reset, clears in 256 cycles. A point tile of one point at level count 10
+marks at most ten groups, so its set clears in about 40 cycles.
 
 Counters
 ========
@@ -436,14 +466,17 @@ Latency and rate
 
 The lookup pipeline is counted from the edge at which a node beat is accepted
 (edge 0) to the edge at which its context beat is accepted with ``ctx_ready``
-high. A beat offered into an empty window of an ACTIVE set, with no two valid
-slots on one bank, is accepted at the output no later than edge 10. With
-``ctx_ready`` high and random keys, the block sustains at least ``2*LANES/3``
-nodes per cycle. Motion compensation and the builder sustain one point per
-three cycles on Morton-ordered tiles of at least 64 points whose nodes the
-hash spreads over the banks. Shorter tiles run slower, because a set's clear
-sweep takes 256 cycles (3.02 cycles per point was measured at 50 points a
-tile). The builder's worst case for points that write two words each is
+high. A beat with no two valid slots on one bank, offered into an empty
+window while its set is BUILT or ACTIVE for its tile, is accepted at the
+output no later than edge 10. The first beat of a tile is included, because
+the tile is activated as soon as its set is BUILT and the set is ACTIVE by
+the time the beat leaves the hashers. With ``ctx_ready`` high, random keys
+and node tiles of 512 nodes or more, behind point tiles that are built
+within the lookups of a node tile, the block sustains at least
+``2*LANES/3`` nodes per cycle across tiles as well as within one. Motion
+compensation and the builder sustain one point per three cycles on
+Morton-ordered tiles of at least 64 points whose nodes the hash spreads over
+the banks. The builder's worst case for points that write two words each is
 slower, at up to ``4 + 16/P`` cycles a point for a tile of ``P`` points, as
 derived below.
 
@@ -548,34 +581,28 @@ These internal boundaries are fixed so that the units can be written apart.
 Signals are in the ``clk`` domain unless marked. ``bus_reset`` is the
 synchronized, active-high reset of ``hclk``. In the ``clk`` domain the
 synchronizer's output is ``port_reset``, which clears only the registers that
-drive ``node_ready``, ``pt_ready`` and ``ctx_valid``, and a register copy of it
-is ``core_reset`` for the rest of the core. The port registers therefore fall
-at the edge at which ``core_reset`` rises, the third rising ``clk`` edge with
-``rst_n`` low. At the top level each of the three outputs is its port register
-ANDed with the ``rst_n`` port, so it is low from power-up on. The paths from
-``rst_n`` are bounded to two ``clk`` periods with both port budgets counted,
-so in a reset in mid-traffic the outputs are low at the receiver within
-1,164 ps of the fall of ``rst_n`` at its pin. That is the second edge after
-the fall, or the third if ``rst_n`` falls more than 290 ps after an edge, and
-the edges before it can still see the outputs high. At the 1.6 GHz grade
-the two periods give 960 ps from the fall at the pin, at the same edges.
-Release 1.2 reaches ``ctx_valid``,
-the slowest of the three, 576.6 ps after the pin (signoff-11, commit
-``3c81358``). After ``rst_n`` rises the port registers
-hold the outputs low until ``core_reset`` falls, so no port accepts a transfer
-while the logic behind it is in reset. This holds for every ``rst_n`` pulse
-that is low at three ``clk`` edges or more, which is the shortest pulse. The
-core itself sees the ungated values, because raw ``rst_n`` reaches no register
-but the synchronizer's first stage. A beat that the core takes in at an edge
-with ``rst_n`` low is discarded by the core reset that follows. On the bus
-side ``hreadyout`` is ``!(data_phase && bus_reset && hresetn)``, so it is
-high from time zero at power-up, although the data phase and ``bus_reset``
-power up unknown. Its path from ``hresetn`` is bounded to two ``hclk``
-periods in the same way, so after a later fall it is high at the master
-within 3,000 ps of the fall at the pin. Release 1.2 meets that bound with
-+1,761.7 ps of slack in the same run. The interface
-description (section Resets) gives the edge from which every output is
-defined.
+drive ``node_ready``, ``pt_ready`` and ``ctx_valid``, and a register copy of
+it is ``core_reset`` for the rest of the core. The three outputs are those
+registers themselves, so they change only at ``clk`` edges. They fall at the
+edge at which ``core_reset`` rises, the third rising ``clk`` edge that samples
+``rst_n`` low, and after ``rst_n`` rises they stay low until ``core_reset``
+falls, so no port accepts a transfer while the logic behind it is in reset.
+This holds for every ``rst_n`` pulse that is low at three ``clk`` edges or
+more, which is the shortest pulse. A beat that changes hands at the edge at
+which the outputs fall, or at an edge before it, is taken by logic not yet in
+reset and discarded by the core reset that follows. Raw ``rst_n`` reaches no
+register but the synchronizer's first stage.
+
+On the bus side ``hreadyout`` is a register on ``hclk`` that loads
+``!(data_phase_next && bus_reset_next && hresetn)``. The first two terms are
+the values that the data phase and ``bus_reset`` take at the same edge
+(``bus_reset_next`` is the inverse of the synchronizer's first stage), so
+after each edge the register holds ``!(data_phase && bus_reset && hresetn)``
+with ``hresetn`` as sampled at that edge. It is high from the first edge that
+samples ``hresetn`` low, although the data phase and ``bus_reset`` power up
+unknown. AHB-Lite releases ``hresetn`` on an ``hclk`` edge, so the register
+samples the rise as a timed input. The interface description (section
+Resets) gives the edge from which every output is defined.
 
 .. list-table::
    :header-rows: 1
@@ -603,7 +630,7 @@ defined.
      - ``build_valid``, ``build_ready``, ``build_word[63:0]``
    * - ``ogp_builder``
      - ``ogp_tile_ctrl``
-     - ``build_start`` (pulse), ``build_seed[31:0]``, ``build_levels[3:0]``, ``build_done`` (pulse)
+     - ``build_start`` (pulse), ``build_seed[31:0]``, ``build_levels[3:0]``, ``build_done`` (pulse), and the bank writes ``build_we[7:0]``, ``build_addr[63:0]``, which mark dirty groups
    * - ``ogp_builder``
      - ``ogp_bank`` b
      - ``build_ce``, ``build_we``, ``build_addr[7:0]``, ``build_wdata[63:0]``; back ``build_rdata[63:0]``
@@ -614,24 +641,28 @@ defined.
      - ``ogp_bank`` b
      - ``set_active_next[1:0]``, ``set_building_next[1:0]``, ``set_clearing_next[1:0]`` (decoded next state, per set), ``clear_addr[7:0]``
    * - node side
+     - ``ogp_bank`` b
+     - ``lookup_ce``, ``lookup_addr[7:0]``, ``lookup_set`` (the set of the node's tile); back ``lookup_rdata[63:0]``
+   * - node side
      - ``ogp_tile_ctrl``
-     - ``window_activate`` (pulse), ``window_release`` (pulse); the set is the node side's tile parity
+     - ``window_activate[1:0]``, ``window_release[1:0]`` (one pulse line a set)
    * - ``ogp_mc``, ``ogp_builder``, node side
      - ``ogp_tile_ctrl``
      - counter increments: ``count_points``, ``count_dropped``, ``count_overflows[2:0]``, ``count_nodes[3:0]``, ``count_misses[3:0]``
 
 State codes are CLEARING 0, EMPTY 1, BUILDING 2, BUILT 3, ACTIVE 4, DIRTY 5.
-Bank ``b`` drives the macro of the ACTIVE set from the lookup side, the
-macro of a BUILDING set from the builder and the macro of a CLEARING set from
-the clear sweep, and returns the read data of each set to its user. It takes
-that choice from registers of its own, which hold whether each set is
-ACTIVE, BUILDING or CLEARING. They load the decode of the next state that
-the set state register loads, core reset included, so after every ``clk``
-edge they equal the decode of that register, and ``make bank-state`` checks
-this on every testbench run. The
-macros' read data is valid after the edge that follows ``ce`` and holds until
-the next access. A read of a word being written in the same cycle returns the
-old word.
+Bank ``b`` drives the macro of an ACTIVE set from the lookup side, the macro
+of a BUILDING set from the builder and the macro of a CLEARING set from the
+clear sweep. A lookup enables only the macro of the set that it carries,
+because both sets can be ACTIVE, and its read data is returned by a registered
+copy of that set. The builder's read data is returned from the BUILDING set.
+The bank takes the state choice from registers of its own, which hold whether
+each set is ACTIVE, BUILDING or CLEARING. They load the decode of the next
+state that the set state register loads, core reset included, so after every
+``clk`` edge they equal the decode of that register, and ``make bank-state``
+checks this on every testbench run. The macros' read data is valid after the
+edge that follows ``ce`` and holds until the next access. A read of a word
+being written in the same cycle returns the old word.
 
 Timing margins
 ==============
@@ -727,6 +758,12 @@ It leaves out a reset in mid-traffic, cycle timing (any delay between units
 is allowed instead), the store contents, the reorder buffer and ``ctx_ready``,
 the counters, the builder's pipes (checked in the second model), the last two
 entries of the tile queue and the third window beat used at seven lanes.
+The model activates a node tile only when its first beat enters an empty
+window, and it fails when both sets are ACTIVE. It therefore does not cover
+the activation of section Sets, in which a tile is activated as soon as its
+set is BUILT and both sets can be ACTIVE, nor the set that each bank read
+carries, the hold of a first beat on an ACTIVE set or the dirty groups of the
+clear sweep.
 
 The model found two faults in the rules of the Sets section as first worded,
 and settled three points that the section leaves open.
@@ -781,7 +818,7 @@ is valid while way 0 is not, or no step changes the state.
 It leaves out the other pipes, because pipes own disjoint bank groups and
 share only the wait at a tile's first read. It also leaves out the front end
 (quantization, path compare and hash), the full macro size, tiles longer than
-three read-modify-writes or without any, the 256-cycle clear sweep and
+three read-modify-writes or without any, the clear sweep and
 backpressure other than idle cycles.
 
 Without the wait at a tile's first read, a tile's first read-modify-write
