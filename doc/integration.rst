@@ -79,23 +79,30 @@ Resets
 ======
 
 ``rst_n`` resets the core and ``hresetn`` the register interface. Both are
-active low and asynchronous at the port. Each enters no flop but a two-stage
-reset synchronizer of its own clock, which samples it as data, so both clocks must
-run while their resets are asserted. Hold each reset asserted for at least
-four cycles of its own clock. The register-interface reset reaches its logic
-two to three cycles of ``hclk`` after ``hresetn`` changes. The core reset is
-registered once more after its synchronizer, so it reaches the core three to
-four cycles of ``clk`` after ``rst_n`` changes, in both directions.
-``pt_ready``, ``node_ready`` and ``ctx_valid`` are gated by the ``rst_n``
-port itself, so they are low from time zero at power-up. In a reset in
-mid-traffic they are low at your receivers within 1,164 ps of the fall at
-the ``rst_n`` pin. That is the second ``clk`` edge after the fall if
-``rst_n`` falls no later than 290 ps after an edge, its input delay, and the
-third otherwise. Release 1.2 reaches ``ctx_valid``, the slowest of the three,
-576.6 ps after the pin (signoff-11, commit ``3c81358``). The outputs can rise
-from the edge at which the core leaves reset. The frame reader and the
-geometry coder need not share the block's reset or drop valid while it
-lasts.
+active low. ``rst_n`` is asynchronous at the port and enters no flop but a
+two-stage reset synchronizer on ``clk``, which samples it as data.
+``hresetn`` can fall at any time but must rise on an ``hclk`` edge, as
+AHB-Lite asks. It enters its own synchronizer on ``hclk`` and the register
+that drives ``hreadyout``, which samples it as a timed input. Both clocks
+must run while their resets are asserted. Hold each reset asserted for at
+least four cycles of its own clock. The register-interface reset reaches its
+logic two to three cycles of ``hclk`` after ``hresetn`` changes. The core
+reset is registered once more after its synchronizer, so it reaches the core
+three to four cycles of ``clk`` after ``rst_n`` changes, in both directions.
+
+``pt_ready``, ``node_ready`` and ``ctx_valid`` come from registers and change
+only at ``clk`` edges, and no path runs from ``rst_n`` to them. They fall at
+the third ``clk`` edge after the fall of ``rst_n``, or the fourth if the first
+edge samples ``rst_n`` as it changes and the synchronizer resolves it high.
+They can rise from the edge at which the core leaves reset. At power-up they
+are unknown until the third ``clk`` edge with ``rst_n`` low. Hold
+``node_valid`` and ``pt_valid`` low in the frame reader and the geometry
+coder, and treat ``ctx_valid`` as low, until three ``clk`` edges have passed
+with ``rst_n`` low, as the interface description (section Resets) requires. A
+reset in mid-traffic needs no such care. The frame reader and the geometry
+coder need not share the block's reset or drop valid while it lasts, and a
+beat that changes hands up to the edge at which the outputs fall is discarded
+by the core reset (section Core reset alone).
 
 After a core reset both sets of the store are cleared, which takes 256
 cycles of ``clk``. ``pt_ready`` stays low until a configuration entry has
@@ -105,13 +112,12 @@ block for their point tile.
 Core reset alone
 ----------------
 
-A core reset empties the core, as listed in the interface description
-(section Resets). It discards every beat in flight, including beats accepted
-in the cycles just before ``rst_n`` fell and any taken at the one or two
-edges after the fall, before the outputs are low. A context beat that was
-being offered is withdrawn by the same fall. The register interface keeps
-its values, cancels a push still in its crossing and sets core reset seen in
-``STATUS``.
+A core reset empties the core, as listed in the interface description (section
+Resets). It discards every beat in flight, including beats accepted in the
+cycles just before ``rst_n`` fell and any taken at the edges after the fall up
+to the one at which the outputs fall. A context beat that was being offered is
+withdrawn when ``ctx_valid`` falls. The register interface keeps its values,
+cancels a push still in its crossing and sets core reset seen in ``STATUS``.
 
 The streams carry no tile number, so the two sources must restart together:
 
@@ -127,13 +133,11 @@ Register-interface reset alone
 
 A register-interface reset returns every register to its reset value. The core
 keeps its configuration queue and counters and goes on processing tiles.
-``hreadyout`` is high from time zero at power-up, and after a later fall of
-``hresetn`` it is high at the master within 3,000 ps of the fall at the pin.
-That is the second ``hclk`` edge after the fall if ``hresetn`` falls no later
-than 1,000 ps after an edge, its input delay, and the third otherwise. Release
-1.2 meets that bound with +1,761.7 ps of slack in signoff-11. A transfer that
-arrives while the synchronized reset is still asserted is held with wait
-states and then completed, so the first access after the reset is never lost.
+``hreadyout`` comes from a register on ``hclk``. It is high from the first
+``hclk`` edge that samples ``hresetn`` low, at power-up as later, and is
+unknown before that edge at power-up. A transfer that arrives while the
+synchronized reset is still asserted is held with wait states and then
+completed, so the first access after the reset is never lost.
 
 The counter registers read 0 until the next snapshot. A push that was in
 its crossing when the reset came reaches the queue whole or not at all, and
@@ -160,7 +164,9 @@ built, so the frame reader must be able to send the whole of point tile ``t``
 without waiting for any context of node tile ``t``. The point stream can run
 ahead of the node stream by two built tiles plus the 256 points of the
 staging FIFO, and ``pt_ready`` then stays low until a node tile releases its
-set.
+set and the set has been cleared. Across tiles the node stream keeps the
+rate that the specification gives (section Latency and rate) while each
+point tile is built within the lookups of the node tile before it.
 
 Tile configuration
 ------------------
@@ -357,8 +363,9 @@ block. Set up so, with the budgets above, every port group reads within
 Through the views the reset ports read 126 to 202 ps better than in flat
 timing, because a view turns their bound, one period from the port to the
 synchronizer with the clock latency ignored, into a setup arc against the
-clock pin. Both resets enter no flop but their synchronizers. Judge that
-bound with the netlist, SPEF and SDC.
+clock pin. ``rst_n`` enters no flop but its synchronizer, and ``hresetn``
+only its synchronizer and the ``hreadyout`` register. Judge that bound with
+the netlist, SPEF and SDC.
 
 Flat timing
 -----------

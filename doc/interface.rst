@@ -55,7 +55,7 @@ clocks run at 100 MHz and every port has 3 ns outside.
      - asynchronous
      - west
      - none
-     - register interface reset, active low
+     - register interface reset, active low, released on an ``hclk`` edge
    * - ``node_valid``
      - in
      - 1
@@ -307,15 +307,17 @@ The three streams follow the same rules.
 * A source must not wait for ready before it raises valid. The block's ready
   outputs never depend on the valid input in the same cycle, and
   ``ctx_valid`` never depends on ``ctx_ready``.
-* ``pt_ready`` is driven from a register. It is low at the first beat of a
-  point tile while the configuration queue is empty or the builder's tile
-  queue is full. Up to two point beats wait ahead of motion compensation, so
-  two beats can be transferred in consecutive cycles, but beyond those the
-  block takes at most one point beat every three cycles.
+* ``node_ready``, ``pt_ready`` and ``ctx_valid`` are driven straight from
+  registers, so they change only at rising edges of ``clk``.
+* ``pt_ready`` is low at the first beat of a point tile while the
+  configuration queue is empty or the builder's tile queue is full. Up to
+  two point beats wait ahead of motion compensation, so two beats can be
+  transferred in consecutive cycles, but beyond those the block takes at
+  most one point beat every three cycles.
 * Node tiles and point tiles are numbered separately from 0 after a core
   reset, and node tile ``t`` is looked up in the store built from point tile
   ``t``. No context beat of node tile ``t`` is offered before point tile
-  ``t`` has been built.
+  ``t`` has been built, whether or not its node beat has a lookup.
 * A node beat with an empty mask passes through like any other beat, and
   every node beat gives exactly one context beat, in order.
 
@@ -425,31 +427,55 @@ Resets
 A core reset (``rst_n``) alone clears the tile pipeline, the staging FIFO,
 the configuration queue, both set states, the reorder buffer and the
 counters, and discards every beat in flight, including those accepted just
-before ``rst_n`` fell. ``pt_ready``, ``node_ready`` and ``ctx_valid`` are low
-from time zero at power-up. In a reset in mid-traffic they are low at every
-``clk`` edge that comes 1,164 ps or more after ``rst_n`` falls at its pin, and
-they stay low until the core leaves reset. Store
-contents are not reset, because both sets are cleared before first use. The
-register interface keeps its values. The core then signals the reset to the
-register interface, which cancels a pending push and sets core reset seen.
-Until that cancellation has been acknowledged the core ignores push requests
-and ``STATUS`` shows no free entries.
+before ``rst_n`` fell. Store contents are not reset, because both sets are
+cleared before first use. The register interface keeps its values. The core
+then signals the reset to the register interface, which cancels a pending
+push and sets core reset seen. Until that cancellation has been acknowledged
+the core ignores push requests and ``STATUS`` shows no free entries.
+
+``pt_ready``, ``node_ready`` and ``ctx_valid`` come straight from their port
+registers, and ``rst_n`` reaches those registers only through its two-stage
+synchronizer and the retimed core reset. No path runs from ``rst_n`` to an
+output. The port registers fall at the third ``clk`` edge that samples
+``rst_n`` low. That is edge 3 after the fall, or edge 4 if edge 1 samples
+``rst_n`` as it falls and the first synchronizer stage resolves high. A beat
+can still change hands at that edge and at the edges before it. The logic
+behind the port takes it while not yet in reset, and the core reset
+discards it as it discards every other beat in flight. From the next edge
+until the core leaves reset the outputs are low and no beat changes hands.
+
+The release is the first edge that samples ``rst_n`` high. The outputs stay
+low at it and at the two edges after it, and the first beat can change hands
+at the third edge after the release. The shortest ``rst_n`` pulse is low at
+three rising edges of ``clk``, which a pulse of four ``clk`` cycles gives at
+any phase.
+
+At power-up the port registers, and with them the three outputs, are unknown
+until the third ``clk`` edge with ``rst_n`` low. Until three ``clk`` edges
+have passed with ``rst_n`` low, the frame reader and the geometry coder must
+therefore neither give nor take a beat. They hold ``node_valid`` and
+``pt_valid`` low and treat ``ctx_valid`` as low. A reset in mid-traffic
+needs no such rule.
 
 A register-interface reset (``hresetn``) alone returns the registers to their
 reset values while the core keeps its configuration queue and counters.
-``hreadyout`` is high from time zero at power-up. When ``hresetn`` falls
-later, ``hreadyout`` is high at every ``hclk`` edge that comes 3,000 ps or more
-after the fall at the pin, and it stays high while ``hresetn`` is low. A transfer whose address phase
-arrives while the synchronized ``hresetn`` is still asserted is held with wait
-states until it ends and is then completed normally. After its reset a
-requester waits for the acknowledge to be low before raising a new request.
-For seven ``hclk`` cycles after the synchronized reset ends, no request is
-raised and ``STATUS`` shows no free entries, because a request cut by the
-reset can still be taken by the core and its acknowledge and queue count take
-that long to return. This holds while ``clk`` runs at least as fast as
-``hclk``, as it does in both modes.
-Holding registers are not cleared by their own domain's reset, so a transfer
-cut by either reset is never torn.
+``hreadyout`` comes from a register on ``hclk`` and changes only at ``hclk``
+edges. It is high from the first edge that samples ``hresetn`` low, at
+power-up as in mid-traffic, and stays high while ``hresetn`` is low. At
+power-up it is unknown before that edge. The register samples the rise of
+``hresetn`` as a timed input, so ``hresetn`` must be released on an ``hclk``
+edge, as AHB-Lite requires. A fall can come at any time. It can change
+``hreadyout`` only while wait states hold it low, and then it raises it. A
+transfer whose address phase arrives while the synchronized ``hresetn`` is
+still asserted is held with wait states until it ends and is then completed
+normally. After its reset a requester waits for the acknowledge to be low
+before raising a new request. For seven ``hclk`` cycles after the synchronized
+reset ends, no request is raised and ``STATUS`` shows no free entries, because
+a request cut by the reset can still be taken by the core and its acknowledge
+and queue count take that long to return. This holds while ``clk`` runs at
+least as fast as ``hclk``, as it does in both modes. Holding registers are not
+cleared by their own domain's reset, so a transfer cut by either reset is
+never torn.
 
 The table gives the edge from which each output is defined once a reset
 asserts. Edges are rising edges of the output's own clock, counted from the
@@ -465,8 +491,8 @@ with every register unknown. The other reset leaves an output as it is.
      - Value in reset
    * - ``hreadyout``
      - ``hresetn``, power-up included
-     - time zero at power-up, otherwise ``hclk`` edge 2, or edge 3 if
-       ``hresetn`` falls more than 1,000 ps after an edge
+     - the first ``hclk`` edge that samples ``hresetn`` low, edge 1 or 2
+       (unknown before it at power-up)
      - high while ``hresetn`` is low
    * - ``hresp``
      - any
@@ -478,8 +504,8 @@ with every register unknown. The other reset leaves an output as it is.
      - valid only in a read data phase
    * - ``node_ready``, ``pt_ready``, ``ctx_valid``
      - ``rst_n``, power-up included
-     - time zero at power-up, otherwise ``clk`` edge 2, or edge 3 if
-       ``rst_n`` falls more than 290 ps after an edge
+     - the third ``clk`` edge that samples ``rst_n`` low, edge 3 or 4
+       (unknown before it at power-up)
      - low while ``rst_n`` is low and until the core leaves reset
    * - ``ctx_mask``, ``ctx_last``
      - ``rst_n``
@@ -494,78 +520,6 @@ with every register unknown. The other reset leaves an output as it is.
      - not defined outside shift
      - the chains' last flops
 
-Each of the three stream outputs is its port register gated by the ``rst_n``
-port, so it is 0 from time zero at power-up. When ``rst_n`` falls in
-mid-traffic the output follows after the delay of the path from the pin. The
-constraints bound that path by two ``clk`` periods (1,454 ps) with the 290 ps
-input delay of ``rst_n`` and the output delay of the port counted. An output
-is therefore low at its receiver, with the receiver's own budget counted,
-within 1,164 ps of the fall at the pin. The path itself may take 874 ps to
-``node_ready`` and ``ctx_valid``, whose receivers take 290 ps, and 804 ps to
-``pt_ready``, whose receiver takes 360 ps.
-
-Counted in edges after the fall, the outputs are low at their receivers from
-the second edge if ``rst_n`` falls no later than 290 ps after a ``clk`` edge,
-as it does from a ``clk`` register that meets its input delay. A later fall
-gets them low from the third edge. Note that an edge at which ``rst_n`` has
-been low for a whole period can still see an output high.
-
-``hreadyout`` is bounded in the same way on ``hclk``. Two periods of
-2,000 ps less the 1,000 ps input delay of ``hresetn`` give 3,000 ps from the
-fall at the pin to a high ``hreadyout`` at the master, with the master's
-1,000 ps counted. That is ``hclk`` edge 2 after the fall if ``hresetn`` falls
-no later than 1,000 ps after an edge, and edge 3 otherwise. Outside a reset
-``hreadyout`` is already high, because only a transfer held by the
-synchronized reset drives it low, so the bound matters where ``hresetn`` falls
-again while such a transfer waits.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Output
-     - Bound from the fall at the pin, receiver's budget counted
-     - Release 1.2, SS
-   * - ``ctx_valid``
-     - 1,164 ps
-     - 576.6 ps to the port, 866.6 ps with the receiver's 290 ps
-   * - ``node_ready``, ``pt_ready``
-     - 1,164 ps
-     - not recorded, the run keeps only the worst path, at ``ctx_valid``
-   * - ``hreadyout``
-     - 3,000 ps
-     - +1,761.7 ps of slack, which puts it high at the master 1,238.3 ps
-       after the fall
-
-At the 1.6 GHz grade (release 1.4) the same two periods give
-2 x 625 - 290 = 960 ps from the fall at the pin, with the receiver's budget
-counted, and the same edges: the second after the fall if ``rst_n`` falls
-no later than 290 ps after an edge, the third otherwise. The path itself
-may then take 670 ps to ``node_ready`` and ``ctx_valid`` and 600 ps to
-``pt_ready``. Release 1.4 meets it with +17.2 ps at SS (``reset_out`` class
-of ``make grade-paths``, run grade-layout-1). ``hreadyout`` keeps its
-3,000 ps, because ``hclk`` does not change with the grade.
-
-The figures of release 1.2 come from ``make release-timing`` in run
-signoff-11 on commit ``3c81358``, which records the worst of the three stream
-paths with its arrival and the ``hreadyout`` path by its slack alone. At
-866.6 ps release 1.2's ``ctx_valid`` is later than one period, so even a fall
-at the launching edge can leave it high at the first edge after the fall.
-
-A source that keeps valid high can thus have a beat taken at the first edge
-after the fall, and also at the second after a late fall. The core reset
-discards every such beat, as it discards the beats accepted just before the
-fall. The port registers fall at the third edge that sees ``rst_n`` low and
-keep the outputs low once ``rst_n`` rises. The release is the first
-edge that sees ``rst_n`` high, and the outputs stay low at it and at the two
-edges after it. The first beat can change hands at the third edge after the
-release.
-
-The shortest ``rst_n`` pulse is low at three rising edges of ``clk``. A pulse
-of four ``clk`` cycles gives that at any phase. After a shorter pulse the
-outputs can show the port registers' values from before the reset at the one
-or two edges after ``rst_n`` rises, and a beat transferred there is discarded
-by the core reset that follows.
-
 Where requests meet
 ===================
 
@@ -578,7 +532,7 @@ resource, or states that their order is free.
    * - Requests
      - Resource
      - Outcome
-   * - two window nodes of one bank in one cycle
+   * - two window nodes of one bank in one cycle, of one set or of both
      - a store bank
      - The node of the older beat wins, and within one beat the lower slot
        wins. The loser stays in the window and asks again in the next cycle,
@@ -607,9 +561,11 @@ resource, or states that their order is free.
        while CLEARING.
    * - a node tile and a point tile of the same number
      - one set of the store
-     - The node tile waits until the point tile's set is BUILT and every
-       read of the node tile before it has returned. The point tile waits
-       until the set is EMPTY. Otherwise the order of the two streams is free.
+     - The node tile's beats read the set, and its context beats leave, only
+       once the point tile's set is BUILT and the node tile before it has
+       been activated. The node tile does not wait for the reads of the tile
+       before it. The point tile waits until the set is EMPTY. Otherwise the
+       order of the two streams is free.
    * - a push and the first beat of a point tile
      - the configuration queue
      - The tile takes the oldest queued entry. A push whose crossing has not
