@@ -186,11 +186,14 @@ Lane ``k`` serves banks ``k`` to ``k+SPAN-1``, with ``SPAN`` = 9 - ``LANES``
 Because at most ``LANES`` banks are granted, the assignment is one to one.
 The return select is therefore 2:1 and each lane sits near its own banks.
 
-The oldest beat leaves the window when every pending node of it can be
-granted in the cycle. This is worked out from the registered pair flags and
-not from the grants, because it enables the hashers and the window shift. A
-tile is activated from the oldest position and released two cycles after the
-last grant of its last beat, once that read has returned.
+The oldest beat leaves the window when its set is ACTIVE and every pending
+node of it can be granted in the cycle. This is worked out from the
+registered pair flags and not from the grants, because it enables the
+hashers and the window shift. Node tiles are activated in order, each as
+soon as its set is BUILT, without waiting for the tile's beats or for the
+release of the tile before it, so both sets can be ACTIVE at once. Each bank
+read therefore carries its node's set. Each tile's set is released two
+cycles after the last grant of its last beat, once that read has returned.
 
 Point pipeline
 --------------
@@ -314,35 +317,24 @@ Clocks and resets
      - 55 to 117 ps
      - 893 scan flops, 2 clock gates
 
-Each reset port enters no register but an ``ogp_reset_sync`` of its own
-clock. Both
-stages sample the active-low level as data, with no gate ahead of the first
-stage, and the synchronized reset is the inverse of the second stage. In the
-core that output clears only the port ready and valid registers, and a plain
-register copy of it resets the rest, so the core reset reaches the logic three
-to four cycles after ``rst_n`` changes. Every
-flop that needs a reset resets synchronously, because the kit's scan flops
-have no reset pin. Besides the synchronizers, each reset port drives the
-gates that hold its domain's port handshakes in reset: ``hresetn`` the one
-that holds ``hreadyout`` high, and ``rst_n`` the three that hold
-``node_ready``, ``pt_ready`` and ``ctx_valid`` low. The constraints bound
+Each reset port enters an ``ogp_reset_sync`` of its own clock, and ``rst_n``
+no other register. Both stages sample the active-low level as data, with no
+gate ahead of the first stage, and the synchronized reset is the inverse of
+the second stage. In the core that output clears only the port ready and valid
+registers, and a plain register copy of it resets the rest, so the core reset
+reaches the logic three to four cycles after ``rst_n`` changes. Every flop
+that needs a reset resets synchronously, because the kit's scan flops have no
+reset pin. ``node_ready``, ``pt_ready`` and ``ctx_valid`` come straight from
+the port registers, and ``hreadyout`` from a register on ``hclk``, so every
+output switches only on a clock edge and no path runs from a reset port to an
+output. Besides its synchronizer, ``hresetn`` enters only the ``hreadyout``
+register, which loads at each edge the value that the data phase, the
+synchronized reset and ``hresetn`` give after the edge. The constraints bound
 ``rst_n`` by one ``clk`` period and ``hresetn`` by one ``hclk`` period, with
-no hold check on either, because only a synchronizer samples them. The paths
-from ``rst_n`` to the three stream outputs and from ``hresetn`` to
-``hreadyout`` are bounded by two periods of their clock with both port
-budgets counted. One ``clk`` period left 77 ps inside the block to
-``pt_ready`` and 147 ps to ``ctx_valid``, which placement missed (run record
-Stream ports closed in reset). The bound counts from the launching edge, and
-a reset port can fall as late as its input delay after it. What it
-guarantees is therefore a time from the fall at the pin until the output
-holds its reset value at the receiver, with the receiver's budget counted:
-``2 x 727 - 290 = 1,164`` ps for the stream outputs and
-``2 x 2,000 - 1,000 = 3,000`` ps for ``hreadyout``. That is the second edge
-after the fall when the port falls no later than its input delay after an
-edge, and the third otherwise. In release 1.2 ``ctx_valid``, the slowest
-stream output, reaches its port 576.6 ps after the ``rst_n`` pin, 866.6 ps
-with its receiver's 290 ps, and ``hreadyout`` meets its bound with
-+1,761.7 ps of slack (signoff-11, commit ``3c81358``).
+no hold check on either. AHB-Lite releases ``hresetn`` on an ``hclk`` edge, so
+that bound times its rise at the ``hreadyout`` register like any bus input. A
+fall of ``hresetn``, which can come at any time, can only raise a
+``hreadyout`` that wait states hold low.
 
 Between the clocks, every path is bounded by one period of the receiving
 clock, with clock latency ignored and no hold check. A held word is stable
@@ -1704,7 +1696,10 @@ sits on the address, clear and lane paths. Each bank gets registers of its
 own that hold the decoded state of its two sets (active, building,
 clearing), loaded from the same next-state logic as the state register, so
 they equal it at every edge. The address multiplexer then takes a
-registered select beside the bank, about 20 ps less.
+registered select beside the bank, about 20 ps less. Both sets can be
+ACTIVE at once, so a lookup also carries its node's set from the address
+tree, which enables only that set's macro, and the bank returns the read
+data by a registered copy of that set.
 
 M1. Motion compensation's second stage keeps each 18 x 7 partial product as
 a sum and a carry vector, leaving out the carry-propagate adder (about 7 of
