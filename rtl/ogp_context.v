@@ -78,8 +78,7 @@ module ogp_context (
 
     // Output register and skid buffer. port_reset leads core_reset by a
     // cycle, so out_valid falls at the edge at which core_reset rises and
-    // stays low through the reset. The top level's gate from rst_n covers the
-    // two edges before port_reset rises.
+    // stays low through the reset.
     always @(posedge clk) begin
         if (port_reset | core_reset) begin
             out_valid <= 1'b0;
