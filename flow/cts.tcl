@@ -42,7 +42,7 @@ proc signal_estimate {} {
     if {[info exists ::env(ESTIMATE_SETTINGS)]} { uplevel #0 { source $::env(ESTIMATE_SETTINGS) } }
     estimate_parasitics -placement
 }
-if {$release ni {1.3 1.4}} { signal_estimate }
+if {$release ni {1.3 1.4 1.5}} { signal_estimate }
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -139,7 +139,7 @@ global_connect
 # and its wire makes the macro late; each buffer may then also hang one level
 # up the tree.
 set lanes [lane_clock_pins]
-if {$release in {1.3 1.4}} {
+if {$release in {1.3 1.4 1.5}} {
     # Feed the far macros through a buffer of their own
     # A leaf buffer hung on a far tree net puts a long wire on that net,
     # which slows the net's other leaves as well as the macro (release-1.3-3:
@@ -273,7 +273,7 @@ if {$release in {1.3 1.4}} {
         replace_cell $buffer $best
     }
 }
-if {$release in {1.3 1.4}} { signal_estimate }
+if {$release in {1.3 1.4 1.5}} { signal_estimate }
 set_dont_touch $macro_buffers
 if {[info exists macro_feeds] && [llength $macro_feeds]} { set_dont_touch $macro_feeds }
 estimate_parasitics -placement

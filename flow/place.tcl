@@ -51,7 +51,7 @@ if {$grade == 1600} {
 # enable has less time than a flop's scan enable, and on the flops' buffer
 # tree it would hang at any depth. Release 1.3 feeds the gates from one
 # buffer on scan_en, which repair then buffers apart from the flops.
-if {$release in {1.3 1.4}} {
+if {$release in {1.3 1.4 1.5}} {
     set block [ord::get_db_block]
     set scan_en_net [$block findNet scan_en]
     set gate_net [odb::dbNet_create $block scan_en_gates]

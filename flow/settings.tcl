@@ -2,9 +2,10 @@
 
 # Release
 # make passes the release that it builds. A stage run by hand without it
-# builds release 1.4, as make does by default.
-set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.4"}]
-if {$release ni {1.0 1.1 1.2 1.3 1.4}} {
+# builds release 1.5, as make does by default. Release 1.5 takes every step
+# of release 1.4.
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.5"}]
+if {$release ni {1.0 1.1 1.2 1.3 1.4 1.5}} {
     error "unknown release '$release' in RELEASE"
 }
 
