@@ -14,7 +14,7 @@ export LAYOUT_DIR VIEW_DIR
 STAGE_INPUTS := flow/stage.tcl flow/settings.tcl flow/margins.tcl flow/layer_rc.tcl tools/estimate.tcl tools/route_settings.tcl \
 	build/tech/kit.tcl $(SDC_SOURCES) /opt/signoff/sdc.tcl
 
-.PHONY: cts route eco recover release-1.3 release-1.3-views release-1.2 release-1.2-views release-1.0 release-1.0-views release-1.1 release-1.1-views eco-timing eco-picture finish final-report final-picture views figures
+.PHONY: cts route eco recover grade-1375 release-1.4 release-1.4-views release-1.3 release-1.3-views release-1.2 release-1.2-views release-1.0 release-1.0-views release-1.1 release-1.1-views eco-timing eco-picture finish final-report final-picture views figures
 
 # The stamp and stage macros come from tools/layout.mk, included first.
 
@@ -58,16 +58,23 @@ $(LAYOUT_DIR)/reports/route_rcx.spef: $(LAYOUT_DIR)/reports/route_rcx.inputs
 	$(call extract_layout,$(LAYOUT_DIR)/route.def,$@,$(LAYOUT_DIR)/reports/route_rcx.figures,$(LAYOUT_DIR)/route_rcx.log)
 
 # Releases
-# Release 1.4, the default, is built by the whole flow from the RTL in rtl.
-# Release 1.3 is built the same way from its own copy.
+# Release 1.5, the default, is built by the whole flow from the RTL in rtl,
+# at either speed grade. Releases 1.4 and 1.3 are built the same way from
+# their own copies, 1.4 at the 1.6 GHz grade and 1.3 at the 1.375 GHz grade.
 # Release 1.2 and release 1.0 are built the same way from their own netlists,
 # 1.0 without spares, and release 1.1 is release 1.0's final layout with the
 # functional ECO. Each older release has its own folders under build, and its
 # sources are copies that eco/ patches (tools/tools.mk). Every stage gets the
 # release in RELEASE.
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 CONSTRAINT_DIR ?= constraints
 export RELEASE CONSTRAINT_DIR
+
+RELEASE_1_4_LAYOUT_DIR := $(RELEASE_1_4_DIR)/layout
+RELEASE_1_4_VIEW_DIR := $(RELEASE_1_4_DIR)/views
+RELEASE_1_4_MAKE := $(MAKE) --no-print-directory RELEASE=1.4 GRADE=1600 LAYOUT_DIR=$(RELEASE_1_4_LAYOUT_DIR) \
+	VIEW_DIR=$(RELEASE_1_4_VIEW_DIR) FIGURE_DIR=$(RELEASE_1_4_DIR)/figures NETLIST=$(RELEASE_1_4_DIR)/synth/ogp.v \
+	SDC_FILE=$(RELEASE_1_4_DIR)/constraints/ogp_func.sdc CONSTRAINT_DIR=$(RELEASE_1_4_DIR)/constraints SPARE_CELLS=1
 
 LATEST_LAYOUT_DIR := $(LATEST_DIR)/layout
 LATEST_VIEW_DIR := $(LATEST_DIR)/views
@@ -92,8 +99,26 @@ ECO_MAKE := $(MAKE) --no-print-directory RELEASE=1.1 GRADE=1375 LAYOUT_DIR=$(ECO
 	FIGURE_DIR=$(ECO_DIR)/figures NETLIST=$(ECO_DIR)/synth/ogp.v SDC_FILE=$(ECO_DIR)/constraints/ogp_func.sdc \
 	CONSTRAINT_DIR=$(ECO_DIR)/constraints SPARE_CELLS=0
 
-# Release 1.3's final layout and parasitics from its copy, and its views
+# Release 1.5 at the 1.375 GHz grade
+# The checkout's RTL and constraints are laid out in folders of their own,
+# the scan simulation's included, so that the default grade's build stays as
+# it is.
+GRADE_1375_MAKE := $(MAKE) --no-print-directory RELEASE=1.5 GRADE=1375 LAYOUT_DIR=$(GRADE_1375_DIR)/layout \
+	VIEW_DIR=$(GRADE_1375_DIR)/views FIGURE_DIR=$(GRADE_1375_DIR)/figures NETLIST=$(GRADE_1375_DIR)/synth/ogp.v \
+	SDC_FILE=constraints/ogp_func.sdc CONSTRAINT_DIR=constraints SPARE_CELLS=1 SCAN_SIM_DIR=$(GRADE_1375_DIR)/scan_sim
+
 ifeq ($(NETLIST),build/synth/ogp.v)
+grade-1375: $(GRADE_1375_DIR)/synth/ogp.v
+	$(GRADE_1375_MAKE) views
+
+# Release 1.4's final layout and parasitics from its copy, and its views
+release-1.4: $(RELEASE_1_4_DIR)/synth/ogp.v
+	$(RELEASE_1_4_MAKE) $(RELEASE_1_4_LAYOUT_DIR)/final.odb $(RELEASE_1_4_VIEW_DIR)/$(TOP).spef
+
+release-1.4-views: $(RELEASE_1_4_DIR)/synth/ogp.v
+	$(RELEASE_1_4_MAKE) views
+
+# Release 1.3's final layout and parasitics from its copy, and its views
 release-1.3: $(LATEST_DIR)/synth/ogp.v
 	$(LATEST_MAKE) $(LATEST_LAYOUT_DIR)/final.odb $(LATEST_VIEW_DIR)/$(TOP).spef
 
@@ -140,15 +165,10 @@ endif
 
 ifneq ($(RELEASE),1.1)
 
-# Releases 1.0, 1.2 and 1.3: the whole flow
-ifeq ($(RELEASE),1.0)
+# Releases 1.0, 1.2, 1.3, 1.4 and 1.5: the whole flow
+ifneq ($(filter 1.0 1.2 1.3 1.4,$(RELEASE)),)
 ifeq ($(NETLIST),build/synth/ogp.v)
-$(error RELEASE=1.0 needs release 1.0's netlist: run make release-1.0 or make release-1.0-views)
-endif
-endif
-ifeq ($(RELEASE),1.2)
-ifeq ($(NETLIST),build/synth/ogp.v)
-$(error RELEASE=1.2 needs release 1.2's netlist: run make release-1.2 or make release-1.2-views)
+$(error RELEASE=$(RELEASE) needs release $(RELEASE)'s netlist: run make release-$(RELEASE) or make release-$(RELEASE)-views)
 endif
 endif
 
@@ -233,7 +253,7 @@ endif
 
 # Power recovery on the routed database, release 1.3 on
 # RECOVERY=0 leaves the stage out; the finish then reads the ECO database.
-RECOVERY ?= $(if $(filter 1.3 1.4,$(RELEASE)),1,0)
+RECOVERY ?= $(if $(filter 1.3 1.4 1.5,$(RELEASE)),1,0)
 ifeq ($(RECOVERY),1)
 FINISH_INPUT := recover
 export FINISH_INPUT

@@ -45,14 +45,30 @@ build/synth/cell_counts.txt: build/synth/ogp.v tools/cell_counts.tcl
 	$(TCLSH) tools/cell_counts.tcl build/synth/cells.txt build/synth/units/cells.txt > $@
 	cat $@
 
-# Releases 1.3, 1.2, 1.1 and 1.0
+# Release 1.5 at the 1.375 GHz grade
+# The checkout's RTL at GRADE=1375, synthesized into a folder of its own
+GRADE_1375_DIR := build/grade-1375
+
+$(GRADE_1375_DIR)/synth/ogp.v: $(TECH) $(RTL_FILES) design.json constraints/ogp_func.sdc constraints/grade.sdc \
+		flow/layer_rc.tcl tools/synth.tcl
+	@echo "synth: synthesizing ogp at the 1.375 GHz grade, log in $(GRADE_1375_DIR)/synth/synth.log"
+	mkdir -p $(GRADE_1375_DIR)/synth
+	RELEASE=1.5 GRADE=1375 SDC_FILE=constraints/ogp_func.sdc $(SYNTH) tools/synth.tcl $(GRADE_1375_DIR)/synth "$(LANES)" \
+		> $(GRADE_1375_DIR)/synth/synth.log 2>&1 || { tail -20 $(GRADE_1375_DIR)/synth/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(GRADE_1375_DIR)/synth/synth.log
+
+# Releases 1.4, 1.3, 1.2, 1.1 and 1.0
 # Each released version's RTL, constraints, testbench and cases are copies
-# that the reverse patches in eco/ take back one release at a time, and each
-# netlist is synthesized from its copy by the same script. Release 1.3's
-# patch is checked against rtl/ and constraints/, and release 1.2's against
-# the two releases' commits, before their copies are made, and an empty
-# patch is skipped. The design lists of release 1.1's and release 1.3's
-# sign-off name their copies.
+# that the reverse patches in eco/ take back, and each netlist is synthesized
+# from its copy by the same script. Releases 1.4 and 1.3 are each copied from
+# the checkout, and 1.2, 1.1 and 1.0 one release at a time from 1.3. The
+# patches of releases 1.4 and 1.3 are checked against rtl/ and constraints/,
+# and release 1.2's against the two releases' commits, before their copies
+# are made, and an empty patch is skipped. The design lists of release 1.1's
+# and release 1.3's sign-off name their copies.
+RELEASE_1_4_DIR := build/release-1.4
+RELEASE_1_4_SOURCES := $(RELEASE_1_4_DIR)/rtl/ogp.v $(RELEASE_1_4_DIR)/constraints/ogp_func.sdc \
+	$(RELEASE_1_4_DIR)/constraints/ogp_shift.sdc $(RELEASE_1_4_DIR)/tb/ogp_tb.sv
 LATEST_DIR := build/release-1.3
 LATEST_SOURCES := $(LATEST_DIR)/rtl/ogp.v $(LATEST_DIR)/constraints/ogp_func.sdc \
 	$(LATEST_DIR)/constraints/ogp_shift.sdc $(LATEST_DIR)/tb/ogp_tb.sv
@@ -64,6 +80,14 @@ ECO_SOURCES := $(ECO_DIR)/rtl/ogp.v $(ECO_DIR)/constraints/ogp_func.sdc $(ECO_DI
 	$(ECO_DIR)/tb/ogp_tb.sv
 BASE_DIR := build/release-1.0
 BASE_SOURCES := $(BASE_DIR)/rtl/ogp.v $(BASE_DIR)/constraints/ogp_func.sdc $(BASE_DIR)/constraints/ogp_shift.sdc
+
+$(RELEASE_1_4_SOURCES) &: $(RTL_FILES) $(wildcard constraints/*) tb/ogp_tb.sv $(wildcard tests/cases/*/*) \
+		eco/release-1.4.patch | check-release-1.4-patch
+	rm -rf $(RELEASE_1_4_DIR)/rtl $(RELEASE_1_4_DIR)/constraints $(RELEASE_1_4_DIR)/tb $(RELEASE_1_4_DIR)/tests
+	mkdir -p $(RELEASE_1_4_DIR)/tests
+	cp -r rtl constraints tb $(RELEASE_1_4_DIR)
+	cp -r tests/cases $(RELEASE_1_4_DIR)/tests
+	if grep -q "^diff " eco/release-1.4.patch; then patch -s -p1 -d $(RELEASE_1_4_DIR) < eco/release-1.4.patch; fi
 
 $(LATEST_SOURCES) &: $(RTL_FILES) $(wildcard constraints/*) tb/ogp_tb.sv $(wildcard tests/cases/*/*) \
 		eco/release-1.3.patch | check-release-1.3-patch
@@ -101,20 +125,21 @@ $(BASE_SOURCES) &: $(ECO_SOURCES) eco/release-1.0.patch
 	cp -r $(ECO_DIR)/rtl $(ECO_DIR)/constraints $(BASE_DIR)
 	patch -s -p1 -d $(BASE_DIR) < eco/release-1.0.patch
 
-# $(1) release folder, $(2) release
+# $(1) release folder, $(2) release, $(3) speed grade
 define synth_release
 $(1)/synth/ogp.v: $$(TECH) $(1)/rtl/ogp.v $(1)/constraints/ogp_func.sdc design.json flow/layer_rc.tcl tools/synth.tcl
 	@echo "synth: synthesizing release $(2), log in $(1)/synth/synth.log"
 	mkdir -p $(1)/synth
-	RELEASE=$(2) GRADE=1375 RTL_DIR=$(1)/rtl SDC_FILE=$(1)/constraints/ogp_func.sdc \
+	RELEASE=$(2) GRADE=$(3) RTL_DIR=$(1)/rtl SDC_FILE=$(1)/constraints/ogp_func.sdc \
 		$$(SYNTH) tools/synth.tcl $(1)/synth "$$(LANES)" > $(1)/synth/synth.log 2>&1 \
 		|| { tail -20 $(1)/synth/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(1)/synth/synth.log
 endef
-$(eval $(call synth_release,$(LATEST_DIR),1.3))
-$(eval $(call synth_release,$(FROZEN_DIR),1.2))
-$(eval $(call synth_release,$(ECO_DIR),1.1))
-$(eval $(call synth_release,$(BASE_DIR),1.0))
+$(eval $(call synth_release,$(RELEASE_1_4_DIR),1.4,1600))
+$(eval $(call synth_release,$(LATEST_DIR),1.3,1375))
+$(eval $(call synth_release,$(FROZEN_DIR),1.2,1375))
+$(eval $(call synth_release,$(ECO_DIR),1.1,1375))
+$(eval $(call synth_release,$(BASE_DIR),1.0,1375))
 
 # Equivalence of the synthesized netlist with the RTL
 equiv: build/synth/ogp.v
