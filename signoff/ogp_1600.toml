@@ -2,7 +2,7 @@
 
 include = ["signoff/ogp_1600.limits.toml", "signoff/ogp_block.toml"]
 
-# Release 1.4 from this checkout
+# Release 1.5 from this checkout
 # The design list is design.json with clk at 0.625 ns, which make writes, so
 # that the testbench's workload, the activity and the static drop are at
 # 1.6 GHz.
@@ -25,10 +25,10 @@ name = "shift"
 sdc = ["constraints/ogp_shift.sdc"]
 vars = { grade = "1600" }
 
-# Release 1.4 inside release 1.3's boundary
-# The start is release 1.3's final DEF, which make release-1.3 builds from
+# Release 1.5 inside release 1.4's boundary
+# The start is release 1.4's final DEF, which make release-1.4 builds from
 # its copy in the same checkout.
 [frozen]
-start = "build/release-1.3/layout/final.def"
+start = "build/release-1.4/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1.6 GHz grade is laid out again by the whole flow inside release 1.3's outline, core and pins, which chip integration has placed and routed to"
+reason = "release 1.5 at the 1.6 GHz grade is laid out again by the whole flow inside release 1.4's outline, core and pins, which chip integration has placed and routed to"
