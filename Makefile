@@ -8,11 +8,11 @@ CONFIG := signoff/ogp_1600.toml
 SIGNOFF := signoff
 
 # Speed grade
-# 1600 builds release 1.4, the 1.6 GHz grade, and 1375 times the same RTL
-# at the 1.375 GHz grade. Every stage reads it from the environment through
-# constraints/grade.sdc and stamps it, so build the other grade in a
-# checkout or build folder of its own. Release 1.3 and the older releases
-# are always built at 1375 from their copies.
+# Release 1.5 is one RTL laid out at two grades. The default, 1600, builds
+# the 1.6 GHz grade in build, and make grade-1375 builds the 1.375 GHz grade
+# in build/grade-1375. Every stage reads the grade from the environment
+# through constraints/grade.sdc and stamps it. Release 1.4 is always built
+# at 1600 and release 1.3 and the older releases at 1375, each from its copy.
 GRADE ?= 1600
 export GRADE
 
@@ -29,10 +29,15 @@ include tools/layout.mk
 include tools/backend.mk
 include model/model.mk
 
+# Keep the 1.375 GHz grade out of the default grade's folders
+ifeq ($(GRADE) $(NETLIST),1375 build/synth/ogp.v)
+$(error GRADE=1375 would overwrite the 1.6 GHz grade's build: run make grade-1375 or make signoff-1375)
+endif
+
 .PHONY: test ci ci-bench ci-layout bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views check-gates check-clock \
 	four-state four-state-bench power-up bank-state point-reset point-first compare-ports compare-beats scan-shift paths release-1.4-patch check-release-1.4-patch release-1.3-patch check-release-1.3-patch release-1.2-patch check-release-1.2-patch \
-	release-1.2-checksums release-1.3-checksums release-checksums older-releases release-timing signoff-1.1 refit-rc layer-moves enable-duty \
-	power power-split power-clock-pins power-leakage grade-paths check-grade-constraints signoff clean
+	release-1.2-checksums release-1.3-checksums release-1.4-checksums release-checksums older-releases release-timing signoff-1.1 refit-rc layer-moves enable-duty \
+	power power-split power-clock-pins power-leakage grade-paths check-grade-constraints signoff signoff-1375 clean
 
 # Bench, mutants and coverage
 # These sign-off runs and the early one take a fixed number of cores, so
@@ -123,8 +128,8 @@ check-gates: final-report
 
 # Shift through every chain of the final netlist
 scan-shift: finish
-	bash tools/scan_shift.sh build/layout
-	python3 tests/scan_bad/run.py
+	bash tools/scan_shift.sh $(LAYOUT_DIR)
+	python3 tests/scan_bad/run.py $(LAYOUT_DIR)
 
 # Bank path and port timing of the final layout, also shown failing on bad input
 paths: $(VIEW_DIR)/$(TOP).spef
@@ -322,58 +327,74 @@ check-release-1.2-patch:
 	@echo "release 1.2: eco/release-1.2.patch matches the diff of $(RELEASE_1_3_COMMIT) to $(RELEASE_1_2_COMMIT)"
 
 # Releases held to the SHA-256 of the released files
-# Release 1.3 is the frozen start of release 1.4, so make signoff holds it
-# too. The older releases are rebuilt only by make older-releases.
+# Release 1.4 is the frozen start of release 1.5 at the 1.6 GHz grade and
+# release 1.3 that of the 1.375 GHz grade, so make signoff and make
+# signoff-1375 hold them too. The older releases are rebuilt only by make
+# older-releases.
 RELEASE_CHECKSUMS := $(PYTHON) flow/release_checksums.py --record runs/release_checksums.txt
 
 release-1.2-checksums: release-1.2
 	$(RELEASE_CHECKSUMS) --release 1.2 $(FROZEN_DIR)
 	bash tests/checksums_bad/run.sh
 
-release-checksums: release-1.3 release-1.2 release-1.1 release-1.0
+release-checksums: release-1.4 release-1.3 release-1.2 release-1.1 release-1.0
 	$(RELEASE_CHECKSUMS) --release 1.0 $(BASE_DIR) --release 1.1 $(ECO_DIR) --release 1.2 $(FROZEN_DIR) \
-		--release 1.3 $(LATEST_DIR)
+		--release 1.3 $(LATEST_DIR) --release 1.4 $(RELEASE_1_4_DIR)
 	bash tests/checksums_bad/run.sh
 
-# Releases 1.0 to 1.3 rebuilt from their copies and checked, with the timing
+# Releases 1.0 to 1.4 rebuilt from their copies and checked, with the timing
 # and picture of release 1.1's ECO
 older-releases: release-checksums eco-picture eco-timing
 
-# Setup and hold of releases 1.3 and 1.4 in every mode and corner, each in a
+# Setup and hold of releases 1.4 and 1.5 in every mode and corner, each in a
 # session of its own, six at a time
-release-timing: release-1.3 $(VIEW_DIR)/$(TOP).spef
+release-timing: release-1.4 $(VIEW_DIR)/$(TOP).spef
 	@mkdir -p $(FIGURE_DIR)/release_timing
-	@for release in 1.3 1.4; do for mode in func shift; do for corner in ss tt ff; do \
+	@for release in 1.4 1.5; do for mode in func shift; do for corner in ss tt ff; do \
 		echo $$release $$mode $$corner; done; done; done | \
 	xargs -P 6 -L 1 sh -c 'release=$$0 mode=$$1 corner=$$2; \
-		if [ $$release = 1.3 ]; then layout=$(LATEST_LAYOUT_DIR) views=$(LATEST_VIEW_DIR) sdc=$(LATEST_DIR)/constraints; \
+		if [ $$release = 1.4 ]; then layout=$(RELEASE_1_4_LAYOUT_DIR) views=$(RELEASE_1_4_VIEW_DIR) sdc=$(RELEASE_1_4_DIR)/constraints; \
 		else layout=$(LAYOUT_DIR) views=$(VIEW_DIR) sdc=$(CONSTRAINT_DIR); fi; \
 		out=$(FIGURE_DIR)/release_timing/$${release}_$${mode}_$${corner}; \
 		RELEASE=$$release TIMING_DEF=$$layout/final.def TIMING_SPEF=$$views/$(TOP).spef TIMING_SDC=$$sdc/ogp_$$mode.sdc \
 		TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$$out.txt \
 		$(OPENROAD) -exit -no_init flow/eco_timing.tcl > $$out.log 2>&1 \
 		|| { echo "release_timing: $$release $$mode $$corner failed, see $$out.log"; tail -5 $$out.log; exit 255; }'
-	@for release in 1.3 1.4; do for mode in func shift; do for corner in ss tt ff; do \
+	@for release in 1.4 1.5; do for mode in func shift; do for corner in ss tt ff; do \
 		sed "s/^/$$release /" $(FIGURE_DIR)/release_timing/$${release}_$${mode}_$${corner}.txt; \
 		done; done; done | tee $(FIGURE_DIR)/release_timing.txt
 
 # Full rebuild and sign-off
 # A missed figure of the project's own still fails the target, but only after
 # the sign-off command has run on the same layout. The views are then held to
-# that run's figures. The sign-off's frozen check reads release 1.3's final
+# that run's figures. The sign-off's frozen check reads release 1.4's final
 # layout, which is rebuilt from its copy and held to its SHA-256 first.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+
+release-1.4-checksums: release-1.4
+	$(RELEASE_CHECKSUMS) --release 1.4 $(RELEASE_1_4_DIR)
+	bash tests/checksums_bad/run.sh
 
 release-1.3-checksums: release-1.3
 	$(RELEASE_CHECKSUMS) --release 1.3 $(LATEST_DIR)
 	bash tests/checksums_bad/run.sh
 
-signoff: release-1.3-checksums views final-picture spares-picture check-spares check-gates release-timing \
+signoff: release-1.4-checksums views final-picture spares-picture check-spares check-gates release-timing \
 	scan-shift four-state four-state-bench power-up bank-state point-reset point-first compare-ports compare-beats paths grade-paths build/design_1600.json
 	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a figure or the sign-off run failed, see above"; fi; exit $$status
+
+# Sign-off of the 1.375 GHz grade
+# Its frozen start is release 1.3's final layout, which is rebuilt and held
+# to its SHA-256 first. The project's checks of the grade's layout run in a
+# make of the grade's folders, where the gated groups' bound is 36 ps.
+signoff-1375: release-1.3-checksums grade-1375
+	$(GRADE_1375_MAKE) check-spares check-gates check-clock scan-shift
+	@status=0; $(GRADE_1375_MAKE) figures || status=1; \
+	$(SIGNOFF) run signoff/ogp_1375.toml $(SIGNOFF_FLAGS) --out build/signoff_1375 || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff-1375: a figure or the sign-off run failed, see above"; fi; exit $$status
 
 # Sign-off of release 1.1 on its own copies
 signoff-1.1: release-1.1 $(ECO_DIR)/design.json
