@@ -11,9 +11,9 @@ each release was held to the boundary of the release before by the
 sign-off's frozen check. Ports, pin shapes, pin order and outline are
 therefore still those of release 1.0, and only what lies inside them has
 changed. All five releases are rebuilt from this checkout, each in a
-separate folder under ``build/``, and plain ``make`` builds the newest,
-release 1.4. Release 1.4 is a speed grade of release 1.3, which stays the
-1.375 GHz grade.
+separate folder under ``build/``, and plain ``make`` builds the next,
+release 1.5, at the 1.6 GHz grade. Release 1.4 is a speed grade of release
+1.3, which stays the 1.375 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -72,10 +72,14 @@ Building each release
      - Folder
      - Command
      - Sources
+   * - 1.5, this checkout
+     - ``build`` and ``build/grade-1375``
+     - ``make`` and ``make grade-1375``
+     - ``rtl/`` and ``constraints/`` at ``GRADE`` 1600 and 1375
    * - 1.4
-     - ``build``
-     - ``make``
-     - ``rtl/`` and ``constraints/`` at ``GRADE`` 1600
+     - ``build/release-1.4``
+     - ``make release-1.4``
+     - copies patched by ``eco/release-1.4.patch``, at ``GRADE`` 1600
    * - 1.3
      - ``build/release-1.3``
      - ``make release-1.3``
@@ -95,23 +99,30 @@ Building each release
      - release 1.1's copies patched by ``eco/release-1.0.patch``, without
        spare cells
 
-``make`` (or ``make views``) builds the hand-off views of release 1.4 in
-``build/views`` and all stages before them. The released versions are also
-built from copies. ``make release-1.3`` copies ``rtl/``, ``constraints/``,
-``tb/`` and ``tests/cases/`` into ``build/release-1.3`` and applies
-``eco/release-1.3.patch``, which takes ``rtl/`` and ``constraints/`` back to
-commit ``e925495``. ``make release-1.2`` copies release 1.3's copies into
+``make`` (or ``make views``) builds the hand-off views of release 1.5 at
+the 1.6 GHz grade in ``build/views`` and all stages before them, and ``make
+grade-1375`` those of the 1.375 GHz grade in ``build/grade-1375/views``,
+with its netlist, layout and figures in the same folder. The released
+versions are built from copies. ``make release-1.4`` copies ``rtl/``,
+``constraints/``, ``tb/`` and ``tests/cases/`` into ``build/release-1.4``
+and applies ``eco/release-1.4.patch``, which takes ``rtl/`` and
+``constraints/`` back to commit ``81b1e26``. ``make release-1.3`` makes
+its copies from the checkout in the same way, in ``build/release-1.3``
+with ``eco/release-1.3.patch``, which takes them back to commit
+``e925495``. ``make release-1.2`` copies release 1.3's copies into
 ``build/release-1.2`` and applies ``eco/release-1.2.patch``, which takes
 them back to commit ``3c81358``. The copies of release 1.1 are made from those of
 release 1.2 with ``eco/release-1.1.patch``, and the ``rtl/`` and
 ``constraints/`` of release 1.0 from those of release 1.1 with
 ``eco/release-1.0.patch``. Each copy is synthesized by the same synthesis
-script. Releases 1.2 and 1.0 are then laid out by the whole flow, release
-1.0 without spare cells, and release 1.1 is the final layout of release 1.0
-with the functional ECO. Each of these commands builds the final layout
-and its parasitics, and ``make release-1.3-views``, ``make release-1.2-views``, ``make
-release-1.1-views`` and ``make release-1.0-views`` build the hand-off views
-in the ``views`` folder of the release.
+script. Releases 1.4, 1.3, 1.2 and 1.0 are then laid out by the whole
+flow, release 1.4 at the 1.6 GHz grade and release 1.0 without spare cells,
+and release 1.1 is the final layout of release 1.0 with the functional ECO.
+Each of these commands builds the final layout and its parasitics, and
+``make release-1.4-views``, ``make release-1.3-views``, ``make
+release-1.2-views``, ``make release-1.1-views`` and ``make
+release-1.0-views`` build the hand-off views in the ``views`` folder of the
+release.
 
 The patches cover ``rtl/`` and ``constraints/`` alone. The testbench and
 the cases are copied as they stand, and they match the releases only
@@ -125,38 +136,45 @@ Each synthesis and layout stage gets the release that it builds in the
 ``RELEASE`` variable, in its environment and in its stamp, and
 ``flow/settings.tcl`` sets the Tcl variable ``release`` from it. A flow
 script that changes for a new release tests ``release``, so that the older
-releases keep their bytes. ``RELEASE`` takes 1.0, 1.1, 1.2, 1.3 or 1.4, and
-``flow/settings.tcl`` stops on any other value. A stage run by hand without
-it builds release 1.4. The recovery stage runs for releases 1.3 and 1.4.
-The speed grade travels beside it in ``GRADE`` (1600 for release 1.4, 1375
-for every older release), which the constraints read as well. A step that
-only the 1.6 GHz grade takes tests ``grade``. A stage run by hand without
-``GRADE`` takes 1375, so set both variables when you run one for release
-1.4.
+releases keep their bytes. ``RELEASE`` takes 1.0, 1.1, 1.2, 1.3, 1.4 or
+1.5, and ``flow/settings.tcl`` stops on any other value. Release 1.5 takes
+every step of release 1.4. A stage run by hand without ``RELEASE`` builds
+release 1.5. The recovery stage runs for releases 1.3 to 1.5. The speed
+grade travels beside it in ``GRADE`` (1600 for release 1.4 and by default
+for release 1.5, 1375 for ``make grade-1375`` and every release before
+1.4), which the constraints read as well. A step that only the 1.6 GHz
+grade takes tests ``grade``. A stage run by hand without ``GRADE`` takes
+1375, so set both variables when you run one at the 1.6 GHz grade.
 
 An older release needs a netlist and folders of its own, so ``make
 RELEASE=1.2`` alone stops with::
 
     RELEASE=1.2 needs release 1.2's netlist: run make release-1.2 or make release-1.2-views
 
-``RELEASE=1.1`` and ``RELEASE=1.0`` stop in the same way.
+``RELEASE=1.4``, ``RELEASE=1.3``, ``RELEASE=1.1`` and ``RELEASE=1.0`` stop
+in the same way. The 1.375 GHz grade of release 1.5 has folders of its own
+as well, so ``make GRADE=1375`` stops with::
 
-The patches of releases 1.3 and 1.2
------------------------------------
+    GRADE=1375 would overwrite the 1.6 GHz grade's build: run make grade-1375 or make signoff-1375
 
-``eco/release-1.3.patch`` is written by ``make release-1.3-patch``, which
-runs ``git diff -R e925495 -- rtl constraints`` with fixed diff options, so
+The patches of releases 1.4, 1.3 and 1.2
+----------------------------------------
+
+``eco/release-1.4.patch`` is written by ``make release-1.4-patch``, which
+runs ``git diff -R 81b1e26 -- rtl constraints`` with fixed diff options, so
 that your git settings cannot change it, and puts a header line naming
-that command above the diff. Write the patch again and commit it with each
-change to ``rtl/`` or ``constraints/``. Add a new file to git before you do,
-because the diff leaves out files that git does not track.
+that command above the diff. ``eco/release-1.3.patch`` is written in the
+same way by ``make release-1.3-patch`` from ``git diff -R e925495 -- rtl
+constraints``. Write both patches again and commit them with each change to
+``rtl/`` or ``constraints/``. Add a new file to git before you do, because
+the diff leaves out files that git does not track.
 ``eco/release-1.2.patch`` is the fixed diff from ``e925495`` to
 ``3c81358`` (``make release-1.2-patch``), so it does not change when this
 checkout does.
 
-``make check-release-1.3-patch`` and ``make check-release-1.2-patch``
-compare each patch with what its target would write, and a copy is refused
-while the two differ::
+``make check-release-1.4-patch``, ``make check-release-1.3-patch`` and
+``make check-release-1.2-patch`` compare each patch with what its target
+would write, and a copy is refused while the two differ::
 
     release 1.3: eco/release-1.3.patch differs from rtl/ and constraints/, run make release-1.3-patch
 
@@ -168,7 +186,7 @@ in it is skipped.
 Checksums
 ---------
 
-``make older-releases`` rebuilds releases 1.0 to 1.3 in their folders
+``make older-releases`` rebuilds releases 1.0 to 1.4 in their folders
 and compares their synthesized netlists, final netlists, final DEF and GDS
 with the SHA-256 in ``runs/release_checksums.txt`` (``make
 release-checksums``). It then times releases 1.0 and 1.1 in both modes at
@@ -178,10 +196,22 @@ times zeroed, because each write stamps them. Both checksum targets also run
 ``tests/checksums_bad/run.sh``, which shows the comparison failing on bad
 inputs.
 
-``make release-1.2-checksums`` rebuilds and checks release 1.2 alone, and
-``make signoff`` runs it, because the final DEF of release 1.2 is the frozen
-start of release 1.3. Neither ``make signoff`` nor CI rebuilds releases 1.0
-and 1.1, and ``make older-releases`` is part of neither.
+``make release-1.4-checksums``, ``make release-1.3-checksums`` and ``make
+release-1.2-checksums`` each rebuild and check one release alone. ``make
+signoff`` runs the first, because the final DEF of release 1.4 is the
+frozen start of release 1.5 at the 1.6 GHz grade, and ``make signoff-1375``
+the second, because that of release 1.3 is the frozen start of the
+1.375 GHz grade. Neither ``make signoff`` nor CI rebuilds releases 1.0 and
+1.1, and ``make older-releases`` is part of neither.
+
+The SHA-256 of release 1.4 are not recorded yet, so ``make
+release-1.4-checksums``, ``make release-checksums`` and the targets that
+run them fail after the rebuild with::
+
+    release_checksums: FAIL release 1.4: the record holds 0 of 4 files
+
+They are to be taken from a build of ``bcd94e8``, whose ``rtl/`` and
+``constraints/`` equal those of ``81b1e26``.
 
 The SHA-256 that a rebuild must give are these. For a GDS the table gives
 the SHA-256 of its content with the write times zeroed, and

@@ -117,16 +117,23 @@ open or weaker than asked:
 
 ## Building and testing
 
-`make` builds release 1.4's hand-off views (GDS, abstract, Liberty for each
+`make` builds release 1.5's hand-off views (GDS, abstract, Liberty for each
 mode and corner, netlists, SPEF, SDC) in `build/views`, at the 1.6 GHz
-grade (`GRADE=1600`). `make release-1.3` builds release 1.3, the 1.375 GHz
-grade, in `build/release-1.3` from its reverse patch, and `make
-release-1.3-views` its views. `make signoff` rebuilds release 1.3 to its
-SHA-256, lays out release 1.4 inside release 1.3's boundary, runs the
+grade (`GRADE=1600`). `make grade-1375` builds the same RTL at the 1.375 GHz
+grade, from synthesis to its views, in `build/grade-1375`. `make release-1.4`
+builds release 1.4, the 1.6 GHz grade, in `build/release-1.4`, and `make
+release-1.3` release 1.3, the 1.375 GHz grade, in `build/release-1.3`, each
+from its reverse patch, and `make release-1.4-views` and `make
+release-1.3-views` their views. `make signoff` rebuilds release 1.4 to its
+SHA-256, lays out release 1.5 inside release 1.4's boundary, runs the
 project's own checks on both and then the whole sign-off run of
-`signoff/ogp_1600.toml`. The older releases are rebuilt from this checkout
-by the reverse patches in `eco/`, as the release history
-(`doc/releases.rst`) describes.
+`signoff/ogp_1600.toml`. `make signoff-1375` rebuilds release 1.3 to its
+SHA-256, lays out the 1.375 GHz grade inside release 1.3's boundary, runs
+the project's checks that read its layout (spare cells, gated groups, macro
+clock, scan shift, figures) and then the sign-off run of
+`signoff/ogp_1375.toml`. The older releases are rebuilt from this checkout by
+the reverse patches in `eco/`, as the release history (`doc/releases.rst`)
+describes.
 
 The test command, which CI runs on every landing, is:
 
@@ -150,21 +157,24 @@ with the targets one after another (ci-times-1, `runs/ci_times.rst`). CI
 leaves to `make signoff` the views and their check, the path reports, the
 figures that the sign-off command does not measure, the timing of every
 mode and corner, the comparisons with release 1.3's RTL, the rebuild of
-release 1.3 and the whole sign-off run, because together they take about
+release 1.4 and the whole sign-off run, because together they take about
 two and a half hours.
 
 | Command | What it does |
 |---|---|
-| `make` or `make views` | release 1.4's hand-off views and every stage before them |
+| `make` or `make views` | release 1.5's hand-off views at the 1.6 GHz grade and every stage before them |
+| `make grade-1375` | release 1.5's hand-off views at the 1.375 GHz grade and every stage before them, in `build/grade-1375` |
+| `make release-1.4`, `make release-1.4-views` | release 1.4, the 1.6 GHz grade, from its copy in `build/release-1.4` |
 | `make release-1.3`, `make release-1.3-views` | release 1.3, the 1.375 GHz grade, from its copy in `build/release-1.3` |
 | `make synth` | the synthesized netlist and its cell counts by unit |
 | `make ci` | the checks above, in two lanes |
 | `make signoff` | everything from the netlist up, the project's checks and the whole sign-off run; `SIGNOFF_FLAGS=--record` writes its figures to `runs/signoff.csv` |
+| `make signoff-1375` | the 1.375 GHz grade from the netlist up, the project's checks of its layout and its sign-off run in `build/signoff_1375` |
 | `make paths` | slack, length and layers of the bank paths and every port group |
 | `make figures` | SLVT share, macro clock, gated groups, the correlation report and an RC refit |
 | `make check-views` | the abstract, each SDC and each Liberty view, held to the sign-off run |
-| `make release-timing` | setup and hold of releases 1.3 and 1.4 in every mode and corner |
-| `make older-releases` | releases 1.0 to 1.3 rebuilt from their copies (`eco/`) and compared with their SHA-256 |
+| `make release-timing` | setup and hold of releases 1.4 and 1.5 in every mode and corner |
+| `make older-releases` | releases 1.0 to 1.4 rebuilt from their copies (`eco/`) and compared with their SHA-256 |
 | `make power` | power of a sign-off run by unit and kind, the flops' clock pins and leakage at SS |
 | `make compare-beats` | the beats at every stream port of each run against release 1.3's RTL, reset segment by reset segment |
 | `make compare-ports` | every output of release 1.3's copy after every edge against release 1.2's RTL |
