@@ -37,7 +37,7 @@ endif
 .PHONY: test ci ci-bench ci-layout bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views check-gates check-clock \
 	four-state four-state-bench power-up bank-state point-reset point-first compare-ports compare-beats scan-shift paths release-1.4-patch check-release-1.4-patch release-1.3-patch check-release-1.3-patch release-1.2-patch check-release-1.2-patch \
 	release-1.2-checksums release-1.3-checksums release-1.4-checksums release-checksums older-releases release-timing signoff-1.1 refit-rc layer-moves enable-duty \
-	power power-split power-clock-pins power-leakage grade-paths check-grade-constraints signoff signoff-1375 clean
+	power power-split power-clock-pins power-leakage grade-paths check-grade-constraints check-reset-paths signoff signoff-1375 clean
 
 # Bench, mutants and coverage
 # These sign-off runs and the early one take a fixed number of cores, so
@@ -364,6 +364,17 @@ release-timing: release-1.4 $(VIEW_DIR)/$(TOP).spef
 		sed "s/^/$$release /" $(FIGURE_DIR)/release_timing/$${release}_$${mode}_$${corner}.txt; \
 		done; done; done | tee $(FIGURE_DIR)/release_timing.txt
 
+# No timing path from a reset port to an output in release 1.5, in any mode
+# or corner, so every output switches on a clock edge alone. Release 1.4's
+# gated outputs must fail the same check.
+check-reset-paths: release-timing
+	$(PYTHON) flow/check_reset_paths.py $(FIGURE_DIR)/release_timing.txt --release 1.5
+	@if $(PYTHON) flow/check_reset_paths.py $(FIGURE_DIR)/release_timing.txt --release 1.4 \
+		> $(FIGURE_DIR)/release_timing/reset_paths_1.4.txt; then \
+		echo "check-reset-paths: FAIL, release 1.4's reset-to-output paths were not caught"; exit 1; fi
+	@grep -m 2 FAIL $(FIGURE_DIR)/release_timing/reset_paths_1.4.txt
+	@echo "check-reset-paths: release 1.4's reset-to-output paths are caught"
+
 # Full rebuild and sign-off
 # A missed figure of the project's own still fails the target, but only after
 # the sign-off command has run on the same layout. The views are then held to
@@ -380,7 +391,7 @@ release-1.3-checksums: release-1.3
 	$(RELEASE_CHECKSUMS) --release 1.3 $(LATEST_DIR)
 	bash tests/checksums_bad/run.sh
 
-signoff: release-1.4-checksums views final-picture spares-picture check-spares check-gates release-timing \
+signoff: release-1.4-checksums views final-picture spares-picture check-spares check-gates release-timing check-reset-paths \
 	scan-shift four-state four-state-bench power-up bank-state point-reset point-first compare-ports compare-beats paths grade-paths build/design_1600.json
 	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-views || status=1; \
