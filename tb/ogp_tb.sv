@@ -298,36 +298,19 @@ module ogp_tb;
     end
 
     // Bus ready at each rising edge of hclk
-    // Sample just before each rising edge, where the values are those that the edge takes.
-    // hreadyout must be high after the first edge that sees hresetn low, except that a data
-    // phase already waiting at that edge may wait up to four edges in all. At power-up it may
-    // be unknown until four edges have seen hresetn low, which clears the bus side.
-    localparam int BUS_CARRIED_WAITS = 4;
-    localparam int BUS_POWER_UP_EDGES = 4;
+    // Sample just before each rising edge, where hresetn has the value that the edge takes.
+    // hreadyout is a register, so it must be high after the first edge that sees hresetn
+    // low, also at power-up and while a data phase waits, and may be anything before it.
     int bus_low_edges = 0;
-    int bus_waits = 0;
-    bit bus_wait_carried = 1'b0;
     bit bus_ready_due = 1'b0;
-    bit bus_power_up = 1'b1;
 
     function automatic void sample_bus_ready();
         if (hresetn !== 1'b1) begin
             bus_low_edges = bus_low_edges + 1;
         end else begin
             bus_low_edges = 0;
-            bus_power_up = 1'b0;
         end
-        if (hreadyout === 1'b1) begin
-            bus_waits = 0;
-            bus_wait_carried = 1'b0;
-        end else begin
-            bus_waits = bus_waits + 1;
-        end
-        if (bus_low_edges == 1) begin
-            bus_wait_carried = bus_waits > 0;
-        end
-        bus_ready_due = bus_low_edges >= (bus_power_up ? BUS_POWER_UP_EDGES : 1)
-                        && !(bus_wait_carried && bus_waits < BUS_CARRIED_WAITS);
+        bus_ready_due = bus_low_edges >= 1;
     endfunction
 
     initial begin
@@ -365,10 +348,9 @@ module ogp_tb;
     end
 
     // Ready as hresetn rises
-    // Values sampled after a falling edge are those that the next rising edge takes. Masters
-    // drive IDLE in reset, so no data phase is open at the first edge that sees hresetn high
-    // and hreadyout is already high there. The rising hresetn never switches hreadyout, which
-    // bounds the timing of that path.
+    // Values sampled after a falling edge are those that the next rising edge takes, because
+    // hresetn rises no later than the falling edge. The edge before the release saw hresetn low, so
+    // hreadyout is high at the first edge that sees it high, even with a transfer offered.
     logic hresetn_sampled = 1'b0;
 
     initial begin
@@ -2362,9 +2344,10 @@ module ogp_tb;
     // Register-interface reset between hclk edges
     // A master keeps issuing reads of ID and writes of SEED through the reset. hresetn falls
     // and rises 0.3 of a period after a rising edge, the rise in a data phase, and falls
-    // again while a transfer after the release waits. Each release comes before the falling
-    // edge, because the check of hreadyout as hresetn rises samples hresetn at falling
-    // edges. Only reads whose address and data phases both lie outside the reset are checked.
+    // again while a transfer after the release waits. A rise 600 ps after the edge lies
+    // within the 1.0 ns input delay of a release on an hclk edge, and before the falling
+    // edge at which the check of hreadyout as hresetn rises samples it. Only reads whose
+    // address and data phases both lie outside the reset are checked.
     task automatic run_bus_reset_between_edges();
         longint first_low;
         longint last_low;
