@@ -62,10 +62,10 @@ $(GRADE_1375_DIR)/synth/ogp.v: $(TECH) $(RTL_FILES) design.json constraints/ogp_
 # that the reverse patches in eco/ take back, and each netlist is synthesized
 # from its copy by the same script. Releases 1.4 and 1.3 are each copied from
 # the checkout, and 1.2, 1.1 and 1.0 one release at a time from 1.3. The
-# patches of releases 1.4 and 1.3 are checked against rtl/ and constraints/,
-# and release 1.2's against the two releases' commits, before their copies
-# are made, and an empty patch is skipped. The design lists of release 1.1's
-# and release 1.3's sign-off name their copies.
+# patches of releases 1.4 and 1.3 are checked against rtl/, constraints/,
+# tb/ and tests/cases/, and release 1.2's against the two releases' commits,
+# before their copies are made, and an empty patch is skipped. The design
+# lists of release 1.1's and release 1.3's sign-off name their copies.
 RELEASE_1_4_DIR := build/release-1.4
 RELEASE_1_4_SOURCES := $(RELEASE_1_4_DIR)/rtl/ogp.v $(RELEASE_1_4_DIR)/constraints/ogp_func.sdc \
 	$(RELEASE_1_4_DIR)/constraints/ogp_shift.sdc $(RELEASE_1_4_DIR)/tb/ogp_tb.sv
