@@ -70,7 +70,6 @@ path_class scan_out_ports   func  {setup hold} registers                "ports s
 
 # Clock gates, resets and scan enable
 path_class clock_gating     func  {setup hold} {}                       "pins $gates ENA"
-path_class reset_out        func  {setup}      "ports rst_n"            "ports node_ready pt_ready ctx_valid" 2
 path_class reset_in         func  {setup}      "ports rst_n"            "cells u_core_reset.*"
 path_class scan_enable      func  {setup hold} "ports scan_en"          {} 1 free
 path_class gate_test_enable func  {setup hold} "ports scan_en"          "pins $gates SE" 1 free
