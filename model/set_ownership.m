@@ -8,11 +8,16 @@ const
   HASHED_DEPTH: 2;
   WINDOW_DEPTH: 2;
   NODES: 2;
+  FLIGHT_DEPTH: 1;
   CHANNEL_DEPTH: 2;
 
   -- Rule choices. make model-literal turns each off in turn and expects the
   -- counterexample that follows.
   HOLD_FOR_PREVIOUS_TILE: true;
+  HOLD_FOR_OWN_ACTIVATION: true;
+  ACTIVATE_IN_ORDER: true;
+  OPEN_UNTIL_RELEASE: true;
+  RETIRE_ONLY_ACTIVE: true;
   RELEASE_WHEN_DRAINED: true;
 
 type
@@ -50,7 +55,6 @@ type
     last: boolean;
     seed: tile_t;
     pending: 0..NODES;
-    flight: 0..NODES;
   end;
 
 var
@@ -83,20 +87,24 @@ var
   builder_phase: builder_phase_t;
   builder_writes: boolean;
 
-  -- node side
+  -- node input
   node_tile: tile_t;
   node_first: boolean;
   hold_full: boolean;
   hold: node_beat_r;
+  activation_lead: -2..2;
   hash_seed: tile_t;
   hashed_count: 0..HASHED_DEPTH;
   hashed: array [0..HASHED_DEPTH-1] of node_beat_r;
+
+  -- window and arbitration
   window_count: 0..WINDOW_DEPTH;
   window: array [0..WINDOW_DEPTH-1] of node_beat_r;
-  window_open: boolean;
-  window_tile: tile_t;
-  last_entered: boolean;
-  awaiting_activation: array [set_t] of boolean;
+  next_activation: tile_t;
+  set_open: array [set_t] of boolean;
+  release_due: array [set_t] of boolean;
+  in_flight: array [set_t] of 0..FLIGHT_DEPTH;
+  flight_tile: array [set_t] of tile_t;
 
 function next_tile(t: tile_t): tile_t;
 begin
@@ -138,7 +146,7 @@ begin
     case WINDOW_ACTIVATE:
       if s.state != BUILT then error "activate on a set that is not BUILT"; endif;
       s.state := ACTIVE;
-      awaiting_activation[message.target] := false;
+      activation_lead := activation_lead + 1;
     case WINDOW_RELEASE:
       if s.state != ACTIVE then error "release of a set that is not ACTIVE"; endif;
       s.state := DIRTY;
@@ -157,15 +165,33 @@ begin
   hashed_count := hashed_count - 1;
 end;
 
-procedure pop_window(index: 0..WINDOW_DEPTH-1);
+procedure pop_window();
 begin
   for i: 0..WINDOW_DEPTH-2 do
-    if i >= index & i + 1 < window_count then
+    if i + 1 < window_count then
       window[i] := window[i + 1];
     endif;
   endfor;
   undefine window[window_count - 1];
   window_count := window_count - 1;
+end;
+
+procedure send_release(target: set_t);
+begin
+  send(node_channel, WINDOW_RELEASE, target, sets[target].seed);
+  set_open[target] := false;
+  release_due[target] := false;
+end;
+
+-- Stop if a context slot of a node tile is marked done while its set does
+-- not hold the point tile built for it.
+procedure complete_slots(tile: tile_t);
+begin
+  alias s: sets[tile % 2] do
+    if !(s.state = BUILT | s.state = ACTIVE) | s.seed != tile then
+      error "context of a node tile completes before its point tile is built";
+    endif;
+  endalias;
 end;
 
 startstate "after core reset"
@@ -203,16 +229,20 @@ begin
   node_first := true;
   hold_full := false;
   undefine hold;
+  activation_lead := 0;
   undefine hash_seed;
   hashed_count := 0;
   undefine hashed;
+
   window_count := 0;
   undefine window;
-  window_open := false;
-  undefine window_tile;
-  last_entered := false;
-  awaiting_activation[0] := false;
-  awaiting_activation[1] := false;
+  next_activation := 0;
+  for s: set_t do
+    set_open[s] := false;
+    release_due[s] := false;
+    in_flight[s] := 0;
+    undefine flight_tile[s];
+  endfor;
 end;
 
 -- Tile control
@@ -385,11 +415,15 @@ begin
   builder_phase := BUILDER_IDLE;
 end;
 
--- Node side
+-- Node input
 
-ruleset last: boolean do
+-- Only a tile's first beat can come without lookups. A later one leaves the
+-- window right behind the beat before it, which a beat with lookups can do
+-- as well, so it would only add states.
+ruleset last: boolean; lookups: boolean do
   rule "node beat accepted"
     !hold_full
+    & (lookups | node_first)
   ==>
   begin
     hold_full := true;
@@ -397,8 +431,11 @@ ruleset last: boolean do
     hold.first := node_first;
     hold.last := last;
     undefine hold.seed;
-    hold.pending := NODES;
-    hold.flight := 0;
+    if lookups then
+      hold.pending := NODES;
+    else
+      hold.pending := 0;
+    endif;
     node_first := last;
     if last then
       node_tile := next_tile(node_tile);
@@ -407,24 +444,33 @@ ruleset last: boolean do
 endruleset;
 
 -- A tile's first beat waits ahead of the hashers for the seed of its set.
--- A BUILT state is its own only once the node tile two before it, the set's
--- previous user, has been activated.
+-- The activation lead is the activations counted so far, less the tiles
+-- that have passed this point, and runs from -2 to 2. A BUILDING or BUILT
+-- set is this tile's once the tile two before it has been activated (lead 0
+-- or -1), and an ACTIVE set once this tile itself has been (lead 1 or 2).
 rule "node beat hashed"
   hold_full
   & hashed_count < HASHED_DEPTH
   & (!hold.first
      | ((sets[hold.tile % 2].state = BUILDING | sets[hold.tile % 2].state = BUILT)
-        & (!HOLD_FOR_PREVIOUS_TILE | !awaiting_activation[hold.tile % 2])))
+        & (!HOLD_FOR_PREVIOUS_TILE | activation_lead = 0 | activation_lead = -1))
+     | (sets[hold.tile % 2].state = ACTIVE
+        & (!HOLD_FOR_OWN_ACTIVATION | activation_lead > 0)))
 ==>
 begin
   if hold.first then
     hash_seed := sets[hold.tile % 2].seed;
-    awaiting_activation[hold.tile % 2] := true;
   endif;
   if hash_seed != hold.tile then error "node tile hashed with another tile's seed"; endif;
   hold.seed := hash_seed;
+  undefine hold.first;
   hashed[hashed_count] := hold;
   hashed_count := hashed_count + 1;
+
+  if hold.last then
+    activation_lead := activation_lead - 1;
+    undefine hash_seed;
+  endif;
   hold_full := false;
   undefine hold;
 end;
@@ -439,95 +485,118 @@ begin
   endif;
 end;
 
-rule "first beat of a tile enters the window"
+rule "node beat enters the window"
   hashed_count > 0
-  & hashed[0].first
-  & !window_open
-  & window_count = 0
-  & sets[hashed[0].tile % 2].state = BUILT
-==>
-begin
-  check_seed_at_exit();
-  window_tile := hashed[0].tile;
-  window_open := true;
-  last_entered := hashed[0].last;
-  send(node_channel, WINDOW_ACTIVATE, window_tile % 2, window_tile);
-  window[0] := hashed[0];
-  window_count := 1;
-  pop_hashed();
-end;
-
-rule "next beat of a tile enters the window"
-  hashed_count > 0
-  & !hashed[0].first
   & window_count < WINDOW_DEPTH
 ==>
 begin
   check_seed_at_exit();
-  if !window_open | hashed[0].tile != window_tile then error "node beat enters the window out of tile order"; endif;
-  last_entered := hashed[0].last;
   window[window_count] := hashed[0];
   window_count := window_count + 1;
   pop_hashed();
 end;
 
--- The arbitration's first grant follows the state change of the activation.
--- Any window node may win first, which stands for bank conflicts.
+-- Window and arbitration
+
+-- Activate node tiles in order, each as soon as its set is BUILT, whether or
+-- not a beat of it has arrived. A set stays open from its activation to its
+-- release, and an open set is never activated, because its state can still
+-- read BUILT for the tile just activated when the tile two later is due.
+ruleset target: set_t do
+  rule "node tile activated"
+    sets[target].state = BUILT
+    & (!ACTIVATE_IN_ORDER | target = next_activation % 2)
+    & (!OPEN_UNTIL_RELEASE | !set_open[target])
+  ==>
+  begin
+    if ACTIVATE_IN_ORDER then
+      if sets[target].seed != next_activation then error "activation of a set built for another tile"; endif;
+      next_activation := next_tile(next_activation);
+    endif;
+    send(node_channel, WINDOW_ACTIVATE, target, sets[target].seed);
+    set_open[target] := true;
+  end;
+endruleset;
+
+-- A node requests only while its set is ACTIVE, and any window node may win
+-- first, which stands for bank conflicts. A read waits while FLIGHT_DEPTH
+-- reads of its set are in flight, to keep the state count down.
 ruleset i: 0..WINDOW_DEPTH-1 do
   rule "lookup read issued"
     i < window_count
     & window[i].pending > 0
-    & node_channel.count = 0
+    & sets[window[i].tile % 2].state = ACTIVE
+    & in_flight[window[i].tile % 2] < FLIGHT_DEPTH
   ==>
   begin
     alias b: window[i]; s: sets[window[i].tile % 2] do
-      if s.state != ACTIVE then error "lookup reads a set that is not ACTIVE"; endif;
       if s.seed != b.tile | b.seed != b.tile then error "node tile reads a set built for another tile"; endif;
       b.pending := b.pending - 1;
-      b.flight := b.flight + 1;
+      in_flight[b.tile % 2] := in_flight[b.tile % 2] + 1;
+      flight_tile[b.tile % 2] := b.tile;
     endalias;
-  end;
-
-  rule "lookup read returns"
-    i < window_count
-    & window[i].flight > 0
-  ==>
-  var done: boolean;
-      last: boolean;
-  begin
-    window[i].flight := window[i].flight - 1;
-    done := window[i].pending = 0 & window[i].flight = 0;
-    last := window[i].last;
-    if done then
-      pop_window(i);
-    endif;
-
-    if RELEASE_WHEN_DRAINED then
-      if window_open & last_entered & window_count = 0 then
-        send(node_channel, WINDOW_RELEASE, window_tile % 2, window_tile);
-        window_open := false;
-        undefine window_tile;
-        last_entered := false;
-      endif;
-    else
-      if done & last then
-        send(node_channel, WINDOW_RELEASE, window_tile % 2, window_tile);
-        window_open := false;
-        last_entered := false;
-      endif;
-    endif;
   end;
 endruleset;
 
+ruleset s: set_t do
+  rule "lookup read returns"
+    in_flight[s] > 0
+  ==>
+  begin
+    if sets[s].state != ACTIVE | sets[s].seed != flight_tile[s] then
+      error "lookup read returns after its set has left the tile";
+    endif;
+    complete_slots(flight_tile[s]);
+    in_flight[s] := in_flight[s] - 1;
+    if in_flight[s] = 0 then
+      undefine flight_tile[s];
+    endif;
+  end;
+
+  rule "set released"
+    release_due[s]
+    & in_flight[s] = 0
+  ==>
+  begin
+    send_release(s);
+  end;
+endruleset;
+
+-- Retire the oldest beat once all its nodes have been granted. The reorder
+-- buffer then marks its slots without a lookup done, so a beat waits for its
+-- set to be ACTIVE even when it has no lookup.
+rule "oldest beat leaves the window"
+  window_count > 0
+  & window[0].pending = 0
+  & (!RETIRE_ONLY_ACTIVE | sets[window[0].tile % 2].state = ACTIVE)
+==>
+begin
+  complete_slots(window[0].tile);
+  if window[0].last then
+    if RELEASE_WHEN_DRAINED then
+      release_due[window[0].tile % 2] := true;
+    else
+      send_release(window[0].tile % 2);
+    endif;
+  endif;
+  pop_window();
+end;
+
 -- Properties
 
-invariant "at most one set ACTIVE"
-  !(sets[0].state = ACTIVE & sets[1].state = ACTIVE);
+function holds_tile(tile: tile_t): boolean;
+begin
+  return (sets[tile % 2].state = BUILDING | sets[tile % 2].state = BUILT | sets[tile % 2].state = ACTIVE)
+         & sets[tile % 2].seed = tile;
+end;
 
-invariant "window holds only the open tile"
-  forall i: 0..WINDOW_DEPTH-1 do
-    i < window_count -> (window_open | !RELEASE_WHEN_DRAINED)
-  endforall;
+invariant "sets of hashed and window beats hold their tiles"
+  (forall i: 0..HASHED_DEPTH-1 do
+     i < hashed_count -> holds_tile(hashed[i].tile)
+   endforall)
+  & (forall i: 0..WINDOW_DEPTH-1 do
+       i < window_count -> holds_tile(window[i].tile)
+     endforall);
 
 invariant "builder's set is BUILDING while it builds"
   (builder_phase != BUILDER_IDLE & builder_channel.count = 0)
