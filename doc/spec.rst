@@ -712,10 +712,11 @@ Protocol models
 The set ownership messages and the builder's read-modify-write pipe are
 checked with two Murphi models in ``model/``. You run them with
 ``make model``, which is not part of CI. It generates, compiles and runs
-both, prints each state count and fails on an error, a deadlock or a run
-longer than five minutes. ``make model-literal`` runs each model once more
-with one of the rules below turned off and passes only when the model finds
-its counterexample again.
+both, runs the set ownership model a second time with the four hash stages
+of the 1.6 GHz grade, prints each state count and fails on an error, a
+deadlock or a run longer than five minutes. ``make model-literal`` runs a
+model once more for each of its rule choices turned off and passes only
+when the model finds the counterexample again.
 
 .. list-table::
    :header-rows: 1
@@ -725,12 +726,16 @@ its counterexample again.
      - Time (4 threads)
      - Result
    * - ``set_ownership``
-     - 8,482,560
-     - 21 s
+     - 14,586,824
+     - 54 s
+     - no error, no deadlock
+   * - ``set_ownership``, four hash stages
+     - 34,531,784
+     - 168 s
      - no error, no deadlock
    * - ``builder_pipe``
      - 2,775,848
-     - 25 s
+     - 27 s
      - no error, no deadlock
 
 Set ownership
@@ -742,55 +747,111 @@ set ACTIVE) and runs forever, with tile numbers kept modulo 4 so that tile
 free count that software reads, the configuration queue of two entries, motion
 compensation popping an entry at each first beat, two entries of the tile
 queue, two beats of staging, the builder's start and done, the clear sweep,
-the hold point ahead of the hashers, two hashed beats, and a window of two
-beats of two nodes each. Window nodes issue and return their reads in any
-order, which stands for bank conflicts. Tiles have one or more beats.
+the hold point ahead of the hashers with its activation count, two hashed
+beats, and a window of two beats of two nodes each. The window activates node
+tiles in order and releases each set on its own, as section Sets states, so
+both sets can be ACTIVE at once. Window nodes issue and return their reads in
+any order, which stands for bank conflicts, and each read belongs to the set
+of its tile. The oldest beat leaves the window once all its nodes have been
+granted. Tiles have one or more beats, and a tile's first beat can have no
+lookup.
 
 Build start, build done, window activate and window release reach the set
 states through channels with any delay. A message that the addressed set's
-state does not expect is an error. The model also fails when a push finds the
-queue full, a tile takes another tile's configuration or seed, the builder
-writes a set that is not BUILDING, a lookup reads a set that is not ACTIVE, a
-node tile is hashed with or reads a set recorded for another tile, beats leave
-tile order, two sets are ACTIVE, or no step changes the state.
+state does not expect is an error. The model also fails when any of these
+happens:
+
+* a push finds the queue full, or a tile takes another tile's configuration
+  or seed
+* the builder writes a set that is not BUILDING
+* a node tile is activated on a set built for another tile
+* a node tile is hashed with, or reads, a set recorded for another tile
+* the set of a hashed or window beat no longer holds the beat's tile
+* a read returns after its set has left ACTIVE for the read's tile
+* a slot of node tile ``t`` is marked done while set ``t mod 2`` is not BUILT
+  or ACTIVE for point tile ``t``
+* the activation count of the node input leaves the range from two tiles
+  behind its tile to two tiles ahead
+* no step changes the state
 
 It leaves out a reset in mid-traffic, cycle timing (any delay between units
-is allowed instead), the store contents, the reorder buffer and ``ctx_ready``,
-the counters, the builder's pipes (checked in the second model), the last two
-entries of the tile queue and the third window beat used at seven lanes.
-The model activates a node tile only when its first beat enters an empty
-window, and it fails when both sets are ACTIVE. It therefore does not cover
-the activation of section Sets, in which a tile is activated as soon as its
-set is BUILT and both sets can be ACTIVE, nor the set that each bank read
-carries, the hold of a first beat on an ACTIVE set or the dirty groups of the
-clear sweep.
+is allowed instead), the store contents, the reorder buffer beyond its done
+marks, ``ctx_ready``, the counters, the builder's pipes (checked in the
+second model), the last two entries of the tile queue and the third window
+beat used at seven lanes. A clear ends after any delay, which covers a sweep
+of any number of dirty groups. Two more cuts keep the four-stage run within
+five minutes. Only a tile's first beat can come without lookups, because a
+later one leaves the window right behind the beat before it, as a beat with
+lookups can. A node is granted only while no other read of its set is in
+flight. With both cuts lifted, the model with two hash stages passes with
+55,449,240 states in 245 s. That size was not run with four hash stages.
 
-The model found two faults in the rules of the Sets section as first worded,
-and settled three points that the section leaves open.
+Each rule below is a constant of the model that ``make model-literal``
+turns off. Every one of them gives the counterexample shown.
 
-#. A first beat that waits only for its set to be BUILDING or BUILT can be
-   hashed with the seed of the tile two before it. Node tiles 0, 1 and 2 of
-   one beat each arrive after a reset. Tile 0 is hashed while set 0 is
-   BUILDING and tile 1 while set 1 is BUILDING. Tile 0 is not yet ACTIVE,
-   because it waits in the hashed queue or its activation has not yet reached
-   the set states. Set 0 reads BUILT for point tile 0, so tile 2 is hashed
-   with tile 0's seed. The first beat of node tile ``t`` is therefore held until
-   its set is BUILDING or BUILT and node tile ``t-2``, the set's previous
-   user, has been activated.
-#. Releasing a set when the reads of the tile's last beat have returned is
-   too early. A two-beat tile whose first beat has two nodes on one bank
-   returns every read of its last beat while the first beat's second node is
-   still waiting, so that node then reads a DIRTY set. ``window_release`` is
-   therefore sent when the tile's last beat has entered the window and no
-   read of the tile is waiting or in flight, which is the last read of the
-   tile in time.
-#. The activation of tile ``t-2`` must be counted at the same edge at which
-   the set state becomes ACTIVE, never earlier. Counted when the arbitration
-   decides, it lets tile ``t`` through while the set still reads BUILT for
-   tile ``t-2``, with the same wrong seed.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Rule choice
+     - Rule
+     - Counterexample with the rule turned off
+   * - ``HOLD_FOR_PREVIOUS_TILE``
+     - The first beat of node tile ``t`` passes a BUILDING or BUILT set only
+       when node tile ``t-2`` has been activated and tile ``t`` has not.
+     - Node tiles 0, 1 and 2 of one beat each arrive after a reset. Tile 0 is
+       hashed while set 0 is BUILDING and tile 1 while set 1 is BUILDING.
+       Set 0 then reads BUILT for point tile 0 before tile 0 has been
+       activated, and tile 2 is hashed with tile 0's seed.
+   * - ``HOLD_FOR_OWN_ACTIVATION``
+     - The first beat of node tile ``t`` passes an ACTIVE set only when tile
+       ``t`` itself has been activated.
+     - Node tiles 0, 1 and 2 of one beat each arrive, and tiles 0 and 1 are
+       hashed. Tile 0's beat is in the window when set 0 becomes ACTIVE for
+       it, and tile 2's first beat passes the ACTIVE set and is hashed with
+       tile 0's seed.
+   * - ``ACTIVATE_IN_ORDER``
+     - Node tiles are activated in tile order.
+     - Point tiles 0 and 1 are built, node tiles 0 and 1 have been hashed,
+       and tile 1 is activated first. The node input counts that activation
+       as tile 0's, so tile 2 is hashed with tile 0's seed from set 0, which
+       still reads BUILT.
+   * - ``OPEN_UNTIL_RELEASE``
+     - A set is not activated again between its activation and its release.
+     - Point tiles 0 and 1 are built and both are activated, with both
+       messages still on their way. Set 0 still reads BUILT for point tile 0,
+       and the window activates it again for node tile 2.
+   * - ``RETIRE_ONLY_ACTIVE``
+     - A beat leaves the window only while its set is ACTIVE, with or without
+       lookups.
+     - Node tile 0's first beat has no lookup and is hashed while set 0 is
+       BUILDING. It leaves the window at once, and its slots are marked done
+       before point tile 0 has been built.
+   * - ``RELEASE_WHEN_DRAINED``
+     - A set is released when its tile's last beat has left the window and
+       every read of the set has returned.
+     - Node tile 0 is one beat with two lookups. The beat leaves the window
+       at its second grant, the set is released at once, and that read
+       returns from a DIRTY set.
+
+The model also settled these points.
+
+#. The activation of a tile must be counted at the same edge at which its
+   set state becomes ACTIVE, never earlier. Counted when the window decides,
+   it lets tile ``t`` through while set ``t mod 2`` still reads BUILT for tile
+   ``t-2``, with that tile's seed.
+#. The activation count runs from two tiles behind the node input's tile to
+   two tiles ahead, and the model fails with either end of that range taken
+   away. A count of three bits, compared modulo 8, tells the five cases
+   apart.
+#. In the RTL a set reads ACTIVE from the second edge after the window
+   decides to activate it, and the window looks at the same set again no
+   earlier than that, so the open flag of ``OPEN_UNTIL_RELEASE`` guards only
+   against a longer delay. It is kept so that the protocol does not depend
+   on that delay.
 #. The builder's first macro access of a tile follows the change of its set
-   to BUILDING, and the window's first grant of a tile follows the change to
-   ACTIVE, because the bank routes accesses by set state.
+   to BUILDING, and a node requests its bank only while its set is ACTIVE,
+   because the bank enables each macro by the state of its set.
 #. The free count that software reads can be stale only low, because it is
    refreshed at the end of each push crossing and pops only raise it. A push
    made while it reads above zero therefore always finds room.
@@ -829,5 +890,8 @@ needed. Comparing the set in the forward would also remove the first fault,
 but the wait is kept because the set cannot become BUILT before every write
 has landed anyway.
 
-Each counterexample is a directed case of the testbench, described in the
-verification notes (``doc/verification.rst``).
+The verification notes (section Protocol model cases) give the testbench's
+directed cases for the counterexamples of ``HOLD_FOR_PREVIOUS_TILE`` and
+``FIRST_READ_WAITS`` and for a set released before its tile's last read. The
+counterexamples of the other five rule choices of the set ownership model
+have no directed case.
