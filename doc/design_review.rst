@@ -958,10 +958,11 @@ cases below.
      - minor
      - The model checks the seed where a beat leaves the hashers, and
        ``make model`` also runs it with four hash stages.
-     - ``make model``: ``set_ownership`` and its four-stage run pass
-       (8,482,560 and 19,319,904 states); the new check has not yet been
-       seen failing on its own, because in four bad copies another check of
-       the model stopped first
+     - ``make model`` on release 1.5's model, with both sets active:
+       ``set_ownership`` and its four-stage run pass (14,586,824 and
+       34,531,784 states). The check at the hashers' exit has not been seen
+       failing on its own, because an invariant that every hashed or window
+       beat's set still holds its tile now fails first
    * - V12
      - The run record lacked figures that the plan quoted (hold of the
        address and builder write pins, the read path's slack) and held a

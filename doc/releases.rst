@@ -124,10 +124,12 @@ release-1.2-views``, ``make release-1.1-views`` and ``make
 release-1.0-views`` build the hand-off views in the ``views`` folder of the
 release.
 
-The patches cover ``rtl/`` and ``constraints/`` alone. The testbench and
-the cases are copied as they stand, and they match the releases only
-because neither ``tb/`` nor ``tests/cases/`` has changed since ``3c81358``.
-A change to either folder would reach the copies of every release.
+The patches of releases 1.4 and 1.3 cover ``rtl/``, ``constraints/``,
+``tb/`` and ``tests/cases/``, because release 1.5 added checks and case
+segments to the testbench that the older RTL fails. The older patches cover
+``rtl/`` and ``constraints/`` alone, and their copies take the testbench and
+cases of release 1.3's copy, which match theirs (``release-1.1.patch``
+holds the testbench hunks of release 1.1).
 
 The release in the flow
 -----------------------
@@ -204,14 +206,10 @@ the second, because that of release 1.3 is the frozen start of the
 1.375 GHz grade. Neither ``make signoff`` nor CI rebuilds releases 1.0 and
 1.1, and ``make older-releases`` is part of neither.
 
-The SHA-256 of release 1.4 are not recorded yet, so ``make
-release-1.4-checksums``, ``make release-checksums`` and the targets that
-run them fail after the rebuild with::
-
-    release_checksums: FAIL release 1.4: the record holds 0 of 4 files
-
-They are to be taken from a build of ``bcd94e8``, whose ``rtl/`` and
-``constraints/`` equal those of ``81b1e26``.
+Release 1.4's SHA-256 were taken from a build of a fresh checkout of
+``bcd94e8`` (build-14-1), whose ``rtl/`` and ``constraints/`` equal those
+of ``81b1e26`` and whose final timing equals signoff-14's. signoff-16
+rebuilt release 1.4 from its copy equal to them.
 
 The SHA-256 that a rebuild must give are these. For a GDS the table gives
 the SHA-256 of its content with the write times zeroed, and
@@ -276,6 +274,18 @@ release 1.3 equal to them.
    * - 1.3
      - ``layout/final.gds``
      - ``84770127ecb59bf8ae880f4e92190d5222ed963c48459a9f86b371d747f1158c``
+   * - 1.4
+     - ``synth/ogp.v``
+     - ``a0f1b4812a56457183e874272edccf77a34681c211d42e477ad42aebe1ab0241``
+   * - 1.4
+     - ``layout/final.v``
+     - ``b1aa79222ca96108427c23fb61248c27048f90bffb9e46a7f75e2366268a60a4``
+   * - 1.4
+     - ``layout/final.def``
+     - ``8b1f29b1584555e2ef2508c60c7a9e3f9a63fdbfaf5d172fcc675461f0c1414c``
+   * - 1.4
+     - ``layout/final.gds``
+     - ``5e551c708f9f05e7f8d9522d5501aa392ec886a03a6d36bc43470b5c51d016a7``
 
 The runs below rebuilt the older releases and found them equal to the
 record. The netlists and DEF were equal byte for byte, and each GDS was
