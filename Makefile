@@ -222,9 +222,9 @@ point-first:
 	bash tests/point_first/run.sh rtl
 
 # Every output at every clk edge of each run of release 1.3's copy against
-# release 1.2
+# release 1.2, both on release 1.3's own testbench
 compare-ports: $(LATEST_SOURCES)
-	PORTS_DESIGN_RTL=$(LATEST_DIR)/rtl bash tests/ports/run.sh 3c81358
+	PORTS_DESIGN_RTL=$(LATEST_DIR)/rtl PORTS_BENCH=$(LATEST_DIR) bash tests/ports/run.sh 3c81358
 
 # Compare the stream beats of each run with release 1.3's by reset segment,
 # then show the comparison failing on bad traces. make signoff no longer runs

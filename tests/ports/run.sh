@@ -3,13 +3,19 @@
 #
 # Run as: tests/ports/run.sh [COMMIT]
 # PORTS_DESIGN_RTL names another RTL folder for the design side, such as an
-# older release's copy.
+# older release's copy, and PORTS_BENCH the folder whose tb/ and tests/cases/
+# both sides run, such as that copy, whose testbench is its release's own.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 release=${1:-3c81358}
 build=$root/build/compare_ports
 probe=$root/tests/ports/ogp_port_probe.sv
+bench=${PORTS_BENCH:-$root}
+if [ ! -f "$bench/tb/ogp_tb.sv" ] || [ ! -d "$bench/tests/cases" ]; then
+    echo "compare_ports: FAIL, no tb/ogp_tb.sv or tests/cases/ in $bench"
+    exit 1
+fi
 
 # Copy the bench beside the release's RTL
 rm -rf "$build"
@@ -19,9 +25,9 @@ if ! git -C "$root" archive "$release" rtl | tar -x -C "$build/release"; then
     echo "compare_ports: FAIL, cannot take rtl/ from $release"
     exit 1
 fi
-cp -r "$root/design.json" "$root/tb" "$root/tools" "$build/release"
+cp -r "$root/design.json" "$bench/tb" "$root/tools" "$build/release"
 mkdir -p "$build/release/tests"
-cp -r "$root/tests/cases" "$build/release/tests"
+cp -r "$bench/tests/cases" "$build/release/tests"
 
 # Copy the bench beside another design RTL where one is named
 if [ -n "${PORTS_DESIGN_RTL:-}" ]; then
@@ -32,8 +38,8 @@ if [ -n "${PORTS_DESIGN_RTL:-}" ]; then
     design_tree=$build/design
     mkdir -p "$design_tree/tests"
     cp -r "$PORTS_DESIGN_RTL" "$design_tree/rtl"
-    cp -r "$root/design.json" "$root/tb" "$root/tools" "$design_tree"
-    cp -r "$root/tests/cases" "$design_tree/tests"
+    cp -r "$root/design.json" "$bench/tb" "$root/tools" "$design_tree"
+    cp -r "$bench/tests/cases" "$design_tree/tests"
     echo "compare_ports: design side from $PORTS_DESIGN_RTL"
 fi
 
