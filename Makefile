@@ -367,9 +367,9 @@ release-timing: release-1.4 $(VIEW_DIR)/$(TOP).spef
 		sed "s/^/$$release /" $(FIGURE_DIR)/release_timing/$${release}_$${mode}_$${corner}.txt; \
 		done; done; done | tee $(FIGURE_DIR)/release_timing.txt
 
-# No timing path from a reset port to an output in release 1.5, in any mode
-# or corner, so every output switches on a clock edge alone. Release 1.4's
-# gated outputs must fail the same check.
+# No timing path from rst_n to a stream output in release 1.5, in any mode
+# or corner, so the three switch on a clk edge alone. Release 1.4's gated
+# outputs must fail the same check.
 check-reset-paths: release-timing
 	$(PYTHON) flow/check_reset_paths.py $(FIGURE_DIR)/release_timing.txt --release 1.5
 	@if $(PYTHON) flow/check_reset_paths.py $(FIGURE_DIR)/release_timing.txt --release 1.4 \

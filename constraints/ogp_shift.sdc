@@ -87,13 +87,21 @@ set_input_delay {*}$hclk_outside -min 0 [get_ports hresetn]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on rst_n, as above
 set_false_path -hold -from [get_ports rst_n]
-# hresetn enters the bus side's reset synchronizer and the hreadyout
-# register, bounded by one hclk period. The bus protocol releases hresetn on
-# an hclk edge, so the bound times the rise at the hreadyout register like
-# any bus input. A fall can only raise a hreadyout held low by wait states.
+# hresetn enters only the bus side's reset synchronizer, bounded by one hclk
+# period for the same reason.
 set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
 # No hold check on hresetn, as above
 set_false_path -hold -from [get_ports hresetn]
+# hresetn also reaches hreadyout through two gates, which hold it high while
+# hresetn is low. Only the falling hresetn, which is asynchronous, switches
+# that path. Masters drive IDLE in reset, so the data phase is clear when
+# hresetn rises, and the testbench asserts at every release that hreadyout
+# stays high. A bound of two hclk periods with both port budgets counted
+# holds hreadyout high at the master from two periods less the input delay
+# of hresetn after its fall at the pin (3,000 ps in the functional mode).
+# That is the second hclk edge after a fall no later than the input delay
+# after an edge, and the third after a later fall.
+set_max_delay [expr {2 * $hclk_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_ports hreadyout]
 
 # Crossings between clk and hclk
 # No chain crosses a domain, so these are the functional crossings, which

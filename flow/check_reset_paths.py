@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reset ports reaching no output, from the release timing table"""
+"""rst_n reaching no output, from the release timing table"""
 import argparse
 import sys
 
@@ -26,22 +26,29 @@ for line in lines:
             sys.exit(1)
         rows[(mode, corner, figure)] = " ".join(fields[4:])
 
-# Every mode and corner must have both rows, each without a path
+# Every mode and corner must have a stream row without a path. The path
+# from hresetn to hreadyout is reported but not judged, because it switches
+# hreadyout only while the bus's masters are in reset.
 failed = 0
 for mode in ("func", "shift"):
     for corner in ("ss", "tt", "ff"):
-        for figure, ports in (("stream_reset", "rst_n to node_ready, pt_ready or ctx_valid"),
-                              ("ready_reset", "hresetn to hreadyout")):
-            row = rows.get((mode, corner, figure))
-            if row is None:
-                print(f"check_reset_paths: FAIL release {args.release} {mode} {corner}: no {figure} row")
-                failed += 1
-            elif row != "none":
-                print(f"check_reset_paths: FAIL release {args.release} {mode} {corner}: a timing path from {ports}, {row}")
-                failed += 1
-            else:
-                print(f"check_reset_paths: PASS release {args.release} {mode} {corner}: no path from {ports}")
+        row = rows.get((mode, corner, "stream_reset"))
+        ports = "rst_n to node_ready, pt_ready or ctx_valid"
+        if row is None:
+            print(f"check_reset_paths: FAIL release {args.release} {mode} {corner}: no stream_reset row")
+            failed += 1
+        elif row != "none":
+            print(f"check_reset_paths: FAIL release {args.release} {mode} {corner}: a timing path from {ports}, {row}")
+            failed += 1
+        else:
+            print(f"check_reset_paths: PASS release {args.release} {mode} {corner}: no path from {ports}")
+        ready = rows.get((mode, corner, "ready_reset"))
+        if ready is None:
+            print(f"check_reset_paths: FAIL release {args.release} {mode} {corner}: no ready_reset row")
+            failed += 1
+        else:
+            print(f"check_reset_paths: release {args.release} {mode} {corner}: hresetn to hreadyout {ready}")
 if failed:
     print(f"check_reset_paths: {failed} checks failed")
     sys.exit(1)
-print("check_reset_paths: every output switches on a clock edge alone")
+print("check_reset_paths: the stream outputs switch on a clk edge alone")

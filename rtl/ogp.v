@@ -54,16 +54,12 @@ module ogp #(
     // Resets
     wire port_reset;
     wire bus_reset;
-    wire bus_reset_next;
     reg  core_reset;
 
     ogp_reset_sync u_core_reset (
         .clk(clk),
         .reset_n_in(rst_n),
-        .reset_out(port_reset),
-        /* verilator lint_off PINCONNECTEMPTY */
-        .reset_next()
-        /* verilator lint_on PINCONNECTEMPTY */
+        .reset_out(port_reset)
     );
 
     // Retime the core reset. The synchronizer output clears only the port
@@ -80,8 +76,7 @@ module ogp #(
     ogp_reset_sync u_bus_reset (
         .clk(hclk),
         .reset_n_in(hresetn),
-        .reset_out(bus_reset),
-        .reset_next(bus_reset_next)
+        .reset_out(bus_reset)
     );
 
     // Register interface
@@ -96,7 +91,6 @@ module ogp #(
     ) u_regs (
         .hclk(hclk),
         .bus_reset(bus_reset),
-        .bus_reset_next(bus_reset_next),
         .hresetn(hresetn),
         .clk(clk),
         .core_reset(core_reset),

@@ -5,7 +5,6 @@ module ogp_regs #(
 ) (
     input  wire         hclk,
     input  wire         bus_reset,
-    input  wire         bus_reset_next,
     input  wire         hresetn,
     input  wire         clk,
     input  wire         core_reset,
@@ -59,7 +58,6 @@ module ogp_regs #(
     ) u_bus (
         .hclk(hclk),
         .bus_reset(bus_reset),
-        .bus_reset_next(bus_reset_next),
         .hresetn(hresetn),
         .scan_en(scan_en),
         .hsel(hsel),

@@ -5,7 +5,6 @@ module ogp_regs_bus #(
 ) (
     input  wire         hclk,
     input  wire         bus_reset,
-    input  wire         bus_reset_next,
     input  wire         hresetn,
     input  wire         scan_en,
     input  wire         hsel,
@@ -64,30 +63,22 @@ module ogp_regs_bus #(
         end
     end
 
-    wire data_phase_next = hready ? (hsel && htrans_active) : (data_phase && reset_waits != 2'd3);
-
     always @(posedge hclk) begin
-        data_phase <= data_phase_next;
         if (hready) begin
+            data_phase <= hsel && htrans_active;
             data_write <= hwrite;
             data_addr <= haddr;
+        end else if (reset_waits == 2'd3) begin
+            data_phase <= 1'b0;
         end
     end
 
-    // Drive hreadyout from a register, so that it switches only on hclk
-    // edges. It is high from the first edge that samples hresetn low, as the
-    // bus protocol asks of a slave in reset. Once hresetn is high, a transfer
-    // that arrives while the synchronized reset still holds gets wait states.
-    // hresetn rises on an hclk edge by the bus protocol, so this register
-    // samples it as a timed input. An asynchronous fall can only raise a
-    // ready that is low for such a transfer.
-    reg ready;
-
-    always @(posedge hclk) begin
-        ready <= !(data_phase_next && bus_reset_next && hresetn);
-    end
-
-    assign hreadyout = ready;
+    // The ready output is high whenever hresetn is low, from power-up and
+    // before any hclk edge, as the bus protocol asks of a slave in reset.
+    // The data phase and the synchronized reset are unknown at power-up, so
+    // the port itself overrides them. Once hresetn is high, a transfer that
+    // arrives while the synchronized reset still holds gets wait states.
+    assign hreadyout = !(reset_wait && hresetn);
 
     wire bus_write = data_phase && data_write && !bus_reset;
     wire status_write = bus_write && data_addr == ADDR_STATUS;

@@ -2,8 +2,7 @@
 module ogp_reset_sync (
     input  wire clk,
     input  wire reset_n_in,
-    output wire reset_out,
-    output wire reset_next
+    output wire reset_out
 );
 
     // The raw reset is sampled as data by the first stage only, because the
@@ -18,6 +17,5 @@ module ogp_reset_sync (
     end
 
     assign reset_out = ~reset_n_stage2;
-    assign reset_next = ~reset_n_stage1;
 
 endmodule

@@ -27,7 +27,7 @@ reason = "the layout scripts swap the flops for scan flops after the floorplan a
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "each reset port reaches the first stage of the two-stage reset synchronizer of its own domain, and hresetn also the hreadyout register, which samples it as a timed input because the bus protocol releases it on an hclk edge"
+reason = "each reset port reaches no flop but the first stage of the two-stage reset synchronizer of its own domain, and hresetn otherwise only the two gates that hold hreadyout high while it is low"
 
 [[crossing]]
 scheme = "other"

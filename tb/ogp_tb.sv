@@ -656,10 +656,14 @@ module ogp_tb;
         end
     end
 
+    // hreadyout may also change while hresetn is low, when every master on the bus is in
+    // reset (interface description, Resets)
     initial begin
         forever begin
             @(hreadyout);
-            check_output_edge($sformatf("hreadyout %b", hreadyout), "hclk", $realtime - hclk_rise_time, hclk_period);
+            if (hresetn !== 1'b0) begin
+                check_output_edge($sformatf("hreadyout %b", hreadyout), "hclk", $realtime - hclk_rise_time, hclk_period);
+            end
         end
     end
 
@@ -933,12 +937,19 @@ module ogp_tb;
     endtask
 
     // Call on a falling edge of hclk: the first address phase ends at the next rising edge
+    // With ahb_shares_reset set, the master is in reset while hresetn is low, as a master
+    // on the block's bus is: it drops its data phase, drives IDLE, and presents the same
+    // transfer again after the release.
+    bit ahb_shares_reset = 1'b0;
+
     task automatic ahb_run_now();
         int presented;
         int data_op;
         bit ready;
+        bit in_reset;
         presented = 0;
         data_op = -1;
+        in_reset = 1'b0;
         drive_address(0);
         while (presented >= 0 || data_op >= 0) begin
             #(SETTLE);
@@ -950,7 +961,14 @@ module ogp_tb;
                 fail("wait state outside reset");
             end
             @(negedge hclk);
-            if (ready) begin
+            if (ahb_shares_reset && hresetn !== 1'b1) begin
+                data_op = -1;
+                in_reset = 1'b1;
+                drive_address(-1);
+            end else if (in_reset) begin
+                in_reset = 1'b0;
+                drive_address(presented);
+            end else if (ready) begin
                 data_op = presented;
                 if (presented >= 0) begin
                     op_hcycle[presented] = hcycle;
@@ -2342,12 +2360,13 @@ module ogp_tb;
     endtask
 
     // Register-interface reset between hclk edges
-    // A master keeps issuing reads of ID and writes of SEED through the reset. hresetn falls
-    // and rises 0.3 of a period after a rising edge, the rise in a data phase, and falls
-    // again while a transfer after the release waits. A rise 600 ps after the edge lies
-    // within the 1.0 ns input delay of a release on an hclk edge, and before the falling
-    // edge at which the check of hreadyout as hresetn rises samples it. Only reads whose
-    // address and data phases both lie outside the reset are checked.
+    // A master that shares the bus reset issues reads of ID and writes of SEED, drives IDLE
+    // while hresetn is low and goes on after each release. hresetn falls and rises 0.3 of a
+    // period after a rising edge, and falls again while a transfer after the release waits.
+    // A rise 600 ps after the edge lies within the 1.0 ns input delay of a release on an
+    // hclk edge, and before the falling edge at which the check of hreadyout as hresetn
+    // rises samples it. Only reads whose address and data phases both lie outside the reset
+    // are checked.
     task automatic run_bus_reset_between_edges();
         longint first_low;
         longint last_low;
@@ -2365,6 +2384,7 @@ module ogp_tb;
         $display("[%0d] reset the register interface between hclk edges while transfers continue", cycle);
         first_low = 0;
         last_low = 0;
+        ahb_shares_reset = 1'b1;
         fork
             ahb_run_now();
             begin
@@ -2377,7 +2397,7 @@ module ogp_tb;
                 repeat (5) @(posedge hclk);
                 #(0.3 * hclk_period);
                 hresetn = 1'b1;
-                $display("[%0d] release hresetn %0.3f ns after a rising hclk edge, in a data phase", cycle,
+                $display("[%0d] release hresetn %0.3f ns after a rising hclk edge", cycle,
                          $realtime - hclk_rise_time);
                 dropped = 1'b0;
                 for (int edges = 0; edges < 4 && !dropped; edges++) begin
@@ -2397,10 +2417,11 @@ module ogp_tb;
                 #(0.3 * hclk_period);
                 last_low = hcycle;
                 hresetn = 1'b1;
-                $display("[%0d] release hresetn %0.3f ns after a rising hclk edge, in a data phase", cycle,
+                $display("[%0d] release hresetn %0.3f ns after a rising hclk edge", cycle,
                          $realtime - hclk_rise_time);
             end
         join
+        ahb_shares_reset = 1'b0;
         ahb_release();
 
         // Check the reads outside the reset and the last write
