@@ -559,6 +559,42 @@ What you will see change against release 1.3:
   next clock edge. The layout bounds its tree by that period, and no
   longer by one ``clk`` period.
 
+Release 1.5 notice: repairs in both grades
+==========================================
+
+Release 1.5 is one RTL laid out in both speed grades, 1.6 GHz (``make``)
+and 1.375 GHz (``make grade-1375``), each inside the outline, core and
+pins of the release before it at that grade. It replaces release 1.4 and
+release 1.3. Ports, pin shapes, pin order and outline are unchanged: the
+sign-off's frozen check finds no change against release 1.4's final DEF
+(1.6 GHz) and release 1.3's (1.375 GHz). The netlists, SPEF, GDS and
+timing views are those of new layouts.
+
+What you will see change:
+
+- At power-up, ``node_ready``, ``pt_ready`` and ``ctx_valid`` are unknown
+  until the third ``clk`` edge with ``rst_n`` low. Follow section Resets:
+  the frame reader and the geometry coder must take and give no beat until
+  three ``clk`` edges have passed with ``rst_n`` low.
+- In a core reset in mid-traffic every change of these outputs comes from
+  a register on ``clk``, so it reaches you outside your setup and hold
+  window. A beat can still change hands at the first three ``clk`` edges
+  that sample ``rst_n`` low, and the core discards it with every beat in
+  flight. No timing path runs from ``rst_n`` to an output, and the timing
+  views have no such arc.
+- ``hreadyout`` is as in release 1.4. ``hresetn`` must be the reset of
+  every master on the bus, as section Resets says.
+- A context beat of node tile ``t`` is never offered before point tile
+  ``t`` has been built, also for beats without a lookup.
+- A tile's first beat takes at most 10 cycles to its context beat when its
+  set is built, and two one-beat tiles in consecutive cycles take the same.
+  Node tiles of 512 nodes behind short point tiles sustain 5.247 nodes a
+  cycle at seven lanes, where release 1.4 gave 2.54. Latency and rate are
+  the same in cycles at both grades.
+- At 1.375 GHz the latency of a full beat is 10 cycles, as at 1.6 GHz
+  (release 1.3: 8), because both grades take release 1.4's four hash
+  stages.
+
 Known limits
 ============
 
