@@ -81,14 +81,16 @@ Resets
 ``rst_n`` resets the core and ``hresetn`` the register interface. Both are
 active low. ``rst_n`` is asynchronous at the port and enters no flop but a
 two-stage reset synchronizer on ``clk``, which samples it as data.
-``hresetn`` can fall at any time but must rise on an ``hclk`` edge, as
-AHB-Lite asks. It enters its own synchronizer on ``hclk`` and the register
-that drives ``hreadyout``, which samples it as a timed input. Both clocks
-must run while their resets are asserted. Hold each reset asserted for at
-least four cycles of its own clock. The register-interface reset reaches its
-logic two to three cycles of ``hclk`` after ``hresetn`` changes. The core
-reset is registered once more after its synchronizer, so it reaches the core
-three to four cycles of ``clk`` after ``rst_n`` changes, in both directions.
+``hresetn`` likewise enters no flop but a two-stage synchronizer on ``hclk``,
+and it reaches the ``hreadyout`` port through two gates. It must be the reset
+of every master on the bus as well, asserted at any time and released on an
+``hclk`` edge, as AHB-Lite does (section Register-interface reset alone).
+Both clocks must run while their resets are asserted. Hold each reset
+asserted for at least four cycles of its own clock. The register-interface
+reset reaches its logic two to three cycles of ``hclk`` after ``hresetn``
+changes. The core reset is registered once more after its synchronizer, so it
+reaches the core three to four cycles of ``clk`` after ``rst_n`` changes, in
+both directions.
 
 ``pt_ready``, ``node_ready`` and ``ctx_valid`` come from registers and change
 only at ``clk`` edges, and no path runs from ``rst_n`` to them. They fall at
@@ -133,11 +135,21 @@ Register-interface reset alone
 
 A register-interface reset returns every register to its reset value. The core
 keeps its configuration queue and counters and goes on processing tiles.
-``hreadyout`` comes from a register on ``hclk``. It is high from the first
-``hclk`` edge that samples ``hresetn`` low, at power-up as later, and is
-unknown before that edge at power-up. A transfer that arrives while the
-synchronized reset is still asserted is held with wait states and then
-completed, so the first access after the reset is never lost.
+``hreadyout`` is high from time zero at power-up, and after a later fall of
+``hresetn`` it is high at the master within 3,000 ps of the fall at the pin.
+That is the second ``hclk`` edge after the fall if ``hresetn`` falls no later
+than 1,000 ps after an edge, its input delay, and the third otherwise. Release
+1.4 meets that bound with +1,643.4 ps of slack at SS (``make release-timing``
+in signoff-14). A transfer that arrives while the synchronized reset is still
+asserted is held with wait states and then completed, so the first access
+after the reset is never lost.
+
+The gates from ``hresetn`` switch ``hreadyout`` between ``hclk`` edges, but
+only while ``hresetn`` is low, or at the release if a transfer addressed
+during the reset is waiting. Reset every master on the bus with ``hresetn``.
+Each master is then in reset whenever the gates can switch the output, and
+it drives IDLE while in reset, so no transfer is waiting at the release and
+no master out of reset sees ``hreadyout`` change between edges.
 
 The counter registers read 0 until the next snapshot. A push that was in
 its crossing when the reset came reaches the queue whole or not at all, and
@@ -363,9 +375,10 @@ block. Set up so, with the budgets above, every port group reads within
 Through the views the reset ports read 126 to 202 ps better than in flat
 timing, because a view turns their bound, one period from the port to the
 synchronizer with the clock latency ignored, into a setup arc against the
-clock pin. ``rst_n`` enters no flop but its synchronizer, and ``hresetn``
-only its synchronizer and the ``hreadyout`` register. Judge that bound with
-the netlist, SPEF and SDC.
+clock pin. Both resets enter no flop but their synchronizers. Judge that
+bound with the netlist, SPEF and SDC. ``hresetn`` also reaches ``hreadyout``
+through two gates, which each view gives as a combinational arc, bounded in
+the hand-off SDC by two ``hclk`` periods with both port budgets counted.
 
 Flat timing
 -----------

@@ -55,7 +55,8 @@ clocks run at 100 MHz and every port has 3 ns outside.
      - asynchronous
      - west
      - none
-     - register interface reset, active low, released on an ``hclk`` edge
+     - register interface reset, active low, also the reset of every
+       master on the bus
    * - ``node_valid``
      - in
      - 1
@@ -459,13 +460,11 @@ needs no such rule.
 
 A register-interface reset (``hresetn``) alone returns the registers to their
 reset values while the core keeps its configuration queue and counters.
-``hreadyout`` comes from a register on ``hclk`` and changes only at ``hclk``
-edges. It is high from the first edge that samples ``hresetn`` low, at
-power-up as in mid-traffic, and stays high while ``hresetn`` is low. At
-power-up it is unknown before that edge. The register samples the rise of
-``hresetn`` as a timed input, so ``hresetn`` must be released on an ``hclk``
-edge, as AHB-Lite requires. A fall can come at any time. It can change
-``hreadyout`` only while wait states hold it low, and then it raises it. A
+``hresetn`` must be the reset of every master on the bus as well. It can be
+asserted at any time and is released on an ``hclk`` edge, as AHB-Lite does.
+``hreadyout`` is high from time zero at power-up. When ``hresetn`` falls
+later, ``hreadyout`` is high at every ``hclk`` edge that comes 3,000 ps or
+more after the fall at the pin, and it stays high while ``hresetn`` is low. A
 transfer whose address phase arrives while the synchronized ``hresetn`` is
 still asserted is held with wait states until it ends and is then completed
 normally. After its reset a requester waits for the acknowledge to be low
@@ -476,6 +475,24 @@ and queue count take that long to return. This holds while ``clk`` runs at
 least as fast as ``hclk``, as it does in both modes. Holding registers are not
 cleared by their own domain's reset, so a transfer cut by either reset is
 never torn.
+
+The ``hresetn`` port reaches ``hreadyout`` through two gates, which hold it
+high while ``hresetn`` is low, whatever the registers behind it hold. The
+constraints bound that path by two ``hclk`` periods with both port budgets
+counted. Two periods of 2,000 ps less the 1,000 ps input delay of ``hresetn``
+give 3,000 ps from the fall at the pin to a high ``hreadyout`` at the master,
+with the master's 1,000 ps counted. That is ``hclk`` edge 2 after the fall if
+``hresetn`` falls no later than 1,000 ps after an edge, and edge 3 otherwise.
+Outside a reset ``hreadyout`` is already high, because only a transfer held by
+the synchronized reset drives it low, so the bound matters where ``hresetn``
+falls again while such a transfer waits.
+
+The gates switch ``hreadyout`` between ``hclk`` edges only while ``hresetn``
+is low, when every master on the bus is in reset too, or at the release if a
+transfer addressed during the reset is waiting. A master that shares the bus
+reset drives IDLE while ``hresetn`` is low, so it addresses no transfer
+during the reset. The path therefore reaches no master that is out of reset,
+as long as every master on the bus is reset by ``hresetn``.
 
 The table gives the edge from which each output is defined once a reset
 asserts. Edges are rising edges of the output's own clock, counted from the
@@ -491,8 +508,8 @@ with every register unknown. The other reset leaves an output as it is.
      - Value in reset
    * - ``hreadyout``
      - ``hresetn``, power-up included
-     - the first ``hclk`` edge that samples ``hresetn`` low, edge 1 or 2
-       (unknown before it at power-up)
+     - time zero at power-up, otherwise ``hclk`` edge 2, or edge 3 if
+       ``hresetn`` falls more than 1,000 ps after an edge
      - high while ``hresetn`` is low
    * - ``hresp``
      - any

@@ -317,24 +317,32 @@ Clocks and resets
      - 55 to 117 ps
      - 893 scan flops, 2 clock gates
 
-Each reset port enters an ``ogp_reset_sync`` of its own clock, and ``rst_n``
-no other register. Both stages sample the active-low level as data, with no
-gate ahead of the first stage, and the synchronized reset is the inverse of
-the second stage. In the core that output clears only the port ready and valid
-registers, and a plain register copy of it resets the rest, so the core reset
-reaches the logic three to four cycles after ``rst_n`` changes. Every flop
-that needs a reset resets synchronously, because the kit's scan flops have no
-reset pin. ``node_ready``, ``pt_ready`` and ``ctx_valid`` come straight from
-the port registers, and ``hreadyout`` from a register on ``hclk``, so every
-output switches only on a clock edge and no path runs from a reset port to an
-output. Besides its synchronizer, ``hresetn`` enters only the ``hreadyout``
-register, which loads at each edge the value that the data phase, the
-synchronized reset and ``hresetn`` give after the edge. The constraints bound
+Each reset port enters no register but an ``ogp_reset_sync`` of its own clock.
+Both stages sample the active-low level as data, with no gate ahead of the
+first stage, and the synchronized reset is the inverse of the second stage. In
+the core that output clears only the port ready and valid registers, and a
+plain register copy of it resets the rest, so the core reset reaches the logic
+three to four cycles after ``rst_n`` changes. Every flop that needs a reset
+resets synchronously, because the kit's scan flops have no reset pin.
+``node_ready``, ``pt_ready`` and ``ctx_valid`` come straight from the port
+registers, so they switch only on a ``clk`` edge and no path runs from
+``rst_n`` to an output. Besides its synchronizer, ``hresetn`` drives the two
+gates that hold ``hreadyout`` high while it is low, which make ``hreadyout``
+equal to ``!(data_phase && bus_reset && hresetn)``. The constraints bound
 ``rst_n`` by one ``clk`` period and ``hresetn`` by one ``hclk`` period, with
-no hold check on either. AHB-Lite releases ``hresetn`` on an ``hclk`` edge, so
-that bound times its rise at the ``hreadyout`` register like any bus input. A
-fall of ``hresetn``, which can come at any time, can only raise a
-``hreadyout`` that wait states hold low.
+no hold check on either, because only a synchronizer samples them. The path
+from ``hresetn`` to ``hreadyout`` is bounded by two ``hclk`` periods with both
+port budgets counted. The bound counts from the launching edge, and
+``hresetn`` can fall as late as its input delay after it. What it guarantees
+is therefore a time from the fall at the pin until ``hreadyout`` is high at
+the master, with the master's budget counted: ``2 x 2,000 - 1,000 = 3,000``
+ps. That is the second edge after the fall when ``hresetn`` falls no later
+than its input delay after an edge, and the third otherwise. The gates switch
+``hreadyout`` between edges only while ``hresetn`` is low, or at the release
+for a transfer addressed during the reset. ``hresetn`` must therefore be the
+reset of every master on the bus. Every master is then in reset and drives
+IDLE whenever the gates can switch, so no transfer waits at the release and
+the path reaches no master out of reset.
 
 Between the clocks, every path is bounded by one period of the receiving
 clock, with clock latency ignored and no hold check. A held word is stable

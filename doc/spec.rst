@@ -593,16 +593,17 @@ which the outputs fall, or at an edge before it, is taken by logic not yet in
 reset and discarded by the core reset that follows. Raw ``rst_n`` reaches no
 register but the synchronizer's first stage.
 
-On the bus side ``hreadyout`` is a register on ``hclk`` that loads
-``!(data_phase_next && bus_reset_next && hresetn)``. The first two terms are
-the values that the data phase and ``bus_reset`` take at the same edge
-(``bus_reset_next`` is the inverse of the synchronizer's first stage), so
-after each edge the register holds ``!(data_phase && bus_reset && hresetn)``
-with ``hresetn`` as sampled at that edge. It is high from the first edge that
-samples ``hresetn`` low, although the data phase and ``bus_reset`` power up
-unknown. AHB-Lite releases ``hresetn`` on an ``hclk`` edge, so the register
-samples the rise as a timed input. The interface description (section
-Resets) gives the edge from which every output is defined.
+On the bus side ``hreadyout`` is ``!(data_phase && bus_reset && hresetn)``,
+formed by two gates with the ``hresetn`` port, so it is high from time zero
+at power-up, although the data phase and ``bus_reset`` power up unknown. Its
+path from ``hresetn`` is bounded to two ``hclk`` periods with both port
+budgets counted, so after a later fall it is high at the master within
+3,000 ps of the fall at the pin. The gates switch ``hreadyout`` between
+``hclk`` edges only while ``hresetn`` is low, or at the release for a
+transfer addressed during the reset. ``hresetn`` is the reset of every master
+on the bus, and such a master drives IDLE in reset, so no master out of reset
+sees that switching. The interface description (section Resets) gives the
+edge from which every output is defined.
 
 .. list-table::
    :header-rows: 1
