@@ -729,3 +729,91 @@ and macros.
      - router 0
      - 11,233 um2
      - ``signoff.rst``
+   * - build-14-1
+     - ``bcd94e8``
+     - 7
+     - ``make views`` on a fresh checkout: release 1.4's files, whose SHA-256 were recorded for its copy
+     - +13.4
+     - 0.0
+     - +4.3
+     - 0
+     - router 0
+     -
+     - ``release_chain.rst``
+   * - repair-place-1
+     - ``f0e1eee``
+     - 7
+     - placement at 1.6 GHz: the clear sweep's linear group search on the worst path
+     - -21.5
+     -
+     -
+     -
+     -
+     -
+     - ``repairs.rst``
+   * - repair-layout-1
+     - ``f47ab5f``
+     - 7
+     - whole flow at 1.6 GHz, no ECO repair; the same at ``RELEASE=1.5`` on ``7d1b168``
+     - +18.6
+     - 0.0
+     - +3.1
+     - 0
+     - router 0
+     -
+     - ``repairs.rst``
+   * - signoff-16
+     - ``7d1b168`` to ``5048ff5``
+     - 7
+     - make signoff on a clean clone, continued after a fix to compare-ports: SIGNOFF FAIL in crossings (the ``hreadyout`` register sampling ``hresetn``), views check 1.17 ps off
+     - +14.8 (sign-off)
+     - 0.0
+     - +3.1 (sign-off)
+     - 0
+     - router 0
+     - 11,483 um2
+     - ``repairs.rst``
+   * - ci25
+     - ``c583a0b``
+     - 7
+     - ``.ci/run`` on a clean clone with an empty home folder: passed in 1,211 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ci_times.rst``
+   * - ci26
+     - ``f257071``
+     - 7
+     - ``.ci/run`` on a clean clone with an empty home folder: passed in 1,049 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ci_times.rst``
+   * - signoff-17
+     - ``f257071``
+     - 7
+     - make signoff in signoff-16's clone pulled to the commit: release 1.4 to its SHA-256, SIGNOFF PASS with 29 checks at 1.6 GHz, views check passed, 76 minutes
+     - +0.9 (sign-off)
+     - 0.0
+     - +5.4 (sign-off)
+     - 0
+     - router 0
+     - 11,405 um2
+     - ``signoff.rst``
+   * - signoff-18
+     - ``f257071``
+     - 7
+     - make signoff-1375 in a clone first built clean at ``cb33dea``, pulled to the commit: release 1.3 to its SHA-256, SIGNOFF PASS with 29 checks at 1.375 GHz, power goals met, 25 minutes
+     - +16.1 (sign-off)
+     - 0.0
+     - +1.0 (sign-off)
+     - 0
+     - router 0
+     - 11,387 um2
+     - ``signoff.rst``

@@ -114,3 +114,12 @@ and a second ``make signoff`` of other clones.
 
 ci24, on ``5703c24``, main's head with release 1.4 merged, passed in
 1,246 s beside a second ``make signoff`` of another clone.
+
+ci25, on ``c583a0b`` (release 1.5's RTL with the first ``hreadyout``
+register, the new testbench checks and the routed layout check of the ECO
+stage), passed in 1,211 s beside signoff-16 and a 1.375 GHz build of other
+clones.
+
+ci26, on ``f257071`` (after the revert of that register in ``9c8dbd9``),
+passed in 1,049 s beside signoff-17's checks of another clone. Only
+documents and run records changed after it.

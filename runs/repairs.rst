@@ -2,8 +2,9 @@
 Release 1.5: repairs in both speed grades
 =========================================
 
-Release 1.5 mends four faults that release 1.4's RTL (``bcd94e8``) shares
-with release 1.3's, and one gap in the layout checks. One RTL serves both
+Release 1.5 mends three faults that release 1.4's RTL (``bcd94e8``) shares
+with release 1.3's, the stream outputs' timing at a fall of ``rst_n``, and
+one gap in the layout checks. One RTL serves both
 speed grades. This record gives each fault's cause and mend, the testbench
 runs that failed on release 1.4's RTL and pass on release 1.5's, and the
 layout trials that led to the signed-off layouts (section Layout).
@@ -53,13 +54,42 @@ Stream outputs at a fall of rst_n
 ---------------------------------
 
 The top level ANDed ``node_ready``, ``pt_ready`` and ``ctx_valid`` with the
-``rst_n`` pin, and ``hreadyout`` depended on ``hresetn`` through two gates,
-so a fall of either reset switched an output at any instant. The gates are
-gone. The three stream outputs come straight from their port registers, and
-``hreadyout`` from an ``hclk`` register that samples ``hresetn`` as a timed
-input. At power-up the stream outputs are unknown until the third ``clk``
-edge with ``rst_n`` low, which the integration notes (Resets) turn into a
-rule for the frame reader and the geometry coder.
+``rst_n`` pin, so a fall of ``rst_n`` switched them at any instant. The
+gates are gone, and the three outputs come straight from their port
+registers. At power-up they are unknown until the third ``clk`` edge with
+``rst_n`` low, which the integration notes (Resets) turn into a rule for the
+frame reader and the geometry coder.
+
+``hreadyout`` first moved to an ``hclk`` register that sampled ``hresetn``
+as a timed input (``f0e1eee``). signoff-16 failed the crossings check on
+it::
+
+    FAIL  crossings    7 of 8 items passed, 167 s
+        fail reset/rst_n: hresetn to u_bus_reset.reset_n_stage1: stage 1 of 2
+        (u_bus_reset.reset_n_stage1) must feed one flip-flop of its own clock and
+        nothing else, and feeds u_bus_reset.reset_n_stage2, u_regs.u_bus.ready,
+        hresetn to u_regs.u_bus.ready: stage 1 of 2 (u_regs.u_bus.ready) must
+        feed one flip-flop of its own clock and nothing else, and feeds hreadyout
+
+The check is right that the register is an unsynchronized sample of a reset
+that the design declares asynchronous. A register fed only by the
+synchronized reset cannot hold the first transfer after a release, which
+needs a wait state in the cycle after ``hresetn`` rises, and without the
+``hresetn`` port at the output the bus side's data phase stays unknown
+through a four-state power-up, because ``hready`` is fed back from
+``hreadyout``. ``9c8dbd9`` therefore keeps release 1.4's two gates. They
+switch ``hreadyout`` only while ``hresetn`` is low, or at a release while a
+transfer addressed during the reset waits. A master that shares the bus
+reset makes no such transfer, so with ``hresetn`` the reset of every master
+on the bus, which the interface description (Resets) now requires, the path
+reaches no master that is out of reset. The testbench's master in the
+register-interface reset between edges shares the bus reset, and its edge
+check skips changes of ``hreadyout`` while ``hresetn`` is low. This item is
+open in the README.
+
+signoff-16's views check also missed by 1.17 ps, functional SS setup 15.98
+ps in the views against 14.81 ps in sign-off, against 1.0 ps allowed. That
+layout held the ``hreadyout`` register and is no longer built.
 
 ECO stage router violations
 ---------------------------
@@ -98,8 +128,8 @@ at 1.375 GHz.
    * - ``latency_cycles``, at most 10
      - 10
      - 10
-   * - stream outputs switch only at a ``clk`` edge, ``hreadyout`` only at an ``hclk`` edge
-     - fails in ``core_reset``, ``registers``, ``directed`` and ``bus_reset``
+   * - stream outputs switch only at a ``clk`` edge, ``hreadyout`` only at an ``hclk`` edge or while ``hresetn`` is low
+     - fails in ``core_reset``, ``registers`` and ``directed`` (stream outputs)
      - passes in every run
 
 Lines from the runs on release 1.4's RTL with release 1.5's testbench (the
@@ -114,25 +144,26 @@ simulator at 0.625 ns):
    FIGURE first_latency_cycles 16
    [17141] ERROR first-beat latency 16 cycles is over 10
    [1205] ERROR node_ready 0 pt_ready 0 ctx_valid 0 changed 0.313 ns after the rising clk edge, at 754.380 ns (rst_n 0 hresetn 1)
-   [3198] ERROR hreadyout 0 changed 0.600 ns after the rising hclk edge, at 2001.910 ns (rst_n 1 hresetn 1)
 
 The window of the check of the stream ports in reset follows the new rule:
 the first three ``clk`` edges that sample ``rst_n`` low may still transfer
 beats, which the reset discards, and from the fourth edge the outputs must
-be low. The ``hreadyout`` check now starts at the first ``hclk`` edge that
-samples ``hresetn`` low, power-up included. Two bad copies of release 1.5's
-RTL fail the narrowed windows (``node_ready`` reset one edge late, and
-``hreadyout`` waiting for the synchronized reset).
+be low. A bad copy of release 1.5's RTL with ``node_ready`` reset one edge
+late fails the narrowed window at ``clk`` edge 4.
 
 The timing check of the mend is ``make check-reset-paths``. It reads the
-release timing table and passes only when no path runs from ``rst_n`` or
-``hresetn`` to an output of release 1.5 in either mode at any corner, and it
-fails on release 1.4's rows.
+release timing table and passes only when no path runs from ``rst_n`` to a
+stream output of release 1.5 in either mode at any corner, and it fails on
+release 1.4's rows::
 
-Other runs on release 1.5's RTL: ``make four-state`` (600 samples, none
-unknown), ``make four-state-bench`` 12 of 12, ``make power-up`` 32 of 32,
-``make point-reset``, ``make point-first`` and ``make bank-state``, each
-passing with its bad copies caught. ``make compare-beats`` is no longer part
+    check_reset_paths: FAIL release 1.4 func ss: a timing path from rst_n to node_ready, pt_ready or ctx_valid, worst 17.2 arrival 942.8 at ctx_valid
+
+Other runs on release 1.5's RTL at ``9c8dbd9``, in its working clone:
+``make bench`` (lock, design and bench, 16 of 16 items), ``make
+four-state`` (600 samples, none unknown), ``make four-state-bench`` 12 of
+12, ``make power-up`` 32 of 32, ``make point-reset`` 13 of 13 runs and 2 of
+2 cases, ``make point-first`` 13 of 13 runs and 3 of 3 cases and ``make
+bank-state`` 12 of 12, each with its bad copies caught. ``make compare-beats`` is no longer part
 of ``make signoff``: on release 1.5 it fails at the first line of every
 trace, because the stream outputs are unknown at the first edges of
 power-up, and the core takes beats at the first edges of a core reset, which
@@ -184,3 +215,34 @@ routed layout closed with no ECO repair.
      - +3.1 ps
 
 The same flow at ``RELEASE=1.5`` (``7d1b168``) gave the same final figures.
+
+After the revert of the ``hreadyout`` register (``9c8dbd9``) both grades
+were laid out again by the whole flow, in signoff-17 and signoff-18. The
+timing ECO stage repaired hold at 1.6 GHz (routed -7.3 ps at FF before it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - placement, after repair
+     - final setup at SS (flow)
+     - final hold at FF (flow)
+     - sign-off setup at SS
+     - sign-off hold at FF
+   * - 1.6 GHz, signoff-17
+     - +46.4 ps (+6.4 ps over the margin)
+     - +11.0 ps
+     - +5.4 ps
+     - +0.9 ps (``pt_data`` into motion compensation)
+     - +5.4 ps
+   * - 1.375 GHz, signoff-18
+     -
+     - +15.7 ps
+     - +1.1 ps
+     - +16.1 ps
+     - +1.0 ps
+
+At 1.6 GHz the flow's own timing and sign-off's differ at SS by 10.1 ps,
+and the cause was not traced. The point stream's input path meets its 240 ps
+budget inside the block by 0.9 ps in sign-off, against +10.3 ps in release
+1.4.

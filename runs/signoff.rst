@@ -575,3 +575,72 @@ passed but the correlation figure, which ends it with a non-zero exit::
     check_view_liberty: PASS, 60 group slacks within 3.0 ps of flat timing
 
 Its record check held it to signoff-14's committed figures.
+
+Release 1.5
+===========
+
+signoff-16 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+``7d1b168``. It rebuilt release 1.4 from its copy equal to the SHA-256 of
+build-14-1::
+
+    release_checksums: PASS 1.4 layout/final.def: 8b1f29b1584555e2ef2508c60c7a9e3f9a63fdbfaf5d172fcc675461f0c1414c
+    release_checksums: PASS 1.4 layout/final.gds: content 5e551c708f9f05e7f8d9522d5501aa392ec886a03a6d36bc43470b5c51d016a7, only the write times differ
+
+It stopped after 51 minutes at ``make compare-ports``, which ran release
+1.5's testbench on release 1.3's copy. ``5048ff5`` gives both sides release
+1.3's own testbench, and the target went on in the same clone. The sign-off
+run then failed one check, and the views check missed by 1.17 ps::
+
+    FAIL  crossings    7 of 8 items passed, 167 s
+        fail reset/rst_n: hresetn to u_bus_reset.reset_n_stage1: stage 1 of 2 ...
+    SIGNOFF FAIL ogp_1600 (not signed off): 28 passed; failed: crossings
+    check_view_sdc: func   ss     setup       15.98         14.81      +1.17  FAIL
+
+The run record Release 1.5 repairs gives the cause and the revert of the
+``hreadyout`` register in ``9c8dbd9``.
+
+signoff-17 is ``make signoff SIGNOFF_FLAGS=--record`` in the same clone,
+pulled to ``f257071``, 76 minutes. Every stage whose inputs had changed was
+built again: release 1.4's synthesis, whose netlist was unchanged, so its
+layout was kept, and release 1.5's whole layout. It held release 1.4 to its
+SHA-256 again, and every step of the target passed but the correlation
+figure::
+
+    check_reset_paths: the stream outputs switch on a clk edge alone
+    check-reset-paths: release 1.4's reset-to-output paths are caught
+    compare_ports: PASS, every output at every edge equals 3c81358
+    PASS  crossings    8 of 8 items passed, 186 s
+    PASS  frozen       4 of 4 items passed, 224 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS ogp_1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    check_abstract: PASS, 17 checks
+    check_view_sdc: PASS, 4 slacks within 1.0 ps of sign-off
+    correlation: verdict: missed: only 60.4% of long nets within 10%
+
+The goals were lanes 7, rate margin 0.201 nodes a cycle, latency 10, first
+beat latency 10, tile rate margin 0.580 nodes a cycle, 2.996 cycles a point
+and a die area of 37,210 um2. The worst setup path at SS is the point
+stream into motion compensation, at +0.9 ps. Its 26 figures are committed in
+``runs/signoff.csv``.
+
+signoff-18 is ``make signoff-1375 SIGNOFF_FLAGS=--record`` in a clone that
+was first built clean at ``cb33dea`` (release 1.3's copy and the 1.375 GHz
+grade) and pulled to ``f257071``, where the grade was laid out again, 25
+minutes for the target after the build. It held release 1.3 to its SHA-256,
+passed the spare cell, gated group (36 ps), macro clock and scan shift checks
+on the grade's layout, and signed it off with ``signoff/ogp_1375.toml``::
+
+    release_checksums: 0 failures
+    spares: 160.0 um2 of spares, 1.46% of 10963.0 um2 of standard cells
+    gates: 43 gates, worst offset 9.0 ps, 0 groups over a bound
+    clock: macros within 7.5 ps of the lane flops, at most 15: met
+    SCAN SHIFT PASS: 16 chains
+    correlation: 61.3% of them within 10% of extraction (at least 90%)
+    SIGNOFF PASS ogp_1375: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its goals were those of the 1.6 GHz grade and the two power goals, standard
+cells 19.537 mW against 28.642 mW and leakage 2.4148 mW against 2.4806 mW
+at TT. Setup at SS is +16.1 ps and hold at FF +1.0 ps at 727 ps. The target
+exits non-zero for the correlation figure alone. Its 27 figures are committed
+in ``runs/signoff.csv`` under ``ogp_1375``. It ran no path report, grade
+paths, release timing, views check or power split.
