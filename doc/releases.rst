@@ -5,15 +5,16 @@ Alpamayo-OGP releases
 Alpamayo-OGP is the inter-frame octree occupancy predictor of a lidar
 point-cloud encoder, hardened as one flat level, ``ogp``, in ASAP7 at
 1.375 GHz with 18 SRAM macros, and at 1.6 GHz since release 1.4. It has
-had five releases. Release 1.0 set the
+had six releases. Release 1.0 set the
 boundary that chip integration placed and routed to, and from release 1.1 on
 each release was held to the boundary of the release before by the
 sign-off's frozen check. Ports, pin shapes, pin order and outline are
 therefore still those of release 1.0, and only what lies inside them has
-changed. All five releases are rebuilt from this checkout, each in a
-separate folder under ``build/``, and plain ``make`` builds the next,
-release 1.5, at the 1.6 GHz grade. Release 1.4 is a speed grade of release
-1.3, which stays the 1.375 GHz grade.
+changed. Plain ``make`` builds release 1.5 at the 1.6 GHz grade, ``make
+grade-1375`` the same RTL at the 1.375 GHz grade, and the five releases
+before it are rebuilt from this checkout, each in a separate folder under
+``build/``. Release 1.4 was a speed grade of release 1.3, and release 1.5
+serves both grades.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +24,15 @@ release 1.5, at the 1.6 GHz grade. Release 1.4 is a speed grade of release
      - Change against the release before
      - Sign-off run
      - Release run
+   * - 1.5
+     - ``f257071``
+     - repairs in both grades, one RTL laid out at 1.6 GHz inside release
+       1.4's boundary and at 1.375 GHz inside release 1.3's: context beats
+       held to their point tile, tiles activated as soon as their set is
+       built with both sets active, a dirty-group clear, and the stream
+       outputs from their registers
+     - signoff-17 (1.6 GHz), signoff-18 (1.375 GHz)
+     - not run
    * - 1.4
      - ``81b1e26``
      - the 1.6 GHz grade: four hash stages, a registered bank decode, the
@@ -55,9 +65,10 @@ release 1.5, at the 1.6 GHz grade. Release 1.4 is a speed grade of release
      - signoff-8
      - release-1
 
-Each sign-off run and each release run gave SIGNOFF PASS. The capacitance
-correlation before routing, a target that a project script checks and the
-sign-off command does not judge, was missed at all five releases, so no
+Each sign-off run and each release run in the table gave SIGNOFF PASS. The
+capacitance correlation before routing, a target that a project script
+checks and the sign-off command does not judge, was missed at all six
+releases, so no
 release is signed off for that target (section Open at all releases).
 The runs are recorded in ``runs/``, and each figure below names the run
 that made it.
@@ -356,6 +367,77 @@ The flow of ``6820cff`` differs from that of ``e925495`` only in the
 release 1.3 branch of the clock tree stage. In the checkout of relchain-1 to
 relchain-3, ``make signoff``, ``make ci``, the early sign-off run and ``make
 signoff-1.1 SIGNOFF_FLAGS=--record`` were not run.
+
+Release 1.5
+===========
+
+Release 1.5 is one RTL laid out in both speed grades. It mends four faults
+that releases 1.3 and 1.4 share, and a gap in the routed layout check. The
+run record Release 1.5 repairs (``runs/repairs.rst``) gives each cause and
+mend, the testbench checks that fail on release 1.4's RTL and pass on release
+1.5's, and the layout trials. The integration notes (section Release 1.5
+notice) say what you see change.
+
+What changed
+------------
+
+- The reorder buffer completes a beat's slots without a lookup only when the
+  window retires the beat, which it does only while the beat's set is
+  ACTIVE, so no context beat of node tile ``t`` leaves before point tile
+  ``t`` is built.
+- Node tiles are activated in order as soon as their set is BUILT, both sets
+  can be ACTIVE at once, each bank read carries its node's set, and each set
+  is released on its own. A tile's first beat takes at most 10 cycles.
+- The clear sweep visits only the groups of four addresses that the builder
+  wrote, so a set written by a short point tile clears in about 40 cycles.
+  Node tiles of 512 nodes sustain 5.247 nodes a cycle (release 1.4: 2.54).
+- ``node_ready``, ``pt_ready`` and ``ctx_valid`` come straight from their
+  port registers, with no gate from ``rst_n``. ``hreadyout`` keeps release
+  1.4's gates, and ``hresetn`` must be the reset of every master on the bus.
+- The timing ECO stage stops on a router violation, and the routed layout
+  check reads the count of the last stage that routed the layout.
+- The testbench gains the tile order and output edge checks in every run and
+  case segments for each fault. ``make check-reset-paths`` holds the stream
+  outputs free of reset paths.
+- Release 1.4 is built from ``eco/release-1.4.patch``, and the patches of
+  releases 1.4 and 1.3 take the testbench and cases back too.
+
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Time
+     - Outcome
+   * - signoff-16
+     - ``7d1b168`` to ``5048ff5``
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone, continued
+       after a fix to ``compare-ports``
+     - 51 and 54 min
+     - SIGNOFF FAIL: the crossings check found the first ``hreadyout``
+       register sampling ``hresetn``; the views check missed the
+       functional SS setup by 1.17 ps against 1.0 ps. Both led to the
+       revert of that register
+   * - signoff-17
+     - ``f257071``
+     - ``make signoff SIGNOFF_FLAGS=--record`` in the clone of signoff-16,
+       pulled to the commit; every stage whose inputs changed was built
+       again
+     - 76 min
+     - SIGNOFF PASS with 29 checks, the frozen check finding 0 changes against release 1.4's final DEF, rebuilt to its SHA-256 in the same build; goals 8 of 8; all project figures met but the correlation; views check passed
+   * - signoff-18
+     - ``f257071``
+     - ``make signoff-1375 SIGNOFF_FLAGS=--record`` in a clone first built
+       clean at ``cb33dea``
+     - 25 min
+     - SIGNOFF PASS with 29 checks, the frozen check finding 0 changes against release 1.3's final DEF, rebuilt to its SHA-256 in the same build; goals 10 of 10, standard cells 19.54 mW and leakage 2.415 mW at TT; all project figures met but the correlation
+
+No ``--release`` run was made for release 1.5, and no ``make signoff`` on a
+clean clone of its final commit.
 
 Release 1.4
 ===========
