@@ -301,8 +301,7 @@ module ogp #(
     wire [7:0]              lookup_ce;
     wire [63:0]             lookup_addr;
     wire [7:0]              lookup_set;
-    wire                    retire_valid;
-    wire [2:0]              retire_index;
+    wire [7:0]              skip_done;
     wire [LANES*SPAN-1:0]   lane_select;
     wire [231:0]            request;
 
@@ -328,8 +327,7 @@ module ogp #(
         .request(request),
         .window_activate(window_activate),
         .window_release(window_release),
-        .retire_valid(retire_valid),
-        .retire_index(retire_index),
+        .skip_done(skip_done),
         .idle(arbiter_idle)
     );
 
@@ -407,8 +405,7 @@ module ogp #(
         .alloc_lookup(alloc_lookup),
         .alloc_last(alloc_last),
         .alloc_neighbors(alloc_neighbors),
-        .retire_valid(retire_valid),
-        .retire_index(retire_index),
+        .skip_done(skip_done),
         .write_valid(write_valid),
         .write_address(write_address),
         .write_hit(write_hit),

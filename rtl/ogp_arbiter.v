@@ -24,8 +24,7 @@ module ogp_arbiter #(
 
     output reg  [1:0]                 window_activate,
     output reg  [1:0]                 window_release,
-    output reg                        retire_valid,
-    output reg  [2:0]                 retire_index,
+    output reg  [7:0]                 skip_done,
     output wire                       idle
 );
 
@@ -57,7 +56,8 @@ module ogp_arbiter #(
     reg [WINDOW-1:0]   last;
     reg [WINDOW*3-1:0] tile;
     reg [WINDOW*3-1:0] index;
-    reg                oldest_eligible;
+    reg [WINDOW-1:0]   eligible;
+    reg [WINDOW-1:0]   marked;
 
     wire [NODES*34-1:0] node_hash = {window_hash, held_hash};
     wire [NODES*8-1:0]  node_banks = {window_banks, held_banks};
@@ -225,7 +225,7 @@ module ogp_arbiter #(
         end
     end
 
-    wire oldest_done = present[0] & oldest_eligible & ~oldest_conflict & (oldest_count <= LANE_COUNT);
+    wire oldest_done = present[0] & eligible[0] & ~oldest_conflict & (oldest_count <= LANE_COUNT);
 
     // Close the gap at the lowest free position
     wire [WINDOW-1:0] vacate;
@@ -282,18 +282,35 @@ module ogp_arbiter #(
         end
     end
 
-    // Hand each retired beat to the reorder buffer, which then counts its
-    // slots without a lookup as done
-    always @(posedge clk) begin
-        if (core_reset) begin
-            retire_valid <= 1'b0;
-        end else begin
-            retire_valid <= oldest_done;
+    // Slots without a lookup
+    // A beat's slots without a lookup are marked done three edges after the
+    // first cycle in which the beat is in the window with its set ACTIVE,
+    // which is the edge at which the lanes write the nodes granted in that
+    // cycle. A beat granted in one cycle therefore leaves at edge 9 at every
+    // window depth, with or without lookups, and no slot is marked before its
+    // tile's set is ACTIVE. Each beat is marked once, and both stages are
+    // cleared by a core reset, so that no mark reaches a later beat that
+    // takes the same reorder entry.
+    reg [7:0] first_active;
+    reg [7:0] skip_mark;
+
+    always @* begin
+        first_active = 8'd0;
+        for (i = 0; i < WINDOW; i = i + 1) begin
+            if (eligible[i] & ~marked[i]) begin
+                first_active = first_active | (8'd1 << index[3*i +: 3]);
+            end
         end
     end
 
     always @(posedge clk) begin
-        retire_index <= index[2:0];
+        if (core_reset) begin
+            skip_mark <= 8'd0;
+            skip_done <= 8'd0;
+        end else begin
+            skip_mark <= first_active;
+            skip_done <= skip_mark;
+        end
     end
 
     // Next window contents
@@ -303,6 +320,7 @@ module ogp_arbiter #(
     reg [WINDOW*3-1:0] tile_next;
     reg [WINDOW*3-1:0] index_next;
     reg [WINDOW-1:0]   eligible_next;
+    reg [WINDOW-1:0]   marked_next;
     reg [NODES-1:0]    requesting_next;
 
     always @* begin
@@ -313,12 +331,14 @@ module ogp_arbiter #(
                 last_next[i] = last[i+1];
                 tile_next[3*i +: 3] = tile[3*(i+1) +: 3];
                 index_next[3*i +: 3] = index[3*(i+1) +: 3];
+                marked_next[i] = marked[i+1] | eligible[i+1];
             end else begin
                 present_next[i] = present[i];
                 pending_next[8*i +: 8] = pending_after[8*i +: 8];
                 last_next[i] = last[i];
                 tile_next[3*i +: 3] = tile[3*i +: 3];
                 index_next[3*i +: 3] = index[3*i +: 3];
+                marked_next[i] = marked[i] | eligible[i];
             end
         end
         if (advance) begin
@@ -327,12 +347,14 @@ module ogp_arbiter #(
             last_next[HEAD] = incoming_last;
             tile_next[3*HEAD +: 3] = incoming_tile;
             index_next[3*HEAD +: 3] = incoming_index;
+            marked_next[HEAD] = 1'b0;
         end else begin
             present_next[HEAD] = present[HEAD];
             pending_next[8*HEAD +: 8] = pending_after[8*HEAD +: 8];
             last_next[HEAD] = last[HEAD];
             tile_next[3*HEAD +: 3] = tile[3*HEAD +: 3];
             index_next[3*HEAD +: 3] = index[3*HEAD +: 3];
+            marked_next[HEAD] = marked[HEAD] | eligible[HEAD];
         end
         for (i = 0; i < WINDOW; i = i + 1) begin
             eligible_next[i] = present_next[i] & active_next[tile_next[3*i]];
@@ -346,12 +368,14 @@ module ogp_arbiter #(
         if (core_reset) begin
             present <= {WINDOW{1'b0}};
             pending <= {NODES{1'b0}};
-            oldest_eligible <= 1'b0;
+            eligible <= {WINDOW{1'b0}};
+            marked <= {WINDOW{1'b0}};
             requesting <= {NODES{1'b0}};
         end else begin
             present <= present_next;
             pending <= pending_next;
-            oldest_eligible <= eligible_next[0];
+            eligible <= eligible_next;
+            marked <= marked_next;
             requesting <= requesting_next;
         end
     end
@@ -391,7 +415,7 @@ module ogp_arbiter #(
     endgenerate
 
     // Keep the clock running for an activation that is due, too
-    assign idle = ~(|present) & ~(|pending) & ~(|requesting) & ~oldest_eligible & ~(|granted_bank) & ~(|release_pending)
-                & ~(|window_activate) & ~(|window_release) & ~retire_valid & ~activate_now;
+    assign idle = ~(|present) & ~(|pending) & ~(|requesting) & ~(|eligible) & ~(|granted_bank) & ~(|release_pending)
+                & ~(|window_activate) & ~(|window_release) & ~(|skip_mark) & ~(|skip_done) & ~activate_now;
 
 endmodule

@@ -16,8 +16,7 @@ module ogp_reorder #(
     input  wire               alloc_last,
     input  wire [47:0]        alloc_neighbors,
 
-    input  wire               retire_valid,
-    input  wire [2:0]         retire_index,
+    input  wire [7:0]         skip_done,
 
     input  wire [LANES-1:0]   write_valid,
     input  wire [LANES*6-1:0] write_address,
@@ -129,14 +128,14 @@ module ogp_reorder #(
         end
     end
 
-    // Mark slots done as lanes write, and those with no lookup once the
-    // window retires the beat. A beat leaves the window only while its set
-    // is active, so that no context beat goes out before its tile is built.
+    // Mark slots done as lanes write, and those with no lookup when the
+    // window marks the entry, which it does only while the beat's set is
+    // active, so that no context beat goes out before its tile is built
     always @(posedge lookup_clk) begin
         for (entry = 0; entry < 8; entry = entry + 1) begin
             if (fill[entry]) begin
                 done[8*entry +: 8] <= 8'd0;
-            end else if (retire_valid && retire_index == entry[2:0]) begin
+            end else if (skip_done[entry]) begin
                 done[8*entry +: 8] <= done[8*entry +: 8] | write_select[8*entry +: 8] | ~lookup[8*entry +: 8];
             end else begin
                 done[8*entry +: 8] <= done[8*entry +: 8] | write_select[8*entry +: 8];
