@@ -299,8 +299,9 @@ module ogp_tb;
 
     // Bus ready at each rising edge of hclk
     // Sample just before each rising edge, where hresetn has the value that the edge takes.
-    // hreadyout is a register, so it must be high after the first edge that sees hresetn
-    // low, also at power-up and while a data phase waits, and may be anything before it.
+    // bus_ready_due holds from the first edge that sees hresetn low to the release. The
+    // check below holds hreadyout high in that window, and the check that follows it holds
+    // it high at every sample with hresetn low, from time zero.
     int bus_low_edges = 0;
     bit bus_ready_due = 1'b0;
 
@@ -325,12 +326,18 @@ module ogp_tb;
     end
 
     // Bus outputs in reset
-    // Sample from time zero and after both edges of hclk. hreadyout is held to the window
-    // above, and hresp is OKAY at every sample.
+    // Sample from time zero, after both edges of hclk and after each fall of hresetn.
+    // hreadyout is held high in the window above, and high at every sample with hresetn low,
+    // because it follows hresetn without waiting for a clock edge (specification, Unit
+    // interfaces; interface description, Resets). hresp is OKAY at every sample.
     function automatic void check_bus_outputs(string when);
         checks = checks + 1;
         if (!hresetn && bus_ready_due && hreadyout !== 1'b1) begin
             fail($sformatf("hreadyout %b while hresetn is low, %s", hreadyout, when));
+        end
+        checks = checks + 1;
+        if (!hresetn && hreadyout !== 1'b1) begin
+            fail($sformatf("hreadyout %b does not follow hresetn low, %s", hreadyout, when));
         end
         if (hresp !== 1'b0) begin
             fail($sformatf("hresp %b is not OKAY, %s", hresp, when));
@@ -344,6 +351,15 @@ module ogp_tb;
             @(posedge hclk);
             #(SETTLE);
             check_bus_outputs($sformatf("after rising hclk edge %0d", hcycle));
+        end
+    end
+
+    initial begin
+        forever begin
+            @(negedge hresetn);
+            #(SETTLE);
+            check_bus_outputs($sformatf("after hresetn fell, %0.3f ns after hclk edge %0d",
+                                        $realtime - hclk_rise_time, hcycle));
         end
     end
 
