@@ -1314,6 +1314,40 @@ module ogp_tb;
         settle_and_check(1, "at the end");
     endtask
 
+    // Each beat's own edge (specification, Lookup latency)
+    // A beat whose lookups all fall on distinct banks is granted in one cycle when it has at
+    // most LANES lookups, none included, and its context beat is accepted at edge 9; each
+    // further grant cycle adds an edge. The case gives each beat's lookups, its valid slots
+    // below the level count, in flag bits 4 to 7, with flag bit 2 set.
+    longint one_grant_largest = 0;
+    int one_grant_beats = 0;
+
+    function automatic void check_own_edge(int beat, longint latency);
+        int lookups;
+        int grants;
+        longint due;
+        checks = checks + 1;
+        if (node_mem[beat][338] !== 1'b1) begin
+            fail($sformatf("beat %0d of the latency run has no lookup count", beat));
+            return;
+        end
+        lookups = int'(node_mem[beat][343:340]);
+        grants = lookups == 0 ? 1 : (lookups + lanes - 1) / lanes;
+        due = 8 + grants;
+        $display("check beat %0d, mask %02h, %0d lookups: accepted at edge %0d, due at edge %0d",
+                 beat, node_mem[beat][327:320], lookups, latency, due);
+        if (latency != due) begin
+            fail($sformatf("beat %0d, mask %02h, %0d lookups on distinct banks, accepted at edge %0d, not %0d",
+                           beat, node_mem[beat][327:320], lookups, latency, due));
+        end
+        if (lookups <= lanes) begin
+            one_grant_beats = one_grant_beats + 1;
+            if (latency > one_grant_largest) begin
+                one_grant_largest = latency;
+            end
+        end
+    endfunction
+
     task automatic run_latency();
         int first;
         int count;
@@ -1336,6 +1370,9 @@ module ogp_tb;
                      node_mem[beat][337] ? "" : " (activates the set, not measured)");
             if (node_mem[beat][337] && latency > largest) begin
                 largest = latency;
+            end
+            if (node_mem[beat][337]) begin
+                check_own_edge(beat, latency);
             end
         end
         $display("FIGURE latency_cycles %0d", largest);
@@ -2125,6 +2162,7 @@ module ogp_tb;
                     largest = latency;
                 end
             end
+            check_own_edge(beat, latency);
         end
     endtask
 
@@ -2177,6 +2215,50 @@ module ogp_tb;
             fail($sformatf("first-beat latency %0d cycles is over 10", largest));
         end
         settle_and_check(1, "after the first beats");
+    endtask
+
+    // Beats with slots without a lookup
+    // The third segment's node tile, at level count 10, is offered one beat at a time once its
+    // point tile has been built: a first beat of eight lookups, then beats with slots outside
+    // the mask, with slots at levels from the level count up, and with no lookup at all, and
+    // a last beat of eight lookups. Each beat is offered into an empty window with ctx_ready
+    // high and is held to its own edge, and the largest latency of the beats with at most
+    // LANES lookups over the whole run is the figure one_grant_latency_cycles.
+    task automatic run_edge_beats();
+        int tile;
+        int first;
+        int beats;
+        int context_first;
+        longint latency;
+        tile = segment_field(0, 8) + segment_field(1, 8);
+        first = segment_field(2, 0);
+        beats = segment_field(2, 1);
+        context_first = segment_field(2, 2);
+        node_single = 1'b1;
+        start_contexts(context_first, segment_field(2, 3));
+        push_config(segment_field(2, 6));
+        start_points(segment_field(2, 4), segment_field(2, 5));
+        wait_points();
+        wait_built_tiles(tile + 1);
+        $display("[%0d] offer node tile %0d, %0d beats one at a time", cycle, tile, beats);
+        start_nodes(first, beats, context_first);
+        while (ctx_index < context_first + beats) begin
+            @(negedge clk);
+        end
+        for (int beat = first; beat < first + beats; beat++) begin
+            latency = ctx_accept_cycle[beat - first + context_first] - node_accept_cycle[beat];
+            $display("beat %0d of node tile %0d, mask %02h: latency %0d cycles", beat, tile,
+                     node_mem[beat][327:320], latency);
+            check_own_edge(beat, latency);
+        end
+        $display("FIGURE one_grant_latency_cycles %0d", one_grant_largest);
+        $display("check one_grant_latency_cycles %0d is 9, over %0d beats with at most %0d lookups",
+                 one_grant_largest, one_grant_beats, lanes);
+        checks = checks + 1;
+        if (one_grant_beats == 0) begin
+            fail("no beat with at most LANES lookups was measured");
+        end
+        settle_and_check(2, "after the beats without lookups");
     endtask
 
     // Write each configuration ahead of its push, which then waits only for a free entry.
@@ -2483,6 +2565,7 @@ module ogp_tb;
             "latency": begin
                 run_latency();
                 run_first_latency();
+                run_edge_beats();
             end
             "points": run_point_rate("pt_cycles_per_point");
             "tiles": begin

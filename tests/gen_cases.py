@@ -24,6 +24,9 @@ SEGMENT_STRIDE = 16
 PARAM_BASE = 128
 FLAG_FIRST = 1
 FLAG_MEASURED = 2
+# A beat with FLAG_COUNTED carries its number of lookups in flag bits 4 to 7
+FLAG_COUNTED = 4
+LOOKUP_SHIFT = 4
 PIPE_FULL_WORDS = 240
 PIPE_FILL_CYCLES = 3.0
 PIPE_BURSTS = 140
@@ -490,6 +493,33 @@ def banked_beat(rng, tile, mask, last):
     return ref.NodeBeat(slots, mask, last)
 
 
+def edge_beat(rng, tile, mask, looked, levels=None, last=False):
+    """A beat whose valid slots in looked are looked up, each on a bank of its own, and whose
+    other valid slots lie at levels from the level count up, so that they have no lookup.
+    levels gives the looked-up slots' levels by slot, where a slot is named."""
+    keys = tree_keys(tile)
+    slots = [0] * 8
+    used = set()
+    for slot in range(8):
+        valid = (mask >> slot) & 1
+        if valid and (looked >> slot) & 1:
+            while True:
+                if levels and slot in levels:
+                    value = ref.descriptor(levels[slot], rng.bits(3 * levels[slot]), rng.bits(6))
+                else:
+                    value = lookup_slot(rng, tile, keys)
+                bank = ref.hash_fields(value & ((1 << 34) - 1), tile.seed)[0]
+                if bank not in used:
+                    break
+            used.add(bank)
+        elif valid:
+            value = ref.descriptor(rng.between(tile.levels, 15), rng.bits(30), rng.bits(6))
+        else:
+            value = mixed_slot(rng, keys)
+        slots[slot] = value
+    return ref.NodeBeat(slots, mask, last)
+
+
 def random_cell_tile(rng, levels, count):
     """Points in distinct random cells of a tile at the origin, in Morton order"""
     config = ref.Config(levels=levels, seed=rng.bits(32))
@@ -572,6 +602,14 @@ class CaseWriter:
             flags, beat = self.nodes[index]
             self.nodes[index] = (flags | FLAG_MEASURED, beat)
 
+    def mark_lookups(self, first, count, levels):
+        """Record each beat's lookups: its valid slots whose level is below the level count"""
+        for index in range(first, first + count):
+            flags, beat = self.nodes[index]
+            lookups = sum(1 for slot in range(8)
+                          if (beat.mask >> slot) & 1 and ((beat.slots[slot] >> 30) & 0xF) < levels)
+            self.nodes[index] = (flags | FLAG_COUNTED | (lookups << LOOKUP_SHIFT), beat)
+
     def add_snapshot(self, segment, node_tiles, point_tiles):
         _contexts, counters = segment.expected(node_tiles, point_tiles)
         self.snapshots.append([counters[name] for name in ref.COUNTER_NAMES])
@@ -649,8 +687,9 @@ def case_latency():
     for index, mask in enumerate(masks):
         node_beats.append(conflict_free_beat(rng, tile, keys, mask, index == len(masks) - 1))
     segment.add_node_tile(node_beats)
-    case.add_segment(segment)
+    entry = case.add_segment(segment)
     case.mark_measured(1, len(masks))
+    case.mark_lookups(entry[0], entry[1], tile.levels)
     case.add_snapshot(segment, 1, 1)
 
     # First beats of tiles built long before, one to seven lookups on distinct banks, then
@@ -661,10 +700,29 @@ def case_latency():
         config, beats = surface_tile(rng, levels=9, count=60, spacing=2)
         tile = segment.add_point_tile(config, beats)
         segment.add_node_tile([banked_beat(rng, tile, mask, True)])
-    case.add_segment(segment, first_tile=1)
+    entry = case.add_segment(segment, first_tile=1)
+    for index, tile in enumerate(segment.built[1:]):
+        case.mark_lookups(entry[0] + index, 1, tile.levels)
     case.add_snapshot(segment, len(segment.node_tiles), len(segment.point_tiles))
     case.params[0] = len(single_masks)
     case.params[1] = len(paired_masks)
+
+    # One node tile at level count 10 whose beats, offered one at a time, have slots outside
+    # the mask, slots at levels from the level count up, or no lookup at all: the beat of
+    # slots 4 and 7 at levels 3 and 2 on two banks, a beat with no valid slot, one whose
+    # eight valid slots all lie at levels from 10 up, seven lookups and a slot at a level
+    # from 10 up, three lookups with two such slots and three outside the mask, and eight
+    # lookups, which need two grant cycles
+    first_tile = len(segment.node_tiles)
+    config, beats = surface_tile(rng, levels=10, count=60, spacing=2)
+    tile = segment.add_point_tile(config, beats)
+    plan = [(0xFF, 0xFF, None), (0x90, 0x90, {4: 3, 7: 2}), (0x00, 0x00, None), (0xFF, 0x00, None),
+            (0xFF, 0x7F, None), (0x5B, 0x49, None), (0xFF, 0xFF, None)]
+    segment.add_node_tile([edge_beat(rng, tile, mask, looked, levels, index == len(plan) - 1)
+                           for index, (mask, looked, levels) in enumerate(plan)])
+    entry = case.add_segment(segment, first_tile=first_tile)
+    case.mark_lookups(entry[0], entry[1], tile.levels)
+    case.add_snapshot(segment, len(segment.node_tiles), len(segment.point_tiles))
     return case
 
 
