@@ -14,7 +14,7 @@ MODEL_LITERAL := set_ownership:HOLD_FOR_PREVIOUS_TILE \
                  set_ownership:HOLD_FOR_OWN_ACTIVATION \
                  set_ownership:ACTIVATE_IN_ORDER \
                  set_ownership:OPEN_UNTIL_RELEASE \
-                 set_ownership:RETIRE_ONLY_ACTIVE \
+                 set_ownership:MARK_ONLY_ACTIVE \
                  set_ownership:RELEASE_WHEN_DRAINED \
                  builder_pipe:FIRST_READ_WAITS
 

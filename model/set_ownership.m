@@ -17,7 +17,7 @@ const
   HOLD_FOR_OWN_ACTIVATION: true;
   ACTIVATE_IN_ORDER: true;
   OPEN_UNTIL_RELEASE: true;
-  RETIRE_ONLY_ACTIVE: true;
+  MARK_ONLY_ACTIVE: true;
   RELEASE_WHEN_DRAINED: true;
 
 type
@@ -120,6 +120,33 @@ begin
   channel.count := channel.count + 1;
 end;
 
+-- Stop if a context slot of a node tile is marked done while its set does
+-- not hold the point tile built for it.
+procedure complete_slots(tile: tile_t);
+begin
+  alias s: sets[tile % 2] do
+    if !(s.state = BUILT | s.state = ACTIVE) | s.seed != tile then
+      error "context of a node tile completes before its point tile is built";
+    endif;
+  endalias;
+end;
+
+-- The window marks a beat's slots without a lookup done once, in the first
+-- cycle in which the beat is in the window while its set is ACTIVE: as the
+-- beat enters the window if the set is ACTIVE then (rule "node beat enters
+-- the window"), or else when the set becomes ACTIVE. So a beat waits for its
+-- set to be ACTIVE even when it has no lookup.
+procedure mark_window(target: set_t);
+begin
+  for i: 0..WINDOW_DEPTH-1 do
+    if i < window_count then
+      if window[i].tile % 2 = target then
+        complete_slots(window[i].tile);
+      endif;
+    endif;
+  endfor;
+end;
+
 -- Take the oldest message of a channel into the set states. A message that
 -- the addressed set's state does not expect is an error.
 procedure deliver(var channel: channel_r);
@@ -147,6 +174,7 @@ begin
       if s.state != BUILT then error "activate on a set that is not BUILT"; endif;
       s.state := ACTIVE;
       activation_lead := activation_lead + 1;
+      mark_window(message.target);
     case WINDOW_RELEASE:
       if s.state != ACTIVE then error "release of a set that is not ACTIVE"; endif;
       s.state := DIRTY;
@@ -181,17 +209,6 @@ begin
   send(node_channel, WINDOW_RELEASE, target, sets[target].seed);
   set_open[target] := false;
   release_due[target] := false;
-end;
-
--- Stop if a context slot of a node tile is marked done while its set does
--- not hold the point tile built for it.
-procedure complete_slots(tile: tile_t);
-begin
-  alias s: sets[tile % 2] do
-    if !(s.state = BUILT | s.state = ACTIVE) | s.seed != tile then
-      error "context of a node tile completes before its point tile is built";
-    endif;
-  endalias;
 end;
 
 startstate "after core reset"
@@ -491,6 +508,9 @@ rule "node beat enters the window"
 ==>
 begin
   check_seed_at_exit();
+  if !MARK_ONLY_ACTIVE | sets[hashed[0].tile % 2].state = ACTIVE then
+    complete_slots(hashed[0].tile);
+  endif;
   window[window_count] := hashed[0];
   window_count := window_count + 1;
   pop_hashed();
@@ -562,16 +582,14 @@ ruleset s: set_t do
   end;
 endruleset;
 
--- Retire the oldest beat once all its nodes have been granted. The reorder
--- buffer then marks its slots without a lookup done, so a beat waits for its
--- set to be ACTIVE even when it has no lookup.
+-- Retire the oldest beat once all its nodes have been granted, while its set
+-- is ACTIVE. Its slots without a lookup have been marked by then.
 rule "oldest beat leaves the window"
   window_count > 0
   & window[0].pending = 0
-  & (!RETIRE_ONLY_ACTIVE | sets[window[0].tile % 2].state = ACTIVE)
+  & sets[window[0].tile % 2].state = ACTIVE
 ==>
 begin
-  complete_slots(window[0].tile);
   if window[0].last then
     if RELEASE_WHEN_DRAINED then
       release_due[window[0].tile % 2] := true;
