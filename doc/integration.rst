@@ -599,8 +599,11 @@ What you will see change:
   every master on the bus, as section Resets says.
 - A context beat of node tile ``t`` is never offered before point tile
   ``t`` has been built, also for beats without a lookup.
-- A tile's first beat takes at most 10 cycles to its context beat when its
-  set is built, and two one-beat tiles in consecutive cycles take the same.
+- A beat whose lookups fall on distinct banks takes 9 cycles to its context
+  beat with at most seven lookups, with or without empty slots or slots at
+  levels from the level count up, and 10 with eight. A tile's first beat
+  takes the same when its set is built, and so do two one-beat tiles in
+  consecutive cycles.
   Node tiles of 512 nodes behind short point tiles sustain 5.247 nodes a
   cycle at seven lanes, where release 1.4 gave 2.54 (signoff-17, test=tiles).
   Latency and rate are the same in cycles at both grades.

@@ -381,13 +381,16 @@ notice) say what you see change.
 What changed
 ------------
 
-- The reorder buffer completes a beat's slots without a lookup only when the
-  window retires the beat, which it does only while the beat's set is
-  ACTIVE, so no context beat of node tile ``t`` leaves before point tile
-  ``t`` is built.
+- The window marks a beat's slots without a lookup done in the reorder
+  buffer three edges after the beat's first cycle in the window with its set
+  ACTIVE, at the lane writes of that cycle's grants, so no context beat of
+  node tile ``t`` leaves before point tile ``t`` is built, and a beat of at
+  most ``LANES`` lookups on distinct banks leaves at edge 9, with or without
+  slots without a lookup.
 - Node tiles are activated in order as soon as their set is BUILT, both sets
   can be ACTIVE at once, each bank read carries its node's set, and each set
-  is released on its own. A tile's first beat takes at most 10 cycles.
+  is released on its own. A tile's first beat takes 9 cycles with at most
+  seven lookups, and 10 with eight.
 - The clear sweep visits only the groups of four addresses that the builder
   wrote, so a set written by a short point tile clears in about 40 cycles.
   Node tiles of 512 nodes sustain 5.247 nodes a cycle (release 1.4: 2.54).
@@ -396,8 +399,10 @@ What changed
   1.4's gates, and ``hresetn`` must be the reset of every master on the bus.
 - The timing ECO stage stops on a router violation, and the routed layout
   check reads the count of the last stage that routed the layout.
-- The testbench gains the tile order and output edge checks in every run and
-  case segments for each fault. ``make check-reset-paths`` holds the stream
+- The testbench gains the tile order and output edge checks in every run,
+  case segments for each fault, a check of every beat of the latency run
+  against its own edge, and the check of ``hreadyout`` at every sample with
+  ``hresetn`` low from time zero. ``make check-reset-paths`` holds the stream
   outputs free of reset paths.
 - Release 1.4 is built from ``eco/release-1.4.patch``, and the patches of
   releases 1.4 and 1.3 take the testbench and cases back too.

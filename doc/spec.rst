@@ -414,10 +414,12 @@ becomes ACTIVE. The beat can then take the youngest window position, and its
 nodes request banks once the set is ACTIVE.
 
 A beat leaves the window only while its set is ACTIVE, whether or not it has
-a lookup. The reorder buffer marks the slots without a lookup (empty slots,
-and slots whose level is not below the set's level count) done only when
-their beat leaves the window. No context beat of node tile ``t``, not even
-one of a beat without any lookup, is therefore offered before point tile
+a lookup. The slots without a lookup (empty slots, and slots whose level is
+not below the set's level count) are marked done in the reorder buffer three
+edges after the first cycle in which their beat is in the window with its
+set ACTIVE, which is the edge at which the lanes write the nodes granted in
+that cycle. Each beat is marked once. No context beat of node tile ``t``, not
+even one of a beat without any lookup, is therefore offered before point tile
 ``t`` has been built. A point tile can lead its node tile by up to two built
 tiles plus the staging FIFO.
 
@@ -484,7 +486,10 @@ Lookup latency
 --------------
 
 A node beat without bank conflicts is registered at the edges below. A beat
-with at most ``LANES`` lookups is granted in one cycle and leaves at edge 9.
+with at most ``LANES`` lookups is granted in one cycle and leaves at edge 9,
+at every lane count, whether or not it has slots without a lookup, and so
+does a beat without any lookup, since those slots are marked done at edge 7
+with the lane writes (section Sets).
 A full beat of eight needs two grant cycles at seven lanes and leaves at edge
 10, the bound, so the testbench's latency run must read 10. At three lanes a
 full beat needs three grant cycles and would leave at edge 11, so the block is
@@ -753,9 +758,11 @@ beats, and a window of two beats of two nodes each. The window activates node
 tiles in order and releases each set on its own, as section Sets states, so
 both sets can be ACTIVE at once. Window nodes issue and return their reads in
 any order, which stands for bank conflicts, and each read belongs to the set
-of its tile. The oldest beat leaves the window once all its nodes have been
-granted. Tiles have one or more beats, and a tile's first beat can have no
-lookup.
+of its tile. A beat's slots without a lookup are marked done as it enters
+the window if its set is ACTIVE then, or else when its set becomes ACTIVE.
+The oldest beat leaves the window once all its nodes have been granted,
+while its set is ACTIVE. Tiles have one or more beats, and a tile's first
+beat can have no lookup.
 
 Build start, build done, window activate and window release reach the set
 states through channels with any delay. A message that the addressed set's
@@ -785,7 +792,8 @@ five minutes. Only a tile's first beat can come without lookups, because a
 later one leaves the window right behind the beat before it, as a beat with
 lookups can. A node is granted only while no other read of its set is in
 flight. With both cuts lifted, the model with two hash stages passes with
-55,449,240 states in 245 s. That size was not run with four hash stages.
+55,449,240 states in 246 s (run model-lifted-1). That size was not run with
+four hash stages.
 
 Each rule below is a constant of the model that ``make model-literal``
 turns off. Every one of them gives the counterexample shown.
@@ -822,12 +830,13 @@ turns off. Every one of them gives the counterexample shown.
      - Point tiles 0 and 1 are built and both are activated, with both
        messages still on their way. Set 0 still reads BUILT for point tile 0,
        and the window activates it again for node tile 2.
-   * - ``RETIRE_ONLY_ACTIVE``
-     - A beat leaves the window only while its set is ACTIVE, with or without
-       lookups.
-     - Node tile 0's first beat has no lookup and is hashed while set 0 is
-       BUILDING. It leaves the window at once, and its slots are marked done
-       before point tile 0 has been built.
+   * - ``MARK_ONLY_ACTIVE``
+     - A beat's slots without a lookup are marked done only while the beat is
+       in the window with its set ACTIVE: as it enters the window if the set
+       is ACTIVE then, or else when the set becomes ACTIVE.
+     - Node tile 0's first beat has no lookup and enters the window while set
+       0 is BUILDING, and its slots are marked done before point tile 0 has
+       been built.
    * - ``RELEASE_WHEN_DRAINED``
      - A set is released when its tile's last beat has left the window and
        every read of the set has returned.
