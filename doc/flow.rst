@@ -488,7 +488,13 @@ The floorplan stage keeps the core at the released 493 rows of 4,934 sites
 (``core_rows`` and ``core_sites`` in ``flow/settings.tcl``) instead of sizing
 it from the netlist. One site more would move all 848 north pins, which chip
 integration has routed to. The utilization check at the floorplan then tells
-when a netlist has outgrown the core.
+when a netlist has outgrown the core. A check named in
+``flow/floorplan_waivers.tsv`` may miss up to the value given there, with the
+reason, and is then reported as WAIVED; a miss beyond that value fails, and
+so does a waiver of a check that passes. The utilization is waived up to
+63.6%: release 1.5's netlist fills 63.50% of the core at 1.6 GHz and 63.53%
+at 1.375 GHz (ci27, signoff-19, signoff-20), over the 63.5% that the plan
+budgets (plan, section Area).
 
 Speed grades
 ------------

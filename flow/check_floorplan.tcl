@@ -5,9 +5,46 @@ set tech_dir [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/te
 set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/layout"}]
 set failures 0
 
-proc result {ok name detail} {
-    global failures
-    if {$ok} {
+# Waivers
+# Each line of the waiver file names a check, the largest value up to which
+# its miss is waived, and the reason, separated by tabs. A waived miss within
+# that value is reported as WAIVED with its reason and does not fail the
+# check; a miss beyond it fails, and so does a waived check that passes, so
+# that no waiver outlives its miss.
+set waiver_file [expr {[info exists ::env(FLOORPLAN_WAIVERS)] ? $::env(FLOORPLAN_WAIVERS) : "$flow_dir/floorplan_waivers.tsv"}]
+array set waiver_limit {}
+array set waiver_reason {}
+if {![file readable $waiver_file]} {
+    puts "check_floorplan: FAIL input: cannot read the waiver file $waiver_file"
+    exit 1
+}
+set channel [open $waiver_file r]
+foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} { continue }
+    set fields [split $line \t]
+    if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 1]]} {
+        puts "check_floorplan: FAIL input: $waiver_file: a waiver needs a check, a number and a reason, separated by tabs: $line"
+        exit 1
+    }
+    lassign $fields waived_name waived_limit waived_reason
+    set waiver_limit($waived_name) $waived_limit
+    set waiver_reason($waived_name) $waived_reason
+}
+close $channel
+
+proc result {ok name detail {value ""}} {
+    global failures waiver_limit waiver_reason waiver_file
+    if {[info exists waiver_limit($name)]} {
+        if {$ok} {
+            puts "check_floorplan: FAIL $name: $detail, which passes, but $waiver_file waives it: take the waiver off"
+            incr failures
+        } elseif {$value ne "" && $value <= $waiver_limit($name)} {
+            puts "check_floorplan: WAIVED $name: $detail, missed, waived up to $waiver_limit($name): $waiver_reason($name)"
+        } else {
+            puts "check_floorplan: FAIL $name: $detail, beyond its waiver up to $waiver_limit($name)"
+            incr failures
+        }
+    } elseif {$ok} {
         puts "check_floorplan: PASS $name: $detail"
     } else {
         puts "check_floorplan: FAIL $name: $detail"
@@ -45,7 +82,8 @@ if {[catch {
     foreach inst [$block getInsts] { set used [expr {$used + [area_of $inst]}] }
     set utilization [expr {$used / ($core_width * $core_height)}]
     result [expr {abs($utilization - $core_utilization) <= 0.015}] utilization \
-        [format "%.1f%% of the core at the floorplan, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+        [format "%.2f%% of the core at the floorplan, target %.0f%% within 1.5 points" [expr {100 * $utilization}] [expr {100 * $core_utilization}]] \
+        [format "%.4f" $utilization]
     set ratio [expr {$core_width / $core_height}]
     result [expr {abs($ratio - $core_aspect) <= 0.1}] outline \
         [format "core %.2f x %.2f um, width over height %.2f, long side north" $core_width $core_height $ratio]

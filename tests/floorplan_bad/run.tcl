@@ -1,4 +1,4 @@
-# Floorplan check on a bad pin order and a stray flop
+# Floorplan check on a bad pin order, a stray flop and waivers that no longer fit
 
 set layout_dir [expr {[llength $argv] ? [lindex $argv 0] : "build/layout"}]
 set work_dir $layout_dir/floorplan_bad
@@ -82,6 +82,28 @@ if {!$status} { fail "the check passed a DEF with a plain flop outside the chain
 if {![regexp {check_floorplan: FAIL plain_flops:[^\n]*sync_capture} $output]} {
     fail "the check failed, but not on the renamed flop"
 }
-file delete -force $work_dir
 puts "floorplan_bad: the check failed on the renamed flop, as it must"
-puts "2 passed, 0 failed"
+
+# Waivers that no longer fit: one whose largest waived utilization lies below
+# the layout's, and one that waives a check that passes. The check must fail
+# on each, on the unchanged layout.
+proc run_waived {layout_dir work_dir name text pattern what} {
+    set path $work_dir/$name.tsv
+    set channel [open $path w]
+    puts $channel $text
+    close $channel
+    puts "floorplan_bad: running the floorplan check with the waiver $text"
+    set status [catch {exec env CHECK_DIR=$layout_dir FLOORPLAN_WAIVERS=$path openroad -exit -no_init flow/check_floorplan.tcl 2>@1} output]
+    foreach line [split $output \n] {
+        if {[string match "check_floorplan: FAIL*" $line]} { puts "floorplan_bad: saw $line" }
+    }
+    if {!$status} { fail "the check passed with $what" }
+    if {![regexp $pattern $output]} { fail "the check failed, but not on $what" }
+    puts "floorplan_bad: the check failed with $what, as it must"
+}
+run_waived $layout_dir $work_dir low "utilization\t0.50\ta waiver below the layout's utilization" \
+    {check_floorplan: FAIL utilization:[^\n]*beyond its waiver up to 0.50} "a waiver below the utilization"
+run_waived $layout_dir $work_dir passing "outline\t1.0\ta waiver of a check that passes" \
+    {check_floorplan: FAIL outline:[^\n]*take the waiver off} "a waiver of a passing check"
+file delete -force $work_dir
+puts "4 passed, 0 failed"
