@@ -35,7 +35,7 @@ $(error GRADE=1375 would overwrite the 1.6 GHz grade's build: run make grade-137
 endif
 
 .PHONY: test ci ci-bench ci-layout bench mutants coverage early check-floorplan check-spares spares-picture check-flow check-views check-gates check-clock \
-	four-state four-state-bench power-up bank-state point-reset point-first compare-ports compare-beats scan-shift paths release-1.4-patch check-release-1.4-patch release-1.3-patch check-release-1.3-patch release-1.2-patch check-release-1.2-patch \
+	four-state four-state-bench power-up bank-state point-reset point-first lookup-idle compare-ports compare-beats scan-shift paths release-1.4-patch check-release-1.4-patch release-1.3-patch check-release-1.3-patch release-1.2-patch check-release-1.2-patch \
 	release-1.2-checksums release-1.3-checksums release-1.4-checksums release-checksums older-releases release-timing signoff-1.1 refit-rc layer-moves enable-duty \
 	power power-split power-clock-pins power-leakage grade-paths check-grade-constraints check-reset-paths signoff signoff-1375 clean
 
@@ -221,6 +221,12 @@ point-reset:
 point-first:
 	bash tests/point_first/run.sh rtl
 
+# The lookup side's clock gate closing on every run once every accepted node
+# beat has left as a context beat, then the same check failing on a bad copy
+# whose idle term never holds
+lookup-idle:
+	bash tests/lookup_idle/run.sh rtl
+
 # Every output at every clk edge of each run of release 1.3's copy against
 # release 1.2, both on release 1.3's own testbench
 compare-ports: $(LATEST_SOURCES)
@@ -266,7 +272,7 @@ layer-moves: route
 # synthesized netlist, so that these run beside the rest of the layout. A
 # target that both lanes need is built once, by the first to reach it. The
 # layout stages take 8 threads and the testbench lane's sign-off runs 4.
-CI_BENCH := bench mutants coverage four-state four-state-bench power-up bank-state point-reset point-first early check-floorplan check-spares equiv
+CI_BENCH := bench mutants coverage four-state four-state-bench power-up bank-state point-reset point-first lookup-idle early check-floorplan check-spares equiv
 CI_LAYOUT := check-flow check-clock check-gates scan-shift equiv-final
 
 ci:
@@ -395,7 +401,7 @@ release-1.3-checksums: release-1.3
 	bash tests/checksums_bad/run.sh
 
 signoff: release-1.4-checksums views final-picture spares-picture check-spares check-gates release-timing check-reset-paths \
-	scan-shift four-state four-state-bench power-up bank-state point-reset point-first compare-ports paths grade-paths build/design_1600.json
+	scan-shift four-state four-state-bench power-up bank-state point-reset point-first lookup-idle compare-ports paths grade-paths build/design_1600.json
 	@status=0; $(MAKE) figures || status=1; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a figure or the sign-off run failed, see above"; fi; exit $$status
