@@ -605,14 +605,14 @@ What you will see change:
   takes the same when its set is built, and so do two one-beat tiles in
   consecutive cycles.
   Node tiles of 512 nodes behind short point tiles sustain 5.247 nodes a
-  cycle at seven lanes, where release 1.4 gave 2.54 (signoff-17, test=tiles).
+  cycle at seven lanes, where release 1.4 gave 2.54 (signoff-19, test=tiles).
   Latency and rate are the same in cycles at both grades.
-- At 1.6 GHz the mean clock arrival at the block's registers is 266.6 ps at
-  SS, 203.2 ps at TT and 167.5 ps at FF on ``clk``, and 121.3, 89.3 and
-  71.0 ps on ``hclk`` (signoff-17). Add these to the port budgets as section
+- At 1.6 GHz the mean clock arrival at the block's registers is 268.7 ps at
+  SS, 206.4 ps at TT and 170.9 ps at FF on ``clk``, and 117.4, 87.6 and
+  70.8 ps on ``hclk`` (signoff-19). Add these to the port budgets as section
   Port budgets describes. Read the Liberty views again, because every arc
   comes from a new layout, and note that the point stream's input path
-  meets its budget with +0.9 ps at SS.
+  meets its hold budget with +1.7 ps at FF.
 - At 1.375 GHz the latency of a full beat is 10 cycles, as at 1.6 GHz
   (release 1.3: 8), because both grades take release 1.4's four hash
   stages.

@@ -25,13 +25,14 @@ serves both grades.
      - Sign-off run
      - Release run
    * - 1.5
-     - ``f257071``
+     - ``b766b81``
      - repairs in both grades, one RTL laid out at 1.6 GHz inside release
        1.4's boundary and at 1.375 GHz inside release 1.3's: context beats
-       held to their point tile, tiles activated as soon as their set is
-       built with both sets active, a dirty-group clear, and the stream
-       outputs from their registers
-     - signoff-17 (1.6 GHz), signoff-18 (1.375 GHz)
+       held to their point tile, with slots without a lookup marked at the
+       lane writes, tiles activated as soon as their set is built with both
+       sets active, a dirty-group clear, and the stream outputs from their
+       registers
+     - signoff-19 (1.6 GHz), signoff-20 (1.375 GHz)
      - not run
    * - 1.4
      - ``81b1e26``
@@ -441,8 +442,24 @@ Sign-off runs
      - 25 min
      - SIGNOFF PASS with 29 checks, the frozen check finding 0 changes against release 1.3's final DEF, rebuilt to its SHA-256 in the same build; goals 10 of 10, standard cells 19.54 mW and leakage 2.415 mW at TT; all project figures met but the correlation
 
-No ``--release`` run was made for release 1.5, and no ``make signoff`` on a
-clean clone of its final commit.
+   * - signoff-19
+     - ``6af4760`` to ``b766b81``
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clone built clean at
+       ``6af4760`` (the RTL of the seven-lane latency mend) and pulled to
+       ``b766b81``, which changed no input of the layout
+     - 21 min for the layout, 97 min for the target
+     - SIGNOFF PASS with 29 checks, the frozen check finding 0 changes against release 1.4's final DEF, rebuilt to its SHA-256 in the same build; goals 8 of 8; all project figures met but the correlation; views check passed
+   * - signoff-20
+     - ``6af4760`` to ``b766b81``
+     - ``make signoff-1375 SIGNOFF_FLAGS=--record`` in a clone of its own
+       built clean at ``6af4760`` and pulled to ``b766b81``
+     - 20 min for the layout, 32 min for the target
+     - SIGNOFF PASS with 29 checks, the frozen check finding 0 changes against release 1.3's final DEF, rebuilt to its SHA-256 in the same build; goals 10 of 10, standard cells 18.92 mW and leakage 2.426 mW at TT; all project figures met but the correlation
+
+signoff-16 to signoff-18 signed off release 1.5 before the mend of the
+seven-lane latency (run record Release 1.5: slots without a lookup at seven
+lanes, and hreadyout at time zero). No ``--release`` run was made for
+release 1.5, and no ``make signoff`` on a clone of its final commit.
 
 Release 1.4
 ===========

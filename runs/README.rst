@@ -817,3 +817,80 @@ and macros.
      - router 0
      - 11,387 um2
      - ``signoff.rst``
+   * - lane-bench-1
+     - ``f257071`` and ``6af4760``
+     - 7
+     - the simulator, one run at a time: the latency run with each beat held to its own edge fails on the RTL before the mend (25 beats at edge 10) and passes after it; all twelve runs pass at both periods; the restored ``hreadyout`` check fails on a bad copy that release 1.5's testbench passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``lane_latency.rst``
+   * - model-lifted-1
+     - ``2feca6c``
+     - 7
+     - set ownership model with two hash stages and both cuts lifted: no error, 55,449,240 states in 246 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``lane_latency.rst``
+   * - signoff-19
+     - ``6af4760`` to ``b766b81``
+     - 7
+     - make signoff in a clone built clean at ``6af4760`` and pulled to ``b766b81`` (no layout input changed): release 1.4 to its SHA-256, SIGNOFF PASS with 29 checks at 1.6 GHz, views check passed, 97 minutes
+     - +10.7 (sign-off)
+     - 0.0
+     - +1.7 (sign-off)
+     - 0
+     - router 0
+     - 11,491 um2
+     - ``signoff.rst``
+   * - signoff-20
+     - ``6af4760`` to ``b766b81``
+     - 7
+     - make signoff-1375 in a clone of its own built clean at ``6af4760`` and pulled to ``b766b81``: release 1.3 to its SHA-256, SIGNOFF PASS with 29 checks at 1.375 GHz, power goals met, 32 minutes
+     - +2.1 (sign-off)
+     - 0.0
+     - +5.4 (sign-off)
+     - 0
+     - router 0
+     - 11,461 um2
+     - ``signoff.rst``
+   * - ci27
+     - ``50c8236``
+     - 7
+     - ``.ci/run`` on a clean clone with an empty home folder: failed after 1,230 s at the floorplan check, utilization 63.50% over the 63.5% budget
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ci_times.rst``
+   * - ci28
+     - ``cda5070``
+     - 7
+     - ``.ci/run`` with the floorplan waiver: stopped before its floorplan check for ci29
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ci_times.rst``
+   * - lane-bench-2
+     - ``3c8c6b9``
+     - 7
+     - ``make lookup-idle``: 12 of 12 runs, 41 quiet stretches with the lookup clock gate closed, the bad copy of mutant 96 caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``lane_latency.rst``

@@ -24,58 +24,60 @@ ogp,synth_cells,58586
 ogp,timed_endpoints,54546
 ogp,wire_length_um,576268
 ogp_1375,bench_cycles,3922
-ogp_1375,bench_first_latency_cycles,10
+ogp_1375,bench_first_latency_cycles,9
 ogp_1375,bench_lanes,7
 ogp_1375,bench_latency_cycles,10
 ogp_1375,bench_nodes_per_cycle,4.868
+ogp_1375,bench_one_grant_latency_cycles,9
 ogp_1375,bench_pt_crowded_cycles_per_point,2.999
 ogp_1375,bench_pt_cycles_per_point,2.996
 ogp_1375,bench_pt_one_bank_cycles_per_point,4.051
 ogp_1375,bench_pt_pipe_cycles_per_point,2.997
 ogp_1375,bench_pt_short_tiles_cycles_per_point,2.996
 ogp_1375,bench_tile_nodes_per_cycle,5.247
-ogp_1375,cell_area_um2,11386.6
-ogp_1375,cell_power_mw,19.5372
+ogp_1375,cell_area_um2,11460.8
+ogp_1375,cell_power_mw,18.9219
 ogp_1375,core_area_um2,35465.3
 ogp_1375,die_area_um2,37210
 ogp_1375,excepted_endpoints,3494
 ogp_1375,exceptions,20
-ogp_1375,hold_slack_ns,0.001034
+ogp_1375,hold_slack_ns,0.00539
 ogp_1375,lookup_rate_margin,0.201333
 ogp_1375,max_delays_ns,36.727
 ogp_1375,period_ns,0.727
-ogp_1375,power_mw,156.472
-ogp_1375,setup_slack_ns,0.016127
-ogp_1375,synth_cells,63220
+ogp_1375,power_mw,155.856
+ogp_1375,setup_slack_ns,0.002075
+ogp_1375,synth_cells,64040
 ogp_1375,tile_rate_margin,0.580333
-ogp_1375,timed_endpoints,57458
-ogp_1375,wire_length_um,612205
+ogp_1375,timed_endpoints,57526
+ogp_1375,wire_length_um,608186
 ogp_1600,bench_cycles,4059
-ogp_1600,bench_first_latency_cycles,10
+ogp_1600,bench_first_latency_cycles,9
 ogp_1600,bench_lanes,7
 ogp_1600,bench_latency_cycles,10
 ogp_1600,bench_nodes_per_cycle,4.868
+ogp_1600,bench_one_grant_latency_cycles,9
 ogp_1600,bench_pt_crowded_cycles_per_point,2.999
 ogp_1600,bench_pt_cycles_per_point,2.996
 ogp_1600,bench_pt_one_bank_cycles_per_point,4.051
 ogp_1600,bench_pt_pipe_cycles_per_point,2.997
 ogp_1600,bench_pt_short_tiles_cycles_per_point,2.996
 ogp_1600,bench_tile_nodes_per_cycle,5.247
-ogp_1600,cell_area_um2,11404.5
+ogp_1600,cell_area_um2,11491.4
 ogp_1600,core_area_um2,35465.3
 ogp_1600,die_area_um2,37210
 ogp_1600,excepted_endpoints,3494
 ogp_1600,exceptions,20
-ogp_1600,hold_slack_ns,0.005388
+ogp_1600,hold_slack_ns,0.001676
 ogp_1600,lookup_rate_margin,0.201333
 ogp_1600,max_delays_ns,36.625
 ogp_1600,period_ns,0.625
-ogp_1600,power_mw,180.932
-ogp_1600,setup_slack_ns,0.000882
-ogp_1600,synth_cells,62451
+ogp_1600,power_mw,181.129
+ogp_1600,setup_slack_ns,0.010706
+ogp_1600,synth_cells,62194
 ogp_1600,tile_rate_margin,0.580333
-ogp_1600,timed_endpoints,57458
-ogp_1600,wire_length_um,615147
+ogp_1600,timed_endpoints,57526
+ogp_1600,wire_length_um,627337
 release-1.1,bench_cycles,3900
 release-1.1,bench_lanes,7
 release-1.1,bench_latency_cycles,8

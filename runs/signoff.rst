@@ -644,3 +644,76 @@ at TT. Setup at SS is +16.1 ps and hold at FF +1.0 ps at 727 ps. The target
 exits non-zero for the correlation figure alone. Its 27 figures are committed
 in ``runs/signoff.csv`` under ``ogp_1375``. It ran no path report, grade
 paths, release timing, views check or power split.
+
+Release 1.5 after the seven-lane latency mend
+---------------------------------------------
+
+The mend of the slots without a lookup (record Release 1.5: slots without a
+lookup at seven lanes, and hreadyout at time zero) changed the RTL, so both
+grades were laid out again and signed off. Each grade has a clone of its
+own, built clean from synthesis at ``6af4760`` (the RTL of the mend; the
+1.6 GHz grade with ``make``, 21 minutes, and the 1.375 GHz grade with ``make
+grade-1375``, 20 minutes) and pulled to ``b766b81`` (the testbench, model and
+reverse patches), which changed no input of either layout.
+
+signoff-19 is ``make signoff SIGNOFF_FLAGS=--record`` in the 1.6 GHz clone
+at ``b766b81``, 97 minutes with release 1.4's rebuild from its copy. It held
+release 1.4 to its SHA-256, every step of the target passed but the
+correlation figure, and the views check passed::
+
+    release_checksums: PASS 1.4 layout/final.def: 8b1f29b1584555e2ef2508c60c7a9e3f9a63fdbfaf5d172fcc675461f0c1414c
+    check_reset_paths: the stream outputs switch on a clk edge alone
+    check-reset-paths: release 1.4's reset-to-output paths are caught
+    compare_ports: PASS, every output at every edge equals 3c81358
+    PASS  bench        16 of 16 items passed, 116 s
+    PASS  mutants      2 of 2 items passed, 384 s
+    PASS  crossings    8 of 8 items passed, 232 s
+    PASS  frozen       4 of 4 items passed, 313 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS ogp_1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    check_abstract: PASS, 17 checks
+    check_view_sdc: PASS, 4 slacks within 1.0 ps of sign-off
+    check_view_liberty: PASS, 60 group slacks within 3.0 ps of flat timing
+    correlation: verdict: missed: only 62.2% of long nets within 10%
+
+The goals were lanes 7, rate margin 0.201 nodes a cycle, latency 10, first
+beat latency 9, tile rate margin 0.580 nodes a cycle, 2.996 cycles a point
+and a die area of 37,210 um2. The bench printed
+``one_grant_latency_cycles`` 9 in the latency run. Setup at SS is +10.7 ps
+(the tile control's seed into a node hasher) and hold at FF +1.7 ps
+(``pt_data`` into motion compensation), in the sign-off run and in the
+views check alike. The flow's own final timing read +10.3 ps and +4.4 ps.
+The mutant draw caught 30 of 30 and 18 of 20 in control logic. Its two
+survivors are the point buffer's tile-first load that ``make point-first``
+catches, and ``~(|eligible)`` inverted in the arbiter's idle term, which
+only keeps the lookup clock running: a window position is eligible only
+while it is present, and ``~(|present)`` is in the same term, so no output
+changes. The figures are committed in ``runs/signoff.csv``, and the picture
+is ``runs/images/release_1.5_final.png``.
+
+signoff-20 is ``make signoff-1375 SIGNOFF_FLAGS=--record`` in the
+1.375 GHz clone at ``b766b81``, 32 minutes for the target after release
+1.3's rebuild from its copy (``make release-1.3-checksums``, run ahead in the
+same clone while signoff-19 ran). It held release 1.3 to its SHA-256, passed
+the spare cell, gated group (36 ps), macro clock and scan shift checks on the
+grade's layout, and signed it off with ``signoff/ogp_1375.toml``::
+
+    release_checksums: PASS 1.3 layout/final.def: 3109806301b75bc0cd9c43026e487c88a27750d71ee281e104743d502e71ff3c
+    release_checksums: 0 failures
+    spares: 160.0 um2 of spares, 1.45% of 11007.5 um2 of standard cells
+    gates: 43 gates, worst offset 14.4 ps, 0 groups over a bound
+    clock: macros within 11.9 ps of the lane flops, at most 15: met
+    SCAN SHIFT PASS: 16 chains
+    correlation: 63.6% of them within 10% of extraction (at least 90%)
+    SIGNOFF PASS ogp_1375: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its goals were those of the 1.6 GHz grade and the two power goals, standard
+cells 18.922 mW against 28.642 mW and leakage 2.4258 mW against 2.4806 mW at
+TT. Setup at SS is +2.1 ps and hold at FF +5.4 ps at 727 ps; the layout
+before the mend read +16.1 ps and +1.0 ps. This layout's placement missed
+its stage margin by 16.3 ps, its routed layout read -0.2 ps at SS before the
+timing ECO, and the flow's final timing +5.0 ps. The mutant draw gave the
+results of signoff-19. The target exits non-zero for the correlation figure
+alone. The figures are committed in ``runs/signoff.csv`` under ``ogp_1375``,
+and the picture is ``runs/images/release_1.5_1375_final.png``. It ran no
+path report, grade paths, release timing, views check or power split.
