@@ -894,3 +894,14 @@ and macros.
      -
      -
      - ``lane_latency.rst``
+   * - ci29
+     - ``3c8c6b9``
+     - 7
+     - ``.ci/run`` on a clean clone with an empty home folder: passed in 1,420 s, the utilization waived at 63.50%
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ci_times.rst``

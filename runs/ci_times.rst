@@ -136,3 +136,9 @@ before it. Commit ``cda5070`` gives the floorplan check waivers with a
 largest value and a reason, and waives this miss up to 63.6%. ci28, on that
 commit, was stopped before its floorplan check, to make room for ci29 on
 the commit that added ``make lookup-idle``.
+
+ci29, on ``3c8c6b9`` (the floorplan waiver and ``make lookup-idle``), passed
+in 1,420 s beside a clean ``make signoff`` of another clone. Its floorplan
+check printed the waived utilization, 63.50%, and ``make lookup-idle``
+passed 12 of 12 runs with 41 quiet stretches and caught its bad copy. Only
+documents, run records and the tools' notes changed after it.

@@ -167,9 +167,9 @@ routing, the timing ECO, the recovery stage and the final layout with their
 four extractions, then the routed layout check, the macro clock and gated
 group checks, the scan shift through every chain, and the equivalence of
 the final netlist, all at the 1.6 GHz grade. On clean clones with an empty
-home folder it passed in 20 to 24 minutes (runs ci-lanes-1, ci18, ci19,
-ci21 and ci25, the last on `c583a0b` with release 1.5's flow in 1,211 s),
-against 35 minutes
+home folder it passed in 17 to 24 minutes (runs ci-lanes-1, ci18, ci19,
+ci21, ci25, ci26 and ci29, the last on `3c8c6b9` with the mend of the
+seven-lane latency and `make lookup-idle` in 1,420 s), against 35 minutes
 with the targets one after another (ci-times-1, `runs/ci_times.rst`). CI
 leaves to `make signoff` the views and their check, the path reports, the
 figures that the sign-off command does not measure, the timing of every
