@@ -456,10 +456,25 @@ Sign-off runs
      - 20 min for the layout, 32 min for the target
      - SIGNOFF PASS with 29 checks, the frozen check finding 0 changes against release 1.3's final DEF, rebuilt to its SHA-256 in the same build; goals 10 of 10, standard cells 18.92 mW and leakage 2.426 mW at TT; all project figures met but the correlation
 
+   * - signoff-21
+     - ``a9f9a0d``
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone, from
+       synthesis
+     - 112 min
+     - SIGNOFF PASS with 29 checks; the final DEF and every figure equal signoff-19's; views check passed
+   * - signoff-22
+     - ``9304322``
+     - ``make signoff-1375 SIGNOFF_FLAGS=--record`` on a clean clone, from
+       synthesis
+     - 73 min
+     - SIGNOFF PASS with 29 checks; the final DEF and every figure equal signoff-20's
+
 signoff-16 to signoff-18 signed off release 1.5 before the mend of the
 seven-lane latency (run record Release 1.5: slots without a lookup at seven
-lanes, and hreadyout at time zero). No ``--release`` run was made for
-release 1.5, and no ``make signoff`` on a clone of its final commit.
+lanes, and hreadyout at time zero). signoff-21 and signoff-22 ran on clean
+clones of commits whose code is that of the final commit; later commits
+changed documents and run records only. No ``--release`` run was made for
+release 1.5.
 
 Release 1.4
 ===========

@@ -905,3 +905,25 @@ and macros.
      -
      -
      - ``ci_times.rst``
+   * - signoff-21
+     - ``a9f9a0d``
+     - 7
+     - make signoff on a clean clone from synthesis: final DEF equal to signoff-19's, release 1.4 to its SHA-256, SIGNOFF PASS with 29 checks at 1.6 GHz, views check passed, ``make lookup-idle`` passed, 112 minutes
+     - +10.7 (sign-off)
+     - 0.0
+     - +1.7 (sign-off)
+     - 0
+     - router 0
+     - 11,491 um2
+     - ``signoff.rst``
+   * - signoff-22
+     - ``9304322``
+     - 7
+     - make signoff-1375 on a clean clone from synthesis: final DEF equal to signoff-20's, release 1.3 to its SHA-256, SIGNOFF PASS with 29 checks at 1.375 GHz, 73 minutes
+     - +2.1 (sign-off)
+     - 0.0
+     - +5.4 (sign-off)
+     - 0
+     - router 0
+     - 11,461 um2
+     - ``signoff.rst``

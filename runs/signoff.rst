@@ -717,3 +717,30 @@ results of signoff-19. The target exits non-zero for the correlation figure
 alone. The figures are committed in ``runs/signoff.csv`` under ``ogp_1375``,
 and the picture is ``runs/images/release_1.5_1375_final.png``. It ran no
 path report, grade paths, release timing, views check or power split.
+
+signoff-21 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+``a9f9a0d``, whose code is that of ``3c8c6b9`` (the floorplan waiver and
+``make lookup-idle``; later commits changed records and the tools' notes
+only), 112 minutes from synthesis with release 1.4's rebuild. Its
+synthesized netlist and final DEF have the SHA-256 of signoff-19's
+(``8f26594b...`` for the DEF), and every figure of the sign-off run equals
+signoff-19's, so ``runs/signoff.csv`` did not change::
+
+    release_checksums: PASS 1.4 layout/final.def: 8b1f29b1584555e2ef2508c60c7a9e3f9a63fdbfaf5d172fcc675461f0c1414c
+    lookup_idle: 12 of 12 runs passed with 41 quiet stretches, 0 of 1 bad copy not caught
+    compare_ports: PASS, every output at every edge equals 3c81358
+    SIGNOFF PASS ogp_1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    check_abstract: PASS, 17 checks
+    check_view_sdc: PASS, 4 slacks within 1.0 ps of sign-off
+    check_view_liberty: PASS, 60 group slacks within 3.0 ps of flat timing
+    correlation: verdict: missed: only 62.2% of long nets within 10%
+
+signoff-22 is ``make signoff-1375 SIGNOFF_FLAGS=--record`` on a clean clone
+of ``9304322`` (the code of ``3c8c6b9``): release 1.3's rebuild and the
+grade's layout in 40 minutes, then 33 minutes for the target. Its final DEF
+has the SHA-256 of signoff-20's (``cdb36397...``), and every figure equals
+signoff-20's::
+
+    release_checksums: 0 failures
+    SIGNOFF PASS ogp_1375: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    correlation: verdict: missed: only 63.6% of long nets within 10%

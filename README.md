@@ -30,10 +30,12 @@ target. The starting utilization, 63.50% of the core at 1.6 GHz, is over
 the 63.5% that the plan budgets, and the floorplan check waives it
 (`flow/floorplan_waivers.tsv`). Each grade was laid out clean from
 synthesis at `6af4760`, the commit of the RTL, in a clone of its own, and
-signed off there at `b766b81`, which changed no input of the layouts; no
-`make signoff` has run on a clone of the final commit, whose later changes
-are the floorplan check's waivers and documents. The two runs rebuilt
-releases 1.4 and 1.3 to their SHA-256 from this checkout. `make
+signed off there at `b766b81`, which changed no input of the layouts.
+signoff-21 and signoff-22 repeated `make signoff` and `make signoff-1375` on
+clean clones of commits with the final code (`a9f9a0d`, `9304322`; later
+commits changed documents and run records only), and gave the same final
+DEF and the same figures. The runs rebuilt releases 1.4 and 1.3 to their
+SHA-256 from this checkout. `make
 older-releases`, which rebuilds releases 1.0 to 1.2 as well, was not run on
 it, and only the copies' sources were compared with their commits.
 
