@@ -82,7 +82,7 @@ bits 4 to 7 of the latency case, and every measured beat of the latency
 run's three segments is held to its own edge: 8 plus its grant cycles, so 9
 for at most ``LANES`` lookups and 10 for eight at seven lanes. A third
 segment offers, one at a time into an empty window at level count 10, the
-beats of the issue at hand: ``0x90`` with slots 4 and 7 at levels 3 and 2 on
+beats with slots without a lookup: ``0x90`` with slots 4 and 7 at levels 3 and 2 on
 two banks, a beat with no valid slot, eight valid slots at levels from 10
 up, seven lookups and one slot at level 10 or more, three lookups with two
 such slots and three slots outside the mask, and beats of eight lookups.
@@ -95,7 +95,7 @@ release 1.5's windowed one: at every sample with ``hresetn`` low it must be
 fall of ``hresetn``.
 
 Runs of the simulator outside the sign-off command, one run at a time
-(``poppy sim`` with the files of ``design.json``, from unknown registers):
+(the simulator with the files of ``design.json``, from unknown registers):
 
 .. list-table::
    :header-rows: 1
