@@ -927,3 +927,14 @@ and macros.
      - router 0
      - 11,461 um2
      - ``signoff.rst``
+   * - ci30
+     - ``9b9e631``
+     - 7
+     - ``.ci/run`` on a clean clone of main with an empty home folder: passed in 1,121 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ci_times.rst``

@@ -142,3 +142,6 @@ in 1,420 s beside a clean ``make signoff`` of another clone. Its floorplan
 check printed the waived utilization, 63.50%, and ``make lookup-idle``
 passed 12 of 12 runs with 41 quiet stretches and caught its bad copy. Only
 documents, run records and the tools' notes changed after it.
+
+ci30, on ``9b9e631`` (main's head with the records of signoff-21 and
+signoff-22), passed in 1,121 s.
